@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ===========================================================================
+
+=============================
+Nufenen-SCC design review
+=============================
+
+1 Method
+========
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the area, pin, timing and power budgets. A second review of the
+plan and the requirements added the cases of section 3. Each finding below
+gives the failing case, its severity, the fix or the reason for none, and the
+testbench run (``+test=NAME``) or flow run that covers it. The state of each
+cover is kept in the README and under runs/.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+=====  ========  ============================================================  ================================================================  ==========================================
+ID     Severity  Failing case                                                  Fix                                                               Cover
+=====  ========  ============================================================  ================================================================  ==========================================
+DR-1   high      A reset synchronizer on ``spi_sclk`` needs two edges, so the  SPI frame logic is cleared asynchronously while ``spi_cs_n`` is    ``resets``: ``rst_n`` released with the
+                 first frame after ``rst_n`` is decoded two bits late          high or ``rst_n`` low and needs no clock edge to leave reset      bus idle, frame in the first clk cycle
+DR-2   high      A core soft reset clears the clk end of the SPI handshake,    ``SOFT_RESET``, its pulse counter and the clk end of the          ``resets``: each soft reset in mid-traffic,
+                 so the pending toggle replays the ``SOFT_RESET`` write        handshake are reset by ``rst_n`` alone, and the write is taken    length measured, access right after
+                                                                               before the pulse starts
+DR-3   high      An SPI read of a busy SRAM waits longer than the 8-bit        SRAM access is posted through ``MEM_*`` registers with a ready    ``sram``: SPI reads and writes of every
+                 turnaround and shifts out stale data                          bit, and SPI ranks above the solver                               SRAM during a solve and a burst
+DR-4   high      A solver write-back that straddles the burst mixes two        Sets are staged in two halves of ``u_work`` and copied whole      ``copy``: solve closing in each of the
+                 frames' references in one burst                               into both banks inside the copy window                           24 cycles before and during the burst
+DR-5   high      Too narrow a core leaves no slack for the 784 um and 417 um   Macro positions in microns from LEF sizes plus halos, core        Floorplan run, own floorplan check,
+                 macros                                                        1,640 x 1,280 um for the first trial                              picture, global-route overflow
+DR-6   high      ``spi_miso`` launched on the falling edge misses the 20 ns    ``spi_miso`` is launched on the rising edge that samples the      Slow-corner timing of ``spi_miso`` in func
+                 budget by 0.5 to 1 ns                                         previous bit                                                      and bist, testbench SPI master
+DR-7   medium    A link soft reset mid-frame moves only the write pointer      The FIFO is reset as one unit and words are dropped up to the    ``link``: link soft reset at every word
+                 and breaks the Gray sequence                                  next rising ``link_frame``                                        position, core soft reset mid-frame
+DR-8   medium    Per-mover feed-forward writes overwrite each other on a       ``coil_assign`` sums kE v over every mover above a coil and      ``workload``, ``errors``: pairs with
+                 shared coil                                                   writes it once                                                    different velocities against the model
+DR-9   medium    A host clock 100 ppm off drifts the frame across the burst,   ``FRAME_PHASE``, ``OVERWRITES`` and ``REUSES`` report it          ``drift``: link clock at +100 and -100 ppm
+                 so frames are lost or sets reused unseen
+DR-10  medium    SRAM inputs need up to 0.9 ns of hold at the slow corner      SRAM clock pins advanced by about 0.6 ns against the registers    Clock-tree run: arrivals at each corner,
+                                                                                                                                                 hold-buffer count (first full pass)
+DR-11  medium    A 40 um loop channel has 95 tracks a layer for 240 nets       Channels sized from their nets at 60% use, backgrounds expanded   Global-route congestion at the channel
+                                                                               in each wrapper                                                   mouths
+DR-12  medium    The fourth south site from the corner faces the notch         ``rst_n`` moved east, every site in front of the notch is filler  Own floorplan check
+DR-13  medium    Scan shift toggles the ``pwm`` and ``gate_en`` pads           The pads are held low while ``test_mode`` is high                 Scan-shift simulation (first full pass)
+DR-14  medium    The 64-cycle loop budget left out correction and transport    Budget of 4 + 2 + 24 + 24 + 3 = 57 cycles                         ``latency``: ``DUTY_LATENCY`` at default
+                                                                                                                                                 and latest ADC timing
+=====  ========  ============================================================  ================================================================  ==========================================
+
+3 Second review
+===============
+
+The cases of the second review are listed below, with the state of the plan
+that they were found in.
+
+=====  ========  ============================================================  ================================================================  ==========================================
+ID     Severity  Failing case                                                  Fix                                                               Cover
+=====  ========  ============================================================  ================================================================  ==========================================
+R2-1   high      Integrators wind up while the gate enables are off, so the    The loop writes a zero integrator for every coil of a bank whose  ``overcurrent``: first burst after the
+                 first duties after enabling sit at the clamp                  gate enable is off                                                re-enable against the model
+R2-2   high      With ``ADC_WAIT`` 640 and a late frame, the set completes     The copy window runs from the end of the burst to the next        ``copy``: ``ADC_WAIT`` 640, last host word
+                 after a window that closes at cycle 400, every period         ``ADC_WAIT`` cycle, and staging is double-buffered                at cycle 2,000
+R2-3   high      The drive can be enabled while BIST runs and would read       BIST holds both gate enables off, clears ``CFG_VALID`` and the    ``bist``: enable written during BIST
+                 March data as references                                      drive enables, and the init pass runs after it
+R2-4   high      ``spi_cs_n`` rising clears the request toggle before the      The toggle and its held address, data and command are in          ``resets``, ``sram``: write with
+                 core has taken it, so a write is lost or repeated             ``spi_sclk`` registers that only ``rst_n`` clears                 ``spi_cs_n`` raised right after the last bit
+R2-5   medium    Scan capture is timed in no mode, so former crossings have    Settled in the constraints, see the constraints' shift mode       Slow and fast timing in shift mode
+                 no hold check under test
+R2-6   medium    ``adc_sdo`` is timed from the internal divider, not from the  A generated clock on the ``adc_sclk`` pad, with the ``adc_sdo``    Slow and fast timing of ``adc_sdo``
+                 pad that the ADC sees                                         input delays referred to it
+=====  ========  ============================================================  ================================================================  ==========================================

@@ -1,0 +1,406 @@
+.. ===========================================================================
+.. spec.rst  Nufenen-SCC functional and physical specification
+.. ===========================================================================
+
+==========================================
+Nufenen-SCC segment current controller
+==========================================
+
+1 Design
+========
+
+Nufenen-SCC is the segment current controller of a long-stator conveyor
+track drive. One die drives a segment of 24 coils that carries up to four
+movers. Every PWM period the host sends each mover's position, velocity and
+force command over a four-lane link. The chip finds the coils under each
+mover, solves for the coil currents with the least weighted copper loss that
+meet the commanded forces, and closes a current loop on each coil from three
+serial ADCs. Twenty-four center-aligned PWM outputs and two gate enables drive
+the power stage.
+
+The die is built in IHP SG13G2 as a complete 60-pad chip. The core clock is
+117.5 MHz (8.5106 ns). The core holds about 32,000 standard cells and seven
+single-port SRAMs. The top module ``nufenen_chip`` holds the pad ring and the
+core module ``scc_core``. The sizing parameter ``MAC_LANES`` sets the number of
+solver multiply-accumulate lanes (1 to 3, default 2).
+
+2 Units and data flow
+=====================
+
+The units are listed below in data-flow order.
+
+============================  ==================  ==========================================================
+Module                        Clock               Function
+============================  ==================  ==========================================================
+``link_rx``                   link_clk, clk       Lane sampling, 8-word asynchronous FIFO, CRC check, frame store
+``coil_assign``               clk                 Coils under each plate, table interpolation, feed-forward sum
+``force_solver``, ``mac_lane``  clk               Grouping, normal matrix, reciprocal, least-loss currents
+``adc_reader`` x 3            clk                 Serial readout of 8 channels, gain and offset, overcurrent trip
+``current_loop``              clk                 One coil per cycle: PI, anti-windup, feed-forward, bus scaling
+``pwm_bank`` x 2              clk                 12 center-aligned channels each, shadow and active duty
+``period_timer``              clk                 PWM carrier, period parity, burst and copy windows
+``ref_copy``                  clk                 Copies a staged set into both loop-state banks
+``spi_regs``                  spi_sclk, clk       SPI slave, register file, posted SRAM access, soft resets
+``mbist``                     clk                 March C- on all seven SRAMs through their BIST ports
+``fault_ctrl``                clk                 Sticky faults, ``fault_n``, gate enables
+``init_clear``                clk                 Clears loop-state and work SRAMs after reset and BIST
+============================  ==================  ==========================================================
+
+The wrappers are ``sram_64x64`` and ``sram_512x32`` (arbitration, parity,
+BIST compare), ``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``clock_mux``.
+
+3 Numeric formats
+=================
+
+Every SRAM field is 16 bits. Bits 14:0 hold the data and bit 15 holds odd
+parity over the whole field, so a field of 15 zero data bits has bit 15 set.
+Signed quantities are 15-bit two's complement in a field and 16-bit in the
+datapath. All shifts of signed values are arithmetic (floor).
+
+The formats below are used throughout.
+
+==================  ========  =======================  ===============================
+Quantity            Width     Format                   Range
+==================  ========  =======================  ===============================
+Coil current        15 / 16   signed, 1 count          -16383 to 16383 in SRAM
+Force command       16        signed, 1 count          -32768 to 32767
+Velocity            16        signed, 1 count          -32768 to 32767
+Position            32        unsigned                 coil index in bits 20:16, fraction 15:0
+kF, kE              15        signed Q14               -1.0 to 0.99994
+Loss weight g=1/w   15        unsigned Q14             0 to 1.99994
+ADC gain            15        unsigned Q14             0 to 1.99994
+ADC offset          15        signed, ADC counts       -16384 to 16383
+Overcurrent limit   15        unsigned, current count  0 to 32767
+Duty                11        unsigned, core cycles    3 to 1172
+==================  ========  =======================  ===============================
+
+The force that a current set produces on mover m is
+F_m = sum over coils k of (kF_m,k x i_k) / 2^14.
+
+4 Period schedule
+=================
+
+4.1 Carrier
+-----------
+
+The PWM period is 2,350 core cycles. The period counter p runs 0 to 2349 and
+the carrier is c(p) = p for p < 1175 and c(p) = 2350 - p otherwise. Cycle 0 is
+the valley and cycle 1175 the peak. A PWM output is high while c(p) < d, where
+d is the channel's active duty. The period parity (bit 0 of the period number
+since reset) selects the loop-state bank that the burst reads.
+
+The events of one period are listed below at their default timing.
+
+=====================================  =====================================
+Event                                  Core cycle
+=====================================  =====================================
+``adc_cnv`` high                       0 to 31
+Serial readout starts                  ``ADC_WAIT`` (default 480)
+Last ADC word                          ``ADC_WAIT`` + 512 (992)
+Current corrected and transported      last ADC word + 6
+Loop burst, 24 issue cycles            last ADC word + 6 to + 29
+All 24 duties in shadow registers      at most last ADC word + 64
+Shadow to active transfer              next peak or valley after the burst
+Copy window                            end of burst to next ``ADC_WAIT``
+=====================================  =====================================
+
+4.2 Latency budgets
+-------------------
+
+The duty latency is counted from the clk cycle in which the last bit of the
+last ADC word is sampled to the cycle in which the last of the 24 shadow duty
+registers is written. It is spent as 4 cycles of correction, 2 of transport,
+24 issue cycles, at most 24 pipeline stages and 3 cycles of broadcast, 57 in
+all, and must not exceed 64. It is reported in ``DUTY_LATENCY``.
+
+The solve latency is counted from the clk cycle in which the frame's CRC word
+leaves the link FIFO to the cycle in which the last staged reference is
+written into ``u_work``. It must not exceed 900 cycles with 2 or 3 MAC lanes
+and 1,400 with one. It is reported in ``SOLVE_CYCLES``.
+
+The ADC wait can be set from 32 to 1,700. Above 1,183 the burst ends after
+the peak, and the transfer moves to the valley.
+
+5 Link frames
+=============
+
+5.1 Lanes
+---------
+
+``link_clk`` is forwarded by the host and runs freely at 50 MHz. On each
+rising edge the chip samples ``link_data[3:0]`` and ``link_frame``. A frame is
+72 link cycles with ``link_frame`` high, and carries 18 words of 16 bits. Each
+word takes four cycles, most significant nibble first, and ``link_data[3]``
+carries the most significant bit of each nibble. Frames are separated by at
+least four cycles with ``link_frame`` low.
+
+5.2 Frame words
+---------------
+
+The frame layout is given below. Mover m takes words 1 + 4m to 4 + 4m.
+
+======  =================  =====================================================
+Word    Name               Content
+======  =================  =====================================================
+0       ``HEADER``         bits 3:0 mover valid mask, bits 15:4 sequence number
+1+4m    ``POS_HI``         bits 4:0 coil index of the plate's first coil, 15:5 zero
+2+4m    ``POS_LO``         fraction of a coil pitch, unsigned
+3+4m    ``VEL``            velocity, signed
+4+4m    ``FORCE``          force command, signed
+17      ``CRC``            CRC-16 over words 0 to 16
+======  =================  =====================================================
+
+The CRC is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR) over the 34 bytes of words 0 to 16, high byte first.
+
+5.3 Frame handling
+------------------
+
+A frame with a CRC error, fewer or more than 72 cycles, or a word count other
+than 18 is discarded and counted in ``CRC_ERRORS``. A good frame replaces the
+frame store and starts a solve as soon as the solver is idle. A good frame that
+replaces one the solver has not taken is counted in ``OVERWRITES``.
+``FRAME_PHASE`` holds the period counter value in the cycle in which the last
+good frame's CRC word left the FIFO. If no good frame arrives for four whole
+periods while a gate enable is on, the link fault is set.
+
+6 Coil assignment and solver
+============================
+
+6.1 Coils under a plate
+-----------------------
+
+A plate covers three coil pitches. For a valid mover with coil index c and
+fraction f, the coils under it are c, c+1 and c+2, and coil c+j reads its
+constants from table bank j (``u_table0`` to ``u_table2``). A mover whose
+``POS_HI`` is above 23 or has bits 15:5 set is out of the segment: it gets no
+coils and sets ``RANGE`` in ``STATUS``. A coil index c+j above 23 is outside
+the segment and is dropped from that mover. A mover with no coil left is
+treated as out of the segment.
+
+6.2 Interpolation
+-----------------
+
+Entry i of a table bank holds kF in bits 15:0 and kE in bits 31:16. With
+i = f[15:7] and w = f[6:0], each constant is
+k = T[i] + (((T[i+1] - T[i]) x w) >>> 7), with T[512] taken as T[511].
+
+6.3 Feed-forward
+----------------
+
+The feed-forward voltage of coil k is
+ff_k = sat15((sum over movers m above coil k of kE_m,k x v_m) >>> 14),
+where sat15 saturates to -16383..16383. Coils without a mover get 0.
+
+6.4 Grouping
+------------
+
+Two valid movers share coils when their coil sets intersect. A mover that
+shares with no other is solved alone. Two movers that share only with each
+other form a sharing pair. Three or more movers joined through shared coils
+form a chain, which is an error: the frame's set is not staged, ``CHAIN`` is
+set in ``STATUS`` and the solver fault is raised.
+
+6.5 Least-loss currents
+-----------------------
+
+For a lone mover a with N = sum of g_k kF_a,k^2, the current of each of its
+coils is i_k = g_k kF_a,k F_a / N. For a pair a, b the normal matrix is
+
+N_aa = sum g kF_a^2,  N_ab = sum g kF_a kF_b,  N_bb = sum g kF_b^2,
+
+over the union of their coils (a constant of a coil that is not under a mover
+is 0). With det = N_aa N_bb - N_ab^2, the multipliers are
+lambda_a = (N_bb F_a - N_ab F_b) / det and lambda_b = (N_aa F_b - N_ab F_a) / det,
+and i_k = g_k (kF_a,k lambda_a + kF_b,k lambda_b). Here kF and g are taken as
+their Q14 values. The pair is singular when 256 det < N_aa N_bb, and a lone
+mover when N is zero. A singular group is an error like a chain.
+
+Each current is saturated to -16383..16383 and ``ISAT`` in ``STATUS`` is set
+when that happens. A coil without a mover gets 0. The solver's result must lie
+within 2 counts plus 1/64 of its magnitude of the exact value above for every
+coil. Reciprocals use a table seed and Newton-Raphson steps on the MAC lanes.
+
+6.6 Staging and reference copy
+------------------------------
+
+``u_work`` holds two staging halves, A at words 40 to 51 and B at words 52 to
+63. Word 40 + 12h + j holds coil 2j (reference in bits 15:0, feed-forward in
+31:16) and coil 2j+1 (reference in 47:32, feed-forward in 63:48). The solver
+writes each set into the half that does not hold the newest complete set, and
+marks it complete after its last write. It does not start writing a half while
+the copy reads it.
+
+The copy window opens when the loop burst's last write ends and closes at the
+next period's ``ADC_WAIT`` cycle. If a complete set is newer than the one last
+copied, the copy reads it in one run and writes the reference and feed-forward
+fields of all 24 coils into both loop-state banks with the bit mask. The run
+has the highest priority on the three SRAMs and cannot be interrupted, so every
+burst uses one frame's complete set. A complete set that is replaced by a newer
+one before it was copied is counted in ``OVERWRITES``. A burst that runs with
+no new set since the last burst is counted in ``REUSES``.
+
+7 ADC readers
+=============
+
+One sequencer in reader 0 drives ``adc_cnv`` and ``adc_sclk``. ``adc_sclk`` is
+the core clock divided by 4 (two cycles high, two low) and idles low.
+``adc_cnv`` is high in cycles 0 to 31 of the period. From ``ADC_WAIT``,
+``adc_sclk`` makes 129 rising edges. The ADC presents bit b (b = 0 to 127,
+channel 0 first, most significant bit first) within 17 ns of rising edge b,
+and the reader samples it at rising edge b+1. Reader r reads ``adc_sdo[r]``,
+and its channel j is coil 8r + j.
+
+Each raw word is corrected as i = sat16(((raw - offset) x gain) >>> 14) with
+the channel's calibration from ``u_calib``. If |i| is above the channel's
+overcurrent limit the overcurrent fault is set and ``OC_COIL`` records the
+coil.
+
+8 Current loop
+==============
+
+The burst starts 6 cycles after the last ADC word and issues coils 0 to 23,
+one a cycle. For coil k it reads the loop-state word of bank p (the period
+parity), computes the values below, and writes the integrator and the duty
+into the same word of the other bank with the bit mask. The duty goes to the
+coil's shadow register.
+
+=====================  ================================================================
+Step                   Computation
+=====================  ================================================================
+Error                  e = sat16(ref - i)
+Integrator             s = integ + ((KI x e) >>> 10), clamped to -INT_LIM..INT_LIM
+Anti-windup            s = integ when last duty = 1172 and e > 0, or = 3 and e < 0
+Gates off              s = 0 while the coil's bank has its gate enable off
+Voltage                v = sat16(((KP x e) >>> 10) + s + ff)
+Duty                   d = 587 + ((v x VBUS_SCALE) >>> 16), clamped to 3..1172
+=====================  ================================================================
+
+Coils 0 to 11 belong to the north bank and ``gate_en[0]``, and coils 12 to 23
+to the west bank and ``gate_en[1]``. With the gate enable off the integrator
+restarts from zero at the first burst after it is turned on again.
+
+9 PWM outputs
+=============
+
+Each channel has a shadow and an active duty register. After a burst the
+shadow values move to the active registers at the next peak or valley. The
+outputs are registered beside their pads, so a pin follows the carrier by a
+fixed delay of three cycles, the same for all 24 channels. A pin is low while
+its bank's gate enable is low. Each ``pwm``, ``gate_en`` and ``fault_n`` pin
+holds every level for at least two core cycles. The duty clamp gives this in
+normal operation, and each output register defers a change by one cycle when
+the pin changed in the cycle before.
+
+10 Memories
+===========
+
+10.1 Instances
+--------------
+
+The seven SRAMs are listed below.
+
+=============================  =================================  ======================================
+Instance                       Macro                              Contents
+=============================  =================================  ======================================
+``u_loop0``, ``u_loop1``       RM_IHPSG13_1P_64x64_c2_bm_bist     Loop state, word k is coil k
+``u_calib``                    RM_IHPSG13_1P_64x64_c2_bm_bist     Calibration, word k is channel k
+``u_work``                     RM_IHPSG13_1P_64x64_c2_bm_bist     Solver scratch 0 to 39, staging 40 to 63
+``u_table0`` to ``u_table2``   RM_IHPSG13_1P_512x32_c2_bm_bist    kF and kE against plate fraction
+=============================  =================================  ======================================
+
+The word layouts are given below.
+
+==========  ====================  =====================  =====================  ==================
+SRAM        Bits 15:0             Bits 31:16             Bits 47:32             Bits 63:48
+==========  ====================  =====================  =====================  ==================
+loop        reference             feed-forward           integrator             last duty
+calib       gain                  offset                 overcurrent limit      loss weight g
+table       kF                    kE                     (none)                 (none)
+==========  ====================  =====================  =====================  ==================
+
+10.2 Access
+-----------
+
+Each wrapper arbitrates four request ports by fixed priority: the loop burst
+and reference copy, then the ADC readers, then SPI, then the solver and coil
+assignment. A requester holds its request until it is granted and is never
+dropped. Read data is registered at the macro pins and returned two cycles
+after the grant, with a parity error flag for each field. A read with a parity
+error sets that SRAM's parity fault. ``A_DLY`` is tied to 1.
+
+The SRAMs hold random data after power-up. After reset, after a core soft
+reset and after BIST, ``init_clear`` writes zero fields with good parity into
+every word of ``u_loop0``, ``u_loop1`` and ``u_work``. The tables and the
+calibration are written by the host.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks
+-----------
+
+The clocks are listed below. All are mutually asynchronous except
+``adc_sclk``.
+
+============  ===========================  =========  ====================================
+Clock         Source                       Period     Domain
+============  ===========================  =========  ====================================
+``clk``       pad                          8.5106 ns  everything else (40 ns in shift)
+``link_clk``  pad, forwarded by the host   20 ns      lane sampling, FIFO write side
+``spi_sclk``  pad, only during a frame     50 ns      SPI shift registers and request
+``adc_sclk``  clk / 4                      34.043 ns  ADC ports
+============================================================================================
+
+Single bits cross through ``sync_2ff``, link words through the Gray-pointer
+FIFO, and SPI accesses through a toggle handshake with held data. Every
+crossing is bounded to 8.5 ns.
+
+11.2 Resets
+-----------
+
+The resets and their minimum lengths are given below.
+
+================  ================================  ============  ====================================
+Reset             Clears                            Minimum       Ports while held
+================  ================================  ============  ====================================
+``rst_n`` low     everything                        100 ns        outputs low, ``fault_n`` low
+Link soft reset   link FIFO and frame assembler     16 cycles     lanes ignored
+Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low
+================  ================================  ============  ====================================
+
+``rst_n`` asserts asynchronously and is released through ``reset_sync`` in the
+clk and link_clk domains. The SPI frame logic is cleared while ``spi_cs_n`` is
+high or ``rst_n`` is low. The SPI request toggle, its held address, data and
+command, ``SOFT_RESET`` and its pulse counter are reset by ``rst_n`` alone.
+A soft reset is a pulse of exactly 16 clk cycles that starts after the
+``SOFT_RESET`` write has been taken. A link soft reset discards words until the
+next rising ``link_frame``. A core soft reset keeps the register file, the
+sticky faults and the counters.
+
+11.3 Modes
+----------
+
+The modes are fixed by name below.
+
+=========  =========  ==========  =============  ====================================
+Mode       clk        test_mode   scan_en        Purpose
+=========  =========  ==========  =============  ====================================
+``func``   8.5106 ns  0           0              operation
+``bist``   8.5106 ns  0           0              at-speed March C-
+``shift``  40 ns      1           1              scan shift at 25 MHz
+=========  =========  ==========  =============  ====================================
+
+12 Test
+=======
+
+One scan chain runs from ``scan_in`` to ``scan_out`` through every register.
+In test mode ``clock_mux`` puts the link and SPI registers on clk and the
+internal resets follow ``rst_n``. ``scan_out`` is low while ``test_mode`` is
+low, and every ``pwm`` and ``gate_en`` pin is low while ``test_mode`` is high.
+Clock gates are sg13g2_slgcp_1 with SCE on ``scan_en``.
+
+Memory BIST is started over SPI and runs only while both gate enables are
+off. It holds both gate enables off while it runs, clears ``CFG_VALID`` and
+the drive enables, destroys the SRAM contents, and reports pass or fail for
+each SRAM. The init pass runs again when it ends.
