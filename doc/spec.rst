@@ -319,6 +319,15 @@ calib       gain                  offset                 overcurrent limit      
 table       kF                    kE                     (none)                 (none)
 ==========  ====================  =====================  =====================  ==================
 
+Parity guards the stored state against single-event upsets, which flip one
+bit of a word at a time (Valderas et al., "Extensive SEU Impact Analysis of a
+PIC Microprocessor for Selective Hardening", section I; Mohammadi et al.,
+"SCFIT: A FPGA-based Fault Injection Technique for SEU Fault Model", section
+I). One parity bit for each 15 data bits detects every single flip in a
+field. The loop-state words are read every period, so an upset there is
+found within one period, and a table or calibration upset is found at the
+next read of its word.
+
 10.2 Access
 -----------
 
@@ -376,7 +385,8 @@ command, ``SOFT_RESET`` and its pulse counter are reset by ``rst_n`` alone.
 A soft reset is a pulse of exactly 16 clk cycles that starts after the
 ``SOFT_RESET`` write has been taken. A link soft reset discards words until the
 next rising ``link_frame``. A core soft reset keeps the register file, the
-sticky faults and the counters.
+sticky faults and the link counters. It restarts the period counter and
+``PERIODS``, and it stops a BIST run and clears its result.
 
 11.3 Modes
 ----------

@@ -7,14 +7,20 @@ module nufenen_chip (
   input  wire        rst_n,
   input  wire        link_clk,
   input  wire        link_frame,
+  // Read bit by bit through inout pad pins, which lint does not count as a use
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [3:0]  link_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire        spi_sclk,
   input  wire        spi_cs_n,
   input  wire        spi_mosi,
   output wire        spi_miso,
   output wire        adc_sclk,
   output wire        adc_cnv,
+  // Read bit by bit through inout pad pins, which lint does not count as a use
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [2:0]  adc_sdo,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [23:0] pwm,
   output wire [1:0]  gate_en,
   output wire        fault_n,
@@ -69,6 +75,11 @@ module nufenen_chip (
     .scan_in    (scan_in_core),
     .scan_out   (scan_out_core)
   );
+
+  // The pad models declare their supplies and pads as inout. The supplies
+  // are joined by abutment in the ring, and an input pad only reads its pad.
+  /* verilator lint_off PINMISSING */
+  /* verilator lint_off ASSIGNIN */
 
   // -------------------------------------------------------------------------
   // North edge: pwm 0 to 11, gate_en 0
@@ -152,5 +163,8 @@ module nufenen_chip (
 
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_east ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_east ();
+
+  /* verilator lint_on ASSIGNIN */
+  /* verilator lint_on PINMISSING */
 
 endmodule
