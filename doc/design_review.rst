@@ -40,8 +40,8 @@ DR-6   high      ``spi_miso`` launched on the falling edge misses the 20 ns    `
                  budget by 0.5 to 1 ns                                         previous bit                                                      and bist, testbench SPI master
 DR-7   medium    A link soft reset mid-frame moves only the write pointer      The FIFO is reset as one unit and words are dropped up to the    ``link``: link soft reset at every word
                  and breaks the Gray sequence                                  next rising ``link_frame``                                        position, core soft reset mid-frame
-DR-8   medium    Per-mover feed-forward writes overwrite each other on a       ``coil_assign`` sums kE v over every mover above a coil and      ``workload``, ``errors``: pairs with
-                 shared coil                                                   writes it once                                                    different velocities against the model
+DR-8   medium    Per-mover feed-forward writes overwrite each other on a       The solver sums kE v over every mover above a coil and writes     ``workload``, ``errors``: pairs with
+                 shared coil                                                   it once                                                           different velocities against the model
 DR-9   medium    A host clock 100 ppm off drifts the frame across the burst,   ``FRAME_PHASE``, ``OVERWRITES`` and ``REUSES`` report it          ``drift``: link clock at +100 and -100 ppm
                  so frames are lost or sets reused unseen
 DR-10  medium    SRAM inputs need up to 0.9 ns of hold at the slow corner      SRAM clock pins advanced by about 0.6 ns against the registers    Clock-tree run: arrivals at each corner,

@@ -33,8 +33,8 @@ The units are listed below in data-flow order.
 Module                        Clock               Function
 ============================  ==================  ==========================================================
 ``link_rx``                   link_clk, clk       Lane sampling, 8-word asynchronous FIFO, CRC check, frame store
-``coil_assign``               clk                 Coils under each plate, table interpolation, feed-forward sum
-``force_solver``, ``mac_lane``  clk               Grouping, normal matrix, reciprocal, least-loss currents
+``coil_assign``               clk                 Coils under each plate, table interpolation, loss weights
+``force_solver``, ``mac_lane``  clk               Grouping, normal matrix, reciprocal, currents, feed-forward
 ``adc_reader`` x 3            clk                 Serial readout of 8 channels, gain and offset, overcurrent trip
 ``current_loop``              clk                 One coil per cycle: PI, anti-windup, feed-forward, bus scaling
 ``pwm_bank`` x 2              clk                 12 center-aligned channels each, shadow and active duty
@@ -113,9 +113,11 @@ registers is written. It is spent as 4 cycles of correction, 2 of transport,
 24 issue cycles, at most 24 pipeline stages and 3 cycles of broadcast, 57 in
 all, and must not exceed 64. It is reported in ``DUTY_LATENCY``.
 
-The solve latency is counted from the clk cycle in which the frame's CRC word
-leaves the link FIFO to the cycle in which the last staged reference is
-written into ``u_work``. It must not exceed 900 cycles with 2 or 3 MAC lanes
+The solve latency is counted from the clk cycle after the one in which the
+frame's CRC word leaves the link FIFO (the frame store is valid from then on)
+to the cycle in which the last staged reference is written into ``u_work``.
+A frame that arrives during a solve waits, and its latency counts from its
+own arrival. It must not exceed 900 cycles with 2 or 3 MAC lanes
 and 1,400 with one. It is reported in ``SOLVE_CYCLES``.
 
 The ADC wait can be set from 32 to 1,700. Above 1,183 the burst ends after
@@ -213,8 +215,10 @@ over the union of their coils (a constant of a coil that is not under a mover
 is 0). With det = N_aa N_bb - N_ab^2, the multipliers are
 lambda_a = (N_bb F_a - N_ab F_b) / det and lambda_b = (N_aa F_b - N_ab F_a) / det,
 and i_k = g_k (kF_a,k lambda_a + kF_b,k lambda_b). Here kF and g are taken as
-their Q14 values. The pair is singular when 256 det < N_aa N_bb, and a lone
-mover when N is zero. A singular group is an error like a chain.
+their Q14 values. The pair is singular when 256 det < N_aa N_bb or det is
+not positive, and a lone mover when N is zero. The test is made on
+normalized values, so a pair within a relative 2^-10 of the bound may be
+classed either way. A singular group is an error like a chain.
 
 Each current is saturated to -16383..16383 and ``ISAT`` in ``STATUS`` is set
 when that happens. A coil without a mover gets 0. The solver's result must lie
