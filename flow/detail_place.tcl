@@ -1,0 +1,93 @@
+# ============================================================================
+# detail_place.tcl  Pad buffers, design repair and legal placement
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+load_stage 3_gpl
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Buffers beside the pads
+# ----------------------------------------------------------------------------
+
+# Every signal pad gets one buffer on its core side, put at the core edge in
+# front of the pad. Clock inputs are left to the clock tree.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set inset   5.0
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set buffered 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPadIn* $master]} {
+    set core_pin p2c
+  } elseif {[string match sg13g2_IOPadOut* $master]} {
+    set core_pin c2p
+  } else {
+    continue
+  }
+  set port_net [[$inst findITerm pad] getNet]
+  if {$port_net ne "NULL" && [$port_net getName] in $clock_ports} {
+    continue
+  }
+  set net [[$inst findITerm $core_pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}]
+  set y [expr {min(max($y, $core_y0 + $inset), $core_y1 - $inset)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -location [list $x $y] -buffer_name pad_buffer -net_name pad_net
+  incr buffered
+}
+puts "pad buffers: $buffered"
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# Legalized once before repair, because cells that the placer left in a
+# full region can move far and their nets need repair after that.
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+
+# Setup repair on estimated wires, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+save_stage 3_dpl
+write_verilog $results_dir/placed.v
+
+# ----------------------------------------------------------------------------
+# Placed timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $results_dir/3_dpl_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_file
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $report_file
+report_wns -digits 3
+report_tns -digits 3
+report_wns -digits 3 >> $report_file
+report_tns -digits 3 >> $report_file
+report_design_area

@@ -1,0 +1,171 @@
+# ============================================================================
+# settings.tcl  Layout settings of nufenen_chip by flow stage
+# ============================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set repo_dir  [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set design       nufenen_chip
+set results_dir  [setting_from_env RESULTS_DIR $repo_dir/build/$design]
+set netlist      [setting_from_env NETLIST $results_dir/synth.v]
+set sdc_file     [setting_from_env SDC_FILE $repo_dir/constraints/$design.sdc]
+
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $platform_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
+
+# Setup is judged at the slow corner only before routing
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core box on the site grid (0.48 um) and the row grid (3.78 um)
+set site_width   0.48
+set row_height   3.78
+set core_width   1640.16
+set core_height  1281.42
+
+# Die edge to core box: seal ring, bond pad, pad cell, core margin
+set seal_ring_room  70.0
+set bond_pad_room   70.0
+set pad_depth       180.0
+set core_margin_x   30.40
+set core_margin_y   171.40
+set core_x0 [expr {$seal_ring_room + $bond_pad_room + $pad_depth + $core_margin_x}]
+set core_y0 [expr {$seal_ring_room + $bond_pad_room + $pad_depth + $core_margin_y}]
+set die_width  [expr {2 * $core_x0 + $core_width}]
+set die_height [expr {2 * $core_y0 + $core_height}]
+
+# Southeast keep-out, relative to the core box
+set keepout_x0 1230.24
+set keepout_y1 321.30
+
+# Band between the rows and the keep-out that holds the core ring
+set ring_band_x 24.00
+set ring_band_y 22.68
+
+# Macro placement: part of the instance name, orientation, core-relative
+# origin. The force and back-EMF tables u_table0 to u_table2 are the
+# generate copies g_table[0] to g_table[2].
+set macro_halo 3.78
+set macro_places {
+  u_work.       MX  40.32    211.68
+  u_calib.      R0  40.32    366.04
+  u_loop1.      MX  40.32    737.10
+  u_loop0.      R0  40.32    891.46
+  g_table[2].   MX  1219.20  347.76
+  g_table[1].   R0  1219.20  639.10
+  g_table[0].   MX  1219.20  834.22
+}
+
+# Channels between facing pin edges: core-relative box, density cap
+set channel_caps {
+  west_lower   0.00     276.04   824.80   366.04   45
+  west_upper   0.00     801.46   824.80   891.46   45
+  table_lower  1160.00  539.10   1640.16  639.10   45
+  table_upper  1160.00  1025.56  1640.16  1100.00  55
+}
+
+# Utilization over the L: cells without fill and decap, plus the SRAMs
+set utilization_target    53.0
+set utilization_tolerance 5.0
+
+set signal_layers Metal1-Metal5
+set clock_layers  Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+set io_filler_cells {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Sites per edge in ring order (north and south west to east, west and east
+# south to north). A dash is a site that holds I/O filler.
+set pad_sites(north) {
+  g_pad_pwm_north[0].u_pad g_pad_pwm_north[1].u_pad g_pad_pwm_north[2].u_pad
+  g_pad_pwm_north[3].u_pad g_pad_pwm_north[4].u_pad g_pad_pwm_north[5].u_pad
+  u_pad_iovdd_north u_pad_vdd_north u_pad_vss_north u_pad_iovss_north
+  g_pad_pwm_north[6].u_pad g_pad_pwm_north[7].u_pad g_pad_pwm_north[8].u_pad
+  g_pad_pwm_north[9].u_pad g_pad_pwm_north[10].u_pad g_pad_pwm_north[11].u_pad
+  u_pad_gate_en_0
+}
+set pad_sites(west) {
+  g_pad_pwm_west[12].u_pad g_pad_pwm_west[13].u_pad g_pad_pwm_west[14].u_pad
+  g_pad_pwm_west[15].u_pad g_pad_pwm_west[16].u_pad g_pad_pwm_west[17].u_pad
+  u_pad_iovdd_west u_pad_vdd_west u_pad_vss_west u_pad_iovss_west
+  g_pad_pwm_west[18].u_pad g_pad_pwm_west[19].u_pad g_pad_pwm_west[20].u_pad
+  g_pad_pwm_west[21].u_pad g_pad_pwm_west[22].u_pad g_pad_pwm_west[23].u_pad
+  u_pad_gate_en_1
+}
+set pad_sites(south) {
+  u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+  u_pad_vdd_south u_pad_vss_south u_pad_clk u_pad_link_clk u_pad_link_frame
+  g_pad_link_data[0].u_pad g_pad_link_data[1].u_pad g_pad_link_data[2].u_pad
+  g_pad_link_data[3].u_pad
+  - - - - -
+}
+set pad_sites(east) {
+  - - - - - -
+  u_pad_rst_n u_pad_test_mode u_pad_scan_en u_pad_scan_in u_pad_scan_out
+  u_pad_vdd_east u_pad_vss_east u_pad_fault_n
+  g_pad_adc_sdo[0].u_pad g_pad_adc_sdo[1].u_pad g_pad_adc_sdo[2].u_pad
+  u_pad_adc_cnv u_pad_adc_sclk
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ring_width        8.0
+set ring_spacing      2.0
+set ring_core_offset  4.0
+set rail_width        0.44
+set top_strap_width   2.2
+set top_strap_pitch   75.6
+set top_strap_offset  13.6
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_timing_driven 1
+set place_seed          1
+set scan_band           60.0
+set port_buffer         sg13g2_buf_4
+set max_wire_length     800
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set route_adjustment 0.05
