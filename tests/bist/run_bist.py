@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# run_bist.py  Memory BIST on the netlists, with injected faults
+# ===========================================================================
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+TIMEOUT = 600
+
+SRAM_CORE = "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+CELL_MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_io/verilog/sg13g2_io.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+]
+
+NETLISTS = {
+    "synth":  "build/nufenen_chip/synth.v",
+    "placed": "build/nufenen_chip/placed.v",
+}
+
+# Injected faults: SRAM, word, bit, stuck value. One 512-word table above the
+# range of the 64-word group, and one 64-word SRAM.
+FAULTS = [
+    ("g_table[1]", 300, 17, 1),
+    ("u_calib",      9, 40, 0),
+]
+
+
+def fail(message):
+    print(f"BIST FAIL {message}")
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------------------
+# Simulator command
+# ---------------------------------------------------------------------------
+
+# SIM and SIM_NETLIST_FLAGS come from the environment, else from the make
+# include that holds the tool command lines.
+def make_variable(name):
+    result = subprocess.run(
+        ["make", "-s", "--no-print-directory", "-f", "tools/tools.mk",
+         "--eval", f'print-variable: ; @echo "$({name})"', "print-variable"],
+        cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"cannot read {name} from tools/tools.mk: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def simulator(netlist):
+    command = os.environ.get("SIM") or make_variable("SIM_CMD")
+    if not command:
+        fail("no simulator command (SIM or SIM_CMD)")
+    flags = ""
+    if netlist:
+        flags = os.environ.get("SIM_NETLIST_FLAGS")
+        if flags is None:
+            flags = make_variable("SIM_NETLIST_FLAGS")
+    return shlex.split(command) + shlex.split(flags)
+
+
+# ---------------------------------------------------------------------------
+# SRAM model with a stuck cell
+# ---------------------------------------------------------------------------
+
+# A run-time copy of the kit's behavioural SRAM core in which one cell can be
+# stuck. The instance whose path holds +stuck_sram takes +stuck_addr,
+# +stuck_bit and +stuck_value, and every write of that word keeps the bit.
+STUCK_DECLARATIONS = """
+// Stuck cell, selected by plusargs
+reg     stuck_on;
+integer stuck_addr;
+integer stuck_bit;
+reg     stuck_value;
+
+initial begin : stuck_select
+  string target;
+  string path;
+  path     = $sformatf("%m");
+  stuck_on = 1'b0;
+  if ($value$plusargs("stuck_sram=%s", target))
+    for (int i = 0; i + target.len() <= path.len(); i++)
+      if (path.substr(i, i + target.len() - 1) == target)
+        stuck_on = 1'b1;
+  if (!$value$plusargs("stuck_addr=%d", stuck_addr))
+    stuck_addr = 0;
+  if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+    stuck_bit = 0;
+  if (!$value$plusargs("stuck_value=%b", stuck_value))
+    stuck_value = 1'b1;
+  if (stuck_on)
+    $display("sram: stuck cell in %s, word %0d bit %0d at %b", path, stuck_addr,
+             stuck_bit, stuck_value);
+  if (stuck_on && (stuck_addr >= 2**P_ADDR_WIDTH || stuck_bit >= P_DATA_WIDTH))
+    $fatal(1, "sram: stuck cell outside %0d words of %0d bits", 2**P_ADDR_WIDTH, P_DATA_WIDTH);
+end
+
+function [P_DATA_WIDTH-1:0] stuck_cell(input [P_ADDR_WIDTH-1:0] address,
+                                       input [P_DATA_WIDTH-1:0] data);
+  begin
+    stuck_cell = data;
+    if (stuck_on && address == stuck_addr)
+      stuck_cell[stuck_bit] = stuck_value;
+  end
+endfunction
+
+"""
+
+WRITTEN_WORD = "(memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX)"
+PORT_LOGIC = "always @(posedge CLK_MUX)"
+
+
+def faulty_core(pdk, out):
+    text = (pdk / SRAM_CORE).read_text()
+    if text.count(WRITTEN_WORD) != 2 or text.count(PORT_LOGIC) != 1:
+        fail(f"the kit's SRAM core is not the expected model ({SRAM_CORE})")
+    text = text.replace(WRITTEN_WORD, f"stuck_cell(ADDR_MUX, {WRITTEN_WORD})")
+    text = text.replace(PORT_LOGIC, STUCK_DECLARATIONS + PORT_LOGIC)
+    copy = out / "sram_core_stuck.sv"
+    copy.write_text(text)
+    return copy
+
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+def run(design, out, pdk, core, fault):
+    if design == "rtl":
+        config = json.loads((ROOT / "design.json").read_text())
+        sources = [str(ROOT / name) for name in config["files"]]
+    else:
+        netlist = ROOT / NETLISTS[design]
+        if not netlist.is_file():
+            return False, f"netlist {NETLISTS[design]} missing"
+        sources = [str(HERE.parent / "scan" / "bondpad_70x70.sv"), str(netlist.resolve())]
+
+    label = design
+    plusargs = []
+    if fault:
+        sram, address, bit, value = fault
+        label = f"{design}-stuck-{re.sub(r'[^a-z0-9]+', '', sram)}"
+        plusargs = [f"+stuck_sram={sram}", f"+stuck_addr={address}",
+                    f"+stuck_bit={bit}", f"+stuck_value={value}"]
+    files = out / f"{label}.f"
+    # The fault-free run takes the kit's own SRAM core
+    core = core if fault else pdk / SRAM_CORE
+    files.write_text("\n".join(["-DFUNCTIONAL", str(core)]
+                               + [str(pdk / model) for model in CELL_MODELS]
+                               + sources + [str(HERE / "bist_tb.sv")]) + "\n")
+    command = (simulator(design != "rtl") + ["-f", str(files), "--top", "bist_tb",
+                                             f"+label={label}"] + plusargs)
+    log = out / f"{label}.log"
+
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, cwd=out, capture_output=True, text=True,
+                                timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return False, f"{label}: simulation ran over {TIMEOUT} s"
+    elapsed = time.monotonic() - start
+    log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
+
+    for line in result.stdout.splitlines():
+        if line.lower().startswith(("bist", "sram")):
+            print(line)
+    print(f"bist: {label} {elapsed:.1f} s, log {os.path.relpath(log, ROOT)}")
+
+    verdict = re.findall(r"^BIST (PASS|FAIL)", result.stdout, re.MULTILINE)
+    if not verdict:
+        print(result.stderr[-2000:])
+        return False, f"{label}: no verdict from the simulation (exit {result.returncode})"
+    stuck = len(re.findall(r"^sram: stuck cell", result.stdout, re.MULTILINE))
+    if stuck != (1 if fault else 0):
+        return False, f"{label}: {stuck} SRAMs took the stuck cell"
+    return verdict[-1] == "PASS" and result.returncode == 0, label
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Memory BIST simulation")
+    parser.add_argument("designs", nargs="*", metavar="DESIGN",
+                        help="rtl, synth or placed (default synth)")
+    parser.add_argument("--out", default="build/netsim/bist")
+    parser.add_argument("--no-faults", action="store_true",
+                        help="run only the fault-free case")
+    args = parser.parse_args()
+
+    designs = args.designs or ["synth"]
+    unknown = [design for design in designs if design != "rtl" and design not in NETLISTS]
+    if unknown:
+        fail(f"unknown design {', '.join(unknown)}")
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    missing = [model for model in CELL_MODELS + [SRAM_CORE] if not (pdk / model).is_file()]
+    if missing:
+        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    core = faulty_core(pdk, out)
+
+    faults = [None] + ([] if args.no_faults else FAULTS)
+    results = [run(design, out, pdk, core, fault) for design in designs for fault in faults]
+    for passed, name in results:
+        if not passed:
+            print(f"bist: failed: {name}")
+    passes = sum(passed for passed, _ in results)
+    print(f"bist: {passes} passed, {len(results) - passes} failed")
+    return 0 if passes == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# run_reset_xcheck.py  Four-state reset check of RTL and netlists
+# ===========================================================================
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+TIMEOUT = 600
+
+CELL_MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_io/verilog/sg13g2_io.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+]
+
+NETLISTS = {
+    "synth":  "build/nufenen_chip/synth.v",
+    "placed": "build/nufenen_chip/placed.v",
+}
+
+
+def fail(message):
+    print(f"XCHECK FAIL {message}")
+    sys.exit(1)
+
+
+# ---------------------------------------------------------------------------
+# Simulator command
+# ---------------------------------------------------------------------------
+
+# SIM and SIM_NETLIST_FLAGS come from the environment, else from the make
+# include that holds the tool command lines.
+def make_variable(name):
+    result = subprocess.run(
+        ["make", "-s", "--no-print-directory", "-f", "tools/tools.mk",
+         "--eval", f'print-variable: ; @echo "$({name})"', "print-variable"],
+        cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"cannot read {name} from tools/tools.mk: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def simulator(netlist):
+    command = os.environ.get("SIM") or make_variable("SIM_CMD")
+    if not command:
+        fail("no simulator command (SIM or SIM_CMD)")
+    flags = ""
+    if netlist:
+        flags = os.environ.get("SIM_NETLIST_FLAGS")
+        if flags is None:
+            flags = make_variable("SIM_NETLIST_FLAGS")
+    return shlex.split(command) + shlex.split(flags)
+
+
+# ---------------------------------------------------------------------------
+# Mutant
+# ---------------------------------------------------------------------------
+
+# The register that drives the pad of the given pin gets its reset pin tied
+# off, so it keeps its unknown start value.
+def tie_reset(text, pin):
+    pad = re.search(rf"u_pad_{pin}\s*\((?:[^;]*?)\.c2p\(([^()]*)\)", text)
+    if pad is None:
+        fail(f"no pad for {pin} in the netlist")
+    net = re.escape(pad.group(1).strip())
+    driver = re.search(rf"\.Q\(\s*{net}\s*\)", text)
+    if driver is None:
+        fail(f"no register drives the pad of {pin} directly")
+    cell_start = text.rfind(";", 0, driver.start())
+    cell_end = text.find(";", driver.end())
+    cell = text[cell_start:cell_end]
+    tied, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", cell)
+    if count != 1:
+        fail(f"the register of {pin} has no single reset pin")
+    print(f"xcheck: mutant with the reset pin of the {pin} register tied high")
+    return text[:cell_start] + tied + text[cell_end:]
+
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+
+def run(design, out, pdk, mutant_pin):
+    sources = []
+    if design == "rtl":
+        config = json.loads((ROOT / "design.json").read_text())
+        sources = [str(ROOT / name) for name in config["files"]]
+    else:
+        netlist = ROOT / NETLISTS[design]
+        if not netlist.is_file():
+            return False, f"netlist {NETLISTS[design]} missing"
+        if mutant_pin:
+            copy = out / f"mutant_{design}.v"
+            copy.write_text(tie_reset(netlist.read_text(), mutant_pin))
+            netlist = copy
+        sources = [str(HERE.parent / "scan" / "bondpad_70x70.sv"), str(netlist.resolve())]
+
+    label = f"{design}-mutant" if mutant_pin else design
+    files = out / f"{label}.f"
+    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
+                               + sources + [str(HERE / "reset_xcheck_tb.sv")]) + "\n")
+    command = simulator(design != "rtl") + ["-f", str(files), "--top", "reset_xcheck_tb",
+                                            f"+label={label}"]
+    log = out / f"{label}.log"
+
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, cwd=out, capture_output=True, text=True,
+                                timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return False, f"{label}: simulation ran over {TIMEOUT} s"
+    elapsed = time.monotonic() - start
+    log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
+
+    for line in result.stdout.splitlines():
+        if line.lower().startswith("xcheck"):
+            print(line)
+    print(f"xcheck: {label} {elapsed:.1f} s, log {os.path.relpath(log, ROOT)}")
+
+    verdict = re.findall(r"^XCHECK (PASS|FAIL)", result.stdout, re.MULTILINE)
+    if not verdict:
+        print(result.stderr[-2000:])
+        return False, f"{label}: no verdict from the simulation (exit {result.returncode})"
+    passed = verdict[-1] == "PASS" and result.returncode == 0
+    if mutant_pin:
+        if passed:
+            return False, f"{label}: the check passes on the mutant"
+        return True, f"{label}: mutant caught"
+    return passed, label
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state reset check")
+    parser.add_argument("designs", nargs="*", metavar="DESIGN",
+                        help="rtl, synth or placed (default rtl synth)")
+    parser.add_argument("--out", default="build/netsim/xcheck")
+    parser.add_argument("--mutant", metavar="PIN", nargs="?", const="spi_miso",
+                        help="tie off the reset of the register of PIN (default spi_miso) "
+                             "in a netlist copy; passes when the check fails")
+    args = parser.parse_args()
+
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    missing = [model for model in CELL_MODELS if not (pdk / model).is_file()]
+    if missing:
+        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+    designs = args.designs or ["rtl", "synth"]
+    unknown = [design for design in designs if design != "rtl" and design not in NETLISTS]
+    if unknown:
+        fail(f"unknown design {', '.join(unknown)}")
+    if args.mutant:
+        designs = [design for design in designs if design != "rtl"] or ["synth"]
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+
+    results = [run(design, out, pdk, args.mutant) for design in designs]
+    for passed, name in results:
+        if not passed:
+            print(f"xcheck: failed: {name}")
+    passes = sum(passed for passed, _ in results)
+    print(f"xcheck: {passes} passed, {len(results) - passes} failed")
+    return 0 if passes == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
