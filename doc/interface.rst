@@ -44,8 +44,8 @@ Pin                  Dir    Clock      Function
 The port is an SPI mode 0 slave. The host drives ``spi_mosi`` on the falling
 edge and the chip samples it on the rising edge of ``spi_sclk``. The chip
 launches each ``spi_miso`` bit on the rising edge that samples the previous
-bit, so the bit is valid from at most 20 ns after that edge until the next
-rising edge, where the host samples it. ``spi_miso`` is low outside read data.
+bit. The bit is valid at the pin at most 30 ns after that edge and holds until
+the next rising edge, which leaves the host 20 ns of setup at 20 MHz. ``spi_miso`` is low outside read data.
 
 A frame starts with ``spi_cs_n`` falling and a command byte, most significant
 bit first. Bit 7 is 1 for a write and bits 6:0 are the register address.
@@ -76,7 +76,7 @@ Addr     Name              Access  Fields
 0x03     ``FAULT``         RW1C    see 2.4
 0x04     ``SOFT_RESET``    W       0 link, 1 core; reads 0
 0x05     ``BIST``          RW      0 start (W, reads busy), 1 done, 2 refused, 9:3 fail per SRAM
-0x06     ``ADC_WAIT``      RW      10:0, default 480, 32 to 1700
+0x06     ``ADC_WAIT``      RW      10:0, default 480, 40 to 1700, clamped on write
 0x07     ``KP``            RW      14:0 proportional gain, Q10
 0x08     ``KI``            RW      14:0 integral gain, Q10
 0x09     ``INT_LIM``       RW      14:0 integrator limit, default 16383

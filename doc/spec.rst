@@ -120,7 +120,8 @@ A frame that arrives during a solve waits, and its latency counts from its
 own arrival. It must not exceed 900 cycles with 2 or 3 MAC lanes
 and 1,400 with one. It is reported in ``SOLVE_CYCLES``.
 
-The ADC wait can be set from 32 to 1,700. Above 1,183 the burst ends after
+The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
+least 8 cycles before the first ``adc_sclk`` rise. Above 1,183 the burst ends after
 the peak, and the transfer moves to the valley.
 
 5 Link frames

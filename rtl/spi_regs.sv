@@ -232,12 +232,13 @@ module spi_regs (
 
   assign wdata = req_data_q;
 
-  // ADC_WAIT is clamped to its legal range on write
+  // ADC_WAIT is clamped to its legal range on write. Below 40 the first
+  // adc_sclk rise would meet the fall of adc_cnv.
   always_comb begin
     if (wdata > 16'd1700)
       adc_wait_in = 11'd1700;
-    else if (wdata < 16'd32)
-      adc_wait_in = 11'd32;
+    else if (wdata < 16'd40)
+      adc_wait_in = 11'd40;
     else
       adc_wait_in = wdata[10:0];
   end
@@ -429,9 +430,17 @@ module spi_regs (
   logic [63:0] read_word;
   logic [3:0]  read_err;
 
-  assign granted   = mem_gnt[op_sel_q];
+  // Select code 7 names no SRAM and is never posted; the padding keeps the
+  // index inside the vectors
+  logic [7:0]    gnt_by_sel;
+  logic [511:0]  rdata_by_sel;
+
+  assign gnt_by_sel   = {1'b0, mem_gnt};
+  assign rdata_by_sel = {64'd0, mem_rdata};
+
+  assign granted   = gnt_by_sel[op_sel_q];
   assign op_table  = (op_sel_q >= 3'd4);
-  assign read_word = mem_rdata[64*op_sel_q +: 64];
+  assign read_word = rdata_by_sel[64*op_sel_q +: 64];
 
   // Read data is taken two cycles after the grant by count, not by the
   // wrapper's valid, which a core soft reset may clear in flight

@@ -42,13 +42,48 @@ module sram_64x64 #(
   localparam int DW     = 16 * FIELDS;
 
   // -------------------------------------------------------------------------
+  // BIST port register
+  // -------------------------------------------------------------------------
+
+  // The BIST controller is shared by all seven SRAMs and its data background
+  // fans out to every data pin, so each wrapper retimes the port next to its
+  // macro. The compare pipeline below follows the retimed copy.
+  logic       bist_en_q;
+  logic       bist_men_q;
+  logic       bist_wen_q;
+  logic       bist_ren_q;
+  logic [AW-1:0] bist_addr_q;
+  logic       bist_bg_q;
+  logic       bist_cmp_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q   <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+      bist_addr_q <= '0;
+      bist_bg_q   <= 1'b0;
+      bist_cmp_q  <= 1'b0;
+    end else begin
+      bist_en_q   <= bist_en;
+      bist_men_q  <= bist_men;
+      bist_wen_q  <= bist_wen;
+      bist_ren_q  <= bist_ren;
+      bist_addr_q <= bist_addr[AW-1:0];
+      bist_bg_q   <= bist_bg;
+      bist_cmp_q  <= bist_cmp;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Fixed-priority arbitration
   // -------------------------------------------------------------------------
 
   // No functional grant while the BIST owns the macro, so requesters hold
   always_comb begin
     logic taken;
-    taken = bist_en;
+    taken = bist_en | bist_en_q;
     for (int p = 0; p < NPORTS; p++) begin
       gnt[p] = req[p] & ~taken;
       taken  = taken | req[p];
@@ -118,12 +153,12 @@ module sram_64x64 #(
     .A_DOUT      (mem_dout),
     .A_BM        (mem_bm),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr[AW-1:0]),
-    .A_BIST_DIN  ({DW{bist_bg}}),
+    .A_BIST_EN   (bist_en_q),
+    .A_BIST_MEN  (bist_men_q),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
+    .A_BIST_DIN  ({DW{bist_bg_q}}),
     .A_BIST_BM   ({DW{1'b1}})
   );
 
@@ -175,8 +210,8 @@ module sram_64x64 #(
       bg_q      <= '0;
       bist_fail <= 1'b0;
     end else begin
-      cmp_q <= {cmp_q[0], bist_en & bist_cmp};
-      bg_q  <= {bg_q[0], bist_bg};
+      cmp_q <= {cmp_q[0], bist_en_q & bist_cmp_q};
+      bg_q  <= {bg_q[0], bist_bg_q};
       if (bist_clr)
         bist_fail <= 1'b0;
       else if (cmp_q[1] && rdata_q != {DW{bg_q[1]}})
