@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# prove.sh  eqcheck run of a gate netlist against the RTL
+# ===========================================================================
+#
+# Run by tools.mk:
+#   tools/eqcheck/prove.sh WORK_DIR NETLIST HINTS_DIR scan|plain RTL_FILE..
+
+set -euo pipefail
+
+if [ $# -lt 5 ]; then
+  echo "usage: $0 WORK_DIR NETLIST HINTS_DIR scan|plain RTL_FILE.." >&2
+  exit 5
+fi
+work=$(realpath -m "$1")
+netlist=$2
+hints=$3
+kind=$4
+shift 4
+
+# LIBERTY_SLOW comes from tools.mk
+read -r -a libs <<< "$LIBERTY_SLOW"
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so the run sits in the resolved folder with the inputs below it.
+rm -rf "$work"
+mkdir -p "$work/in"
+cp -r "$hints" "$work/in/hints"
+
+# Reference and netlist
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+remove_args=()
+if [ "$kind" = scan ]; then
+  remove_args=(--remove-port scan_out)
+fi
+"${GATESYN:-gatesyn}" ref --top nufenen_chip "${lib_args[@]}" --all-boxes "${remove_args[@]}" \
+  --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@"
+
+# The stitched chain ends at scan_out, which the RTL ties to scan_in, so that
+# port leaves both designs and scan_en is held low.
+if [ "$kind" = scan ]; then
+  python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head = re.search(r"module\s+nufenen_chip\s*\((.*?)\);", text, re.S)
+ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
+text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+text, count = re.subn(r"\boutput\s+scan_out\s*;", "wire scan_out;", text)
+if count != 1:
+    sys.exit("scan_out is no output of nufenen_chip in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+PY
+else
+  cp "$netlist" "$work/in/netlist.v"
+fi
+
+# Where the reference holds x (an index past the end of an array, say), an x
+# may take any value in the netlist. The findings that allow it are printed.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.findings"; then
+  golden_x=dont_care
+fi
+
+# Job
+liberty=$(printf "'%s', " "${libs[@]}")
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+  "$(dirname "$0")/job.yaml.in" > "$work/job.yaml"
+if [ "$kind" = scan ]; then
+  echo "constants: {scan_en: 0}" >> "$work/job.yaml"
+fi
+
+cd "$work"
+"${EQCHECK:-eqcheck}" --config job.yaml
