@@ -44,91 +44,288 @@ module force_solver #(
 );
 
   localparam int LANES = MAC_LANES;
+  localparam int LW    = (LANES > 1) ? $clog2(LANES) : 1;
 
-  localparam logic [1:0] BASE_ZERO = 2'd0;
-  localparam logic [1:0] BASE_ACC  = 2'd1;
-  localparam logic [1:0] BASE_TWO  = 2'd2;
-
-  localparam logic [3:0] KIND_PROD   = 4'd0;
-  localparam logic [3:0] KIND_WIDE   = 4'd1;
-  localparam logic [3:0] KIND_ERROR  = 4'd2;
-  localparam logic [3:0] KIND_RECIP  = 4'd3;
-  localparam logic [3:0] KIND_LAMBDA = 4'd4;
-  localparam logic [3:0] KIND_FF     = 4'd5;
-  localparam logic [3:0] KIND_REF    = 4'd6;
-
-  // -------------------------------------------------------------------------
-  // Arithmetic helpers
-  // -------------------------------------------------------------------------
-
-  function automatic logic [55:0] magnitude(input logic [55:0] value);
-    return value ^ {56{value[55]}};
-  endfunction
-
-  // Leading one in two levels (byte, then bit) to keep the priority chain short
-  function automatic logic [5:0] leading_one(input logic [55:0] value);
-    logic [2:0] top_byte;
-    logic [2:0] top_bit;
-    logic [7:0] byte_value;
-    top_byte = 3'd0;
-    for (int k = 0; k < 7; k++) begin
-      if (|value[k*8 +: 8])
-        top_byte = 3'(k);
-    end
-    byte_value = value[top_byte*8 +: 8];
-    top_bit = 3'd0;
-    for (int k = 0; k < 8; k++) begin
-      if (byte_value[k])
-        top_bit = 3'(k);
-    end
-    return {top_byte, top_bit};
-  endfunction
-
-  // value x 2^(30 - position), so that the largest value of a group lands
-  // with its leading one on bit 30
-  function automatic logic [31:0] normalized(input logic [55:0] value, input logic [5:0] position);
-    return 32'($signed({value, 30'd0}) >>> position);
-  endfunction
-
-  // Current from a coil sum, shift right with rounding, saturated to
-  // +-16383; bit 15 flags the saturation
-  function automatic logic [15:0] current_of(input logic [55:0] sum, input logic [7:0] shift);
-    logic signed [8:0]  amount;
-    logic signed [70:0] scaled;
-    amount = $signed({shift[7], shift}) + 9'sd14;
-    if (amount < 0)
-      return (sum == 56'd0) ? 16'd0 : (sum[55] ? {1'b1, 15'h4001} : {1'b1, 15'h3fff});
-    if (amount > 9'sd70)
-      amount = 9'sd70;
-    scaled = $signed({sum, 15'd0}) >>> amount[6:0];
-    if (scaled >= 71'sd32767)
-      return {1'b1, 15'h3fff};
-    if (scaled <= -71'sd32768)
-      return {1'b1, 15'h4001};
-    return {1'b0, 15'(($signed(scaled[16:0]) + 17'sd1) >>> 1)};
-  endfunction
-
-  function automatic logic [14:0] feed_forward_of(input logic signed [41:0] scaled);
-    if (scaled > 42'sd16383)
-      return 15'h3fff;
-    if (scaled < -42'sd16383)
-      return 15'h4001;
-    return scaled[14:0];
-  endfunction
-
-  // -------------------------------------------------------------------------
-  // Clock gate
-  // -------------------------------------------------------------------------
+  // =========================================================================
+  // Micro-operations
+  // =========================================================================
 
   typedef enum logic [3:0] {
+    K_LOAD,
+    K_STORE,
+    K_ASSIGN_LOOP,
+    K_ROUND,
+    K_READ,
+    K_ISSUE,
+    K_DRAIN,
+    K_NORM,
+    K_SKIP,
+    K_SINGULAR,
+    K_SEED,
+    K_LOOP_COIL,
+    K_LOOP_NEWTON,
+    K_WRITE,
+    K_FILL
+  } kind_t;
+
+  // Register parts as lane operands
+  localparam logic [1:0] HI  = 2'd0;
+  localparam logic [1:0] LO  = 2'd1;
+  localparam logic [1:0] LOS = 2'd2;
+  localparam logic [1:0] VAL = 2'd3;
+
+  // Accumulate bases; FIRST is zero on the first coil of a loop
+  localparam logic [1:0] ZERO  = 2'd0;
+  localparam logic [1:0] ACC   = 2'd1;
+  localparam logic [1:0] SHR   = 2'd2;
+  localparam logic [1:0] FIRST = 2'd3;
+
+  // Normalizer sources
+  localparam logic [2:0] SRC_ACC0  = 3'd0;
+  localparam logic [2:0] SRC_ACC1  = 3'd1;
+  localparam logic [2:0] SRC_REG0  = 3'd2;
+  localparam logic [2:0] SRC_REG1  = 3'd3;
+  localparam logic [2:0] SRC_FORCE_A = 3'd4;
+  localparam logic [2:0] SRC_FORCE_B = 3'd5;
+
+  // Normalizer modes
+  localparam logic [1:0] M_NORM  = 2'd0;
+  localparam logic [1:0] M_EVEN  = 2'd1;
+  localparam logic [1:0] M_FIXED = 2'd2;
+
+  // Exponent formulas; bit 0 picks mover b where a formula has two forms
+  localparam logic [3:0] X_NONE     = 4'd0;
+  localparam logic [3:0] X_CROSS    = 4'd1;
+  localparam logic [3:0] X_FORCE_A  = 4'd2;
+  localparam logic [3:0] X_FORCE_B  = 4'd3;
+  localparam logic [3:0] X_ERROR    = 4'd4;
+  localparam logic [3:0] X_RECIP    = 4'd5;
+  localparam logic [3:0] X_LAMBDA_A = 4'd6;
+  localparam logic [3:0] X_LAMBDA_B = 4'd7;
+  localparam logic [3:0] X_ALIGN_A  = 4'd8;
+  localparam logic [3:0] X_ALIGN_B  = 4'd9;
+  localparam logic [3:0] X_REF      = 4'd10;
+  localparam logic [3:0] X_FF       = 4'd12;
+
+  // Exponent destinations
+  localparam logic [2:0] E_NONE = 3'd0;
+  localparam logic [2:0] E_HA   = 3'd1;
+  localparam logic [2:0] E_HB   = 3'd2;
+  localparam logic [2:0] E_0    = 3'd3;
+  localparam logic [2:0] E_1    = 3'd4;
+  localparam logic [2:0] E_3    = 3'd5;
+
+  // Value of a lone mover's missing partner
+  localparam logic [1:0] LONE_KEEP = 2'd0;
+  localparam logic [1:0] LONE_UNIT = 2'd1;
+  localparam logic [1:0] LONE_ZERO = 2'd2;
+
+  // Normalizer destinations beyond the lane registers
+  localparam logic [2:0] D_REF = 3'd6;
+  localparam logic [2:0] D_FF  = 3'd7;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [6:0] target;
+    logic       acc;
+    logic [1:0] base;
+    logic [2:0] a_reg;
+    logic [1:0] a_part;
+    logic [2:0] b_reg;
+    logic [1:0] b_part;
+    logic       shift;
+    logic       negate;
+    logic [2:0] source;
+    logic [1:0] mode;
+    logic [3:0] formula;
+    logic [2:0] dest;
+    logic [2:0] dest_exp;
+    logic [1:0] lone;
+    logic       clear;
+  } micro_t;
+
+  function automatic micro_t op(input kind_t kind, input logic [6:0] target);
+    micro_t u;
+    u        = '0;
+    u.kind   = kind;
+    u.target = target;
+    u.a_reg  = 3'd7;
+    u.b_reg  = 3'd7;
+    return u;
+  endfunction
+
+  function automatic micro_t mac(input logic acc, input logic [1:0] base,
+                                 input logic [2:0] a_reg, input logic [1:0] a_part,
+                                 input logic [2:0] b_reg, input logic [1:0] b_part,
+                                 input logic shift, input logic negate);
+    micro_t u;
+    u        = op(K_ISSUE, 7'd0);
+    u.acc    = acc;
+    u.base   = base;
+    u.a_reg  = a_reg;
+    u.a_part = a_part;
+    u.b_reg  = b_reg;
+    u.b_part = b_part;
+    u.shift  = shift;
+    u.negate = negate;
+    return u;
+  endfunction
+
+  function automatic micro_t norm(input logic [2:0] source, input logic [1:0] mode,
+                                  input logic [3:0] formula, input logic [2:0] dest,
+                                  input logic [2:0] dest_exp, input logic [1:0] lone,
+                                  input logic clear);
+    micro_t u;
+    u          = op(K_NORM, 7'd0);
+    u.source   = source;
+    u.mode     = mode;
+    u.formula  = formula;
+    u.dest     = dest;
+    u.dest_exp = dest_exp;
+    u.lone     = lone;
+    u.clear    = clear;
+    return u;
+  endfunction
+
+  // x y of two 30-bit registers in four passes, as floor(x y / 2^15)
+  function automatic micro_t product4(input int pass, input logic acc, input logic [2:0] x,
+                                      input logic [2:0] y, input logic negate);
+    case (pass)
+      0:       return mac(acc, ZERO, x, LO, y, LO, 1'b0, negate);
+      1:       return mac(acc, SHR,  x, HI, y, LO, 1'b0, negate);
+      2:       return mac(acc, ACC,  x, LO, y, HI, 1'b0, negate);
+      default: return mac(acc, ACC,  x, HI, y, HI, 1'b1, negate);
+    endcase
+  endfunction
+
+  // x y - z w in eight passes, as floor((x y - z w) / 2^15)
+  function automatic micro_t difference8(input int pass, input logic acc,
+                                         input logic [2:0] x, input logic [2:0] y,
+                                         input logic [2:0] z, input logic [2:0] w,
+                                         input logic negate_second);
+    case (pass)
+      0:       return mac(acc, ZERO, x, LO, y, LO, 1'b0, 1'b0);
+      1:       return mac(acc, ACC,  z, LO, w, LO, 1'b0, negate_second);
+      2:       return mac(acc, SHR,  x, HI, y, LO, 1'b0, 1'b0);
+      3:       return mac(acc, ACC,  x, LO, y, HI, 1'b0, 1'b0);
+      4:       return mac(acc, ACC,  z, HI, w, LO, 1'b0, negate_second);
+      5:       return mac(acc, ACC,  z, LO, w, HI, 1'b0, negate_second);
+      6:       return mac(acc, ACC,  x, HI, y, HI, 1'b1, 1'b0);
+      default: return mac(acc, ACC,  z, HI, w, HI, 1'b1, negate_second);
+    endcase
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Program
+  // -------------------------------------------------------------------------
+
+  // Register use in a round: R2..R5 take the slot words of the coil in
+  // hand, R0 R1 R2 the normal matrix, R3 its determinant, R4 R5 the scaled
+  // forces, then R0 R1 the numerators and multipliers and R2 the reciprocal.
+  localparam logic [6:0] P_LOAD    = 7'd0;
+  localparam logic [6:0] P_ROUND   = 7'd5;
+  localparam logic [6:0] P_SWEEP   = 7'd6;
+  localparam logic [6:0] P_CROSS   = 7'd16;
+  localparam logic [6:0] P_SCALE   = 7'd21;
+  localparam logic [6:0] P_NEWTON  = 7'd59;
+  localparam logic [6:0] P_CURRENT = 7'd85;
+  localparam logic [6:0] P_FILL    = 7'd100;
+
+  function automatic micro_t microcode(input logic [6:0] pc);
+    case (pc)
+      // Slot words: kF, kE, g kF
+      7'd0:  return op(K_LOAD, 7'd0);
+      7'd1:  return mac(1'b0, ZERO, 3'd3, LO, 3'd2, LOS, 1'b0, 1'b0);
+      7'd2:  return op(K_DRAIN, 7'd0);
+      7'd3:  return op(K_STORE, 7'd0);
+      7'd4:  return op(K_ASSIGN_LOOP, P_LOAD);
+
+      // Normal matrix diagonal
+      7'd5:  return op(K_ROUND, P_FILL);
+      7'd6:  return op(K_READ, 7'd0);
+      7'd7:  return mac(1'b0, FIRST, 3'd3, LO, 3'd2, LOS, 1'b0, 1'b0);
+      7'd8:  return mac(1'b0, ACC,   3'd3, HI, 3'd2, LOS, 1'b1, 1'b0);
+      7'd9:  return mac(1'b1, FIRST, 3'd5, LO, 3'd4, LOS, 1'b0, 1'b0);
+      7'd10: return mac(1'b1, ACC,   3'd5, HI, 3'd4, LOS, 1'b1, 1'b0);
+      7'd11: return op(K_LOOP_COIL, P_SWEEP);
+      7'd12: return op(K_DRAIN, 7'd0);
+      7'd13: return norm(SRC_ACC0, M_EVEN, X_NONE, 3'd0, E_HA, LONE_KEEP, 1'b0);
+      7'd14: return norm(SRC_ACC1, M_EVEN, X_NONE, 3'd1, E_HB, LONE_UNIT, 1'b0);
+
+      // Cross term, only where a lane has a pair
+      7'd15: return op(K_SKIP, P_SCALE);
+      7'd16: return op(K_READ, 7'd0);
+      7'd17: return mac(1'b0, FIRST, 3'd3, LO, 3'd4, LOS, 1'b0, 1'b0);
+      7'd18: return mac(1'b0, ACC,   3'd3, HI, 3'd4, LOS, 1'b1, 1'b0);
+      7'd19: return op(K_LOOP_COIL, P_CROSS);
+      7'd20: return op(K_DRAIN, 7'd0);
+      7'd21: return norm(SRC_ACC0, M_FIXED, X_CROSS, 3'd2, E_NONE, LONE_ZERO, 1'b0);
+
+      // Scaled forces, determinant and the singular test
+      7'd22: return norm(SRC_FORCE_A, M_FIXED, X_FORCE_A, 3'd4, E_NONE, LONE_KEEP, 1'b0);
+      7'd23: return norm(SRC_FORCE_B, M_FIXED, X_FORCE_B, 3'd5, E_NONE, LONE_KEEP, 1'b0);
+      7'd24, 7'd25, 7'd26, 7'd27, 7'd28, 7'd29, 7'd30, 7'd31:
+             return difference8(int'(pc) - 24, 1'b0, 3'd0, 3'd1, 3'd2, 3'd2, 1'b1);
+      7'd32, 7'd33, 7'd34, 7'd35:
+             return product4(int'(pc) - 32, 1'b1, 3'd0, 3'd1, 1'b0);
+      7'd36: return op(K_DRAIN, 7'd0);
+      7'd37: return op(K_SINGULAR, 7'd0);
+      7'd38: return norm(SRC_ACC0, M_NORM, X_NONE, 3'd3, E_3, LONE_KEEP, 1'b0);
+
+      // Numerators
+      7'd39, 7'd40, 7'd41, 7'd42, 7'd43, 7'd44, 7'd45, 7'd46:
+             return difference8(int'(pc) - 39, 1'b0, 3'd1, 3'd4, 3'd2, 3'd5, 1'b1);
+      7'd47, 7'd48, 7'd49, 7'd50, 7'd51, 7'd52, 7'd53, 7'd54:
+             return difference8(int'(pc) - 47, 1'b1, 3'd0, 3'd5, 3'd2, 3'd4, 1'b1);
+      7'd55: return op(K_DRAIN, 7'd0);
+      7'd56: return norm(SRC_ACC0, M_NORM, X_NONE, 3'd0, E_0, LONE_KEEP, 1'b0);
+      7'd57: return norm(SRC_ACC1, M_NORM, X_NONE, 3'd1, E_1, LONE_KEEP, 1'b0);
+
+      // Reciprocal: seed, then r = r (2 - d r) twice
+      7'd58: return op(K_SEED, 7'd0);
+      7'd59, 7'd60, 7'd61, 7'd62:
+             return product4(int'(pc) - 59, 1'b0, 3'd3, 3'd2, 1'b1);
+      7'd63: return op(K_DRAIN, 7'd0);
+      7'd64: return norm(SRC_ACC0, M_FIXED, X_ERROR, 3'd4, E_NONE, LONE_KEEP, 1'b1);
+      7'd65, 7'd66, 7'd67, 7'd68:
+             return product4(int'(pc) - 65, 1'b0, 3'd2, 3'd4, 1'b0);
+      7'd69: return op(K_DRAIN, 7'd0);
+      7'd70: return norm(SRC_ACC0, M_FIXED, X_RECIP, 3'd2, E_NONE, LONE_KEEP, 1'b0);
+      7'd71: return op(K_LOOP_NEWTON, P_NEWTON);
+
+      // Multipliers on one exponent
+      7'd72, 7'd73, 7'd74, 7'd75:
+             return product4(int'(pc) - 72, 1'b0, 3'd0, 3'd2, 1'b0);
+      7'd76, 7'd77, 7'd78, 7'd79:
+             return product4(int'(pc) - 76, 1'b1, 3'd1, 3'd2, 1'b0);
+      7'd80: return op(K_DRAIN, 7'd0);
+      7'd81: return norm(SRC_ACC0, M_NORM, X_LAMBDA_A, 3'd0, E_0, LONE_KEEP, 1'b0);
+      7'd82: return norm(SRC_ACC1, M_NORM, X_LAMBDA_B, 3'd1, E_1, LONE_KEEP, 1'b0);
+      7'd83: return norm(SRC_REG0, M_FIXED, X_ALIGN_A, 3'd0, E_0, LONE_KEEP, 1'b0);
+      7'd84: return norm(SRC_REG1, M_FIXED, X_ALIGN_B, 3'd1, E_1, LONE_KEEP, 1'b0);
+
+      // Currents and feed-forward, coil by coil
+      7'd85: return op(K_READ, 7'd0);
+      7'd86, 7'd87, 7'd88, 7'd89, 7'd90, 7'd91, 7'd92, 7'd93:
+             return difference8(int'(pc) - 86, 1'b0, 3'd3, 3'd0, 3'd5, 3'd1, 1'b0);
+      7'd94: return mac(1'b1, ZERO, 3'd2, HI, 3'd0, VAL, 1'b0, 1'b0);
+      7'd95: return mac(1'b1, ACC,  3'd4, HI, 3'd1, VAL, 1'b0, 1'b0);
+      7'd96: return op(K_DRAIN, 7'd0);
+      7'd97: return op(K_WRITE, 7'd0);
+      7'd98: return op(K_LOOP_COIL, P_CURRENT);
+      7'd99: return op(K_ROUND, P_ROUND);
+      default: return op(K_FILL, 7'd0);
+    endcase
+  endfunction
+
+  // =========================================================================
+  // Frame take
+  // =========================================================================
+
+  typedef enum logic [1:0] {
     S_IDLE,
     S_DECODE,
-    S_ASSIGN,
-    S_SOLVE,
-    S_HOLD,
-    S_ISSUE,
-    S_DRAIN,
-    S_WRITE,
+    S_RUN,
     S_END
   } state_t;
 
@@ -145,10 +342,6 @@ module force_solver #(
   );
 
   assign solving = (state != S_IDLE);
-
-  // -------------------------------------------------------------------------
-  // Frame take
-  // -------------------------------------------------------------------------
 
   logic take;
 
@@ -196,77 +389,95 @@ module force_solver #(
     end
   end
 
-  // -------------------------------------------------------------------------
+  logic unused_frame;
+  assign unused_frame = ^{frame_words[15:4]};
+
+  // =========================================================================
   // Grouping
-  // -------------------------------------------------------------------------
+  // =========================================================================
 
   // Two coil ranges c..c+2 meet when the first coils differ by two or less.
-  // A mover with two neighbours belongs to a chain.
+  // A mover with two neighbours belongs to a chain. A pair is led by the
+  // mover with the lower first coil.
   logic [3:0] neighbour [4];
-  logic [1:0] partner_now [4];
-  logic [3:0] leader_now;
-  logic [3:0] paired_now;
-  logic [1:0] lane_now [4];
+  logic [1:0] partner   [4];
   logic       chain_now;
+  logic [1:0] list_first  [4];
+  logic [1:0] list_second [4];
+  logic [3:0] list_pair;
+  logic [2:0] list_count;
 
   always_comb begin
-    logic [2:0] rank;
-    chain_now = 1'b0;
-    rank      = 3'd0;
+    logic leader;
+    chain_now  = 1'b0;
+    list_count = 3'd0;
+    list_pair  = 4'd0;
+    for (int g = 0; g < 4; g++) begin
+      list_first[g]  = 2'd0;
+      list_second[g] = 2'd0;
+    end
     for (int m = 0; m < 4; m++) begin
-      partner_now[m] = 2'd0;
+      partner[m] = 2'd0;
       for (int n = 0; n < 4; n++) begin
         neighbour[m][n] = (m != n) & mover_valid[m] & mover_valid[n]
                         & (mover_coil[m] <= mover_coil[n] + 5'd2)
                         & (mover_coil[n] <= mover_coil[m] + 5'd2);
         if (neighbour[m][n])
-          partner_now[m] = 2'(n);
+          partner[m] = 2'(n);
       end
-      paired_now[m] = |neighbour[m];
       if ($countones(neighbour[m]) > 1)
         chain_now = 1'b1;
-      leader_now[m] = mover_valid[m] & (~paired_now[m] | (partner_now[m] > 2'(m)));
-      lane_now[m]   = 2'(rank % 3'(LANES));
-      if (leader_now[m])
-        rank = rank + 3'd1;
+    end
+    for (int m = 0; m < 4; m++) begin
+      leader = ~(|neighbour[m])
+             | (mover_coil[m] < mover_coil[partner[m]])
+             | ((mover_coil[m] == mover_coil[partner[m]]) & (2'(m) < partner[m]));
+      if (mover_valid[m] && leader) begin
+        list_first[list_count[1:0]]  = 2'(m);
+        list_second[list_count[1:0]] = partner[m];
+        list_pair[list_count[1:0]]   = |neighbour[m];
+        list_count                   = list_count + 3'd1;
+      end
     end
   end
 
-  logic [3:0] group_leader;
-  logic [3:0] group_paired;
-  logic [1:0] group_partner [4];
-  logic [1:0] group_lane    [4];
+  logic [1:0] group_first  [4];
+  logic [1:0] group_second [4];
+  logic [3:0] group_pair;
+  logic [2:0] group_count;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      group_leader <= 4'd0;
-      group_paired <= 4'd0;
-      for (int m = 0; m < 4; m++) begin
-        group_partner[m] <= 2'd0;
-        group_lane[m]    <= 2'd0;
+      group_pair  <= 4'd0;
+      group_count <= 3'd0;
+      for (int g = 0; g < 4; g++) begin
+        group_first[g]  <= 2'd0;
+        group_second[g] <= 2'd0;
       end
     end else if (state == S_DECODE) begin
-      group_leader <= leader_now;
-      group_paired <= paired_now;
-      for (int m = 0; m < 4; m++) begin
-        group_partner[m] <= partner_now[m];
-        group_lane[m]    <= lane_now[m];
+      group_pair  <= list_pair;
+      group_count <= list_count;
+      for (int g = 0; g < 4; g++) begin
+        group_first[g]  <= list_first[g];
+        group_second[g] <= list_second[g];
       end
     end
   end
 
-  // -------------------------------------------------------------------------
+  // =========================================================================
   // Coil assignment
-  // -------------------------------------------------------------------------
+  // =========================================================================
 
-  logic              assign_start;
-  logic              assign_busy;
-  logic              assign_done;
-  logic [12*16-1:0]  slot_kf_bus;
-  logic [12*16-1:0]  slot_ke_bus;
-  logic [12*16-1:0]  slot_g_bus;
-  logic [4*5-1:0]    mover_coil_bus;
-  logic [4*16-1:0]   mover_fraction_bus;
+  logic        assign_start;
+  logic        slot_valid;
+  logic [3:0]  slot_index;
+  logic [14:0] slot_kf;
+  logic [14:0] slot_ke;
+  logic [14:0] slot_g;
+  logic        slot_taken;
+  logic        assign_done;
+  logic [4*5-1:0]  mover_coil_bus;
+  logic [4*16-1:0] mover_fraction_bus;
 
   assign assign_start = (state == S_DECODE) & ~chain_now;
 
@@ -285,11 +496,13 @@ module force_solver #(
     .mover_valid    (mover_valid),
     .mover_coil     (mover_coil_bus),
     .mover_fraction (mover_fraction_bus),
-    .busy           (assign_busy),
+    .slot_valid     (slot_valid),
+    .slot_index     (slot_index),
+    .slot_kf        (slot_kf),
+    .slot_ke        (slot_ke),
+    .slot_g         (slot_g),
+    .slot_taken     (slot_taken),
     .done           (assign_done),
-    .slot_kf        (slot_kf_bus),
-    .slot_ke        (slot_ke_bus),
-    .slot_g         (slot_g_bus),
     .tab_req        (tab_req),
     .tab_gnt        (tab_gnt),
     .tab_rvalid     (tab_rvalid),
@@ -302,112 +515,627 @@ module force_solver #(
     .cal_rdata      (cal_rdata)
   );
 
-  // The staging area is written only, the operands stay in registers.
-  logic unused_inputs;
-  assign unused_inputs = ^{wrk_rvalid, wrk_rdata, frame_words[15:4], assign_busy};
+  // =========================================================================
+  // Sequencer state
+  // =========================================================================
 
-  logic signed [15:0] slot_kf [12];
-  logic signed [15:0] slot_ke [12];
-  logic        [15:0] slot_g  [12];
+  logic [6:0] pc;
+  micro_t     uop;
+  logic [3:0] turn;
+  logic [1:0] sub;
+  logic [2:0] coil_step;
+  logic [1:0] newton;
+  logic [2:0] round;
+  logic       assign_finished;
+  logic       singular_hit;
+  logic       isat_hit;
+  logic       chain_hit;
+  logic       newest_half;
+  logic       staging;
+  logic       write_hold;
+  logic       stage_half;
 
+  assign uop        = microcode(pc);
+  assign stage_half = ~newest_half;
+
+  // Lane in hand for the steps that visit the lanes one by one
+  logic [1:0] turn_lane;
+  logic       turn_second;
+
+  assign turn_lane   = (uop.kind == K_READ) ? turn[2:1] : turn[1:0];
+  assign turn_second = turn[0];
+
+  logic [LW-1:0] lane_index;
+  logic [LW-1:0] norm_index;
+
+  assign lane_index = LW'(turn_lane);
+
+  // =========================================================================
+  // Lane context
+  // =========================================================================
+
+  logic [LANES-1:0] lane_on;
+  logic [1:0]       lane_first  [LANES];
+  logic [1:0]       lane_second [LANES];
+  logic [LANES-1:0] lane_pair;
+  logic [3:0]       lane_slot   [LANES];
+  logic [4:0]       lane_coil   [LANES];
+  logic [1:0]       lane_offset [LANES];
+  logic [2:0]       lane_width  [LANES];
+  logic [LANES-1:0] lane_idle;
+  logic [LANES-1:0] lane_writes;
+  logic [LANES-1:0] read_a;
+  logic [LANES-1:0] read_b;
+  logic [2:0]       width_max;
+  logic             any_pair;
+
+  // Union of the coils of the lane's group, from the first coil of the
+  // leader, clipped at the end of the segment
   always_comb begin
-    for (int s = 0; s < 12; s++) begin
-      slot_kf[s] = slot_kf_bus[s*16 +: 16];
-      slot_ke[s] = slot_ke_bus[s*16 +: 16];
-      slot_g[s]  = slot_g_bus[s*16 +: 16];
+    width_max = 3'd0;
+    any_pair  = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [5:0] coil_k;
+      lane_coil[l]   = mover_coil[lane_first[l]];
+      lane_offset[l] = lane_pair[l] ? 2'(mover_coil[lane_second[l]] - lane_coil[l]) : 2'd0;
+      if (6'd24 - {1'b0, lane_coil[l]} < 6'({1'b0, lane_offset[l]} + 3'd3))
+        lane_width[l] = 3'(6'd24 - {1'b0, lane_coil[l]});
+      else
+        lane_width[l] = {1'b0, lane_offset[l]} + 3'd3;
+      coil_k         = {1'b0, lane_coil[l]} + {3'd0, coil_step};
+      read_a[l]      = lane_on[l] & (coil_step <= 3'd2) & (coil_k <= 6'd23);
+      read_b[l]      = lane_on[l] & lane_pair[l] & (coil_step >= {1'b0, lane_offset[l]})
+                     & (coil_step - {1'b0, lane_offset[l]} <= 3'd2) & (coil_k <= 6'd23);
+      lane_writes[l] = lane_on[l] & (coil_step < lane_width[l]);
+      if (lane_on[l] && lane_width[l] > width_max)
+        width_max = lane_width[l];
+      if (lane_on[l] && lane_pair[l])
+        any_pair = 1'b1;
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Shared results
-  // -------------------------------------------------------------------------
+  // =========================================================================
+  // Normalizer
+  // =========================================================================
 
-  logic [31:0] slot_product [12];
-  logic [23:0] mover_lambda [4];
-  logic [7:0]  mover_shift  [4];
+  // Stage 1 takes the value and the exponent term of one lane, stage 2
+  // shifts it and writes the result back. Values are M 2^E with M a 30-bit
+  // mantissa whose leading bit is bit 28 when normalized.
+  logic              norm_issue;
+  logic [1:0]        norm_lane_now;
+  logic [2:0]        norm_source;
+  logic [1:0]        norm_mode;
+  logic [3:0]        norm_formula;
+  logic [2:0]        norm_dest;
+  logic [2:0]        norm_dest_exp;
+  logic [1:0]        norm_lone;
+  logic              norm_clear;
 
-  // Lane write ports into the shared results
-  logic        product_write [LANES];
-  logic [3:0]  product_slot  [LANES];
-  logic [31:0] product_value [LANES];
-  logic        lambda_write  [LANES];
-  logic        lambda_both   [LANES];
-  logic [1:0]  lambda_first  [LANES];
-  logic [1:0]  lambda_second [LANES];
-  logic [23:0] lambda_value  [LANES];
-  logic [7:0]  lambda_shift  [LANES];
+  // Per-lane exponents
+  logic signed [9:0] exp_ha [LANES];
+  logic signed [9:0] exp_hb [LANES];
+  logic signed [9:0] exp_0  [LANES];
+  logic signed [9:0] exp_1  [LANES];
+  logic signed [9:0] exp_3  [LANES];
+  logic [LANES-1:0]  zero_0;
+  logic [LANES-1:0]  zero_1;
+
+  logic [47:0] lane_acc0 [LANES];
+  logic [47:0] lane_acc1 [LANES];
+  logic [29:0] lane_reg0 [LANES];
+  logic [29:0] lane_reg1 [LANES];
+  logic [29:0] lane_reg2 [LANES];
+  logic [29:0] lane_reg3 [LANES];
+
+  assign norm_index = LW'(norm_lane_now);
+
+  logic [47:0]       in_value;
+  logic signed [9:0] in_exp;
+  logic signed [9:0] in_store;
+
+  // Operands of the lane in hand
+  logic [47:0]        pick_acc0;
+  logic [47:0]        pick_acc1;
+  logic [29:0]        pick_reg0;
+  logic [29:0]        pick_reg1;
+  logic signed [15:0] pick_force_a;
+  logic signed [15:0] pick_force_b;
+  logic signed [9:0]  pick_ha;
+  logic signed [9:0]  pick_hb;
+  logic signed [9:0]  pick_e0;
+  logic signed [9:0]  pick_e1;
+  logic signed [9:0]  pick_e3;
+  logic               pick_z0;
+  logic               pick_z1;
+
+  always_comb begin
+    pick_acc0    = lane_acc0[norm_index];
+    pick_acc1    = lane_acc1[norm_index];
+    pick_reg0    = lane_reg0[norm_index];
+    pick_reg1    = lane_reg1[norm_index];
+    pick_force_a = mover_force[lane_first[norm_index]];
+    pick_force_b = lane_pair[norm_index] ? mover_force[lane_second[norm_index]] : 16'sd0;
+    pick_ha      = exp_ha[norm_index];
+    pick_hb      = exp_hb[norm_index];
+    pick_e0      = exp_0[norm_index];
+    pick_e1      = exp_1[norm_index];
+    pick_e3      = exp_3[norm_index];
+    pick_z0      = zero_0[norm_index];
+    pick_z1      = zero_1[norm_index];
+  end
+
+  always_comb begin
+    logic signed [9:0] high;
+    logic signed [9:0] low;
+    logic signed [9:0] cap;
+    logic signed [9:0] common;
+    logic signed [9:0] own;
+    logic signed [9:0] scaled;
+
+    case (norm_source)
+      SRC_ACC0:    in_value = pick_acc0;
+      SRC_ACC1:    in_value = pick_acc1;
+      SRC_REG0:    in_value = 48'($signed(pick_reg0));
+      SRC_REG1:    in_value = 48'($signed(pick_reg1));
+      SRC_FORCE_A: in_value = 48'(pick_force_a);
+      default:     in_value = 48'(pick_force_b);
+    endcase
+
+    // Diagonal scaling 2^ha, 2^hb; the forces are aligned on the larger
+    // one and shifted by at most 14, so that they fit the mantissa
+    high   = (pick_ha > pick_hb) ? pick_ha : pick_hb;
+    low    = (pick_ha > pick_hb) ? pick_hb : pick_ha;
+    cap    = (high > low + 10'sd14) ? low + 10'sd14 : high;
+    if (pick_z0)
+      common = pick_e1;
+    else if (pick_z1 || pick_e0 > pick_e1)
+      common = pick_e0;
+    else
+      common = pick_e1;
+    own    = norm_formula[0] ? pick_hb : pick_ha;
+    scaled = norm_formula[0] ? pick_e1 : pick_e0;
+
+    case (norm_formula)
+      X_CROSS:                in_exp = -(pick_ha + pick_hb);
+      X_FORCE_A, X_FORCE_B:   in_exp = cap - own;
+      X_ERROR, X_FF:          in_exp = -10'sd14;
+      X_RECIP:                in_exp = -10'sd13;
+      X_LAMBDA_A, X_LAMBDA_B: in_exp = scaled - pick_e3 - own - cap - 10'sd42;
+      X_ALIGN_A, X_ALIGN_B:   in_exp = scaled - common;
+      X_REF:                  in_exp = pick_e0 + 10'sd29;
+      default:                in_exp = 10'sd0;
+    endcase
+    in_store = common;
+  end
+
+  logic              st_valid;
+  logic [1:0]        st_lane;
+  logic [47:0]       st_value;
+  logic signed [9:0] st_exp;
+  logic signed [9:0] st_store;
+  logic [1:0]        st_mode;
+  logic [2:0]        st_dest;
+  logic [2:0]        st_dest_exp;
+  logic              st_lone_unit;
+  logic              st_lone_zero;
+  logic              st_clear;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 12; s++)
-        slot_product[s] <= 32'd0;
-      for (int m = 0; m < 4; m++) begin
-        mover_lambda[m] <= 24'd0;
-        mover_shift[m]  <= 8'd0;
-      end
+      st_valid <= 1'b0;
+      st_lane  <= 2'd0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (product_write[l])
-          slot_product[product_slot[l]] <= product_value[l];
-        if (lambda_write[l]) begin
-          mover_lambda[lambda_first[l]] <= lambda_value[l];
-          mover_shift[lambda_first[l]]  <= lambda_shift[l];
-        end
-        if (lambda_both[l]) begin
-          mover_lambda[lambda_second[l]] <= lambda_value[l];
-          mover_shift[lambda_second[l]]  <= lambda_shift[l];
-        end
-      end
+      st_valid <= norm_issue;
+      st_lane  <= norm_lane_now;
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Staging control
-  // -------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (norm_issue) begin
+      st_value     <= in_value;
+      st_exp       <= in_exp;
+      st_store     <= in_store;
+      st_mode      <= norm_mode;
+      st_dest      <= norm_dest;
+      st_dest_exp  <= norm_dest_exp;
+      st_lone_unit <= (norm_lone == LONE_UNIT) & ~lane_pair[norm_index];
+      st_lone_zero <= (norm_lone == LONE_ZERO) & ~lane_pair[norm_index];
+      st_clear     <= norm_clear;
+    end
+  end
 
-  logic [3:0] out_round;
-  logic [2:0] out_step;
-  logic [1:0] out_lane;
-  logic [3:0] out_word;
-  logic       newest_half;
-  logic       stage_half;
-
-  assign stage_half = ~newest_half;
-  assign out_word   = 4'(out_round * LANES + out_lane);
-
-  logic [LANES-1:0] lane_idle;
-  logic [LANES-1:0] lane_done;
-  logic [LANES-1:0] lane_singular;
-  logic [LANES-1:0] lane_saturated;
-  logic [59:0]      lane_word [LANES];
-  logic             solve_start;
-  logic             all_singular;
-
-  assign solve_start  = (state == S_ASSIGN) & assign_done;
-  assign all_singular = |lane_singular;
-
-  assign wrk_req   = (state == S_WRITE);
-  assign wrk_we    = 1'b1;
-  assign wrk_fmask = 4'hf;
-  assign wrk_addr  = (stage_half ? 6'd52 : 6'd40) + {2'd0, out_word};
+  // Leading magnitude bit
+  logic [5:0] leading_bit;
 
   always_comb begin
-    wrk_wdata = 64'd0;
-    for (int l = 0; l < LANES; l++) begin
-      if (out_lane == 2'(l))
-        wrk_wdata = {1'b0, lane_word[l][59:45], 1'b0, lane_word[l][44:30],
-                     1'b0, lane_word[l][29:15], 1'b0, lane_word[l][14:0]};
+    leading_bit = 6'd0;
+    for (int b = 1; b < 47; b++) begin
+      if (st_value[b] != st_value[47])
+        leading_bit = 6'(b);
     end
   end
 
-  // -------------------------------------------------------------------------
+  logic signed [9:0] out_shift;
+  logic signed [9:0] out_exp;
+  logic [5:0]        out_top;
+
+  always_comb begin
+    logic signed [9:0] raw;
+    raw     = st_exp + $signed({4'd0, leading_bit}) - 10'sd28;
+    out_exp = raw;
+    out_top = (st_dest == D_REF || st_dest == D_FF) ? 6'd13 : 6'd28;
+    case (st_mode)
+      M_NORM: out_shift = 10'sd28 - $signed({4'd0, leading_bit});
+      M_EVEN: begin
+        out_shift = raw[0] ? 10'sd27 - $signed({4'd0, leading_bit}) : 10'sd28 - $signed({4'd0, leading_bit});
+        out_exp   = raw[0] ? raw + 10'sd1 : raw;
+      end
+      default: out_shift = st_exp;
+    endcase
+  end
+
+  logic [29:0] out_value;
+  logic        out_zero;
+  logic        out_saturated;
+  logic [47:0] shifted;
+
+  always_comb begin
+    logic negative;
+    negative = st_value[47];
+    out_zero = (st_value == 48'd0);
+    if (out_shift >= 10'sd0)
+      shifted = st_value << out_shift[5:0];
+    else if (out_shift < -10'sd47)
+      shifted = {48{negative}};
+    else
+      shifted = 48'($signed(st_value) >>> 6'(-out_shift));
+
+    out_saturated = ~out_zero & ~(&st_value)
+                  & ($signed({4'd0, leading_bit}) + out_shift > $signed({4'd0, out_top}));
+    if (out_saturated)
+      out_value = (out_top == 6'd13) ? (negative ? 30'h3fffc001 : 30'h00003fff)
+                                     : (negative ? 30'h20000000 : 30'h1fffffff);
+    else if (out_top == 6'd13 && shifted[29:0] == 30'h3fffc000)
+      out_value = 30'h3fffc001;
+    else
+      out_value = shifted[29:0];
+
+    if (st_clear)
+      out_value[29] = 1'b0;
+    if (st_lone_unit)
+      out_value = 30'h10000000;
+    if (st_lone_zero)
+      out_value = 30'd0;
+  end
+
+  // =========================================================================
+  // Lanes
+  // =========================================================================
+
+  logic        lane_issue;
+  logic [1:0]  issue_base;
+  logic        reg_write   [LANES];
+  logic [2:0]  reg_index;
+  logic [29:0] reg_value;
+  logic        pair_write  [LANES];
+  logic        pair_high   [LANES];
+  logic [59:0] pair_value  [LANES];
+  logic [7:0]  seed;
+  logic [29:0] turn_reg2;
+  logic [29:0] turn_reg3;
+  logic [47:0] turn_acc0;
+  logic [47:0] turn_acc1;
+
+  assign lane_issue = (state == S_RUN) & (uop.kind == K_ISSUE);
+  assign issue_base = (uop.base == FIRST) ? ((coil_step == 3'd0) ? ZERO : ACC) : uop.base;
+
+  always_comb begin
+    turn_reg2 = 30'd0;
+    turn_reg3 = 30'd0;
+    turn_acc0 = 48'd0;
+    turn_acc1 = 48'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (turn_lane == 2'(l)) begin
+        turn_reg2 = lane_reg2[l];
+        turn_reg3 = lane_reg3[l];
+        turn_acc0 = lane_acc0[l];
+        turn_acc1 = lane_acc1[l];
+      end
+    end
+  end
+
+  // The divisor lies in [0.5, 1) as bits 28:0, so the seed 1 + s/256 goes
+  // in as (256 + s) 2^20
+  recip_seed u_seed (
+    .index (turn_reg3[27:23]),
+    .seed  (seed)
+  );
+
+  assign reg_index = st_valid ? st_dest : 3'd2;
+  assign reg_value = st_valid ? out_value : {1'b0, 1'b1, seed, 20'd0};
+
+  // Read returns of the work SRAM
+  logic       tag_valid_d1;
+  logic       tag_valid_d2;
+  logic [2:0] tag_d1;
+  logic [2:0] tag_d2;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+
+    logic [15:0] velocity;
+
+    assign velocity = (uop.b_reg == 3'd0) ? mover_velocity[lane_first[l]]
+                    : (lane_pair[l] ? mover_velocity[lane_second[l]] : 16'sd0);
+
+    logic        write_one;
+    logic        write_pair;
+    logic        write_high;
+    logic [59:0] write_value;
+
+    always_comb begin
+      write_one   = 1'b0;
+      write_pair  = 1'b0;
+      write_high  = 1'b0;
+      write_value = 60'd0;
+      if (st_valid && st_lane == 2'(l) && st_dest < D_REF)
+        write_one = 1'b1;
+      if (state == S_RUN && uop.kind == K_SEED && turn_lane == 2'(l) && lane_on[l])
+        write_one = 1'b1;
+      if (tag_valid_d2 && wrk_rvalid && tag_d2[2:1] == 2'(l)) begin
+        write_pair  = 1'b1;
+        write_high  = tag_d2[0];
+        write_value = {wrk_rdata[62:48], wrk_rdata[46:32], wrk_rdata[30:16], wrk_rdata[14:0]};
+      end
+      if (state == S_RUN && uop.kind == K_READ && turn_lane == 2'(l) && turn < 4'(2*LANES)
+          && !(turn_second ? read_b[l] : read_a[l])) begin
+        write_pair = 1'b1;
+        write_high = turn_second;
+      end
+      if (state == S_RUN && uop.kind == K_LOAD && turn_lane == 2'(l) && slot_valid) begin
+        write_pair  = 1'b1;
+        write_value = {15'd0, slot_g, slot_ke, slot_kf};
+      end
+    end
+
+    assign reg_write[l]  = write_one;
+    assign pair_write[l] = write_pair;
+    assign pair_high[l]  = write_high;
+    assign pair_value[l] = write_value;
+
+    mac_lane u_lane (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .in_valid   (lane_issue & lane_on[l]),
+      .in_a_reg   (uop.a_reg),
+      .in_a_part  (uop.a_part),
+      .in_b_reg   (uop.b_reg),
+      .in_b_part  (uop.b_part),
+      .in_b_value (velocity),
+      .in_acc     (uop.acc),
+      .in_base    (issue_base),
+      .in_shift   (uop.shift),
+      .in_negate  (uop.negate),
+      .reg_write  (reg_write[l]),
+      .reg_index  (reg_index),
+      .reg_value  (reg_value),
+      .pair_write (pair_write[l]),
+      .pair_high  (pair_high[l]),
+      .pair_value (pair_value[l]),
+      .idle       (lane_idle[l]),
+      .acc0       (lane_acc0[l]),
+      .acc1       (lane_acc1[l]),
+      .reg0       (lane_reg0[l]),
+      .reg1       (lane_reg1[l]),
+      .reg2       (lane_reg2[l]),
+      .reg3       (lane_reg3[l])
+    );
+
+    // Exponents of the lane's values
+    logic signed [9:0] half_a;
+    logic signed [9:0] half_b;
+    logic signed [9:0] exponent_0;
+    logic signed [9:0] exponent_1;
+    logic signed [9:0] exponent_3;
+    logic              is_zero_0;
+    logic              is_zero_1;
+
+    always_ff @(posedge gclk) begin
+      if (st_valid && st_lane == 2'(l)) begin
+        case (st_dest_exp)
+          E_HA: half_a <= out_exp >>> 1;
+          E_HB: half_b <= st_lone_unit ? 10'sd0 : out_exp >>> 1;
+          E_0: begin
+            exponent_0 <= (st_mode == M_FIXED) ? st_store : out_exp;
+            if (st_mode != M_FIXED)
+              is_zero_0 <= out_zero;
+          end
+          E_1: begin
+            exponent_1 <= (st_mode == M_FIXED) ? st_store : out_exp;
+            if (st_mode != M_FIXED)
+              is_zero_1 <= out_zero;
+          end
+          E_3: exponent_3 <= out_exp;
+          default: ;
+        endcase
+      end
+    end
+
+    assign exp_ha[l] = half_a;
+    assign exp_hb[l] = half_b;
+    assign exp_0[l]  = exponent_0;
+    assign exp_1[l]  = exponent_1;
+    assign exp_3[l]  = exponent_3;
+    assign zero_0[l] = is_zero_0;
+    assign zero_1[l] = is_zero_1;
+
+  end
+
+  // =========================================================================
+  // Work SRAM
+  // =========================================================================
+
+  logic [14:0] out_ref;
+  logic [14:0] out_ff;
+  logic [4:0]  write_coil;
+  logic [3:0]  fill_mask;
+  logic        read_want;
+
+  always_comb begin
+    write_coil = 5'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (turn_lane == 2'(l))
+        write_coil = lane_coil[l] + {2'd0, coil_step};
+    end
+    // Coils that no valid mover covers get zero in the staged set
+    fill_mask = 4'hf;
+    for (int m = 0; m < 4; m++) begin
+      logic [5:0] offset;
+      offset = {1'b0, turn, 1'b0} - {1'b0, mover_coil[m]};
+      if (mover_valid[m] && offset <= 6'd2)
+        fill_mask[1:0] = 2'b00;
+      if (mover_valid[m] && offset <= 6'd1)
+        fill_mask[3:2] = 2'b00;
+      if (mover_valid[m] && offset == 6'h3f)
+        fill_mask[3:2] = 2'b00;
+    end
+  end
+
+  always_comb begin
+    read_want = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (turn_lane == 2'(l))
+        read_want = turn_second ? read_b[l] : read_a[l];
+    end
+  end
+
+  always_comb begin
+    logic [1:0] mover;
+    logic [1:0] offset;
+    mover     = 2'd0;
+    offset    = coil_step[1:0];
+    for (int l = 0; l < LANES; l++) begin
+      if (turn_lane == 2'(l)) begin
+        mover  = turn_second ? lane_second[l] : lane_first[l];
+        offset = turn_second ? coil_step[1:0] - lane_offset[l] : coil_step[1:0];
+      end
+    end
+
+    wrk_req   = 1'b0;
+    wrk_we    = 1'b1;
+    wrk_addr  = 6'd0;
+    wrk_wdata = 64'd0;
+    wrk_fmask = 4'hf;
+    if (state == S_RUN) begin
+      case (uop.kind)
+        K_READ: begin
+          wrk_req  = (turn < 4'(2*LANES)) & read_want;
+          wrk_we   = 1'b0;
+          wrk_addr = {2'd0, {mover, 2'd0} - {2'd0, mover} + {2'd0, offset}};
+        end
+        K_STORE: begin
+          wrk_req   = (turn < 4'(LANES)) & lane_on[lane_index];
+          wrk_addr  = {2'd0, lane_slot[lane_index]};
+          wrk_wdata = {1'b0, turn_acc0[29:15], 1'b0, turn_acc0[14:0],
+                       1'b0, turn_reg2[29:15], 1'b0, turn_reg2[14:0]};
+        end
+        K_WRITE: begin
+          wrk_req   = (turn < 4'(LANES)) & (sub == 2'd3) & ~write_hold;
+          wrk_addr  = (stage_half ? 6'd52 : 6'd40) + {2'd0, write_coil[4:1]};
+          wrk_fmask = write_coil[0] ? 4'b1100 : 4'b0011;
+          wrk_wdata = {2{1'b0, out_ff, 1'b0, out_ref}};
+        end
+        K_FILL: begin
+          wrk_req   = (turn < 4'd12) & (|fill_mask) & ~write_hold;
+          wrk_addr  = (stage_half ? 6'd52 : 6'd40) + {2'd0, turn};
+          wrk_fmask = fill_mask;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid_d1 <= 1'b0;
+      tag_valid_d2 <= 1'b0;
+      tag_d1       <= 3'd0;
+      tag_d2       <= 3'd0;
+    end else begin
+      tag_valid_d1 <= wrk_req & wrk_gnt & ~wrk_we;
+      tag_d1       <= {turn_lane, turn_second};
+      tag_valid_d2 <= tag_valid_d1;
+      tag_d2       <= tag_d1;
+    end
+  end
+
+  // =========================================================================
+  // Normalizer issue
+  // =========================================================================
+
+  always_comb begin
+    norm_issue    = 1'b0;
+    norm_lane_now = turn_lane;
+    norm_source   = uop.source;
+    norm_mode     = uop.mode;
+    norm_formula  = uop.formula;
+    norm_dest     = uop.dest;
+    norm_dest_exp = uop.dest_exp;
+    norm_lone     = uop.lone;
+    norm_clear    = uop.clear;
+    if (state == S_RUN) begin
+      if (uop.kind == K_NORM)
+        norm_issue = (turn < 4'(LANES)) & lane_on[lane_index];
+      if (uop.kind == K_WRITE) begin
+        norm_issue    = (turn < 4'(LANES)) & (sub <= 2'd1) & lane_writes[lane_index];
+        norm_source   = sub[0] ? SRC_ACC1 : SRC_ACC0;
+        norm_mode     = M_FIXED;
+        norm_formula  = sub[0] ? X_FF : X_REF;
+        norm_dest     = sub[0] ? D_FF : D_REF;
+        norm_dest_exp = E_NONE;
+        norm_lone     = LONE_KEEP;
+        norm_clear    = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (st_valid && st_dest == D_REF)
+      out_ref <= out_value[14:0];
+    if (st_valid && st_dest == D_FF)
+      out_ff <= out_value[14:0];
+  end
+
+  // =========================================================================
   // Main sequence
-  // -------------------------------------------------------------------------
+  // =========================================================================
+
+  // Group of each lane in this round
+  logic [2:0] round_group [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      round_group[l] = 3'(round * 3'(LANES) + 3'(l));
+  end
 
   logic [15:0] latency_count;
   logic [15:0] pending_count;
-  logic        chain_hit;
-  logic        isat_hit;
+  logic        lanes_quiet;
+  logic        singular_now;
+  logic        copy_clash;
+
+  assign lanes_quiet = (&lane_idle) & ~st_valid;
+  assign copy_clash  = copy_busy & (copy_half == stage_half);
+
+  // Never start writing the half that the copy is reading
+  assign write_hold  = ~staging & copy_clash;
+
+  // Singular when det <= 0 or 256 det < Naa Nbb, both in the same scale
+  assign singular_now = lane_on[lane_index]
+                      & (($signed(turn_acc0) <= 48'sd0)
+                         | ($signed(turn_acc0) < ($signed(turn_acc1) >>> 8)));
+
+  assign slot_taken = (state == S_RUN) & (uop.kind == K_LOAD) & (turn < 4'(LANES)) & slot_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,12 +1144,25 @@ module force_solver #(
       frame_take         <= 1'b0;
       latency_count      <= 16'd0;
       pending_count      <= 16'd0;
-      chain_hit          <= 1'b0;
+      pc                 <= 7'd0;
+      turn               <= 4'd0;
+      sub                <= 2'd0;
+      coil_step          <= 3'd0;
+      newton             <= 2'd0;
+      round              <= 3'd0;
+      assign_finished    <= 1'b0;
+      singular_hit       <= 1'b0;
       isat_hit           <= 1'b0;
-      out_round          <= 4'd0;
-      out_step           <= 3'd0;
-      out_lane           <= 2'd0;
+      chain_hit          <= 1'b0;
+      lane_on            <= '0;
+      lane_pair          <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_first[l]  <= 2'd0;
+        lane_second[l] <= 2'd0;
+        lane_slot[l]   <= 4'd0;
+      end
       newest_half        <= 1'b1;
+      staging            <= 1'b0;
       set_done           <= 1'b0;
       set_half           <= 1'b0;
       range_flag         <= 1'b0;
@@ -450,630 +1191,202 @@ module force_solver #(
         latency_count <= frame_new ? 16'd1 : pending_count + 16'd1;
       end
 
-      if (|lane_saturated)
+      if (st_valid && st_dest == D_REF && out_saturated)
         isat_hit <= 1'b1;
+      if (wrk_req && wrk_gnt && wrk_we && state == S_RUN && (uop.kind == K_WRITE || uop.kind == K_FILL))
+        staging <= 1'b1;
 
       case (state)
         S_IDLE: begin
           if (take)
             state <= S_DECODE;
         end
+
         S_DECODE: begin
-          chain_hit <= chain_now;
-          isat_hit  <= 1'b0;
-          state     <= chain_now ? S_END : S_ASSIGN;
+          chain_hit       <= chain_now;
+          singular_hit    <= 1'b0;
+          isat_hit        <= 1'b0;
+          assign_finished <= 1'b0;
+          staging         <= 1'b0;
+          pc              <= P_LOAD;
+          turn            <= 4'd0;
+          sub             <= 2'd0;
+          coil_step       <= 3'd0;
+          newton          <= 2'd0;
+          round           <= 3'd0;
+          lane_on         <= '0;
+          state           <= chain_now ? S_END : S_RUN;
         end
-        S_ASSIGN: begin
-          if (assign_done)
-            state <= S_SOLVE;
-        end
-        S_SOLVE: begin
-          if (&lane_done)
-            state <= all_singular ? S_END : S_HOLD;
-        end
-        S_HOLD: begin
-          // Never start on the half that the copy is reading
-          out_round <= 4'd0;
-          out_step  <= 3'd0;
-          out_lane  <= 2'd0;
-          if (!(copy_busy && copy_half == stage_half))
-            state <= S_ISSUE;
-        end
-        S_ISSUE: begin
-          out_step <= out_step + 3'd1;
-          if (out_step == 3'd7)
-            state <= S_DRAIN;
-        end
-        S_DRAIN: begin
-          out_lane <= 2'd0;
-          if (&lane_idle)
-            state <= S_WRITE;
-        end
-        S_WRITE: begin
-          if (wrk_gnt) begin
-            if (out_word == 4'd11) begin
-              newest_half        <= stage_half;
-              set_done           <= 1'b1;
-              set_half           <= stage_half;
-              solve_cycles       <= latency_count;
-              solve_cycles_valid <= 1'b1;
-              state              <= S_END;
-            end else if (out_lane == 2'(LANES - 1)) begin
-              out_round <= out_round + 4'd1;
-              out_lane  <= 2'd0;
-              out_step  <= 3'd0;
-              state     <= S_ISSUE;
-            end else begin
-              out_lane <= out_lane + 2'd1;
+
+        S_RUN: begin
+          case (uop.kind)
+            // One slot into each lane, until the assignment is done
+            K_LOAD: begin
+              if (turn == 4'(LANES)) begin
+                turn <= 4'd0;
+                pc   <= pc + 7'd1;
+              end else if (slot_valid) begin
+                lane_on[lane_index]   <= 1'b1;
+                lane_slot[lane_index] <= slot_index;
+                turn                 <= turn + 4'd1;
+              end else if (assign_done) begin
+                lane_on[lane_index] <= 1'b0;
+                assign_finished    <= 1'b1;
+                turn               <= turn + 4'd1;
+              end
             end
-          end
+
+            K_STORE: begin
+              if (turn == 4'(LANES)) begin
+                turn <= 4'd0;
+                pc   <= pc + 7'd1;
+              end else if (!lane_on[lane_index] || wrk_gnt) begin
+                turn <= turn + 4'd1;
+              end
+            end
+
+            K_ASSIGN_LOOP: begin
+              pc <= assign_finished ? P_ROUND : uop.target;
+            end
+
+            // Groups go to the lanes in rounds
+            K_ROUND: begin
+              coil_step <= 3'd0;
+              if (pc != P_ROUND) begin
+                round <= round + 3'd1;
+                pc    <= uop.target;
+              end else if (round * 3'(LANES) >= group_count) begin
+                pc <= uop.target;
+              end else begin
+                for (int l = 0; l < LANES; l++) begin
+                  lane_on[l]     <= round_group[l] < group_count;
+                  lane_first[l]  <= group_first[round_group[l][1:0]];
+                  lane_second[l] <= group_second[round_group[l][1:0]];
+                  lane_pair[l]   <= group_pair[round_group[l][1:0]] & (round_group[l] < group_count);
+                end
+                pc <= pc + 7'd1;
+              end
+            end
+
+            K_READ: begin
+              if (turn == 4'(2*LANES)) begin
+                if (!tag_valid_d1 && !tag_valid_d2) begin
+                  turn <= 4'd0;
+                  pc   <= pc + 7'd1;
+                end
+              end else if (!read_want || wrk_gnt) begin
+                turn <= turn + 4'd1;
+              end
+            end
+
+            K_ISSUE: begin
+              pc <= pc + 7'd1;
+            end
+
+            K_DRAIN: begin
+              if (lanes_quiet)
+                pc <= pc + 7'd1;
+            end
+
+            // One lane a cycle, and one more for the last write-back
+            K_NORM, K_SEED: begin
+              if (turn == 4'(LANES)) begin
+                turn <= 4'd0;
+                pc   <= pc + 7'd1;
+              end else begin
+                turn <= turn + 4'd1;
+              end
+            end
+
+            K_SKIP: begin
+              coil_step <= 3'd0;
+              pc        <= any_pair ? pc + 7'd1 : uop.target;
+            end
+
+            K_SINGULAR: begin
+              if (turn == 4'(LANES)) begin
+                turn <= 4'd0;
+                if (singular_hit)
+                  state <= S_END;
+                else
+                  pc <= pc + 7'd1;
+              end else begin
+                if (singular_now)
+                  singular_hit <= 1'b1;
+                turn <= turn + 4'd1;
+              end
+            end
+
+            K_LOOP_COIL: begin
+              if (coil_step + 3'd1 < width_max) begin
+                coil_step <= coil_step + 3'd1;
+                pc        <= uop.target;
+              end else begin
+                coil_step <= 3'd0;
+                pc        <= pc + 7'd1;
+              end
+            end
+
+            K_LOOP_NEWTON: begin
+              if (newton == 2'd0) begin
+                newton <= 2'd1;
+                pc     <= uop.target;
+              end else begin
+                newton <= 2'd0;
+                pc     <= pc + 7'd1;
+              end
+            end
+
+            // Current and feed-forward of one coil from each lane
+            K_WRITE: begin
+              if (turn == 4'(LANES)) begin
+                turn <= 4'd0;
+                pc   <= pc + 7'd1;
+              end else if (!lane_writes[lane_index]) begin
+                turn <= turn + 4'd1;
+              end else if (sub != 2'd3) begin
+                sub <= sub + 2'd1;
+              end else if (wrk_req && wrk_gnt) begin
+                sub  <= 2'd0;
+                turn <= turn + 4'd1;
+              end
+            end
+
+            // Zero for the coils without a mover, then the set is complete
+            default: begin
+              if (turn == 4'd12) begin
+                newest_half        <= stage_half;
+                set_done           <= 1'b1;
+                set_half           <= stage_half;
+                solve_cycles       <= latency_count;
+                solve_cycles_valid <= 1'b1;
+                turn               <= 4'd0;
+                state              <= S_END;
+              end else if (!(|fill_mask) || (wrk_req && wrk_gnt)) begin
+                turn <= turn + 4'd1;
+              end
+            end
+          endcase
         end
+
         S_END: begin
           range_flag    <= range_hit;
           chain_flag    <= chain_hit;
-          singular_flag <= ~chain_hit & all_singular;
+          singular_flag <= ~chain_hit & singular_hit;
           isat_flag     <= isat_hit;
-          solver_fault  <= chain_hit | all_singular;
+          solver_fault  <= chain_hit | singular_hit;
+          lane_on       <= '0;
           state         <= S_IDLE;
         end
+
         default: state <= S_IDLE;
       endcase
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Lanes
-  // -------------------------------------------------------------------------
-
-  typedef enum logic [4:0] {
-    L_IDLE,
-    L_SCAN,
-    L_PRODUCT,
-    L_PRODUCT_WAIT,
-    L_NORMAL,
-    L_NORMAL_WAIT,
-    L_LEAD_NORMAL,
-    L_SHIFT_NORMAL,
-    L_DETERMINANT,
-    L_DETERMINANT_WAIT,
-    L_LEAD_DETERMINANT,
-    L_SHIFT_DETERMINANT,
-    L_LEAD_NUMERATOR,
-    L_SHIFT_NUMERATOR,
-    L_SEED,
-    L_NEWTON,
-    L_NEWTON_WAIT,
-    L_LAMBDA,
-    L_LAMBDA_WAIT,
-    L_DONE
-  } lane_state_t;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-
-    lane_state_t lane_state;
-    logic [3:0]  step;
-    logic [2:0]  scan;
-    logic [1:0]  mover_a;
-    logic [1:0]  mover_b;
-    logic        pair;
-    logic        singular;
-
-    // Group context
-    logic [55:0] wide [4];
-    logic [31:0] form_aa;
-    logic [31:0] form_bb;
-    logic [31:0] form_ab;
-    logic        diagonal_swap;
-    logic [5:0]  lead_normal;
-    logic [5:0]  lead_determinant;
-    logic [5:0]  lead_numerator;
-    logic [23:0] determinant_b;
-    logic [23:0] numerator_a_b;
-    logic [23:0] numerator_b_b;
-    logic [31:0] reciprocal;
-    logic [23:0] error_b;
-
-    logic [31:0] form_small;
-    logic [23:0] form_large_b;
-    logic [23:0] form_ab_b;
-    logic [23:0] force_a;
-    logic [23:0] force_b;
-
-    // The smaller diagonal takes the 32-bit operand, so that det keeps its
-    // precision when the two movers differ widely in N.
-    assign form_small   = diagonal_swap ? form_aa : form_bb;
-    assign form_large_b = diagonal_swap ? form_bb[31:8] : form_aa[31:8];
-    assign form_ab_b    = form_ab[31:8];
-    assign force_a      = 24'(mover_force[mover_a]);
-    assign force_b      = pair ? 24'(mover_force[mover_b]) : 24'd0;
-
-    // -----------------------------------------------------------------------
-    // Operand issue
-    // -----------------------------------------------------------------------
-
-    logic        issue_valid;
-    logic [31:0] issue_a;
-    logic [23:0] issue_b;
-    logic [1:0]  issue_base;
-    logic        issue_negate;
-    logic        issue_last;
-    logic [7:0]  issue_tag;
-
-    logic [1:0]  chain;
-    logic [1:0]  position;
-    logic [3:0]  slot_a;
-    logic [3:0]  slot_b;
-    logic [3:0]  slot_product_step;
-    logic [5:0]  cross_offset;
-    logic [3:0]  cross_slot;
-    logic        cross_inside;
-
-    assign chain        = (step >= 4'd6) ? 2'd2 : (step >= 4'd3) ? 2'd1 : 2'd0;
-    assign position     = 2'(step - 4'(3 * chain));
-    assign slot_a       = 4'(3 * mover_a + position);
-    assign slot_b       = 4'(3 * mover_b + position);
-    assign cross_offset = {1'b0, mover_coil[mover_a]} + {4'd0, position} - {1'b0, mover_coil[mover_b]};
-    assign cross_inside = (cross_offset <= 6'd2);
-    assign cross_slot   = 4'(3 * mover_b + cross_offset[1:0]);
-
-    assign slot_product_step = (step < 4'd3) ? slot_a : 4'(3 * mover_b) + step - 4'd3;
-
-    // Staging operands: coil 2w or 2w+1 and the movers above it
-    logic [3:0]  word;
-    logic [4:0]  coil;
-    logic [3:0]  above;
-    logic [1:0]  cover_first;
-    logic [1:0]  cover_second;
-    logic        cover_any;
-    logic        cover_two;
-    logic [3:0]  cover_slot_first;
-    logic [3:0]  cover_slot_second;
-
-    assign word = 4'(out_round * LANES + l);
-    assign coil = {word, out_step[2]};
-
-    always_comb begin
-      cover_first  = 2'd0;
-      cover_second = 2'd0;
-      cover_any    = 1'b0;
-      cover_two    = 1'b0;
-      for (int m = 0; m < 4; m++) begin
-        above[m] = mover_valid[m] & (coil >= mover_coil[m]) & (coil <= mover_coil[m] + 5'd2);
-      end
-      for (int m = 3; m >= 0; m--) begin
-        if (above[m]) begin
-          cover_second = cover_first;
-          cover_two    = cover_any;
-          cover_first  = 2'(m);
-          cover_any    = 1'b1;
-        end
-      end
-      cover_slot_first  = 4'(3 * cover_first + 2'(coil - mover_coil[cover_first]));
-      cover_slot_second = 4'(3 * cover_second + 2'(coil - mover_coil[cover_second]));
-    end
-
-    always_comb begin
-      issue_valid  = 1'b0;
-      issue_a      = 32'd0;
-      issue_b      = 24'd0;
-      issue_base   = BASE_ZERO;
-      issue_negate = 1'b0;
-      issue_last   = 1'b0;
-      issue_tag    = 8'd0;
-
-      if (state == S_ISSUE) begin
-        issue_valid = (word < 4'd12);
-        case (out_step[1:0])
-          2'd0: begin
-            issue_a = cover_any ? 32'(mover_velocity[cover_first]) : 32'd0;
-            issue_b = 24'(slot_ke[cover_slot_first]);
-          end
-          2'd1: begin
-            issue_a    = cover_two ? 32'(mover_velocity[cover_second]) : 32'd0;
-            issue_b    = 24'(slot_ke[cover_slot_second]);
-            issue_base = BASE_ACC;
-            issue_last = 1'b1;
-            issue_tag  = {KIND_FF, 3'd0, out_step[2]};
-          end
-          2'd2: begin
-            issue_a = cover_any ? slot_product[cover_slot_first] : 32'd0;
-            issue_b = mover_lambda[cover_first];
-          end
-          default: begin
-            issue_a    = cover_two ? slot_product[cover_slot_second] : 32'd0;
-            issue_b    = mover_lambda[cover_second];
-            issue_base = BASE_ACC;
-            issue_last = 1'b1;
-            issue_tag  = {KIND_REF, 1'b0, out_step[2], cover_first};
-          end
-        endcase
-      end else begin
-        case (lane_state)
-          L_PRODUCT: begin
-            issue_valid = (step < 4'd3) | pair;
-            issue_a     = {16'd0, slot_g[slot_product_step]};
-            issue_b     = 24'(slot_kf[slot_product_step]);
-            issue_last  = 1'b1;
-            issue_tag   = {KIND_PROD, slot_product_step};
-          end
-          L_NORMAL: begin
-            issue_valid = 1'b1;
-            issue_base  = (position == 2'd0) ? BASE_ZERO : BASE_ACC;
-            issue_last  = (position == 2'd2);
-            issue_tag   = {KIND_WIDE, 2'd0, chain};
-            case (chain)
-              2'd0: begin
-                issue_a = slot_product[slot_a];
-                issue_b = 24'(slot_kf[slot_a]);
-              end
-              2'd1: begin
-                issue_a = pair ? slot_product[slot_b] : 32'd0;
-                issue_b = 24'(slot_kf[slot_b]);
-              end
-              default: begin
-                issue_a = (pair && cross_inside) ? slot_product[slot_a] : 32'd0;
-                issue_b = 24'(slot_kf[cross_slot]);
-              end
-            endcase
-          end
-          L_DETERMINANT: begin
-            issue_valid = 1'b1;
-            case (step)
-              4'd0: begin
-                issue_a    = form_small;
-                issue_b    = form_large_b;
-                issue_last = 1'b1;
-                issue_tag  = {KIND_WIDE, 4'd0};
-              end
-              4'd1: begin
-                issue_a = form_small;
-                issue_b = form_large_b;
-              end
-              4'd2: begin
-                issue_a      = form_ab;
-                issue_b      = form_ab_b;
-                issue_base   = BASE_ACC;
-                issue_negate = 1'b1;
-                issue_last   = 1'b1;
-                issue_tag    = {KIND_WIDE, 4'd1};
-              end
-              4'd3: begin
-                issue_a = form_bb;
-                issue_b = force_a;
-              end
-              4'd4: begin
-                issue_a      = form_ab;
-                issue_b      = force_b;
-                issue_base   = BASE_ACC;
-                issue_negate = 1'b1;
-                issue_last   = 1'b1;
-                issue_tag    = {KIND_WIDE, 4'd2};
-              end
-              4'd5: begin
-                issue_a = form_aa;
-                issue_b = force_b;
-              end
-              default: begin
-                issue_a      = form_ab;
-                issue_b      = force_a;
-                issue_base   = BASE_ACC;
-                issue_negate = 1'b1;
-                issue_last   = 1'b1;
-                issue_tag    = {KIND_WIDE, 4'd3};
-              end
-            endcase
-          end
-          L_NEWTON: begin
-            issue_valid = 1'b1;
-            issue_a     = reciprocal;
-            issue_last  = 1'b1;
-            if (!step[0]) begin
-              issue_b      = determinant_b;
-              issue_base   = BASE_TWO;
-              issue_negate = 1'b1;
-              issue_tag    = {KIND_ERROR, 4'd0};
-            end else begin
-              issue_b   = error_b;
-              issue_tag = {KIND_RECIP, 4'd0};
-            end
-          end
-          L_LAMBDA: begin
-            issue_valid = 1'b1;
-            issue_a     = reciprocal;
-            issue_b     = step[0] ? numerator_b_b : numerator_a_b;
-            issue_last  = 1'b1;
-            issue_tag   = {KIND_LAMBDA, 3'd0, step[0]};
-          end
-          default: ;
-        endcase
-      end
-    end
-
-    logic        result_valid;
-    logic [7:0]  result_tag;
-    logic [55:0] result;
-
-    mac_lane u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (issue_valid),
-      .in_a      (issue_a),
-      .in_b      (issue_b),
-      .in_base   (issue_base),
-      .in_negate (issue_negate),
-      .in_last   (issue_last),
-      .in_tag    (issue_tag),
-      .idle      (lane_idle[l]),
-      .out_valid (result_valid),
-      .out_tag   (result_tag),
-      .out_acc   (result)
-    );
-
-    // -----------------------------------------------------------------------
-    // Normalizer and seed
-    // -----------------------------------------------------------------------
-
-    logic [55:0] shift_input;
-    logic [5:0]  shift_position;
-    logic [31:0] shift_output;
-    logic [7:0]  seed;
-
-    always_comb begin
-      case (lane_state)
-        L_SHIFT_NORMAL: begin
-          shift_input    = wide[step[1:0]];
-          shift_position = lead_normal;
-        end
-        L_SHIFT_DETERMINANT: begin
-          shift_input    = wide[1];
-          shift_position = lead_determinant;
-        end
-        default: begin
-          shift_input    = step[0] ? wide[3] : wide[2];
-          shift_position = lead_numerator;
-        end
-      endcase
-    end
-
-    assign shift_output = normalized(shift_input, shift_position);
-
-    recip_seed u_seed (
-      .index (determinant_b[21:17]),
-      .seed  (seed)
-    );
-
-    // Singular when det <= 0 or 256 det < Naa Nbb, both in the same scale
-    logic singular_now;
-
-    assign singular_now = ($signed(wide[1]) <= 56'sd0)
-                        | ($signed({wide[1], 8'd0}) < $signed({{8{wide[0][55]}}, wide[0]}));
-
-    // -----------------------------------------------------------------------
-    // Group sequence
-    // -----------------------------------------------------------------------
-
-    logic next_leader;
-
-    assign next_leader = group_leader[scan[1:0]] & (group_lane[scan[1:0]] == 2'(l));
-
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_state <= L_IDLE;
-        step       <= 4'd0;
-        scan       <= 3'd0;
-        mover_a    <= 2'd0;
-        mover_b    <= 2'd0;
-        pair       <= 1'b0;
-        singular   <= 1'b0;
-      end else if (solve_start) begin
-        lane_state <= L_SCAN;
-        scan       <= 3'd0;
-        singular   <= 1'b0;
-      end else begin
-        case (lane_state)
-          L_SCAN: begin
-            step <= 4'd0;
-            scan <= scan + 3'd1;
-            if (scan[2]) begin
-              lane_state <= L_DONE;
-            end else if (next_leader) begin
-              mover_a    <= scan[1:0];
-              mover_b    <= group_partner[scan[1:0]];
-              pair       <= group_paired[scan[1:0]];
-              lane_state <= L_PRODUCT;
-            end
-          end
-          L_PRODUCT: begin
-            step <= step + 4'd1;
-            if (step == 4'd5)
-              lane_state <= L_PRODUCT_WAIT;
-          end
-          L_PRODUCT_WAIT: begin
-            step <= 4'd0;
-            if (lane_idle[l])
-              lane_state <= L_NORMAL;
-          end
-          L_NORMAL: begin
-            step <= step + 4'd1;
-            if (step == 4'd8)
-              lane_state <= L_NORMAL_WAIT;
-          end
-          L_NORMAL_WAIT: begin
-            step <= 4'd0;
-            if (lane_idle[l])
-              lane_state <= L_LEAD_NORMAL;
-          end
-          L_LEAD_NORMAL: begin
-            lane_state <= L_SHIFT_NORMAL;
-          end
-          L_SHIFT_NORMAL: begin
-            step <= step + 4'd1;
-            if (step == 4'd2) begin
-              step       <= 4'd0;
-              lane_state <= L_DETERMINANT;
-            end
-          end
-          L_DETERMINANT: begin
-            step <= step + 4'd1;
-            if (step == 4'd6)
-              lane_state <= L_DETERMINANT_WAIT;
-          end
-          L_DETERMINANT_WAIT: begin
-            step <= 4'd0;
-            if (lane_idle[l])
-              lane_state <= L_LEAD_DETERMINANT;
-          end
-          L_LEAD_DETERMINANT: begin
-            if (singular_now) begin
-              singular   <= 1'b1;
-              lane_state <= L_SCAN;
-            end else begin
-              lane_state <= L_SHIFT_DETERMINANT;
-            end
-          end
-          L_SHIFT_DETERMINANT: begin
-            lane_state <= L_LEAD_NUMERATOR;
-          end
-          L_LEAD_NUMERATOR: begin
-            lane_state <= L_SHIFT_NUMERATOR;
-          end
-          L_SHIFT_NUMERATOR: begin
-            step <= step + 4'd1;
-            if (step == 4'd1)
-              lane_state <= L_SEED;
-          end
-          L_SEED: begin
-            step       <= 4'd0;
-            lane_state <= L_NEWTON;
-          end
-          L_NEWTON: begin
-            lane_state <= L_NEWTON_WAIT;
-          end
-          L_NEWTON_WAIT: begin
-            if (lane_idle[l]) begin
-              step <= step + 4'd1;
-              if (step == 4'd3) begin
-                step       <= 4'd0;
-                lane_state <= L_LAMBDA;
-              end else begin
-                lane_state <= L_NEWTON;
-              end
-            end
-          end
-          L_LAMBDA: begin
-            step <= step + 4'd1;
-            if (step == 4'd1)
-              lane_state <= L_LAMBDA_WAIT;
-          end
-          L_LAMBDA_WAIT: begin
-            if (lane_idle[l])
-              lane_state <= L_SCAN;
-          end
-          default: ;
-        endcase
-      end
-    end
-
-    assign lane_done[l]     = (lane_state == L_DONE);
-    assign lane_singular[l] = singular;
-
-    // -----------------------------------------------------------------------
-    // Context updates
-    // -----------------------------------------------------------------------
-
-    always_ff @(posedge gclk) begin
-      case (lane_state)
-        L_LEAD_NORMAL:
-          lead_normal <= leading_one(magnitude(wide[0]) | magnitude(wide[1]) | magnitude(wide[2]));
-        // A lone mover is solved as a pair with a unit partner (Nbb = 1,
-        // Nab = 0, Fb = 0), which reduces to i = g kF F / N.
-        L_SHIFT_NORMAL: begin
-          case (step[1:0])
-            2'd0:    form_aa <= shift_output;
-            2'd1:    form_bb <= pair ? shift_output : 32'h4000_0000;
-            default: begin
-              form_ab       <= pair ? shift_output : 32'd0;
-              diagonal_swap <= $signed(form_bb) > $signed(form_aa);
-            end
-          endcase
-        end
-        L_LEAD_DETERMINANT:
-          lead_determinant <= leading_one(wide[1]);
-        L_SHIFT_DETERMINANT:
-          determinant_b <= shift_output[31:8];
-        L_LEAD_NUMERATOR:
-          lead_numerator <= leading_one(magnitude(wide[2]) | magnitude(wide[3]));
-        L_SHIFT_NUMERATOR: begin
-          if (step[0])
-            numerator_b_b <= shift_output[31:8];
-          else
-            numerator_a_b <= shift_output[31:8];
-        end
-        L_SEED:
-          reciprocal <= {2'b01, seed, 22'd0};
-        default: ;
-      endcase
-
-      if (result_valid) begin
-        case (result_tag[7:4])
-          KIND_WIDE:
-            wide[result_tag[1:0]] <= result;
-          KIND_ERROR:
-            error_b <= result[54:31];
-          KIND_RECIP:
-            reciprocal <= (|result[55:53]) ? 32'h7fff_ffff : result[53:22];
-          default: ;
-        endcase
-      end
-    end
-
-    // -----------------------------------------------------------------------
-    // Shared result writes
-    // -----------------------------------------------------------------------
-
-    assign product_write[l] = result_valid & (result_tag[7:4] == KIND_PROD);
-    assign product_slot[l]  = result_tag[3:0];
-    assign product_value[l] = result[31:0];
-    assign lambda_write[l]  = result_valid & (result_tag[7:4] == KIND_LAMBDA) & ~result_tag[0];
-    assign lambda_both[l]   = result_valid & (result_tag[7:4] == KIND_LAMBDA) & result_tag[0] & pair;
-    assign lambda_first[l]  = mover_a;
-    assign lambda_second[l] = mover_b;
-    assign lambda_value[l]  = result[54:31];
-    // lambda carries a scale of 2^(p1 + p2 - p3) and the current 2^14 less
-    assign lambda_shift[l]  = 8'({2'd0, lead_normal} + {2'd0, lead_determinant}
-                                 - {2'd0, lead_numerator} - 8'd14);
-
-    // -----------------------------------------------------------------------
-    // Staging word
-    // -----------------------------------------------------------------------
-
-    logic [15:0] current;
-    logic        saturated;
-    logic [59:0] word_buffer;
-
-    assign current   = current_of(result, mover_shift[result_tag[1:0]]);
-    assign saturated = result_valid & (result_tag[7:4] == KIND_REF) & current[15];
-
-    assign lane_saturated[l] = saturated;
-
-    always_ff @(posedge gclk) begin
-      if (result_valid && result_tag[7:4] == KIND_FF) begin
-        if (result_tag[0])
-          word_buffer[59:45] <= feed_forward_of(result[55:14]);
-        else
-          word_buffer[29:15] <= feed_forward_of(result[55:14]);
-      end
-      if (result_valid && result_tag[7:4] == KIND_REF) begin
-        if (result_tag[2])
-          word_buffer[44:30] <= current[14:0];
-        else
-          word_buffer[14:0] <= current[14:0];
-      end
-    end
-
-    assign lane_word[l] = word_buffer;
-
-  end
+  // Parity bits are checked in the wrapper
+  logic unused_bits;
+  assign unused_bits = ^{turn_reg3[29:28], turn_reg3[22:0], turn_acc0[47:30], shifted[47:30],
+                         wrk_rdata[63], wrk_rdata[47], wrk_rdata[31], wrk_rdata[15]};
 
 endmodule

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module scc_core #(
-  parameter int MAC_LANES = 2
+  parameter int MAC_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
