@@ -217,9 +217,17 @@ foreach net [$block getNets] {
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > [$top_signal getRoutingLevel] ||
-        ([$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > [$top_signal getRoutingLevel])} {
+    # A via counts by its upper metal
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getType] eq "CUT"} {
+      set layer [$layer getUpperLayer]
+    }
+    if {[$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
       lappend layer_faults "[$net getName] on [$layer getName]"
       break
     }

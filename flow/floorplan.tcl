@@ -24,8 +24,13 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_x0 $core_y0  $notch_x $core_y0  $notch_x $notch_y \
                    $core_x1 $notch_y  $core_x1 $core_y1  $core_x0 $core_y1]
 
-source $platform_dir/make_tracks.tcl
-align_tracks
+# Tracks on the cell grid (sites of 0.48 um, rows of 9 x 0.42 um) from the
+# die origin. The platform's own tracks miss the pins of the cells.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
@@ -76,13 +81,16 @@ foreach {key orient x y} $macro_places {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
-# Channel density caps
+# Channels between pin edges
 # ----------------------------------------------------------------------------
 
-# Capped from the start so that decap, spare cells and antenna diodes still
-# find sites along the SRAM pin edges after timing repair.
-foreach {name x0 y0 x1 y1 cap} $channel_caps {
-  create_blockage -max_density $cap -region [list \
+# Soft blockages keep the global placer out of the channels, so that their
+# tracks stay free for the SRAM nets. Legalization, repair, decap, spare
+# cells and antenna diodes can still use the sites along the pins. A density
+# cap (-max_density) is not used, because the legalizer treats its area as
+# blocked and the channels stay empty of decap and diodes as well.
+foreach {name x0 y0 x1 y1} $channels {
+  create_blockage -soft -region [list \
     [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] \
     [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
 }

@@ -7,7 +7,9 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 load_stage 3_dpl
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set report_file $results_dir/3_grt_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_file -verbose

@@ -8,8 +8,22 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
-  read_liberty $lib
+# A stage that sets timing_corners before sourcing this file gets each of
+# them as a corner of its own. Placement runs on the slow corner alone.
+if {![info exists timing_corners]} {
+  set timing_corners slow
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [set ${timing_corners}_libs] {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {name} {

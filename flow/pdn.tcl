@@ -23,8 +23,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Metal5 stays free for signals outside the SRAMs, because core straps there
-# block the rail vias of the other net.
 # The ring follows the L of the rows, and its notch side runs in the band
 # left free between the rows and the keep-out.
 define_pdn_grid -name core_grid -voltage_domains CORE
@@ -34,12 +32,24 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins \
   -extend_to_core_ring
+
+# Metal5 runs along the rails, so its straps lie in the middle of a row and
+# join the grid through TopMetal1 only. A strap over a rail takes the rail's
+# via stack to TopMetal1 away and would need a via array along the whole row,
+# which closes Metal2 to Metal4 there. Straps wider than 1.2 um leave no room
+# for the via stacks of the rails on either side, and rows lose their vias.
+set metal5_offset  [expr {($metal5_vdd_row + 0.5) * $row_height - $metal5_strap_width / 2}]
+set metal5_spacing [expr {($metal5_vss_row - $metal5_vdd_row) * $row_height - $metal5_strap_width}]
+add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_strap_width \
+  -pitch $metal5_strap_pitch -offset $metal5_offset -spacing $metal5_spacing \
+  -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top_strap_width \
   -pitch $top_strap_pitch -offset $top_strap_offset -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

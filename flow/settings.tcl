@@ -32,12 +32,24 @@ set cell_lefs [list \
   $platform_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
   $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 
-# Setup is judged at the slow corner only before routing
+# Setup is judged at the slow corner
 set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $platform_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+# Hold is repaired at the fast corner as well from the clock tree on
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $platform_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -46,10 +58,11 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 # ----------------------------------------------------------------------------
 
 # Core box on the site grid (0.48 um) and the row grid (3.78 um)
-set site_width   0.48
-set row_height   3.78
-set core_width   1640.16
-set core_height  1281.42
+set site_width    0.48
+set row_height    3.78
+set track_pitch_y 0.42
+set core_width    1836.00
+set core_height   1281.42
 
 # Die edge to core box: seal ring, bond pad, pad cell, core margin
 set seal_ring_room  70.0
@@ -63,7 +76,7 @@ set die_width  [expr {2 * $core_x0 + $core_width}]
 set die_height [expr {2 * $core_y0 + $core_height}]
 
 # Southeast keep-out, relative to the core box
-set keepout_x0 1230.24
+set keepout_x0 1377.12
 set keepout_y1 321.30
 
 # Band between the rows and the keep-out that holds the core ring
@@ -75,21 +88,21 @@ set ring_band_y 22.68
 # generate copies g_table[0] to g_table[2].
 set macro_halo 3.78
 set macro_places {
-  u_work.       MX  40.32    211.68
-  u_calib.      R0  40.32    366.04
-  u_loop1.      MX  40.32    737.10
-  u_loop0.      R0  40.32    891.46
-  g_table[2].   MX  1219.20  347.76
-  g_table[1].   R0  1219.20  639.10
-  g_table[0].   MX  1219.20  834.22
+  u_work.       MX  80.16    211.68
+  u_calib.      R0  80.16    366.04
+  u_loop1.      MX  80.16    737.10
+  u_loop0.      R0  80.16    891.46
+  g_table[2].   MX  1415.04  347.76
+  g_table[1].   R0  1415.04  639.10
+  g_table[0].   MX  1415.04  834.22
 }
 
-# Channels between facing pin edges: core-relative box, density cap
-set channel_caps {
-  west_lower   0.00     276.04   824.80   366.04   45
-  west_upper   0.00     801.46   824.80   891.46   45
-  table_lower  1160.00  539.10   1640.16  639.10   45
-  table_upper  1160.00  1025.56  1640.16  1100.00  55
+# Channels between facing pin edges, core-relative boxes
+set channels {
+  west_lower   0.00     276.04   904.64   366.04
+  west_upper   0.00     801.46   904.64   891.46
+  table_lower  1355.84  539.10   1836.00  639.10
+  table_upper  1355.84  1025.56  1836.00  1100.00
 }
 
 # Utilization over the L: cells without fill and decap, plus the SRAMs
@@ -143,21 +156,28 @@ set pad_sites(east) {
 # Power grid
 # ----------------------------------------------------------------------------
 
-set ring_width        8.0
-set ring_spacing      2.0
-set ring_core_offset  4.0
-set rail_width        0.44
-set top_strap_width   2.2
-set top_strap_pitch   75.6
-set top_strap_offset  13.6
-set macro_strap_width 2.2
-set macro_strap_pitch 20.0
+set ring_width         8.0
+set ring_spacing       2.0
+set ring_core_offset   4.0
+set rail_width         0.44
+set top_strap_width    2.2
+set top_strap_pitch    75.6
+set top_strap_offset   13.6
+set macro_strap_width  2.2
+set macro_strap_pitch  20.0
+
+# Metal5 core straps lie in the middle of a row, VDD and VSS rows counted
+# from the core origin within each pitch of 20 rows
+set metal5_strap_width 1.2
+set metal5_strap_pitch 75.6
+set metal5_vdd_row     5
+set metal5_vss_row     14
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density       0.60
+set place_density       0.50
 set place_timing_driven 1
 set place_seed          1
 set scan_band           60.0
@@ -165,7 +185,68 @@ set port_buffer         sg13g2_buf_4
 set max_wire_length     800
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too. Without a bound on
+# the buffer distance and with strong buffers only, the tree over the whole
+# core stays at about nine levels.
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_root_buffer  sg13g2_buf_16
+set cts_buffers      {sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM clock pins run ahead of the register clock pins (slow corner)
+set sram_clock_advance 0.60
+set sram_clock_window  0.08
+set sram_clock_buffer  sg13g2_buf_8
+set sram_wire_delay    0.0004
+set sram_clock_span    350.0
+
+set setup_margin    0.05
+set hold_margin     0.10
+set eco_hold_margin 0.05
+set hold_delay_cell sg13g2_dlygate4sd1_1
+
+# ----------------------------------------------------------------------------
+# Spare cells and decap
+# ----------------------------------------------------------------------------
+
+# A grid pitch of at most 240 um keeps every point of the rows within
+# 200 um of a group, also where a group moves off an SRAM
+set spare_pitch    240.0
+set spare_share    0.02
+set spare_tie_cell sg13g2_tielo
+set spare_masters  {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_4
+                    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_and2_1 sg13g2_or2_1
+                    sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_2 sg13g2_inv_4}
+set spare_radius   200.0
+
+set decap_cell     sg13g2_decap_8
+set decap_share    0.05
+set decap_minimum  0.04
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-set route_adjustment 0.05
+# Share of the tracks held back on each layer. Heavier cuts on Metal2 and
+# Metal3 overflow at both ends of the west SRAM column, where every
+# vertical net of the west half passes.
+set route_adjustments {
+  Metal2 0.40
+  Metal3 0.30
+  Metal4 0.10
+  Metal5 0.10
+}
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 20
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+set route_iterations 64
+set route_seed       1
+set filler_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,151 @@
+# ============================================================================
+# check_spares.tcl  Spare gate share, ties and reach over the L
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set def_file [setting_from_env DEF $results_dir/final.def]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {name passed detail} {
+  puts [format "%-10s %-4s %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Spare gates are named spare_GROUP_INDEX, their ties spare_tie_GROUP_INDEX
+set instances 0
+set faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  incr instances
+  if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend groups $group [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        lappend faults "[$inst getName] output on [$net getName]"
+      }
+    } else {
+      set tied 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend faults "[$inst getName] input [[$iterm getMTerm] getName] not tied"
+      }
+    }
+  }
+}
+
+if {![info exists groups]} {
+  result share 0 "no spare gates in $def_file"
+  puts "spare check: $failures failed"
+  exit 1
+}
+
+set spares 0
+set centers {}
+dict for {group places} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  lappend centers [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  incr spares [llength $places]
+}
+
+set share [expr {100.0 * $spares / $instances}]
+result share [expr {abs($share - 100.0 * $spare_share) <= 0.5}] \
+  [format "%d spare gates in %d groups, %.2f %% of %d instances" $spares [dict size $groups] $share $instances]
+result ties [expr {[llength $faults] == 0}] \
+  "[llength $faults] faults [join [lrange $faults 0 4] {, }]"
+
+# ----------------------------------------------------------------------------
+# Reach
+# ----------------------------------------------------------------------------
+
+# Points on a 10 um grid over the rows, where cells and their ECOs can be.
+# The SRAMs with their halo and the ring band at the notch hold no rows.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {$value / double($dbu)}}]
+}
+proc in_rows {x y} {
+  foreach box $::row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set worst 0.0
+set worst_point {}
+set points 0
+for {set x $core_x0} {$x <= $core_x1} {set x [expr {$x + 10.0}]} {
+  for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + 10.0}]} {
+    if {![in_rows $x $y]} {
+      continue
+    }
+    incr points
+    set nearest 1e9
+    foreach center $centers {
+      lassign $center center_x center_y
+      set nearest [expr {min($nearest, hypot($x - $center_x, $y - $center_y))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_point [list $x $y]
+    }
+  }
+}
+if {$points == 0} {
+  result reach 0 "no rows in $def_file"
+} else {
+  result reach [expr {$worst <= $spare_radius}] \
+    [format "%d row points, farthest (%.1f, %.1f) lies %.1f um from a group (at most %.0f)" \
+       $points {*}$worst_point $worst $spare_radius]
+}
+
+if {$failures > 0} {
+  puts "spare check: $failures failed"
+  exit 1
+}
+puts "spare check: all passed"

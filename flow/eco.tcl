@@ -1,0 +1,126 @@
+# ============================================================================
+# eco.tcl  Last timing repair on the routed design
+# ============================================================================
+
+# One corner a session, as at sign-off, because a session with several
+# corners mixes their clock latencies. The slow corner sets the SRAM hold.
+set timing_corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+load_stage 5_route
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+sta::with_output_to_variable text {report_worst_slack -max -digits 3}
+regexp {(-?[0-9]+\.[0-9]+)} $text -> setup_slack
+sta::with_output_to_variable text {report_worst_slack -min -digits 3}
+regexp {(-?[0-9]+\.[0-9]+)} $text -> hold_slack
+puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc hold_misses {} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay min -slack_max 0 -group_path_count 10000 \
+      -endpoint_path_count 1 -format end
+  }
+  set ends {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> end]} {
+      if {[string first / $end] > 0} {
+        lappend ends $end
+      }
+    }
+  }
+  return $ends
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Only nets whose pins were added, removed or moved lose their wires. The
+# fillers leave first, so that repair and legalization find free sites.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Setup repair also resizes and rebuffers paths that meet, so it runs only
+  # on a miss, to keep the change small.
+  global_route -start_incremental
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # Ends that hold repair leaves missing get a delay cell at their pin
+  for {set round 0} {$round < 3} {incr round} {
+    set ends [hold_misses]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      set pin [get_pins $end]
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      set iterm [$inst findITerm [get_property $pin name]]
+      insert_buffer -load_pins $pin -buffer_cell $hold_delay_cell \
+        -location [iterm_center $iterm] -buffer_name hold_eco -net_name hold_eco_net
+    }
+    puts "eco: [llength $ends] delay cells at hold ends"
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $results_dir/6_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter $route_iterations -or_seed $route_seed
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  check_antennas -report_file $results_dir/6_eco_antenna.rpt
+}
+
+save_stage 6_eco

@@ -1,0 +1,69 @@
+# ============================================================================
+# route_global.tcl  Spare cells, global route, antennas and decap
+# ============================================================================
+
+set timing_corners {slow fast}
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+load_stage 4_cts
+set ::clock_tree_built 1
+load_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Spare cell groups
+# ----------------------------------------------------------------------------
+
+source $flow_dir/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+
+set report_file $results_dir/5_grt_congestion.rpt
+global_route -congestion_report_file $report_file -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_tns -digits 3
+
+# Repairs move and add cells, so the routes are redone incrementally. The
+# parasitics are estimated again once incremental routing has started,
+# which drops them.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_file -allow_congestion
+
+estimate_parasitics -global_routing
+report_wns -digits 3
+report_tns -digits 3
+report_wns -min -digits 3
+report_tns -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+
+# Decap takes free sites only, so no placed cell moves and the routes stand.
+source $flow_dir/decap.tcl
+global_connect
+check_placement -verbose
+
+save_stage 5_grt
