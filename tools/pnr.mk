@@ -1,5 +1,5 @@
 # ===========================================================================
-# pnr.mk  Command lines of the layout stages up to placement
+# pnr.mk  Command lines of the layout stages
 # ===========================================================================
 
 # Included by the top Makefile. Each stage script under flow/ reads the
@@ -11,7 +11,9 @@ PNR_DIR ?= build/$(TOP)
 
 PNR     ?= laypnr -threads 4 -exit
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit
-CHECK   ?= openroad -threads 4 -no_init -exit
+CHECK   ?= laypnr -threads 4 -exit
+KLAYOUT_PY ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT    ?= klayout
 
 PNR_ENV  = RESULTS_DIR=$(abspath $(PNR_DIR))
 PNR_LOGS = $(PNR_DIR)/logs
@@ -44,6 +46,60 @@ $(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb flow/detail_place.tcl
 $(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb flow/global_route.tcl
 	$(PNR_ENV) $(PNR) flow/global_route.tcl > $(PNR_LOGS)/3_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/3_grt.log; exit 1)
 
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb flow/cts.tcl
+	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 || (tail -20 $(PNR_LOGS)/4_cts.log; exit 1)
+
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/route_global.tcl flow/spares.tcl flow/decap.tcl
+	$(PNR_ENV) $(PNR) flow/route_global.tcl > $(PNR_LOGS)/5_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/5_grt.log; exit 1)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb flow/route_detail.tcl
+	$(PNR_ENV) $(PNR) flow/route_detail.tcl > $(PNR_LOGS)/5_route.log 2>&1 || (tail -20 $(PNR_LOGS)/5_route.log; exit 1)
+
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/eco.tcl
+	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb flow/final.tcl
+	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_LOGS)/6_final.log 2>&1 || (tail -20 $(PNR_LOGS)/6_final.log; exit 1)
+
+# ---------------------------------------------------------------------------
+# GDS and pictures
+# ---------------------------------------------------------------------------
+
+IHP_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+LAYER_MAP = $(IHP_DIR)/sg13g2.map
+VIEW_LEFS = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef \
+            $(IHP_DIR)/lef/sg13g2_io.lef $(IHP_DIR)/lef/bondpad_70x70.lef \
+            $(IHP_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+            $(SRAM_REF)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+CELL_GDS  = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/sg13g2_io.gds \
+            $(IHP_DIR)/gds/bondpad_70x70.gds $(IHP_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+            $(SRAM_REF)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# Keep-out in die coordinates (core origin plus the core-relative box)
+KEEPOUT = 1727.52 491.40 2186.40 812.70
+
+$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb flow/stream.py
+	$(KLAYOUT_PY) flow/stream.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
+	  $(addprefix --lef ,$(VIEW_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --keepout $(KEEPOUT) --output $@ > $(PNR_LOGS)/stream.log 2>&1 || (tail -20 $(PNR_LOGS)/stream.log; exit 1)
+
+# The kit's seal ring, drawn over the whole die in the design's top cell.
+# Its script lays the ring's width along y and its height along x, so the
+# die's height goes in as width.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/filled.gds
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+	  $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
+	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(PNR_DIR)/final.def) \
+	  -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/final.def) \
+	  > $(PNR_LOGS)/sealring.log 2>&1 || (tail -20 $(PNR_LOGS)/sealring.log; exit 1)
+
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb flow/picture_routed.py
+	$(KLAYOUT_PY) flow/picture_routed.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
+	  $(addprefix --lef ,$(VIEW_LEFS)) --output $@ > $(PNR_LOGS)/routed_picture.log 2>&1 \
+	  || (tail -20 $(PNR_LOGS)/routed_picture.log; exit 1)
+
 $(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb flow/picture.tcl
 	$(PNR_ENV) STAGE=3_dpl IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || (tail -20 $(PNR_LOGS)/picture.log; exit 1)
 
@@ -51,7 +107,8 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb flow/picture.tcl
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan place route-check floorplan-check
+.PHONY: floorplan place route-check floorplan-check cts route final timing \
+        decap-check spare-check clock-slew-check layout-checks
 
 floorplan: $(PNR_DIR)/2_pads.odb
 
@@ -61,3 +118,41 @@ route-check: $(PNR_DIR)/3_grt.odb
 
 floorplan-check: $(PNR_DIR)/3_dpl.odb
 	DEF=$(abspath $(PNR_DIR))/3_dpl.def $(CHECK) flow/check_floorplan.tcl
+
+cts: $(PNR_DIR)/4_cts.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+final: $(PNR_DIR)/final.gds $(PNR_DIR)/routed.png
+
+# Slack, latency, skew and SRAM clock advance of a stage, one corner and one
+# mode a session: make timing STAGE=6_eco PARASITICS=extracted
+STAGE      ?= 6_eco
+PARASITICS ?= extracted
+CORNERS    ?= slow typ fast
+MODES      ?= func bist shift
+
+timing: $(PNR_DIR)/$(STAGE).odb
+	@for mode in $(MODES); do for corner in $(CORNERS); do \
+	  $(PNR_ENV) STAGE=$(STAGE) CORNER=$$corner SIGNOFF_MODE=$$mode PARASITICS=$(PARASITICS) \
+	    $(PNR) flow/timing_report.tcl > $(PNR_LOGS)/timing_$(STAGE)_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/timing_$(STAGE)_$${corner}_$$mode.log; exit 1; }; \
+	  grep '^timing ' $(PNR_LOGS)/timing_$(STAGE)_$${corner}_$$mode.log; \
+	done; done
+
+decap-check: $(PNR_DIR)/final.odb
+	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_decap.tcl
+
+spare-check: $(PNR_DIR)/final.odb
+	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_spares.tcl
+
+# Every corner and mode runs; the target fails if any of them does
+clock-slew-check: $(PNR_DIR)/final.odb
+	@failed=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	  $(PNR_ENV) STAGE=final CORNER=$$corner SIGNOFF_MODE=$$mode $(PNR) flow/check_clock_slew.tcl \
+	    > $(PNR_LOGS)/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
+	  grep '^clock slew' $(PNR_LOGS)/clock_slew_$${corner}_$$mode.log || failed=1; \
+	done; done; exit $$failed
+
+layout-checks: decap-check spare-check clock-slew-check
+	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl

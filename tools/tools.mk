@@ -53,6 +53,9 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES)
 EQUIV_CMD = tools/eqcheck/prove.sh $(SYNTH_DIR)/equiv/$(2) $(1) $(SYNTH_DIR)/eq/hints $(3) $(RTL_FILES)
 SIM_CMD   = $(POPPY) sim --seed $(SIM_SEED)
 
+# Netlists run on the kit's cell models without their timing checks
+SIM_NETLIST_FLAGS = -nospecify
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
