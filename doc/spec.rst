@@ -291,8 +291,10 @@ restarts from zero at the first burst after it is turned on again.
 Each channel has a shadow and an active duty register. After a burst the
 shadow values move to the active registers at the next peak or valley. The
 outputs are registered beside their pads, so a pin follows the carrier by a
-fixed delay of three cycles, the same for all 24 channels. A pin is low while
-its bank's gate enable is low. Each ``pwm``, ``gate_en`` and ``fault_n`` pin
+fixed delay of three cycles, the same for all 24 channels. The gate enable
+disables the bank's drivers at once, and the bank's PWM pins follow it low at
+most two cycles after the ``gate_en`` pin falls (one register stage and the
+two-cycle minimum level below). They stay low while it is low. Each ``pwm``, ``gate_en`` and ``fault_n`` pin
 holds every level for at least two core cycles. The duty clamp gives this in
 normal operation, and each output register defers a change by one cycle when
 the pin changed in the cycle before.

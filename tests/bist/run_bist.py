@@ -146,7 +146,7 @@ def run(design, out, pdk, core, fault):
         netlist = ROOT / NETLISTS[design]
         if not netlist.is_file():
             return False, f"netlist {NETLISTS[design]} missing"
-        sources = [str(HERE.parent / "scan" / "bondpad_70x70.sv"), str(netlist.resolve())]
+        sources = [str(HERE.parent.parent / "views" / "bondpad_70x70.sv"), str(netlist.resolve())]
 
     label = design
     plusargs = []

@@ -132,7 +132,7 @@ def main():
 
     files = out / "files.f"
     files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
-                               + [str(HERE / "bondpad_70x70.sv"), str(netlist),
+                               + [str(HERE.parent.parent / "views" / "bondpad_70x70.sv"), str(netlist),
                                   str(HERE / "scan_shift_tb.sv")]) + "\n")
     command = simulator() + ["-f", str(files), "--top", "scan_shift_tb",
                              f"+chain_length={length}"]

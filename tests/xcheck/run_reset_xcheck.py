@@ -106,7 +106,7 @@ def run(design, out, pdk, mutant_pin):
             copy = out / f"mutant_{design}.v"
             copy.write_text(tie_reset(netlist.read_text(), mutant_pin))
             netlist = copy
-        sources = [str(HERE.parent / "scan" / "bondpad_70x70.sv"), str(netlist.resolve())]
+        sources = [str(HERE.parent.parent / "views" / "bondpad_70x70.sv"), str(netlist.resolve())]
 
     label = f"{design}-mutant" if mutant_pin else design
     files = out / f"{label}.f"

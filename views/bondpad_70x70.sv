@@ -1,10 +1,11 @@
 // ===========================================================================
-// bondpad_70x70.sv  Empty view of the bond pad for netlist simulation
+// bondpad_70x70.sv  Simulation view of the bond pad
 // ===========================================================================
 
 // The layout places one bond pad on each pad cell. It has no function, and
-// the kit ships no simulation view for it.
+// the platform ships no simulation view for it. Its only pin is an input in
+// the layout view, so it loads the pad net and drives nothing.
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 endmodule
