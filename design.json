@@ -57,7 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=link",
+      "+test=drift",
+      "+test=copy",
+      "+test=sram",
+      "+test=overcurrent",
+      "+test=bist",
+      "+test=latency",
+      "+test=errors",
+      "+test=registers",
+      "+test=loop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,7 +76,7 @@ Addr     Name              Access  Fields
 0x03     ``FAULT``         RW1C    see 2.4
 0x04     ``SOFT_RESET``    W       0 link, 1 core; reads 0
 0x05     ``BIST``          RW      0 start (W, reads busy), 1 done, 2 refused, 9:3 fail per SRAM
-0x06     ``ADC_WAIT``      RW      10:0, default 480, 40 to 1700, clamped on write
+0x06     ``ADC_WAIT``      RW      10:0, default 480, 40 to 1700, clamped, used from the next period
 0x07     ``KP``            RW      14:0 proportional gain, Q10
 0x08     ``KI``            RW      14:0 integral gain, Q10
 0x09     ``INT_LIM``       RW      14:0 integrator limit, default 16383

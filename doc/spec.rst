@@ -86,7 +86,8 @@ F_m = sum over coils k of (kF_m,k x i_k) / 2^14.
 The PWM period is 2,350 core cycles. The period counter p runs 0 to 2349 and
 the carrier is c(p) = p for p < 1175 and c(p) = 2350 - p otherwise. Cycle 0 is
 the valley and cycle 1175 the peak. A PWM output is high while c(p) < d, where
-d is the channel's active duty. The period parity (bit 0 of the period number
+d is the channel's active duty. The first period starts at cycle 0 one clk
+cycle after a reset ends. The period parity (bit 0 of the period number
 since reset) selects the loop-state bank that the burst reads.
 
 The events of one period are listed below at their default timing.

@@ -21,12 +21,16 @@ module period_timer (
 
   logic wrap;
 
+  // Reset leaves the counter on the last cycle of a period, so the first
+  // period starts whole one cycle after reset, with adc_cnv and the ADC
+  // timing that the readers register one cycle ahead
+
   assign wrap = (p_count == LAST_CYCLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_count <= 12'd0;
-      periods <= 16'd0;
+      p_count <= LAST_CYCLE;
+      periods <= 16'hFFFF;
     end else if (wrap) begin
       p_count <= 12'd0;
       periods <= periods + 16'd1;
@@ -45,7 +49,7 @@ module period_timer (
   // up with p_count. The first cycle after reset is a period start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_start <= 1'b1;
+      period_start <= 1'b0;
       peak         <= 1'b0;
     end else begin
       period_start <= wrap;

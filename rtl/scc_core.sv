@@ -384,6 +384,18 @@ module scc_core #(
     .periods      (periods)
   );
 
+  // ADC_WAIT takes effect at the next period, so that a write in mid-period
+  // never starts a second readout or moves the copy window of this one
+  logic [10:0] adc_wait_period;
+
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n)
+      adc_wait_period <= 11'd480;
+    else if (p_count == 12'd2349)
+      adc_wait_period <= adc_wait;
+  end
+
+
   logic [2:0] reader_sclk;
   logic [2:0] reader_cnv;
 
@@ -397,7 +409,7 @@ module scc_core #(
         .clk        (clk),
         .rst_n      (rst_dp_n),
         .p_count    (p_count),
-        .adc_wait   (adc_wait),
+        .adc_wait   (adc_wait_period),
         .sdo        (adc_sdo[r]),
         .adc_sclk   (reader_sclk[r]),
         .adc_cnv    (reader_cnv[r]),
@@ -482,7 +494,7 @@ module scc_core #(
     .burst_start (burst_start),
     .burst_done  (burst_done),
     .p_count     (p_count),
-    .adc_wait    (adc_wait),
+    .adc_wait    (adc_wait_period),
     .set_done    (set_done),
     .set_half    (set_half),
     .copy_busy   (copy_busy),
