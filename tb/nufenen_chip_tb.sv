@@ -1,0 +1,2236 @@
+// ===========================================================================
+// nufenen_chip_tb.sv  Self-checking testbench of the complete die
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module nufenen_chip_tb;
+
+  import nufenen_model::*;
+
+  // =========================================================================
+  // Pins and device
+  // =========================================================================
+
+  logic        clk        = 1'b0;
+  logic        rst_n      = 1'b0;
+  logic        link_clk   = 1'b0;
+  logic        link_frame = 1'b0;
+  logic [3:0]  link_data  = 4'h0;
+  logic        spi_sclk   = 1'b0;
+  logic        spi_cs_n   = 1'b1;
+  logic        spi_mosi   = 1'b0;
+  wire         spi_miso;
+  wire         adc_sclk;
+  wire         adc_cnv;
+  logic [2:0]  adc_sdo    = 3'b000;
+  wire  [23:0] pwm;
+  wire  [1:0]  gate_en;
+  wire         fault_n;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        scan_in    = 1'b0;
+  wire         scan_out;
+
+  nufenen_chip dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .link_clk   (link_clk),
+    .link_frame (link_frame),
+    .link_data  (link_data),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .adc_sclk   (adc_sclk),
+    .adc_cnv    (adc_cnv),
+    .adc_sdo    (adc_sdo),
+    .pwm        (pwm),
+    .gate_en    (gate_en),
+    .fault_n    (fault_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // =========================================================================
+  // Run control and verdict
+  // =========================================================================
+
+  string  test_name   = "workload";
+  real    clk_period  = 8.5106;
+  real    link_period = 20.0;
+  real    spi_half    = 25.0;
+  int     failures    = 0;
+  bit     verbose     = 1'b0;
+  bit     finished    = 1'b0;
+
+  function automatic void fail(string reason);
+    failures++;
+    if (failures <= 60)
+      $display("BENCH FAIL %.3f us %s: %s", $realtime / 1000.0, test_name, reason);
+  endfunction
+
+  function automatic void check(bit condition, string reason);
+    if (!condition) fail(reason);
+  endfunction
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (failures == 0) $display("BENCH PASS");
+    else               $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+  endtask
+
+  // =========================================================================
+  // Clocks
+  // =========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(link_period / 2.0) link_clk = ~link_clk;
+  end
+
+  // Watchdog in simulated time, set by each test
+  real watchdog_us = 3000.0;
+
+  initial forever begin
+    #1000.0;
+    if ($realtime > watchdog_us * 1000.0) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+  end
+
+  // =========================================================================
+  // Bench state shared by monitors, model and tests
+  // =========================================================================
+
+  localparam int RING = 64;
+
+  longint cyc = 0;                         // clk samples since start
+  bit     synced = 1'b0;                   // period count valid
+  int     period = -1;                     // index of the current period
+  longint period_start  [RING];            // sample of the adc_cnv rise
+  int     period_wait   [RING];            // ADC_WAIT in effect
+  int     period_current[RING][COILS];     // corrected ADC current sent
+  bit     period_gate   [RING][2];         // gate enable during the burst
+  bit     period_gate_ok[RING][2];         // no gate change near the burst
+  int     obs_before    [RING][COILS];     // duty seen before each valley
+  int     obs_after     [RING][COILS];     // duty seen after each valley
+  bit     obs_before_ok [RING][COILS];
+  bit     obs_after_ok  [RING][COILS];
+
+  // Register values the bench has written
+  gains_t gains;
+  calib_t cal;
+  int     adc_wait_reg = 480;
+
+  // Loop state of both banks and the set they hold
+  int     bank_ref  [2][COILS];
+  int     bank_ff   [2][COILS];
+  int     bank_integ[2][COILS];
+  int     bank_duty [2][COILS];
+  int     bank_frame = -1;
+  int     parity_base = 0;
+
+  // Staged sets not yet seen in a burst, oldest first
+  solution_t set_solution [RING];
+  int        set_frame    [RING];
+  longint    set_lo       [RING];
+  longint    set_hi       [RING];
+  int        set_head = 0;
+  int        set_tail = 0;
+
+  // Burst verdicts
+  int     checked_upto = -1;
+  bit     burst_reuse   [RING];
+  int     burst_ovw_min [RING];
+  int     burst_ovw_max [RING];
+  int     burst_used    [RING];
+  int     check_from = 0;                  // first burst that is checked
+  bit     checker_on = 1'b0;
+
+  // Pin offset between the adc_cnv rise and the carrier valley at the pins
+  bit     offset_known = 1'b0;
+  int     pin_offset = 0;
+  int     pwm_period_seen = 0;
+
+  // Figures
+  int     max_solve_cycles = 0;
+  int     max_duty_latency = 0;
+
+  function automatic int ring(longint n);
+    return int'(n % RING);
+  endfunction
+
+  function automatic int bank_of(int burst);
+    return (burst + parity_base) & 1;
+  endfunction
+
+  // =========================================================================
+  // Default configuration
+  // =========================================================================
+
+  task automatic default_config();
+    gains.kp      = 2048;
+    gains.ki      = 64;
+    gains.int_lim = 16383;
+    gains.vbus    = 65535;
+    for (int k = 0; k < COILS; k++) begin
+      cal.gain[k]   = 16384 + ((k % 5) - 2) * 96;
+      cal.offset[k] = ((k * 37) % 41) - 20;
+      cal.limit[k]  = 32767;
+      cal.weight[k] = 14000 + (k % 7) * 650;
+    end
+  endtask
+
+  // =========================================================================
+  // SPI master, mode 0
+  // =========================================================================
+
+  int          spi_ticket  = 0;
+  int          spi_serving = 0;
+  logic [15:0] spi_words [0:255];
+
+  // Tickets keep the pacer and a test from starving each other
+  task automatic spi_acquire();
+    int mine;
+    mine = spi_ticket;
+    spi_ticket++;
+    while (spi_serving != mine) @(posedge clk);
+  endtask
+
+  task automatic spi_release();
+    spi_serving++;
+  endtask
+
+  task automatic spi_bit(input bit value, output bit sampled);
+    spi_mosi = value;
+    #(spi_half);
+    sampled  = spi_miso;
+    spi_sclk = 1'b1;
+    #(spi_half);
+    spi_sclk = 1'b0;
+  endtask
+
+  // Write frame: command byte, then count words from spi_words; a frame cut
+  // after cut_bits data bits when cut_bits is not negative
+  task automatic spi_write_frame_now(int address, int count, int cut_bits);
+    bit sampled;
+    int sent;
+    spi_cs_n = 1'b0;
+    #(spi_half);
+    for (int b = 7; b >= 0; b--) begin
+      spi_bit((b == 7) ? 1'b1 : address[b], sampled);
+      if (sampled !== 1'b0) fail("spi_miso not low during a write command");
+    end
+    sent = 0;
+    for (int w = 0; w < count; w++)
+      for (int b = 15; b >= 0; b--) begin
+        if (cut_bits >= 0 && sent == cut_bits) break;
+        spi_bit(spi_words[w][b], sampled);
+        if (sampled !== 1'b0) fail("spi_miso not low during write data");
+        sent++;
+      end
+    spi_cs_n = 1'b1;
+    #(2.0 * spi_half);
+  endtask
+
+  task automatic spi_read_frame_now(int address, int count, output int values [4]);
+    bit sampled;
+    spi_cs_n = 1'b0;
+    #(spi_half);
+    for (int b = 7; b >= 0; b--) begin
+      spi_bit((b == 7) ? 1'b0 : address[b], sampled);
+      if (sampled !== 1'b0) fail($sformatf("spi_miso not low in the command of a read of 0x%02h", address));
+    end
+    for (int b = 0; b < 8; b++) begin
+      spi_bit(1'b0, sampled);
+      if (b > 0 && sampled !== 1'b0) fail("spi_miso not low in the turnaround");
+    end
+    for (int w = 0; w < count; w++) begin
+      values[w] = 0;
+      for (int b = 15; b >= 0; b--) begin
+        spi_bit(1'b0, sampled);
+        if (sampled !== 1'b0 && sampled !== 1'b1) fail($sformatf("spi_miso unknown in a read of 0x%02h", address));
+        values[w][b] = (sampled === 1'b1);
+      end
+    end
+    // the bit launched by the last edge is still on the pin here
+    spi_cs_n = 1'b1;
+    #(2.0 * spi_half);
+  endtask
+
+  // One process drives the pins; the tasks below post frames to it, which
+  // keeps the simulator's compiled code small.
+  bit spi_pending = 1'b0;
+  bit spi_is_read;
+  int spi_address;
+  int spi_count;
+  int spi_cut;
+  int spi_values [4];
+
+  initial forever begin
+    wait (spi_pending);
+    if (spi_is_read) spi_read_frame_now(spi_address, spi_count, spi_values);
+    else             spi_write_frame_now(spi_address, spi_count, spi_cut);
+    spi_pending = 1'b0;
+  end
+
+  task automatic spi_write_frame(int address, int count, int cut_bits = -1);
+    spi_is_read = 1'b0;
+    spi_address = address;
+    spi_count   = count;
+    spi_cut     = cut_bits;
+    spi_pending = 1'b1;
+    wait (!spi_pending);
+  endtask
+
+  task automatic spi_read_frame(int address, int count, output int values [4]);
+    spi_is_read = 1'b1;
+    spi_address = address;
+    spi_count   = count;
+    spi_pending = 1'b1;
+    wait (!spi_pending);
+    values = spi_values;
+  endtask
+
+  task automatic reg_write(int address, int value);
+    spi_acquire();
+    spi_words[0] = value[15:0];
+    spi_write_frame(address, 1);
+    spi_release();
+  endtask
+
+  task automatic reg_read(int address, output int value);
+    int values [4];
+    spi_acquire();
+    spi_read_frame(address, 1, values);
+    spi_release();
+    value = values[0];
+  endtask
+
+  // =========================================================================
+  // Posted SRAM access
+  // =========================================================================
+
+  function automatic int mem_address(int select, int word);
+    return (select << 12) | (word & 511);
+  endfunction
+
+  task automatic mem_wait_idle(string what, output int status);
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_MEM_STATUS, status);
+      polls++;
+    end while ((status & 1) && polls < 200);
+    if (status & 1) fail($sformatf("MEM_STATUS stays busy after %s", what));
+  endtask
+
+  task automatic mem_read(int select, int word, output int fields [4], output int status);
+    reg_write(REG_MEM_ADDR, mem_address(select, word));
+    reg_write(REG_MEM_CMD, 32'h3D);
+    mem_wait_idle("a read", status);
+    if (!(status & 2)) fail($sformatf("MEM_STATUS shows no read data for SRAM %0d word %0d", select, word));
+    for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+  endtask
+
+  task automatic mem_write(int select, int word, int fields [4], int mask, bit flip);
+    int status;
+    reg_write(REG_MEM_ADDR, mem_address(select, word));
+    for (int f = 0; f < 4; f++) if (mask[f]) reg_write(REG_MEM_DATA0 + f, fields[f] & 16'h7FFF);
+    reg_write(REG_MEM_CMD, 2 | (mask << 2) | (int'(flip) << 6));
+    mem_wait_idle("a write", status);
+  endtask
+
+  // Streamed write of spi_words[0:count-1] from the given word on
+  task automatic mem_stream(int select, int word, int count);
+    spi_acquire();
+    spi_words[255] = 16'(mem_address(select, word));
+    begin
+      logic [15:0] first;
+      first = spi_words[255];
+      // address first, then the stream frame with all fields
+      for (int n = count; n > 0; n--) spi_words[n] = spi_words[n - 1];
+      spi_words[0] = first;
+      spi_write_frame(REG_MEM_ADDR, 1);
+      for (int n = 0; n < count; n++) spi_words[n] = spi_words[n + 1];
+      spi_write_frame(REG_MEM_STREAM, count);
+    end
+    spi_release();
+  endtask
+
+  task automatic load_calibration();
+    for (int k = 0; k < COILS; k++) begin
+      spi_words[4*k]     = 16'(cal.gain[k]   & 16'h7FFF);
+      spi_words[4*k + 1] = 16'(cal.offset[k] & 16'h7FFF);
+      spi_words[4*k + 2] = 16'(cal.limit[k]  & 16'h7FFF);
+      spi_words[4*k + 3] = 16'(cal.weight[k] & 16'h7FFF);
+    end
+    mem_stream(MEM_CALIB, 0, 4 * COILS);
+  endtask
+
+  // Table entries first to first + count - 1 of all three banks
+  task automatic load_tables(int first, int count);
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int n = 0; n < count; n++) begin
+        spi_words[2*n]     = 16'(table_kf(bank, first + n) & 16'h7FFF);
+        spi_words[2*n + 1] = 16'(table_ke(bank, first + n) & 16'h7FFF);
+      end
+      mem_stream(MEM_TABLE0 + bank, first, 2 * count);
+    end
+  endtask
+
+  task automatic load_gains();
+    reg_write(REG_KP,         gains.kp);
+    reg_write(REG_KI,         gains.ki);
+    reg_write(REG_INT_LIM,    gains.int_lim);
+    reg_write(REG_VBUS_SCALE, gains.vbus);
+  endtask
+
+  // =========================================================================
+  // Link driver
+  // =========================================================================
+
+  bit     link_busy = 1'b0;
+  longint link_end_cyc = 0;                // sample of the last CRC nibble
+
+  // Sends words over cycles link cycles; nibbles past word 17 are zero
+  task automatic link_send_now(logic [15:0] words [FRAME_WORDS], int cycles);
+    @(negedge link_clk);
+    for (int c = 0; c < cycles; c++) begin
+      link_frame = 1'b1;
+      if (c / 4 < FRAME_WORDS) link_data = words[c / 4][4 * (3 - c % 4) +: 4];
+      else                     link_data = 4'h0;
+      @(posedge link_clk);
+      link_end_cyc = cyc;
+      @(negedge link_clk);
+    end
+    link_frame = 1'b0;
+    link_data  = 4'h0;
+    repeat (4) @(negedge link_clk);
+  endtask
+
+  bit          link_pending = 1'b0;
+  logic [15:0] link_words [FRAME_WORDS];
+  int          link_cycles;
+
+  initial forever begin
+    wait (link_pending);
+    link_send_now(link_words, link_cycles);
+    link_pending = 1'b0;
+  end
+
+  task automatic link_send(logic [15:0] words [FRAME_WORDS], int cycles = 72);
+    while (link_busy) @(posedge clk);
+    link_busy    = 1'b1;
+    link_words   = words;
+    link_cycles  = cycles;
+    link_pending = 1'b1;
+    wait (!link_pending);
+    link_busy    = 1'b0;
+  endtask
+
+  // =========================================================================
+  // ADC model, three lanes
+  // =========================================================================
+
+  logic [127:0] adc_lane_word [3];
+  int           adc_edges = 0;
+
+  always @(posedge adc_cnv) adc_edges = 0;
+
+  always @(posedge adc_sclk) begin
+    int bit_index;
+    bit_index = adc_edges;
+    adc_edges++;
+    #12;
+    for (int r = 0; r < 3; r++)
+      adc_sdo[r] = (bit_index < 128) ? adc_lane_word[r][127 - bit_index] : 1'b0;
+  end
+
+  // Extra current that tests add on top of the tracking value
+  int adc_extra [COILS];
+  bit adc_force [COILS];
+  int adc_forced_value [COILS];
+
+  // Currents for the coming burst: centred between the sets the burst may
+  // use, so that the loop output stays inside the duty range.
+  function automatic void plan_adc(int n);
+    int p;
+    p = bank_of(n);
+    for (int k = 0; k < COILS; k++) begin
+      real lo, hi, x;
+      int  wanted, raw;
+      bit must;
+      must = 1'b0;
+      for (int s = set_head; s != set_tail; s = (s + 1) % RING)
+        if (set_timing(s, n) == 1) must = 1'b1;
+      lo = 2.0 * bank_ref[p][k] + bank_ff[p][k];
+      hi = lo;
+      if (must) begin lo = 1.0e9; hi = -1.0e9; end
+      for (int s = set_head; s != set_tail; s = (s + 1) % RING) begin
+        bit newest_must;
+        newest_must = (set_timing(s, n) == 1);
+        for (int t = (s + 1) % RING; t != set_tail; t = (t + 1) % RING)
+          if (set_timing(t, n) == 1) newest_must = 1'b0;
+        if (set_timing(s, n) == 0 || (set_timing(s, n) == 1 && !newest_must)) continue;
+        x = 2.0 * target_current(set_solution[s], k) + set_solution[s].ff[k];
+        if (x < lo) lo = x;
+        if (x > hi) hi = x;
+      end
+      wanted = int'(((lo + hi) / 2.0 + bank_integ[p][k]) / 2.0) + adc_extra[k];
+      if (adc_force[k]) wanted = adc_forced_value[k];
+      wanted = sat(wanted, -30000, 30000);
+      raw = adc_raw_for(wanted, cal.gain[k], sext15(cal.offset[k]));
+      period_current[ring(n)][k] = adc_correct(raw, cal.gain[k], sext15(cal.offset[k]));
+      adc_lane_word[k / 8][127 - 16 * (k % 8) -: 16] = raw[15:0];
+    end
+  endfunction
+
+  // =========================================================================
+  // Pin monitor: periods, ADC sequencer, PWM pulses and minimum levels
+  // =========================================================================
+
+  logic [23:0] pwm_level;
+  int          pwm_run   [24];
+  longint      pwm_rise  [24];
+  longint      pulse_rise [24];
+  longint      pulse_fall [24];
+  logic [1:0]  gate_level;
+  int          gate_run  [2];
+  longint      gate_change [2];
+  logic        fault_level;
+  int          fault_run;
+  logic        cnv_level;
+  int          cnv_run;
+  logic        sclk_level;
+  int          sclk_run;
+  int          sclk_rises;
+  longint      sclk_first;
+  longint      last_sample_cyc = 0;
+  longint      reset_cyc = 0;
+  bit          level_check_on = 1'b1;
+  bit          adc_check_on = 1'b1;
+  longint      last_center [24];
+  bit          pulses_off = 1'b0;
+  int          gate_offenders [2];
+
+  function automatic void level_rule(string pin, logic now, logic previous, int run);
+    if (!level_check_on) return;
+    if (cyc - reset_cyc < 4) return;
+    if (now !== previous && run < 2)
+      fail($sformatf("%s held a level for %0d cycle", pin, run));
+  endfunction
+
+  function automatic int valley_of(longint center);
+    for (int n = period; n >= 0 && n > period - 4; n--)
+      if (period_start[ring(n)] + pin_offset == center) return n;
+    return -1;
+  endfunction
+
+  function automatic void pulse_seen(int k, longint rise, longint fall);
+    int     bank, n;
+    longint valley;
+    bank = (k < 12) ? 0 : 1;
+    if (!synced || period < 1) return;
+    if (gate_change[bank] > rise - 3 || !gate_level[bank] || pulses_off) return;
+    if (rise <= reset_cyc + 4) return;
+
+    if (!offset_known) begin
+      if ((rise + fall - 1) % 2 != 0) begin
+        fail($sformatf("first pulse of pwm[%0d] not centred on a cycle", k));
+        return;
+      end
+      for (int m = period; m >= 0 && m > period - 3; m--) begin
+        longint d;
+        d = (rise + fall - 1) / 2 - period_start[ring(m)];
+        if (d > -40 && d < 40) begin
+          pin_offset   = int'(d);
+          offset_known = 1'b1;
+          $display("NOTE pwm valley at the pins is %0d cycles after the adc_cnv rise", pin_offset);
+        end
+      end
+      if (!offset_known) return;
+    end
+
+    n = -1;
+    for (int m = period; m >= 0 && m > period - 3; m--) begin
+      valley = period_start[ring(m)] + pin_offset;
+      if (valley >= rise && valley < fall) n = m;
+    end
+    if (n < 0) begin
+      fail($sformatf("pwm[%0d] pulse %0d..%0d does not span a carrier valley", k, rise, fall));
+      return;
+    end
+    valley = period_start[ring(n)] + pin_offset;
+    obs_before[ring(n)][k]    = int'(valley - rise + 1);
+    obs_after[ring(n)][k]     = int'(fall - valley);
+    obs_before_ok[ring(n)][k] = 1'b1;
+    obs_after_ok[ring(n)][k]  = 1'b1;
+    if ((rise + fall - 1) % 2 == 0) begin
+      longint center;
+      center = (rise + fall - 1) / 2;
+      if (last_center[k] > 0 && center - last_center[k] < 2 * PERIOD)
+        pwm_period_seen = int'(center - last_center[k]);
+      last_center[k] = center;
+    end
+  endfunction
+
+  function automatic void period_begin();
+    int r;
+    period++;
+    r = ring(period);
+    period_start[r] = cyc;
+    period_wait[r]  = adc_wait_reg;
+    for (int k = 0; k < COILS; k++) begin
+      obs_before_ok[ring(period + 2)][k] = 1'b0;
+      obs_after_ok[ring(period + 2)][k]  = 1'b0;
+    end
+    plan_adc(period);
+    if (checker_on)
+      for (int b = checked_upto + 1; b <= period - 3; b++) check_burst(b);
+    checked_upto = (period - 3 > checked_upto) ? period - 3 : checked_upto;
+  endfunction
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+
+    // Reset: every output low, fault_n low
+    if (!rst_n) begin
+      if (cyc - reset_cyc > 1 && (pwm !== 24'h0 || gate_en !== 2'b00 || fault_n !== 1'b0 ||
+                                  adc_cnv !== 1'b0 || adc_sclk !== 1'b0 || spi_miso !== 1'b0))
+        fail("outputs not low while rst_n is low");
+    end
+
+    // Minimum level of pwm, gate_en and fault_n
+    for (int b = 0; b < 2; b++) begin
+      level_rule($sformatf("gate_en[%0d]", b), gate_en[b], gate_level[b], gate_run[b]);
+      if (gate_en[b] !== gate_level[b]) begin
+        gate_run[b] = 1; gate_change[b] = cyc;
+        if (verbose) $display("NOTE %.3f us gate_en[%0d] -> %b, fault_n %b", $realtime / 1000.0, b, gate_en[b], fault_n);
+      end
+      else gate_run[b]++;
+    end
+    gate_level = gate_en;
+    gate_offenders = '{0, 0};
+
+    // pulses are judged a few cycles late, to see a gate or reset cut them
+    for (int k = 0; k < 24; k++)
+      if (pulse_fall[k] > 0 && cyc == pulse_fall[k] + 4) begin
+        pulse_seen(k, pulse_rise[k], pulse_fall[k]);
+        pulse_fall[k] = 0;
+      end
+    for (int k = 0; k < 24; k++) begin
+      level_rule($sformatf("pwm[%0d]", k), pwm[k], pwm_level[k], pwm_run[k]);
+      if (pwm[k] !== pwm_level[k]) begin
+        if (pwm_level[k] === 1'b1 && pwm[k] === 1'b0) begin
+          pulse_rise[k] = pwm_rise[k];
+          pulse_fall[k] = cyc;
+        end
+        if (pwm[k] === 1'b1) pwm_rise[k] = cyc;
+        pwm_run[k] = 1;
+      end else pwm_run[k]++;
+      if (rst_n && pwm[k] === 1'b1 && gate_en[k / 12] === 1'b0 && pwm_run[k] >= 2 && cyc - reset_cyc > 4)
+        gate_offenders[k / 12]++;
+      if (rst_n && cyc - reset_cyc > 4 && pwm[k] !== 1'b0 && pwm[k] !== 1'b1)
+        fail($sformatf("pwm[%0d] unknown", k));
+    end
+    for (int b = 0; b < 2; b++)
+      if (gate_offenders[b] > 0)
+        fail($sformatf("%0d pwm pins of bank %0d high while its gate enable is low, %0d cycles after it fell",
+                       gate_offenders[b], b, cyc - gate_change[b]));
+    pwm_level = pwm;
+    level_rule("fault_n", fault_n, fault_level, fault_run);
+    if (fault_n !== fault_level) fault_run = 1; else fault_run++;
+    fault_level = fault_n;
+    if (rst_n && cyc - reset_cyc > 4 && (gate_en[0] === 1'bx || gate_en[1] === 1'bx || fault_n === 1'bx))
+      fail("gate_en or fault_n unknown");
+    if (scan_out !== 1'b0 && rst_n && cyc - reset_cyc > 4 && !test_mode) fail("scan_out not low outside test mode");
+
+    // ADC convert pulse and serial clock
+    if (rst_n && adc_cnv === 1'b1 && cnv_level !== 1'b1) begin
+      if (synced && adc_check_on && period >= 0 && cyc - period_start[ring(period)] != PERIOD)
+        fail($sformatf("adc_cnv period %0d cycles", cyc - period_start[ring(period)]));
+      if (synced && adc_check_on && period >= 0 && sclk_rises != 129)
+        fail($sformatf("adc_sclk made %0d rising edges in a period", sclk_rises));
+      if (!synced && cyc - reset_cyc > 2) synced = 1'b1;
+      sclk_rises = 0;
+      if (synced) period_begin();
+    end
+    if (adc_cnv !== cnv_level) begin
+      if (cnv_level === 1'b1 && synced && adc_check_on && cnv_run != 32)
+        fail($sformatf("adc_cnv high for %0d cycles", cnv_run));
+      cnv_run = 1;
+    end else cnv_run++;
+    cnv_level = adc_cnv;
+
+    if (adc_sclk !== sclk_level) begin
+      if (synced && adc_check_on && sclk_rises > 0 && sclk_rises < 129 && sclk_run != 2)
+        fail($sformatf("adc_sclk level held %0d cycles", sclk_run));
+      if (adc_sclk === 1'b1) begin
+        if (sclk_rises == 0) begin
+          sclk_first = cyc;
+          if (synced && adc_check_on && period >= 0 && cyc - period_start[ring(period)] != period_wait[ring(period)])
+            fail($sformatf("readout starts %0d cycles after adc_cnv, ADC_WAIT is %0d",
+                           cyc - period_start[ring(period)], period_wait[ring(period)]));
+        end
+        sclk_rises++;
+        if (sclk_rises == 129) last_sample_cyc = cyc;
+      end
+      sclk_run = 1;
+    end else sclk_run++;
+    sclk_level = adc_sclk;
+
+    // Gate state at the burst of this period
+    if (synced && period >= 0) begin
+      longint at;
+      at = period_start[ring(period)] + period_wait[ring(period)] + BURST_START;
+      if (cyc == at)
+        for (int b = 0; b < 2; b++) begin
+          period_gate[ring(period)][b]    = (gate_en[b] === 1'b1);
+          period_gate_ok[ring(period)][b] = (cyc - gate_change[b] > 40);
+        end
+      if (cyc == at + 80)
+        for (int b = 0; b < 2; b++)
+          if (cyc - gate_change[b] <= 80) period_gate_ok[ring(period)][b] = 1'b0;
+    end
+  end
+
+  // Restart period counting after a reset of the core
+  task automatic resync(bit excuse_levels = 1'b1);
+    synced       = 1'b0;
+    period       = -1;
+    checked_upto = -1;
+    check_from   = 0;
+    if (excuse_levels) reset_cyc = cyc;
+    bank_frame   = -1;
+    set_head     = 0;
+    set_tail     = 0;
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < COILS; k++) begin
+        bank_ref[p][k] = 0; bank_ff[p][k] = 0; bank_integ[p][k] = 0; bank_duty[p][k] = 0;
+      end
+    for (int n = 0; n < RING; n++)
+      for (int k = 0; k < COILS; k++) begin
+        obs_before_ok[n][k] = 1'b0;
+        obs_after_ok[n][k]  = 1'b0;
+      end
+    for (int k = 0; k < 24; k++) last_center[k] = 0;
+  endtask
+
+  // =========================================================================
+  // Burst checker
+  // =========================================================================
+
+  // Duty seen at the pins for burst b, or -1
+  function automatic int duty_seen(int b, int k, output bit both_ok);
+    int r1, r2, left, right;
+    bit peak;
+    peak = (period_wait[ring(b)] + 512 + LATENCY_MAX < PEAK);
+    r1 = ring(b + 1);
+    r2 = ring(b + 2);
+    both_ok = 1'b0;
+    if (peak) begin
+      if (!obs_before_ok[r1][k] || !obs_after_ok[r1][k]) return -1;
+      left  = obs_before[r1][k];
+      right = obs_after[r1][k];
+    end else if (period_wait[ring(b + 1)] + 512 + LATENCY_MAX < PEAK) begin
+      if (!obs_after_ok[r1][k]) return -1;
+      right = obs_after[r1][k];
+      left  = right;
+    end else begin
+      if (!obs_after_ok[r1][k] || !obs_before_ok[r2][k]) return -1;
+      right = obs_after[r1][k];
+      left  = obs_before[r2][k];
+    end
+    if (left != right) return -2;
+    both_ok = 1'b1;
+    return right;
+  endfunction
+
+  // Does candidate c (-1: the banks as they are) explain burst b? Returns
+  // the references that it infers.
+  function automatic bit explains(int b, int c, output int refs [COILS], output string why, output int loose);
+    int p, lo, hi, s, d, seen;
+    bit ok, gate_on, gate_ok;
+    p = bank_of(b);
+    why = "";
+    loose = -1;
+    for (int k = 0; k < COILS; k++) begin
+      int ff, best, best_gap, first_s;
+      real target;
+      bit found;
+      gate_on = period_gate[ring(b)][k / 12];
+      gate_ok = period_gate_ok[ring(b)][k / 12];
+      if (c < 0) begin
+        lo = bank_ref[p][k]; hi = lo; ff = bank_ff[p][k]; target = lo;
+      end else begin
+        current_window(set_solution[c], k, lo, hi);
+        ff = set_solution[c].ff[k];
+        target = target_current(set_solution[c], k);
+      end
+      seen = gate_on && gate_ok ? duty_seen(b, k, ok) : -1;
+      if (seen == -2) begin
+        why = $sformatf("coil %0d pulse halves differ around the transfer", k);
+        return 1'b0;
+      end
+      found = 1'b0; best = lo; best_gap = 1 << 30;
+      first_s = 0;
+      for (int r = lo; r <= hi; r++) begin
+        loop_step(r, period_current[ring(b)][k], bank_integ[p][k], bank_duty[p][k], ff, gate_on, gains, s, d);
+        if (seen >= 0 && d == seen) begin
+          if (found && s != first_s && loose < 0) loose = k;
+          if (!found) first_s = s;
+        end
+        if (seen < 0 || d == seen) begin
+          int gap;
+          gap = int'((real'(r) - target) * ((real'(r) > target) ? 1.0 : -1.0));
+          if (!found || gap < best_gap) begin best = r; best_gap = gap; end
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        int d_lo, d_hi;
+        loop_step(lo, period_current[ring(b)][k], bank_integ[p][k], bank_duty[p][k], ff, gate_on, gains, s, d_lo);
+        loop_step(hi, period_current[ring(b)][k], bank_integ[p][k], bank_duty[p][k], ff, gate_on, gains, s, d_hi);
+        why = $sformatf("coil %0d duty %0d, model %0d..%0d for reference %0d..%0d", k, seen, d_lo, d_hi, lo, hi);
+        return 1'b0;
+      end
+      refs[k] = best;
+    end
+    return 1'b1;
+  endfunction
+
+  // SPI writes of loop words that land right after a burst, and a copy of
+  // the loop state after one burst for SPI reads
+  int patch_burst = -1;
+  int patch_bank;
+  int patch_coil;
+  int patch_integ;
+  int patch_duty;
+  int snapshot_burst = -1;
+  int snapshot_integ [2][COILS];
+  int snapshot_duty  [2][COILS];
+  bit snapshot_done = 1'b0;
+
+  function automatic void apply_burst(int b, int c, int refs [COILS]);
+    int p, s, d;
+    apply_step(b, c, refs);
+    if (b == patch_burst)
+      for (int q = 0; q < 2; q++) begin
+        bank_integ[q][patch_coil] = patch_integ;
+        if (patch_duty >= 0) bank_duty[q][patch_coil] = patch_duty;
+      end
+    if (b == snapshot_burst) begin
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < COILS; k++) begin
+          snapshot_integ[q][k] = bank_integ[q][k];
+          snapshot_duty[q][k]  = bank_duty[q][k];
+        end
+      snapshot_done = 1'b1;
+    end
+  endfunction
+
+  function automatic void apply_step(int b, int c, int refs [COILS]);
+    int p, s, d;
+    p = bank_of(b);
+    if (c >= 0)
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < COILS; k++) begin
+          bank_ref[q][k] = refs[k];
+          bank_ff[q][k]  = set_solution[c].ff[k];
+        end
+    for (int k = 0; k < COILS; k++) begin
+      loop_step(bank_ref[p][k], period_current[ring(b)][k], bank_integ[p][k], bank_duty[p][k],
+                bank_ff[p][k], period_gate[ring(b)][k / 12], gains, s, d);
+      bank_integ[1 - p][k] = s;
+      bank_duty[1 - p][k]  = d;
+    end
+  endfunction
+
+  // Timing of a set against the window of burst b: 1 copied before it,
+  // 0 not, 2 too close to tell
+  function automatic int set_timing(int c, int b);
+    longint close;
+    close = period_start[ring(b)] + period_wait[ring(b)];
+    if (set_hi[c] + 6 < close) return 1;
+    if (set_lo[c] - 6 > close) return 0;
+    return 2;
+  endfunction
+
+  function automatic void check_burst(int b);
+    int     refs [COILS];
+    int     chosen, must, newest, loose;
+    string  why, first_why;
+    bit     matched;
+    int     r;
+
+    r = ring(b);
+    burst_reuse[r] = 1'b0; burst_ovw_min[r] = 0; burst_ovw_max[r] = 0; burst_used[r] = -1;
+    if (b < check_from) begin
+      // not judged: take the model's expectation
+      chosen = -1;
+      for (int c = set_head; c != set_tail; c = (c + 1) % RING)
+        if (set_timing(c, b) == 1) chosen = c;
+      if (chosen >= 0) begin
+        for (int k = 0; k < COILS; k++) refs[k] = int'(target_current(set_solution[chosen], k));
+        bank_frame = set_frame[chosen];
+        set_head = (chosen + 1) % RING;
+      end
+      apply_burst(b, chosen, refs);
+      return;
+    end
+
+    // Newest set that must have been copied, and newer ones that may have been
+    must = -1;
+    for (int c = set_head; c != set_tail; c = (c + 1) % RING)
+      if (set_timing(c, b) == 1) must = c;
+
+    matched = 1'b0;
+    chosen  = -2;
+    first_why = "";
+    // newest first: a set that may have been copied, then the one that must
+    for (int c = (set_tail + RING - 1) % RING; ; c = (c + RING - 1) % RING) begin
+      bit in_list;
+      in_list = (set_head != set_tail);
+      if (!in_list) break;
+      if (set_timing(c, b) != 0) begin
+        if (explains(b, c, refs, why, loose)) begin chosen = c; matched = 1'b1; break; end
+        if (first_why == "") first_why = $sformatf("frame %0d: %s", set_frame[c], why);
+      end
+      if (c == must || c == set_head) break;
+    end
+    if (!matched && must < 0) begin
+      if (explains(b, -1, refs, why, loose)) begin chosen = -1; matched = 1'b1; end
+      else if (first_why == "") first_why = $sformatf("loop banks: %s", why);
+    end
+    if (!matched) begin
+      fail($sformatf("burst %0d matches no complete set (frames pending %0d): %s", b,
+                     (set_tail - set_head + RING) % RING, first_why));
+      chosen = must;
+      if (chosen >= 0)
+        for (int k = 0; k < COILS; k++) refs[k] = int'(target_current(set_solution[chosen], k));
+    end
+
+    if (matched && loose >= 0)
+      fail($sformatf("burst %0d: the duty of coil %0d is at a limit, its reference cannot be recovered", b, loose));
+
+    // Bookkeeping: reuse, or sets that were passed over
+    if (chosen < 0) burst_reuse[r] = 1'b1;
+    else begin
+      burst_used[r] = set_frame[chosen];
+      for (int c = set_head; c != chosen; c = (c + 1) % RING) begin
+        int next;
+        next = (c + 1) % RING;
+        // passed over: overwritten unless it was copied in an open window
+        case (overwrite_verdict(c, next, b))
+          1: begin burst_ovw_min[r]++; burst_ovw_max[r]++; end
+          2: burst_ovw_max[r]++;
+          default: ;
+        endcase
+      end
+      bank_frame = set_frame[chosen];
+      set_head = (chosen + 1) % RING;
+    end
+    if (verbose) begin
+      int seen_count;
+      bit ok;
+      seen_count = 0;
+      for (int k = 0; k < COILS; k++) if (duty_seen(b, k, ok) >= 0) seen_count++;
+      $display("NOTE burst %0d uses frame %0d, %0d duties seen, coil 3 ref %0d duty %0d", b, burst_used[r],
+               seen_count, refs[3], obs_after[ring(b + 1)][3]);
+    end
+    apply_burst(b, chosen, refs);
+  endfunction
+
+  // 1: set c was overwritten by set next before a copy, 0: it was copied,
+  // 2: too close to tell
+  function automatic int overwrite_verdict(int c, int next, int b);
+    for (int m = b - 2; m <= b; m++) begin
+      longint close, open;
+      if (m < 0) continue;
+      close = period_start[ring(m)] + period_wait[ring(m)];
+      open  = close + 512 + 57;
+      if (set_lo[c] > close + 6 && set_hi[c] < open - 10) begin
+        if (set_hi[next] + 10 < open) return 1;
+        if (set_lo[next] - 10 > open) return 0;
+        return 2;
+      end
+      if ((set_hi[c] >= close - 6 && set_lo[c] <= close + 6) || (set_hi[c] >= open - 10 && set_lo[c] <= open + 10))
+        return 2;
+    end
+    return 0;
+  endfunction
+
+  // =========================================================================
+  // Frames and scenes
+  // =========================================================================
+
+  scene_t scene;
+  int     frame_seq = 1;
+  int     frames_sent = 0;
+  int     variant_count = 3;
+  bit     vary = 1'b1;
+  longint last_frame_end = 0;
+
+  function automatic scene_t empty_scene();
+    scene_t s;
+    s.seq = 0;
+    for (int m = 0; m < MOVERS; m++) begin
+      s.valid[m] = 1'b0; s.pos_hi[m] = 0; s.pos_lo[m] = 0; s.vel[m] = 0; s.thrust[m] = 0;
+    end
+    return s;
+  endfunction
+
+  function automatic void place(int m, int coil, int fraction, int velocity, int thrust);
+    scene.valid[m]  = 1'b1;
+    scene.pos_hi[m] = coil;
+    scene.pos_lo[m] = fraction;
+    scene.vel[m]    = velocity & 16'hFFFF;
+    scene.thrust[m] = thrust & 16'hFFFF;
+  endfunction
+
+  // Scale the commanded forces for variant v of a frame
+  function automatic scene_t variant(scene_t s, int v);
+    scene_t t;
+    t = s;
+    for (int m = 0; m < MOVERS; m++)
+      t.thrust[m] = (sext16(s.thrust[m]) * (16 - v) / 16) & 16'hFFFF;
+    return t;
+  endfunction
+
+  // Sends a good frame of scene s and records the set it should stage
+  task automatic send_scene(scene_t s, output solution_t sol, input int solve_bound = 920);
+    logic [15:0] words [FRAME_WORDS];
+    s.seq = frame_seq & 12'hFFF;
+    frame_seq++;
+    frame_words(s, words);
+    sol = solve_frame(s, cal);
+    link_send(words);
+    frames_sent++;
+    last_frame_end = link_end_cyc;
+    if (sol.staged) begin
+      set_solution[set_tail] = sol;
+      set_frame[set_tail]    = s.seq;
+      set_lo[set_tail]       = link_end_cyc;
+      set_hi[set_tail]       = link_end_cyc + solve_bound;
+      set_tail = (set_tail + 1) % RING;
+      if (set_tail == set_head) fail("bench set queue overflow");
+    end
+  endtask
+
+  // Narrow the completion of the newest set from FRAME_PHASE and SOLVE_CYCLES
+  task automatic refine_newest(int phase, int cycles);
+    int     c;
+    longint start, base;
+    if (set_head == set_tail) return;
+    c = (set_tail + RING - 1) % RING;
+    // period in which the CRC word left the FIFO
+    base = -1;
+    for (int n = period; n >= 0 && n > period - 3; n--) begin
+      start = period_start[ring(n)];
+      if (start + phase >= set_lo[c] - 4 && start + phase <= set_lo[c] + 30) base = start;
+    end
+    if (base < 0) begin
+      fail($sformatf("FRAME_PHASE %0d does not match the frame sent at cycle %0d", phase, set_lo[c]));
+      return;
+    end
+    set_lo[c] = base + phase + cycles - 4;
+    set_hi[c] = base + phase + cycles + 4;
+  endtask
+
+  // Background host: one frame a period, CRC word near pacer_phase
+  bit pacer_on = 1'b0;
+  int pacer_phase = 1100;
+  bit pacer_readback = 1'b0;
+  int pacer_variant = 0;
+
+  task automatic wait_phase(int phase);
+    longint target;
+    if (!synced) while (!synced) @(posedge clk);
+    target = period_start[ring(period)] + phase;
+    if (cyc >= target) target += PERIOD;
+    while (cyc < target) @(posedge clk);
+  endtask
+
+  initial begin : pacer
+    solution_t sol;
+    int value;
+    forever begin
+      @(posedge clk);
+      if (!pacer_on || !synced) continue;
+      wait_phase((pacer_phase - 175 + PERIOD) % PERIOD);
+      if (!pacer_on) continue;
+      send_scene(vary ? variant(scene, pacer_variant % variant_count) : scene, sol);
+      pacer_variant++;
+      if (pacer_readback) begin
+        repeat (930) @(posedge clk);
+        read_solve_figures();
+      end
+    end
+  end
+
+  task automatic read_solve_figures();
+    int phase, cycles, latency;
+    reg_read(REG_FRAME_PHASE, phase);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    reg_read(REG_DUTY_LATENCY, latency);
+    refine_newest(phase & 12'hFFF, cycles);
+    if (cycles > max_solve_cycles) max_solve_cycles = cycles;
+    if (latency > max_duty_latency) max_duty_latency = latency;
+    if (cycles > 900 || cycles == 0) fail($sformatf("SOLVE_CYCLES %0d outside 1..900", cycles));
+    if (latency > LATENCY_MAX || latency == 0) fail($sformatf("DUTY_LATENCY %0d outside 1..64", latency));
+  endtask
+
+  // Name the fault behind every fall of fault_n
+  initial forever begin
+    int value;
+    @(negedge fault_n);
+    if (!verbose || !rst_n) continue;
+    reg_read(REG_FAULT, value);
+    $display("NOTE %.3f us fault_n fell, FAULT 0x%03h", $realtime / 1000.0, value);
+  end
+
+  // =========================================================================
+  // Common sequences
+  // =========================================================================
+
+  task automatic apply_reset(real length_ns = 200.0);
+    rst_n = 1'b0;
+    resync();
+    #(length_ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_cyc = cyc;
+  endtask
+
+  task automatic wait_periods(int count);
+    int target;
+    while (!synced) @(posedge clk);
+    target = period + count;
+    while (period < target) @(posedge clk);
+  endtask
+
+  task automatic wait_init_done();
+    int status, polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!(status & 1) && polls < 100);
+    if (!(status & 1)) fail("INIT_DONE not set after reset");
+  endtask
+
+  // Drive enable of both banks, CFG_VALID and a clean fault register
+  task automatic enable_drive(bit north = 1'b1, bit west = 1'b1);
+    int value;
+    reg_write(REG_FAULT, 16'h07FF);
+    reg_read(REG_FAULT, value);
+    if (value != 0) fail($sformatf("FAULT 0x%03h after clearing", value));
+    reg_write(REG_CTRL, int'(north) | (int'(west) << 1) | 4);
+    repeat (40) @(posedge clk);
+    if (gate_en !== {west, north}) fail($sformatf("gate_en %b after the drive enable", gate_en));
+  endtask
+
+  // Reset, init, calibration, tables around first_entry, gains
+  task automatic bring_up(int first_entry = 96, int entries = 4);
+    apply_reset(200.0);
+    wait_init_done();
+    load_calibration();
+    load_tables(first_entry, entries);
+    load_gains();
+    // the readers have now read good calibration in a whole period
+    wait_periods(2);
+  endtask
+
+  // Compare a counter delta with the model
+  task automatic read_counters(output int values [4]);
+    reg_read(REG_FRAMES,     values[0]);
+    reg_read(REG_CRC_ERRORS, values[1]);
+    reg_read(REG_OVERWRITES, values[2]);
+    reg_read(REG_REUSES,     values[3]);
+  endtask
+
+  // Reads at a quiet phase and returns the last burst that has run
+  task automatic counters_now(output int values [4], output int last_burst);
+    wait_phase((adc_wait_reg + 700) % PERIOD);
+    last_burst = (cyc - period_start[ring(period)] > adc_wait_reg + 600) ? period : period - 1;
+    read_counters(values);
+  endtask
+
+  task automatic wait_checked(int burst);
+    while (checked_upto < burst) @(posedge clk);
+  endtask
+
+  task automatic compare_counters(int start [4], int burst_before, int stop [4], int burst_after,
+                                  int frames, int crc_errors, int frame_overwrites);
+    int reuse, ovw_min, ovw_max;
+    wait_checked(burst_after);
+    reuse = 0; ovw_min = frame_overwrites; ovw_max = frame_overwrites;
+    for (int b = burst_before + 1; b <= burst_after; b++) begin
+      reuse   += burst_reuse[ring(b)];
+      ovw_min += burst_ovw_min[ring(b)];
+      ovw_max += burst_ovw_max[ring(b)];
+    end
+    check(((stop[0] - start[0]) & 16'hFFFF) == frames,
+          $sformatf("FRAMES rose by %0d, %0d good frames sent", (stop[0] - start[0]) & 16'hFFFF, frames));
+    check(stop[1] - start[1] == crc_errors,
+          $sformatf("CRC_ERRORS rose by %0d, model %0d", stop[1] - start[1], crc_errors));
+    check(stop[2] - start[2] >= ovw_min && stop[2] - start[2] <= ovw_max,
+          $sformatf("OVERWRITES rose by %0d, model %0d..%0d", stop[2] - start[2], ovw_min, ovw_max));
+    check(stop[3] - start[3] == reuse,
+          $sformatf("REUSES rose by %0d over bursts %0d..%0d, model %0d",
+                    stop[3] - start[3], burst_before + 1, burst_after, reuse));
+  endtask
+
+  // Read staging half h of u_work and compare with a solution
+  task automatic check_staging(int half, solution_t sol, bit compare_loop_refs);
+    int fields [4], status;
+    for (int j = 0; j < 12; j++) begin
+      mem_read(MEM_WORK, 40 + 12 * half + j, fields, status);
+      if (status & 16'h3C) fail($sformatf("parity error reading u_work word %0d", 40 + 12 * half + j));
+      if (verbose && fault_n !== 1'b1) begin
+        int fault;
+        reg_read(REG_FAULT, fault);
+        $display("NOTE u_work word %0d fields %h %h %h %h status %h FAULT %h", 40 + 12 * half + j,
+                 fields[0], fields[1], fields[2], fields[3], status, fault);
+      end
+      for (int h = 0; h < 2; h++) begin
+        int k, reference, ff;
+        k = 2 * j + h;
+        reference = sext15(fields[2 * h]);
+        ff        = sext15(fields[2 * h + 1]);
+        if (!current_ok(sol, k, reference))
+          fail($sformatf("staged reference of coil %0d is %0d, exact %.2f", k, reference, sol.exact[k]));
+        if (ff != sol.ff[k])
+          fail($sformatf("staged feed-forward of coil %0d is %0d, model %0d", k, ff, sol.ff[k]));
+        if (compare_loop_refs && reference != bank_ref[0][k])
+          fail($sformatf("staged reference of coil %0d is %0d, the loop inferred %0d", k, reference, bank_ref[0][k]));
+      end
+    end
+  endtask
+
+  task automatic check_status_flags(solution_t sol, string what);
+    int status;
+    reg_read(REG_STATUS, status);
+    check(status[ST_RANGE] == sol.range, $sformatf("%s: STATUS.RANGE %0d, model %0d", what, status[ST_RANGE], sol.range));
+    check(status[ST_CHAIN] == sol.chain, $sformatf("%s: STATUS.CHAIN %0d, model %0d", what, status[ST_CHAIN], sol.chain));
+    check(status[ST_SINGULAR] == sol.singular,
+          $sformatf("%s: STATUS.SINGULAR %0d, model %0d", what, status[ST_SINGULAR], sol.singular));
+    if (sol.staged && sol.isat_must) check(status[ST_ISAT], $sformatf("%s: STATUS.ISAT clear, a current saturates", what));
+    if (sol.staged && !sol.isat_may) check(!status[ST_ISAT], $sformatf("%s: STATUS.ISAT set, no current saturates", what));
+  endtask
+
+  // Peak scene: four movers at full force in two sharing pairs
+  task automatic peak_scene();
+    scene = empty_scene();
+    place(0, 1,  16'h3021, 1500,   32767);
+    place(1, 3,  16'h3076, -1200, -32767);
+    place(2, 13, 16'h30A5, 900,    32767);
+    place(3, 15, 16'h30F3, -600,   32767);
+  endtask
+
+  // Same plates at a sixth of the force, currents of a few thousand
+  task automatic moderate_scene();
+    peak_scene();
+    for (int m = 0; m < MOVERS; m++) scene.thrust[m] = (sext16(scene.thrust[m]) / 6) & 16'hFFFF;
+  endtask
+
+  // =========================================================================
+  // Test: workload
+  // =========================================================================
+
+  task automatic test_workload();
+    int opening [4], closing [4], b0, b1, status;
+    solution_t sol;
+    watchdog_us = 1500.0;
+    bring_up(96, 4);
+    peak_scene();
+    enable_drive();
+    checker_on  = 1'b1;
+    check_from  = period + 1;
+    pacer_phase = (adc_wait_reg + 620) % PERIOD;
+    pacer_readback = 1'b1;
+    pacer_on    = 1'b1;
+    wait_periods(3);
+    counters_now(opening, b0);
+    wait_periods(12);
+    counters_now(closing, b1);
+    compare_counters(opening, b0, closing, b1, 12, 0, 0);
+    sol = solve_frame(scene, cal);
+    check_status_flags(sol, "peak scene");
+
+    // One variant only, so that both staging halves hold the same set
+    vary = 1'b0;
+    wait_periods(3);
+    wait_checked(period - 1);
+    check_staging(0, sol, 1'b1);
+    check_staging(1, sol, 1'b1);
+    reg_read(REG_FAULT, status);
+    check(status == 0, $sformatf("FAULT 0x%03h after the workload", status));
+    $display("FIGURE solve_cycles %0d", max_solve_cycles);
+    $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
+    $display("FIGURE pwm_period_cycles %0d", pwm_period_seen);
+    $display("FIGURE cycles %0d", cyc);
+    check(pwm_period_seen == PERIOD, $sformatf("PWM period at the pins %0d cycles", pwm_period_seen));
+  endtask
+
+
+  // =========================================================================
+  // Helpers of the directed tests
+  // =========================================================================
+
+  // Start a frame of scene s so that its CRC word ends near phase, and
+  // read back where it landed
+  task automatic frame_at(scene_t s, int phase, output int landed, output int cycles);
+    solution_t sol;
+    wait_phase((phase - 175 + PERIOD) % PERIOD);
+    send_scene(s, sol);
+    repeat (sol.staged ? 920 : 300) @(posedge clk);
+    reg_read(REG_FRAME_PHASE, landed);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    if (sol.staged) refine_newest(landed, cycles);
+  endtask
+
+  task automatic expect_fault(int bit_index, string what);
+    int value;
+    repeat (20) @(posedge clk);
+    reg_read(REG_FAULT, value);
+    check(value[bit_index], $sformatf("%s: FAULT 0x%03h, bit %0d not set", what, value, bit_index));
+    check(fault_n === 1'b0, $sformatf("%s: fault_n not low", what));
+    check(gate_en === 2'b00, $sformatf("%s: gate_en %b with a fault set", what, gate_en));
+  endtask
+
+  task automatic clear_fault(int mask, string what);
+    int value;
+    reg_write(REG_FAULT, mask);
+    reg_read(REG_FAULT, value);
+    check((value & mask) == 0, $sformatf("%s: FAULT 0x%03h after clearing 0x%03h", what, value, mask));
+    repeat (20) @(posedge clk);
+    check(fault_n === (value == 0), $sformatf("%s: fault_n %b with FAULT 0x%03h", what, fault_n, value));
+  endtask
+
+  task automatic start_pacer(int phase_after_wait = 620);
+    pacer_phase = (adc_wait_reg + phase_after_wait) % PERIOD;
+    pacer_on    = 1'b1;
+  endtask
+
+  task automatic begin_checking();
+    checker_on = 1'b1;
+    check_from = period + 1;
+  endtask
+
+  // Written late in the period, after both the old and the new readout start
+  task automatic set_adc_wait(int value);
+    wait_phase(2100);
+    reg_write(REG_ADC_WAIT, value);
+    adc_wait_reg = value;
+  endtask
+
+  // Lone mover over coils 9 to 11
+  task automatic lone_scene();
+    scene = empty_scene();
+    place(0, 9, 16'h3040, 700, 9000);
+  endtask
+
+  // =========================================================================
+  // Test: resets
+  // =========================================================================
+
+  task automatic test_resets();
+    int value, counts [4], counts2 [4];
+    longint fall, rise, cnv;
+    watchdog_us = 2500.0;
+
+    // Minimum rst_n, frame in the first cycle after it
+    default_config();
+    rst_n = 1'b0;
+    resync();
+    #100.0;
+    @(posedge clk);
+    #1.0;
+    rst_n = 1'b1;
+    reset_cyc = cyc;
+    reg_read(REG_ID, value);
+    check(value == 16'h5CC1, $sformatf("ID 0x%04h in the frame right after rst_n", value));
+    reg_read(REG_ADC_WAIT, value);
+    check(value == 480, $sformatf("ADC_WAIT %0d after rst_n", value));
+    wait_init_done();
+
+    // Full bring-up, traffic, then soft resets
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(4);
+
+    // Link soft reset alone in mid-traffic
+    read_counters(counts);
+    wait_phase((adc_wait_reg + 1300) % PERIOD);
+    reg_write(REG_SOFT_RESET, 1);
+    reg_read(REG_CTRL, value);
+    check(value == 7, $sformatf("CTRL 0x%0h right after a link soft reset", value));
+    check(gate_en === 2'b11, "gate enables dropped by a link soft reset");
+    wait_periods(3);
+    read_counters(counts2);
+    check(counts2[0] - counts[0] >= 2, "frames not taken after a link soft reset");
+
+    // Core soft reset alone: gates off for the pulse and the init pass
+    wait_phase((adc_wait_reg + 1300) % PERIOD);
+    adc_check_on = 1'b0;
+    checker_on   = 1'b0;
+    pacer_on     = 1'b0;
+    reg_write(REG_SOFT_RESET, 2);
+    fork
+      begin
+        reg_read(REG_ID, value);
+        check(value == 16'h5CC1, $sformatf("ID 0x%04h read during a core soft reset", value));
+      end
+      begin
+        while (gate_en !== 2'b00) @(posedge clk);
+        fall = cyc;
+        resync(1'b0);
+        while (adc_cnv !== 1'b1) @(posedge clk);
+        cnv = cyc;
+        while (gate_en !== 2'b11) @(posedge clk);
+        rise = cyc;
+      end
+    join
+    $display("NOTE core soft reset: gates off %0d cycles, adc_cnv restarts %0d cycles after the gate fell",
+             rise - fall, cnv - fall);
+    check(rise - fall >= 16, $sformatf("gates back %0d cycles after a core soft reset began", rise - fall));
+    check(cnv - fall >= 12 && cnv - fall <= 18,
+          $sformatf("period restarts %0d cycles after the core soft reset began, pulse is 16", cnv - fall));
+    reg_read(REG_CTRL, value);
+    check(value == 7, $sformatf("CTRL 0x%0h after a core soft reset", value));
+    reg_read(REG_FRAMES, value);
+    check(value == counts2[0] + 1 || value == counts2[0], $sformatf("FRAMES %0d after a core soft reset", value));
+    reg_read(REG_SOFT_RESET, value);
+    check(value == 0, $sformatf("SOFT_RESET reads 0x%0h", value));
+    wait_periods(1);
+    adc_check_on = 1'b1;
+    begin_checking();
+    start_pacer();
+    wait_periods(5);
+
+    // rst_n of minimum length over a core soft reset
+    pacer_on = 1'b0;
+    wait_phase(300);
+    reg_write(REG_SOFT_RESET, 3);
+    #40.0;
+    checker_on = 1'b0;
+    rst_n = 1'b0;
+    resync();
+    #100.0;
+    @(posedge clk);
+    #1.0;
+    rst_n = 1'b1;
+    reset_cyc = cyc;
+    reg_read(REG_CTRL, value);
+    check(value == 0, $sformatf("CTRL 0x%0h right after rst_n", value));
+    reg_read(REG_FRAMES, value);
+    check(value == 0, $sformatf("FRAMES %0d right after rst_n", value));
+    repeat (100) @(posedge clk);
+    check(gate_en === 2'b00, "gate enables on after rst_n");
+    wait_init_done();
+    wait_periods(2);
+  endtask
+
+  // =========================================================================
+  // Test: link
+  // =========================================================================
+
+  task automatic bad_frame(int kind);
+    logic [15:0] words [FRAME_WORDS];
+    scene_t s;
+    s = scene;
+    s.seq = frame_seq & 12'hFFF;
+    frame_seq++;
+    frame_words(s, words);
+    case (kind)
+      0: begin words[17] ^= 16'h0100; link_send(words); end
+      1: link_send(words, 71);
+      2: link_send(words, 73);
+      3: link_send(words, 68);
+      4: link_send(words, 76);
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_link();
+    int c0 [4], c1 [4], b0, b1, frames, value, landed, cycles, taken, errors;
+    real lead;
+    solution_t sol;
+    watchdog_us = 4000.0;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(3);
+
+    // Discarded frames between good ones
+    counters_now(c0, b0);
+    for (int kind = 0; kind < 5; kind++) begin
+      wait_phase((adc_wait_reg + 1300) % PERIOD);
+      bad_frame(kind);
+    end
+    wait_periods(1);
+    counters_now(c1, b1);
+    frames = ((c1[0] - c0[0]) & 16'hFFFF);
+    check(c1[1] - c0[1] == 5, $sformatf("CRC_ERRORS rose by %0d for 5 bad frames", c1[1] - c0[1]));
+    check(frames == b1 - b0, $sformatf("FRAMES rose by %0d over %0d periods", frames, b1 - b0));
+    compare_counters(c0, b0, c1, b1, frames, 5, 0);
+
+    // A lost frame: the burst reuses the last set
+    counters_now(c0, b0);
+    pacer_on = 1'b0;
+    wait_periods(2);
+    start_pacer();
+    wait_periods(3);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
+    check(c1[3] - c0[3] >= 1, "no reuse counted for a lost frame");
+
+    // Link soft reset at every word position, each followed by a good frame
+    pacer_on = 1'b0;
+    wait_periods(1);
+    counters_now(c0, b0);
+    taken = 0;
+    for (int position = 0; position < FRAME_WORDS; position++) begin
+      logic [15:0] words [FRAME_WORDS];
+      scene_t s;
+      int before_frames, after_frames;
+      reg_read(REG_FRAMES, before_frames);
+      if (verbose) $display("NOTE %.3f us link soft reset at word %0d", $realtime / 1000.0, position);
+      s = variant(scene, position % 3);
+      s.seq = frame_seq & 12'hFFF;
+      frame_seq++;
+      frame_words(s, words);
+      wait_phase((adc_wait_reg + 450) % PERIOD);
+      // the write is taken about 1.2 us after its frame starts, in mid-word
+      lead = real'(position) * 4.0 * link_period + 2.0 * link_period - 24.0 * 2.0 * spi_half;
+      fork
+        begin
+          if (lead < 0.0) #(-lead);
+          link_send(words);
+        end
+        begin
+          if (lead > 0.0) #(lead);
+          spi_acquire();
+          spi_words[0] = 16'h0001;
+          spi_write_frame(REG_SOFT_RESET, 1);
+          spi_release();
+        end
+      join
+      reg_read(REG_FRAMES, after_frames);
+      if (after_frames != before_frames) begin
+        taken++;
+        check(position == 0 || position >= 17,
+              $sformatf("frame taken despite a link soft reset at word %0d", position));
+        sol = solve_frame(s, cal);
+        set_solution[set_tail] = sol;
+        set_frame[set_tail]    = s.seq;
+        set_lo[set_tail]       = link_end_cyc;
+        set_hi[set_tail]       = link_end_cyc + 920;
+        set_tail = (set_tail + 1) % RING;
+      end
+      frame_at(variant(scene, (position + 1) % 3), (adc_wait_reg + 1150) % PERIOD, landed, cycles);
+      reg_read(REG_FRAMES, value);
+      check(value == after_frames + 1, $sformatf("good frame after a link soft reset at word %0d not taken", position));
+    end
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, FRAME_WORDS + taken, 0, 0);
+    $display("NOTE %0d of %0d frames cut by a link soft reset were still taken", taken, FRAME_WORDS);
+
+    // Core soft reset in mid-frame, then a good frame
+    start_pacer();
+    wait_periods(2);
+    pacer_on = 1'b0;
+    begin
+      logic [15:0] words [FRAME_WORDS];
+      scene_t s;
+      int before_frames;
+      reg_read(REG_FRAMES, before_frames);
+      s = variant(scene, 1);
+      s.seq = frame_seq & 12'hFFF;
+      frame_seq++;
+      frame_words(s, words);
+      wait_phase((adc_wait_reg + 1300) % PERIOD);
+      adc_check_on = 1'b0;
+      checker_on   = 1'b0;
+      fork
+        link_send(words);
+        begin
+          // taken at word 9
+          #(9.0 * 4.0 * link_period + 2.0 * link_period - 24.0 * 2.0 * spi_half);
+          spi_acquire();
+          spi_words[0] = 16'h0002;
+          spi_write_frame(REG_SOFT_RESET, 1);
+          spi_release();
+        end
+      join
+      repeat (400) begin
+        if (gate_en === 2'b11) break;
+        @(posedge clk);
+      end
+      check(gate_en === 2'b11, "gates not back after a core soft reset");
+      resync(1'b0);
+      wait_periods(1);
+      adc_check_on = 1'b1;
+      begin_checking();
+      reg_read(REG_FRAMES, value);
+      errors = value - before_frames;
+      check(errors == 0 || errors == 1, $sformatf("FRAMES rose by %0d around a core soft reset", errors));
+      if (verbose) $display("NOTE %.3f us good frame after the core soft reset", $realtime / 1000.0);
+      frame_at(scene, (adc_wait_reg + 700) % PERIOD, landed, cycles);
+      reg_read(REG_FRAMES, value);
+      check(value == before_frames + errors + 1, "good frame after a core soft reset not taken");
+      start_pacer();
+      wait_periods(4);
+    end
+
+    // No good frame for four periods while enabled: link fault
+    pacer_on = 1'b0;
+    wait_periods(3);
+    reg_read(REG_FAULT, value);
+    check(!value[FT_LINK], "link fault before four periods without frames");
+    wait_periods(3);
+    expect_fault(FT_LINK, "four periods without a frame");
+    start_pacer();
+    wait_periods(1);
+    clear_fault(1 << FT_LINK, "link fault");
+    check(gate_en === 2'b11, "gates not back after the link fault was cleared");
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Test: drift
+  // =========================================================================
+
+  // Host on its own clock: one frame every 1000 link cycles, completion
+  // placed just on one side of the window close and drifting across it
+  task automatic drift_run(real ppm, int start_offset, int count);
+    int landed, cycles, first_landed, last_landed, c0 [4], c1 [4], b0, b1, target, shift;
+    solution_t sol;
+    scene_t s;
+    link_period = 20.0 / (1.0 + ppm * 1.0e-6);
+    pacer_on = 1'b0;
+    frame_at(scene, (adc_wait_reg + 1200) % PERIOD, landed, cycles);
+
+    // Place the next frame so that it completes at adc_wait + start_offset
+    target = (adc_wait_reg + start_offset - cycles + 2 * PERIOD) % PERIOD;
+    shift  = (target - landed + 2 * PERIOD) % PERIOD;
+    counters_now(c0, b0);
+    wait_phase((landed + shift - 175 + PERIOD) % PERIOD);
+    first_landed = -1;
+    for (int n = 0; n < count; n++) begin
+      realtime start;
+      start = $realtime;
+      fork
+        send_scene(variant(scene, n % 3), sol);
+        begin
+          repeat (930) @(posedge clk);
+          reg_read(REG_FRAME_PHASE, landed);
+          reg_read(REG_SOLVE_CYCLES, cycles);
+          refine_newest(landed, cycles);
+          if (first_landed < 0) first_landed = landed + cycles;
+          last_landed = landed + cycles;
+          if (verbose) $display("NOTE drift frame %0d completes at %0d", n, landed + cycles);
+        end
+      join
+      #(start + 1000.0 * link_period - $realtime - 1.0);
+    end
+    wait_periods(1);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, count, 0, 0);
+    // 2350 cycles of clk against 1000 of the host clock
+    check((last_landed - first_landed) * (ppm > 0 ? -1 : 1) >= int'(0.000235 * 1.0e6 * 1.0e-6 * 0.0) &&
+          ((ppm > 0) ? (first_landed > adc_wait_reg && last_landed < adc_wait_reg)
+                     : (first_landed < adc_wait_reg && last_landed > adc_wait_reg)),
+          $sformatf("completion moved from %0d to %0d and did not cross ADC_WAIT %0d at %0.0f ppm",
+                    first_landed, last_landed, adc_wait_reg, ppm));
+    link_period = 20.0;
+  endtask
+
+  task automatic test_drift();
+    watchdog_us = 4000.0;
+    bring_up(96, 4);
+    moderate_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+    drift_run(-100.0, -4, 40);
+    start_pacer();
+    wait_periods(2);
+    drift_run(100.0, 4, 40);
+    start_pacer();
+    wait_periods(3);
+  endtask
+
+  // =========================================================================
+  // Test: copy
+  // =========================================================================
+
+  task automatic test_copy();
+    int landed, cycles, c0 [4], c1 [4], b0, b1, covered, shift, first, offset;
+    bit seen [-30:30];
+    solution_t sol;
+    watchdog_us = 4000.0;
+    bring_up(96, 4);
+    peak_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+    pacer_on = 1'b0;
+
+    // Solve closing from 24 cycles before the burst to its end
+    frame_at(scene, (adc_wait_reg + 1200) % PERIOD, landed, cycles);
+    for (int j = -30; j <= 30; j++) seen[j] = 1'b0;
+    counters_now(c0, b0);
+    covered = 0;
+    for (int n = 0; n < 26; n++) begin
+      int target;
+      target = adc_wait_reg + BURST_START - 24 + (n * 48) / 25 - cycles;
+      frame_at(variant(scene, n % 3), (target + PERIOD) % PERIOD, landed, cycles);
+      offset = landed + cycles - (adc_wait_reg + BURST_START);
+      if (offset >= -30 && offset <= 30 && !seen[offset]) begin seen[offset] = 1'b1; covered++; end
+      if (verbose) $display("NOTE copy frame %0d closes %0d cycles from the burst start", n, offset);
+    end
+    wait_periods(1);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, 26, 0, 0);
+    $display("FIGURE copy_close_positions %0d", covered);
+    check(covered >= 15, $sformatf("solve closed at only %0d distinct cycles around the burst", covered));
+
+    // ADC_WAIT 640, last host word at cycle 2000
+    start_pacer();
+    set_adc_wait(640);
+    pacer_phase = (640 + 620) % PERIOD;
+    wait_periods(2);
+    pacer_on = 1'b0;
+    for (int n = 0; n < 3; n++) frame_at(variant(scene, n % 3), 2000, landed, cycles);
+    check(landed >= 1995 && landed <= 2010, $sformatf("frame landed at %0d, not near 2000", landed));
+    start_pacer();
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Test: sram
+  // =========================================================================
+
+  task automatic test_sram();
+    int fields [4], status, value, words [7], landed, cycles, p, expect_fields [4];
+    watchdog_us = 6000.0;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(3);
+    reg_read(REG_PERIODS, value);
+    // PERIODS counts from the first period after reset, as does the bench
+    parity_base = (value - period) & 1;
+
+    // Reads and same-value writes during a solve
+    words = '{5, 1, 7, 45, 97, 98, 99};
+    for (int select = 0; select < 7; select++) begin
+      int mask;
+      mask = (select >= MEM_TABLE0) ? 3 : 15;
+      wait_phase((pacer_phase + 10) % PERIOD);
+      mem_read(select, words[select], fields, status);
+      check((status & 16'h3C) == 0, $sformatf("parity error reading SRAM %0d word %0d", select, words[select]));
+      if (select == MEM_CALIB) begin
+        check(fields[0] == (cal.gain[7] & 16'h7FFF) && fields[1] == (cal.offset[7] & 16'h7FFF) &&
+              fields[2] == (cal.limit[7] & 16'h7FFF) && fields[3] == (cal.weight[7] & 16'h7FFF),
+              "calibration word 7 read back wrong");
+      end
+      if (select >= MEM_TABLE0)
+        check(fields[0] == (table_kf(select - MEM_TABLE0, words[select]) & 16'h7FFF) &&
+              fields[1] == (table_ke(select - MEM_TABLE0, words[select]) & 16'h7FFF),
+              $sformatf("table %0d entry %0d read back wrong", select - MEM_TABLE0, words[select]));
+      if (select == MEM_CALIB || select >= MEM_TABLE0) begin
+        wait_phase((pacer_phase + 10) % PERIOD);
+        mem_write(select, words[select], fields, mask, 1'b0);
+        mem_read(select, words[select], expect_fields, status);
+        for (int f = 0; f < 4; f++)
+          if (mask[f]) check(expect_fields[f] == fields[f], $sformatf("SRAM %0d field %0d changed by a same-value write", select, f));
+      end
+    end
+
+    // Loop word across a burst: integrator of coil 20 set in both banks, one
+    // bank through a write posted in the burst and the other right after it.
+    // Over the two rounds the burst writes one of them itself.
+    wait_checked(period - 1);
+    for (int q = 0; q < 2; q++) begin
+      int burst, value_in;
+      value_in = 1200 - 500 * q;
+      wait_phase((adc_wait_reg + BURST_START + 3) % PERIOD);
+      burst = period;
+      reg_write(REG_MEM_ADDR, mem_address(q, 20));
+      reg_write(REG_MEM_DATA0 + 2, value_in & 16'h7FFF);
+      patch_burst = burst;
+      patch_coil  = 20;
+      patch_integ = value_in;
+      patch_duty  = -1;
+      reg_write(REG_MEM_CMD, 2 | (4 << 2));
+      mem_wait_idle("a loop write across a burst", status);
+      reg_write(REG_MEM_ADDR, mem_address(1 - q, 20));
+      reg_write(REG_MEM_CMD, 2 | (4 << 2));
+      mem_wait_idle("a loop write", status);
+      check(period == burst, "bench: loop writes not done before the next burst");
+      wait_checked(burst + 1);
+    end
+
+    // Loop read across a burst returns the state after its writes
+    wait_phase((adc_wait_reg + BURST_START + 2) % PERIOD);
+    snapshot_burst = period;
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 10));
+    reg_write(REG_MEM_CMD, 32'h3D);
+    mem_wait_idle("a loop read across a burst", status);
+    for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+    wait_checked(snapshot_burst);
+    check(sext15(fields[2]) == snapshot_integ[p][10] && fields[3] == snapshot_duty[p][10],
+          $sformatf("loop word 10 read across burst %0d: integrator %0d duty %0d, model %0d %0d",
+                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][10], snapshot_duty[p][10]));
+
+    // Parity injection on every SRAM
+    words = '{40, 40, 40, 39, 400, 400, 400};
+    for (int select = 0; select < 7; select++) begin
+      int mask, original [4];
+      mask = (select >= MEM_TABLE0) ? 3 : 15;
+      mem_read(select, words[select], original, status);
+      mem_write(select, words[select], original, mask, 1'b1);
+      mem_read(select, words[select], fields, status);
+      check(((status >> 2) & 15) == mask,
+            $sformatf("SRAM %0d: parity flags %b after flipping fields %b", select, (status >> 2) & 15, mask));
+      expect_fault(select, $sformatf("parity on SRAM %0d", select));
+      mem_write(select, words[select], original, mask, 1'b0);
+      clear_fault(16'h7FF, $sformatf("parity on SRAM %0d", select));
+      check(gate_en === 2'b11, $sformatf("gates not back after the parity fault of SRAM %0d", select));
+      wait_periods(1);
+    end
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Test: overcurrent
+  // =========================================================================
+
+  task automatic test_overcurrent();
+    int value, fields [4];
+    watchdog_us = 3000.0;
+    default_config();
+    cal.limit[7]  = 3000;
+    cal.limit[17] = 2500;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // At the limit: no trip
+    adc_force[7] = 1'b1; adc_forced_value[7] = 3000;
+    wait_periods(3);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h with a current at its limit", value));
+
+    // One count above: trip on coil 7
+    adc_forced_value[7] = 3001;
+    wait_periods(2);
+    expect_fault(FT_OVERCURRENT, "current above the limit");
+    reg_read(REG_OC_COIL, value);
+    check(value == 7, $sformatf("OC_COIL %0d, trip on coil 7", value));
+    adc_force[7] = 1'b0;
+    wait_periods(2);
+    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+    check(gate_en === 2'b11, "gates not back after clearing the overcurrent");
+    wait_periods(3);
+
+    // A negative trip on coil 17 while the cause persists
+    adc_force[17] = 1'b1; adc_forced_value[17] = -2501;
+    wait_periods(2);
+    expect_fault(FT_OVERCURRENT, "negative current above the limit");
+    reg_read(REG_OC_COIL, value);
+    check(value == 17, $sformatf("OC_COIL %0d, trip on coil 17", value));
+    reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+    wait_periods(1);
+    reg_read(REG_FAULT, value);
+    check(value[FT_OVERCURRENT], "overcurrent cleared while the current stays high");
+    adc_force[17] = 1'b0;
+    wait_periods(2);
+    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Test: bist
+  // =========================================================================
+
+  task automatic test_bist();
+    int value, polls;
+    watchdog_us = 6000.0;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // Refused with a gate enable on
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[2] && !value[0], $sformatf("BIST 0x%03h: start not refused with the gates on", value));
+    check(gate_en === 2'b11, "BIST start with gates on dropped them");
+
+    // Gates off, start, drive enable ignored while running
+    pacer_on = 1'b0;
+    reg_write(REG_CTRL, 4);
+    repeat (20) @(posedge clk);
+    checker_on = 1'b0;
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[0], $sformatf("BIST 0x%03h: not busy after start", value));
+    reg_read(REG_STATUS, value);
+    check(value[ST_BIST_BUSY], "STATUS.BIST_BUSY not set");
+    reg_write(REG_CTRL, 7);
+    polls = 0;
+    fork
+      begin
+        do begin
+          reg_read(REG_BIST, value);
+          polls++;
+        end while (value[0] && polls < 2000);
+      end
+      begin
+        while (polls < 2000 && !(value[1] && !value[0])) begin
+          @(posedge clk);
+          if (gate_en !== 2'b00 || pwm !== 24'h0) begin
+            fail("gate or PWM output on during BIST");
+            break;
+          end
+        end
+      end
+    join
+    check(value[1] && !value[0], $sformatf("BIST 0x%03h: not done", value));
+    check(((value >> 3) & 7'h7F) == 0, $sformatf("BIST 0x%03h: SRAM failures reported", value));
+    reg_read(REG_CTRL, value);
+    check(value == 0, $sformatf("CTRL 0x%0h after BIST, CFG_VALID and drive enables must be clear", value));
+    repeat (200) @(posedge clk);
+    check(gate_en === 2'b00, "gates on after BIST");
+
+    // Reload and run again
+    adc_check_on = 1'b0;
+    resync(1'b0);
+    wait_init_done();
+    load_calibration();
+    load_tables(96, 4);
+    wait_periods(2);
+    adc_check_on = 1'b1;
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(6);
+  endtask
+
+  // =========================================================================
+  // Test: latency
+  // =========================================================================
+
+  task automatic test_latency();
+    int value, c0 [4], c1 [4], b0, b1;
+    watchdog_us = 3000.0;
+    bring_up(96, 4);
+    peak_scene();
+    enable_drive();
+    begin_checking();
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(4);
+    check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
+    $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
+
+    // Latest timing: transfer moves to the valley
+    pacer_readback = 1'b0;
+    max_duty_latency = 0;
+    set_adc_wait(1700);
+    pacer_phase = (1700 + 620) % PERIOD;
+    wait_periods(2);
+    pacer_readback = 1'b1;
+    counters_now(c0, b0);
+    wait_periods(5);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
+    reg_read(REG_DUTY_LATENCY, value);
+    check(value <= LATENCY_MAX && value > 0, $sformatf("DUTY_LATENCY %0d at ADC_WAIT 1700", value));
+    $display("NOTE duty latency %0d at ADC_WAIT 1700", value);
+    $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
+  endtask
+
+  // =========================================================================
+  // Test: errors
+  // =========================================================================
+
+  task automatic error_frame(scene_t s, string what, int fault_bit);
+    int landed, cycles, value;
+    solution_t sol;
+    sol = solve_frame(s, cal);
+    frame_at(s, (adc_wait_reg + 620) % PERIOD, landed, cycles);
+    check_status_flags(sol, what);
+    if (fault_bit >= 0) begin
+      expect_fault(fault_bit, what);
+      frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, cycles);
+      clear_fault(1 << fault_bit, what);
+    end
+    wait_periods(2);
+  endtask
+
+  task automatic test_errors();
+    scene_t s;
+    watchdog_us = 4000.0;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+    pacer_on = 1'b0;
+
+    // Chain of three movers
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 2; s.pos_lo[0] = 16'h3010; s.thrust[0] = 5000;
+    s.valid[1] = 1; s.pos_hi[1] = 4; s.pos_lo[1] = 16'h3050; s.thrust[1] = 5000;
+    s.valid[2] = 1; s.pos_hi[2] = 6; s.pos_lo[2] = 16'h3090; s.thrust[2] = 5000;
+    error_frame(s, "chain of three movers", FT_SOLVER);
+
+    // Singular pair: two plates on the same coils
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 8; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 8; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
+    error_frame(s, "singular pair", FT_SOLVER);
+
+    // Mover out of the segment, and a plate over the end of it
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 24;    s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 16'h0021; s.pos_lo[1] = 16'h3040; s.thrust[1] = 4000;
+    s.valid[2] = 1; s.pos_hi[2] = 9;     s.pos_lo[2] = 16'h3040; s.thrust[2] = 6000;
+    scene = s;
+    error_frame(s, "mover out of the segment", -1);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 22; s.pos_lo[0] = 16'h3040; s.thrust[0] = 3000; s.vel[0] = 400;
+    s.valid[1] = 1; s.pos_hi[1] = 9;  s.pos_lo[1] = 16'h3040; s.thrust[1] = 6000;
+    scene = s;
+    error_frame(s, "plate over the end of the segment", -1);
+    start_pacer();
+    wait_periods(3);
+    pacer_on = 1'b0;
+
+    // Current saturation of a lone mover
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 12; s.pos_lo[0] = 16'h3040; s.thrust[0] = 32767;
+    scene = s;
+    error_frame(s, "saturated currents", -1);
+    start_pacer();
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Test: registers
+  // =========================================================================
+
+  task automatic test_registers();
+    int value, values [4];
+    int rw_address [11];
+    int rw_mask    [11];
+    watchdog_us = 1500.0;
+    default_config();
+    apply_reset(100.0);
+
+    // Reset values
+    reg_read(REG_ID, value);          check(value == 16'h5CC1, $sformatf("ID 0x%04h", value));
+    reg_read(REG_CTRL, value);        check(value == 0, $sformatf("CTRL 0x%04h after reset", value));
+    reg_read(REG_SOFT_RESET, value);  check(value == 0, $sformatf("SOFT_RESET 0x%04h after reset", value));
+    reg_read(REG_ADC_WAIT, value);    check(value == 480, $sformatf("ADC_WAIT %0d after reset", value));
+    reg_read(REG_INT_LIM, value);     check(value == 16383, $sformatf("INT_LIM %0d after reset", value));
+    reg_read(REG_FRAMES, value);      check(value == 0, $sformatf("FRAMES %0d after reset", value));
+    reg_read(REG_CRC_ERRORS, value);  check(value == 0, $sformatf("CRC_ERRORS %0d after reset", value));
+    reg_read(REG_OVERWRITES, value);  check(value == 0, $sformatf("OVERWRITES %0d after reset", value));
+    reg_read(REG_MEM_STATUS, value);  check((value & 1) == 0, $sformatf("MEM_STATUS 0x%04h after reset", value));
+    wait_init_done();
+
+    // Read-write registers and their widths
+    rw_address = '{REG_CTRL, REG_ADC_WAIT, REG_KP, REG_KI, REG_INT_LIM, REG_VBUS_SCALE,
+                   REG_MEM_ADDR, REG_MEM_DATA0, REG_MEM_DATA0 + 1, REG_MEM_DATA0 + 2, REG_MEM_DATA0 + 3};
+    rw_mask    = '{16'h0007, 16'h07FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'hFFFF,
+                   16'h71FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF};
+    adc_check_on = 1'b0;
+    for (int n = 0; n < 11; n++) begin
+      int pattern;
+      pattern = (n == 1) ? 16'h0555 : 16'hFFFF;
+      reg_write(rw_address[n], pattern);
+      reg_read(rw_address[n], value);
+      check(value == (pattern & rw_mask[n]),
+            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
+      pattern = (n == 1) ? 16'h02AA : 16'h5A5A;
+      reg_write(rw_address[n], pattern);
+      reg_read(rw_address[n], value);
+      check(value == (pattern & rw_mask[n]),
+            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
+    end
+    reg_write(REG_CTRL, 0);
+    reg_write(REG_ADC_WAIT, 480);
+    wait_periods(2);
+    adc_check_on = 1'b1;
+
+    // Read-only and unused addresses ignore writes
+    reg_write(REG_ID, 0);
+    reg_read(REG_ID, value);
+    check(value == 16'h5CC1, "ID changed by a write");
+    reg_write(REG_FRAMES, 16'h1234);
+    reg_read(REG_FRAMES, value);
+    check(value == 0, "FRAMES changed by a write");
+    for (int address = 16'h14; address < 16'h80; address++) begin
+      if (address >= 16'h18 && address <= 16'h1F) continue;
+      if (address > 16'h20 && address % 8 != 0) continue;
+      reg_write(address, 16'hFFFF);
+      reg_read(address, value);
+      check(value == 0, $sformatf("unused address 0x%02h reads 0x%04h", address, value));
+    end
+
+    // Repeated words: a write frame goes to one address, a read repeats
+    spi_acquire();
+    spi_words[0] = 16'h0100; spi_words[1] = 16'h0123;
+    spi_write_frame(REG_KP, 2);
+    spi_read_frame(REG_KP, 2, values);
+    spi_release();
+    check(values[0] == 16'h0123 && values[1] == 16'h0123,
+          $sformatf("KP reads 0x%04h 0x%04h after a two-word write", values[0], values[1]));
+
+    // A cut word has no effect
+    spi_acquire();
+    spi_words[0] = 16'h0077;
+    spi_write_frame(REG_KP, 1, 15);
+    spi_release();
+    reg_read(REG_KP, value);
+    check(value == 16'h0123, $sformatf("KP 0x%04h after a cut write frame", value));
+
+    // Streamed write of a calibration word and posted read back
+    for (int f = 0; f < 4; f++) spi_words[f] = 16'(1000 * (f + 1));
+    mem_stream(MEM_CALIB, 5, 4);
+    reg_read(REG_MEM_ADDR, value);
+    check(value == mem_address(MEM_CALIB, 6), $sformatf("MEM_ADDR 0x%04h after one streamed word", value));
+    begin
+      int fields [4], status;
+      mem_read(MEM_CALIB, 5, fields, status);
+      for (int f = 0; f < 4; f++)
+        check(fields[f] == 1000 * (f + 1), $sformatf("streamed field %0d reads %0d", f, fields[f]));
+      for (int f = 0; f < 2; f++) spi_words[f] = 16'(300 + f);
+      mem_stream(MEM_TABLE0 + 1, 511, 2);
+      reg_read(REG_MEM_ADDR, value);
+      check((value & 16'h7000) == (MEM_TABLE0 + 1) << 12, "MEM_ADDR select changed by a table stream");
+      mem_read(MEM_TABLE0 + 1, 511, fields, status);
+      check(fields[0] == 300 && fields[1] == 301, "streamed table word reads wrong");
+      // masked write changes only its fields
+      fields = '{11, 22, 33, 44};
+      mem_write(MEM_CALIB, 5, fields, 4'b0101, 1'b0);
+      mem_read(MEM_CALIB, 5, fields, status);
+      check(fields[0] == 11 && fields[1] == 2000 && fields[2] == 33 && fields[3] == 4000,
+            $sformatf("masked write gives %0d %0d %0d %0d", fields[0], fields[1], fields[2], fields[3]));
+    end
+
+    // FAULT is write-one-to-clear, PERIODS runs
+    reg_write(REG_FAULT, 16'h07FF);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h after clearing", value));
+    wait_phase(1000);
+    reg_read(REG_PERIODS, values[0]);
+    wait_periods(2);
+    wait_phase(1000);
+    reg_read(REG_PERIODS, values[1]);
+    check(((values[1] - values[0]) & 16'hFFFF) == 2, $sformatf("PERIODS advanced by %0d in two periods", values[1] - values[0]));
+    reg_read(REG_STATUS, value);
+    check(value[ST_INIT_DONE] && !value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h", value));
+  endtask
+
+  // =========================================================================
+  // Test: loop limits
+  // =========================================================================
+
+  task automatic test_loop();
+    int value;
+    watchdog_us = 3000.0;
+    bring_up(96, 4);
+    gains.int_lim = 600;
+    gains.ki      = 300;
+    load_gains();
+    lone_scene();
+    enable_drive(1'b1, 1'b0);
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // Clamped duties and a wound-up integrator on coils without a mover
+    adc_force[0] = 1'b1; adc_forced_value[0] = -2000;
+    adc_force[1] = 1'b1; adc_forced_value[1] = 2000;
+    adc_force[2] = 1'b1; adc_forced_value[2] = -150;
+    adc_force[3] = 1'b1; adc_forced_value[3] = 150;
+    adc_force[14] = 1'b1; adc_forced_value[14] = -2000;
+    wait_periods(6);
+    reg_read(REG_STATUS, value);
+    check(value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h with only the north bank on", value));
+
+    // West bank on: its integrators start from zero
+    reg_write(REG_CTRL, 7);
+    wait_periods(4);
+    adc_forced_value[0] = 2000;
+    adc_forced_value[1] = -2000;
+    wait_periods(4);
+    for (int k = 0; k < COILS; k++) adc_force[k] = 1'b0;
+    wait_periods(3);
+  endtask
+
+  // =========================================================================
+  // Test selection
+  // =========================================================================
+
+  initial begin
+    default_config();
+    for (int k = 0; k < COILS; k++) begin adc_extra[k] = 0; adc_force[k] = 0; adc_forced_value[k] = 0; end
+    scene = empty_scene();
+    #1;
+    case (test_name)
+      "workload":    test_workload();
+      "resets":      test_resets();
+      "link":        test_link();
+      "drift":       test_drift();
+      "copy":        test_copy();
+      "sram":        test_sram();
+      "overcurrent": test_overcurrent();
+      "bist":        test_bist();
+      "latency":     test_latency();
+      "errors":      test_errors();
+      "registers":   test_registers();
+      "loop":        test_loop();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
