@@ -41,6 +41,10 @@ if {$sdc_mode eq "shift"} {
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Clock network slew at every corner. The tree is built to stay inside it at
+# the slow corner, which keeps the clock pins under 150 ps at typical.
+set_max_transition -clock_path 0.22 [all_clocks]
+
 if {$sdc_propagated} {
   set_propagated_clock [all_clocks]
 } elseif {$sdc_mode ne "shift"} {
@@ -104,6 +108,10 @@ if {$sdc_mode eq "shift"} {
   set_input_delay  -clock clk -min  0.0 $shift_inputs
   set_output_delay -clock clk -max 16.0 $shift_outputs
   set_output_delay -clock clk -min  0.0 $shift_outputs
+} else {
+  # scan_in feeds only the chain's scan inputs, which scan_en holds off in
+  # operation, so the pin is static there and timed from the clk edge alone
+  set_input_delay -clock clk 0.0 [get_ports scan_in]
 }
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,81 @@
+# ===========================================================================
+# Makefile  Build, test and sign-off of Nufenen-SCC
+# ===========================================================================
+
+TOP     := nufenen_chip
+CONFIG  := signoff/$(TOP).toml
+SIGNOFF ?= signoff
+
+.DEFAULT_GOAL := place
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a fresh checkout dates every file anew while build/ may survive.
+# Each stamp holds the checksums of a group of inputs and is rewritten only
+# when they change.
+STAMPS := build/stamps
+
+define stamp_rule
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/pnr.mk
+
+# ---------------------------------------------------------------------------
+# Function
+# ---------------------------------------------------------------------------
+
+.PHONY: lint bench function netsim
+
+lint:
+	$(LINT_CMD)
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Own netlist simulations: reset to known outputs, BIST, scan shift
+netsim: $(SYNTH_DIR)/synth.v $(PNR_DIR)/placed.v
+	python3 tests/xcheck/run_reset_xcheck.py rtl synth placed
+	python3 tests/bist/run_bist.py synth placed
+	python3 tests/scan/run_scan_shift.py
+
+# ---------------------------------------------------------------------------
+# Placement checks
+# ---------------------------------------------------------------------------
+
+.PHONY: early place-checks
+
+early: $(PNR_DIR)/3_gpl.def
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/3_gpl.def --out build/signoff/early
+
+place-checks: early floorplan-check equiv-placed
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+
+ci: function place-checks
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: final layout-checks netsim
+	$(SIGNOFF) run $(CONFIG)
