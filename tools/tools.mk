@@ -64,7 +64,9 @@ SIM_NETLIST_FLAGS = -nospecify
 
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: tools/synth.tcl constraints/nufenen_chip.sdc $(RTL_FILES)
+$(eval $(call stamp_rule,synth_inputs,tools/synth.tcl tools/tools.mk constraints/nufenen_chip.sdc $(RTL_FILES)))
+
+$(SYNTH_DIR)/synth.v: $(STAMPS)/synth_inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
