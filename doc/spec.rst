@@ -406,8 +406,13 @@ Mode       clk        test_mode   scan_en        Purpose
 =========  =========  ==========  =============  ====================================
 ``func``   8.5106 ns  0           0              operation
 ``bist``   8.5106 ns  0           0              at-speed March C-
-``shift``  40 ns      1           1              scan shift at 25 MHz
+``shift``  40 ns      1           1 or 0         scan shift and capture at 25 MHz
 =========  =========  ==========  =============  ====================================
+
+The shift mode is timed with ``scan_en`` free, so that the capture cycles
+between shifts are timed as well. In capture the link and SPI registers run
+on clk, and the paths that cross clocks in operation then get their setup
+and hold checks on clk.
 
 12 Test
 =======
