@@ -9,11 +9,12 @@ Nufenen-SCC floorplan
 1 Outline
 =========
 
-The core is an L. Its bounding box (the core box) is sized from the placed
-cell area of the synthesized netlist, so that cells and SRAMs fill 53 % of
-the L, and is rounded up to whole sites (0.48 um) and rows (3.78 um). The
-height of the first trial (1,281.42 um) is kept, because the east pad column
-and the SRAM stacks fix it, and the width grows to suit the cell area. The
+The core is an L. Its bounding box (the core box) is sized so that cells
+(without fill and decap) and SRAMs fill 53 % of the L on the final layout,
+and is rounded up to whole sites (0.48 um) and rows (3.78 um). The L is
+15/16 of the box. The height of the first trial (1,281.42 um) is kept,
+because the east pad column and the SRAM stacks fix it, and the width
+follows from the cell area, so the box stays wider than tall. The
 southeast quarter of the box is the keep-out for the current sense front end
 of the next revision. It holds no row, cell, wire or via of this design,
 supply and fill included: a hard placement blockage and a routing blockage on
@@ -27,26 +28,33 @@ and south edges the margin is set by the pad count of the east edge
 (section 2) and is 171.40 um. All coordinates below are in microns from the
 die origin unless marked as core-relative.
 
+The cell area is that of the final layout of a first run on a core box of
+1,760.16 um (run A in section 10), in which the L was 51.4 % full at
+placement and 53.7 % at the end. The L of a box of width W is
+W x 1,201.10 um2 once the keep-out is taken off.
+
 The outline follows from these values as listed below.
 
 =====================  ======================  ================================
 Item                   Value                   Derivation
 =====================  ======================  ================================
-Placed cell area       722,396 um2             netlist of 40,167 cells, scan
-                                               flops and placement repair
+Final cell area        694,402 um2             run A, netlist of 34,269 cells
 SRAMs                  441,116 um2             seven macros
-L area                 2,205,249 um2           (cells + SRAMs) / 0.53, rounded
-Core box               1,836.00 x 1,281.42     3,825 sites x 339 rows
+L area                 2,142,487 um2           (cells + SRAMs) / 0.53
+Core box               1,784.16 x 1,281.42     3,717 sites x 339 rows
+L area, rounded        2,142,984 um2           box less the keep-out
 Core box origin        (350.40, 491.40)        70 + 70 + 180 + core margin
-Keep-out               [1,377.12, 1,836.00] x  0.75 W and 0.25 H of the core
+Keep-out               [1,338.24, 1,784.16] x  0.75 W and 0.25 H of the core
                        [0, 321.30]             box, core-relative, on the grid
 Ring band at notch     24.00 x 22.68           ring of 22 um plus clearance
-Die                    2,536.80 x 2,264.22     core box + 2 x origin
+Die                    2,484.96 x 2,264.22     core box + 2 x origin
 =====================  ======================  ================================
 
 The rows form an L whose inner corner stops one ring band short of the
-keep-out, at core-relative (1,353.12, 343.98). The core ring turns around the
-notch inside that band (section 4).
+keep-out, at core-relative (1,314.24, 343.98). The core ring turns around the
+notch inside that band (section 4). In die coordinates the keep-out is
+[1,688.64, 2,134.56] x [491.40, 812.70]. The layout settings hold it in
+core-relative form, and the GDS stream takes its die box from them.
 
 2 Pad ring
 ==========
@@ -70,11 +78,11 @@ from west to east (north, south) or from south to north (west, east).
 =====  =====  =========  ==================================================
 Edge   Sites  Pitch      Pads in site order
 =====  =====  =========  ==================================================
-North  17     111.58     pwm[0..5], IOVDD, VDD, VSS, IOVSS, pwm[6..11],
+North  17     108.53     pwm[0..5], IOVDD, VDD, VSS, IOVSS, pwm[6..11],
                          gate_en[0]
 West   17     95.54      pwm[12..17], IOVDD, VDD, VSS, IOVSS, pwm[18..23],
                          gate_en[1]
-South  18     105.38     spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS,
+South  18     102.50     spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS,
                          clk, link_clk, link_frame, link_data[0..3],
                          5 filler sites
 East   19     85.49      6 filler sites, rst_n, test_mode, scan_en, scan_in,
@@ -84,6 +92,10 @@ East   19     85.49      6 filler sites, rst_n, test_mode, scan_en, scan_in,
 
 Each signal pad that drives or is driven by core logic, except the three
 clock inputs, gets one buffer (sg13g2_buf_4) at the core edge in front of it.
+
+The pin of each signal port lies on Metal5 inside its bond pad, whose metal
+stack joins Metal2 to TopMetal2 over its whole area, because no signal may
+end above Metal5. The supply ports keep their pins on TopMetal2.
 
 3 SRAM placement
 ================
@@ -103,9 +115,9 @@ u_work      MX      80.16       211.68      west column, pins up into channel
 u_calib     R0      80.16       366.04      90 um above u_work, pins down
 u_loop1     MX      80.16       737.10      west column upper half, pins up
 u_loop0     R0      80.16       891.46      90 um above u_loop1, pins down
-u_table2    MX      1,415.04    347.76      one row above the notch ring band
-u_table1    R0      1,415.04    639.10      100 um above u_table2, pins down
-u_table0    MX      1,415.04    834.22      back to back on u_table1, one row
+u_table2    MX      1,363.20    347.76      one row above the notch ring band
+u_table1    R0      1,363.20    639.10      100 um above u_table2, pins down
+u_table0    MX      1,363.20    834.22      back to back on u_table1, one row
                                             apart, pins up into the channel
 ==========  ======  ==========  ==========  ====================================
 
@@ -131,8 +143,8 @@ Channel          Box
 ===============  ============================================
 West, lower      [0, 904.64] x [276.04, 366.04]
 West, upper      [0, 904.64] x [801.46, 891.46]
-Table, lower     [1,355.84, 1,836.00] x [539.10, 639.10]
-Table, upper     [1,355.84, 1,836.00] x [1,025.56, 1,100.00]
+Table, lower     [1,304.00, 1,784.16] x [539.10, 639.10]
+Table, upper     [1,304.00, 1,784.16] x [1,025.56, 1,100.00]
 ===============  ============================================
 
 4 Power grid
@@ -204,38 +216,52 @@ pins of the seven SRAMs (A_CLK and A_BIST_CLK) run 0.6 ns ahead of the mean
 register clock pin. They are left off the register tree, and once that tree
 stands each SRAM is hung on the tap whose arrival, plus its own buffer and
 wire, comes nearest to that target. The buffer (sg13g2_buf_8) sits at the
-tap, and the wire to the SRAM is repeated every 350 um with the same cell,
-which keeps the clock slew at the SRAM pins under 0.2 ns at the slow corner.
+tap, and the wire to the SRAM is repeated every 250 um with the same cell.
+At 350 um the BIST clock pin of u_calib reached 0.155 ns at the typical
+corner, above the 0.15 ns that the clock pins are held to there.
 
 scan_en is held at 0 by case analysis in operation, so only fanout and slew
 bind it. Its buffer tree comes from design repair in placement, and the
 clock tree stage fails if any of its nets drives more than eight pins.
 
 Once the trees stand, the constraints are read again with propagated clocks,
-and setup, then hold, is repaired with a hold margin of 0.1 ns.
+and setup, then hold, is repaired with a hold margin of 0.1 ns. From here on
+every repair session loads the func constraints and the shift constraints
+as two modes, each with a scene at every corner of the session, so that
+hold repair also pads the tester inputs (adc_sdo, link_data, link_frame,
+scan_in, scan_en). Their minimum input delay of 0 ns counts from the clk
+pin, while their registers are clocked about 3.8 ns later at the slow
+corner. bist times the same paths as func and needs no mode of its own.
 
-The clock tree of the routed die is given below at each corner, from
-extracted wires, with one corner loaded at a time.
+The SDC holds the clock network to 0.22 ns at every corner
+(set_max_transition -clock_path). The tree stays 30 ps inside it at the
+slow corner, which keeps the clock pins under 0.15 ns at typical.
+The slow and fast figures are read with the wire capacitance of their
+corner (section 7).
+
+The clock tree of the routed die (run B in section 10) is given below at
+each corner, from extracted wires, with one corner loaded at a time.
 
 ==================================  ========  ========  ========
 Figure                              slow      typ       fast
 ==================================  ========  ========  ========
-Mean register clock arrival (ns)    3.827     2.462     1.614
-Register arrival range (ns)         0.776     0.522     0.365
-SRAM clock pin advance (ns)         0.56 to   0.37 to   0.25 to
-                                    0.68      0.44      0.31
-Largest clock network slew (ns)     0.185     0.135     0.107
+Mean register clock arrival (ns)    3.980     2.379     1.447
+Register arrival range (ns)         0.600     0.382     0.257
+SRAM clock pin advance (ns)         0.53 to   0.33 to   0.21 to
+                                    0.69      0.44      0.29
+Largest clock network slew (ns)     0.170     0.118     0.095
 ==================================  ========  ========  ========
 
 About 2.1 ns of the slow-corner arrival lies ahead of the clk pad, where the
 constraints drive the pad's own input capacitance (1.9 pF) from a
-sg13g2_buf_4. The tree of clk has 931 buffers and ten levels.
+sg13g2_buf_4. The tree of clk has 845 buffers, and 847 clock buffers
+stand in the die.
 
 7 Routing
 =========
 
 Before global routing, spare cells are placed in 44 groups on a grid of
-229.5 x 213.6 um over the L, each of 21 gates (inverters, buffers, NAND, NOR,
+223.0 x 213.6 um over the L, each of 19 gates (inverters, buffers, NAND, NOR,
 AND-OR and OR-AND gates, muxes and XOR), about 2 % of the instances. Every
 input of a group is tied low by sg13g2_tielo cells of at most eight loads,
 every output is left open, and the gates are dont_touch, so repair leaves
@@ -259,7 +285,12 @@ Metal5   0.10
 Heavier shares (0.65 on Metal2 and 0.50 on Metal3) overflowed by 240 tracks
 at both ends of the west SRAM column. After the global route, setup and then
 hold are repaired on its wires, and antenna violations are repaired with
-sg13g2_antennanp diodes at a ratio margin of 20 %. Decap (sg13g2_decap_8)
+sg13g2_antennanp diodes at a ratio margin of 20 %.
+
+The SRAM LEFs give no antenna areas, so the antenna check can't see a long
+wire into an SRAM gate. Before the global route, every SRAM input and every
+gate that an SRAM output drives therefore gets a sg13g2_antennanp beside its
+pin (1,932 diodes in run B), and the diodes are legalized with the rest. Decap (sg13g2_decap_8)
 then takes 5 % of the standard-cell area in free sites only, spread evenly
 over the rows, so that no placed cell moves and the global routes stand.
 After detailed routing the rows are closed with plain fill cells
@@ -267,9 +298,19 @@ After detailed routing the rows are closed with plain fill cells
 routing can break the Metal1 spacing to wires.
 
 The last timing repair runs on the routed design with extracted wires, one
-corner a session. Only nets whose pins were added, removed or moved lose
-their wires and are routed again. Setup repair runs only on a miss, because
-it also resizes paths that meet.
+corner a session, first slow and then fast. The fast session catches hold
+misses that only it sees, such as adc_cnv against the forwarded adc_sclk.
+Only nets whose pins were added, removed or moved lose their wires and are
+routed again. Setup repair runs only where the slack is under 0.05 ns,
+because it also resizes paths that meet, and then aims at 0.05 ns. The plain fill cells are taken
+out before the repair and put back after it, while the decap stays.
+
+The extraction rules are nominal. The sessions of the last repair and the
+timing reports therefore scale the extracted wire capacitance by 1.12 at
+the slow corner and by 0.88 at the fast corner. Read at nominal wires, a
+solver path (``sub[0]`` to ``st_value[7]``), whose weak gates drive wires
+of 0.2 pF, met setup by 0.63 ns while it missed by 0.02 ns with the
+slow corner's capacitance.
 
 8 GDS
 =====
@@ -280,21 +321,29 @@ added to the top cell only, in square tiles, in passes on shifted grids until
 no more tiles fit. The keep-out, the seal ring band (70 um) and the outlines
 of the SRAMs, pads and bond pads get no metal fill. Activ and GatPoly fill
 stay 1.2 um off every cell outline, because no device layer may lie over a
-cell. The two take turns in 20 um blocks like a checkerboard, so that each
-keeps its 1.1 um clearance to the other. The kit's seal ring is drawn last,
-over the whole die.
+cell, and cover the core margins, the band between core ring and pads and
+the bond pad band. They share one tile, a GatPoly square over an Activ
+square with 0.3 um of overhang on every side, as in the kit's own fill. The
+kit's rules ask for at least 0.18 um of GatPoly end cap over Activ fill and
+set no spacing between the two fill layers. The kit's seal ring is drawn
+last, over the whole die.
 
-The fill tiles are listed below (microns).
+Metal3 is filled more densely than the layers above it, because with the
+tile of Metal4 two 800 um windows over SRAMs, one of them over the
+keep-out as well, stayed at 24.1 % and 22.9 % of Metal3, short of the
+kit's 25 %. The fill
+tiles are listed below (microns).
 
 =================  =====  =====  =========
 Layer              Tile   Pitch  Clearance
 =================  =====  =====  =========
 Metal1             1.0    1.3    0.45
 Metal2             1.1    1.35   0.45
-Metal3 to Metal5   1.0    1.6    0.5
+Metal3             1.0    1.44   0.45
+Metal4, Metal5     1.0    1.6    0.5
 TopMetal1, 2       4.0    6.5    2.5
-Activ              3.0    3.5    1.2
-GatPoly            2.0    2.5    1.2
+Activ              3.6    5.0    1.2
+GatPoly            4.2    5.0    1.2
 =================  =====  =====  =========
 
 9 Checks
@@ -319,56 +368,100 @@ Check                     Target
                           set_max_transition -clock_path
 ========================  ====================================================
 
-The constraints set no clock-path transition limit, so the clock slew check
-fails at every corner and mode for want of a limit. The largest slews it
-measures are given in section 6.
-
 10 Results
 ==========
 
-The figures below come from the netlist of 40,167 cells, with the slow
-corner for setup, the fast corner for hold where not marked otherwise, and
-the constraints of the specification in func mode.
+Two runs give the figures of this document. Run A took the netlist of
+34,269 cells (5,443 registers) through the whole flow on a core box of
+1,760.16 um and sized the box. Run B took the netlist of 34,433 cells
+(5,469 registers, 60 pads and seven SRAMs) through the whole flow on the
+box of section 1 and is the layout of record. Setup is read at the slow
+corner and hold at the fast corner unless marked otherwise, in func mode,
+each corner in a session of its own.
+
+The stages of run B are listed below. The placed figures use estimated
+wires and ideal clocks, the later ones propagated clocks. Routed figures
+use extracted wires with the corner's capacitance.
+
+=================  ========  ========  ========  ==========  =====  ==========  =====
+Stage              WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Cells       L
+                                       (ns)      (tracks)           (um2)
+=================  ========  ========  ========  ==========  =====  ==========  =====
+Placed             0.000     0.000     n/a       n/a         n/a    647,951     50.8 %
+Clock tree         +0.007    0.000     -0.079    n/a         n/a    669,541     51.8 %
+Global route       +0.150    0.000     +0.066    0           n/a    693,066     52.9 %
+Detailed route     -0.697    -5.525    +0.049    n/a         0      n/a         n/a
+Final              +0.087    0.000     +0.021    n/a         0      696,708     53.1 %
+=================  ========  ========  ========  ==========  =====  ==========  =====
+
+The hold miss after the clock tree is adc_cnv against the forwarded
+adc_sclk at the fast corner. The clock tree session, with both corners
+loaded, can't judge it, and the fast session of the last repair checks it.
+The global route leaves four gcell edges four tracks over the reduced
+capacity, none over the full one. The setup misses after detailed routing
+are the gate_en and pwm outputs, where a weak gate (sg13g2_nor2_1,
+sg13g2_and2_1) drives the long wire to its pad, and the reset recovery of
+the solver's program counter through about 30 repair buffers from
+rst_n. The last repair closes both. No register-to-register path misses at
+any stage.
+
+The final timing of run B is given below for every mode and corner.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup WNS   Setup TNS   Hold WNS    Hold TNS
+======  ======  ==========  ==========  ==========  ==========
+func    slow    +0.087      0.000       +0.186      0.000
+func    typ     +1.405      0.000       +0.097      0.000
+func    fast    +1.784      0.000       +0.021      0.000
+bist    slow    +0.087      0.000       +0.186      0.000
+bist    typ     +1.405      0.000       +0.097      0.000
+bist    fast    +1.784      0.000       +0.021      0.000
+shift   slow    +0.529      0.000       +0.186      0.000
+shift   typ     +3.684      0.000       +0.099      0.000
+shift   fast    +5.501      0.000       +0.049      0.000
+======  ======  ==========  ==========  ==========  ==========
+
+Other figures of run B are listed below.
 
 ================================  ========================================
 Figure                            Value
 ================================  ========================================
-Placed cells, SRAMs               722,396 um2, 441,116 um2
-Utilization over the L, placed    52.8 %
-Utilization over the L, final     54.4 % (cells 759,524 um2)
-Placed WNS (estimated wires)      0.000 ns
-WNS on global routes, placed      -0.802 ns (three endpoints, ideal clocks)
-Global route overflow, placed     0 tracks
-WNS / hold after clock tree and   0.000 / 0.000 ns (slow and fast corner
-repair on global routes           in one session)
-Global route overflow, routed     3 tracks on 3 gcell edges
-Detailed route violations         0
-Antenna violations                0 (two diodes)
-Hold buffers                      102 (clock tree stage 18, global route
-                                  stage 84)
-Decap                             2,989 cells, 5.00 % of the cell area
-Spare gates                       924 in 44 groups, 1.95 % of 47,314
-                                  instances, farthest row point 179 um
-Routed setup WNS slow/typ/fast    +0.036 / +1.302 / +1.758 ns
-Routed hold WNS slow/typ/fast     +0.347 / +0.205 / +0.109 ns
-Routed, shift mode, hold          -1.574 ns slow, -0.738 ns fast, at inputs
-                                  timed against the clk pin
-Density after fill, over the die  Metal1 39.2 %, Metal2 35.3 %, Metal3
-                                  41.9 %, Metal4 43.9 %, Metal5 42.6 %,
-                                  TopMetal1 41.1 %, TopMetal2 36.0 %
-Front-end density after fill      Activ 32.7 % (35 % required), GatPoly
-                                  13.9 % (15 % required)
+Utilization over the L, final     53.1 % (cells 696,708 um2, SRAMs
+                                  441,116 um2)
+Detailed route violations         0 (routed and after the last repair)
+Antenna violations                0 (1,932 SRAM diodes)
+Hold buffers                      97 in the final layout (placement 6,
+                                  clock tree stage 69, global route stage
+                                  24, two taken out by later repair)
+Decap                             2,728 cells, 4.97 % of the cell area
+Spare gates                       836 in 44 groups, 1.90 % of 43,894
+                                  instances, farthest row point 160 um
+Clock network slew, worst         0.170 ns slow, 0.118 ns typ, 0.095 ns
+                                  fast (limit 0.22 ns)
+Density after fill, over the die  Metal1 39.7 %, Metal2 36.3 %, Metal3
+                                  45.3 %, Metal4 45.0 %, Metal5 43.5 %,
+                                  TopMetal1 41.9 %, TopMetal2 36.7 %
+Front-end density after fill      Activ 37.1 % (35 % required), GatPoly
+                                  21.7 % (15 % required)
 ================================  ========================================
 
-The three endpoints that miss on the placed global routes are operand
-registers of the second MAC lane (``g_lane[1].u_lane.op_b``), reached from
-the solver's program counter (``pc[2]``) through 27 cells. About 4.6 ns of
-that path is logic, and a weak AND-OR gate of the operand select drives a
-long wire to the lane. Repair after the clock tree closes it. The hold
-misses in shift mode are input ports (``adc_sdo``, ``link_data``,
-``link_frame``, ``scan_in``) whose minimum input delay of 0 ns counts from
-the clk pin, while their registers are clocked 3.8 ns later.
+The densities are those of the kit's density check on the final GDS, which
+passes every global and 800 um window rule. The kit's antenna rules, run
+on the final GDS in a stricter variant that credits a net only with a
+drawn diode, report no violation. The slack that the sign-off
+timing reads on run B, with its own extraction, is +0.214 ns for setup and
++0.021 ns for hold.
 
-Activ and GatPoly stay short of their global minimum, because the fill can
-only use the area outside the cell outlines (the core margins and the bond
-pad band) and the rows already carry the fill cells' own Activ and GatPoly.
+The shift-mode hold misses of the earlier layout (-1.574 ns slow, -0.738 ns
+fast at adc_sdo, link_data, link_frame, scan_in and scan_en) are closed by
+hold repair with the shift constraints loaded beside func. The figures of
+section 6 come from run B. All of them rest on the slow, typical and fast
+Liberty views of the cells, pads and SRAMs, so none is an estimate from
+typical models alone.
+
+The extraction of the flow counts the port pin inside each bond pad as
+1.62 pF of wire, so an input port carries 1.86 pF where sign-off counts
+0.24 pF. The flow therefore starts every input, clk included, about 1.8 ns
+later at the slow corner than sign-off does. Paths between registers don't
+see the difference, while paths from input ports are read more
+pessimistically in the flow.

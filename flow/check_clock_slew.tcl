@@ -36,7 +36,7 @@ load_stage $stage
 set ::clock_tree_built 1
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner
 
 set block [ord::get_db_block]
 

@@ -268,8 +268,10 @@ puts "scan enable: largest leaf net $widest loads"
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
 
+# Shift mode joins func from here on, so that hold repair also pads the
+# scan and tester inputs, which are timed from the clk pin.
 set ::clock_tree_built 1
-load_constraints
+load_constraints {func shift}
 estimate_parasitics -placement
 
 repair_design

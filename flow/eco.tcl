@@ -3,13 +3,15 @@
 # ============================================================================
 
 # One corner a session, as at sign-off, because a session with several
-# corners mixes their clock latencies. The slow corner sets the SRAM hold.
+# corners mixes their clock latencies. The slow corner runs first and sets
+# setup and the SRAM hold, then the fast one takes the hold misses that
+# only it sees, such as adc_cnv against the forwarded adc_sclk.
 set timing_corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage 5_route
+load_stage [setting_from_env ECO_FROM 5_route]
 set ::clock_tree_built 1
-load_constraints
+load_constraints {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,7 +23,7 @@ set block [ord::get_db_block]
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corner
 sta::with_output_to_variable text {report_worst_slack -max -digits 3}
 regexp {(-?[0-9]+\.[0-9]+)} $text -> setup_slack
 sta::with_output_to_variable text {report_worst_slack -min -digits 3}
@@ -56,20 +58,26 @@ proc iterm_center {iterm} {
 }
 
 # Only nets whose pins were added, removed or moved lose their wires. The
-# fillers leave first, so that repair and legalization find free sites.
-if {$setup_slack < 0 || $hold_slack < 0} {
-  remove_fillers
+# plain fill cells leave first, so that repair and legalization find free
+# sites. They are taken out one by one, because remove_fillers would take
+# the decap with them.
+if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
   # Setup repair also resizes and rebuffers paths that meet, so it runs only
-  # on a miss, to keep the change small.
+  # under its margin, to keep the change small.
   global_route -start_incremental
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap
+  extract_corner
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   if {$hold_slack < 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -89,7 +97,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         -location [iterm_center $iterm] -buffer_name hold_eco -net_name hold_eco_net
     }
     puts "eco: [llength $ends] delay cells at hold ends"
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corner
   }
   detailed_placement
 

@@ -10,19 +10,15 @@ foreach lef $cell_lefs {
 }
 # A stage that sets timing_corners before sourcing this file gets each of
 # them as a corner of its own. Placement runs on the slow corner alone.
+# A single corner is named as well, because the first scene that a second
+# mode defines would otherwise replace the unnamed one of the first mode.
 if {![info exists timing_corners]} {
   set timing_corners slow
 }
-if {[llength $timing_corners] > 1} {
-  define_corners {*}$timing_corners
-  foreach corner $timing_corners {
-    foreach lib [set ${corner}_libs] {
-      read_liberty -corner $corner $lib
-    }
-  }
-} else {
-  foreach lib [set ${timing_corners}_libs] {
-    read_liberty $lib
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
   }
 }
 
@@ -30,11 +26,29 @@ proc load_stage {name} {
   read_db $::results_dir/$name.odb
 }
 
-proc load_constraints {} {
+# With several modes, the first one takes the session's corners and every
+# further mode gets a scene of its own at each of them, so that repair sees
+# all modes at once. Commands go back to the first mode at the end.
+proc load_constraints {{modes {}}} {
   if {![file exists $::sdc_file]} {
     error "constraints $::sdc_file not found"
   }
-  read_sdc $::sdc_file
+  if {[llength $modes] == 0} {
+    read_sdc $::sdc_file
+  } else {
+    foreach mode $modes {
+      set ::SIGNOFF_MODE $mode
+      read_sdc -mode $mode $::sdc_file
+      if {$mode ne [lindex $modes 0] && ![info exists ::mode_scenes($mode)]} {
+        set ::mode_scenes($mode) 1
+        foreach corner $::timing_corners {
+          define_scene ${corner}_$mode -mode $mode -liberty [set ::${corner}_libs]
+        }
+      }
+    }
+    unset ::SIGNOFF_MODE
+    set_mode [lindex $modes 0]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
@@ -51,6 +65,42 @@ proc pad_core_net {block plain_name pin} {
     }
   }
   error "pad $plain_name not found"
+}
+
+# Extraction of a single-corner session, with the wire capacitance of the
+# corner's own RC
+proc scale_spef {from to scale} {
+  set input  [open $from]
+  set output [open $to w]
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[string match {\**} $line]} {
+      set section [lindex [split $line] 0]
+    }
+    if {$section eq "*D_NET" || ($section eq "*CAP" && [string is digit [string index $line 0]]
+                                  && [string length $line] > 0)} {
+      if {[regexp {^(.*\s)(\S+)\s*$} $line -> head value] && [string is double $value]} {
+        set line "$head[expr {$value * $scale}]"
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+proc extract_corner {} {
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+  set corner [lindex $::timing_corners 0]
+  set scale $::wire_cap_scale($corner)
+  if {$scale != 1.0} {
+    set nominal [file join $::results_dir parasitics_nominal.spef]
+    set scaled  [file join $::results_dir parasitics_$corner.spef]
+    write_spef $nominal
+    scale_spef $nominal $scaled $scale
+    read_spef $scaled
+    file delete $nominal
+  }
 }
 
 proc save_stage {name} {

@@ -79,6 +79,35 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_room}]] \
   [lmap name [array names pad_name] {set pad_name($name)}]
 
+# ----------------------------------------------------------------------------
+# Port pins on Metal5
+# ----------------------------------------------------------------------------
+
+# The bond pad joins Metal2 to TopMetal2 over its whole area, so each signal
+# port pin moves from TopMetal2 down to Metal5 inside it. Signals may not
+# end above Metal5, and the supply ports stay on TopMetal2.
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    foreach box $boxes {
+      set new_pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $new_pin $pin_layer {*}$box
+      $new_pin setPlacementStatus FIRM
+      incr moved
+    }
+  }
+}
+puts "port pins on [$pin_layer getName]: $moved"
+
 remove_io_rows
 
 save_stage 2_pads

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 load_stage 4_cts
 set ::clock_tree_built 1
-load_constraints
+load_constraints {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -22,6 +22,12 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 
 source $flow_dir/spares.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM antenna diodes
+# ----------------------------------------------------------------------------
+
+source $flow_dir/sram_diodes.tcl
 
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires

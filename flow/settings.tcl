@@ -61,7 +61,7 @@ set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg
 set site_width    0.48
 set row_height    3.78
 set track_pitch_y 0.42
-set core_width    1836.00
+set core_width    1784.16
 set core_height   1281.42
 
 # Die edge to core box: seal ring, bond pad, pad cell, core margin
@@ -76,7 +76,7 @@ set die_width  [expr {2 * $core_x0 + $core_width}]
 set die_height [expr {2 * $core_y0 + $core_height}]
 
 # Southeast keep-out, relative to the core box
-set keepout_x0 1377.12
+set keepout_x0 1338.24
 set keepout_y1 321.30
 
 # Band between the rows and the keep-out that holds the core ring
@@ -92,17 +92,17 @@ set macro_places {
   u_calib.      R0  80.16    366.04
   u_loop1.      MX  80.16    737.10
   u_loop0.      R0  80.16    891.46
-  g_table[2].   MX  1415.04  347.76
-  g_table[1].   R0  1415.04  639.10
-  g_table[0].   MX  1415.04  834.22
+  g_table[2].   MX  1363.20  347.76
+  g_table[1].   R0  1363.20  639.10
+  g_table[0].   MX  1363.20  834.22
 }
 
 # Channels between facing pin edges, core-relative boxes
 set channels {
   west_lower   0.00     276.04   904.64   366.04
   west_upper   0.00     801.46   904.64   891.46
-  table_lower  1355.84  539.10   1836.00  639.10
-  table_upper  1355.84  1025.56  1836.00  1100.00
+  table_lower  1304.00  539.10   1784.16  639.10
+  table_upper  1304.00  1025.56  1784.16  1100.00
 }
 
 # Utilization over the L: cells without fill and decap, plus the SRAMs
@@ -201,11 +201,22 @@ set sram_clock_advance 0.60
 set sram_clock_window  0.08
 set sram_clock_buffer  sg13g2_buf_8
 set sram_wire_delay    0.0004
-set sram_clock_span    350.0
+set sram_clock_span    250.0
 
 set setup_margin    0.05
 set hold_margin     0.10
 set eco_hold_margin 0.05
+
+set eco_setup_margin 0.05
+
+# Wire capacitance of each corner over the nominal extraction rules. Sign-off
+# times the slow corner with 12 % more and the fast one with 12 % less, and a
+# solver path of weak gates on long wires lost 0.65 ns to that.
+array set wire_cap_scale {
+  slow 1.12
+  typ  1.00
+  fast 0.88
+}
 set hold_delay_cell sg13g2_dlygate4sd1_1
 
 # ----------------------------------------------------------------------------

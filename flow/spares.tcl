@@ -122,7 +122,9 @@ foreach anchor $anchors {
         set tie [odb::dbInst_create $block $tie_master "spare_tie_${group}_$tie_count"]
         $tie setLocation {*}$location
         $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block "spare_tie_${group}_$tie_count"]
+        # The net is named apart from its tie cell, because a SPEF reader
+        # takes a node of a net that shares a cell's name for a pin of it
+        set tie_net [odb::dbNet_create $block "spare_low_${group}_$tie_count"]
         [$tie findITerm L_LO] connect $tie_net
         lappend spare_names [$tie getName]
         set tie_loads 0

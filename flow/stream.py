@@ -20,12 +20,14 @@ EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 
 # Metal fill: GDS layer, square tile, pitch, clearance to drawn shapes (um).
 # Small tiles reach into the gaps between routes. Metal1 and Metal2, which
-# the routes use least, get denser tiles (59 and 66 %) than the other layers
-# (about 40 %), so that each comes near 35 % over the die.
+# the routes use least, get denser tiles (59 and 66 %) than the upper layers
+# (about 40 %), so that each comes near 35 % over the die. Metal3 gets 48 %
+# and 0.45 um of clearance, because 800 um windows over the SRAMs and the
+# keep-out fell short of 25 % with the sparser tile.
 METAL_FILL = [
     ("Metal1", 8, 1.0, 1.3, 0.45),
     ("Metal2", 10, 1.1, 1.35, 0.45),
-    ("Metal3", 30, 1.0, 1.6, 0.5),
+    ("Metal3", 30, 1.0, 1.44, 0.45),
     ("Metal4", 50, 1.0, 1.6, 0.5),
     ("Metal5", 67, 1.0, 1.6, 0.5),
     ("TopMetal1", 126, 4.0, 6.5, 2.5),
@@ -40,12 +42,13 @@ GATPOLY = 5
 # the fill rules (1.1 um to GatPoly, Cont, NWell and the implants).
 FRONT_CLEARANCE = 1.2
 
-# Activ and GatPoly fill take turns in square blocks like a checkerboard, so
-# that both reach their density without meeting each other's 1.1 um
-# clearance.
-FRONT_FILL_BLOCK = 20.0
-ACTIV_TILE, ACTIV_PITCH = 3.0, 3.5
-GATPOLY_TILE, GATPOLY_PITCH = 2.0, 2.5
+# Activ and GatPoly fill share one tile, a GatPoly square over an Activ
+# square, as the kit's own fill does. GatPoly overhangs Activ by 0.3 um on
+# every side (end cap of at least 0.18 um) and both keep their own spacing
+# (0.42 um and 0.8 um) at the tile pitch.
+FRONT_PITCH = 5.0
+ACTIV_TILE = 3.6
+GATPOLY_TILE = 4.2
 
 
 def parse_arguments():
@@ -185,25 +188,14 @@ def main():
 
     area = inside - outlines.sized(int(round(FRONT_CLEARANCE / dbu)))
 
-    block = int(round(FRONT_FILL_BLOCK / dbu))
-    activ_blocks = db.Region()
-    poly_blocks = db.Region()
-    for column in range(die.left // block, die.right // block + 1):
-        for row in range(die.bottom // block, die.top // block + 1):
-            box = db.Box(column * block, row * block, (column + 1) * block, (row + 1) * block)
-            if (column + row) % 2 == 1:
-                poly_blocks.insert(box)
-            else:
-                activ_blocks.insert(box)
-    margin = int(round(0.6 / dbu))
-    activ_area = area & activ_blocks.sized(-margin)
-    poly_area = area & poly_blocks.sized(-margin)
-
-    fill(top, fill_cell(layout, "fill_Activ", ACTIV, ACTIV_TILE, ACTIV_PITCH),
-         activ_area, ACTIV_PITCH, dbu)
+    cell = layout.create_cell("fill_ActivGatPoly")
+    for layer, tile in ((ACTIV, ACTIV_TILE), (GATPOLY, GATPOLY_TILE)):
+        size = int(round(tile / dbu))
+        margin = (int(round(FRONT_PITCH / dbu)) - size) // 2
+        cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
+            db.Box(margin, margin, margin + size, margin + size))
+    fill(top, cell, area, FRONT_PITCH, dbu)
     report_density(layout, top, "Activ", ACTIV, die)
-    fill(top, fill_cell(layout, "fill_GatPoly", GATPOLY, GATPOLY_TILE, GATPOLY_PITCH),
-         poly_area, GATPOLY_PITCH, dbu)
     report_density(layout, top, "GatPoly", GATPOLY, die)
 
     layout.write(args.output)

@@ -27,7 +27,7 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   extracted      {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_corner
     write_spef $results_dir/$stage.spef
   }
   default        {error "unknown parasitics '$parasitics'"}
