@@ -28,37 +28,38 @@ $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/synth.v constraints/$(TOP).sdc flow/floor
 	mkdir -p $(PNR_LOGS)
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_LOGS)/2_floorplan.log 2>&1 || (tail -20 $(PNR_LOGS)/2_floorplan.log; exit 1)
 
-$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/2_floorplan.odb flow/pads.tcl
+$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/2_floorplan.odb flow/pads.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/pads.tcl > $(PNR_LOGS)/2_pads.log 2>&1 || (tail -20 $(PNR_LOGS)/2_pads.log; exit 1)
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pads.odb flow/scan_swap.tcl
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pads.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/scan_swap.tcl > $(PNR_LOGS)/3_scan.log 2>&1 || (tail -20 $(PNR_LOGS)/3_scan.log; exit 1)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_scan.odb flow/pdn.tcl
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/pdn.tcl > $(PNR_LOGS)/3_pdn.log 2>&1 || (tail -20 $(PNR_LOGS)/3_pdn.log; exit 1)
 
-$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/global_place.tcl > $(PNR_LOGS)/3_gpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_gpl.log; exit 1)
 
-$(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb flow/detail_place.tcl
+$(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb flow/detail_place.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/detail_place.tcl > $(PNR_LOGS)/3_dpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_dpl.log; exit 1)
 
-$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb flow/global_route.tcl
+$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb flow/global_route.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/global_route.tcl > $(PNR_LOGS)/3_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/3_grt.log; exit 1)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb flow/cts.tcl
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb flow/cts.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 || (tail -20 $(PNR_LOGS)/4_cts.log; exit 1)
 
-$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/route_global.tcl flow/spares.tcl flow/decap.tcl
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/route_global.tcl flow/spares.tcl flow/sram_diodes.tcl flow/decap.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/route_global.tcl > $(PNR_LOGS)/5_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/5_grt.log; exit 1)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb flow/route_detail.tcl
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb flow/route_detail.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/route_detail.tcl > $(PNR_LOGS)/5_route.log 2>&1 || (tail -20 $(PNR_LOGS)/5_route.log; exit 1)
 
-$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/eco.tcl
-	$(PNR_ENV) $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/eco.tcl $(FLOW_SETTINGS)
+	$(PNR_ENV) CORNER=slow ECO_FROM=5_route $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
+	$(PNR_ENV) CORNER=fast ECO_FROM=6_eco $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco_fast.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco_fast.log; exit 1)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb flow/final.tcl
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb flow/final.tcl $(FLOW_SETTINGS)
 	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_LOGS)/6_final.log 2>&1 || (tail -20 $(PNR_LOGS)/6_final.log; exit 1)
 
 # ---------------------------------------------------------------------------
@@ -77,10 +78,10 @@ CELL_GDS  = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/sg13g2_io.gds \
             $(IHP_DIR)/gds/bondpad_70x70.gds $(IHP_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
             $(SRAM_REF)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-# Keep-out in die coordinates (core origin plus the core-relative box)
-KEEPOUT = 1727.52 491.40 2186.40 812.70
+# Keep-out in die coordinates, from the layout settings
+KEEPOUT = $(shell tclsh flow/keepout.tcl)
 
-$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb flow/stream.py
+$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb flow/stream.py flow/keepout.tcl flow/settings.tcl
 	$(KLAYOUT_PY) flow/stream.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(VIEW_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	  --keepout $(KEEPOUT) --output $@ > $(PNR_LOGS)/stream.log 2>&1 || (tail -20 $(PNR_LOGS)/stream.log; exit 1)
