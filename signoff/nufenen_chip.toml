@@ -64,6 +64,12 @@ sdc  = ["constraints/nufenen_chip.sdc"]
 # Timing cases
 # ---------------------------------------------------------------------------
 
+# Scan input, static in operation, timed from the clk edge
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
 # The 16 mA output pads are characterized to 2.1 pF, below the 5 pF board
 # load, while their tables reach far beyond it
 [[timing.macro_pin]]
