@@ -22,7 +22,8 @@ The die is built in IHP SG13G2 as a complete 60-pad chip. The core clock is
 117.5 MHz (8.5106 ns). The core holds about 32,000 standard cells and seven
 single-port SRAMs. The top module ``nufenen_chip`` holds the pad ring and the
 core module ``scc_core``. The sizing parameter ``MAC_LANES`` sets the number of
-solver multiply-accumulate lanes (1 to 3, default 2).
+solver multiply-accumulate lanes (1 to 3). The die is built with one lane,
+which comes nearest the planned cell count (section 13).
 
 2 Units and data flow
 =====================
@@ -427,3 +428,24 @@ Memory BIST is started over SPI and runs only while both gate enables are
 off. It holds both gate enables off while it runs, clears ``CFG_VALID`` and
 the drive enables, destroys the SRAM contents, and reports pass or fail for
 each SRAM. The init pass runs again when it ends.
+
+13 Size
+=======
+
+Synthesis at the slow corner gives the cell counts below for each lane
+count, pads and SRAMs included (run of the solver rework, before scan and
+layout).
+
+=========  =======  =========  ================  =========================
+Lanes      Cells    Registers  Worst solve       Solve bound
+=========  =======  =========  ================  =========================
+1          34,269   5,443      1,074 cycles      1,400 cycles
+2          38,728   5,911      802 cycles        900 cycles
+3          42,833   6,381      759 cycles        900 cycles
+=========  =======  =========  ================  =========================
+
+The worst solve is the largest latency of the solver's unit testbench over
+1,000 frames with random stalls on every SRAM port. One lane is built, since
+it comes nearest the planned 32,000 cells and keeps a quarter of its solve
+bound spare.
+

@@ -538,6 +538,46 @@ module force_solver #(
   assign uop        = microcode(pc);
   assign stage_half = ~newest_half;
 
+  // Lane operand selects, decoded one cycle ahead
+  typedef struct packed {
+    logic       acc;
+    logic [1:0] base;
+    logic [2:0] a_reg;
+    logic [1:0] a_part;
+    logic [2:0] b_reg;
+    logic [1:0] b_part;
+    logic       shift;
+    logic       negate;
+  } operand_t;
+
+  logic [6:0] pc_ahead;
+  micro_t     uop_ahead;
+  operand_t   operand;
+
+  // An issue never waits, and the Newton loop is the only jump onto one, so
+  // the selects of the next issue follow from pc + 1 or that jump's target.
+  // This keeps the microcode decode out of the path to the lane operands.
+  assign pc_ahead  = (uop.kind == K_LOOP_NEWTON && newton == 2'd0) ? uop.target : pc + 7'd1;
+  assign uop_ahead = microcode(pc_ahead);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      operand <= '0;
+    else
+      operand <= '{acc:    uop_ahead.acc,
+                   base:   uop_ahead.base,
+                   a_reg:  uop_ahead.a_reg,
+                   a_part: uop_ahead.a_part,
+                   b_reg:  uop_ahead.b_reg,
+                   b_part: uop_ahead.b_part,
+                   shift:  uop_ahead.shift,
+                   negate: uop_ahead.negate};
+  end
+
+  // Each decode drives only part of its micro-operation
+  logic unused_decode;
+  assign unused_decode = ^{uop, uop_ahead};
+
   // Lane in hand for the steps that visit the lanes one by one
   logic [1:0] turn_lane;
   logic       turn_second;
@@ -548,7 +588,16 @@ module force_solver #(
   logic [LW-1:0] lane_index;
   logic [LW-1:0] norm_index;
 
-  assign lane_index = LW'(turn_lane);
+  // Turns run one past the last lane. The index of that turn is folded onto
+  // lane 0, so that no read of a lane array passes its end, which would be
+  // X in simulation and any value in the netlist.
+  function automatic logic [LW-1:0] lane_at(input logic [1:0] lane);
+    if (LANES == 1 || 32'(lane) >= LANES)
+      return '0;
+    return LW'(lane);
+  endfunction
+
+  assign lane_index = lane_at(turn_lane);
 
   // =========================================================================
   // Lane context
@@ -627,7 +676,7 @@ module force_solver #(
   logic [29:0] lane_reg2 [LANES];
   logic [29:0] lane_reg3 [LANES];
 
-  assign norm_index = LW'(norm_lane_now);
+  assign norm_index = lane_at(norm_lane_now);
 
   logic [47:0]       in_value;
   logic signed [9:0] in_exp;
@@ -827,7 +876,7 @@ module force_solver #(
   logic [47:0] turn_acc1;
 
   assign lane_issue = (state == S_RUN) & (uop.kind == K_ISSUE);
-  assign issue_base = (uop.base == FIRST) ? ((coil_step == 3'd0) ? ZERO : ACC) : uop.base;
+  assign issue_base = (operand.base == FIRST) ? ((coil_step == 3'd0) ? ZERO : ACC) : operand.base;
 
   always_comb begin
     turn_reg2 = 30'd0;
@@ -864,7 +913,7 @@ module force_solver #(
 
     logic [15:0] velocity;
 
-    assign velocity = (uop.b_reg == 3'd0) ? mover_velocity[lane_first[l]]
+    assign velocity = (operand.b_reg == 3'd0) ? mover_velocity[lane_first[l]]
                     : (lane_pair[l] ? mover_velocity[lane_second[l]] : 16'sd0);
 
     logic        write_one;
@@ -907,15 +956,15 @@ module force_solver #(
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .in_valid   (lane_issue & lane_on[l]),
-      .in_a_reg   (uop.a_reg),
-      .in_a_part  (uop.a_part),
-      .in_b_reg   (uop.b_reg),
-      .in_b_part  (uop.b_part),
+      .in_a_reg   (operand.a_reg),
+      .in_a_part  (operand.a_part),
+      .in_b_reg   (operand.b_reg),
+      .in_b_part  (operand.b_part),
       .in_b_value (velocity),
-      .in_acc     (uop.acc),
+      .in_acc     (operand.acc),
       .in_base    (issue_base),
-      .in_shift   (uop.shift),
-      .in_negate  (uop.negate),
+      .in_shift   (operand.shift),
+      .in_negate  (operand.negate),
       .reg_write  (reg_write[l]),
       .reg_index  (reg_index),
       .reg_value  (reg_value),
