@@ -24,42 +24,54 @@ FLOW_SETTINGS = flow/settings.tcl flow/load.tcl
 # Stages
 # ---------------------------------------------------------------------------
 
-$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/synth.v constraints/$(TOP).sdc flow/floorplan.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_2_floorplan_odb,constraints/$(TOP).sdc flow/floorplan.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/synth.v $(STAMPS)/pnr_2_floorplan_odb.sha
 	mkdir -p $(PNR_LOGS)
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl > $(PNR_LOGS)/2_floorplan.log 2>&1 || (tail -20 $(PNR_LOGS)/2_floorplan.log; exit 1)
 
-$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/2_floorplan.odb flow/pads.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_2_pads_odb,flow/pads.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/2_pads.odb: $(PNR_DIR)/2_floorplan.odb $(STAMPS)/pnr_2_pads_odb.sha
 	$(PNR_ENV) $(PNR) flow/pads.tcl > $(PNR_LOGS)/2_pads.log 2>&1 || (tail -20 $(PNR_LOGS)/2_pads.log; exit 1)
 
-$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pads.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_3_scan_odb,flow/scan_swap.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/2_pads.odb $(STAMPS)/pnr_3_scan_odb.sha
 	$(PNR_ENV) $(PNR) flow/scan_swap.tcl > $(PNR_LOGS)/3_scan.log 2>&1 || (tail -20 $(PNR_LOGS)/3_scan.log; exit 1)
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_scan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_3_pdn_odb,flow/pdn.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_scan.odb $(STAMPS)/pnr_3_pdn_odb.sha
 	$(PNR_ENV) $(PNR) flow/pdn.tcl > $(PNR_LOGS)/3_pdn.log 2>&1 || (tail -20 $(PNR_LOGS)/3_pdn.log; exit 1)
 
-$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_3_gpl_odb,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_pdn.odb $(STAMPS)/pnr_3_gpl_odb.sha
 	$(PNR_ENV) $(PNR) flow/global_place.tcl > $(PNR_LOGS)/3_gpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_gpl.log; exit 1)
 
-$(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb flow/detail_place.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_3_dpl_odb,flow/detail_place.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb $(STAMPS)/pnr_3_dpl_odb.sha
 	$(PNR_ENV) $(PNR) flow/detail_place.tcl > $(PNR_LOGS)/3_dpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_dpl.log; exit 1)
 
-$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb flow/global_route.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_3_grt_odb,flow/global_route.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_3_grt_odb.sha
 	$(PNR_ENV) $(PNR) flow/global_route.tcl > $(PNR_LOGS)/3_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/3_grt.log; exit 1)
 
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb flow/cts.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_4_cts_odb,flow/cts.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_4_cts_odb.sha
 	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 || (tail -20 $(PNR_LOGS)/4_cts.log; exit 1)
 
-$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb flow/route_global.tcl flow/spares.tcl flow/sram_diodes.tcl flow/decap.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_5_grt_odb,flow/route_global.tcl flow/spares.tcl flow/sram_diodes.tcl flow/decap.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/pnr_5_grt_odb.sha
 	$(PNR_ENV) $(PNR) flow/route_global.tcl > $(PNR_LOGS)/5_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/5_grt.log; exit 1)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb flow/route_detail.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_5_route_odb,flow/route_detail.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMPS)/pnr_5_route_odb.sha
 	$(PNR_ENV) $(PNR) flow/route_detail.tcl > $(PNR_LOGS)/5_route.log 2>&1 || (tail -20 $(PNR_LOGS)/5_route.log; exit 1)
 
-$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb flow/eco.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_6_eco_odb,flow/eco.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/pnr_6_eco_odb.sha
 	$(PNR_ENV) CORNER=slow ECO_FROM=5_route $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
 	$(PNR_ENV) CORNER=fast ECO_FROM=6_eco $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco_fast.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco_fast.log; exit 1)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb flow/final.tcl $(FLOW_SETTINGS)
+$(eval $(call stamp_rule,pnr_final_odb,flow/final.tcl $(FLOW_SETTINGS)))
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb $(STAMPS)/pnr_final_odb.sha
 	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_LOGS)/6_final.log 2>&1 || (tail -20 $(PNR_LOGS)/6_final.log; exit 1)
 
 # ---------------------------------------------------------------------------
@@ -81,7 +93,8 @@ CELL_GDS  = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/sg13g2_io.gds \
 # Keep-out in die coordinates, from the layout settings
 KEEPOUT = $(shell tclsh flow/keepout.tcl)
 
-$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb flow/stream.py flow/keepout.tcl flow/settings.tcl
+$(eval $(call stamp_rule,pnr_filled_gds,flow/stream.py flow/keepout.tcl flow/settings.tcl))
+$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb $(STAMPS)/pnr_filled_gds.sha
 	$(KLAYOUT_PY) flow/stream.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(VIEW_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
 	  --keepout $(KEEPOUT) --output $@ > $(PNR_LOGS)/stream.log 2>&1 || (tail -20 $(PNR_LOGS)/stream.log; exit 1)
@@ -96,12 +109,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/filled.gds
 	  -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/final.def) \
 	  > $(PNR_LOGS)/sealring.log 2>&1 || (tail -20 $(PNR_LOGS)/sealring.log; exit 1)
 
-$(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb flow/picture_routed.py
+$(eval $(call stamp_rule,pnr_routed_png,flow/picture_routed.py))
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb $(STAMPS)/pnr_routed_png.sha
 	$(KLAYOUT_PY) flow/picture_routed.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
 	  $(addprefix --lef ,$(VIEW_LEFS)) --output $@ > $(PNR_LOGS)/routed_picture.log 2>&1 \
 	  || (tail -20 $(PNR_LOGS)/routed_picture.log; exit 1)
 
-$(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb flow/picture.tcl
+$(eval $(call stamp_rule,pnr_placed_png,flow/picture.tcl))
+$(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_placed_png.sha
 	$(PNR_ENV) STAGE=3_dpl IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || (tail -20 $(PNR_LOGS)/picture.log; exit 1)
 
 # ---------------------------------------------------------------------------
