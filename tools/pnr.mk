@@ -172,3 +172,19 @@ clock-slew-check: $(PNR_DIR)/final.odb
 
 layout-checks: decap-check spare-check clock-slew-check
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Abstract, netlist and constraints at the slow corner, Liberty and SPEF at
+# each corner, each corner in a session of its own
+.PHONY: handoff
+
+handoff: $(PNR_DIR)/final.gds
+	@for corner in slow typ fast; do \
+	  $(PNR_ENV) CORNER=$$corner $(PNR) flow/handoff.tcl > $(PNR_LOGS)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/final.gds $(PNR_DIR)/handoff/nufenen_chip.gds
+	ls $(PNR_DIR)/handoff
