@@ -48,6 +48,17 @@ text = open(sys.argv[1]).read()
 head = re.search(r"module\s+nufenen_chip\s*\((.*?)\);", text, re.S)
 ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
 text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+# The scan_out pad is driven by the chain's end in the netlist and by the
+# placeholder in the RTL, so its instance leaves both designs
+text = re.sub(r"^\s*sg13g2_IOPadOut16mA\s+u_pad_scan_out\s*\([^;]*;\s*$", "", text, flags=re.M)
+# The scan_en pad becomes the wire that it is, so that the held port value
+# reaches the scan flops and clock gates behind the pad
+text, count = re.subn(r"sg13g2_IOPadIn\s+u_pad_scan_en\s*\(\s*\.p2c\(([^)]*)\),\s*\.pad\(scan_en\)\s*\);",
+                      r"assign \1 = scan_en;", text)
+if count != 1:
+    sys.exit("no scan_en pad in " + sys.argv[1])
+# Bond pads are metal only, with no function or view for the proof
+text = re.sub(r"^\s*bondpad_70x70\s+[^;]*;\s*$", "", text, flags=re.M)
 text, count = re.subn(r"\boutput\s+scan_out\s*;", "wire scan_out;", text)
 if count != 1:
     sys.exit("scan_out is no output of nufenen_chip in " + sys.argv[1])
@@ -55,6 +66,21 @@ open(sys.argv[2], "w").write(text)
 PY
 else
   cp "$netlist" "$work/in/netlist.v"
+fi
+
+if [ "$kind" = scan ]; then
+  python3 - "$work/in/reference.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^\s*sg13g2_IOPadOut16mA\s+u_pad_scan_out\s*\([^;]*;\s*$", "", text, flags=re.M)
+if count != 1:
+    sys.exit("no scan_out pad in the reference")
+text, count = re.subn(r"sg13g2_IOPadIn\s+u_pad_scan_en\s*\(\s*\.p2c\(([^)]*)\),\s*\.pad\(scan_en\)\s*\);",
+                      r"assign \1 = scan_en;", text)
+if count != 1:
+    sys.exit("no scan_en pad in the reference")
+open(sys.argv[1], "w").write(text)
+PY
 fi
 
 # Where the reference holds x (an index past the end of an array, say), an x
