@@ -25,6 +25,7 @@ module fault_ctrl (
   output logic [10:0] fault,
   output logic [4:0]  oc_coil,
   output logic [1:0]  gate_en,
+  output logic [1:0]  gate_next,
   output logic        fault_n
 );
 
@@ -96,6 +97,11 @@ module fault_ctrl (
   logic [1:0] gate_changed_q;
   logic       fault_n_changed_q;
 
+  logic [1:0] gate_move;
+
+  assign gate_move = (gate_want ^ gate_en) & ~gate_changed_q;
+  assign gate_next = (gate_want & gate_move) | (gate_en & ~gate_move);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_en           <= '0;
@@ -103,13 +109,8 @@ module fault_ctrl (
       fault_n           <= 1'b0;
       fault_n_changed_q <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        gate_changed_q[b] <= 1'b0;
-        if (gate_want[b] != gate_en[b] && !gate_changed_q[b]) begin
-          gate_en[b]        <= gate_want[b];
-          gate_changed_q[b] <= 1'b1;
-        end
-      end
+      gate_en        <= gate_next;
+      gate_changed_q <= gate_move;
       fault_n_changed_q <= 1'b0;
       if ((fault == '0) != fault_n && !fault_n_changed_q) begin
         fault_n           <= (fault == '0);

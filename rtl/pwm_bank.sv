@@ -12,7 +12,7 @@ module pwm_bank #(
   input  logic [10:0] duty_value,
   input  logic [11:0] p_count,
   input  logic        burst_done,
-  input  logic        gate_on,
+  input  logic        gate_next,
   output logic [11:0] pwm
 );
 
@@ -32,6 +32,8 @@ module pwm_bank #(
   logic [10:0] carrier;
   logic        gate_near;
 
+  // gate_near is loaded with the gate enable's next value, so it equals the
+  // gate_en pin in every cycle and a pin never rises after its gate fell
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_far <= 12'd0;
@@ -44,7 +46,7 @@ module pwm_bank #(
       end else begin
         carrier <= 11'(PERIOD - count_far);
       end
-      gate_near <= gate_on;
+      gate_near <= gate_next;
     end
   end
 

@@ -119,6 +119,7 @@ module scc_core #(
   logic [10:0] fault;
   logic [4:0]  oc_coil;
   logic [1:0]  gate_on;
+  logic [1:0]  gate_next;
   logic [23:0] pwm_q;
 
   // BIST
@@ -336,6 +337,7 @@ module scc_core #(
     .fault         (fault),
     .oc_coil       (oc_coil),
     .gate_en       (gate_on),
+    .gate_next     (gate_next),
     .fault_n       (fault_n)
   );
 
@@ -478,7 +480,7 @@ module scc_core #(
         .duty_value (duty_value),
         .p_count    (p_count),
         .burst_done (burst_done),
-        .gate_on    (gate_on[b]),
+        .gate_next  (gate_next[b]),
         .pwm        (pwm_q[12*b +: 12])
       );
     end
