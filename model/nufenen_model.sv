@@ -21,7 +21,6 @@ package nufenen_model;
   localparam int FRAME_WORDS  = 18;
   localparam int TABLE_WORDS  = 512;
   localparam int BURST_START  = 518;     // after ADC_WAIT
-  localparam int BURST_ISSUE  = 541;     // last issue cycle after ADC_WAIT
   localparam int LATENCY_MAX  = 64;
 
   // Register addresses
@@ -420,17 +419,6 @@ package nufenen_model;
 
   function automatic bit pwm_level(int p, int duty);
     return carrier(p) < duty;
-  endfunction
-
-  // High samples of one center-aligned pulse: duty d before the valley and
-  // duty n after it, d - 1 + n cycles in all.
-  function automatic int pulse_width(int duty_before, int duty_after);
-    return duty_before - 1 + duty_after;
-  endfunction
-
-  // Transfer at the peak when the last shadow write lands before it
-  function automatic bit transfer_at_peak(int adc_wait, int latency);
-    return adc_wait + 512 + latency < PEAK;
   endfunction
 
 endpackage

@@ -168,6 +168,7 @@ module nufenen_chip_tb;
   // Figures
   int     max_solve_cycles = 0;
   int     max_duty_latency = 0;
+  int     min_duty_latency = 1 << 30;
 
   function automatic int ring(longint n);
     return int'(n % RING);
@@ -451,14 +452,34 @@ module nufenen_chip_tb;
 
   always @(posedge adc_cnv) adc_edges = 0;
 
+  // Each bit is preceded by its complement, and both changes fall at
+  // varied times inside the 17 ns after the rising edge. A sample taken
+  // one clk cycle off the edge that follows then reads a wrong bit.
+  int      adc_jitter = 0;
+  realtime adc_rise_time = 0.0;
+
   always @(posedge adc_sclk) begin
-    int bit_index;
+    int         bit_index;
+    logic [2:0] next_bits;
+    real        invalid, settle;
+    adc_rise_time = $realtime;
     bit_index = adc_edges;
     adc_edges++;
-    #12;
     for (int r = 0; r < 3; r++)
-      adc_sdo[r] = (bit_index < 128) ? adc_lane_word[r][127 - bit_index] : 1'b0;
+      next_bits[r] = (bit_index < 128) ? adc_lane_word[r][127 - bit_index] : 1'b0;
+    adc_jitter = (adc_jitter + 7) % 16;
+    invalid = 0.5 + 0.25 * adc_jitter;
+    settle  = 6.0 + 0.7 * adc_jitter;
+    #(invalid);
+    adc_sdo = ~next_bits;
+    #(settle - invalid);
+    adc_sdo = next_bits;
   end
+
+  // The model itself keeps to the data window
+  always @(adc_sdo)
+    if (rst_n && $realtime - adc_rise_time > 17.0)
+      fail($sformatf("adc_sdo changed %.2f ns after the adc_sclk rise", $realtime - adc_rise_time));
 
   // Extra current that tests add on top of the tracking value
   int adc_extra [COILS];
@@ -518,26 +539,23 @@ module nufenen_chip_tb;
   logic        sclk_level;
   int          sclk_run;
   int          sclk_rises;
-  longint      sclk_first;
-  longint      last_sample_cyc = 0;
+  longint      cnv_change = 0;
+  int          cnv_rises = 0;
   longint      reset_cyc = 0;
-  bit          level_check_on = 1'b1;
   bit          adc_check_on = 1'b1;
   longint      last_center [24];
-  bit          pulses_off = 1'b0;
   int          gate_offenders [2];
+  int          cs_high_run = 0;
+  longint      test_change = -100;
+
+  // Fault pin and gate enables are watched while nothing should move them
+  bit          watch_on = 1'b0;
+  logic [1:0]  gate_expect = 2'b00;
 
   function automatic void level_rule(string pin, logic now, logic previous, int run);
-    if (!level_check_on) return;
-    if (cyc - reset_cyc < 4) return;
+    if (cyc - reset_cyc < 4 || cyc - test_change < 3) return;
     if (now !== previous && run < 2)
       fail($sformatf("%s held a level for %0d cycle", pin, run));
-  endfunction
-
-  function automatic int valley_of(longint center);
-    for (int n = period; n >= 0 && n > period - 4; n--)
-      if (period_start[ring(n)] + pin_offset == center) return n;
-    return -1;
   endfunction
 
   function automatic void pulse_seen(int k, longint rise, longint fall);
@@ -545,7 +563,7 @@ module nufenen_chip_tb;
     longint valley;
     bank = (k < 12) ? 0 : 1;
     if (!synced || period < 1) return;
-    if (gate_change[bank] > rise - 3 || !gate_level[bank] || pulses_off) return;
+    if (gate_change[bank] > rise - 3 || !gate_level[bank]) return;
     if (rise <= reset_cyc + 4) return;
 
     if (!offset_known) begin
@@ -598,7 +616,6 @@ module nufenen_chip_tb;
       obs_before_ok[ring(period + 2)][k] = 1'b0;
       obs_after_ok[ring(period + 2)][k]  = 1'b0;
     end
-    plan_adc(period);
     if (checker_on)
       for (int b = checked_upto + 1; b <= period - 3; b++) check_burst(b);
     checked_upto = (period - 3 > checked_upto) ? period - 3 : checked_upto;
@@ -642,14 +659,15 @@ module nufenen_chip_tb;
         if (pwm[k] === 1'b1) pwm_rise[k] = cyc;
         pwm_run[k] = 1;
       end else pwm_run[k]++;
-      if (rst_n && pwm[k] === 1'b1 && gate_en[k / 12] === 1'b0 && pwm_run[k] >= 2 && cyc - reset_cyc > 4)
+      if (rst_n && pwm[k] === 1'b1 && gate_en[k / 12] === 1'b0 && cyc - gate_change[k / 12] >= 2 &&
+          cyc - reset_cyc > 4)
         gate_offenders[k / 12]++;
       if (rst_n && cyc - reset_cyc > 4 && pwm[k] !== 1'b0 && pwm[k] !== 1'b1)
         fail($sformatf("pwm[%0d] unknown", k));
     end
     for (int b = 0; b < 2; b++)
       if (gate_offenders[b] > 0)
-        fail($sformatf("%0d pwm pins of bank %0d high while its gate enable is low, %0d cycles after it fell",
+        fail($sformatf("%0d pwm pins of bank %0d high %0d cycles after its gate enable fell",
                        gate_offenders[b], b, cyc - gate_change[b]));
     pwm_level = pwm;
     level_rule("fault_n", fault_n, fault_level, fault_run);
@@ -659,8 +677,20 @@ module nufenen_chip_tb;
       fail("gate_en or fault_n unknown");
     if (scan_out !== 1'b0 && rst_n && cyc - reset_cyc > 4 && !test_mode) fail("scan_out not low outside test mode");
 
+    // SPI output outside frames
+    if (spi_cs_n === 1'b1) cs_high_run++; else cs_high_run = 0;
+    if (rst_n && !test_mode && cyc - test_change > 2 && cs_high_run > 4 && spi_miso !== 1'b0)
+      fail("spi_miso not low while spi_cs_n is high");
+
+    // No fault and steady gates where none is provoked
+    if (rst_n && watch_on && (fault_n !== 1'b1 || gate_en !== gate_expect)) begin
+      fail($sformatf("fault_n %b and gate_en %b where 1 and %b are expected", fault_n, gate_en, gate_expect));
+      watch_on = 1'b0;
+    end
+
     // ADC convert pulse and serial clock
     if (rst_n && adc_cnv === 1'b1 && cnv_level !== 1'b1) begin
+      cnv_rises++;
       if (synced && adc_check_on && period >= 0 && cyc - period_start[ring(period)] != PERIOD)
         fail($sformatf("adc_cnv period %0d cycles", cyc - period_start[ring(period)]));
       if (synced && adc_check_on && period >= 0 && sclk_rises != 129)
@@ -673,6 +703,7 @@ module nufenen_chip_tb;
       if (cnv_level === 1'b1 && synced && adc_check_on && cnv_run != 32)
         fail($sformatf("adc_cnv high for %0d cycles", cnv_run));
       cnv_run = 1;
+      cnv_change = cyc;
     end else cnv_run++;
     cnv_level = adc_cnv;
 
@@ -680,18 +711,23 @@ module nufenen_chip_tb;
       if (synced && adc_check_on && sclk_rises > 0 && sclk_rises < 129 && sclk_run != 2)
         fail($sformatf("adc_sclk level held %0d cycles", sclk_run));
       if (adc_sclk === 1'b1) begin
+        if (rst_n && cyc - cnv_change < 8)
+          fail($sformatf("adc_sclk rose %0d cycles after adc_cnv changed", cyc - cnv_change));
         if (sclk_rises == 0) begin
-          sclk_first = cyc;
           if (synced && adc_check_on && period >= 0 && cyc - period_start[ring(period)] != period_wait[ring(period)])
             fail($sformatf("readout starts %0d cycles after adc_cnv, ADC_WAIT is %0d",
                            cyc - period_start[ring(period)], period_wait[ring(period)]));
         end
         sclk_rises++;
-        if (sclk_rises == 129) last_sample_cyc = cyc;
       end
       sclk_run = 1;
     end else sclk_run++;
     sclk_level = adc_sclk;
+
+    // Currents are planned just before the readout, when every set that the
+    // burst can use has been sent
+    if (synced && period >= 0 && cyc == period_start[ring(period)] + period_wait[ring(period)] - 4)
+      plan_adc(period);
 
     // Gate state at the burst of this period
     if (synced && period >= 0) begin
@@ -709,8 +745,10 @@ module nufenen_chip_tb;
   end
 
   // Restart period counting after a reset of the core
-  task automatic resync(bit excuse_levels = 1'b1);
+  task automatic resync(bit excuse_levels = 1'b1, bit restart = 1'b1);
     synced       = 1'b0;
+    watch_on     = 1'b0;
+    if (restart) cnv_rises = 0;
     period       = -1;
     checked_upto = -1;
     check_from   = 0;
@@ -823,7 +861,6 @@ module nufenen_chip_tb;
   int snapshot_burst = -1;
   int snapshot_integ [2][COILS];
   int snapshot_duty  [2][COILS];
-  bit snapshot_done = 1'b0;
 
   function automatic void apply_burst(int b, int c, int refs [COILS]);
     int p, s, d;
@@ -839,7 +876,6 @@ module nufenen_chip_tb;
           snapshot_integ[q][k] = bank_integ[q][k];
           snapshot_duty[q][k]  = bank_duty[q][k];
         end
-      snapshot_done = 1'b1;
     end
   endfunction
 
@@ -893,6 +929,14 @@ module nufenen_chip_tb;
       return;
     end
 
+    // Every driven channel shows a pulse around the transfer
+    for (int k = 0; k < COILS; k++) begin
+      bit ok;
+      if (period_gate[r][k / 12] && period_gate_ok[r][k / 12] && gate_level[k / 12] === 1'b1 &&
+          gate_change[k / 12] < period_start[r] && duty_seen(b, k, ok) == -1)
+        fail($sformatf("burst %0d: no whole pulse on pwm[%0d] after it", b, k));
+    end
+
     // Newest set that must have been copied, and newer ones that may have been
     must = -1;
     for (int c = set_head; c != set_tail; c = (c + 1) % RING)
@@ -925,7 +969,11 @@ module nufenen_chip_tb;
     end
 
     if (matched && loose >= 0)
-      fail($sformatf("burst %0d: the duty of coil %0d is at a limit, its reference cannot be recovered", b, loose));
+      begin
+        bit ok;
+        fail($sformatf("burst %0d: the duty of coil %0d is %0d, at a limit, so its reference cannot be recovered",
+                       b, loose, duty_seen(b, loose, ok)));
+      end
 
     // Bookkeeping: reuse, or sets that were passed over
     if (chosen < 0) burst_reuse[r] = 1'b1;
@@ -1002,12 +1050,20 @@ module nufenen_chip_tb;
     scene.thrust[m] = thrust & 16'hFFFF;
   endfunction
 
+  // Signed scaling of a force word. The product is kept in a signed
+  // variable because a mask in the same expression would make the division
+  // unsigned.
+  function automatic int scale_force(int word, int numerator, int denominator);
+    int scaled;
+    scaled = sext16(word) * numerator / denominator;
+    return scaled & 16'hFFFF;
+  endfunction
+
   // Scale the commanded forces for variant v of a frame
   function automatic scene_t variant(scene_t s, int v);
     scene_t t;
     t = s;
-    for (int m = 0; m < MOVERS; m++)
-      t.thrust[m] = (sext16(s.thrust[m]) * (16 - v) / 16) & 16'hFFFF;
+    for (int m = 0; m < MOVERS; m++) t.thrust[m] = scale_force(s.thrust[m], 16 - v, 16);
     return t;
   endfunction
 
@@ -1090,6 +1146,7 @@ module nufenen_chip_tb;
     refine_newest(phase & 12'hFFF, cycles);
     if (cycles > max_solve_cycles) max_solve_cycles = cycles;
     if (latency > max_duty_latency) max_duty_latency = latency;
+    if (latency < min_duty_latency) min_duty_latency = latency;
     if (cycles > 900 || cycles == 0) fail($sformatf("SOLVE_CYCLES %0d outside 1..900", cycles));
     if (latency > LATENCY_MAX || latency == 0) fail($sformatf("DUTY_LATENCY %0d outside 1..64", latency));
   endtask
@@ -1133,6 +1190,16 @@ module nufenen_chip_tb;
     if (!(status & 1)) fail("INIT_DONE not set after reset");
   endtask
 
+  // PERIODS is the number of the running period, the first after a reset
+  // or a core soft reset being 0
+  task automatic check_periods(string what);
+    int value, expected;
+    wait_phase(1000);
+    expected = (cnv_rises - 1) & 16'hFFFF;
+    reg_read(REG_PERIODS, value);
+    check(value == expected, $sformatf("PERIODS %0d %s, %0d periods have started", value, what, cnv_rises));
+  endtask
+
   // Drive enable of both banks, CFG_VALID and a clean fault register
   task automatic enable_drive(bit north = 1'b1, bit west = 1'b1);
     int value;
@@ -1142,6 +1209,8 @@ module nufenen_chip_tb;
     reg_write(REG_CTRL, int'(north) | (int'(west) << 1) | 4);
     repeat (40) @(posedge clk);
     if (gate_en !== {west, north}) fail($sformatf("gate_en %b after the drive enable", gate_en));
+    gate_expect = {west, north};
+    watch_on    = 1'b1;
   endtask
 
   // Reset, init, calibration, tables around first_entry, gains
@@ -1245,7 +1314,7 @@ module nufenen_chip_tb;
   // Same plates at a sixth of the force, currents of a few thousand
   task automatic moderate_scene();
     peak_scene();
-    for (int m = 0; m < MOVERS; m++) scene.thrust[m] = (sext16(scene.thrust[m]) / 6) & 16'hFFFF;
+    for (int m = 0; m < MOVERS; m++) scene.thrust[m] = scale_force(scene.thrust[m], 1, 6);
   endtask
 
   // =========================================================================
@@ -1272,6 +1341,17 @@ module nufenen_chip_tb;
     sol = solve_frame(scene, cal);
     check_status_flags(sol, "peak scene");
 
+    // SOLVING during a solve and after it
+    wait_phase((pacer_phase + 200) % PERIOD);
+    reg_read(REG_STATUS, status);
+    check(status[ST_SOLVING], $sformatf("STATUS 0x%03h: SOLVING clear during a solve", status));
+    wait_phase((pacer_phase + 1000) % PERIOD);
+    reg_read(REG_STATUS, status);
+    check(!status[ST_SOLVING], $sformatf("STATUS 0x%03h: SOLVING set with the solver idle", status));
+    check(status[ST_INIT_DONE] && status[ST_GATE_N] && status[ST_GATE_W] && !status[ST_BIST_BUSY],
+          $sformatf("STATUS 0x%03h with both banks driving", status));
+    check_periods("in the workload");
+
     // One variant only, so that both staging halves hold the same set
     vary = 1'b0;
     wait_periods(3);
@@ -1280,6 +1360,8 @@ module nufenen_chip_tb;
     check_staging(1, sol, 1'b1);
     reg_read(REG_FAULT, status);
     check(status == 0, $sformatf("FAULT 0x%03h after the workload", status));
+    check(min_duty_latency == max_duty_latency,
+          $sformatf("DUTY_LATENCY varies from %0d to %0d at fixed timing", min_duty_latency, max_duty_latency));
     $display("FIGURE solve_cycles %0d", max_solve_cycles);
     $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
     $display("FIGURE pwm_period_cycles %0d", pwm_period_seen);
@@ -1320,6 +1402,7 @@ module nufenen_chip_tb;
     check((value & mask) == 0, $sformatf("%s: FAULT 0x%03h after clearing 0x%03h", what, value, mask));
     repeat (20) @(posedge clk);
     check(fault_n === (value == 0), $sformatf("%s: fault_n %b with FAULT 0x%03h", what, fault_n, value));
+    watch_on = (value == 0);
   endtask
 
   task automatic start_pacer(int phase_after_wait = 620);
@@ -1332,11 +1415,16 @@ module nufenen_chip_tb;
     check_from = period + 1;
   endtask
 
-  // Written late in the period, after both the old and the new readout start
+  // Written late in the period, after both the old and the new readout
+  // start. A value outside 40 to 1700 is clamped on write.
   task automatic set_adc_wait(int value);
+    int clamped, readback;
+    clamped = (value < 40) ? 40 : (value > 1700) ? 1700 : value;
     wait_phase(2100);
     reg_write(REG_ADC_WAIT, value);
-    adc_wait_reg = value;
+    adc_wait_reg = clamped;
+    reg_read(REG_ADC_WAIT, readback);
+    check(readback == clamped, $sformatf("ADC_WAIT reads %0d after writing %0d", readback, value));
   endtask
 
   // Lone mover over coils 9 to 11
@@ -1393,6 +1481,7 @@ module nufenen_chip_tb;
     adc_check_on = 1'b0;
     checker_on   = 1'b0;
     pacer_on     = 1'b0;
+    watch_on     = 1'b0;
     reg_write(REG_SOFT_RESET, 2);
     fork
       begin
@@ -1420,14 +1509,35 @@ module nufenen_chip_tb;
     check(value == counts2[0] + 1 || value == counts2[0], $sformatf("FRAMES %0d after a core soft reset", value));
     reg_read(REG_SOFT_RESET, value);
     check(value == 0, $sformatf("SOFT_RESET reads 0x%0h", value));
+    watch_on = 1'b1;
+    check_periods("after a core soft reset");
     wait_periods(1);
     adc_check_on = 1'b1;
     begin_checking();
     start_pacer();
     wait_periods(5);
 
+    // Test mode forces every pwm and gate_en pin low; the state it leaves
+    // is cleared by the reset below
+    pacer_on   = 1'b0;
+    watch_on   = 1'b0;
+    checker_on = 1'b0;
+    wait_phase(PERIOD - DUTY_MID);
+    @(negedge clk);
+    test_mode   = 1'b1;
+    test_change = cyc;
+    repeat (64) begin
+      @(posedge clk);
+      #0.1;
+      check(pwm === 24'h0 && gate_en === 2'b00,
+            $sformatf("pwm 0x%06h gate_en %b in test mode", pwm, gate_en));
+    end
+    @(negedge clk);
+    test_mode   = 1'b0;
+    test_change = cyc;
+    adc_check_on = 1'b0;
+
     // rst_n of minimum length over a core soft reset
-    pacer_on = 1'b0;
     wait_phase(300);
     reg_write(REG_SOFT_RESET, 3);
     #40.0;
@@ -1439,6 +1549,7 @@ module nufenen_chip_tb;
     #1.0;
     rst_n = 1'b1;
     reset_cyc = cyc;
+    adc_check_on = 1'b1;
     reg_read(REG_CTRL, value);
     check(value == 0, $sformatf("CTRL 0x%0h right after rst_n", value));
     reg_read(REG_FRAMES, value);
@@ -1572,15 +1683,26 @@ module nufenen_chip_tb;
       wait_phase((adc_wait_reg + 1300) % PERIOD);
       adc_check_on = 1'b0;
       checker_on   = 1'b0;
+      watch_on     = 1'b0;
+      // The write is taken 24 SPI bits after it starts, which is later than
+      // word 9 of the frame, so the frame starts after the write instead.
+      lead = 9.0 * 4.0 * link_period + 2.0 * link_period - 24.0 * 2.0 * spi_half;
       fork
-        link_send(words);
         begin
-          // taken at word 9
-          #(9.0 * 4.0 * link_period + 2.0 * link_period - 24.0 * 2.0 * spi_half);
+          if (lead < 0.0) #(-lead);
+          link_send(words);
+        end
+        begin
+          if (lead > 0.0) #(lead);
           spi_acquire();
           spi_words[0] = 16'h0002;
           spi_write_frame(REG_SOFT_RESET, 1);
           spi_release();
+        end
+        begin
+          // the period count restarts with the pulse
+          while (gate_en !== 2'b00) @(posedge clk);
+          resync(1'b0);
         end
       join
       repeat (400) begin
@@ -1588,13 +1710,23 @@ module nufenen_chip_tb;
         @(posedge clk);
       end
       check(gate_en === 2'b11, "gates not back after a core soft reset");
-      resync(1'b0);
-      wait_periods(1);
-      adc_check_on = 1'b1;
-      begin_checking();
+      watch_on = 1'b1;
+
+      // A frame that ends after the pulse is solved and staged
       reg_read(REG_FRAMES, value);
       errors = value - before_frames;
       check(errors == 0 || errors == 1, $sformatf("FRAMES rose by %0d around a core soft reset", errors));
+      if (errors == 1) begin
+        sol = solve_frame(s, cal);
+        set_solution[set_tail] = sol;
+        set_frame[set_tail]    = s.seq;
+        set_lo[set_tail]       = link_end_cyc;
+        set_hi[set_tail]       = link_end_cyc + 920;
+        set_tail = (set_tail + 1) % RING;
+      end
+      wait_periods(1);
+      adc_check_on = 1'b1;
+      begin_checking();
       if (verbose) $display("NOTE %.3f us good frame after the core soft reset", $realtime / 1000.0);
       frame_at(scene, (adc_wait_reg + 700) % PERIOD, landed, cycles);
       reg_read(REG_FRAMES, value);
@@ -1605,6 +1737,7 @@ module nufenen_chip_tb;
 
     // No good frame for four periods while enabled: link fault
     pacer_on = 1'b0;
+    watch_on = 1'b0;
     wait_periods(3);
     reg_read(REG_FAULT, value);
     check(!value[FT_LINK], "link fault before four periods without frames");
@@ -1622,48 +1755,52 @@ module nufenen_chip_tb;
   // =========================================================================
 
   // Host on its own clock: one frame every 1000 link cycles, completion
-  // placed just on one side of the window close and drifting across it
+  // placed just on one side of the window close and drifting across it.
+  // Two variants only, so that the duties stay inside their range while
+  // either of two sets may be in use.
   task automatic drift_run(real ppm, int start_offset, int count);
-    int landed, cycles, first_landed, last_landed, c0 [4], c1 [4], b0, b1, target, shift;
+    int landed, cycles, first_landed, last_landed, c0 [4], c1 [4], b0, b1, target, shift, sent;
+    bit crossed;
     solution_t sol;
-    scene_t s;
     link_period = 20.0 / (1.0 + ppm * 1.0e-6);
     pacer_on = 1'b0;
     frame_at(scene, (adc_wait_reg + 1200) % PERIOD, landed, cycles);
 
-    // Place the next frame so that it completes at adc_wait + start_offset
+    // Next frame completes at adc_wait + start_offset
     target = (adc_wait_reg + start_offset - cycles + 2 * PERIOD) % PERIOD;
     shift  = (target - landed + 2 * PERIOD) % PERIOD;
     counters_now(c0, b0);
+    sent = frames_sent;
     wait_phase((landed + shift - 175 + PERIOD) % PERIOD);
     first_landed = -1;
     for (int n = 0; n < count; n++) begin
       realtime start;
       start = $realtime;
       fork
-        send_scene(variant(scene, n % 3), sol);
+        send_scene(variant(scene, n % 2), sol);
         begin
           repeat (930) @(posedge clk);
           reg_read(REG_FRAME_PHASE, landed);
           reg_read(REG_SOLVE_CYCLES, cycles);
           refine_newest(landed, cycles);
-          if (first_landed < 0) first_landed = landed + cycles;
-          last_landed = landed + cycles;
-          if (verbose) $display("NOTE drift frame %0d completes at %0d", n, landed + cycles);
+          if (first_landed < 0) first_landed = (landed + cycles) % PERIOD;
+          last_landed = (landed + cycles) % PERIOD;
+          if (verbose) $display("NOTE drift frame %0d completes at %0d", n, last_landed);
         end
       join
       #(start + 1000.0 * link_period - $realtime - 1.0);
     end
+
+    // The pacer keeps the link alive while the counters are read
+    link_period = 20.0;
+    start_pacer();
     wait_periods(1);
     counters_now(c1, b1);
-    compare_counters(c0, b0, c1, b1, count, 0, 0);
-    // 2350 cycles of clk against 1000 of the host clock
-    check((last_landed - first_landed) * (ppm > 0 ? -1 : 1) >= int'(0.000235 * 1.0e6 * 1.0e-6 * 0.0) &&
-          ((ppm > 0) ? (first_landed > adc_wait_reg && last_landed < adc_wait_reg)
-                     : (first_landed < adc_wait_reg && last_landed > adc_wait_reg)),
-          $sformatf("completion moved from %0d to %0d and did not cross ADC_WAIT %0d at %0.0f ppm",
-                    first_landed, last_landed, adc_wait_reg, ppm));
-    link_period = 20.0;
+    compare_counters(c0, b0, c1, b1, frames_sent - sent, 0, 0);
+    crossed = (ppm > 0) ? (first_landed > adc_wait_reg && last_landed < adc_wait_reg)
+                        : (first_landed < adc_wait_reg && last_landed > adc_wait_reg);
+    check(crossed, $sformatf("completion moved from %0d to %0d and did not cross ADC_WAIT %0d at %0.0f ppm",
+                             first_landed, last_landed, adc_wait_reg, ppm));
   endtask
 
   task automatic test_drift();
@@ -1692,7 +1829,8 @@ module nufenen_chip_tb;
     solution_t sol;
     watchdog_us = 4000.0;
     bring_up(96, 4);
-    peak_scene();
+    moderate_scene();
+    variant_count = 2;
     enable_drive();
     begin_checking();
     start_pacer();
@@ -1707,7 +1845,7 @@ module nufenen_chip_tb;
     for (int n = 0; n < 26; n++) begin
       int target;
       target = adc_wait_reg + BURST_START - 24 + (n * 48) / 25 - cycles;
-      frame_at(variant(scene, n % 3), (target + PERIOD) % PERIOD, landed, cycles);
+      frame_at(variant(scene, n % variant_count), (target + PERIOD) % PERIOD, landed, cycles);
       offset = landed + cycles - (adc_wait_reg + BURST_START);
       if (offset >= -30 && offset <= 30 && !seen[offset]) begin seen[offset] = 1'b1; covered++; end
       if (verbose) $display("NOTE copy frame %0d closes %0d cycles from the burst start", n, offset);
@@ -1724,7 +1862,7 @@ module nufenen_chip_tb;
     pacer_phase = (640 + 620) % PERIOD;
     wait_periods(2);
     pacer_on = 1'b0;
-    for (int n = 0; n < 3; n++) frame_at(variant(scene, n % 3), 2000, landed, cycles);
+    for (int n = 0; n < 3; n++) frame_at(variant(scene, n % variant_count), 2000, landed, cycles);
     check(landed >= 1995 && landed <= 2010, $sformatf("frame landed at %0d, not near 2000", landed));
     start_pacer();
     wait_periods(4);
@@ -1815,6 +1953,8 @@ module nufenen_chip_tb;
     for (int select = 0; select < 7; select++) begin
       int mask, original [4];
       mask = (select >= MEM_TABLE0) ? 3 : 15;
+      // a word the host never wrote may hold bad parity from power-up
+      watch_on = 1'b0;
       mem_read(select, words[select], original, status);
       mem_write(select, words[select], original, mask, 1'b1);
       mem_read(select, words[select], fields, status);
@@ -1853,6 +1993,7 @@ module nufenen_chip_tb;
     check(value == 0, $sformatf("FAULT 0x%03h with a current at its limit", value));
 
     // One count above: trip on coil 7
+    watch_on = 1'b0;
     adc_forced_value[7] = 3001;
     wait_periods(2);
     expect_fault(FT_OVERCURRENT, "current above the limit");
@@ -1865,6 +2006,7 @@ module nufenen_chip_tb;
     wait_periods(3);
 
     // A negative trip on coil 17 while the cause persists
+    watch_on = 1'b0;
     adc_force[17] = 1'b1; adc_forced_value[17] = -2501;
     wait_periods(2);
     expect_fault(FT_OVERCURRENT, "negative current above the limit");
@@ -1902,6 +2044,7 @@ module nufenen_chip_tb;
 
     // Gates off, start, drive enable ignored while running
     pacer_on = 1'b0;
+    watch_on = 1'b0;
     reg_write(REG_CTRL, 4);
     repeat (20) @(posedge clk);
     checker_on = 1'b0;
@@ -1938,7 +2081,7 @@ module nufenen_chip_tb;
 
     // Reload and run again
     adc_check_on = 1'b0;
-    resync(1'b0);
+    resync(1'b0, 1'b0);
     wait_init_done();
     load_calibration();
     load_tables(96, 4);
@@ -1958,7 +2101,9 @@ module nufenen_chip_tb;
     int value, c0 [4], c1 [4], b0, b1;
     watchdog_us = 3000.0;
     bring_up(96, 4);
-    peak_scene();
+    // two variants keep the duties in range when either set may be in use
+    moderate_scene();
+    variant_count = 2;
     enable_drive();
     begin_checking();
     pacer_readback = 1'b1;
@@ -1967,11 +2112,20 @@ module nufenen_chip_tb;
     check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
     $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
 
-    // Latest timing: transfer moves to the valley
+    // Earliest timing, written below the range
     pacer_readback = 1'b0;
+    set_adc_wait(20);
+    pacer_phase = (adc_wait_reg + 620) % PERIOD;
+    wait_periods(2);
+    counters_now(c0, b0);
+    wait_periods(4);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
+
+    // Latest timing, written above the range: transfer moves to the valley
     max_duty_latency = 0;
-    set_adc_wait(1700);
-    pacer_phase = (1700 + 620) % PERIOD;
+    set_adc_wait(2047);
+    pacer_phase = (adc_wait_reg + 620) % PERIOD;
     wait_periods(2);
     pacer_readback = 1'b1;
     counters_now(c0, b0);
@@ -1992,6 +2146,7 @@ module nufenen_chip_tb;
     int landed, cycles, value;
     solution_t sol;
     sol = solve_frame(s, cal);
+    if (fault_bit >= 0) watch_on = 1'b0;
     frame_at(s, (adc_wait_reg + 620) % PERIOD, landed, cycles);
     check_status_flags(sol, what);
     if (fault_bit >= 0) begin
@@ -2165,6 +2320,7 @@ module nufenen_chip_tb;
     wait_phase(1000);
     reg_read(REG_PERIODS, values[1]);
     check(((values[1] - values[0]) & 16'hFFFF) == 2, $sformatf("PERIODS advanced by %0d in two periods", values[1] - values[0]));
+    check_periods("after the register checks");
     reg_read(REG_STATUS, value);
     check(value[ST_INIT_DONE] && !value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h", value));
   endtask
@@ -2175,7 +2331,7 @@ module nufenen_chip_tb;
 
   task automatic test_loop();
     int value;
-    watchdog_us = 3000.0;
+    watchdog_us = 5000.0;
     bring_up(96, 4);
     gains.int_lim = 600;
     gains.ki      = 300;
@@ -2197,13 +2353,33 @@ module nufenen_chip_tb;
     check(value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h with only the north bank on", value));
 
     // West bank on: its integrators start from zero
+    watch_on = 1'b0;
     reg_write(REG_CTRL, 7);
+    repeat (40) @(posedge clk);
+    gate_expect = 2'b11;
+    watch_on    = 1'b1;
     wait_periods(4);
     adc_forced_value[0] = 2000;
     adc_forced_value[1] = -2000;
     wait_periods(4);
     for (int k = 0; k < COILS; k++) adc_force[k] = 1'b0;
     wait_periods(3);
+
+    // North gate cut at every cycle around the rising edges of the idle
+    // channels (duty near 587), so that one cut lands just before a PWM
+    // edge. The write is taken about 145 cycles after it starts.
+    for (int shift = 0; shift < 32; shift++) begin
+      watch_on = 1'b0;
+      wait_phase(PERIOD - DUTY_MID + 3 - 145 - 16 + shift);
+      reg_write(REG_CTRL, 6);
+      wait_periods(1);
+      reg_write(REG_CTRL, 7);
+      repeat (40) @(posedge clk);
+      watch_on = 1'b1;
+      wait_periods(1);
+    end
+    reg_read(REG_STATUS, value);
+    check(value[ST_GATE_N] && value[ST_GATE_W], $sformatf("STATUS 0x%03h after the gate cuts", value));
   endtask
 
   // =========================================================================
