@@ -22,7 +22,14 @@ module reset_sync (
     end
   end
 
-  // Scan bypass: the reset pin controls every reset flop directly
-  assign rst_out_n = test_mode ? rst_n : stage2_q;
+  // Scan bypass: the reset pin controls every reset flop directly. The
+  // select is a library mux, so that synthesis builds no gates in the reset
+  // path and test_mode held at 0 leaves only the synchronized reset.
+  sg13g2_mux2_2 u_bypass (
+    .X  (rst_out_n),
+    .A0 (stage2_q),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule

@@ -9,10 +9,14 @@ design  = "design.json"
 # Built files
 # ---------------------------------------------------------------------------
 
+# The layout folder; another run's folder is given with -D layout=FOLDER
+[vars]
+layout = "build/nufenen_chip"
+
 [files]
-synth = "build/nufenen_chip/synth.v"
-def   = "build/nufenen_chip/final.def"
-gds   = "build/nufenen_chip/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros and pads
@@ -85,3 +89,66 @@ lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
 model = ["views/bondpad_70x70.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out"]
+stage  = "layout"
+reason = "the scan flops are swapped in and the chain is stitched between scan_in and the scan_out gate after placement"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_regs.bit_q", "u_core.u_spi_regs.cmd_q", "u_core.u_spi_regs.miso_shift_q",
+          "u_core.u_spi_regs.past_first_q", "u_core.u_spi_regs.req_addr_q", "u_core.u_spi_regs.req_data_q",
+          "u_core.u_spi_regs.req_toggle_q", "u_core.u_spi_regs.req_write_q", "u_core.u_spi_regs.shift_q",
+          "u_core.u_spi_regs.spi_miso"]
+modes  = ["func", "bist"]
+reason = "the SPI side is cleared directly by rst_n (and its frame logic by spi_cs_n high), with no synchronizer, because spi_sclk runs only inside a frame and no clock edge may be needed to leave reset; spi_sclk is stopped whenever rst_n rises, and the first edge comes after spi_cs_n falls (testbench run resets)"
+
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n"]
+modes    = ["func", "bist"]
+gated_by = ["u_core.u_spi_regs.core_soft_rst", "u_core.u_spi_regs.link_soft_rst", "test_mode"]
+reason   = "asserted asynchronously and released through a reset synchronizer in each clock domain; the soft-reset pulses join rst_n ahead of the synchronizers, and test mode selects the bypass"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_spi_regs.link_soft_rst"]
+modes  = ["func", "bist"]
+reason = "the link soft-reset pulse, a clk register, resets the link_clk domain asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the resets follow rst_n directly; rst_n is held high while the chain shifts and captures"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_link_rx.rd_gray_q", "u_core.u_link_rx.wr_gray_q", "u_core.u_spi_regs.req_toggle_q"]
+reason = "Gray-coded FIFO pointers and the SPI request toggle, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_rx.fifo_mem"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.req_addr_q", "u_core.u_spi_regs.req_data_q", "u_core.u_spi_regs.req_write_q"]
+reason = "held SPI request, taken by the register file only after the synchronized request toggle has changed"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi_regs.read_data_q"]
+reason = "read data held stable by the register file from the turnaround on; the SPI side loads it into the shift register at a fixed bit of the frame, at least 16 clk cycles after it settles"
