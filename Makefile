@@ -44,7 +44,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Own netlist simulations: reset to known outputs, BIST, scan shift
 netsim: $(SYNTH_DIR)/synth.v $(PNR_DIR)/placed.v

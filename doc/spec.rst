@@ -449,3 +449,25 @@ The worst solve is the largest latency of the solver's unit testbench over
 it comes nearest the planned 32,000 cells and keeps a quarter of its solve
 bound spare.
 
+14 Outline
+==========
+
+The outline follows from the measured cell area at 53% utilization over
+the L (standard cells without fill and decap, plus the SRAMs, over 15/16 of
+the core box). On the one-lane netlist of run r04 the cells take 695,871
+um2 and the SRAMs 441,116 um2, which gives the outline below. The
+derivation of the pad ring, the SRAM places and the channels is in the
+floorplan document.
+
+============================  ===========================
+Item                          Value
+============================  ===========================
+Core box                      1,784.16 x 1,281.42 um
+Keep-out (core-relative)      [1,338.24, 1,784.16] x [0, 321.30] um
+Die                           2,484.96 x 2,264.22 um
+Die area                      5,626,496 um2
+Utilization over the L        53.1% (final layout)
+============================  ===========================
+
+The die area is held as a goal of the sign-off configuration.
+

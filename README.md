@@ -1,0 +1,95 @@
+# Nufenen-SCC
+
+Nufenen-SCC is the segment current controller of a long-stator conveyor
+drive: one die runs a segment of 24 coils carrying up to four movers. Every
+50 kHz PWM period it takes the movers' positions, velocities and force
+commands from a four-lane host link, solves for the coil currents with the
+least weighted copper loss, closes a current loop on each coil from three
+serial ADCs and drives 24 center-aligned PWM outputs. It is built in IHP
+SG13G2 as a complete 60-pad die at 117.5 MHz with seven single-port SRAMs.
+
+![Routed die](runs/routed.png)
+
+The picture is the routed die of run r04 (keep-out in the southeast
+corner, table SRAMs in the east arm, loop-state, calibration and work SRAMs
+in the west column).
+
+## Status
+
+The design is **not signed off**. The RTL is frozen at the commit that
+declares it in runs/rtl_freeze.rst. On the routed die of run r04 the sign-off
+command passes the layout, timing, power, IR-drop, logic and crossing
+groups, the twelve bench runs and coverage; LVS passed on the r03 GDS. Open
+are DRC, where the own metal fill breaks the kit's filler-shape rules, and
+the mutation check, which stopped because the bench did not pass on the RTL
+as the mutation flow reads it. signoff/pending lists each open item with its
+figure, and the whole sign-off run of every group together is still to be
+made.
+
+The targets of the specification against the measured results are listed
+below. Each figure names the run that gave it; runs are recorded in runs/.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.217 ns worst slack, all modes | r04 |
+| Hold at all corners | 0.05 ns uncertainty | +0.054 ns worst (fast) | r04 |
+| Modes func, bist, shift | all met at three corners | met, 18 of 18 slack items | r04 |
+| Port budgets, crossings bounded to 8.5 ns | as locked | sdc, constrained, exceptions pass | r04 |
+| Cells | about 32,000 placed (ceiling 64,000) | 34,376 synthesized, 43,830 placed with tree, repair, spares and 1,932 antenna diodes | r04 |
+| Utilization over the L | 53% | 53.1% (own check; sign-off's figure over the box 49.7%) | r04 |
+| Static IR drop at the workload | at most 1.6% | 0.43% (5.1 mV) | r04 |
+| Power at the workload | (recorded) | 33.8 mW | r04 |
+| Antennas | none | 0 | r04 |
+| Decap | at least 4% of cell area | 4.97% | r03 |
+| Spare cells | about 2%, within 200 um | 1.90% in 44 groups, 160 um | r03 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | r04 |
+| DRC, no waiver | clean | **fails**: fill shape rules (M1Fil.b, M2Fil.b, TM1/TM2Fil.a/b), 4 x M1.e | r03 |
+| LVS with pads and seal ring | clean | clean, 25 of 25 | r03 |
+| Density | kit's rules | pass (kit's density check) | r03 |
+| Solve latency | at most 900 cycles | 823 | bench |
+| Last ADC word to 24 shadow duties | at most 64 cycles | 42 | bench |
+| PWM period at the pins | 2,350 cycles | 2,350 | bench |
+| Bench | twelve runs pass | 12 of 12 | bench |
+| Coverage | 90% lines and branches | 97.2% lines, 93.4% branches | function |
+| Mutants | 26 of 30 and 14 of 20 | **not run**: the bench fails on the RTL as the mutation flow reads it | function |
+| Scan shift through the chain | every bit | 5,469 flops, every bit, pads low | r03 |
+| Reset to known outputs, BIST on the netlist | no unknown output; all SRAMs pass, stuck cell found | pass on RTL, synthesized and placed netlists | r03 |
+
+The run names are the records in runs/; "bench" and "function" are the
+sign-off command's bench, coverage and mutants groups on the committed RTL.
+
+Open items stand in signoff/pending with their figures.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off of lock, design and bench, the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL |
+| `make place` | synthesis and the layout to detailed placement, with the picture |
+| `make final` | the layout through routing, fill, seal ring and GDS |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks and the whole sign-off run |
+| `make netsim` | the project's own netlist simulations: reset to known outputs, BIST and scan shift |
+
+Results go to build/, which a fresh checkout creates.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off of every
+target; only SIGNOFF PASS is signed off), the synthesis, place-and-route,
+simulation and equivalence tools named in tools/README.rst, OpenROAD,
+KLayout, Verilator, Python 3 and the IHP SG13G2 PDK with the OpenROAD flow
+platform for it. tools/ holds everything that names those four tools.
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| doc/ | specification, interface and registers, floorplan, design review |
+| rtl/ | SystemVerilog, one module per file; `nufenen_chip` is the die |
+| model/, tb/ | reference model and self-checking top-level testbench |
+| tests/ | scan shift, four-state reset and BIST netlist simulations |
+| constraints/ | timing constraints of the modes func, bist and shift |
+| flow/ | layout stages from floorplan to GDS, and the layout checks |
+| signoff/ | sign-off configuration, locked limits and open items |
+| runs/ | run table and run records |
+| views/ | simulation and timing views of the bond pad |
