@@ -69,10 +69,43 @@ R2-2   high      With ``ADC_WAIT`` 640 and a late frame, the set completes     T
                  after a window that closes at cycle 400, every period         ``ADC_WAIT`` cycle, and staging is double-buffered                at cycle 2,000
 R2-3   high      The drive can be enabled while BIST runs and would read       BIST holds both gate enables off, clears ``CFG_VALID`` and the    ``bist``: enable written during BIST
                  March data as references                                      drive enables, and the init pass runs after it
-R2-4   high      ``spi_cs_n`` rising clears the request toggle before the      The toggle and its held address, data and command are in          ``resets``, ``sram``: write with
-                 core has taken it, so a write is lost or repeated             ``spi_sclk`` registers that only ``rst_n`` clears                 ``spi_cs_n`` raised right after the last bit
+R2-4   high      ``spi_cs_n`` rising clears the request toggle before the      The toggle and its held address, data and command are in          Every bench write raises ``spi_cs_n``
+                 core has taken it, so a write is lost or repeated             ``spi_sclk`` registers that only ``rst_n`` clears                 25 ns after the last rising edge
 R2-5   medium    Scan capture is timed in no mode, so former crossings have    Settled in the constraints, see the constraints' shift mode       Slow and fast timing in shift mode
                  no hold check under test
 R2-6   medium    ``adc_sdo`` is timed from the internal divider, not from the  A generated clock on the ``adc_sclk`` pad, with the ``adc_sdo``    Slow and fast timing of ``adc_sdo``
                  pad that the ADC sees                                         input delays referred to it
 =====  ========  ============================================================  ================================================================  ==========================================
+
+4 State of the cover
+====================
+
+The results of the covering tests and runs on the committed design are
+listed below. Bench runs are those of the sign-off bench on the frozen RTL;
+layout runs are recorded in runs/.
+
+======  ==========================================================================
+ID      Result
+======  ==========================================================================
+DR-1    ``resets`` passes
+DR-2    ``resets`` passes, the soft-reset pulse measured at the pins
+DR-3    ``sram`` passes, solve bound met
+DR-4    ``copy`` passes, solves closing at 23 positions around the burst
+DR-5    Run r04: core box 1,784.16 x 1,281.42 um, 53.1% over the L, floorplan check passes
+DR-6    Run r04: ``spi_miso`` meets its budget in func and bist at every corner
+DR-7    ``link`` passes, soft reset at all 18 word positions
+DR-8    ``workload`` and ``errors`` pass
+DR-9    ``drift`` passes at +100 and -100 ppm
+DR-10   Run r04: SRAM clock pins 0.53 to 0.69 ns ahead at the slow corner, 0.21 to 0.29 ns at the fast one, 97 hold buffers
+DR-11   Run r04: 37 tracks of overflow on 30 gcell edges after global route, 0 router violations after detailed route
+DR-12   Floorplan check passes: no used pad in front of the notch, keep-out empty
+DR-13   Scan-shift simulation on the placed netlist passes, ``pwm`` and ``gate_en`` low in every shift cycle
+DR-14   ``latency`` passes, 42 cycles at the default and the latest ADC timing
+R2-1    ``overcurrent`` passes, first burst after re-enable matches zero integrators
+R2-2    ``copy`` passes with ``ADC_WAIT`` 640 and the last host word at cycle 2,000
+R2-3    ``bist`` passes, enable written during BIST ignored
+R2-4    Every run passes with the bench's write timing
+R2-5    Run r04: shift mode meets setup and hold at all three corners with ``scan_en`` free
+R2-6    Run r04: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
+======  ==========================================================================
+
