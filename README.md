@@ -16,8 +16,8 @@ in the west column).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at the commit that
-declares it in runs/rtl_freeze.rst. On the routed die of run r04 the sign-off
+The design is **not signed off**. The RTL is frozen at commit ba79ae0, as
+runs/rtl_freeze.rst records. On the routed die of run r04 the sign-off
 command passes the layout, timing, power, IR-drop, logic and crossing
 groups, the twelve bench runs and coverage; LVS passed on the r03 GDS. Open
 are DRC, where the own metal fill breaks the kit's filler-shape rules, and
