@@ -18,20 +18,23 @@ FILL_DATATYPE = 22
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|"
                            r"LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
 
-# Metal fill: GDS layer, square tile, pitch, clearance to drawn shapes (um).
-# Small tiles reach into the gaps between routes. Metal1 and Metal2, which
-# the routes use least, get denser tiles (59 and 66 %) than the upper layers
-# (about 40 %), so that each comes near 35 % over the die. Metal3 gets 48 %
-# and 0.45 um of clearance, because 800 um windows over the SRAMs and the
-# keep-out fell short of 25 % with the sparser tile.
+# Metal fill: GDS layer, fill space, clearance to drawn shapes and square
+# tile sizes, largest first (um). Each tile is centred in a box one space
+# wider, so that tiles of every pass and size keep the fill space, and the
+# drawn shapes see the clearance plus half the space. Metal1 and Metal2,
+# which the routes leave least room on, take a large tile where it fits and
+# a 1 um tile in the gaps left over, to stay above 35 % over the die.
+# Metal3 is denser than the layers above, because 800 um windows over the
+# SRAMs and the keep-out fell short of 25 % with their tile.
 METAL_FILL = [
-    ("Metal1", 8, 1.0, 1.3, 0.45),
-    ("Metal2", 10, 1.1, 1.35, 0.45),
-    ("Metal3", 30, 1.0, 1.44, 0.45),
-    ("Metal4", 50, 1.0, 1.6, 0.5),
-    ("Metal5", 67, 1.0, 1.6, 0.5),
-    ("TopMetal1", 126, 4.0, 6.5, 2.5),
-    ("TopMetal2", 134, 4.0, 6.5, 2.5),
+    # name        layer  space  clearance  tiles
+    ("Metal1",        8, 0.42,  0.45,      (1.6, 1.0)),
+    ("Metal2",       10, 0.42,  0.45,      (2.4, 1.0)),
+    ("Metal3",       30, 0.44,  0.45,      (1.0,)),
+    ("Metal4",       50, 0.6,   0.5,       (1.0,)),
+    ("Metal5",       67, 0.6,   0.5,       (1.0,)),
+    ("TopMetal1",   126, 3.0,   2.5,       (5.0,)),
+    ("TopMetal2",   134, 3.0,   2.5,       (5.0,)),
 ]
 
 ACTIV = 1
@@ -80,22 +83,24 @@ def region_of(layout, top, layer, datatypes=(0, 2)):
     return region
 
 
-def fill_cell(layout, name, layer, tile, pitch):
+def fill_cell(layout, name, layer, size, space):
+    """Makes a cell of one square tile, centred in the box that the fill
+    places, which is one space larger."""
     cell = layout.create_cell(name)
-    index = layout.layer(layer, FILL_DATATYPE)
-    size = int(round(tile / layout.dbu))
-    margin = (int(round(pitch / layout.dbu)) - size) // 2
-    cell.shapes(index).insert(db.Box(margin, margin, margin + size, margin + size))
-    return cell
+    margin = int(round(space / layout.dbu / 2))
+    size = int(round(size / layout.dbu))
+    cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
+        db.Box(margin, margin, margin + size, margin + size))
+    return cell, db.Box(0, 0, size + 2 * margin, size + 2 * margin)
 
 
-def fill(top, cell, area, pitch, dbu):
+def fill(top, cell, box, area):
     """Tiles the area with the cell, in passes on shifted grids until the
-    leftover pieces are too small for a tile."""
-    step = int(round(pitch / dbu))
-    top.fill_region_multi(area, cell.cell_index(), db.Box(0, 0, step, step),
-                          db.Vector(step, 0), db.Vector(0, step), db.Vector(0, 0))
-    return cell
+    leftover pieces are too small for a tile, and returns the leftover."""
+    remaining = db.Region()
+    top.fill_region_multi(area, cell.cell_index(), box, db.Vector(box.width(), 0),
+                          db.Vector(0, box.height()), db.Vector(0, 0), remaining)
+    return remaining
 
 
 def report_density(layout, top, name, layer, die):
@@ -176,10 +181,12 @@ def main():
             blocks.insert(instance.bbox())
     blocks.merge()
 
-    for name, layer, tile, pitch, clearance in METAL_FILL:
+    for name, layer, space, clearance, tiles in METAL_FILL:
         drawn = region_of(layout, top, layer, (0, 2, 4))
         area = inside - blocks - drawn.sized(int(round(clearance / dbu)))
-        fill(top, fill_cell(layout, f"fill_{name}", layer, tile, pitch), area, pitch, dbu)
+        for size in tiles:
+            cell, box = fill_cell(layout, f"fill_{name}_{size:g}", layer, size, space)
+            area = fill(top, cell, box, area)
         report_density(layout, top, name, layer, die)
 
     # ------------------------------------------------------------------------
@@ -194,7 +201,8 @@ def main():
         margin = (int(round(FRONT_PITCH / dbu)) - size) // 2
         cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
             db.Box(margin, margin, margin + size, margin + size))
-    fill(top, cell, area, FRONT_PITCH, dbu)
+    pitch = int(round(FRONT_PITCH / dbu))
+    fill(top, cell, db.Box(0, 0, pitch, pitch), area)
     report_density(layout, top, "Activ", ACTIV, die)
     report_density(layout, top, "GatPoly", GATPOLY, die)
 
