@@ -300,8 +300,13 @@ module adc_reader #(
       oc_trip    <= 1'b0;
       oc_channel <= 3'd0;
     end else begin
-      if (scaled_valid) begin
-        current[scaled_channel * 16 +: 16] <= corrected;
+      // Each channel writes a fixed slice. A slice at a variable offset
+      // becomes a shifter with a negative offset in synthesis, whose netlist
+      // the simulator reads as zero for every channel but the first.
+      for (int c = 0; c < 8; c++) begin
+        if (scaled_valid && scaled_channel == 3'(c)) begin
+          current[c * 16 +: 16] <= corrected;
+        end
       end
       oc_trip <= scaled_valid & (above | below);
       if (scaled_valid && (above || below)) begin
