@@ -31,6 +31,10 @@ FORCE:
 include tools/tools.mk
 include tools/pnr.mk
 
+# Files that a stage writes beside its database
+$(PNR_DIR)/3_gpl.def: $(PNR_DIR)/3_gpl.odb ;
+$(PNR_DIR)/placed.v: $(PNR_DIR)/3_dpl.odb ;
+
 # ---------------------------------------------------------------------------
 # Function
 # ---------------------------------------------------------------------------
