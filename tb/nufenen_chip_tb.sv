@@ -1517,24 +1517,42 @@ module nufenen_chip_tb;
     start_pacer();
     wait_periods(5);
 
-    // Test mode forces every pwm and gate_en pin low; the state it leaves
+    // Test mode forces every pwm and gate_en pin low and clocks the link
+    // from clk, so a frame sent meanwhile is not taken; the state it leaves
     // is cleared by the reset below
     pacer_on   = 1'b0;
     watch_on   = 1'b0;
     checker_on = 1'b0;
-    wait_phase(PERIOD - DUTY_MID);
-    @(negedge clk);
-    test_mode   = 1'b1;
-    test_change = cyc;
-    repeat (64) begin
-      @(posedge clk);
-      #0.1;
-      check(pwm === 24'h0 && gate_en === 2'b00,
-            $sformatf("pwm 0x%06h gate_en %b in test mode", pwm, gate_en));
+    begin
+      logic [15:0] words [FRAME_WORDS];
+      scene_t s;
+      int before_frames;
+      s = scene;
+      s.seq = frame_seq & 12'hFFF;
+      frame_seq++;
+      frame_words(s, words);
+      reg_read(REG_FRAMES, before_frames);
+      wait_phase(PERIOD - DUTY_MID);
+      @(negedge clk);
+      test_mode   = 1'b1;
+      test_change = cyc;
+      fork
+        repeat (64) begin
+          @(posedge clk);
+          #0.1;
+          check(pwm === 24'h0 && gate_en === 2'b00,
+                $sformatf("pwm 0x%06h gate_en %b in test mode", pwm, gate_en));
+        end
+        link_send(words);
+      join
+      @(negedge clk);
+      test_mode   = 1'b0;
+      test_change = cyc;
+      repeat (20) @(posedge clk);
+      reg_read(REG_FRAMES, value);
+      check(value == before_frames, $sformatf("FRAMES rose from %0d to %0d for a frame sent in test mode",
+                                              before_frames, value));
     end
-    @(negedge clk);
-    test_mode   = 1'b0;
-    test_change = cyc;
     adc_check_on = 1'b0;
 
     // rst_n of minimum length over a core soft reset
@@ -2079,6 +2097,17 @@ module nufenen_chip_tb;
     repeat (200) @(posedge clk);
     check(gate_en === 2'b00, "gates on after BIST");
 
+    // A second run clears DONE and REFUSED at its start
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[0] && !value[1] && !value[2], $sformatf("BIST 0x%03h: DONE or REFUSED kept by a new start", value));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST, value);
+      polls++;
+    end while (value[0] && polls < 2000);
+    check(value == 2, $sformatf("BIST 0x%03h after the second run", value));
+
     // Reload and run again
     adc_check_on = 1'b0;
     resync(1'b0, 1'b0);
@@ -2098,7 +2127,9 @@ module nufenen_chip_tb;
   // =========================================================================
 
   task automatic test_latency();
-    int value, c0 [4], c1 [4], b0, b1;
+    int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap;
+    longint first_end;
+    solution_t sol;
     watchdog_us = 3000.0;
     bring_up(96, 4);
     // two variants keep the duties in range when either set may be in use
@@ -2111,6 +2142,28 @@ module nufenen_chip_tb;
     wait_periods(4);
     check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
     $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
+
+    // A frame that arrives during a solve waits, counted from its own arrival
+    pacer_on = 1'b0;
+    pacer_readback = 1'b0;
+    wait_periods(1);
+    for (int v = 0; v < 2; v++) frame_at(variant(scene, v), (adc_wait_reg + 620) % PERIOD, landed, lone[v]);
+    wait_phase((adc_wait_reg + 620 - 175 + PERIOD) % PERIOD);
+    send_scene(variant(scene, 1), sol);
+    first_end = link_end_cyc;
+    send_scene(variant(scene, 0), sol, 2 * 920);
+    gap = int'(link_end_cyc - first_end);
+    repeat (2 * 920) @(posedge clk);
+    reg_read(REG_FRAME_PHASE, landed);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    refine_newest(landed & 12'hFFF, cycles);
+    check(gap < lone[1], $sformatf("second frame %0d cycles after the first, not during its solve", gap));
+    check(cycles >= lone[1] - gap + lone[0] && cycles <= lone[1] - gap + lone[0] + 8,
+          $sformatf("SOLVE_CYCLES %0d for a frame that waited, model %0d", cycles, lone[1] - gap + lone[0]));
+    if (verbose) $display("NOTE waiting frame: SOLVE_CYCLES %0d, lone %0d and %0d, gap %0d", cycles, lone[1], lone[0], gap);
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(2);
 
     // Earliest timing, written below the range
     pacer_readback = 1'b0;
@@ -2193,6 +2246,14 @@ module nufenen_chip_tb;
     s.valid[1] = 1; s.pos_hi[1] = 9;  s.pos_lo[1] = 16'h3040; s.thrust[1] = 6000;
     scene = s;
     error_frame(s, "plate over the end of the segment", -1);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 9;  s.pos_lo[0] = 16'h3040; s.thrust[0] = 6000;
+    s.valid[2] = 1; s.pos_hi[2] = 21; s.pos_lo[2] = 16'h3040; s.thrust[2] = 3000;
+    scene = s;
+    error_frame(s, "third plate on the last three coils", -1);
+    s.pos_hi[2] = 23;
+    scene = s;
+    error_frame(s, "third plate two coils over the end of the segment", -1);
     start_pacer();
     wait_periods(3);
     pacer_on = 1'b0;
@@ -2334,7 +2395,8 @@ module nufenen_chip_tb;
     watchdog_us = 5000.0;
     bring_up(96, 4);
     gains.int_lim = 600;
-    gains.ki      = 300;
+    // odd, so that the low product reaches the rounding of the integrator
+    gains.ki      = 301;
     load_gains();
     lone_scene();
     enable_drive(1'b1, 1'b0);
