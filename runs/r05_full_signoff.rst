@@ -61,3 +61,15 @@ loop's integral product, the range test of a plate near the segment end, the
 BIST clear and start, a MAC lane register bit, the reciprocal seed, the
 copy sequencer, the test-mode clock mux and the overwrite counter, and need
 better tests.
+
+4 After the run
+===============
+
+Six checks were added to the bench for the survivors: a second BIST run,
+the latency of a frame that arrives during a solve, plates at coils 21 and
+23, a frame sent in test mode and an odd integral gain. The mutation check
+alone on the same RTL then passed both draws (excerpt in
+runs/excerpts/r05_mutants_after_tests.txt), and its pending row was
+removed. Survivors left are noted there. The whole run has not been
+repeated with the new bench.
+

@@ -18,11 +18,13 @@ in the west column).
 
 The design is **not signed off**. The whole sign-off run on the routed die
 (run r05, RTL frozen at commit ba79ae0 plus the ADC reader fix 274abdf,
-layout scripts at commit ac654a7) ended SIGNOFF OPEN: every check passes,
+layout scripts at commit ac654a7) ended SIGNOFF OPEN: every check passed,
 DRC with density and the extra rules and LVS included, except the mutation
-check, which catches 21 of 30 general mutants where 26 are needed.
-signoff/pending lists it with its figure, and runs/rtl_freeze.rst records
-the freeze.
+check, which caught 21 of 30 general mutants where 26 are needed. Better
+tests followed, and the mutation check run alone on the same RTL then
+passed (runs/excerpts/r05_mutants_after_tests.txt), so signoff/pending is
+empty; a whole run with every group together has not been made since, and
+only that can sign the design off. runs/rtl_freeze.rst records the freeze.
 
 The targets of the specification against the measured results are listed
 below. Each figure names the run that gave it; runs are recorded in runs/.
@@ -49,7 +51,7 @@ below. Each figure names the run that gave it; runs are recorded in runs/.
 | PWM period at the pins | 2,350 cycles | 2,350 | bench |
 | Bench | twelve runs pass | 12 of 12; on the synthesized and final netlists 24 of 24 | r05 |
 | Coverage | 90% lines and branches | 97.2% lines, 93.4% branches | r05 |
-| Mutants | 26 of 30 and 14 of 20 | **21 of 30** general (open), control draw passes | r05 |
+| Mutants | 26 of 30 and 14 of 20 | 21 of 30 in the whole run; pass after better tests, in a run of the check alone | r05, then mutants alone |
 | Scan shift through the chain | every bit | 5,469 flops, every bit, pads low | r03 |
 | Reset to known outputs, BIST on the netlist | no unknown output; all SRAMs pass, stuck cell found | pass on RTL, synthesized and placed netlists | r03 |
 
