@@ -142,10 +142,11 @@ load_ff = 5000.0
 # Goals
 # ----------------------------------------------------------------------------
 
-# Last host word to the last current reference written
+# Last host word to the last current reference written, for the build with
+# one MAC lane (900 cycles would hold with two lanes)
 [[goal]]
 figure = "bench_max_solve_cycles"
-max    = 900
+max    = 1400
 
 # Last ADC word to all 24 shadow duties
 [[goal]]
@@ -157,3 +158,9 @@ max    = 64
 figure = "bench_pwm_period_cycles"
 min    = 2350
 max    = 2350
+
+# Outline at RTL freeze: 53% utilization over the L gives a die of
+# 2,484.96 x 2,264.22 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5626497

@@ -91,15 +91,6 @@ lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib",
 model = ["views/bondpad_70x70.sv"]
 
 # ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-
-# Outline at 53% over the L, from the measured cell area at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 5626497.0
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
