@@ -6,6 +6,9 @@ TOP     := nufenen_chip
 CONFIG  := signoff/$(TOP).toml
 SIGNOFF ?= signoff
 
+# Cores of the whole sign-off run, pinned so that runs repeat
+SIGNOFF_JOBS ?= 8
+
 .DEFAULT_GOAL := place
 
 # ---------------------------------------------------------------------------
@@ -82,4 +85,4 @@ ci: function place-checks
 .PHONY: signoff
 
 signoff: final layout-checks netsim
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
