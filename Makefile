@@ -37,6 +37,7 @@ include tools/pnr.mk
 # Files that a stage writes beside its database
 $(PNR_DIR)/3_gpl.def: $(PNR_DIR)/3_gpl.odb ;
 $(PNR_DIR)/placed.v: $(PNR_DIR)/3_dpl.odb ;
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 
 # ---------------------------------------------------------------------------
 # Function
@@ -53,11 +54,15 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Own netlist simulations: reset to known outputs, BIST, scan shift
-netsim: $(SYNTH_DIR)/synth.v $(PNR_DIR)/placed.v
-	python3 tests/xcheck/run_reset_xcheck.py rtl synth placed
-	python3 tests/bist/run_bist.py synth placed
-	python3 tests/scan/run_scan_shift.py
+# Own netlist simulations: reset to known outputs, BIST, scan shift. The
+# chain exists only from placement on, so scan runs on the placed and final
+# netlists. Every simulation runs, and the target fails if any of them does.
+netsim: $(SYNTH_DIR)/synth.v $(PNR_DIR)/placed.v $(PNR_DIR)/final.v
+	status=0; \
+	python3 tests/xcheck/run_reset_xcheck.py rtl synth placed final --layout $(PNR_DIR) || status=1; \
+	python3 tests/bist/run_bist.py synth placed final --layout $(PNR_DIR) || status=1; \
+	python3 tests/scan/run_scan_shift.py placed final --layout $(PNR_DIR) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Placement checks

@@ -26,9 +26,12 @@ CELL_MODELS = [
     "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
 ]
 
+# Netlists in the layout folder
+LAYOUT = "build/nufenen_chip"
 NETLISTS = {
-    "synth":  "build/nufenen_chip/synth.v",
-    "placed": "build/nufenen_chip/placed.v",
+    "synth":  "synth.v",
+    "placed": "placed.v",
+    "final":  "final.v",
 }
 
 # Injected faults: SRAM, word, bit, stuck value. One 512-word table above the
@@ -37,6 +40,9 @@ FAULTS = [
     ("g_table[1]", 300, 17, 1),
     ("u_calib",      9, 40, 0),
 ]
+
+# Each SRAM type must be seen to fail, named by words and bits
+SRAM_TYPES = ["64x64", "512x32"]
 
 
 def fail(message):
@@ -102,8 +108,8 @@ initial begin : stuck_select
   if (!$value$plusargs("stuck_value=%b", stuck_value))
     stuck_value = 1'b1;
   if (stuck_on)
-    $display("sram: stuck cell in %s, word %0d bit %0d at %b", path, stuck_addr,
-             stuck_bit, stuck_value);
+    $display("sram: stuck cell in %s (%0dx%0d), word %0d bit %0d at %b", path,
+             2**P_ADDR_WIDTH, P_DATA_WIDTH, stuck_addr, stuck_bit, stuck_value);
   if (stuck_on && (stuck_addr >= 2**P_ADDR_WIDTH || stuck_bit >= P_DATA_WIDTH))
     $fatal(1, "sram: stuck cell outside %0d words of %0d bits", 2**P_ADDR_WIDTH, P_DATA_WIDTH);
 end
@@ -138,14 +144,14 @@ def faulty_core(pdk, out):
 # Run
 # ---------------------------------------------------------------------------
 
-def run(design, out, pdk, core, fault):
+def run(design, out, pdk, layout, core, fault):
     if design == "rtl":
         config = json.loads((ROOT / "design.json").read_text())
         sources = [str(ROOT / name) for name in config["files"]]
     else:
-        netlist = ROOT / NETLISTS[design]
+        netlist = layout / NETLISTS[design]
         if not netlist.is_file():
-            return False, f"netlist {NETLISTS[design]} missing"
+            return False, f"netlist {netlist} missing", None
         sources = [str(HERE.parent.parent / "views" / "bondpad_70x70.sv"), str(netlist.resolve())]
 
     label = design
@@ -170,7 +176,7 @@ def run(design, out, pdk, core, fault):
         result = subprocess.run(command, cwd=out, capture_output=True, text=True,
                                 timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
-        return False, f"{label}: simulation ran over {TIMEOUT} s"
+        return False, f"{label}: simulation ran over {TIMEOUT} s", None
     elapsed = time.monotonic() - start
     log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
 
@@ -182,20 +188,25 @@ def run(design, out, pdk, core, fault):
     verdict = re.findall(r"^BIST (PASS|FAIL)", result.stdout, re.MULTILINE)
     if not verdict:
         print(result.stderr[-2000:])
-        return False, f"{label}: no verdict from the simulation (exit {result.returncode})"
-    stuck = len(re.findall(r"^sram: stuck cell", result.stdout, re.MULTILINE))
-    if stuck != (1 if fault else 0):
-        return False, f"{label}: {stuck} SRAMs took the stuck cell"
-    return verdict[-1] == "PASS" and result.returncode == 0, label
+        return False, f"{label}: no verdict from the simulation (exit {result.returncode})", None
+    stuck = re.findall(r"^sram: stuck cell in \S+ \((\d+x\d+)\)", result.stdout, re.MULTILINE)
+    if len(stuck) != (1 if fault else 0):
+        return False, f"{label}: {len(stuck)} SRAMs took the stuck cell", None
+    passed = verdict[-1] == "PASS" and result.returncode == 0
+    return passed, label, (stuck[0] if fault and passed else None)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Memory BIST simulation")
     parser.add_argument("designs", nargs="*", metavar="DESIGN",
-                        help="rtl, synth or placed (default synth)")
+                        help="rtl, synth, placed or final (default synth)")
+    parser.add_argument("--layout", default=os.environ.get("NETSIM_LAYOUT", LAYOUT),
+                        help=f"folder of the netlists (default NETSIM_LAYOUT, else {LAYOUT})")
     parser.add_argument("--out", default="build/netsim/bist")
     parser.add_argument("--no-faults", action="store_true",
                         help="run only the fault-free case")
+    parser.add_argument("--fault", action="append", metavar="SRAM:WORD:BIT:VALUE",
+                        help="inject this fault in place of the built-in ones (repeatable)")
     args = parser.parse_args()
 
     designs = args.designs or ["synth"]
@@ -210,8 +221,30 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     core = faulty_core(pdk, out)
 
-    faults = [None] + ([] if args.no_faults else FAULTS)
-    results = [run(design, out, pdk, core, fault) for design in designs for fault in faults]
+    layout = ROOT / args.layout
+
+    faults = FAULTS
+    if args.fault:
+        faults = []
+        for text in args.fault:
+            fields = text.split(":")
+            if len(fields) != 4 or not all(field.isdigit() for field in fields[1:]):
+                fail(f"fault {text} is not SRAM:WORD:BIT:VALUE")
+            faults.append((fields[0], int(fields[1]), int(fields[2]), int(fields[3])))
+    faults = [None] + ([] if args.no_faults else faults)
+    results = []
+    for design in designs:
+        runs = [run(design, out, pdk, layout, core, fault) for fault in faults]
+        results += [(passed, name) for passed, name, _ in runs]
+        if args.no_faults:
+            continue
+        found = {kind for _, _, kind in runs if kind}
+        missed = [kind for kind in SRAM_TYPES if kind not in found]
+        if missed:
+            results.append((False, f"{design}: no fault found in the {' and '.join(missed)} SRAMs"))
+        else:
+            print(f"bist: {design}: faults found in the {' and '.join(SRAM_TYPES)} SRAMs")
+
     for passed, name in results:
         if not passed:
             print(f"bist: failed: {name}")

@@ -1,5 +1,5 @@
 // ===========================================================================
-// scan_shift_tb.sv  Scan chain shift test on the netlist
+// scan_shift_tb.sv  Scan chain shift and capture test on the netlist
 // ===========================================================================
 
 `timescale 1ns/10ps
@@ -86,6 +86,7 @@ module scan_shift_tb;
   int errors        = 0;
   int pin_errors    = 0;
   int gated_errors  = 0;
+  int reset_errors  = 0;
   int checked_bits  = 0;
   int first_error   = -1;
 
@@ -96,6 +97,23 @@ module scan_shift_tb;
         $display("scan: %s at %t, pwm %h gate_en %b", when, $realtime, pwm, gate_en);
     end
   endtask
+
+  // Pins low on every change in test mode, besides the sampled checks
+  always @(pwm or gate_en)
+    if ($realtime > 0 && test_mode === 1'b1)
+      check_pins("test mode");
+
+  // Test mode bypasses the reset synchronizers, so a move of rst_n while clk
+  // runs would clear every flop with a reset. rst_n must stay high in shift
+  // and capture.
+  always @(rst_n or clk)
+    if (test_mode === 1'b1)
+      reset_held: assert (rst_n === 1'b1)
+      else begin
+        reset_errors++;
+        if (reset_errors <= SHOWN_ERRORS)
+          $error("scan: rst_n %b in test mode at %t", rst_n, $realtime);
+      end
 
   function automatic string segment_of(int index);
     string name = "?";
@@ -114,6 +132,7 @@ module scan_shift_tb;
 
   initial begin
     int total;
+    int pulse_cycle;
 
     $timeformat(-9, 2, " ns", 0);
     if (!$value$plusargs("chain_length=%d", chain_length) || chain_length < 1) begin
@@ -135,12 +154,27 @@ module scan_shift_tb;
     total = stream.size();
     $display("scan: chain length %0d, %0d bits checked", chain_length, total);
 
+    // Broken input on request: a short rst_n pulse in the final flush, where
+    // the chain holds only zeros, so that only the reset assertion sees it
+    pulse_cycle = -1;
+    if ($test$plusargs("reset_pulse") && !$value$plusargs("reset_pulse=%d", pulse_cycle))
+      pulse_cycle = total + chain_length / 2;
+    if (pulse_cycle >= 0)
+      $display("scan: rst_n pulsed low in shift cycle %0d", pulse_cycle);
+
     // Bit k of the stream is taken at rising edge k (from 0) and reaches the
     // last flop at edge k + length - 1. Each cycle starts at the falling edge,
     // where scan_in changes, and scan_out is checked a quarter period later.
     for (int cycle = 0; cycle < total + chain_length; cycle++) begin
       scan_in = (cycle < total) ? stream[cycle] : 1'b0;
-      #(SHIFT_PERIOD / 4.0);
+      if (cycle == pulse_cycle) begin
+        rst_n = 1'b0;
+        #(SHIFT_PERIOD / 8.0);
+        rst_n = 1'b1;
+        #(SHIFT_PERIOD / 8.0);
+      end
+      else
+        #(SHIFT_PERIOD / 4.0);
       check_pins("shift, clock low");
       if (cycle >= chain_length) begin
         automatic int index    = cycle - chain_length;
@@ -161,6 +195,18 @@ module scan_shift_tb;
       #(SHIFT_PERIOD / 4.0);
       clk = 1'b0;
     end
+
+    // Capture, one clock with scan_en low; the ones below refill the chain
+    scan_en = 1'b0;
+    #(SHIFT_PERIOD / 4.0);
+    check_pins("capture, clock low");
+    #(SHIFT_PERIOD / 4.0);
+    clk = 1'b1;
+    #(SHIFT_PERIOD / 4.0);
+    check_pins("capture, clock high");
+    #(SHIFT_PERIOD / 4.0);
+    clk = 1'b0;
+    scan_en = 1'b1;
 
     // scan_out is gated off outside test mode, also with ones in the chain
     for (int cycle = 0; cycle < chain_length + EXTRA_BITS; cycle++) begin
@@ -188,13 +234,15 @@ module scan_shift_tb;
     // Verdict
     // -----------------------------------------------------------------------
 
-    if (errors == 0 && pin_errors == 0 && gated_errors == 0 && checked_bits == total) begin
+    if (errors == 0 && pin_errors == 0 && gated_errors == 0 && reset_errors == 0
+        && checked_bits == total) begin
       $display("SCAN PASS length %0d", chain_length);
       $finish;
     end
-    $display("SCAN FAIL length %0d: %0d of %0d bits wrong (first at %s), %0d pin errors, %0d gating errors",
-             chain_length, errors, checked_bits,
-             first_error < 0 ? "none" : segment_of(first_error), pin_errors, gated_errors);
+    $write("SCAN FAIL length %0d: %0d of %0d bits wrong (first at %s), ", chain_length, errors,
+           checked_bits, first_error < 0 ? "none" : segment_of(first_error));
+    $display("%0d pin errors, %0d gating errors, %0d reset errors", pin_errors, gated_errors,
+             reset_errors);
     $fatal(1);
   end
 

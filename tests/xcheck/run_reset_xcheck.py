@@ -26,10 +26,16 @@ CELL_MODELS = [
     "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
 ]
 
+# Netlists in the layout folder
+LAYOUT = "build/nufenen_chip"
 NETLISTS = {
-    "synth":  "build/nufenen_chip/synth.v",
-    "placed": "build/nufenen_chip/placed.v",
+    "synth":  "synth.v",
+    "placed": "placed.v",
+    "final":  "final.v",
 }
+
+# Cells that pass a net on unchanged, between a register and its pad
+BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 
 
 def fail(message):
@@ -70,18 +76,27 @@ def simulator(netlist):
 # ---------------------------------------------------------------------------
 
 # The register that drives the pad of the given pin gets its reset pin tied
-# off, so it keeps its unknown start value.
+# off, so it keeps its unknown start value. Buffers that the layout put
+# between the register and the pad are followed back.
 def tie_reset(text, pin):
     pad = re.search(rf"u_pad_{pin}\s*\((?:[^;]*?)\.c2p\(([^()]*)\)", text)
     if pad is None:
         fail(f"no pad for {pin} in the netlist")
-    net = re.escape(pad.group(1).strip())
-    driver = re.search(rf"\.Q\(\s*{net}\s*\)", text)
-    if driver is None:
-        fail(f"no register drives the pad of {pin} directly")
-    cell_start = text.rfind(";", 0, driver.start())
-    cell_end = text.find(";", driver.end())
-    cell = text[cell_start:cell_end]
+    net = pad.group(1).strip()
+    while True:
+        driver = re.search(rf"\.(Q|X)\(\s*{re.escape(net)}\s*\)", text)
+        if driver is None:
+            fail(f"no register or buffer drives net {net} of the {pin} pad")
+        cell_start = text.rfind(";", 0, driver.start()) + 1
+        cell_end = text.find(";", driver.end())
+        cell = text[cell_start:cell_end]
+        if driver.group(1) == "Q":
+            break
+        kind = cell.split()[0]
+        source = re.search(r"\.A\(([^()]*)\)", cell)
+        if not BUFFER_CELL.match(kind) or source is None:
+            fail(f"the {pin} pad is driven by {kind}, not by a register through buffers")
+        net = source.group(1).strip()
     tied, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", cell)
     if count != 1:
         fail(f"the register of {pin} has no single reset pin")
@@ -93,15 +108,15 @@ def tie_reset(text, pin):
 # Run
 # ---------------------------------------------------------------------------
 
-def run(design, out, pdk, mutant_pin):
+def run(design, out, pdk, layout, mutant_pin):
     sources = []
     if design == "rtl":
         config = json.loads((ROOT / "design.json").read_text())
         sources = [str(ROOT / name) for name in config["files"]]
     else:
-        netlist = ROOT / NETLISTS[design]
+        netlist = layout / NETLISTS[design]
         if not netlist.is_file():
-            return False, f"netlist {NETLISTS[design]} missing"
+            return False, f"netlist {netlist} missing"
         if mutant_pin:
             copy = out / f"mutant_{design}.v"
             copy.write_text(tie_reset(netlist.read_text(), mutant_pin))
@@ -145,7 +160,9 @@ def run(design, out, pdk, mutant_pin):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset check")
     parser.add_argument("designs", nargs="*", metavar="DESIGN",
-                        help="rtl, synth or placed (default rtl synth)")
+                        help="rtl, synth, placed or final (default rtl synth)")
+    parser.add_argument("--layout", default=os.environ.get("NETSIM_LAYOUT", LAYOUT),
+                        help=f"folder of the netlists (default NETSIM_LAYOUT, else {LAYOUT})")
     parser.add_argument("--out", default="build/netsim/xcheck")
     parser.add_argument("--mutant", metavar="PIN", nargs="?", const="spi_miso",
                         help="tie off the reset of the register of PIN (default spi_miso) "
@@ -164,8 +181,9 @@ def main():
         designs = [design for design in designs if design != "rtl"] or ["synth"]
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
+    layout = ROOT / args.layout
 
-    results = [run(design, out, pdk, args.mutant) for design in designs]
+    results = [run(design, out, pdk, layout, args.mutant) for design in designs]
     for passed, name in results:
         if not passed:
             print(f"xcheck: failed: {name}")
