@@ -45,13 +45,14 @@ EQCHECK ?= eqcheck
 POPPY   ?= poppy
 export GATESYN EQCHECK
 
-SIM_SEED ?= 1
+SIM_SEED    ?= 1
+SIM_THREADS ?= 4
 
 LINT_CMD  = $(GATESYN) -e 'foreach lib {$(LIBERTY_SLOW)} { read_liberty $$lib }' \
               'read_rtl -top $(TOP) $(RTL_FILES)' link_design
 SYNTH_CMD = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES)
 EQUIV_CMD = tools/eqcheck/prove.sh $(SYNTH_DIR)/equiv/$(2) $(1) $(SYNTH_DIR)/eq/hints $(3) $(RTL_FILES)
-SIM_CMD   = $(POPPY) sim --seed $(SIM_SEED)
+SIM_CMD   = $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # Netlists run on the kit's cell models without their timing checks
 SIM_NETLIST_FLAGS = -nospecify
