@@ -4,16 +4,14 @@
 
 # Included by the top Makefile. Each stage script under flow/ reads the
 # database of the stage before it from $(PNR_DIR) and writes its own as
-# .odb and .def. Pictures are drawn by OpenROAD from the DEF.
+# .odb and .def. The GDS, the pictures and the pad list are made by
+# flow/views.mk.
 
 TOP     ?= nufenen_chip
 PNR_DIR ?= build/$(TOP)
 
 PNR     ?= laypnr -threads 4 -exit
-PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit
 CHECK   ?= laypnr -threads 4 -exit
-KLAYOUT_PY ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-KLAYOUT    ?= klayout
 
 PNR_ENV  = RESULTS_DIR=$(abspath $(PNR_DIR))
 PNR_LOGS = $(PNR_DIR)/logs
@@ -75,51 +73,6 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb $(STAMPS)/pnr_final_odb.sha
 	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_LOGS)/6_final.log 2>&1 || (tail -20 $(PNR_LOGS)/6_final.log; exit 1)
 
 # ---------------------------------------------------------------------------
-# GDS and pictures
-# ---------------------------------------------------------------------------
-
-IHP_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_REF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-LAYER_MAP = $(IHP_DIR)/sg13g2.map
-VIEW_LEFS = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef \
-            $(IHP_DIR)/lef/sg13g2_io.lef $(IHP_DIR)/lef/bondpad_70x70.lef \
-            $(IHP_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-            $(SRAM_REF)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-CELL_GDS  = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/sg13g2_io.gds \
-            $(IHP_DIR)/gds/bondpad_70x70.gds $(IHP_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
-            $(SRAM_REF)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
-
-# Keep-out in die coordinates, from the layout settings
-KEEPOUT = $(shell tclsh flow/keepout.tcl)
-
-$(eval $(call stamp_rule,pnr_filled_gds,flow/stream.py flow/keepout.tcl flow/settings.tcl))
-$(PNR_DIR)/filled.gds: $(PNR_DIR)/final.odb $(STAMPS)/pnr_filled_gds.sha
-	$(KLAYOUT_PY) flow/stream.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
-	  $(addprefix --lef ,$(VIEW_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
-	  --keepout $(KEEPOUT) --output $@ > $(PNR_LOGS)/stream.log 2>&1 || (tail -20 $(PNR_LOGS)/stream.log; exit 1)
-
-# The kit's seal ring, drawn over the whole die in the design's top cell.
-# Its script lays the ring's width along y and its height along x, so the
-# die's height goes in as width.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/filled.gds
-	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
-	  $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
-	  -rd width=$$(awk '/^DIEAREA/ {print $$8 / 1000}' $(PNR_DIR)/final.def) \
-	  -rd height=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/final.def) \
-	  > $(PNR_LOGS)/sealring.log 2>&1 || (tail -20 $(PNR_LOGS)/sealring.log; exit 1)
-
-$(eval $(call stamp_rule,pnr_routed_png,flow/picture_routed.py))
-$(PNR_DIR)/routed.png: $(PNR_DIR)/final.odb $(STAMPS)/pnr_routed_png.sha
-	$(KLAYOUT_PY) flow/picture_routed.py --def $(PNR_DIR)/final.def --map $(LAYER_MAP) \
-	  $(addprefix --lef ,$(VIEW_LEFS)) --output $@ > $(PNR_LOGS)/routed_picture.log 2>&1 \
-	  || (tail -20 $(PNR_LOGS)/routed_picture.log; exit 1)
-
-$(eval $(call stamp_rule,pnr_placed_png,flow/picture.tcl))
-$(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_placed_png.sha
-	$(PNR_ENV) STAGE=3_dpl IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || (tail -20 $(PNR_LOGS)/picture.log; exit 1)
-
-# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
@@ -139,7 +92,7 @@ cts: $(PNR_DIR)/4_cts.odb
 
 route: $(PNR_DIR)/5_route.odb
 
-final: $(PNR_DIR)/final.gds $(PNR_DIR)/routed.png
+final: $(PNR_DIR)/final.gds $(PNR_DIR)/routed.png $(PNR_DIR)/units.png
 
 # Slack, latency, skew and SRAM clock advance of a stage, one corner and one
 # mode a session: make timing STAGE=6_eco PARASITICS=extracted
@@ -177,14 +130,24 @@ layout-checks: decap-check spare-check clock-slew-check
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Abstract, netlist and constraints at the slow corner, Liberty and SPEF at
-# each corner, each corner in a session of its own
+# Liberty and SPEF at each corner, each corner in a session of its own. The
+# abstract, the netlist and the constraints of each mode come with the slow
+# one. The folder is emptied first, so that no view of an earlier run stands.
+HANDOFF_DIR   = $(PNR_DIR)/handoff
+HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v \
+                $(foreach corner,slow typ fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+                $(foreach mode,func bist shift,$(TOP)_$(mode).sdc)
+
 .PHONY: handoff
 
 handoff: $(PNR_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
 	@for corner in slow typ fast; do \
 	  $(PNR_ENV) CORNER=$$corner $(PNR) flow/handoff.tcl > $(PNR_LOGS)/handoff_$$corner.log 2>&1 \
 	    || { tail -20 $(PNR_LOGS)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(PNR_DIR)/final.gds $(PNR_DIR)/handoff/nufenen_chip.gds
-	ls $(PNR_DIR)/handoff
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing or empty"; missing=1; }; \
+	done; exit $$missing
+	ls -l $(HANDOFF_DIR)
