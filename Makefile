@@ -33,6 +33,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/pnr.mk
+include flow/views.mk
 
 # Files that a stage writes beside its database
 $(PNR_DIR)/3_gpl.def: $(PNR_DIR)/3_gpl.odb ;
@@ -89,5 +90,5 @@ ci: function place-checks
 
 .PHONY: signoff
 
-signoff: final layout-checks netsim
+signoff: final layout-checks netsim handoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record

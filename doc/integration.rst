@@ -1,0 +1,431 @@
+.. ===========================================================================
+.. integration.rst  Nufenen-SCC integration data for package, board and tester
+.. ===========================================================================
+
+=============================
+Nufenen-SCC integration notes
+=============================
+
+1 Design
+========
+
+Nufenen-SCC is the segment current controller of a long-stator conveyor
+drive. It is built in IHP SG13G2 as a complete die of 2,484.96 x 2,264.22 um
+with 60 pads, bond pads, a seal ring and metal fill. The core runs at
+117.5 MHz and holds ``scc_core`` with one MAC lane and seven single-port
+SRAMs. The top cell of every view is ``nufenen_chip``. The southeast corner
+of the core and six pad sites beside it are kept free for the current-sense
+front end of the next revision.
+
+2 Supplies
+==========
+
+2.1 Supply pads
+---------------
+
+The die has a core supply and an IO supply, listed below with the voltages
+of the kit's slow, typical and fast corners. Site names are those of the
+pad list (section 7).
+
+=========  ======  =======================  ================  ==========================================
+Net        Supply  Voltage (slow/typ/fast)  Pads              Feeds
+=========  ======  =======================  ================  ==========================================
+``VDD``    core    1.08 / 1.20 / 1.32 V     N8, W8, S5, E12   standard cells, SRAMs (VDD!, VDDARRAY!),
+                                                              core side of the pads
+``VSS``    core    0 V                      N9, W9, S6, E13   standard cells, SRAMs (VSS!), pads
+``IOVDD``  IO      3.0 / 3.3 / 3.6 V        N7, W7            pad drivers and receivers
+``IOVSS``  IO      0 V                      N10, W10          pad drivers and receivers
+=========  ======  =======================  ================  ==========================================
+
+Each edge carries one VDD and one VSS pad. The four supply rails of the pad
+ring run through every pad, corner cell and I/O filler, so the pads of one
+net are joined on the die. The core ring is joined to the VDD and VSS rails
+of the pad ring, and the core grid reaches every row and SRAM from it.
+
+2.2 Static drop
+---------------
+
+The specification bounds the static drop of each supply net at 2% of the
+supply under 1.25 times the peak load. Static drop is linear in the current,
+so at the peak load itself the bound is 2% / 1.25 = 1.6%, and the drop is
+checked against 1.6% at the workload's power. The workload is the bench's
++test=workload run, which is the peak load of the specification: four
+movers at full force in two sharing pairs, with both banks driving. Power
+and drop are computed on the final netlist with extracted parasitics, in
+func mode at the typical corner, with each net fed at its bond pads and the
+pads' own current left out.
+
+The figures of the whole sign-off run r05 are given below.
+
+=========================  ==============  ==========
+Figure                     r05             Limit
+=========================  ==============  ==========
+Power at the workload      33.9 mW         (recorded)
+Static drop, worst net     0.43% (5.1 mV)  1.6%
+=========================  ==============  ==========
+
+3 Clocks
+========
+
+The clocks and their sources are listed below.
+
+============  ================================  =====  ==========================  ==========================
+Clock         Source                            Pad    Period                      Domain
+============  ================================  =====  ==========================  ==========================
+``clk``       board oscillator                  S7     8.5106 ns (40 ns in shift)  core
+``link_clk``  host, forwarded with the lanes    S8     20 ns                       lane sampling, FIFO write
+``spi_sclk``  SPI host, during a frame only     S1     50 ns or longer             SPI shift registers
+``adc_sclk``  clk divided by 4, output          E19    34.043 ns                   ADC serial interface
+============  ================================  =====  ==========================  ==========================
+
+``clk``, ``link_clk`` and ``spi_sclk`` are mutually asynchronous. Single bits
+cross between them through two-stage synchronizers, link words through a
+Gray-pointer FIFO and SPI accesses through a toggle handshake with held
+data. Every crossing is bounded to 8.5 ns. ``adc_sclk`` runs two clk cycles
+high and two low, and the ADC data on ``adc_sdo`` are timed from its pad.
+The constraints hold 0.26 ns of setup and 0.05 ns of hold uncertainty on
+every clock. In test mode the link and SPI registers run on ``clk``.
+
+4 Reset
+=======
+
+``rst_n`` asserts asynchronously and is released through two-stage
+synchronizers in the clk and link_clk domains, so each domain leaves reset
+at the second rising edge of its own clock after ``rst_n`` rises. The resets
+and their minimum lengths are given below.
+
+================  ================================  ============  ====================================
+Reset             Clears                            Minimum       Ports while held
+================  ================================  ============  ====================================
+``rst_n`` low     everything                        100 ns        outputs low, ``fault_n`` low
+Link soft reset   link FIFO and frame assembler     16 cycles     lanes ignored
+Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low
+================  ================================  ============  ====================================
+
+A soft reset is requested over SPI in ``SOFT_RESET`` (bit 0 link, bit 1
+core) and is a pulse of exactly 16 clk cycles. A core soft reset keeps the
+register file, the sticky faults and the link counters.
+
+The start-up sequence is listed below.
+
+====  ==========================================  ==============================================
+Step  Action                                      Result
+====  ==========================================  ==============================================
+1     Hold ``rst_n`` low for at least 100 ns      every output low, ``fault_n`` low
+      with both supplies up
+2     Release ``rst_n`` with ``clk`` and          the first PWM period starts at cycle 0, one
+      ``link_clk`` running                        clk cycle after the reset ends
+3     Wait for ``STATUS.INIT_DONE``               u_loop0, u_loop1 and u_work hold zero fields
+                                                  with good parity
+4     Write the tables and the calibration        the SRAMs hold random data after power-up
+      over SPI
+5     Write the gains, ``ADC_WAIT`` and           the gate enables turn on while no fault is set,
+      ``CTRL`` (``CFG_VALID``, then the drive     BIST is idle and ``test_mode`` is low
+      enables)
+====  ==========================================  ==============================================
+
+5 Test
+======
+
+5.1 Test mode and scan
+----------------------
+
+``test_mode`` is static and is held high for a whole test. While it is high,
+the link and SPI registers run on ``clk``, the internal resets follow
+``rst_n`` directly, and every ``pwm`` and ``gate_en`` pin is held low, so the
+power stage stays off. ``scan_out`` is low while ``test_mode`` is low.
+
+The scan chain is given below.
+
+=====================  =============================================================
+Item                   Value
+=====================  =============================================================
+Chains                 one, from ``scan_in`` to ``scan_out``
+Length                 5,469 flip-flops, every register of the die (layout of r05)
+Shift clock            ``clk`` at 40 ns (25 MHz), shift mode of the constraints
+Shift and capture      ``scan_en`` high shifts, low captures, both at 40 ns
+Port timing            inputs and outputs within 16 ns of the 40 ns cycle, from the
+                       ``clk`` pin
+Clock gates            sg13g2_slgcp_1 with SCE on ``scan_en``, open during shift
+=====================  =============================================================
+
+In test mode ``rst_n`` clears the registers directly, so it stays high
+during shift and capture and may change only while ``clk`` is stopped. To
+leave test mode, ``test_mode`` is driven low and ``rst_n`` is held low for at
+least 100 ns, because the registers hold scan data. A shift of every bit
+through the chain passed on the placed netlist of run r03, with the
+``pwm`` and ``gate_en`` pins low throughout.
+
+5.2 Memory BIST
+---------------
+
+BIST runs March C- at speed on all seven SRAMs through their BIST ports, in
+the bist mode of the constraints. It is started by writing 1 to bit 0 of
+``BIST`` over SPI, and it starts only while both gate enables are off. A
+start with a gate enable on is refused and sets bit 2. While it runs, it
+holds both gate enables off, clears ``CFG_VALID`` and the drive enables, and
+destroys the SRAM contents. The fields of ``BIST`` are listed below.
+
+======  ========  ============================================================
+Bit     Name      Meaning
+======  ========  ============================================================
+0       start     write 1 to start, reads 1 while BIST runs
+1       done      the last run has ended
+2       refused   the last start came with a gate enable on
+9:3     fail      one flag per SRAM, bit 3 + select code (u_loop0 to u_table2)
+======  ========  ============================================================
+
+A failed run also sets ``FAULT`` bit 10, which drives ``fault_n`` low. When
+BIST ends, the init pass clears u_loop0, u_loop1 and u_work again, and the
+tables and the calibration are written again before the drive is enabled.
+
+6 Keep-out and reserved sites
+=============================
+
+The keep-out is the southeast corner of the core box, a quarter of its
+width and of its height. It holds no row, cell, wire or via of this design,
+supply and fill included. A hard placement blockage and a routing blockage
+on every metal and cut layer cover it, and the GDS fill leaves it empty. The core ring turns around the notch inside a
+band of 24.00 x 22.68 um, and every supply shape between the notch and the
+pad ring is removed, so neither the keep-out nor the reserved sites see a
+supply wire. Its box is given below.
+
+========  ====================================  ========================================
+Box       Core-relative (um)                    Die (um)
+========  ====================================  ========================================
+Keep-out  [1,338.24, 1,784.16] x [0, 321.30]    [1,688.64, 2,134.56] x [491.40, 812.70]
+Core box  [0, 1,784.16] x [0, 1,281.42]         [350.40, 2,134.56] x [491.40, 1,772.82]
+========  ====================================  ========================================
+
+Five sites of the south edge and six of the east edge face the keep-out
+and hold I/O filler. The three of each edge nearest the southeast corner
+are reserved for the current-sense front end (section 7).
+
+7 Pad list
+==========
+
+.. pad-list begin
+
+.. Generated by make pad-list from the final DEF. Do not edit by hand.
+
+The pad list of this section is generated from the final DEF by
+``make pad-list``. The ring holds 60 pads of the cells below. The core
+supply is VDD and VSS, the IO supply IOVDD and IOVSS, and every signal
+pad switches on the IO supply.
+
+===================  ====  =========  =====  ======
+Pad cell             Pads  Direction  Drive  Supply
+===================  ====  =========  =====  ======
+sg13g2_IOPadIOVdd    2     power             IO
+sg13g2_IOPadIOVss    2     ground            IO
+sg13g2_IOPadIn       17    input             IO
+sg13g2_IOPadOut16mA  31    output     16 mA  IO
+sg13g2_IOPadVdd      4     power             core
+sg13g2_IOPadVss      4     ground            core
+===================  ====  =========  =====  ======
+
+Each edge is listed below. Coordinates are the bond-pad centre in
+microns from the die origin. For an empty site they are the centre of
+the site at the depth of that edge's bond pads.
+
+The north edge has 17 sites at a pitch of 108.53 um, listed west to east.
+
+====  ==========  ===================  =========  =====  ======  =======  =======
+Site  Signal      Pad cell             Direction  Drive  Supply  x (um)   y (um)
+====  ==========  ===================  =========  =====  ======  =======  =======
+N1    pwm[0]      sg13g2_IOPadOut16mA  output     16 mA  IO      374.00   2159.00
+N2    pwm[1]      sg13g2_IOPadOut16mA  output     16 mA  IO      483.00   2159.00
+N3    pwm[2]      sg13g2_IOPadOut16mA  output     16 mA  IO      591.00   2159.00
+N4    pwm[3]      sg13g2_IOPadOut16mA  output     16 mA  IO      700.00   2159.00
+N5    pwm[4]      sg13g2_IOPadOut16mA  output     16 mA  IO      808.00   2159.00
+N6    pwm[5]      sg13g2_IOPadOut16mA  output     16 mA  IO      917.00   2159.00
+N7    IOVDD       sg13g2_IOPadIOVdd    power             IO      1025.00  2159.00
+N8    VDD         sg13g2_IOPadVdd      power             core    1134.00  2159.00
+N9    VSS         sg13g2_IOPadVss      ground            core    1242.00  2159.00
+N10   IOVSS       sg13g2_IOPadIOVss    ground            IO      1351.00  2159.00
+N11   pwm[6]      sg13g2_IOPadOut16mA  output     16 mA  IO      1460.00  2159.00
+N12   pwm[7]      sg13g2_IOPadOut16mA  output     16 mA  IO      1568.00  2159.00
+N13   pwm[8]      sg13g2_IOPadOut16mA  output     16 mA  IO      1677.00  2159.00
+N14   pwm[9]      sg13g2_IOPadOut16mA  output     16 mA  IO      1785.00  2159.00
+N15   pwm[10]     sg13g2_IOPadOut16mA  output     16 mA  IO      1894.00  2159.00
+N16   pwm[11]     sg13g2_IOPadOut16mA  output     16 mA  IO      2002.00  2159.00
+N17   gate_en[0]  sg13g2_IOPadOut16mA  output     16 mA  IO      2111.00  2159.00
+====  ==========  ===================  =========  =====  ======  =======  =======
+
+The west edge has 17 sites at a pitch of 95.54 um, listed south to north.
+
+====  ==========  ===================  =========  =====  ======  ======  =======
+Site  Signal      Pad cell             Direction  Drive  Supply  x (um)  y (um)
+====  ==========  ===================  =========  =====  ======  ======  =======
+W1    pwm[12]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  368.00
+W2    pwm[13]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  463.00
+W3    pwm[14]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  559.00
+W4    pwm[15]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  654.00
+W5    pwm[16]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  750.00
+W6    pwm[17]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  845.00
+W7    IOVDD       sg13g2_IOPadIOVdd    power             IO      105.00  941.00
+W8    VDD         sg13g2_IOPadVdd      power             core    105.00  1037.00
+W9    VSS         sg13g2_IOPadVss      ground            core    105.00  1132.00
+W10   IOVSS       sg13g2_IOPadIOVss    ground            IO      105.00  1228.00
+W11   pwm[18]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1323.00
+W12   pwm[19]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1419.00
+W13   pwm[20]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1514.00
+W14   pwm[21]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1610.00
+W15   pwm[22]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1705.00
+W16   pwm[23]     sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1801.00
+W17   gate_en[1]  sg13g2_IOPadOut16mA  output     16 mA  IO      105.00  1896.00
+====  ==========  ===================  =========  =====  ======  ======  =======
+
+The south edge has 18 sites at a pitch of 102.50 um, listed west to east.
+
+====  ============  ===================  =========  =====  ======  =======  ======
+Site  Signal        Pad cell             Direction  Drive  Supply  x (um)   y (um)
+====  ============  ===================  =========  =====  ======  =======  ======
+S1    spi_sclk      sg13g2_IOPadIn       input             IO      371.00   105.00
+S2    spi_cs_n      sg13g2_IOPadIn       input             IO      474.00   105.00
+S3    spi_mosi      sg13g2_IOPadIn       input             IO      576.00   105.00
+S4    spi_miso      sg13g2_IOPadOut16mA  output     16 mA  IO      679.00   105.00
+S5    VDD           sg13g2_IOPadVdd      power             core    781.00   105.00
+S6    VSS           sg13g2_IOPadVss      ground            core    884.00   105.00
+S7    clk           sg13g2_IOPadIn       input             IO      986.00   105.00
+S8    link_clk      sg13g2_IOPadIn       input             IO      1089.00  105.00
+S9    link_frame    sg13g2_IOPadIn       input             IO      1191.00  105.00
+S10   link_data[0]  sg13g2_IOPadIn       input             IO      1294.00  105.00
+S11   link_data[1]  sg13g2_IOPadIn       input             IO      1396.00  105.00
+S12   link_data[2]  sg13g2_IOPadIn       input             IO      1499.00  105.00
+S13   link_data[3]  sg13g2_IOPadIn       input             IO      1601.00  105.00
+S14   (empty)       I/O filler                                     1703.72  105.00
+S15   (empty)       I/O filler                                     1806.22  105.00
+S16   (reserved)    I/O filler                                     1908.72  105.00
+S17   (reserved)    I/O filler                                     2011.21  105.00
+S18   (reserved)    I/O filler                                     2113.71  105.00
+====  ============  ===================  =========  =====  ======  =======  ======
+
+The east edge has 19 sites at a pitch of 85.49 um, listed south to north.
+
+====  ==========  ===================  =========  =====  ======  =======  =======
+Site  Signal      Pad cell             Direction  Drive  Supply  x (um)   y (um)
+====  ==========  ===================  =========  =====  ======  =======  =======
+E1    (reserved)  I/O filler                                     2379.00  362.74
+E2    (reserved)  I/O filler                                     2379.00  448.23
+E3    (reserved)  I/O filler                                     2379.00  533.71
+E4    (empty)     I/O filler                                     2379.00  619.20
+E5    (empty)     I/O filler                                     2379.00  704.68
+E6    (empty)     I/O filler                                     2379.00  790.17
+E7    rst_n       sg13g2_IOPadIn       input             IO      2379.00  876.00
+E8    test_mode   sg13g2_IOPadIn       input             IO      2379.00  961.00
+E9    scan_en     sg13g2_IOPadIn       input             IO      2379.00  1047.00
+E10   scan_in     sg13g2_IOPadIn       input             IO      2379.00  1132.00
+E11   scan_out    sg13g2_IOPadOut16mA  output     16 mA  IO      2379.00  1218.00
+E12   VDD         sg13g2_IOPadVdd      power             core    2379.00  1303.00
+E13   VSS         sg13g2_IOPadVss      ground            core    2379.00  1389.00
+E14   fault_n     sg13g2_IOPadOut16mA  output     16 mA  IO      2379.00  1474.00
+E15   adc_sdo[0]  sg13g2_IOPadIn       input             IO      2379.00  1560.00
+E16   adc_sdo[1]  sg13g2_IOPadIn       input             IO      2379.00  1645.00
+E17   adc_sdo[2]  sg13g2_IOPadIn       input             IO      2379.00  1731.00
+E18   adc_cnv     sg13g2_IOPadOut16mA  output     16 mA  IO      2379.00  1816.00
+E19   adc_sclk    sg13g2_IOPadOut16mA  output     16 mA  IO      2379.00  1901.00
+====  ==========  ===================  =========  =====  ======  =======  =======
+
+The six sites kept for the current-sense front end of the next
+revision are listed below. They face the keep-out and hold I/O filler.
+
+====  =====  =======  ======
+Site  Edge   x (um)   y (um)
+====  =====  =======  ======
+S16   south  1908.72  105.00
+S17   south  2011.21  105.00
+S18   south  2113.71  105.00
+E1    east   2379.00  362.74
+E2    east   2379.00  448.23
+E3    east   2379.00  533.71
+====  =====  =======  ======
+
+.. pad-list end
+
+8 Hand-off views
+================
+
+8.1 Views
+---------
+
+``make handoff`` writes the views below into build/nufenen_chip/handoff
+and fails if any of them is missing or empty. Each corner's timing view and
+parasitics are written in a session that loads that corner alone, so that
+no view carries the delays of another corner.
+
+====================  ==============================  ================  =========================================
+View                  File                            Corners           Content
+====================  ==============================  ================  =========================================
+GDS                   nufenen_chip.gds                (none)            die with pad ring, bond pads, seal ring
+                                                                        and fill
+LEF abstract          nufenen_chip.lef                (none)            outline, 52 pins at the bond pads (48
+                                                                        signals on Metal5, 4 supplies on
+                                                                        TopMetal2), used layers blocked over the
+                                                                        die
+Netlist               nufenen_chip.v                  (none)            final netlist with the scan chain
+                                                                        stitched, without supply pins
+Liberty               nufenen_chip_slow.lib,          slow, typ, fast   one cell: clock-to-output, port setup
+                      nufenen_chip_typ.lib,                             and hold, clock tree delays and pin
+                      nufenen_chip_fast.lib                             loads, func mode
+SPEF                  nufenen_chip_slow.spef,         slow, typ, fast   extracted parasitics of the routed die
+                      nufenen_chip_typ.spef,
+                      nufenen_chip_fast.spef
+SDC                   nufenen_chip_func.sdc,          every corner      constraints of each mode, with the clock
+                      nufenen_chip_bist.sdc,                            trees built (propagated clocks)
+                      nufenen_chip_shift.sdc
+====================  ==============================  ================  =========================================
+
+The corners of the views are listed below.
+
+======  ================  =====================  ================  ==================
+Corner  Standard cells    Pads (core / IO)       SRAMs             Wire capacitance
+======  ================  =====================  ================  ==================
+slow    1.08 V, 125 C     1.08 V / 3.0 V, 125 C  1.08 V, 125 C     1.12 x nominal
+typ     1.20 V, 25 C      1.2 V / 3.3 V, 25 C    1.20 V, 25 C      nominal
+fast    1.32 V, -40 C     1.32 V / 3.6 V, -40 C  1.32 V, -55 C     0.88 x nominal
+======  ================  =====================  ================  ==================
+
+8.2 Models and estimates
+------------------------
+
+No view rests on a typical-only model. The standard cells, pads and SRAMs
+have slow, typical and fast Liberty views in the kit. The parts of the
+views that rest on the kit's own views or on estimates are listed below.
+
+=========================  ==============================================================  ========
+Item                       Basis                                                           Estimate
+=========================  ==============================================================  ========
+SRAMs                      the kit's GDS, LEF abstract and Liberty. The LEF gives no       no
+                           antenna areas, so each SRAM input and each gate that an SRAM
+                           drives carries a diode. LVS compares them as black boxes.
+Pad cells and corners      the kit's GDS, LEF and Liberty. LVS compares them as black      no
+                           boxes.
+Bond pads                  the kit's GDS and LEF, and a timing view of the project's own   yes
+                           with no arc and no pin capacitance. The extraction counts the
+                           port pin inside each bond pad as 1.62 pF of wire (Nufenen-SCC
+                           floorplan, section 10).
+Wire capacitance           nominal extraction rules, scaled by 1.12 at slow and 0.88 at    yes
+                           fast for the corners' RC
+Fast SRAM timing           the kit's fast SRAM view is at -55 C, the other views at        no
+                           -40 C
+Timing model ports         no driving cell on the inputs, so the reader's own driver       no
+                           counts once
+Timing model exceptions    path exceptions that name an end or a through point are not     no
+                           in the model, for example the two-cycle paths to pwm,
+                           gate_en, fault_n and adc_cnv. The reader's constraints carry
+                           them, as the die's SDC does.
+Timing model voltages      the voltage map gives IOVDD the core voltage of the corner.     no
+                           The IO supply is 3.0, 3.3 and 3.6 V.
+=========================  ==============================================================  ========
+
+9 Known limitations and open items
+==================================
+
+Open at the time of writing: the whole sign-off run has not been repeated
+since the bench gained the tests that the mutation check needed (run r05
+ended SIGNOFF OPEN on the mutation score alone), a one-lane solve with
+stalls beyond the bench's can exceed the locked 900 cycles (1,074 cycles in
+the solver's unit testbench, one-lane bound 1,400 cycles), the views rest
+on the estimates of section 8.2, and the kit's bond pads carry 723 Pad.fR
+DRC markers, which are noted and not counted.
