@@ -153,8 +153,8 @@ if {$sdc_mode ne "shift"} {
 
   # Bit b leaves the ADC after rising edge b of adc_sclk and is sampled by a
   # clk flop at the clk edge that launches rising edge b+1, four clk cycles
-  # after the edge that launched edge b. A testbench assertion checks that
-  # each sampled bit is the one launched four cycles before.
+  # after the edge that launched edge b. The testbench catches a later sample
+  # but not one taken a cycle or two early, so an assertion is still missing.
   set_multicycle_path -setup -end 4 -from [get_ports {adc_sdo[*]}]
   # Hold stays at the launching edge of the same bit
   set_multicycle_path -hold -end 3 -from [get_ports {adc_sdo[*]}]
@@ -220,9 +220,14 @@ if {$sdc_mode ne "shift"} {
 # Asynchronous reset
 # ---------------------------------------------------------------------------
 
+# Asynchronous set and clear pins
+set reset_pins [all_registers -async_pins]
+
 # rst_n asserts asynchronously and is released through reset_sync. In test
 # mode it reaches the registers directly and the tester moves it only while
-# clk is stopped. Its paths keep the crossing bound.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+# clk is stopped. Its paths keep the crossing bound, but only to the
+# asynchronous pins, which are the sole endpoints of a reset. A data path
+# from rst_n is then left to the crossing check instead of being bounded.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
 # The release is synchronized, so no removal check applies at the pad
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $reset_pins
