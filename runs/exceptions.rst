@@ -52,10 +52,9 @@ endpoints. The report lines of the run after the change are these:
    PASS  exceptions   3 of 3 items passed, 142 s
    figures: timed_endpoints=51591 exceptions=19 excepted_endpoints=10762 max_delays_ns=8.5 multicycles=10
 
-The crossings check, run alone on the same layout in
-/var/cache/nufenen/h_exc/so_cross, passed 14 of 14 items. The early check
-on build/nufenen_chip/3_gpl.def, in /var/cache/nufenen/h_exc/so_early,
-passed lock, sdc, constrained and exceptions with the same figures.
+The crossings check, run alone on the same layout, passed 14 of 14 items.
+The early check on build/nufenen_chip/3_gpl.def passed lock, sdc,
+constrained and exceptions with the same figures.
 
 2 Exceptions
 ============
