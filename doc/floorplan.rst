@@ -111,21 +111,27 @@ The places below are core-relative lower-left corners of the placed outline.
 ==========  ======  ==========  ==========  ====================================
 Instance    Orient  x           y           Reason
 ==========  ======  ==========  ==========  ====================================
-u_work      MX      80.16       211.68      west column, pins up into channel
-u_calib     R0      80.16       366.04      90 um above u_work, pins down
-u_loop1     MX      80.16       737.10      west column upper half, pins up
-u_loop0     R0      80.16       891.46      90 um above u_loop1, pins down
+u_work      MX      120.48      211.68      west column, pins up into channel
+u_calib     R0      120.48      366.04      90 um above u_work, pins down
+u_loop1     MX      120.48      737.10      west column upper half, pins up
+u_loop0     R0      120.48      891.46      90 um above u_loop1, pins down
 u_table2    MX      1,363.20    347.76      one row above the notch ring band
 u_table1    R0      1,363.20    639.10      100 um above u_table2, pins down
 u_table0    MX      1,363.20    834.22      back to back on u_table1, one row
                                             apart, pins up into the channel
 ==========  ======  ==========  ==========  ====================================
 
-The west column stands 80 um from the west core edge. Each pair blocks Metal2
-and Metal4 over 784 um, so every vertical net of the west half passes the
-column at one of its ends. With a 40 um strip the global route overflowed
-beside u_calib at both ends, and with 80 um it does not. Both channels open
-into that strip, where the west PWM output registers sit. The table island
+The west column stands 120 um from the west core edge. Each pair blocks
+Metal2 and Metal4 over 784 um, so every vertical net of the west half passes
+the column at one of its ends. The calibration data run north to the ADC
+readers and the solver's nets south, and with the column at 80 um these
+nets overflowed the global route by 37 tracks on 30 gcell edges at the
+corners of u_calib and u_loop1 (run r05), where the gcells that a macro
+covers in part leave three vertical tracks. The west strip of 120 um and a
+corridor of 30 um without rows along the east end of the column (x from
+904.96 to 934.96 um, y from 200 to 970 um) give those nets the tracks that
+the cells' own nets took before. Both channels open into the west strip,
+where the west PWM output registers sit. The table island
 ends 4.32 um from the east core edge, because a wider strip there only drew
 cells that crowded the routes along the macros.
 
@@ -137,12 +143,15 @@ spare cells and antenna diodes can still take their sites. A density cap
 blocked, and the channels then stay empty of decap and diodes too. The west
 channels run 40 um past the east end of the column, which keeps the mouth
 free of cells. The soft blockages are listed below as core-relative boxes.
+Holding the read registers and input drivers at the pins in the channels
+was tried as well, but the calibration and work data then left the lower
+channel at its west mouth and overflowed there by 76 tracks.
 
 ===============  ============================================
 Channel          Box
 ===============  ============================================
-West, lower      [0, 904.64] x [276.04, 366.04]
-West, upper      [0, 904.64] x [801.46, 891.46]
+West, lower      [0, 944.96] x [276.04, 366.04]
+West, upper      [0, 944.96] x [801.46, 891.46]
 Table, lower     [1,304.00, 1,784.16] x [539.10, 639.10]
 Table, upper     [1,304.00, 1,784.16] x [1,025.56, 1,100.00]
 ===============  ============================================
@@ -287,10 +296,13 @@ at both ends of the west SRAM column. After the global route, setup and then
 hold are repaired on its wires, and antenna violations are repaired with
 sg13g2_antennanp diodes at a ratio margin of 20 %.
 
-The SRAM LEFs give no antenna areas, so the antenna check can't see a long
-wire into an SRAM gate. Before the global route, every SRAM input and every
-gate that an SRAM output drives therefore gets a sg13g2_antennanp beside its
-pin (1,932 diodes in run B), and the diodes are legalized with the rest. Decap (sg13g2_decap_8)
+The SRAM LEFs give a gate area on every input pin and a diffusion area on
+every output pin, so the antenna check and its repair see the nets into and
+out of the macros like any other. Up to run r05 every SRAM input and every
+gate that an SRAM output drives got a diode by rule, 1,932 in all
+(1,580 SRAM inputs and 352 loads of SRAM outputs, along the pin edges in
+the channels), while the repair found a single net that needed one. The
+rule is dropped, and only the repair places diodes. Decap (sg13g2_decap_8)
 then takes 5 % of the standard-cell area in free sites only, spread evenly
 over the rows, so that no placed cell moves and the global routes stand.
 After detailed routing the rows are closed with plain fill cells

@@ -57,11 +57,41 @@ proc iterm_center {iterm} {
        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# Clock-tree pins over the slew aim, slow corner only, grouped by net
+proc slow_clock_loads {aim} {
+  set loads [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $aim} {
+        dict lappend loads [$net getName] $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+set clock_loads [dict create]
+if {[lindex $timing_corners 0] eq "slow"} {
+  set clock_loads [slow_clock_loads $eco_clock_slew]
+}
+puts "eco: [dict size $clock_loads] clock nets with pins over $eco_clock_slew ns"
+
 # Only nets whose pins were added, removed or moved lose their wires. The
 # plain fill cells leave first, so that repair and legalization find free
 # sites. They are taken out one by one, because remove_fillers would take
 # the decap with them.
-if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [dict size $clock_loads] > 0} {
   foreach inst [$block getInsts] {
     if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] >= 0} {
       odb::dbInst_destroy $inst
@@ -75,11 +105,36 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
   # Setup repair also resizes and rebuffers paths that meet, so it runs only
   # under its margin, to keep the change small.
   global_route -start_incremental
+
+  # A slow clock pin gets its buffer halfway between the driver and the
+  # loads over the aim, before timing repair sees the new latency.
+  dict for {net_name iterms} $clock_loads {
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [iterm_center $iterm] driver_x driver_y
+      }
+    }
+    set pins {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach iterm $iterms {
+      lassign [iterm_center $iterm] x y
+      set load_x [expr {$load_x + $x / [llength $iterms]}]
+      set load_y [expr {$load_y + $y / [llength $iterms]}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $eco_clock_buffer \
+      -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+      -buffer_name clock_slew_eco -net_name clknet_slew_eco
+    puts "eco: clock buffer on $net_name for [llength $pins] pins"
+  }
+
   extract_corner
-  if {$setup_slack < $eco_setup_margin} {
+  if {$setup_slack < $eco_setup_margin || [dict size $clock_loads] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
-  if {$hold_slack < 0} {
+  if {$hold_slack < 0 || [dict size $clock_loads] > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 

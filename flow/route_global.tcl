@@ -24,12 +24,6 @@ set db    [ord::get_db]
 source $flow_dir/spares.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM antenna diodes
-# ----------------------------------------------------------------------------
-
-source $flow_dir/sram_diodes.tcl
-
-# ----------------------------------------------------------------------------
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 
@@ -60,6 +54,8 @@ report_tns -min -digits 3
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The SRAM LEFs carry gate and diffusion areas on their pins, so the check
+# and the repair see the nets into and out of the macros like any other.
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement -verbose
 
