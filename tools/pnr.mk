@@ -55,7 +55,7 @@ $(eval $(call stamp_rule,pnr_4_cts_odb,flow/cts.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_4_cts_odb.sha
 	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 || (tail -20 $(PNR_LOGS)/4_cts.log; exit 1)
 
-$(eval $(call stamp_rule,pnr_5_grt_odb,flow/route_global.tcl flow/spares.tcl flow/sram_diodes.tcl flow/decap.tcl $(FLOW_SETTINGS)))
+$(eval $(call stamp_rule,pnr_5_grt_odb,flow/route_global.tcl flow/spares.tcl flow/decap.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/5_grt.odb: $(PNR_DIR)/4_cts.odb $(STAMPS)/pnr_5_grt_odb.sha
 	$(PNR_ENV) $(PNR) flow/route_global.tcl > $(PNR_LOGS)/5_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/5_grt.log; exit 1)
 
