@@ -44,48 +44,10 @@ set block [ord::get_db_block]
 # Clock network pins
 # ----------------------------------------------------------------------------
 
-# From each clock port through buffers, inverters, muxes and clock gates to
-# the clock pins of registers and SRAMs. The pad pins on the board side take
-# the slew that the constraints give the board, so the network counts from
-# the core side of the pads.
-proc sequential {master} {
-  regexp {^(sg13g2_s?df|sg13g2_dl[hl]|RM_IHPSG13)} [$master getName]
-}
-
+# The network is traced by clock_network_iterms (load.tcl)
 set pins {}
-set nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_property $source is_port]} {
-      set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
-    }
-  }
-}
-set seen [dict create]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match PAD* [[$inst getMaster] getType]] &&
-        ![string match COVER* [[$inst getMaster] getType]]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    if {![$iterm isInputSignal] || [sequential [$inst getMaster]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
+foreach iterm [clock_network_iterms] {
+  lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # ----------------------------------------------------------------------------

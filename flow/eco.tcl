@@ -57,25 +57,28 @@ proc iterm_center {iterm} {
        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Clock-tree pins over the slew aim, slow corner only, grouped by net
+# Clock-network input pins over the slew aim, grouped by a net that a
+# standard cell drives
 proc slow_clock_loads {aim} {
   set loads [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match clknet_* [$net getName]]} {
+  foreach iterm [clock_network_iterms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set net [$iterm getNet]
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "CORE"} {
+        set driven 1
       }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {[llength $pin] != 1} {
-        continue
-      }
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > $aim} {
-        dict lappend loads [$net getName] $iterm
-      }
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {!$driven || [llength $pin] != 1} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $aim} {
+      dict lappend loads [$net getName] $iterm
     }
   }
   return $loads
@@ -91,7 +94,7 @@ puts "eco: [dict size $clock_loads] clock nets with pins over $eco_clock_slew ns
 # plain fill cells leave first, so that repair and legalization find free
 # sites. They are taken out one by one, because remove_fillers would take
 # the decap with them.
-if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [dict size $clock_loads] > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [dict size $clock_loads] > 0} {
   foreach inst [$block getInsts] {
     if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] >= 0} {
       odb::dbInst_destroy $inst
@@ -106,15 +109,24 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [dict size $clock_loa
   # under its margin, to keep the change small.
   global_route -start_incremental
 
-  # A slow clock pin gets its buffer halfway between the driver and the
-  # loads over the aim, before timing repair sees the new latency.
+  # A slow clock pin first gets a stronger driver, which adds no delay. Where
+  # the driver is already the strongest buffer, the loads over the aim get a
+  # buffer of their own halfway along the wire.
   dict for {net_name iterms} $clock_loads {
     set net [$block findNet $net_name]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lassign [iterm_center $iterm] driver_x driver_y
+        set driver $iterm
       }
     }
+    set driver_cell [$driver getInst]
+    if {[string match sg13g2_buf_* [[$driver_cell getMaster] getName]] &&
+        [[$driver_cell getMaster] getName] ne $eco_clock_buffer} {
+      replace_cell [get_cells [$driver_cell getName]] $eco_clock_buffer
+      puts "eco: clock driver [$driver_cell getName] on $net_name now $eco_clock_buffer"
+      continue
+    }
+    lassign [iterm_center $driver] driver_x driver_y
     set pins {}
     set load_x 0.0
     set load_y 0.0
@@ -134,7 +146,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0 || [dict size $clock_loa
   if {$setup_slack < $eco_setup_margin || [dict size $clock_loads] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
-  if {$hold_slack < 0 || [dict size $clock_loads] > 0} {
+  if {$hold_slack < $eco_hold_margin || [dict size $clock_loads] > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 

@@ -82,36 +82,37 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Nets between the halves of the west column and the logic east of it turn
 # around the macro ends, where the gcells that the macros cover leave few
-# vertical tracks. The rows stop short of a corridor there, so that no cell,
-# and no local net, takes those tracks.
-lassign [lmap value $column_corridor {expr {round($value * $dbu)}}] cx0 cy0 cx1 cy1
-set cx0 [expr {$cx0 + round($core_x0 * $dbu)}]
-set cx1 [expr {$cx1 + round($core_x0 * $dbu)}]
-set cy0 [expr {$cy0 + round($core_y0 * $dbu)}]
-set cy1 [expr {$cy1 + round($core_y0 * $dbu)}]
+# vertical tracks. The rows stop short of a corridor beside each pair, so
+# that no cell, and no local net, takes those tracks.
 set corridor_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1 || [$box xMax] <= $cx0 || [$box xMin] >= $cx1} {
-    continue
+foreach {x0 y0 x1 y1} $column_corridors {
+  set cx0 [expr {round(($core_x0 + $x0) * $dbu)}]
+  set cy0 [expr {round(($core_y0 + $y0) * $dbu)}]
+  set cx1 [expr {round(($core_x0 + $x1) * $dbu)}]
+  set cy1 [expr {round(($core_y0 + $y1) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cy0 || [$box yMin] >= $cy1 || [$box xMax] <= $cx0 || [$box xMin] >= $cx1} {
+      continue
+    }
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set orient  [$row getOrient]
+    set name    [$row getName]
+    lassign [$row getOrigin] x y
+    set x_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($cx0 - $x) / $pitch}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x $y $orient HORIZONTAL $left_sites $pitch
+    }
+    set right_x [expr {$x + int(ceil(($cx1 - $x) / double($pitch))) * $pitch}]
+    set right_sites [expr {($x_end - $right_x) / $pitch}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $y $orient HORIZONTAL $right_sites $pitch
+    }
+    incr corridor_rows
   }
-  set site    [$row getSite]
-  set pitch   [$row getSpacing]
-  set orient  [$row getOrient]
-  set name    [$row getName]
-  lassign [$row getOrigin] x y
-  set x_end [$box xMax]
-  odb::dbRow_destroy $row
-  set left_sites [expr {($cx0 - $x) / $pitch}]
-  if {$left_sites > 0} {
-    odb::dbRow_create $block ${name}_w $site $x $y $orient HORIZONTAL $left_sites $pitch
-  }
-  set right_x [expr {$x + int(ceil(($cx1 - $x) / double($pitch))) * $pitch}]
-  set right_sites [expr {($x_end - $right_x) / $pitch}]
-  if {$right_sites > 0} {
-    odb::dbRow_create $block ${name}_e $site $right_x $y $orient HORIZONTAL $right_sites $pitch
-  }
-  incr corridor_rows
 }
 puts "corridor cuts $corridor_rows rows"
 

@@ -107,3 +107,47 @@ proc save_stage {name} {
   write_db  $::results_dir/$name.odb
   write_def $::results_dir/$name.def
 }
+
+# Pins of the clock network, from each clock port through buffers,
+# inverters, muxes and clock gates to the clock pins of registers and SRAMs.
+# The pad pins on the board side take the slew that the constraints give the
+# board, so the network counts from the core side of the pads.
+proc clock_network_iterms {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_property $source is_port]} {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+          lappend nets [$bterm getNet]
+        }
+      }
+    }
+  }
+  set iterms {}
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match PAD* [$master getType]] && ![string match COVER* [$master getType]]} {
+        lappend iterms $iterm
+      }
+      if {![$iterm isInputSignal] ||
+          [regexp {^(sg13g2_s?df|sg13g2_dl[hl]|RM_IHPSG13)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $iterms
+}

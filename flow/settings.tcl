@@ -88,25 +88,29 @@ set ring_band_y 22.68
 # generate copies g_table[0] to g_table[2].
 set macro_halo 3.78
 set macro_places {
-  u_work.       MX  120.48   211.68
-  u_calib.      R0  120.48   366.04
-  u_loop1.      MX  120.48   737.10
-  u_loop0.      R0  120.48   891.46
+  u_work.       MX  117.92   208.24
+  u_calib.      R0  117.92   364.60
+  u_loop1.      MX  117.92   733.84
+  u_loop0.      R0  117.92   890.20
   g_table[2].   MX  1363.20  347.76
-  g_table[1].   R0  1363.20  639.10
-  g_table[0].   MX  1363.20  834.22
+  g_table[1].   R0  1363.20  638.20
+  g_table[0].   MX  1363.20  837.26
 }
 
 # Channels between facing pin edges, core-relative boxes
 set channels {
-  west_lower   0.00     276.04   944.96   366.04
-  west_upper   0.00     801.46   944.96   891.46
-  table_lower  1304.00  539.10   1784.16  639.10
-  table_upper  1304.00  1025.56  1784.16  1100.00
+  west_lower   0.00     272.60   960.00   364.60
+  west_upper   0.00     798.20   960.00   890.20
+  table_lower  1304.00  539.10   1784.16  638.20
+  table_upper  1304.00  1028.60  1784.16  1100.00
 }
 
-# Routing corridor along the east end of the west column, core-relative
-set column_corridor {904.96 200.00 934.96 970.00}
+# Routing corridors beside the east ends of the two SRAM pairs of the west
+# column, core-relative boxes
+set column_corridors {
+  902.40  200.00  960.00  440.00
+  902.40  722.00  960.00  970.00
+}
 
 # Utilization over the L: cells without fill and decap, plus the SRAMs
 set utilization_target    53.0
@@ -212,11 +216,12 @@ set eco_hold_margin 0.05
 
 set eco_setup_margin 0.05
 
-# Clock pins above this slew at the slow corner get a buffer halfway along
-# their wire in the last repair. A buf_16 with six buffer loads up to 340 um
-# away gave 0.231 ns there, over the 0.22 ns limit on clock paths, and
-# neither a bound on the buffer distance (latency 5.5 ns) nor a slew aim of
-# the tree builder (0.47 ns lost at the output ports) served.
+# Clock pins above this slew at the slow corner get a stronger driver, or a
+# buffer halfway along their wire, in the last repair. A buf_16 with six
+# buffer loads up to 340 um away gave 0.231 ns there, over the 0.22 ns limit
+# on clock paths, and neither a bound on the buffer distance (latency 5.5 ns)
+# nor a slew aim of the tree builder (0.47 ns lost at the output ports)
+# served.
 set eco_clock_slew   0.20
 set eco_clock_buffer sg13g2_buf_16
 
