@@ -9,7 +9,7 @@
 #                                        KIND plain, or scan for a netlist
 #                                        with a stitched chain
 #   $(SIM_CMD) FILES.. --top TB          four-state simulation
-# and the targets synth, equiv and equiv-placed below.
+# and the targets synth, equiv, equiv-placed and equiv-final below.
 
 # ---------------------------------------------------------------------------
 # Design
@@ -61,7 +61,7 @@ SIM_NETLIST_FLAGS = -nospecify
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: synth equiv equiv-placed
+.PHONY: synth equiv equiv-placed equiv-final
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -78,3 +78,8 @@ PLACED_NETLIST ?= $(SYNTH_DIR)/placed.v
 
 equiv-placed: $(PLACED_NETLIST)
 	$(call EQUIV_CMD,$(PLACED_NETLIST),placed,scan)
+
+FINAL_NETLIST ?= $(SYNTH_DIR)/final.v
+
+equiv-final: $(FINAL_NETLIST)
+	$(call EQUIV_CMD,$(FINAL_NETLIST),final,scan)

@@ -40,29 +40,41 @@ fi
   --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@"
 
 # The stitched chain ends at scan_out, which the RTL ties to scan_in, so that
-# port leaves both designs and scan_en is held low.
+# port leaves both designs and scan_en is held low. The synthesis stages in
+# the hints get the same edit, since the search drops every stage whose ports
+# or boxes differ from the netlist's.
 if [ "$kind" = scan ]; then
-  python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+  python3 - "$netlist" "$work/in/netlist.v" "$work"/in/hints/*.v <<'PY'
 import re, sys
-text = open(sys.argv[1]).read()
-head = re.search(r"module\s+nufenen_chip\s*\((.*?)\);", text, re.S)
-ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
-text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
-# The scan_out pad is driven by the chain's end in the netlist and by the
-# placeholder in the RTL, so its instance leaves both designs
-text = re.sub(r"^\s*sg13g2_IOPadOut16mA\s+u_pad_scan_out\s*\([^;]*;\s*$", "", text, flags=re.M)
-# The scan_en pad becomes the wire that it is, so that the held port value
-# reaches the scan flops and clock gates behind the pad
-text, count = re.subn(r"sg13g2_IOPadIn\s+u_pad_scan_en\s*\(\s*\.p2c\(([^)]*)\),\s*\.pad\(scan_en\)\s*\);",
-                      r"assign \1 = scan_en;", text)
-if count != 1:
-    sys.exit("no scan_en pad in " + sys.argv[1])
-# Bond pads are metal only, with no function or view for the proof
-text = re.sub(r"^\s*bondpad_70x70\s+[^;]*;\s*$", "", text, flags=re.M)
-text, count = re.subn(r"\boutput\s+scan_out\s*;", "wire scan_out;", text)
-if count != 1:
-    sys.exit("scan_out is no output of nufenen_chip in " + sys.argv[1])
-open(sys.argv[2], "w").write(text)
+
+def cut_scan(source, target):
+    text = open(source).read()
+    head = re.search(r"module\s+nufenen_chip\s*\((.*?)\);", text, re.S)
+    if not head:
+        sys.exit("no module nufenen_chip in " + source)
+    ports = [p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"]
+    text = text[:head.start(1)] + ", ".join(ports) + text[head.end(1):]
+    # The scan_out pad is driven by the chain's end in the netlist and by the
+    # placeholder in the RTL, so its instance leaves both designs
+    text = re.sub(r"^\s*sg13g2_IOPadOut16mA\s+u_pad_scan_out\s*\([^;]*;\s*$", "", text, flags=re.M)
+    # The scan_en pad becomes the wire that it is, so that the held port value
+    # reaches the scan flops and clock gates behind the pad
+    text, count = re.subn(r"sg13g2_IOPadIn\s+u_pad_scan_en\s*\(\s*\.p2c\(([^)]*)\),\s*\.pad\(scan_en\)\s*\);",
+                          r"assign \1 = scan_en;", text)
+    if count != 1:
+        sys.exit("no scan_en pad in " + source)
+    # Bond pads are metal only, with no function or view for the proof
+    text = re.sub(r"^\s*bondpad_70x70\s+[^;]*;\s*$", "", text, flags=re.M)
+    # Synthesis stages also declare scan_out as a wire
+    wired = re.search(r"^\s*wire\s+scan_out\s*;", text, flags=re.M)
+    text, count = re.subn(r"\boutput\s+scan_out\s*;", "" if wired else "wire scan_out;", text)
+    if count != 1:
+        sys.exit("scan_out is no output of nufenen_chip in " + source)
+    open(target, "w").write(text)
+
+cut_scan(sys.argv[1], sys.argv[2])
+for stage in sys.argv[3:]:
+    cut_scan(stage, stage)
 PY
 else
   cp "$netlist" "$work/in/netlist.v"
