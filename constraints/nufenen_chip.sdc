@@ -99,9 +99,12 @@ set_load 5.0 [all_outputs]
 
 # Every port in shift is timed against the clk pin, 16 ns of the 40 ns
 # cycle. The pwm and gate_en pins are held low by test_mode and drop out.
+# rst_n is among them, since test mode bypasses the reset synchronizers and
+# the pin clears the registers of clk directly, with recovery and removal
+# checked at every one of them.
 
 if {$sdc_mode eq "shift"} {
-  set shift_inputs [get_ports {link_frame link_data[*] spi_cs_n spi_mosi adc_sdo[*] scan_en scan_in}]
+  set shift_inputs [get_ports {rst_n link_frame link_data[*] spi_cs_n spi_mosi adc_sdo[*] scan_en scan_in}]
   set shift_outputs [all_outputs]
 
   set_input_delay  -clock clk -max 16.0 $shift_inputs
@@ -220,14 +223,14 @@ if {$sdc_mode ne "shift"} {
 # Asynchronous reset
 # ---------------------------------------------------------------------------
 
-# Asynchronous set and clear pins
-set reset_pins [all_registers -async_pins]
-
-# rst_n asserts asynchronously and is released through reset_sync. In test
-# mode it reaches the registers directly and the tester moves it only while
-# clk is stopped. Its paths keep the crossing bound, but only to the
-# asynchronous pins, which are the sole endpoints of a reset. A data path
-# from rst_n is then left to the crossing check instead of being bounded.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
-# The release is synchronized, so no removal check applies at the pad
-set_false_path -hold -from [get_ports rst_n] -to $reset_pins
+# rst_n asserts asynchronously and is released through reset_sync. Its paths
+# keep the crossing bound, but only to the asynchronous pins, which are the
+# sole endpoints of a reset. A data path from rst_n is then left to the
+# crossing check instead of being bounded. In shift the pin is a port of
+# clk like the others (see above).
+if {$sdc_mode ne "shift"} {
+  set reset_pins [all_registers -async_pins]
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
+  # The release is synchronized, so no removal check applies at the pad
+  set_false_path -hold -from [get_ports rst_n] -to $reset_pins
+}

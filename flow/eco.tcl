@@ -23,11 +23,22 @@ set block [ord::get_db_block]
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
+# The worst slack of either mode decides the repair. Shift mode times the
+# rst_n bound to every register, since test mode bypasses the reset
+# synchronizers, and func mode does not see those paths.
 extract_corner
-sta::with_output_to_variable text {report_worst_slack -max -digits 3}
-regexp {(-?[0-9]+\.[0-9]+)} $text -> setup_slack
-sta::with_output_to_variable text {report_worst_slack -min -digits 3}
-regexp {(-?[0-9]+\.[0-9]+)} $text -> hold_slack
+set setup_slack 1e9
+set hold_slack  1e9
+foreach mode {shift func} {
+  set_mode $mode
+  sta::with_output_to_variable text {report_worst_slack -max -digits 3}
+  regexp {(-?[0-9]+\.[0-9]+)} $text -> slack
+  set setup_slack [expr {min($setup_slack, $slack)}]
+  sta::with_output_to_variable text {report_worst_slack -min -digits 3}
+  regexp {(-?[0-9]+\.[0-9]+)} $text -> slack
+  set hold_slack [expr {min($hold_slack, $slack)}]
+  puts [format "routed, %s: setup %.3f ns, hold %.3f ns" $mode $setup_slack $hold_slack]
+}
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # ----------------------------------------------------------------------------
