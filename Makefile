@@ -88,7 +88,10 @@ ci: function place-checks
 # Sign-off
 # ---------------------------------------------------------------------------
 
+# The die to GDS, the own layout checks, the netlist simulations, the
+# hand-off views and the equivalence of the final netlist, then the whole
+# sign-off run. make stops at the first of them that fails.
 .PHONY: signoff
 
-signoff: final layout-checks netsim handoff
+signoff: final layout-checks netsim handoff equiv-final
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
