@@ -88,10 +88,15 @@ ci: function place-checks
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The die to GDS, the own layout checks, the netlist simulations, the
-# hand-off views and the equivalence of the final netlist, then the whole
-# sign-off run. make stops at the first of them that fails.
+# The die to GDS and the hand-off views, then the own layout checks, the
+# netlist simulations, the equivalence of the final netlist and the whole
+# sign-off run. Every check runs, and the target fails if any of them does.
 .PHONY: signoff
 
-signoff: final layout-checks netsim handoff equiv-final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record
+signoff: final handoff
+	status=0; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory netsim || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
