@@ -13,14 +13,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Early clock pins off the tree
 # ----------------------------------------------------------------------------
 
 # The SRAMs are hung on an earlier tap once the register tree stands, so the
 # tree builder must not balance them with the registers. The BIST port has a
-# clock pin of its own, which runs with the functional one.
-set sram_clock_pins {}
-set sram_bist_pins {}
+# clock pin of its own, which runs with the functional one. Each entry holds
+# a name, the clock pins, the net they came from and their advance.
+set early_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -29,15 +29,88 @@ foreach inst [$block getInsts] {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  set pins [list $iterm]
   set bist [$inst findITerm A_BIST_CLK]
   if {$bist ne "NULL" && [$bist getNet] ne "NULL"} {
-    lappend sram_bist_pins $bist
-    $bist disconnect
+    lappend pins $bist
+  }
+  lappend early_clocks [list sram [$inst getName] $pins [[$iterm getNet] getName] $sram_clock_advance]
+}
+
+# An output pin of clk is timed from the clock pin over the whole tree, the
+# register, its test-mode gate and a pad of 4 ns into 5 pF, which leaves
+# about 1 ns for the register and its wire. The register in front of each
+# such pad is therefore clocked early as well. It is the one register found
+# back from the pad within six gates and buffers.
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc output_register {pad} {
+  set registers {}
+  set cells [list [net_driver [[$pad findITerm c2p] getNet]]]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set next {}
+    foreach cell $cells {
+      if {$cell eq "" || [[$cell getMaster] getType] ne "CORE"} {
+        continue
+      }
+      if {[$cell findITerm CLK] ne "NULL"} {
+        lappend registers $cell
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [net_driver [$input getNet]]
+        }
+      }
+    }
+    set cells $next
+  }
+  set registers [lsort -unique $registers]
+  if {[llength $registers] != 1} {
+    return ""
+  }
+  return [lindex $registers 0]
+}
+
+foreach pad [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$pad getMaster] getName]]} {
+    continue
+  }
+  set port [[[$pad findITerm pad] getNet] getName]
+  set early 0
+  foreach pattern $port_clock_ports {
+    if {[string match $pattern $port]} {
+      set early 1
+    }
+  }
+  if {!$early} {
+    continue
+  }
+  set register [output_register $pad]
+  if {$register eq ""} {
+    error "no register found in front of the pad of $port"
+  }
+  set iterm [$register findITerm CLK]
+  lappend early_clocks [list port [$register getName] [list $iterm] [[$iterm getNet] getName] $port_clock_advance]
+}
+
+foreach entry $early_clocks {
+  foreach iterm [lindex $entry 2] {
+    $iterm disconnect
   }
 }
-puts "sram clock pins taken off the tree: [llength $sram_clock_pins] functional, [llength $sram_bist_pins] BIST"
+puts "clock pins taken off the tree: [llength $early_clocks] SRAMs and output registers"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Register trees
@@ -48,7 +121,7 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock taps
+# Early clock taps
 # ----------------------------------------------------------------------------
 
 proc arrival {pin} {
@@ -69,9 +142,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   incr register_count
 }
 set register_arrival [expr {$register_sum / $register_count}]
-set sram_target [expr {$register_arrival - $sram_clock_advance}]
-puts [format "register clock arrival %.3f ns mean over %d pins, SRAM target %.3f ns" \
-  $register_arrival $register_count $sram_target]
+puts [format "register clock arrival %.3f ns mean over %d pins" $register_arrival $register_count]
 
 # Taps: outputs of the clock buffers on the clk tree with room for one load
 proc clk_taps {source_net} {
@@ -88,13 +159,15 @@ proc clk_taps {source_net} {
         set driver $iterm
       }
     }
-    if {[info exists driver] && $loads < $::cts_cluster_size} {
+    # The net from the clock pad takes no tap, since the pad drives it weakly
+    if {[info exists driver] && $loads < $::cts_cluster_size &&
+        [[[$driver getInst] getMaster] getType] eq "CORE"} {
       lappend taps [list $net $driver]
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]
-          && ![string match sram_clkbuf* [[$iterm getInst] getName]]} {
+          && ![string match *_clkbuf_* [[$iterm getInst] getName]]} {
         set output [[$iterm getInst] findITerm X]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
@@ -121,30 +194,30 @@ proc move_to_tap {buffer_input driver} {
 }
 
 # Repeaters every sram_clock_span microns on the way from the tap buffer to
-# the SRAM, which keep the edges at the SRAM clock pins sharp
-proc build_chain {sram index from to} {
+# the clock pins, which keep their edges sharp
+proc build_chain {pins label from to} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {int(ceil($length / $::sram_clock_span)) - 1}]
   for {set step 1} {$step <= $count} {incr step} {
     set share [expr {double($step) / ($count + 1)}]
-    insert_buffer -load_pins [get_pins "$sram/A_CLK $sram/A_BIST_CLK"] \
+    insert_buffer -load_pins [get_pins $pins] \
       -buffer_cell $::sram_clock_buffer \
       -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
-      -buffer_name "sram_rep_${index}_$step" -net_name "sram_rep_${index}_$step"
+      -buffer_name "${label}_rep_$step" -net_name "${label}_rep_$step"
   }
 }
 
-proc drop_chain {index clock_pins tap_buffer} {
+proc drop_chain {label clock_pins tap_buffer} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[string match "sram_rep_${index}_*" [$inst getName]]} {
+    if {[string match "${label}_rep_*" [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach net [$block getNets] {
-    if {[string match "sram_rep_${index}_*" [$net getName]] && [llength [$net getITerms]] == 0} {
+    if {[string match "${label}_rep_*" [$net getName]] && [llength [$net getITerms]] == 0} {
       odb::dbNet_destroy $net
     }
   }
@@ -157,14 +230,17 @@ proc drop_chain {index clock_pins tap_buffer} {
   }
 }
 
-set sram_index 0
-foreach entry $sram_clock_pins {
-  lassign $entry iterm source_name
-  set sram [[$iterm getInst] getName]
+set early_index 0
+foreach entry $early_clocks {
+  lassign $entry kind owner clock_pins source_name advance
+  set label  "${kind}_$early_index"
+  set target [expr {$register_arrival - $advance}]
+  set pins   [lmap iterm $clock_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set iterm  [lindex $clock_pins 0]
   lassign [pin_center $iterm] pin_x pin_y
   set taps [clk_taps [$block findNet $source_name]]
 
-  # The buffer sits at its tap and drives the repeated wire to the SRAM, so
+  # The buffer sits at its tap and drives the repeated wire to the pins, so
   # that the tap net keeps its length. Each round predicts the pin arrival of every
   # tap from its own arrival, the buffer and a wire delay that grows with the
   # distance, and tries the best. The measured arrival then corrects the
@@ -183,7 +259,7 @@ foreach entry $sram_clock_pins {
       }
       set predicted [expr {[arrival [driver_pin $driver]] + $buffer_delay +
                            $sram_wire_delay * [distance $driver $pin_x $pin_y]}]
-      set error [expr {abs($predicted - $sram_target)}]
+      set error [expr {abs($predicted - $target)}]
       if {$error < $pick_error} {
         set pick_error $error
         set pick $tap
@@ -195,34 +271,28 @@ foreach entry $sram_clock_pins {
     lassign $pick net driver
     lappend tried [$net getName]
     if {$round > 0} {
-      drop_chain $sram_index $clock_pins [$buffer_input getInst]
+      drop_chain $label $clock_pins [$buffer_input getInst]
     }
     if {$round == 0} {
-      $iterm connect $net
-      set bist [[$iterm getInst] findITerm A_BIST_CLK]
-      if {$bist in $sram_bist_pins} {
-        $bist connect $net
+      foreach pin $clock_pins {
+        $pin connect $net
       }
-      insert_buffer -load_pins [get_pins "$sram/A_CLK $sram/A_BIST_CLK"] -buffer_cell $sram_clock_buffer \
-        -location [pin_center $driver] -buffer_name "sram_clkbuf_$sram_index" \
-        -net_name "sram_clk_$sram_index"
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_clock_buffer \
+        -location [pin_center $driver] -buffer_name "${kind}_clkbuf_$early_index" \
+        -net_name "${kind}_clk_$early_index"
       set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-      set clock_pins [list $iterm]
-      if {$bist in $sram_bist_pins} {
-        lappend clock_pins $bist
-      }
     } else {
       $buffer_input disconnect
       $buffer_input connect $net
       move_to_tap $buffer_input $driver
     }
-    build_chain $sram $sram_index [pin_center $driver] [list $pin_x $pin_y]
+    build_chain $pins $label [pin_center $driver] [list $pin_x $pin_y]
     estimate_parasitics -placement
-    set tap_arrival  [arrival [driver_pin $driver]]
-    set sram_arrival [arrival "$sram/A_CLK"]
-    set buffer_delay [expr {$sram_arrival - $tap_arrival -
+    set tap_arrival [arrival [driver_pin $driver]]
+    set pin_arrival [arrival [lindex $pins 0]]
+    set buffer_delay [expr {$pin_arrival - $tap_arrival -
                             $sram_wire_delay * [distance $driver $pin_x $pin_y]}]
-    set miss  [expr {abs($sram_arrival - $sram_target)}]
+    set miss  [expr {abs($pin_arrival - $target)}]
     if {$miss < $best_miss} {
       set best_miss $miss
       set best_tap  $net
@@ -232,17 +302,17 @@ foreach entry $sram_clock_pins {
     }
   }
   if {[$buffer_input getNet] ne $best_tap} {
-    drop_chain $sram_index $clock_pins [$buffer_input getInst]
+    drop_chain $label $clock_pins [$buffer_input getInst]
     $buffer_input disconnect
     $buffer_input connect $best_tap
     move_to_tap $buffer_input [$best_tap getFirstOutput]
-    build_chain $sram $sram_index [pin_center [$best_tap getFirstOutput]] [list $pin_x $pin_y]
+    build_chain $pins $label [pin_center [$best_tap getFirstOutput]] [list $pin_x $pin_y]
     estimate_parasitics -placement
   }
-  set sram_arrival [arrival "$sram/A_CLK"]
-  puts [format "sram %s on %s, clock pin at %.3f ns, advance %.3f ns" \
-    $sram [$best_tap getName] $sram_arrival [expr {$register_arrival - $sram_arrival}]]
-  incr sram_index
+  set pin_arrival [arrival [lindex $pins 0]]
+  puts [format "%s %s on %s, clock pin at %.3f ns, advance %.3f ns" \
+    $kind $owner [$best_tap getName] $pin_arrival [expr {$register_arrival - $pin_arrival}]]
+  incr early_index
 }
 detailed_placement
 

@@ -210,6 +210,10 @@ set sram_clock_buffer  sg13g2_buf_8
 set sram_wire_delay    0.0004
 set sram_clock_span    250.0
 
+# Registers in front of these output pins run ahead too (slow corner)
+set port_clock_ports   {pwm* gate_en* fault_n}
+set port_clock_advance 0.30
+
 set setup_margin    0.05
 set hold_margin     0.10
 set eco_hold_margin 0.05
