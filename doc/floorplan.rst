@@ -111,27 +111,32 @@ The places below are core-relative lower-left corners of the placed outline.
 ==========  ======  ==========  ==========  ====================================
 Instance    Orient  x           y           Reason
 ==========  ======  ==========  ==========  ====================================
-u_work      MX      120.48      211.68      west column, pins up into channel
-u_calib     R0      120.48      366.04      90 um above u_work, pins down
-u_loop1     MX      120.48      737.10      west column upper half, pins up
-u_loop0     R0      120.48      891.46      90 um above u_loop1, pins down
+u_work      MX      117.92      208.24      west column, pins up into channel
+u_calib     R0      117.92      364.60      92 um above u_work, pins down
+u_loop1     MX      117.92      733.84      west column upper half, pins up
+u_loop0     R0      117.92      890.20      92 um above u_loop1, pins down
 u_table2    MX      1,363.20    347.76      one row above the notch ring band
-u_table1    R0      1,363.20    639.10      100 um above u_table2, pins down
-u_table0    MX      1,363.20    834.22      back to back on u_table1, one row
+u_table1    R0      1,363.20    638.20      99 um above u_table2, pins down
+u_table0    MX      1,363.20    837.26      back to back on u_table1, 7.7 um
                                             apart, pins up into the channel
 ==========  ======  ==========  ==========  ====================================
 
-The west column stands 120 um from the west core edge. Each pair blocks
+The west column stands 118 um from the west core edge. Each pair blocks
 Metal2 and Metal4 over 784 um, so every vertical net of the west half passes
 the column at one of its ends. The calibration data run north to the ADC
 readers and the solver's nets south, and with the column at 80 um these
 nets overflowed the global route by 37 tracks on 30 gcell edges at the
 corners of u_calib and u_loop1 (run r05), where the gcells that a macro
-covers in part leave three vertical tracks. The west strip of 120 um and a
-corridor of 30 um without rows along the east end of the column (x from
-904.96 to 934.96 um, y from 200 to 970 um) give those nets the tracks that
-the cells' own nets took before. Both channels open into the west strip,
-where the west PWM output registers sit. The table island
+covers in part leave three vertical tracks. Three changes give those nets
+their tracks back. The west strip is 118 um wide. Beside the east end of
+each pair, rows stop short of a corridor (x from 902.40 to 960.00 um, y from
+200 to 440 um and from 722 to 970 um), so that no cell and no local net
+takes its tracks. The east end of the column and every pin edge lie on the
+global-route grid of 7.2 um from the die origin, so that no gcell is
+covered by a macro in part along the ends or the pins. An edge with pins
+lies 0.8 um inside a gcell on the pin side (0.9 um for u_table2), which
+leaves the pins' own gcell almost free. Both channels open into the west
+strip, where the west PWM output registers sit. The table island
 ends 4.32 um from the east core edge, because a wider strip there only drew
 cells that crowded the routes along the macros.
 
@@ -150,10 +155,10 @@ channel at its west mouth and overflowed there by 76 tracks.
 ===============  ============================================
 Channel          Box
 ===============  ============================================
-West, lower      [0, 944.96] x [276.04, 366.04]
-West, upper      [0, 944.96] x [801.46, 891.46]
-Table, lower     [1,304.00, 1,784.16] x [539.10, 639.10]
-Table, upper     [1,304.00, 1,784.16] x [1,025.56, 1,100.00]
+West, lower      [0, 960.00] x [272.60, 364.60]
+West, upper      [0, 960.00] x [798.20, 890.20]
+Table, lower     [1,304.00, 1,784.16] x [539.10, 638.20]
+Table, upper     [1,304.00, 1,784.16] x [1,028.60, 1,100.00]
 ===============  ============================================
 
 4 Power grid
@@ -228,6 +233,17 @@ wire, comes nearest to that target. The buffer (sg13g2_buf_8) sits at the
 tap, and the wire to the SRAM is repeated every 250 um with the same cell.
 At 350 um the BIST clock pin of u_calib reached 0.155 ns at the typical
 corner, above the 0.15 ns that the clock pins are held to there.
+
+The output pins of clk (pwm, gate_en and fault_n) are timed from the clk pin
+over the whole tree, the register, its test-mode gate and a pad of about
+4 ns into 5 pF, against 7.5 ns of the two cycles. That leaves about 1 ns for
+the register and its wire, and in trial runs these pins missed by up to
+0.26 ns. The register in front of each such pad (found back from the pad
+through at most six gates and buffers) is therefore hung on an earlier tap
+in the same way, 0.3 ns ahead of the mean. A larger advance of 0.5 ns made
+the hold repair put its buffers on the register outputs, which are the
+output paths themselves. The net from the clk pad to the root buffer takes
+no tap, because the pad drives it weakly.
 
 scan_en is held at 0 by case analysis in operation, so only fanout and slew
 bind it. Its buffer tree comes from design repair in placement, and the

@@ -27,7 +27,9 @@ source $flow_dir/spares.tcl
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 
+# The router writes the report only where congestion is left
 set report_file $results_dir/5_grt_congestion.rpt
+file delete -force $report_file
 global_route -congestion_report_file $report_file -allow_congestion -verbose
 
 estimate_parasitics -global_routing
@@ -43,6 +45,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_file -allow_congestion
+if {[file exists $report_file]} {
+  puts "global route: congestion left, see [file tail $report_file]"
+} else {
+  puts "global route: no congestion left"
+}
 
 estimate_parasitics -global_routing
 report_wns -digits 3
