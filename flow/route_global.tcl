@@ -44,6 +44,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete -force $report_file
 global_route -end_incremental -congestion_report_file $report_file -allow_congestion
 if {[file exists $report_file]} {
   puts "global route: congestion left, see [file tail $report_file]"
