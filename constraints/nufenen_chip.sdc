@@ -228,13 +228,12 @@ if {$sdc_mode ne "shift"} {
 # are the sole endpoints of a reset. A data path from rst_n is then left to
 # the crossing check instead of being bounded. The pad passes a falling edge
 # 2.3 ns slower than a rising one at the slow corner, and shift needs the
-# release late enough for removal at the registers (see above), so the
-# bound on the assertion would leave the tree no window.
+# release late enough for removal at the registers (see above), so a bound
+# on the assertion, which takes effect at once with no clock to meet, would
+# leave the tree no window.
 if {$sdc_mode ne "shift"} {
   set reset_pins [all_registers -async_pins]
   set_max_delay 8.5 -ignore_clock_latency -rise_from [get_ports rst_n] -to $reset_pins
-  # The assertion takes effect at once, with no clock to meet
-  set_false_path -setup -fall_from [get_ports rst_n] -to $reset_pins
   # The release is synchronized, so no removal check applies at the pad
   set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 }
