@@ -80,9 +80,12 @@ place-checks: early floorplan-check equiv-placed
 # Continuous integration
 # ---------------------------------------------------------------------------
 
+# The function checks and the layout to placement run side by side, since
+# neither reads what the other builds
 .PHONY: ci
 
-ci: function place-checks
+ci:
+	$(MAKE) --no-print-directory -j 2 function place-checks
 
 # ---------------------------------------------------------------------------
 # Sign-off
