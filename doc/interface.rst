@@ -170,21 +170,32 @@ reset, the init pass or BIST waits until they end.
 ====================
 
 The outcome of each meeting of requests on one resource is given below.
+Where the order is free, either outcome is correct and the host must not
+depend on one.
 
-==========================================  ====================================================
-Case                                        Outcome
-==========================================  ====================================================
-Two requests on one SRAM in one cycle       fixed priority (loop and copy, ADC, SPI, solver and assignment); the loser waits
-SPI read of an SRAM during a burst          waits at most one burst run, then reads the state after the burst's writes to that word
-SPI write of a loop word during a burst     lands after the burst; a field that the burst also writes takes the SPI value
-SPI write to a table during a solve         order free: the solve uses the old or the new entry
-SPI write to the staging area               order free against the solver; the copy may take either
-Frame arrives during a solve                stored; the solver takes the newest at its next start
-Two good frames before the solver starts    the older is counted in ``OVERWRITES``
-Set completes during a copy run             copied at the next window
-``SOFT_RESET`` core during an SPI access    the access completes; the register file is not reset
-``SOFT_RESET`` link during a frame          the frame is dropped, no count; the next frame is taken
-BIST start with a gate enable on            refused, ``BIST`` bit 2 set
-Drive enable written during BIST            ignored until BIST ends and ``CFG_VALID`` is set again
-``FAULT`` write 1 while the cause persists  the bit stays set
-==========================================  ====================================================
+======================================================  ============================================================
+Case                                                    Outcome
+======================================================  ============================================================
+Two requests on one SRAM in one cycle                   fixed priority (loop and copy, ADC, SPI, solver and assignment); the loser waits
+SPI access against the solver or coil assignment        the SPI access is served first; the solver waits one cycle for each SPI grant
+SPI write to a table during a solve                     order free: the solve uses the old or the new entry
+SPI write to the staging area                           order free against the solver; the copy may take either
+SPI read of an SRAM during a burst                      waits at most one burst run, then reads the state after the burst's writes to that word
+SPI write of a loop word during a burst                 lands after the burst; a field that the burst also writes takes the SPI value
+SPI write of a loop word granted before the burst       the burst writes the word later and sets the integrator and last duty fields
+SPI access to a loop word during a copy run             waits for at most one write of the copy; a read holds the reference before or after the copy (order free)
+SPI access to ``u_calib`` during a readout              waits at most three cycles for the readers; a written word is used by its reader in the old or the new form (order free)
+``MEM_ADDR`` written while an access is posted          the posted access keeps the SRAM and word it was posted with
+Frame arrives during a solve                            stored; the solver takes the newest at its next start
+Two good frames before the solver starts                the older is counted in ``OVERWRITES``
+Set completes during a copy run                         copied at the next window
+``FAULT`` write 1 in the cycle a cause sets the bit     the bit stays set
+``FAULT`` write 1 while the cause persists              the bit stays set
+Counter read in the cycle of its increment              the whole count before or after the increment (order free); a write to a counter is ignored, and none is cleared by a write
+``SOFT_RESET`` core during an SPI access                the access completes, one held by BIST or the init pass after the pulse and the init pass that follows; the register file is not reset
+``SOFT_RESET`` link during a frame                      the frame is dropped, no count; the next frame is taken
+BIST start with a gate enable on                        refused, ``BIST`` bit 2 set
+Drive enable written during BIST                        ignored until BIST ends and ``CFG_VALID`` is set again
+Drive enable written while a fault is set               ``CTRL`` takes the value; the gate enables stay off until ``FAULT`` is clear and then follow ``CTRL``
+Loop burst or ADC reader during BIST                    held until the run ends, then served before the init pass; the reads meet what BIST left, so ``FAULT`` shows the parity faults of ``u_calib`` and of the loop bank that the held burst reads
+======================================================  ============================================================

@@ -122,6 +122,80 @@ A frame that arrives during a solve waits, and its latency counts from its
 own arrival. It must not exceed 900 cycles with 2 or 3 MAC lanes
 and 1,400 with one. It is reported in ``SOLVE_CYCLES``.
 
+The worst case of the one-lane build is the solve alone plus the SRAM cycles
+that requesters ranked above the solver can take from it (section 10.2). The
+solve alone depends only on the number of groups and slots, because every
+microcode loop runs over the coils of a group. Each group takes one solver
+round, so four lone movers give the longest solve. The bench run
+``test=latency`` times it alone as listed below.
+
+==============================  ============
+Movers                          Solve alone
+==============================  ============
+Two sharing pairs               822 cycles
+A pair and two lone movers      932 cycles
+Four lone movers                1,042 cycles
+==============================  ============
+
+The solver's accesses in one solve are counted below for the two cases that
+bound it. A pair spans five coils, and the fill writes zero to the staging
+words that no plate covers fully.
+
+==============================  ==========================  ==========================  ===============================
+SRAM                            Two sharing pairs           Four lone movers            Ranked above the solver
+==============================  ==========================  ==========================  ===============================
+``u_work``                      12 slot writes, 36 reads,   12 slot writes, 24 reads,   init pass, reference copy, SPI
+                                10 reference writes,        12 reference writes,
+                                8 fill writes               8 fill writes
+``u_calib``                     12 weight reads             12 weight reads             ADC readers, SPI
+``u_table0`` to ``u_table2``    24 reads                    24 reads                    SPI
+==============================  ==========================  ==========================  ===============================
+
+Every step of the solver waits only for its own grants and read data, so
+each cycle taken from it delays the end of the solve by at most one cycle.
+The higher-ranked requesters can take at most the cycles below.
+
+* The loop burst uses only the loop-state SRAMs and takes none.
+* The reference copy runs at most once in a solve, because a run needs a
+  set newer than the last one copied, and during a solve only the set of
+  the solve before can be. The run reads ``u_work`` 12 times.
+* The three ADC readers fetch their calibration words together, three
+  ``u_calib`` cycles every 64 cycles of the readout. Each of the 12 weight
+  reads waits for at most one such group, 36 cycles in all.
+* An SPI command to an SRAM takes one 16-bit word of a write frame (a frame
+  of repeated ``MEM_CMD`` words is the fastest form), 800 ns or 94 clk
+  cycles at 20 MHz, and one grant. A solve of L cycles meets at most
+  L / 94 of them, rounded up.
+* The init pass and BIST do not run while the drive operates. A frame that
+  arrives during BIST waits with the SRAM requests until the run and the
+  init pass after it end.
+
+The sum gives the worst case below.
+
+==============================  =================  =================
+Term                            Two sharing pairs  Four lone movers
+==============================  =================  =================
+Solve alone                     822                1,042
+Reference copy                  12                 12
+ADC readers                     36                 36
+SPI                             10                 12
+Worst case                      880                1,102
+==============================  =================  =================
+
+With one lane the worst solve is therefore 1,102 cycles, within the bound of
+1,400. The bench run ``test=latency`` drives this contention with both
+cases, the frame arriving in the readout and the solve spanning the loop
+burst and the copy, and measures at most 825 and 1,045 cycles.
+
+A frame that arrives during a solve adds the rest of that solve to its own.
+Frames follow each other at least 76 link cycles apart, 1,520 ns or 178 clk
+cycles, so a frame that waits can reach 1,102 - 178 + 1,102 = 2,026 cycles.
+The bound is met for every frame when frames arrive at least
+2 x 1,102 - 1,400 = 804 cycles apart, which one frame per PWM period gives.
+A frame that follows the previous one more closely can exceed it. The bench
+run ``test=latency`` measures 1,465 cycles for a frame sent 181 cycles after
+another, with two sharing pairs.
+
 The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
 least 8 cycles before the first ``adc_sclk`` rise. Above 1,183 the burst ends after
 the peak, and the transfer moves to the valley.

@@ -66,6 +66,11 @@ module nufenen_chip_tb;
   bit     verbose     = 1'b0;
   bit     finished    = 1'b0;
 
+  // Host faults that break a crossing condition on purpose, for runs by hand
+  bit     break_sclk_reset = 1'b0;
+  bit     break_turnaround = 1'b0;
+  real    turnaround_half  = 25.0;
+
   function automatic void fail(string reason);
     failures++;
     if (failures <= 60)
@@ -91,6 +96,9 @@ module nufenen_chip_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    break_sclk_reset = $test$plusargs("break_sclk_reset");
+    break_turnaround = $test$plusargs("break_turnaround");
+    if (break_turnaround) turnaround_half = 4.0;
     void'($value$plusargs("period_ns=%f", clk_period));
     forever #(clk_period / 2.0) clk = ~clk;
   end
@@ -158,6 +166,7 @@ module nufenen_chip_tb;
   int     burst_ovw_max [RING];
   int     burst_used    [RING];
   int     check_from = 0;                  // first burst that is checked
+  int     peak_from_burst = -1;            // first burst of the peak-load span
   bit     checker_on = 1'b0;
 
   // Pin offset between the adc_cnv rise and the carrier valley at the pins
@@ -215,12 +224,12 @@ module nufenen_chip_tb;
     spi_serving++;
   endtask
 
-  task automatic spi_bit(input bit value, output bit sampled);
+  task automatic spi_bit(input bit value, output bit sampled, input real half);
     spi_mosi = value;
-    #(spi_half);
+    #(half);
     sampled  = spi_miso;
     spi_sclk = 1'b1;
-    #(spi_half);
+    #(half);
     spi_sclk = 1'b0;
   endtask
 
@@ -232,14 +241,14 @@ module nufenen_chip_tb;
     spi_cs_n = 1'b0;
     #(spi_half);
     for (int b = 7; b >= 0; b--) begin
-      spi_bit((b == 7) ? 1'b1 : address[b], sampled);
+      spi_bit((b == 7) ? 1'b1 : address[b], sampled, spi_half);
       if (sampled !== 1'b0) fail("spi_miso not low during a write command");
     end
     sent = 0;
     for (int w = 0; w < count; w++)
       for (int b = 15; b >= 0; b--) begin
         if (cut_bits >= 0 && sent == cut_bits) break;
-        spi_bit(spi_words[w][b], sampled);
+        spi_bit(spi_words[w][b], sampled, spi_half);
         if (sampled !== 1'b0) fail("spi_miso not low during write data");
         sent++;
       end
@@ -252,17 +261,17 @@ module nufenen_chip_tb;
     spi_cs_n = 1'b0;
     #(spi_half);
     for (int b = 7; b >= 0; b--) begin
-      spi_bit((b == 7) ? 1'b0 : address[b], sampled);
+      spi_bit((b == 7) ? 1'b0 : address[b], sampled, spi_half);
       if (sampled !== 1'b0) fail($sformatf("spi_miso not low in the command of a read of 0x%02h", address));
     end
     for (int b = 0; b < 8; b++) begin
-      spi_bit(1'b0, sampled);
+      spi_bit(1'b0, sampled, turnaround_half);
       if (b > 0 && sampled !== 1'b0) fail("spi_miso not low in the turnaround");
     end
     for (int w = 0; w < count; w++) begin
       values[w] = 0;
       for (int b = 15; b >= 0; b--) begin
-        spi_bit(1'b0, sampled);
+        spi_bit(1'b0, sampled, spi_half);
         if (sampled !== 1'b0 && sampled !== 1'b1) fail($sformatf("spi_miso unknown in a read of 0x%02h", address));
         values[w][b] = (sampled === 1'b1);
       end
@@ -320,6 +329,71 @@ module nufenen_chip_tb;
     spi_release();
     value = values[0];
   endtask
+
+  // =========================================================================
+  // Crossing conditions
+  // =========================================================================
+
+  // rst_n clears the SPI side with no synchronizer, so spi_sclk must be low
+  // and still while rst_n rises, and must not move again until spi_cs_n
+  // falls. In test mode the SPI side runs on clk instead.
+  bit      sclk_locked    = 1'b1;
+  realtime sclk_edge_time = 0.0;
+
+  always @(posedge rst_n)
+    if (!test_mode) begin
+      assert (spi_sclk === 1'b0 && $realtime - sclk_edge_time >= spi_half)
+        else fail($sformatf("spi_sclk %b, last edge %.1f ns before rst_n rose", spi_sclk,
+                            $realtime - sclk_edge_time));
+      sclk_locked = 1'b1;
+    end
+
+  always @(negedge spi_cs_n) sclk_locked = 1'b0;
+
+  always @(spi_sclk) begin
+    if (rst_n && !test_mode)
+      assert (!sclk_locked) else fail("spi_sclk moved after rst_n rose and before spi_cs_n fell");
+    sclk_edge_time = $realtime;
+  end
+
+  // A read is taken at the 12th rising edge of its frame and every 16th
+  // after it. The register file loads the read data at most four clk edges
+  // later, and the shift register takes it at the 16th edge and every 16th
+  // after it, so at least 16 more clk edges and no reset must lie between.
+  localparam int READ_SETTLE_EDGES = 4 + 16;
+
+  int     frame_edges    = 0;
+  bit     frame_is_read  = 1'b0;
+  longint read_taken_cyc = 0;
+  bit     read_reset     = 1'b0;
+
+  always @(negedge spi_cs_n) frame_edges = 0;
+
+  always @(negedge rst_n) read_reset = 1'b1;
+
+  always @(posedge spi_sclk)
+    if (spi_cs_n === 1'b0 && !test_mode) begin
+      frame_edges++;
+      if (frame_edges == 1) frame_is_read = (spi_mosi === 1'b0);
+      if (frame_is_read && frame_edges >= 16 && frame_edges % 16 == 0)
+        assert (rst_n && !read_reset && cyc - read_taken_cyc >= READ_SETTLE_EDGES)
+          else fail($sformatf("read data loaded %0d clk edges after the read was taken, reset %b",
+                              cyc - read_taken_cyc, read_reset));
+      if (frame_is_read && frame_edges >= 12 && frame_edges % 16 == 12) begin
+        read_taken_cyc = cyc;
+        read_reset     = !rst_n;
+      end
+    end
+
+  // In test mode the SPI registers run on clk, so spi_miso moves only with
+  // its rising edge
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(spi_miso)
+    if (test_mode && rst_n && $realtime > clk_rise_time)
+      fail($sformatf("spi_miso moved %.2f ns after a clk rise in test mode", $realtime - clk_rise_time));
 
   // =========================================================================
   // Posted SRAM access
@@ -534,6 +608,8 @@ module nufenen_chip_tb;
   longint      gate_change [2];
   logic        fault_level;
   int          fault_run;
+  longint      fault_rise_cyc = 0;
+  longint      fault_fall_cyc = 0;
   logic        cnv_level;
   int          cnv_run;
   logic        sclk_level;
@@ -672,6 +748,8 @@ module nufenen_chip_tb;
     pwm_level = pwm;
     level_rule("fault_n", fault_n, fault_level, fault_run);
     if (fault_n !== fault_level) fault_run = 1; else fault_run++;
+    if (fault_n === 1'b1 && fault_level === 1'b0) fault_rise_cyc = cyc;
+    if (fault_n === 1'b0 && fault_level === 1'b1) fault_fall_cyc = cyc;
     fault_level = fault_n;
     if (rst_n && cyc - reset_cyc > 4 && (gate_en[0] === 1'bx || gate_en[1] === 1'bx || fault_n === 1'bx))
       fail("gate_en or fault_n unknown");
@@ -976,6 +1054,8 @@ module nufenen_chip_tb;
       end
 
     // Bookkeeping: reuse, or sets that were passed over
+    if (chosen < 0 && peak_from_burst >= 0 && b >= peak_from_burst)
+      fail($sformatf("burst %0d runs without a new set inside the peak-load span", b));
     if (chosen < 0) burst_reuse[r] = 1'b1;
     else begin
       burst_used[r] = set_frame[chosen];
@@ -1059,17 +1139,41 @@ module nufenen_chip_tb;
     return scaled & 16'hFFFF;
   endfunction
 
-  // Scale the commanded forces for variant v of a frame
+  // Scale the commanded forces for variant v of a frame, or the velocities
+  // instead, which keeps the forces at full scale
+  bit vary_speed = 1'b0;
+
   function automatic scene_t variant(scene_t s, int v);
     scene_t t;
     t = s;
-    for (int m = 0; m < MOVERS; m++) t.thrust[m] = scale_force(s.thrust[m], 16 - v, 16);
+    for (int m = 0; m < MOVERS; m++)
+      if (vary_speed) t.vel[m]    = scale_force(s.vel[m], 16 - v, 16);
+      else            t.thrust[m] = scale_force(s.thrust[m], 16 - v, 16);
     return t;
   endfunction
+
+  // Peak load: four movers, each at full force and inside the segment,
+  // each sharing coils with exactly one other
+  function automatic bit is_peak(scene_t s);
+    for (int m = 0; m < MOVERS; m++) begin
+      int force_word, neighbours;
+      force_word = s.thrust[m] & 16'hFFFF;
+      if (!s.valid[m] || s.pos_hi[m] > 21) return 1'b0;
+      if (force_word != 16'h7FFF && force_word != 16'h8001 && force_word != 16'h8000) return 1'b0;
+      neighbours = 0;
+      for (int n = 0; n < MOVERS; n++)
+        if (n != m && s.pos_hi[n] <= s.pos_hi[m] + 2 && s.pos_hi[m] <= s.pos_hi[n] + 2) neighbours++;
+      if (neighbours != 1) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  bit peak_only = 1'b0;
 
   // Sends a good frame of scene s and records the set it should stage
   task automatic send_scene(scene_t s, output solution_t sol, input int solve_bound = 920);
     logic [15:0] words [FRAME_WORDS];
+    if (peak_only) check(is_peak(s), "frame below the peak load");
     s.seq = frame_seq & 12'hFFF;
     frame_seq++;
     frame_words(s, words);
@@ -1171,6 +1275,12 @@ module nufenen_chip_tb;
     @(negedge clk);
     rst_n = 1'b1;
     reset_cyc = cyc;
+    if (break_sclk_reset) begin
+      #(spi_half);
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
   endtask
 
   task automatic wait_periods(int count);
@@ -1321,19 +1431,30 @@ module nufenen_chip_tb;
   // Test: workload
   // =========================================================================
 
+  // The span from the first burst with a set of the host to the end of the
+  // run holds the peak load: every frame is a peak scene, whose variants
+  // differ in speed only, and every burst uses a new set with both banks
+  // driving.
   task automatic test_workload();
     int opening [4], closing [4], b0, b1, status;
+    real peak_from_ns;
     solution_t sol;
     watchdog_us = 1500.0;
     bring_up(96, 4);
     peak_scene();
+    vary_speed = 1'b1;
+    peak_only  = 1'b1;
     enable_drive();
     checker_on  = 1'b1;
     check_from  = period + 1;
     pacer_phase = (adc_wait_reg + 620) % PERIOD;
     pacer_readback = 1'b1;
     pacer_on    = 1'b1;
-    wait_periods(3);
+    while (frames_sent == 0) @(posedge clk);
+    peak_from_burst = period + 1;
+    wait_periods(1);
+    peak_from_ns = $realtime;
+    wait_periods(2);
     counters_now(opening, b0);
     wait_periods(12);
     counters_now(closing, b1);
@@ -1362,6 +1483,11 @@ module nufenen_chip_tb;
     check(status == 0, $sformatf("FAULT 0x%03h after the workload", status));
     check(min_duty_latency == max_duty_latency,
           $sformatf("DUTY_LATENCY varies from %0d to %0d at fixed timing", min_duty_latency, max_duty_latency));
+    wait_checked(period - 1);
+    check(frames_sent >= period - peak_from_burst,
+          $sformatf("%0d peak frames for %0d periods of the span", frames_sent, period - peak_from_burst));
+    $display("FIGURE peak_from_ns %.1f", peak_from_ns);
+    $display("FIGURE peak_to_ns %.1f", $realtime);
     $display("FIGURE solve_cycles %0d", max_solve_cycles);
     $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
     $display("FIGURE pwm_period_cycles %0d", pwm_period_seen);
@@ -1376,11 +1502,11 @@ module nufenen_chip_tb;
 
   // Start a frame of scene s so that its CRC word ends near phase, and
   // read back where it landed
-  task automatic frame_at(scene_t s, int phase, output int landed, output int cycles);
+  task automatic frame_at(scene_t s, int phase, output int landed, output int cycles, input int bound = 920);
     solution_t sol;
     wait_phase((phase - 175 + PERIOD) % PERIOD);
-    send_scene(s, sol);
-    repeat (sol.staged ? 920 : 300) @(posedge clk);
+    send_scene(s, sol, bound);
+    repeat (sol.staged ? bound : 300) @(posedge clk);
     reg_read(REG_FRAME_PHASE, landed);
     reg_read(REG_SOLVE_CYCLES, cycles);
     if (sol.staged) refine_newest(landed, cycles);
@@ -1425,6 +1551,22 @@ module nufenen_chip_tb;
     adc_wait_reg = clamped;
     reg_read(REG_ADC_WAIT, readback);
     check(readback == clamped, $sformatf("ADC_WAIT reads %0d after writing %0d", readback, value));
+  endtask
+
+  // Four lone movers: four solver rounds, the longest solve
+  task automatic lone_four_scene();
+    scene = empty_scene();
+    place(0, 0,  16'h3021, 600,  5000);
+    place(1, 5,  16'h3076, -400, -5000);
+    place(2, 10, 16'h30A5, 300,  5000);
+    place(3, 16, 16'h30F3, -200, 4500);
+  endtask
+
+  // One sharing pair and two lone movers
+  task automatic pair_lone_scene();
+    moderate_scene();
+    place(2, 10, 16'h30A5, 300,  5000);
+    place(3, 16, 16'h30F3, -200, 4500);
   endtask
 
   // Lone mover over coils 9 to 11
@@ -1545,9 +1687,16 @@ module nufenen_chip_tb;
         end
         link_send(words);
       join
+      // the gate enables come back through their output registers, at a
+      // clk edge and not with the fall of test_mode
       @(negedge clk);
       test_mode   = 1'b0;
       test_change = cyc;
+      #0.1;
+      check(gate_en === 2'b00, $sformatf("gate_en %b between clk edges as test mode ends", gate_en));
+      @(posedge clk);
+      #0.1;
+      check(gate_en === 2'b11, $sformatf("gate_en %b one clk edge after test mode", gate_en));
       repeat (20) @(posedge clk);
       reg_read(REG_FRAMES, value);
       check(value == before_frames, $sformatf("FRAMES rose from %0d to %0d for a frame sent in test mode",
@@ -1953,6 +2102,97 @@ module nufenen_chip_tb;
       wait_checked(burst + 1);
     end
 
+    // A write of the next bank's word that lands just before the burst:
+    // the burst then writes the integrator and duty fields itself, so the
+    // written integrator does not survive
+    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
+    snapshot_burst = period;
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 20));
+    reg_write(REG_MEM_DATA0 + 2, 3333);
+    // a command is taken 144 cycles after its frame starts
+    wait_phase((adc_wait_reg + BURST_START - 12 - 144) % PERIOD);
+    check(period == snapshot_burst, "bench: loop write not posted before its burst");
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write before a burst", status);
+    mem_read(p, 20, fields, status);
+    wait_checked(snapshot_burst);
+    check(sext15(fields[2]) == snapshot_integ[p][20] && fields[3] == snapshot_duty[p][20],
+          $sformatf("loop word 20 written before burst %0d: integrator %0d duty %0d, model %0d %0d",
+                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][20], snapshot_duty[p][20]));
+
+    // A write of the next bank's word taken while the burst writes that
+    // bank waits for the burst and lands after it, so the integrator takes
+    // the written value. The other bank gets it right after the burst.
+    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 21));
+    reg_write(REG_MEM_DATA0 + 2, -2222 & 16'h7FFF);
+    wait_phase((adc_wait_reg + BURST_START + 14 - 144) % PERIOD);
+    patch_burst = period;
+    patch_coil  = 21;
+    patch_integ = -2222;
+    patch_duty  = -1;
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write during a burst", status);
+    reg_write(REG_MEM_ADDR, mem_address(1 - p, 21));
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write", status);
+    check(period == patch_burst, "bench: loop writes not done before the next burst");
+    wait_checked(patch_burst + 1);
+
+    // A loop word read while the copy writes it holds the reference of the
+    // set before or after the copy: the set of one frame is timed, and the
+    // read of the next one is posted to meet coil 10 of its copy run
+    pacer_on = 1'b0;
+    wait_periods(1);
+    begin
+      int landed, cycles, next_landed, next_cycles, reference;
+      solution_t before_copy, after_copy;
+      before_copy = solve_frame(variant(scene, 0), cal);
+      after_copy  = solve_frame(variant(scene, 1), cal);
+      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, cycles);
+      reg_write(REG_MEM_ADDR, mem_address(MEM_LOOP0, 10));
+      fork
+        frame_at(variant(scene, 1), (adc_wait_reg + 620) % PERIOD, next_landed, next_cycles);
+        begin
+          wait_phase((landed + cycles + 29 - 144) % PERIOD);
+          reg_write(REG_MEM_CMD, 32'h3D);
+        end
+      join
+      mem_wait_idle("a loop read during a copy", status);
+      for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+      reference = sext15(fields[0]);
+      check((status & 16'h3C) == 0 && (current_ok(before_copy, 10, reference) || current_ok(after_copy, 10, reference)),
+            $sformatf("loop word 10 read during a copy: reference %0d, sets %.1f and %.1f, MEM_STATUS 0x%02h",
+                      reference, before_copy.exact[10], after_copy.exact[10], status));
+    end
+
+    // A set that completes during a copy run waits for the next window: one
+    // set completes after ADC_WAIT and is copied when the window opens, and
+    // the next one completes during that run, some 556 to 613 cycles after
+    // ADC_WAIT
+    begin
+      int landed, cycles, alone, newest;
+      solution_t sol;
+      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, alone);
+      wait_phase((adc_wait_reg + 20 - alone - 175 + PERIOD) % PERIOD);
+      send_scene(variant(scene, 1), sol);
+      wait_phase((adc_wait_reg + 580 - alone - 175) % PERIOD);
+      send_scene(variant(scene, 2), sol);
+      repeat (alone + 20) @(posedge clk);
+      reg_read(REG_FRAME_PHASE, landed);
+      reg_read(REG_SOLVE_CYCLES, cycles);
+      refine_newest(landed, cycles);
+      check(landed + cycles > adc_wait_reg + 565 && landed + cycles < adc_wait_reg + 600,
+            $sformatf("set completed %0d cycles after ADC_WAIT, not inside the copy run", landed + cycles - adc_wait_reg));
+      newest = (set_tail + RING - 1) % RING;
+      set_lo[newest] = period_start[ring(period)] + PERIOD + adc_wait_reg + BURST_START + 40;
+      set_hi[newest] = set_lo[newest];
+    end
+    start_pacer();
+    wait_periods(2);
+
     // Loop read across a burst returns the state after its writes
     wait_phase((adc_wait_reg + BURST_START + 2) % PERIOD);
     snapshot_burst = period;
@@ -2017,6 +2257,15 @@ module nufenen_chip_tb;
     expect_fault(FT_OVERCURRENT, "current above the limit");
     reg_read(REG_OC_COIL, value);
     check(value == 7, $sformatf("OC_COIL %0d, trip on coil 7", value));
+
+    // A drive enable written while a fault is set is kept, and the gates
+    // follow it once the fault is cleared
+    reg_write(REG_CTRL, 4);
+    reg_write(REG_CTRL, 7);
+    reg_read(REG_CTRL, value);
+    check(value == 7, $sformatf("CTRL 0x%0h after a drive enable written during a fault", value));
+    repeat (40) @(posedge clk);
+    check(gate_en === 2'b00, $sformatf("gate_en %b with a fault set after a drive enable write", gate_en));
     adc_force[7] = 1'b0;
     wait_periods(2);
     clear_fault(1 << FT_OVERCURRENT, "overcurrent");
@@ -2034,6 +2283,50 @@ module nufenen_chip_tb;
     wait_periods(1);
     reg_read(REG_FAULT, value);
     check(value[FT_OVERCURRENT], "overcurrent cleared while the current stays high");
+
+    // A clear that meets a new trip, moved across it one clk cycle a period.
+    // fault_n rises one cycle after a clear takes effect and falls one cycle
+    // after a trip sets the bit, so the pin shows the order of the two. A
+    // clear before the trip is undone by it, one in the trip's own cycle
+    // leaves the bit set and fault_n low, and a later one clears the bit.
+    begin
+      longint start, at, trip, delay, rise_before, fall_before;
+      wait_phase((adc_wait_reg + 700) % PERIOD);
+      start = cyc;
+      reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+      while (fault_rise_cyc < start) @(posedge clk);
+      delay = fault_rise_cyc - start;
+      while (fault_fall_cyc < fault_rise_cyc) @(posedge clk);
+      trip = fault_fall_cyc - period_start[ring(period)];
+      for (int k = -2; k <= 2; k++) begin
+        wait_phase(int'((trip - delay + k - 200 + PERIOD) % PERIOD));
+        at = period_start[ring(period)] + trip - delay + k;
+        while (cyc < at) @(posedge clk);
+        rise_before = fault_rise_cyc;
+        fall_before = fault_fall_cyc;
+        reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+        while (cyc < at + delay - k + 20) @(posedge clk);
+        reg_read(REG_FAULT, value);
+        if (k < 0)
+          check(fault_rise_cyc == at + delay && fault_fall_cyc > fault_rise_cyc,
+                $sformatf("clear %0d cycles before a trip: fault_n rose at %0d and fell at %0d, clear at %0d",
+                          -k, fault_rise_cyc, fault_fall_cyc, at + delay));
+        else if (k == 0)
+          check(fault_rise_cyc == rise_before && fault_fall_cyc == fall_before && fault_n === 1'b0,
+                $sformatf("clear in the cycle of a trip: fault_n rose at %0d, clear at %0d", fault_rise_cyc, at + delay));
+        else
+          check(fault_rise_cyc == at + delay && fault_fall_cyc == fall_before,
+                $sformatf("clear %0d cycles after a trip: fault_n rose at %0d, clear at %0d",
+                          k, fault_rise_cyc, at + delay));
+        check(value[FT_OVERCURRENT] == (k <= 0),
+              $sformatf("FAULT 0x%03h after a clear %0d cycles from a trip", value, k));
+        // the next trip sets the bit again before the next clear
+        if (k > 0) begin
+          wait_periods(1);
+          wait_phase(int'((trip + 100) % PERIOD));
+        end
+      end
+    end
     adc_force[17] = 1'b0;
     wait_periods(2);
     clear_fault(1 << FT_OVERCURRENT, "overcurrent");
@@ -2060,12 +2353,15 @@ module nufenen_chip_tb;
     check(value[2] && !value[0], $sformatf("BIST 0x%03h: start not refused with the gates on", value));
     check(gate_en === 2'b11, "BIST start with gates on dropped them");
 
-    // Gates off, start, drive enable ignored while running
+    // Gates off, start, drive enable ignored while running. The run lasts
+    // about 5,130 cycles and is started so that it ends some 700 cycles
+    // after ADC_WAIT, past the start of that period's burst.
     pacer_on = 1'b0;
     watch_on = 1'b0;
     reg_write(REG_CTRL, 4);
     repeat (20) @(posedge clk);
     checker_on = 1'b0;
+    wait_phase((adc_wait_reg + 128) % PERIOD);
     reg_write(REG_BIST, 1);
     reg_read(REG_BIST, value);
     check(value[0], $sformatf("BIST 0x%03h: not busy after start", value));
@@ -2092,6 +2388,20 @@ module nufenen_chip_tb;
     join
     check(value[1] && !value[0], $sformatf("BIST 0x%03h: not done", value));
     check(((value >> 3) & 7'h7F) == 0, $sformatf("BIST 0x%03h: SRAM failures reported", value));
+
+    // The burst that started during the run and the readers' calibration
+    // fetches were held, and are served when it ends, ahead of the init
+    // pass. They read what BIST left, which fails parity.
+    begin
+      int phase, fault, bank;
+      phase = int'(cyc - period_start[ring(period)]);
+      bank  = bank_of(period);
+      reg_read(REG_FAULT, fault);
+      check(phase > adc_wait_reg + BURST_START + 30 && phase < adc_wait_reg + 1100,
+            $sformatf("BIST seen done %0d cycles into the period, not after its burst", phase));
+      check(fault == ((1 << MEM_CALIB) | (1 << bank)),
+            $sformatf("FAULT 0x%03h after BIST, expected the parity faults of u_calib and u_loop%0d", fault, bank));
+    end
     reg_read(REG_CTRL, value);
     check(value == 0, $sformatf("CTRL 0x%0h after BIST, CFG_VALID and drive enables must be clear", value));
     repeat (200) @(posedge clk);
@@ -2108,8 +2418,35 @@ module nufenen_chip_tb;
     end while (value[0] && polls < 2000);
     check(value == 2, $sformatf("BIST 0x%03h after the second run", value));
 
-    // Reload and run again
+    // A core soft reset while a posted write waits for BIST: the run stops
+    // with its result cleared, the write lands after the pulse and the init
+    // pass on the SRAM it was posted to, and the register file keeps its
+    // values
     adc_check_on = 1'b0;
+    begin
+      int status, fields [4];
+      reg_write(REG_BIST, 1);
+      reg_write(REG_MEM_ADDR, mem_address(MEM_CALIB, 3));
+      for (int f = 0; f < 4; f++) reg_write(REG_MEM_DATA0 + f, 1111 * (f + 1));
+      reg_write(REG_MEM_CMD, 2 | (15 << 2));
+      reg_read(REG_MEM_STATUS, status);
+      check(status[0], $sformatf("MEM_STATUS 0x%02h: a write posted during BIST is not held", status));
+      // the held write keeps the address it was posted with
+      reg_write(REG_MEM_ADDR, mem_address(MEM_WORK, 9));
+      reg_write(REG_SOFT_RESET, 2);
+      resync(1'b0, 1'b0);
+      mem_wait_idle("a write held by BIST and a core soft reset", status);
+      reg_read(REG_BIST, value);
+      check(value == 0, $sformatf("BIST 0x%03h after a core soft reset stopped the run", value));
+      reg_read(REG_KP, value);
+      check(value == gains.kp, $sformatf("KP 0x%04h after a core soft reset", value));
+      mem_read(MEM_CALIB, 3, fields, status);
+      for (int f = 0; f < 4; f++)
+        check(fields[f] == 1111 * (f + 1),
+              $sformatf("field %0d of a write held by BIST reads %0d after a core soft reset", f, fields[f]));
+    end
+
+    // Reload and run again
     resync(1'b0, 1'b0);
     wait_init_done();
     load_calibration();
@@ -2125,6 +2462,92 @@ module nufenen_chip_tb;
   // =========================================================================
   // Test: latency
   // =========================================================================
+
+  // Cycles that the requesters ranked above the solver can take from one
+  // solve: one copy run (12 reads of u_work), one group of three ADC reader
+  // fetches against each of the 12 weight reads of u_calib, and one cycle
+  // for each SPI access, which needs 16 spi_sclk periods, 94 clk cycles
+  localparam int COPY_TAKES   = 12;
+  localparam int READER_TAKES = 36;
+  localparam int SPI_SPACING  = 94;
+
+  // Four lone movers give the longest solve alone; with the cycles above
+  // it makes the worst case
+  localparam int SOLVE_ALONE_WORST = 1042;
+  localparam int SOLVE_WORST       = SOLVE_ALONE_WORST + COPY_TAKES + READER_TAKES + 12;
+  localparam int SOLVE_LIMIT       = 1400;
+
+  // Frame A of scene s completes its set just after the readout starts, so
+  // that the set waits for the copy window. Frame B arrives after A's solve,
+  // in the readout, so that its weight reads meet the ADC readers and its
+  // later steps meet the loop burst and the copy of A's set. Meanwhile SPI
+  // posts one command every 16 bits, the highest rate of the port: reads of
+  // scratch word 5 of u_work, or first same-value writes of calibration
+  // word 4, which reader 0 fetches in that time.
+  task automatic contention_solve(scene_t s, int alone, int arrival, bit calib_first, output int cycles);
+    int     landed, status, fields [4], reads, bound;
+    longint end_b;
+    solution_t sol;
+    bound = alone + 120;
+    wait_phase((adc_wait_reg + 20 - alone - 175 + 2 * PERIOD) % PERIOD);
+    send_scene(variant(s, 1), sol, bound);
+    fork
+      begin
+        spi_acquire();
+        if (calib_first) begin
+          spi_words[0] = 16'(cal.gain[4] & 16'h7FFF);   spi_write_frame(REG_MEM_DATA0, 1);
+          spi_words[0] = 16'(cal.offset[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 1, 1);
+          spi_words[0] = 16'(cal.limit[4] & 16'h7FFF);  spi_write_frame(REG_MEM_DATA0 + 2, 1);
+          spi_words[0] = 16'(cal.weight[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 3, 1);
+          spi_words[0] = 16'(mem_address(MEM_CALIB, 4)); spi_write_frame(REG_MEM_ADDR, 1);
+          // a command is taken 144 cycles after its frame starts
+          wait_phase((adc_wait_reg + arrival - 144) % PERIOD);
+          for (int n = 0; n < 3; n++) spi_words[n] = 16'h003E;
+          spi_write_frame(REG_MEM_CMD, 3);
+          reads = (alone - 500) / SPI_SPACING + 2;
+        end else begin
+          reads = (alone + 60) / SPI_SPACING + 1;
+        end
+        spi_words[0] = 16'(mem_address(MEM_WORK, 5));
+        spi_write_frame(REG_MEM_ADDR, 1);
+        if (!calib_first) wait_phase((adc_wait_reg + arrival - 144) % PERIOD);
+        for (int n = 0; n < reads; n++) spi_words[n] = 16'h003D;
+        spi_write_frame(REG_MEM_CMD, reads);
+        spi_release();
+      end
+      begin
+        wait_phase((adc_wait_reg + arrival - 175) % PERIOD);
+        send_scene(variant(s, 0), sol, bound);
+        end_b = link_end_cyc;
+      end
+    join
+    while (cyc < end_b + bound) @(posedge clk);
+    reg_read(REG_FRAME_PHASE, landed);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    refine_newest(landed & 12'hFFF, cycles);
+    if (cycles > max_solve_cycles) max_solve_cycles = cycles;
+
+    // The solve spans the burst and the opening of the copy window
+    check(arrival < BURST_START && arrival + cycles > BURST_START + 90,
+          $sformatf("solve from %0d to %0d cycles after ADC_WAIT misses the burst and the copy",
+                    arrival, arrival + cycles));
+    check(cycles >= alone, $sformatf("SOLVE_CYCLES %0d under contention, %0d alone", cycles, alone));
+    check(cycles <= alone + COPY_TAKES + READER_TAKES + (cycles + SPI_SPACING - 1) / SPI_SPACING,
+          $sformatf("SOLVE_CYCLES %0d under contention, above %0d alone and what the arbitration allows",
+                    cycles, alone));
+    check(cycles <= SOLVE_WORST && cycles <= SOLVE_LIMIT,
+          $sformatf("SOLVE_CYCLES %0d under contention, above %0d", cycles, SOLVE_WORST));
+    mem_wait_idle("reads of u_work during a solve", status);
+    check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_work during a solve", status));
+    if (calib_first) begin
+      mem_read(MEM_CALIB, 4, fields, status);
+      check(fields[0] == (cal.gain[4] & 16'h7FFF) && fields[1] == (cal.offset[4] & 16'h7FFF) &&
+            fields[2] == (cal.limit[4] & 16'h7FFF) && fields[3] == (cal.weight[4] & 16'h7FFF) &&
+            (status & 16'h3C) == 0, "calibration word 4 changed by same-value writes in the readout");
+    end
+    $display("NOTE solve under contention %0d cycles, %0d alone, frame %0d cycles after ADC_WAIT",
+             cycles, alone, arrival);
+  endtask
 
   task automatic test_latency();
     int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap;
@@ -2143,15 +2566,20 @@ module nufenen_chip_tb;
     check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
     $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
 
-    // A frame that arrives during a solve waits, counted from its own arrival
+    // A frame that arrives during a solve waits, counted from its own
+    // arrival, and leaves the running solve alone. The two frames differ in
+    // speed, and the first set is timed to serve the next burst, the
+    // second one the burst after it.
     pacer_on = 1'b0;
     pacer_readback = 1'b0;
+    vary_speed = 1'b1;
     wait_periods(1);
     for (int v = 0; v < 2; v++) frame_at(variant(scene, v), (adc_wait_reg + 620) % PERIOD, landed, lone[v]);
-    wait_phase((adc_wait_reg + 620 - 175 + PERIOD) % PERIOD);
+    wait_phase((adc_wait_reg + 1020 - 175 + PERIOD) % PERIOD);
     send_scene(variant(scene, 1), sol);
     first_end = link_end_cyc;
     send_scene(variant(scene, 0), sol, 2 * 920);
+    vary_speed = 1'b0;
     gap = int'(link_end_cyc - first_end);
     repeat (2 * 920) @(posedge clk);
     reg_read(REG_FRAME_PHASE, landed);
@@ -2160,10 +2588,39 @@ module nufenen_chip_tb;
     check(gap < lone[1], $sformatf("second frame %0d cycles after the first, not during its solve", gap));
     check(cycles >= lone[1] - gap + lone[0] && cycles <= lone[1] - gap + lone[0] + 8,
           $sformatf("SOLVE_CYCLES %0d for a frame that waited, model %0d", cycles, lone[1] - gap + lone[0]));
-    if (verbose) $display("NOTE waiting frame: SOLVE_CYCLES %0d, lone %0d and %0d, gap %0d", cycles, lone[1], lone[0], gap);
+    $display("NOTE waiting frame: SOLVE_CYCLES %0d, alone %0d and %0d, gap %0d", cycles, lone[1], lone[0], gap);
+    $display("FIGURE waited_solve_cycles %0d", cycles);
     pacer_readback = 1'b1;
     start_pacer();
     wait_periods(2);
+
+    // Worst contention, for two sharing pairs and for four lone movers, the
+    // longest solve; a pair with two lone movers is timed alone
+    pacer_on = 1'b0;
+    pacer_readback = 1'b0;
+    begin
+      scene_t kept;
+      string  movers;
+      int     alone;
+      kept = scene;
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          1: begin lone_four_scene(); movers = "four lone movers"; end
+          2: begin pair_lone_scene(); movers = "a pair and two lone movers"; end
+          default: movers = "two pairs";
+        endcase
+        frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, alone, 1150);
+        check(alone <= SOLVE_ALONE_WORST, $sformatf("solve alone %0d cycles, above %0d", alone, SOLVE_ALONE_WORST));
+        $display("NOTE solve alone %0d cycles, %s", alone, movers);
+        if (kind < 2)
+          for (int round = 0; round < 4; round++)
+            contention_solve(scene, alone, 150 + 23 * round, round[0], cycles);
+      end
+      scene = kept;
+    end
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(3);
 
     // Earliest timing, written below the range
     pacer_readback = 1'b0;
@@ -2189,6 +2646,7 @@ module nufenen_chip_tb;
     check(value <= LATENCY_MAX && value > 0, $sformatf("DUTY_LATENCY %0d at ADC_WAIT 1700", value));
     $display("NOTE duty latency %0d at ADC_WAIT 1700", value);
     $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
+    $display("FIGURE solve_cycles %0d", max_solve_cycles);
   endtask
 
   // =========================================================================
@@ -2254,6 +2712,16 @@ module nufenen_chip_tb;
     s.pos_hi[2] = 23;
     scene = s;
     error_frame(s, "third plate two coils over the end of the segment", -1);
+
+    // Bits 15:5 of POS_HI put every mover out of the segment, whatever its
+    // coil field
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 16'h0022; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 16'h0048; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
+    s.valid[2] = 1; s.pos_hi[2] = 16'h010E; s.pos_lo[2] = 16'h3040; s.thrust[2] = 5000;
+    s.valid[3] = 1; s.pos_hi[3] = 16'h8014; s.pos_lo[3] = 16'h3040; s.thrust[3] = 3000;
+    scene = s;
+    error_frame(s, "high bits of POS_HI on every mover", -1);
     start_pacer();
     wait_periods(3);
     pacer_on = 1'b0;
@@ -2382,6 +2850,29 @@ module nufenen_chip_tb;
     reg_read(REG_PERIODS, values[1]);
     check(((values[1] - values[0]) & 16'hFFFF) == 2, $sformatf("PERIODS advanced by %0d in two periods", values[1] - values[0]));
     check_periods("after the register checks");
+
+    // A read that meets an increment returns the whole count before or after
+    // it: PERIODS is sampled about 74 cycles after its read frame starts, and
+    // the frame moves across the period start one clk cycle a period, while
+    // a write to PERIODS in between is ignored
+    begin
+      int count_old, reads_new;
+      bit was_new;
+      reads_new = 0;
+      was_new   = 1'b0;
+      for (int k = 0; k < 10; k++) begin
+        wait_phase(PERIOD - 74 - 5 + k);
+        count_old = (cnv_rises - 1) & 16'hFFFF;
+        reg_read(REG_PERIODS, value);
+        check(value == count_old || value == ((count_old + 1) & 16'hFFFF),
+              $sformatf("PERIODS %0d read across the start of period %0d", value, count_old + 1));
+        check(!was_new || value != count_old, "PERIODS read across a period start goes back");
+        if (value != count_old) begin was_new = 1'b1; reads_new++; end
+        reg_write(REG_PERIODS, 0);
+      end
+      check(reads_new > 0 && reads_new < 10,
+            $sformatf("%0d of 10 reads across a period start saw the new count", reads_new));
+    end
     reg_read(REG_STATUS, value);
     check(value[ST_INIT_DONE] && !value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h", value));
   endtask
