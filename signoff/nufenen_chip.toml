@@ -91,6 +91,17 @@ lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib",
 model = ["views/bondpad_70x70.sv"]
 
 # ---------------------------------------------------------------------------
+# Power window
+# ---------------------------------------------------------------------------
+
+# The workload run holds the peak load (four movers at full force in two
+# sharing pairs) between the times it prints; before that it brings the
+# die up and writes its tables
+[power]
+from_ns = "peak_from_ns"
+to_ns   = "peak_to_ns"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
