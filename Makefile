@@ -55,6 +55,14 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Proof that the ADC readers take each bit at the edge that the constraints'
+# multicycle path assumes (smtbmc with z3)
+.PHONY: formal
+
+formal:
+	mkdir -p build/formal
+	cd tests/formal && sby -f -d ../../build/formal/adc_sample adc_sample.sby
+
 # Own netlist simulations: reset to known outputs, BIST, scan shift. The
 # chain exists only from placement on, so scan runs on the placed and final
 # netlists. Every simulation runs, and the target fails if any of them does.
@@ -92,8 +100,8 @@ ci:
 # ---------------------------------------------------------------------------
 
 # The die to GDS and the hand-off views, then the own layout checks, the
-# netlist simulations, the equivalence of the final netlist and the whole
-# sign-off run. Every check runs, and the target fails if any of them does.
+# netlist simulations, the equivalence of the final netlist, the sampling
+# proof and the whole sign-off run. Every check runs, and the target fails if any of them does.
 .PHONY: signoff
 
 signoff: final handoff
@@ -101,5 +109,6 @@ signoff: final handoff
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status

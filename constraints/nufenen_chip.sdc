@@ -156,8 +156,8 @@ if {$sdc_mode ne "shift"} {
 
   # Bit b leaves the ADC after rising edge b of adc_sclk and is sampled by a
   # clk flop at the clk edge that launches rising edge b+1, four clk cycles
-  # after the edge that launched edge b. The testbench catches a later sample
-  # but not one taken a cycle or two early, so an assertion is still missing.
+  # after the edge that launched edge b. A formal proof on the ADC reader
+  # (make formal) shows that every bit is taken from that sample.
   set_multicycle_path -setup -end 4 -from [get_ports {adc_sdo[*]}]
   # Hold stays at the launching edge of the same bit
   set_multicycle_path -hold -end 3 -from [get_ports {adc_sdo[*]}]
