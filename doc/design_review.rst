@@ -22,10 +22,10 @@ cover is kept in the README and under runs/.
 
 The findings of the first review are listed below.
 
-=====  ========  ============================================================  ================================================================  ==========================================
+=====  ========  ============================================================  ================================================================  ===========================================
 ID     Severity  Failing case                                                  Fix                                                               Cover
-=====  ========  ============================================================  ================================================================  ==========================================
-DR-1   high      A reset synchronizer on ``spi_sclk`` needs two edges, so the  SPI frame logic is cleared asynchronously while ``spi_cs_n`` is    ``resets``: ``rst_n`` released with the
+=====  ========  ============================================================  ================================================================  ===========================================
+DR-1   high      A reset synchronizer on ``spi_sclk`` needs two edges, so the  SPI frame logic is cleared asynchronously while ``spi_cs_n`` is   ``resets``: ``rst_n`` released with the
                  first frame after ``rst_n`` is decoded two bits late          high or ``rst_n`` low and needs no clock edge to leave reset      bus idle, frame in the first clk cycle
 DR-2   high      A core soft reset clears the clk end of the SPI handshake,    ``SOFT_RESET``, its pulse counter and the clk end of the          ``resets``: each soft reset in mid-traffic,
                  so the pending toggle replays the ``SOFT_RESET`` write        handshake are reset by ``rst_n`` alone, and the write is taken    length measured, access right after
@@ -33,12 +33,12 @@ DR-2   high      A core soft reset clears the clk end of the SPI handshake,    `
 DR-3   high      An SPI read of a busy SRAM waits longer than the 8-bit        SRAM access is posted through ``MEM_*`` registers with a ready    ``sram``: SPI reads and writes of every
                  turnaround and shifts out stale data                          bit, and SPI ranks above the solver                               SRAM during a solve and a burst
 DR-4   high      A solver write-back that straddles the burst mixes two        Sets are staged in two halves of ``u_work`` and copied whole      ``copy``: solve closing in each of the
-                 frames' references in one burst                               into both banks inside the copy window                           24 cycles before and during the burst
+                 frames' references in one burst                               into both banks inside the copy window                            24 cycles before and during the burst
 DR-5   high      Too narrow a core leaves no slack for the 784 um and 417 um   Macro positions in microns from LEF sizes plus halos, core        Floorplan run, own floorplan check,
                  macros                                                        1,640 x 1,280 um for the first trial                              picture, global-route overflow
 DR-6   high      ``spi_miso`` launched on the falling edge misses the 20 ns    ``spi_miso`` is launched on the rising edge that samples the      Slow-corner timing of ``spi_miso`` in func
                  budget by 0.5 to 1 ns                                         previous bit                                                      and bist, testbench SPI master
-DR-7   medium    A link soft reset mid-frame moves only the write pointer      The FIFO is reset as one unit and words are dropped up to the    ``link``: link soft reset at every word
+DR-7   medium    A link soft reset mid-frame moves only the write pointer      The FIFO is reset as one unit and words are dropped up to the     ``link``: link soft reset at every word
                  and breaks the Gray sequence                                  next rising ``link_frame``                                        position, core soft reset mid-frame
 DR-8   medium    Per-mover feed-forward writes overwrite each other on a       The solver sums kE v over every mover above a coil and writes     ``workload``, ``errors``: pairs with
                  shared coil                                                   it once                                                           different velocities against the model
@@ -52,7 +52,7 @@ DR-12  medium    The fourth south site from the corner faces the notch         `
 DR-13  medium    Scan shift toggles the ``pwm`` and ``gate_en`` pads           The pads are held low while ``test_mode`` is high                 Scan-shift simulation (first full pass)
 DR-14  medium    The 64-cycle loop budget left out correction and transport    Budget of 4 + 2 + 24 + 24 + 3 = 57 cycles                         ``latency``: ``DUTY_LATENCY`` at default
                                                                                                                                                  and latest ADC timing
-=====  ========  ============================================================  ================================================================  ==========================================
+=====  ========  ============================================================  ================================================================  ===========================================
 
 3 Second review
 ===============

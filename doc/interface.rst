@@ -129,15 +129,15 @@ Bit    Name            Meaning
 gate enables off. Writing 1 clears a bit, and the bit sets again at once if
 its cause is still present.
 
-=====  ==============  ===================================================
-Bit    Name            Set by
-=====  ==============  ===================================================
-6:0    ``PARITY``      parity error on a read of SRAM 0 to 6
-7      ``OVERCURRENT`` a corrected current above its limit
-8      ``LINK``        four periods without a good frame while enabled
-9      ``SOLVER``      chain or singular group
-10     ``BIST``        a BIST run failed
-=====  ==============  ===================================================
+=====  ===============  ===================================================
+Bit    Name             Set by
+=====  ===============  ===================================================
+6:0    ``PARITY``       parity error on a read of SRAM 0 to 6
+7      ``OVERCURRENT``  a corrected current above its limit
+8      ``LINK``         four periods without a good frame while enabled
+9      ``SOLVER``       chain or singular group
+10     ``BIST``         a BIST run failed
+=====  ===============  ===================================================
 
 2.5 Gate enables
 ----------------

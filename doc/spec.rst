@@ -30,22 +30,22 @@ which comes nearest the planned cell count (section 13).
 
 The units are listed below in data-flow order.
 
-============================  ==================  ==========================================================
-Module                        Clock               Function
-============================  ==================  ==========================================================
-``link_rx``                   link_clk, clk       Lane sampling, 8-word asynchronous FIFO, CRC check, frame store
-``coil_assign``               clk                 Coils under each plate, table interpolation, loss weights
-``force_solver``, ``mac_lane``  clk               Grouping, normal matrix, reciprocal, currents, feed-forward
-``adc_reader`` x 3            clk                 Serial readout of 8 channels, gain and offset, overcurrent trip
-``current_loop``              clk                 One coil per cycle: PI, anti-windup, feed-forward, bus scaling
-``pwm_bank`` x 2              clk                 12 center-aligned channels each, shadow and active duty
-``period_timer``              clk                 PWM carrier, period parity, burst and copy windows
-``ref_copy``                  clk                 Copies a staged set into both loop-state banks
-``spi_regs``                  spi_sclk, clk       SPI slave, register file, posted SRAM access, soft resets
-``mbist``                     clk                 March C- on all seven SRAMs through their BIST ports
-``fault_ctrl``                clk                 Sticky faults, ``fault_n``, gate enables
-``init_clear``                clk                 Clears loop-state and work SRAMs after reset and BIST
-============================  ==================  ==========================================================
+==============================  ==================  ===============================================================
+Module                          Clock               Function
+==============================  ==================  ===============================================================
+``link_rx``                     link_clk, clk       Lane sampling, 8-word asynchronous FIFO, CRC check, frame store
+``coil_assign``                 clk                 Coils under each plate, table interpolation, loss weights
+``force_solver``, ``mac_lane``  clk                 Grouping, normal matrix, reciprocal, currents, feed-forward
+``adc_reader`` x 3              clk                 Serial readout of 8 channels, gain and offset, overcurrent trip
+``current_loop``                clk                 One coil per cycle: PI, anti-windup, feed-forward, bus scaling
+``pwm_bank`` x 2                clk                 12 center-aligned channels each, shadow and active duty
+``period_timer``                clk                 PWM carrier, period parity, burst and copy windows
+``ref_copy``                    clk                 Copies a staged set into both loop-state banks
+``spi_regs``                    spi_sclk, clk       SPI slave, register file, posted SRAM access, soft resets
+``mbist``                       clk                 March C- on all seven SRAMs through their BIST ports
+``fault_ctrl``                  clk                 Sticky faults, ``fault_n``, gate enables
+``init_clear``                  clk                 Clears loop-state and work SRAMs after reset and BIST
+==============================  ==================  ===============================================================
 
 The wrappers are ``sram_64x64`` and ``sram_512x32`` (arbitration, parity,
 BIST compare), ``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``clock_mux``.
@@ -119,8 +119,10 @@ The solve latency is counted from the clk cycle after the one in which the
 frame's CRC word leaves the link FIFO (the frame store is valid from then on)
 to the cycle in which the last staged reference is written into ``u_work``.
 A frame that arrives during a solve waits, and its latency counts from its
-own arrival. It must not exceed 900 cycles with 2 or 3 MAC lanes
-and 1,400 with one. It is reported in ``SOLVE_CYCLES``.
+own arrival. With one frame per PWM period, as the host sends them, it must
+not exceed 900 cycles with 2 or 3 MAC lanes and 1,400 with one. Frames sent
+closer together are covered at the end of this section. The latency is
+reported in ``SOLVE_CYCLES``.
 
 The worst case of the one-lane build is the solve alone plus the SRAM cycles
 that requesters ranked above the solver can take from it (section 10.2). The
@@ -192,9 +194,11 @@ Frames follow each other at least 76 link cycles apart, 1,520 ns or 178 clk
 cycles, so a frame that waits can reach 1,102 - 178 + 1,102 = 2,026 cycles.
 The bound is met for every frame when frames arrive at least
 2 x 1,102 - 1,400 = 804 cycles apart, which one frame per PWM period gives.
-A frame that follows the previous one more closely can exceed it. The bench
-run ``test=latency`` measures 1,465 cycles for a frame sent 181 cycles after
-another, with two sharing pairs.
+A frame that follows the previous one more closely can exceed it, and its
+latency is then not bounded by 1,400 cycles. The bench run
+``test=latency`` measures 1,465 cycles for a frame sent 181 cycles after
+another, with two sharing pairs, and prints it apart from the solve
+latency.
 
 The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
 least 8 cycles before the first ``adc_sclk`` rise. Above 1,183 the burst ends after
@@ -333,7 +337,7 @@ and the reader samples it at rising edge b+1. Reader r reads ``adc_sdo[r]``,
 and its channel j is coil 8r + j.
 
 Each raw word is corrected as i = sat16(((raw - offset) x gain) >>> 14) with
-the channel's calibration from ``u_calib``. If |i| is above the channel's
+the channel's calibration from ``u_calib``. If \|i\| is above the channel's
 overcurrent limit the overcurrent fault is set and ``OC_COIL`` records the
 coil.
 
@@ -442,7 +446,7 @@ Clock         Source                       Period     Domain
 ``link_clk``  pad, forwarded by the host   20 ns      lane sampling, FIFO write side
 ``spi_sclk``  pad, only during a frame     50 ns      SPI shift registers and request
 ``adc_sclk``  clk / 4                      34.043 ns  ADC ports
-============================================================================================
+============  ===========================  =========  ====================================
 
 Single bits cross through ``sync_2ff``, link words through the Gray-pointer
 FIFO, and SPI accesses through a toggle handshake with held data. Every

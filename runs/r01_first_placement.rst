@@ -2,9 +2,9 @@
 .. r01_first_placement.rst  First full-size placement at the trial outline
 .. ===========================================================================
 
-==========================================
+============================================
 Run 01: first placement at the trial outline
-==========================================
+============================================
 
 The first whole-die netlist (MAC_LANES = 2) was taken from floorplan to
 global route at the trial core box of 1,640 x 1,280 um, on 4 threads, at
@@ -16,18 +16,18 @@ derates, ideal clocks).
 
 The figures are listed below.
 
-==============================  ===================================
-Figure                          Value
-==============================  ===================================
-Synthesized cells               60,899 (8,710 registers)
-Solver group share              36,300 cells
-Utilization over the L          77.3% (target 53%)
-Setup WNS after placement       0.000 ns (estimated wires)
-Setup WNS / TNS at global route -2.768 / -10.904 ns
-Global-route overflow           3,102 tracks on 2,522 gcell edges
-Worst congestion                161% at the lower west channel mouth
-Scan chain                      8,710 of 8,710 flops
-==============================  ===================================
+===============================  ====================================
+Figure                           Value
+===============================  ====================================
+Synthesized cells                60,899 (8,710 registers)
+Solver group share               36,300 cells
+Utilization over the L           77.3% (target 53%)
+Setup WNS after placement        0.000 ns (estimated wires)
+Setup WNS / TNS at global route  -2.768 / -10.904 ns
+Global-route overflow            3,102 tracks on 2,522 gcell edges
+Worst congestion                 161% at the lower west channel mouth
+Scan chain                       8,710 of 8,710 flops
+===============================  ====================================
 
 2 Diagnosis
 ===========

@@ -11,12 +11,12 @@ hold are the worst slack at the slow and fast corner in func mode, in ns,
 after the stage reached (r04 from the sign-off command, the others from the
 flow's own reports); area is the standard-cell area without fill.
 
-=====  ==========================  ========  ===========  =======  ======  ========  =====  ============  =================================
-Run    Netlist                     Stage     Setup WNS    TNS      Hold    Overflow  DRC    Cell area     Decision
-=====  ==========================  ========  ===========  =======  ======  ========  =====  ============  =================================
-r01    60,899 cells, 2 lanes       GRT       -2.768       -10.904  (none)  3,102     (none) 1,081,170     shrink the solver
-r02    40,167 cells, 2 lanes       GDS       +0.036       0.000    +0.109  3         0      759,524       one lane, shift hold, Activ fill
-r03    34,433 cells, 1 lane        GDS       +0.087       0.000    +0.021  3         0      696,708       decks: fill breaks filler rules
-r04    34,376 cells, 1 lane        GDS       +0.217       0.000    +0.054  37        0      695,870       layout and timing sign-off pass
-r05    34,376 cells, 1 lane        sign-off  +0.176       0.000    +0.055  37        0      695,870       SIGNOFF OPEN, mutants only
-=====  ==========================  ========  ===========  =======  ======  ========  =====  ============  =================================
+=====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
+Run    Netlist                     Stage     Setup WNS    TNS      Hold    Overflow  DRC     Cell area     Decision
+=====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
+r01    60,899 cells, 2 lanes       GRT       -2.768       -10.904  (none)  3,102     (none)  1,081,170     shrink the solver
+r02    40,167 cells, 2 lanes       GDS       +0.036       0.000    +0.109  3         0       759,524       one lane, shift hold, Activ fill
+r03    34,433 cells, 1 lane        GDS       +0.087       0.000    +0.021  3         0       696,708       decks: fill breaks filler rules
+r04    34,376 cells, 1 lane        GDS       +0.217       0.000    +0.054  37        0       695,870       layout and timing sign-off pass
+r05    34,376 cells, 1 lane        sign-off  +0.176       0.000    +0.055  37        0       695,870       SIGNOFF OPEN, mutants only
+=====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
