@@ -91,21 +91,21 @@ DR-1    ``resets`` passes
 DR-2    ``resets`` passes, the soft-reset pulse measured at the pins
 DR-3    ``sram`` passes, solve bound met
 DR-4    ``copy`` passes, solves closing at 23 positions around the burst
-DR-5    Run r04: core box 1,784.16 x 1,281.42 um, 53.1% over the L, floorplan check passes
-DR-6    Run r04: ``spi_miso`` meets its budget in func and bist at every corner
+DR-5    Run r07: core box 1,784.16 x 1,281.42 um, 52.6% over the L, floorplan check passes
+DR-6    Run r07: ``spi_miso`` meets its budget in func and bist at every corner
 DR-7    ``link`` passes, soft reset at all 18 word positions
 DR-8    ``workload`` and ``errors`` pass
 DR-9    ``drift`` passes at +100 and -100 ppm
-DR-10   Run r04: SRAM clock pins 0.53 to 0.69 ns ahead at the slow corner, 0.21 to 0.29 ns at the fast one, 97 hold buffers
-DR-11   Run r04: 37 tracks of overflow on 30 gcell edges after global route, 0 router violations after detailed route
+DR-10   Run r07: SRAM clock pins 0.41 to 0.71 ns ahead at the slow corner, 0.17 to 0.31 ns at the fast one, 233 hold buffers
+DR-11   Run r07: no overflow after global route (37 tracks on 30 gcell edges in run r05), 0 router violations
 DR-12   Floorplan check passes: no used pad in front of the notch, keep-out empty
-DR-13   Scan-shift simulation on the placed netlist passes, ``pwm`` and ``gate_en`` low in every shift cycle
+DR-13   Scan-shift simulation on the placed and final netlists passes, ``pwm`` and ``gate_en`` low in every shift cycle
 DR-14   ``latency`` passes, 42 cycles at the default and the latest ADC timing
 R2-1    ``overcurrent`` passes, first burst after re-enable matches zero integrators
 R2-2    ``copy`` passes with ``ADC_WAIT`` 640 and the last host word at cycle 2,000
 R2-3    ``bist`` passes, enable written during BIST ignored
 R2-4    Every run passes with the bench's write timing
-R2-5    Run r04: shift mode meets setup and hold at all three corners with ``scan_en`` free
-R2-6    Run r04: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
+R2-5    Run r07: shift mode meets setup and hold at all three corners with ``scan_en`` free
+R2-6    Run r07: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
 ======  ==========================================================================
 

@@ -264,23 +264,24 @@ slow corner, which keeps the clock pins under 0.15 ns at typical.
 The slow and fast figures are read with the wire capacitance of their
 corner (section 7).
 
-The clock tree of the routed die (run B in section 10) is given below at
+The clock tree of the routed die (run r07) is given below at
 each corner, from extracted wires, with one corner loaded at a time.
 
 ==================================  ========  ========  ========
 Figure                              slow      typ       fast
 ==================================  ========  ========  ========
-Mean register clock arrival (ns)    3.980     2.379     1.447
-Register arrival range (ns)         0.600     0.382     0.257
-SRAM clock pin advance (ns)         0.53 to   0.33 to   0.21 to
-                                    0.69      0.44      0.29
-Largest clock network slew (ns)     0.170     0.118     0.095
+Mean register clock arrival (ns)    4.191     2.515     1.534
+Register arrival range (ns)         0.983     0.640     0.448
+SRAM clock pin advance (ns)         0.41 to   0.26 to   0.17 to
+                                    0.71      0.46      0.31
+Largest clock network slew (ns)     0.188     0.131     0.098
 ==================================  ========  ========  ========
 
 About 2.1 ns of the slow-corner arrival lies ahead of the clk pad, where the
 constraints drive the pad's own input capacitance (1.9 pF) from a
-sg13g2_buf_4. The tree of clk has 845 buffers, and 847 clock buffers
-stand in the die.
+sg13g2_buf_4. The range of arrivals takes in the 27 early output
+registers (about 0.24 to 0.31 ns ahead when the tree is built). The trees hold 871
+buffers, and the early clock pins 34 tap buffers and 201 repeaters.
 
 7 Routing
 =========
@@ -318,7 +319,12 @@ out of the macros like any other. Up to run r05 every SRAM input and every
 gate that an SRAM output drives got a diode by rule, 1,932 in all
 (1,580 SRAM inputs and 352 loads of SRAM outputs, along the pin edges in
 the channels), while the repair found a single net that needed one. The
-rule is dropped, and only the repair places diodes. Decap (sg13g2_decap_8)
+rule is dropped, and only the repair places diodes. In run r07 the global
+route left no net over its ratio. The detailed router found 126 nets over
+it on its own routes and mended them with 129 jumpers, each of which moves
+a span of a lower layer up, and 3 diodes, and a second pass one more net
+with a jumper. The die holds 3 diodes in all. The router does not log
+which nets these were. Decap (sg13g2_decap_8)
 then takes 5 % of the standard-cell area in free sites only, spread evenly
 over the rows, so that no placed cell moves and the global routes stand.
 After detailed routing the rows are closed with plain fill cells
@@ -356,19 +362,19 @@ kit's rules ask for at least 0.18 um of GatPoly end cap over Activ fill and
 set no spacing between the two fill layers. The kit's seal ring is drawn
 last, over the whole die.
 
-Metal3 is filled more densely than the layers above it, because with the
+Metal3 and Metal5 are filled more densely than Metal4, because with the
 tile of Metal4 two 800 um windows over SRAMs, one of them over the
-keep-out as well, stayed at 24.1 % and 22.9 % of Metal3, short of the
-kit's 25 %. The fill
-tiles are listed below (microns).
+keep-out as well, stayed at 24.1 % and 22.9 % of Metal3, and in run r06
+two windows over the west column and the table island fell short of the
+kit's 25 % on Metal5. The fill tiles are listed below (microns).
 
 =================  =====  =====  =========
 Layer              Tile   Pitch  Clearance
 =================  =====  =====  =========
 Metal1             1.0    1.3    0.45
 Metal2             1.1    1.35   0.45
-Metal3             1.0    1.44   0.45
-Metal4, Metal5     1.0    1.6    0.5
+Metal3, Metal5     1.0    1.44   0.45
+Metal4             1.0    1.6    0.5
 TopMetal1, 2       4.0    6.5    2.5
 Activ              3.6    5.0    1.2
 GatPoly            4.2    5.0    1.2
@@ -399,93 +405,76 @@ Check                     Target
 10 Results
 ==========
 
-Two runs give the figures of this document. Run A took the netlist of
-34,269 cells (5,443 registers) through the whole flow on a core box of
-1,760.16 um and sized the box. Run B took the netlist of 34,433 cells
-(5,469 registers, 60 pads and seven SRAMs) through the whole flow on the
-box of section 1 and is the layout of record. Setup is read at the slow
-corner and hold at the fast corner unless marked otherwise, in func mode,
-each corner in a session of its own.
+Run A took a netlist of 34,269 cells (5,443 registers) through the whole
+flow on a core box of 1,760.16 um and sized the box (section 1). The
+figures below come from run r07, the closing ``make signoff`` from a clean
+checkout, which took the netlist of 34,376 cells (5,469 registers, 60 pads
+and seven SRAMs) through the whole flow on the box of section 1. Setup is
+read at the slow corner and hold at the fast corner unless marked
+otherwise, in func mode, each corner in a session of its own.
 
-The stages of run B are listed below. The placed figures use estimated
-wires and ideal clocks, the later ones propagated clocks. Routed figures
-use extracted wires with the corner's capacitance.
+The stages of run r07 are listed below. The placed figures use estimated
+wires and ideal clocks, the later ones propagated clocks. The routed
+figures use extracted wires with the corner's capacitance and are taken
+before the last repair.
 
-=================  ========  ========  ========  ==========  =====  ==========  =====
-Stage              WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Cells       L
-                                       (ns)      (tracks)           (um2)
-=================  ========  ========  ========  ==========  =====  ==========  =====
-Placed             0.000     0.000     n/a       n/a         n/a    647,951     50.8 %
-Clock tree         +0.007    0.000     -0.079    n/a         n/a    669,541     51.8 %
-Global route       +0.150    0.000     +0.066    0           n/a    693,066     52.9 %
-Detailed route     -0.697    -5.525    +0.049    n/a         0      n/a         n/a
-Final              +0.087    0.000     +0.021    n/a         0      696,708     53.1 %
-=================  ========  ========  ========  ==========  =====  ==========  =====
+=================  ========  ========  ========  ==========  =====
+Stage              WNS (ns)  TNS (ns)  Hold      Overflow    DRC
+                                       (ns)      (tracks)
+=================  ========  ========  ========  ==========  =====
+Placed             0.000     0.000     n/a       n/a         n/a
+Clock tree         0.000     0.000     0.000     n/a         n/a
+Global route       0.000     0.000     0.000     0           n/a
+Detailed route     -0.568    n/a       +0.038    n/a         0
+Final              +0.091    0.000     +0.094    n/a         0
+=================  ========  ========  ========  ==========  =====
 
-The hold miss after the clock tree is adc_cnv against the forwarded
-adc_sclk at the fast corner. The clock tree session, with both corners
-loaded, can't judge it, and the fast session of the last repair checks it.
-The global route leaves four gcell edges four tracks over the reduced
-capacity, none over the full one. The setup misses after detailed routing
-are the gate_en and pwm outputs, where a weak gate (sg13g2_nor2_1,
-sg13g2_and2_1) drives the long wire to its pad, and the reset recovery of
-the solver's program counter through about 30 repair buffers from
-rst_n. The last repair closes both. No register-to-register path misses at
-any stage.
+The global route first overflowed on 7,240 gcell edges and cleared them
+all in seven of its extra passes, and the incremental route after repair
+left no congestion either. The setup misses after detailed routing lie on
+the output pins and on the reset release to the SPI flops. The last
+repair closes them. A zero under Clock tree and Global route is the
+timer's report of no negative slack.
 
-The final timing of run B is given below for every mode and corner.
+The final timing of run r07 is given below for every mode and corner.
 
 ======  ======  ==========  ==========  ==========  ==========
 Mode    Corner  Setup WNS   Setup TNS   Hold WNS    Hold TNS
 ======  ======  ==========  ==========  ==========  ==========
-func    slow    +0.087      0.000       +0.186      0.000
-func    typ     +1.405      0.000       +0.097      0.000
-func    fast    +1.784      0.000       +0.021      0.000
-bist    slow    +0.087      0.000       +0.186      0.000
-bist    typ     +1.405      0.000       +0.097      0.000
-bist    fast    +1.784      0.000       +0.021      0.000
-shift   slow    +0.529      0.000       +0.186      0.000
-shift   typ     +3.684      0.000       +0.099      0.000
-shift   fast    +5.501      0.000       +0.049      0.000
+func    slow    +0.091      0.000       +0.309      0.000
+func    typ     +1.219      0.000       +0.179      0.000
+func    fast    +1.664      0.000       +0.094      0.000
+bist    slow    +0.091      0.000       +0.309      0.000
+bist    typ     +1.219      0.000       +0.179      0.000
+bist    fast    +1.664      0.000       +0.094      0.000
+shift   slow    +11.430     0.000       +0.309      0.000
+shift   typ     +16.302     0.000       +0.179      0.000
+shift   fast    +18.875     0.000       +0.094      0.000
 ======  ======  ==========  ==========  ==========  ==========
 
-Other figures of run B are listed below.
+Other figures of run r07 are listed below.
 
 ================================  ========================================
 Figure                            Value
 ================================  ========================================
-Utilization over the L, final     53.1 % (cells 696,708 um2, SRAMs
+Utilization over the L, final     52.6 % (cells 686,266 um2, SRAMs
                                   441,116 um2)
 Detailed route violations         0 (routed and after the last repair)
-Antenna violations                0 (1,932 SRAM diodes)
-Hold buffers                      97 in the final layout (placement 6,
-                                  clock tree stage 69, global route stage
-                                  24, two taken out by later repair)
-Decap                             2,728 cells, 4.97 % of the cell area
-Spare gates                       836 in 44 groups, 1.90 % of 43,894
-                                  instances, farthest row point 160 um
-Clock network slew, worst         0.170 ns slow, 0.118 ns typ, 0.095 ns
+Antenna diodes                    3
+Hold buffers                      233 in the final layout (clock tree
+                                  stage 108, global route stage 108, last
+                                  repair 17)
+Decap                             2,700 cells, 5.00 % of the cell area
+Spare gates                       836 in 44 groups, 2.01 % of 41,617
+                                  instances, farthest row point 161 um
+Clock network slew, worst         0.188 ns slow, 0.131 ns typ, 0.098 ns
                                   fast (limit 0.22 ns)
-Density after fill, over the die  Metal1 39.7 %, Metal2 36.3 %, Metal3
-                                  45.3 %, Metal4 45.0 %, Metal5 43.5 %,
-                                  TopMetal1 41.9 %, TopMetal2 36.7 %
-Front-end density after fill      Activ 37.1 % (35 % required), GatPoly
-                                  21.7 % (15 % required)
 ================================  ========================================
 
-The densities are those of the kit's density check on the final GDS, which
-passes every global and 800 um window rule. The kit's antenna rules, run
-on the final GDS in a stricter variant that credits a net only with a
-drawn diode, report no violation. The slack that the sign-off
-timing reads on run B, with its own extraction, is +0.214 ns for setup and
-+0.021 ns for hold.
-
-The shift-mode hold misses of the earlier layout (-1.574 ns slow, -0.738 ns
-fast at adc_sdo, link_data, link_frame, scan_in and scan_en) are closed by
-hold repair with the shift constraints loaded beside func. The figures of
-section 6 come from run B. All of them rest on the slow, typical and fast
-Liberty views of the cells, pads and SRAMs, so none is an estimate from
-typical models alone.
+The slack that the sign-off timing reads on run r07, with its own
+extraction, is @@SOSLACK@@. The figures of section 6 come from run r07.
+All of them rest on the slow, typical and fast Liberty views of the cells,
+pads and SRAMs, so none is an estimate from typical models alone.
 
 The extraction of the flow counts the port pin inside each bond pad as
 1.62 pF of wire, so an input port carries 1.86 pF where sign-off counts
@@ -493,3 +482,8 @@ The extraction of the flow counts the port pin inside each bond pad as
 later at the slow corner than sign-off does. Paths between registers don't
 see the difference, while paths from input ports are read more
 pessimistically in the flow.
+
+The routed die of run r07 is shown below (Metal1 to Metal5 and the pads).
+
+.. image:: ../runs/routed.png
+   :width: 600

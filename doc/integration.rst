@@ -50,9 +50,12 @@ supply under 1.25 times the peak load. Static drop is linear in the current,
 so at the peak load itself the bound is 2% / 1.25 = 1.6%, and the drop is
 checked against 1.6% at the workload's power. The workload is the bench's
 +test=workload run, which is the peak load of the specification: four
-movers at full force in two sharing pairs, with both banks driving. Power
-and drop are computed on the final netlist with extracted parasitics, in
-func mode at the typical corner, with each net fed at its bond pads and the
+movers at full force in two sharing pairs, with both banks driving. The
+run asserts that every frame it sends from 160.2 us to 1,000.2 us is such
+a scene and that every loop burst in that span uses a new set, and it
+prints the span, over which the activity for power is taken. Power and
+drop are computed on the final netlist with extracted parasitics, in func
+mode at the typical corner, with each net fed at its bond pads and the
 pads' own current left out.
 
 The figures of the whole sign-off run r05 are given below.
@@ -141,7 +144,7 @@ The scan chain is given below.
 Item                   Value
 =====================  =============================================================
 Chains                 one, from ``scan_in`` to ``scan_out``
-Length                 5,469 flip-flops, every register of the die (layout of r05)
+Length                 5,469 flip-flops, every register of the die (layout of r07)
 Shift clock            ``clk`` at 40 ns (25 MHz), shift mode of the constraints
 Shift and capture      ``scan_en`` high shifts, low captures, both at 40 ns
 Port timing            inputs and outputs within 16 ns of the 40 ns cycle, from the
@@ -153,8 +156,9 @@ In test mode ``rst_n`` clears the registers directly, so it stays high
 during shift and capture and may change only while ``clk`` is stopped. To
 leave test mode, ``test_mode`` is driven low and ``rst_n`` is held low for at
 least 100 ns, because the registers hold scan data. A shift of every bit
-through the chain passed on the placed netlist of run r03, with the
-``pwm`` and ``gate_en`` pins low throughout.
+through the chain passed on the placed and on the final netlist of run
+r07, with the ``pwm`` and ``gate_en`` pins low throughout and ``rst_n``
+asserted high at every ``clk`` edge in test mode.
 
 5.2 Memory BIST
 ---------------
@@ -396,9 +400,9 @@ views that rest on the kit's own views or on estimates are listed below.
 =========================  ==============================================================  ========
 Item                       Basis                                                           Estimate
 =========================  ==============================================================  ========
-SRAMs                      the kit's GDS, LEF abstract and Liberty. The LEF gives no       no
-                           antenna areas, so each SRAM input and each gate that an SRAM
-                           drives carries a diode. LVS compares them as black boxes.
+SRAMs                      the kit's GDS, LEF abstract and Liberty. The LEF gives the      no
+                           pins' antenna areas, which the router's antenna repair uses.
+                           LVS compares them as black boxes.
 Pad cells and corners      the kit's GDS, LEF and Liberty. LVS compares them as black      no
                            boxes.
 Bond pads                  the kit's GDS and LEF, and a timing view of the project's own   yes

@@ -99,37 +99,37 @@ bist and shift. Scan data means the SCD pin of a scan flop.
      - As line 79. It stays free in shift, so that shift and capture cycles
        are both timed
      -
-   * - 158
+   * - 161
      - ``set_multicycle_path -setup -end 4 -from adc_sdo[*]``
      - func, bist
      - 3 / 3 / 0
      - D pin of the sdo_q sampling flop of each of the three readers
      - The three ports are the only startpoints, and each meets one plain
        flop before any logic
-     - Missing (section 3)
-   * - 160
+     - Formal proof, ``make formal`` (section 3)
+   * - 163
      - ``set_multicycle_path -hold -end 3 -from adc_sdo[*]``
      - func, bist
      - 3 / 3 / 0
-     - As line 158
-     - As line 158. Hold returns to the edge that launched the bit
-     - As line 158
-   * - 166
+     - As line 161
+     - As line 161. Hold returns to the edge that launched the bit
+     - As line 161
+   * - 169
      - ``set_multicycle_path -setup -start 2 -to adc_cnv``
      - func, bist
      - 1 / 1 / 0
      - The adc_cnv port
      - The one startpoint is cnv_q of the sequencer in reader 0
      - Pin monitor, "adc_sclk rose N cycles after adc_cnv changed"
-   * - 168
+   * - 171
      - ``set_multicycle_path -hold -start 1 -to adc_cnv``
      - func, bist
      - 1 / 1 / 0
-     - As line 166
-     - As line 166. Hold returns to the clk edge that launches the adc_sclk
+     - As line 169
+     - As line 169. Hold returns to the clk edge that launches the adc_sclk
        edge
-     - As line 166
-   * - 185
+     - As line 169
+   * - 188
      - ``set_multicycle_path -setup 2`` to pwm, gate_en and fault_n
      - func, bist
      - 27 / 27 / 0
@@ -137,14 +137,14 @@ bist and shift. Scan data means the SCD pin of a scan flop.
      - The startpoints are exactly the 27 output registers, each of which
        defers a change that follows a change
      - Pin monitor, "held a level for N cycle"
-   * - 187
+   * - 190
      - ``set_multicycle_path -hold 1`` to pwm, gate_en and fault_n
      - func, bist
      - 27 / 27 / 0
-     - As line 185
-     - As line 185. Hold returns to the launching edge
-     - As line 185
-   * - 198
+     - As line 188
+     - As line 188. Hold returns to the launching edge
+     - As line 188
+   * - 201
      - ``set_max_delay 8.5 -ignore_clock_latency`` from link_clk to clk
      - func, bist
      - 610 / 610 / 0
@@ -155,79 +155,82 @@ bist and shift. Scan data means the SCD pin of a scan flop.
        the bound. Every data endpoint starts at a listed crossing source
        (FIFO words, Gray write pointer)
      -
-   * - 200
+   * - 203
      - ``set_false_path -hold`` from link_clk to clk
      - func, bist
      - 610 / 610 / 0
-     - As line 198
-     - As line 198
+     - As line 201
+     - As line 201
      -
-   * - 203
+   * - 206
      - ``set_max_delay 8.5 -ignore_clock_latency`` from clk to link_clk
      - func, bist
      - 25 / 25 / 0
      - 4 first stages of the read-pointer synchronizer, the clear pins of
        the 2 flops of the link reset synchronizer (link soft reset), 19 scan
        data
-     - As line 198, with the Gray read pointer and the link soft reset as
+     - As line 201, with the Gray read pointer and the link soft reset as
        sources
      -
-   * - 205
+   * - 208
      - ``set_false_path -hold`` from clk to link_clk
      - func, bist
      - 25 / 25 / 0
-     - As line 203
-     - As line 203
+     - As line 206
+     - As line 206
      -
-   * - 209
+   * - 212
      - ``set_max_delay 8.5 -ignore_clock_latency`` from spi_sclk to clk
      - func, bist
      - 296 / 296 / 0
      - 272 data pins of the register file and the SRAM access registers,
        the first stage of the request synchronizer, 23 scan data
-     - As line 198, with the held request (address, data, write) and its
+     - As line 201, with the held request (address, data, write) and its
        toggle as sources
      -
-   * - 211
+   * - 214
      - ``set_false_path -hold`` from spi_sclk to clk
      - func, bist
      - 296 / 296 / 0
-     - As line 209
-     - As line 209
+     - As line 212
+     - As line 212
      -
-   * - 214
+   * - 217
      - ``set_max_delay 8.5 -ignore_clock_latency`` from clk to spi_sclk
      - func, bist
      - 39 / 39 / 0
      - 16 data pins (15 of the read shift register and spi_miso), loaded
        from the held read data, 23 scan data
-     - As line 198, with the read data as source
+     - As line 201, with the read data as source
      -
-   * - 216
+   * - 219
      - ``set_false_path -hold`` from clk to spi_sclk
      - func, bist
      - 39 / 39 / 0
-     - As line 214
-     - As line 214
+     - As line 217
+     - As line 217
      -
-   * - 231
-     - ``set_max_delay 8.5 -ignore_clock_latency`` from rst_n to the
+   * - 236
+     - ``set_max_delay 8.5 -ignore_clock_latency -rise_from`` rst_n to the
        asynchronous pins
-     - all
-     - 75 / 75 / 3,229
-     - In func and bist the clear pins of the 69 SPI flops that rst_n
-       clears directly and of the 6 reset-synchronizer flops. In shift
-       every clear pin behind the bypass
-     - Every endpoint is a clear pin that rst_n drives. The -to list is new
-       (section 4)
+     - func, bist
+     - 75 / 75 / 0
+     - The clear pins of the 69 SPI flops that rst_n clears directly and of
+       the 6 reset-synchronizer flops
+     - Every endpoint is a clear pin that rst_n drives, and only the release
+       is bounded (section 4)
      -
-   * - 233
+   * - 238
      - ``set_false_path -hold`` from rst_n to the asynchronous pins
-     - all
-     - 75 / 75 / 3,229
-     - As line 231
-     - As line 231
+     - func, bist
+     - 75 / 75 / 0
+     - As line 236
+     - As line 236. The release is synchronized
      -
+
+In shift rst_n carries no exception. It is a port of clk with the 16 ns
+budget of every shift port, and recovery and removal are timed at each of
+the 5,469 clear pins.
 
 The scan data endpoints of the four crossings are the places where the
 chain, stitched by location, passes from a register of one clock to one of
@@ -247,33 +250,30 @@ arcs are disabled by the netlist's own constants in every mode.
 The testbench holds a pin check for each of the two output multicycle
 paths.
 
-* adc_cnv (lines 166 and 168). At every rising edge of adc_sclk the pin
+* adc_cnv (lines 169 and 171). At every rising edge of adc_sclk the pin
   monitor fails the run if adc_cnv changed less than 8 clk cycles before,
   so a change in the cycle of the rise fails too. The timing needs 2
   cycles. ADC_WAIT is run at its clamped limits of 40 and 1,700.
-* pwm, gate_en and fault_n (lines 185 and 187). At every clk edge the pin
+* pwm, gate_en and fault_n (lines 188 and 190). At every clk edge the pin
   monitor fails a level of one cycle on any of the 27 pins. The rule rests
   in the first 4 cycles after a reset and in the 3 cycles after a change
   of test_mode.
 
-The ADC input (lines 158 and 160) has no such check. The testbench's ADC
-model settles bit b 6 to 16.5 ns after rising edge b of adc_sclk and holds
-it until just after rising edge b+1, four clk cycles (34 ns) later. The
-samples at the second, third and fourth clk edge all read it, so a reader
-that took its bit one or two cycles early would pass. The RTL shifts in
-the sdo_q value captured at the clk edge at which the adc_sclk register
-rises for edge b+1, which is the fourth edge that the constraint assumes.
+The ADC input (lines 161 and 163) is covered by a proof rather than a pin
+check, because the specification lets bit b settle anywhere up to 17 ns
+after rising edge b, so samples at the third and the fourth clk edge both
+read it at the pins. The proof (tests/formal, ``make formal``, SymbiYosys
+with smtbmc and z3) instantiates the lead reader and a following reader
+with free inputs from reset, and shows by induction that a bit is shifted
+in only in the cycle after the clk edge at which the adc_sclk register
+rises, that is from the sample taken at the edge that launches rising edge
+b+1, four clk cycles after the edge that launched edge b, and that the
+following readers run the same sequence. With the sample strobe moved by
+one step in a copy of the reader, the proof fails (an induction
+counterexample on the same assertion).
 
-The check that is needed is an ADC model mode that drives the complement
-of bit b until just after the third clk edge after rising edge b, and bit
-b only from then until 0.5 ns after rising edge b+1. Over whole readouts
-of all three lanes, a sample at any edge but the fourth then reads a wrong
-bit, and the burst checker fails the run. The model then acts later than
-the ADC's 17 ns, which suits a check of the sampling edge, since the pad
-timing is left to the constraint.
-
-4 Change
-========
+4 Changes
+=========
 
 The reset bound was written from rst_n alone, so it ended at every pin that
 rst_n reaches, leaves included. In func and bist that took in the A1 inputs
@@ -301,15 +301,28 @@ the netlist's register names. An unsynchronized crossing added later is
 found by the crossings check, not hidden by the bound. The multicycle paths
 already end at the ports or flops that the design relies on.
 
+The reset bound then changed twice more, in the closing layout runs. In
+shift the bound of 8.5 ns from rst_n to 5,469 clear pins crossed a repair
+tree of about 3.6 mm and missed by 0.32 ns, while the specification times
+every shift port at 16 ns of the 40 ns cycle against the clk pin. rst_n
+now takes that budget in shift, with recovery and removal checked at every
+clear pin, and the flow repairs the removal. The repair put its delay on
+the trunk that func shares, and the func bound from the pad then missed by
+0.24 ns: the pad passes a falling edge 2.3 ns slower than a rising one at
+the slow corner. The func and bist bound therefore covers the release
+(``-rise_from``), the only edge that has a timing need, since the
+assertion takes effect at once. A false path on the assertion matched no
+path and was dropped.
+
 5 Open items
 ============
 
-* The ADC input multicycle paths lack their check (section 3).
 * A core soft reset clears the pwm output registers through their clear
   pins. A pwm level that began one cycle earlier is then cut to one cycle
   at the pin. That change takes no path of the output multicycle, and the
   bench meets it only when the soft reset happens to follow a pwm edge.
-* The reset lines now name 5,469 clear pins, so constraints that are
-  written back from a session (the timing model's) list them all.
+* The reset lines name every clear pin of the die by way of all_registers,
+  so constraints that are written back from a session (the hand-off SDC of
+  func and bist) list them one by one.
 * Only the slow corner was traced. An exception's endpoints follow from
   its objects and the netlist, not from delays.
