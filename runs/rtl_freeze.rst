@@ -16,7 +16,8 @@ and the reset bypass mux (crossing check).
 From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and its commit states that reason. The outline derived from
 the frozen netlist (specification, section Outline) is held as a goal on
-die_area_um2 in the sign-off configuration.
+die_area_um2, first in the sign-off configuration and now in the
+specification's limits.
 
 The frozen netlist holds 34,376 cells with its pads and SRAMs (5,469
 registers) and places as 43,830 cells with the clock tree, repair buffers,
