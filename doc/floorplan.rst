@@ -472,7 +472,7 @@ Clock network slew, worst         0.188 ns slow, 0.131 ns typ, 0.098 ns
 ================================  ========================================
 
 The slack that the sign-off timing reads on run r07, with its own
-extraction, is @@SOSLACK@@. The figures of section 6 come from run r07.
+extraction, is +0.358 ns for setup and +0.090 ns for hold. The figures of section 6 come from run r07.
 All of them rest on the slow, typical and fast Liberty views of the cells,
 pads and SRAMs, so none is an estimate from typical models alone.
 

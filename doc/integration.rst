@@ -58,13 +58,14 @@ drop are computed on the final netlist with extracted parasitics, in func
 mode at the typical corner, with each net fed at its bond pads and the
 pads' own current left out.
 
-The figures of the whole sign-off run r05 are given below.
+The figures of the whole sign-off run r07 are given below.
 
 =========================  ==============  ==========
-Figure                     r05             Limit
+Figure                     r07             Limit
 =========================  ==============  ==========
-Power at the workload      33.9 mW         (recorded)
-Static drop, worst net     0.43% (5.1 mV)  1.6%
+Power at the workload      36.75 mW        (recorded)
+Static drop, VDD           0.41% (4.9 mV)  1.6%
+Static drop, VSS           0.37% (4.5 mV)  1.6%
 =========================  ==============  ==========
 
 3 Clocks
@@ -426,10 +427,23 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Open at the time of writing: the whole sign-off run has not been repeated
-since the bench gained the tests that the mutation check needed (run r05
-ended SIGNOFF OPEN on the mutation score alone), a one-lane solve with
-stalls beyond the bench's can exceed the locked 900 cycles (1,074 cycles in
-the solver's unit testbench, one-lane bound 1,400 cycles), the views rest
-on the estimates of section 8.2, and the kit's bond pads carry 723 Pad.fR
-DRC markers, which are noted and not counted.
+The die is signed off: the whole run r07, from a clean checkout, ended
+SIGNOFF PASS with every own check passing, and release 1.0 rests on it.
+The limitations below remain and are listed in the run record of r07.
+
+* The solve latency is bounded by 1,400 cycles for frames one PWM period
+  apart. A frame that the host sends less than 804 cycles after the
+  previous one waits for its solve and can take up to 2,026 cycles (1,465
+  measured).
+* Every BIST run leaves parity faults set in ``FAULT``, because the loop
+  burst and the ADC readers read the destroyed contents before the init
+  pass. Software clears ``FAULT`` after BIST.
+* A core soft reset clears the pwm output registers at once, so a pwm
+  level that began one cycle earlier lasts one cycle at the pin.
+* The views rest on the estimates of section 8.2. The timing model leaves
+  out exceptions that name an end or a through point, and the LEF abstract
+  blocks Metal5 over the whole die, the Metal5 signal pins included.
+* The kit's bond pads carry 723 Pad.fR DRC markers where a bond pad meets
+  its I/O cell. They lie inside the kit's own cells and are noted, not
+  counted.
+* The fast-corner hold margin is 90 ps.

@@ -7,12 +7,12 @@ Timing exceptions, endpoint by endpoint
 =======================================
 
 The die's constraints hold sixteen path exceptions and three case-analysis
-settings. Every path exception was traced on the routed die of run r05
-(build/nufenen_chip/final.odb with final.spef) at the slow corner, one mode
-a session, with the constraints read as at sign-off. The endpoints, their
-kind (data, scan data, asynchronous pin or port) and the register groups
-that start their paths come from flow/report_exceptions.tcl, run by the
-router once for each mode, for example:
+settings. Every path exception was traced on the closing layout (the same
+netlist and routes as run r07) at the slow corner, one mode a session,
+with the constraints read as at sign-off. The endpoints, their kind (data,
+scan data, asynchronous pin or port) and the register groups that start
+their paths come from flow/report_exceptions.tcl, run by the router once
+for each mode, for example:
 
 ::
 
@@ -20,41 +20,29 @@ router once for each mode, for example:
 
 The table goes to build/nufenen_chip/reports/exceptions_func.tsv unless
 EXCEPTION_REPORT names another file, and EXCEPTION_PINS=1 adds every
-endpoint. Its endpoint counts equal the sign-off command's own count for every
-exception in every mode, before and after the change below.
+endpoint. Its endpoint counts equal the sign-off command's own count for
+every exception in every mode.
 
 1 Figures
 =========
 
-The sign-off command's figures before and after the change are listed
-below. Before is run r05, the whole run in build/signoff/nufenen_chip.
-After is a run of the sdc, constrained and exceptions checks alone on the
-same layout, which passed all three.
+The sign-off command's figures before and after the changes of section 4
+are listed below. Before is the whole run r05, after the whole run r07.
 
 ======================  ============  ============
-Figure                  Run r05       After
+Figure                  Run r05       Run r07
 ======================  ============  ============
 exceptions              19            19
-excepted_endpoints      10,780        10,762
+excepted_endpoints      10,780        4,248
 timed_endpoints         51,600        51,591
 ======================  ============  ============
 
 The excepted endpoints are the sum over modes and over the path exceptions,
 so each endpoint counts once for its max-delay or setup line and once for
-its hold line. They fall from 2,160 to 2,152 in func and in bist, and from
-6,460 to 6,458 in shift. Case analysis counts as an exception but adds no
-endpoints. The report lines of the run after the change are these:
-
-.. code-block:: text
-
-   PASS  constrained  26 of 26 items passed, 142 s
-   PASS  sdc          34 of 34 items passed, 142 s
-   PASS  exceptions   3 of 3 items passed, 142 s
-   figures: timed_endpoints=51591 exceptions=19 excepted_endpoints=10762 max_delays_ns=8.5 multicycles=10
-
-The crossings check, run alone on the same layout, passed 14 of 14 items.
-The early check on build/nufenen_chip/3_gpl.def passed lock, sdc,
-constrained and exceptions with the same figures.
+its hold line. They are 2,124 in func and in bist and none in shift, where
+run r05 counted 6,460 reset endpoints. Case analysis counts as an
+exception but adds no endpoints. The run r07 passed the exceptions, sdc,
+constrained and crossings checks (runs/excerpts/r07_signoff.txt).
 
 2 Exceptions
 ============

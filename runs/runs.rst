@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slack at the slow and fast corner in func mode, in ns,
-after the stage reached (r04 from the sign-off command, the others from the
+after the stage reached (r04 to r07 from the sign-off command, the others from the
 flow's own reports); area is the standard-cell area without fill.
 
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
@@ -19,4 +19,6 @@ r02    40,167 cells, 2 lanes       GDS       +0.036       0.000    +0.109  3    
 r03    34,433 cells, 1 lane        GDS       +0.087       0.000    +0.021  3         0       696,708       decks: fill breaks filler rules
 r04    34,376 cells, 1 lane        GDS       +0.217       0.000    +0.054  37        0       695,870       layout and timing sign-off pass
 r05    34,376 cells, 1 lane        sign-off  +0.176       0.000    +0.055  37        0       695,870       SIGNOFF OPEN, mutants only
+r06    34,376 cells, 1 lane        sign-off  +0.358       0.000    +0.090  0         2       686,266       SIGNOFF FAIL, Metal5 fill
+r07    34,376 cells, 1 lane        sign-off  +0.358       0.000    +0.090  0         0       686,266       SIGNOFF PASS, release 1.0
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
