@@ -22,6 +22,10 @@ FLOW_SETTINGS = flow/settings.tcl flow/load.tcl
 # Stages
 # ---------------------------------------------------------------------------
 
+# The ECO folder holds no stages of its own: its final database comes from
+# the ECO stage below, and the later targets start from it.
+ifneq ($(PNR_DIR),$(ECO_DIR))
+
 $(eval $(call stamp_rule,pnr_2_floorplan_odb,constraints/$(TOP).sdc flow/floorplan.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/synth.v $(STAMPS)/pnr_2_floorplan_odb.sha
 	mkdir -p $(PNR_LOGS)
@@ -72,12 +76,20 @@ $(eval $(call stamp_rule,pnr_final_odb,flow/final.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb $(STAMPS)/pnr_final_odb.sha
 	$(PNR_ENV) $(PNR) flow/final.tcl > $(PNR_LOGS)/6_final.log 2>&1 || (tail -20 $(PNR_LOGS)/6_final.log; exit 1)
 
+# ECO 1 on the routed 1.0 database
+$(eval $(call stamp_rule,pnr_eco1_odb,flow/eco1.tcl $(FLOW_SETTINGS)))
+$(ECO_DIR)/final.odb: $(PNR_DIR)/final.odb $(STAMPS)/pnr_eco1_odb.sha
+	mkdir -p $(ECO_DIR)/logs
+	RESULTS_DIR=$(abspath $(ECO_DIR)) ECO_START=$(abspath $(PNR_DIR))/final.odb \
+	  $(PNR) flow/eco1.tcl > $(ECO_DIR)/logs/eco1.log 2>&1 || (tail -20 $(ECO_DIR)/logs/eco1.log; exit 1)
+endif
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
 .PHONY: floorplan place route-check floorplan-check cts route final timing \
-        decap-check spare-check clock-slew-check layout-checks
+        decap-check spare-check clock-slew-check layout-checks soft-reset-path-check
 
 floorplan: $(PNR_DIR)/2_pads.odb
 
@@ -113,7 +125,7 @@ decap-check: $(PNR_DIR)/final.odb
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_decap.tcl
 
 spare-check: $(PNR_DIR)/final.odb
-	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_spares.tcl
+	DEF=$(abspath $(PNR_DIR))/final.def SPARES_USED="$(SPARES_USED)" $(CHECK) flow/check_spares.tcl
 
 # Every corner and mode runs; the target fails if any of them does
 clock-slew-check: $(PNR_DIR)/final.odb
@@ -122,6 +134,12 @@ clock-slew-check: $(PNR_DIR)/final.odb
 	    > $(PNR_LOGS)/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep '^clock slew' $(PNR_LOGS)/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
+
+# The pwm pins fall one edge after a core soft reset begins only if the
+# clear of the bank's gate copy reaches the output registers in that cycle
+soft-reset-path-check: $(PNR_DIR)/final.odb
+	$(PNR_ENV) $(CHECK) flow/check_soft_reset_path.tcl > $(PNR_LOGS)/soft_reset_path.log 2>&1; \
+	  status=$$?; grep '^soft reset path' $(PNR_LOGS)/soft_reset_path.log || status=1; exit $$status
 
 layout-checks: decap-check spare-check clock-slew-check
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl
@@ -138,9 +156,9 @@ HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v \
                 $(foreach corner,slow typ fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
                 $(foreach mode,func bist shift,$(TOP)_$(mode).sdc)
 
-.PHONY: handoff
+.PHONY: layout-views
 
-handoff: $(PNR_DIR)/final.gds
+layout-views: $(PNR_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	@for corner in slow typ fast; do \
 	  $(PNR_ENV) CORNER=$$corner $(PNR) flow/handoff.tcl > $(PNR_LOGS)/handoff_$$corner.log 2>&1 \
