@@ -77,7 +77,58 @@ R2-6   medium    ``adc_sdo`` is timed from the internal divider, not from the  A
                  pad that the ADC sees                                         input delays referred to it
 =====  ========  ============================================================  ================================================================  ==========================================
 
-4 State of the cover
+4 ECO 1 review
+==============
+
+The plan of ECO 1 and its RTL patch were reviewed in the same way, against
+the requirements and the specification, by working each soft-reset offset
+against a pin edge, a trip in the same cycle, BIST, the link soft reset,
+``rst_n`` during the pulse and scan entry and exit through the patched RTL,
+and by timing the patched layout with the clear arcs enabled. The review
+found the first version of the patch, which moved the output registers
+alone, unsound (ECO-1), and the mask was added before the layout change was
+made. Its findings are listed below.
+
+=====  ========  ============================================================  ================================================================  ==========================================
+ID     Severity  Failing case                                                  Fix                                                               Cover
+=====  ========  ============================================================  ================================================================  ==========================================
+ECO-1  high      Without a mask the clear of the carrier and duty registers    The pulse register masks the gate copy (``gate_open``) through a  Soft-reset path check, with the masks left
+                 reaches the pwm output registers 1.96 ns after the next       spare mux in each bank, so no cleared value reaches the output    out as the failing input
+                 edge's setup time at the slow corner, so a pwm register on    registers while the pulse is high
+                 rst_core_n could capture a changing value or go metastable
+                 at edge 1
+ECO-2  medium    An overcurrent trip raised at edge 0 is cleared with its      None in ECO 1: the causes are merged into the next-state gates    None, open item
+                 reader and never recorded, and a parity error of a read in    of ``FAULT``, so a mask for each needs ten rebuilt cones. The
+                 flight at edge 0 reaches the ``FAULT`` register 0.40 ns       specification states the loss, and the next revision masks the
+                 after its setup time at the slow corner                       causes with the pulse
+ECO-3  medium    The 1.0 testbench drives its core soft resets at fixed        The ECO testbench places a core soft reset at each offset 0 to 3  ``resets`` and the fault
+                 carrier phases, and the 1.0 connection cuts a level at only   after a pwm, ``gate_en`` and ``fault_n`` edge and fails when an   ``soft_reset_clears_pins``
+                 14 of 2,350 start cycles, so the fault would be found by      offset is not reached
+                 chance
+ECO-4  low       The ``gate_en`` and ``fault_n`` registers are kept from       The soft-reset path check covers the six output registers of      Soft-reset path check, 54 registers
+                 cleared BIST state only by the way synthesis built their      ``fault_ctrl`` as well
+                 logic, which the path check did not look at
+ECO-5  low       ``scan_en`` raised one cycle before ``test_mode`` loads the   The specification gives the order of ``test_mode`` and            None, rule of use
+                 output registers from the chain while the pins are not yet    ``scan_en`` (section 11.3)
+                 forced low
+ECO-6  low       BIST started in the first cycle of ``init_done`` samples the  None in ECO 1: it needs the BIST start in the gate logic of       None, open item
+                 gate enables while they rise, so BIST runs for two cycles     ``fault_ctrl``, whose cone synthesis merged. Listed for the next
+                 with both gates on                                            revision
+ECO-7  low       The plan named ``GATE_EN`` and ``FAULT_CLEAR`` registers,     The drive enables of ``CTRL`` and the write-one-to-clear          Document and report
+                 which do not exist, and its change report printed database    ``FAULT`` are named, and the report gives net names
+                 handles in place of net names
+=====  ========  ============================================================  ================================================================  ==========================================
+
+Every pin-level case worked in the review passed on the masked patch: soft
+resets started at each of the 2,350 cycles of a carrier period, drive-enable
+writes and ``FAULT`` clears at offsets -6 to +4 of the pulse, trips at -7 to
++4, BIST stopped by the pulse, 20 link soft resets, ``rst_n`` and
+``test_mode`` inside the pulse. Not shown either way are paths from cleared
+BIST state into ``spi_regs`` registers and the SRAM write enables, which
+static timing reaches with the clear arcs enabled but which may be blocked
+by the pulse.
+
+5 State of the cover
 ====================
 
 The results of the covering tests and runs on the committed design are

@@ -379,6 +379,28 @@ holds every level for at least two core cycles. The duty clamp gives this in
 normal operation, and each output register defers a change by one cycle when
 the pin changed in the cycle before.
 
+The rule holds through soft resets, overcurrent trips, writes of the drive
+enables in ``CTRL`` and of ``FAULT`` and the start and end of BIST, because each of them
+changes a pin only through its output register. The output registers are
+cleared by ``rst_n`` alone. Only two events can cut a level short, and they
+are listed below.
+
+=======================  ===========================================================================
+Event                    Effect on the output levels
+=======================  ===========================================================================
+``rst_n`` asserted       every output register is cleared at once, so a level may end at any time
+``test_mode`` changed    ``pwm`` and ``gate_en`` are forced low while ``test_mode`` is 1 and
+                         ``fault_n`` follows scan, so a level may end where ``test_mode`` changes
+=======================  ===========================================================================
+
+A core soft reset begins at the clk edge at which its pulse register is set
+(edge 0). Both ``gate_en`` pins and every ``pwm`` pin are low from edge 1, or
+from edge 2 where the pin changed at edge 0, so at most two cycles after the
+pulse begins. They stay low through the pulse and the init pass that
+follows. ``fault_n`` keeps its level, since the sticky faults are kept.
+Release 1.0 cleared the pwm output registers through the datapath reset, so
+a pwm level that began at edge -1 or edge 0 ended within the cycle of edge 0.
+
 10 Memories
 ===========
 
@@ -462,7 +484,7 @@ Reset             Clears                            Minimum       Ports while he
 ================  ================================  ============  ====================================
 ``rst_n`` low     everything                        100 ns        outputs low, ``fault_n`` low
 Link soft reset   link FIFO and frame assembler     16 cycles     lanes ignored
-Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low
+Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low (section 9)
 ================  ================================  ============  ====================================
 
 ``rst_n`` asserts asynchronously and is released through ``reset_sync`` in the
@@ -473,7 +495,10 @@ A soft reset is a pulse of exactly 16 clk cycles that starts after the
 ``SOFT_RESET`` write has been taken. A link soft reset discards words until the
 next rising ``link_frame``. A core soft reset keeps the register file, the
 sticky faults and the link counters. It restarts the period counter and
-``PERIODS``, and it stops a BIST run and clears its result.
+``PERIODS``, and it stops a BIST run and clears its result. A fault cause that
+a datapath unit raises in the cycle the core pulse begins is cleared with the
+unit and is not recorded, and a parity error of a read in flight in that
+cycle may or may not be recorded.
 
 11.3 Modes
 ----------
@@ -489,7 +514,10 @@ Mode       clk        test_mode   scan_en        Purpose
 =========  =========  ==========  =============  ====================================
 
 The shift mode is timed with ``scan_en`` free, so that the capture cycles
-between shifts are timed as well. In capture the link and SPI registers run
+between shifts are timed as well. ``test_mode`` must rise before ``scan_en``
+and fall after it, with ``rst_n`` low when ``test_mode`` falls. With
+``scan_en`` high and ``test_mode`` low the output registers load the scan
+chain while the pins are not forced low, so their levels are then undefined. In capture the link and SPI registers run
 on clk, and the paths that cross clocks in operation then get their setup
 and hold checks on clk.
 

@@ -27,7 +27,10 @@ proc result {name passed detail} {
 # Groups
 # ----------------------------------------------------------------------------
 
-# Spare gates are named spare_GROUP_INDEX, their ties spare_tie_GROUP_INDEX
+# Spare gates are named spare_GROUP_INDEX, their ties spare_tie_GROUP_INDEX.
+# The spares that an ECO has taken (SPARES_USED) are left out of the groups
+# and must drive a net.
+set used [setting_from_env SPARES_USED {}]
 set instances 0
 set faults {}
 foreach inst [$block getInsts] {
@@ -37,6 +40,19 @@ foreach inst [$block getInsts] {
   }
   incr instances
   if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} {
+    continue
+  }
+  if {[$inst getName] in $used} {
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set drives 1
+      }
+    }
+    if {!$drives} {
+      lappend faults "[$inst getName] listed as used but drives nothing"
+    }
+    lappend used_found [$inst getName]
     continue
   }
   lassign [$inst getLocation] x y
@@ -85,6 +101,15 @@ dict for {group places} $groups {
   lappend centers [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
   incr spares [llength $places]
 }
+
+set missing {}
+foreach name $used {
+  if {![info exists used_found] || $name ni $used_found} {
+    lappend missing $name
+  }
+}
+result used [expr {[llength $missing] == 0}] \
+  "[llength $used] spares taken by an ECO, not counted[expr {[llength $missing] ? ", not found: $missing" : ""}]"
 
 set share [expr {100.0 * $spares / $instances}]
 result share [expr {abs($share - 100.0 * $spare_share) <= 0.5}] \

@@ -28,6 +28,7 @@ CELL_MODELS = [
 
 # Netlists in the layout folder
 LAYOUT = "build/nufenen_chip"
+DESIGN = "design.json"
 NETLISTS = {
     "synth":  "synth.v",
     "placed": "placed.v",
@@ -146,7 +147,7 @@ def faulty_core(pdk, out):
 
 def run(design, out, pdk, layout, core, fault):
     if design == "rtl":
-        config = json.loads((ROOT / "design.json").read_text())
+        config = json.loads((ROOT / DESIGN).read_text())
         sources = [str(ROOT / name) for name in config["files"]]
     else:
         netlist = layout / NETLISTS[design]
@@ -202,12 +203,16 @@ def main():
                         help="rtl, synth, placed or final (default synth)")
     parser.add_argument("--layout", default=os.environ.get("NETSIM_LAYOUT", LAYOUT),
                         help=f"folder of the netlists (default NETSIM_LAYOUT, else {LAYOUT})")
+    parser.add_argument("--design", default=os.environ.get("NETSIM_DESIGN", "design.json"),
+                        help="design description whose RTL the rtl run takes")
     parser.add_argument("--out", default="build/netsim/bist")
     parser.add_argument("--no-faults", action="store_true",
                         help="run only the fault-free case")
     parser.add_argument("--fault", action="append", metavar="SRAM:WORD:BIT:VALUE",
                         help="inject this fault in place of the built-in ones (repeatable)")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design
 
     designs = args.designs or ["synth"]
     unknown = [design for design in designs if design != "rtl" and design not in NETLISTS]

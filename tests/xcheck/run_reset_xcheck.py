@@ -28,6 +28,7 @@ CELL_MODELS = [
 
 # Netlists in the layout folder
 LAYOUT = "build/nufenen_chip"
+DESIGN = "design.json"
 NETLISTS = {
     "synth":  "synth.v",
     "placed": "placed.v",
@@ -111,7 +112,7 @@ def tie_reset(text, pin):
 def run(design, out, pdk, layout, mutant_pin):
     sources = []
     if design == "rtl":
-        config = json.loads((ROOT / "design.json").read_text())
+        config = json.loads((ROOT / DESIGN).read_text())
         sources = [str(ROOT / name) for name in config["files"]]
     else:
         netlist = layout / NETLISTS[design]
@@ -163,11 +164,15 @@ def main():
                         help="rtl, synth, placed or final (default rtl synth)")
     parser.add_argument("--layout", default=os.environ.get("NETSIM_LAYOUT", LAYOUT),
                         help=f"folder of the netlists (default NETSIM_LAYOUT, else {LAYOUT})")
+    parser.add_argument("--design", default=os.environ.get("NETSIM_DESIGN", "design.json"),
+                        help="design description whose RTL the rtl run takes")
     parser.add_argument("--out", default="build/netsim/xcheck")
     parser.add_argument("--mutant", metavar="PIN", nargs="?", const="spi_miso",
                         help="tie off the reset of the register of PIN (default spi_miso) "
                              "in a netlist copy; passes when the check fails")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design
 
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     missing = [model for model in CELL_MODELS if not (pdk / model).is_file()]
