@@ -155,12 +155,12 @@ place-checks: early floorplan-check equiv-placed
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The function checks and the layout to placement run side by side, since
-# neither reads what the other builds
+# The function checks, the layout to placement and the ECO's testbench run
+# side by side, since none reads what another builds
 .PHONY: ci
 
 ci:
-	$(MAKE) --no-print-directory -j 2 function place-checks eco-bench
+	$(MAKE) --no-print-directory -j 3 function place-checks eco-bench
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -438,8 +438,15 @@ The limitations below remain and are listed in the run record of r07.
 * Every BIST run leaves parity faults set in ``FAULT``, because the loop
   burst and the ADC readers read the destroyed contents before the init
   pass. Software clears ``FAULT`` after BIST.
-* A core soft reset clears the pwm output registers at once, so a pwm
-  level that began one cycle earlier lasts one cycle at the pin.
+* In release 1.0 a core soft reset clears the pwm output registers at once,
+  so a pwm level that began one cycle earlier lasts one cycle at the pin.
+  ECO 1 removes this (release 1.1).
+* A fault cause that a datapath unit raises in the first cycle of a core
+  soft reset is cleared with the unit and not recorded. A parity error of a
+  read in flight in that cycle reaches ``FAULT`` 0.40 ns after its setup time
+  at the slow corner, so it may or may not be recorded.
+* BIST started in the first cycle of ``INIT_DONE`` can run for two cycles
+  while both gate enables rise.
 * The views rest on the estimates of section 8.2. The timing model leaves
   out exceptions that name an end or a through point, and the LEF abstract
   blocks Metal5 over the whole die, the Metal5 signal pins included.
@@ -447,3 +454,17 @@ The limitations below remain and are listed in the run record of r07.
   its I/O cell. They lie inside the kit's own cells and are noted, not
   counted.
 * The fast-corner hold margin is 90 ps.
+
+10 Next revision
+================
+
+The changes below are planned for the next revision of the base layers,
+where the RTL can change freely. ECO 1 is folded into the RTL then.
+
+* The fault causes of the datapath units are masked by the core soft-reset
+  pulse before ``FAULT`` samples them, so that no cleared value reaches it.
+* The BIST start is refused in the cycle in which a gate enable rises.
+* The spare groups hold no flip-flop. ECO 1 needed none, since the deferral
+  rule already had its register, but a fix that needs state would need a
+  placement change. Two spare flip-flops with reset in each group are
+  planned.
