@@ -158,5 +158,12 @@ R2-3    ``bist`` passes, enable written during BIST ignored
 R2-4    Every run passes with the bench's write timing
 R2-5    Run r07: shift mode meets setup and hold at all three corners with ``scan_en`` free
 R2-6    Run r07: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
+ECO-1   Run r08: soft-reset path check passes, and fails on the 1.0 layout (48 of 54 reached)
+ECO-2   Open, stated in the specification (section 11.2)
+ECO-3   ``resets`` passes with offsets 0 to 3 reached, and fails with the 1.0 connection (pwm[4], 1 cycle)
+ECO-4   Run r08: soft-reset path check passes on all 54 output registers
+ECO-5   Stated in the specification (section 11.3)
+ECO-6   Open, listed in the integration notes
+ECO-7   Documents and the change report corrected
 ======  ==========================================================================
 

@@ -115,3 +115,22 @@ arcs of static timing enabled and every load of the pulse register held at
 its pulse level, no path may reach the 54 output registers of ``pwm``,
 ``gate_en`` and ``fault_n``. The ECO netlist is proved equal to the patched
 RTL, and the layout, reset, BIST and scan checks run on it as on 1.0.
+
+6 Open items
+============
+
+The items below were found in the review of ECO 1 (design review, section 4)
+and are left to the next revision of the base layers.
+
+* A fault cause raised at edge 0 of a core soft reset is lost, and a parity
+  error of a read in flight at edge 0 reaches ``FAULT`` 0.40 ns after its
+  setup time at the slow corner. The causes are merged into the next-state
+  gates of ``FAULT``, so a mask for each would need ten rebuilt cones.
+* BIST started in the first cycle of ``init_done`` runs for two cycles while
+  both gate enables rise.
+* With the clear arcs enabled, static timing also reaches registers of
+  ``spi_regs`` and the SRAM write enables from the cleared BIST state. The
+  pulse may block those paths, but no check shows it.
+* The testbench cannot place a core soft reset next to a ``gate_en`` or
+  ``fault_n`` rise. Both rise only after a register write or the init pass,
+  whose own timing sets the distance to the next pulse.

@@ -354,8 +354,10 @@ E3    east   2379.00  533.71
 8.1 Views
 ---------
 
-``make handoff`` writes the views below into build/nufenen_chip/handoff
-and fails if any of them is missing or empty. Each corner's timing view and
+``make handoff`` writes the views of release 1.1 (the ECO 1 database)
+below into build/nufenen_chip_eco1/handoff and fails if any of them is
+missing or empty. ``make layout-views`` writes those of release 1.0 into
+build/nufenen_chip/handoff. Each corner's timing view and
 parasitics are written in a session that loads that corner alone, so that
 no view carries the delays of another corner.
 
@@ -427,9 +429,9 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-The die is signed off: the whole run r07, from a clean checkout, ended
-SIGNOFF PASS with every own check passing, and release 1.0 rests on it.
-The limitations below remain and are listed in the run record of r07.
+Release 1.0 rests on run r07 and release 1.1, the same die with ECO 1, on
+run r08 (doc/eco1.rst). The limitations below remain and are listed in the
+run records of r07 and r08.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the
@@ -453,7 +455,7 @@ The limitations below remain and are listed in the run record of r07.
 * The kit's bond pads carry 723 Pad.fR DRC markers where a bond pad meets
   its I/O cell. They lie inside the kit's own cells and are noted, not
   counted.
-* The fast-corner hold margin is 90 ps.
+* The fast-corner hold margin is 79 ps in release 1.1 (90 ps in 1.0).
 
 10 Next revision
 ================

@@ -143,11 +143,22 @@ denied four cycles in a row, which the bench could not arrange. Both stand
 without a test.
 
 A second draw (``--seed 2``) catches 24 of 30, short of 26. Its survivors
-3 and 13 look equivalent but were not proved, 18 (a clock gate's scan
-enable) and 23 (normalizer values under 16 units) are not reachable from
-the pins, 7, 19 and 105 change only frames within about two link cycles of
+3 and 13 look equivalent but were not proved, 23 (normalizer values under
+16 units) is not reachable from the pins, 7, 19 and 105 change only frames within about two link cycles of
 a link reset release, which the specification does not define, and 98
-hides nothing on a fault-free BIST.
+hides nothing on a fault-free BIST. Survivor 18 holds the scan enable of the
+solver's clock gate at 0. This record first called it unreachable from the
+pins, which is wrong, since ``scan_en`` and ``test_mode`` are pins. It
+shows only while ``scan_en`` is high, which the specification defines only
+in test mode (section 11.3), and the testbench holds ``scan_en`` low in every
+run. With ``scan_en`` held at 1 in all 12
+runs, the logs with and without the mutant were identical to each other and
+to those with ``scan_en`` at 0, since the registers that the extra clocks
+load are reloaded before use or already settled when the solver is idle. In
+test mode the RTL has no scan chain and the pwm and gate pins are forced
+low, and that case was not simulated. The gate's scan enable is exercised
+on the netlists by the scan-shift simulation, which shifts through the
+registers behind it. The mutant stands without a test.
 
 3.6 Antenna diodes
 ------------------
