@@ -156,11 +156,12 @@ place-checks: early floorplan-check equiv-placed
 # ---------------------------------------------------------------------------
 
 # The function checks, the layout to placement and the ECO's testbench run
-# side by side, since none reads what another builds
+# two at a time, since none reads what another builds and two testbench
+# builds at once are as much as memory allows
 .PHONY: ci
 
 ci:
-	$(MAKE) --no-print-directory -j 3 function place-checks eco-bench
+	$(MAKE) --no-print-directory -j 2 function place-checks eco-bench
 
 # ---------------------------------------------------------------------------
 # Sign-off
