@@ -11,51 +11,73 @@ and one MAC lane in the solver.
 
 ![Units of the die](runs/units.png)
 
-The picture is the final layout of run r07 with its standard cells colored
-by unit, routing hidden: the pad ring, the keep-out in the southeast
-corner, the table SRAMs in the east arm and the loop-state, calibration
-and work SRAMs in the west column. The routed picture is in
-doc/floorplan.rst.
+The picture is the final layout of release 1.0 (run r07) with its
+standard cells colored by unit, routing hidden: the pad ring, the keep-out
+in the southeast corner, the table SRAMs in the east arm and the
+loop-state, calibration and work SRAMs in the west column. ECO 1 changed
+wires only, so the cells stand where they are shown. The routed picture is
+in doc/floorplan.rst and the picture of ECO 1 in runs/r08_eco1_signoff.rst.
 
 ## Status
 
-**Release 1.0**, signed off. Run r07, the whole `make signoff` from a
-clean checkout at commit e260c37 (RTL frozen at ba79ae0, with the ADC
-reader fix 274abdf), ended SIGNOFF PASS with every own check passing, and
-the release run on the same database (`signoff run --release`) passed
-with nothing open (runs/release_1_0.rst). DRC with density and the extra
-rules and LVS with pads and seal ring are clean on the final GDS, and the
-timing targets hold on that database in func, bist and shift at all three
-corners. No item stands in signoff/pending.
+**Release 1.1**, the die of release 1.0 with ECO 1 (doc/eco1.rst). Run
+r08, the whole `make signoff` from a clean checkout at commit a8c3432,
+built the 1.0 database again and ECO 1 on it. The sign-off run of ECO 1
+ended SIGNOFF PASS (31 checks, lock, frozen and faults included) with every
+own check passing, and the release run on its database (`signoff run
+--release`) passed with nothing open, 32 checks (runs/release_1_1.rst).
+`make ci` also runs the ECO's testbench (`make eco-bench`).
 
-What remains open, with its figures, is listed in runs/r07_closing_signoff.rst
-(section 5): frames sent less than 804 cycles apart can exceed the
-solve bound (1,465 cycles measured), a second mutation draw catches 24 of
-30 mutants, BIST leaves parity faults that software clears, and the
-hand-off views rest on the estimates listed in doc/integration.rst. The
-sign-off command's own RTL comparison leaves 225 multiplier compare points
-to random cycles; the equivalence tool proves the whole final netlist
-(`make equiv-final`).
+The same command rebuilds release 1.0 (build/nufenen_chip), with the
+figures of run r07. In run r08 its sign-off run passed 28 checks and lost
+the coverage check when the compiler was killed for memory while another
+testbench build ran beside it on the machine. The coverage check run alone
+on the same checkout then passed. The whole 1.0 run is therefore not a
+SIGNOFF PASS in r08, and release 1.0 stands on run r07.
+
+At the pins, ECO 1 changes only what a core soft reset does. In release
+1.0 the pwm output registers were cleared within the first cycle of the
+pulse, so a pwm level that began one cycle earlier lasted one cycle. In
+release 1.1 every pwm, gate_en and fault_n level lasts at least two clk
+cycles through soft resets, trips, register writes and BIST, and the gate
+enables and pwm pins are low from the first clk edge after the pulse
+begins, or from the second where the pin changed at the first
+(specification, section 9). ECO 1 rewired 48 reset pins and the two bank
+gate copies through 13 spare cells and rerouted 44 nets, with no cell
+added, removed or moved.
+
+What remains open is listed in doc/eco1.rst (section 6) and in
+runs/r07_closing_signoff.rst (section 5): a fault cause raised in the first
+cycle of a core soft reset is not recorded, frames sent less than 804
+cycles apart can exceed the solve bound (1,465 cycles measured), a second
+mutation draw catches 24 of 30 mutants, BIST leaves parity faults that
+software clears, and the hand-off views rest on the estimates listed in
+doc/integration.rst. The sign-off command's own RTL comparison leaves 224
+multiplier compare points to random cycles; the equivalence tool proves
+the whole final netlist (`make eco-equiv-final`).
 
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r07, the whole `make signoff` from a
-clean checkout at commit e260c37 (runs/r07_closing_signoff.rst).
+below. Every figure comes from ECO 1 in run r08, the whole `make signoff`
+from a clean checkout at commit a8c3432 (runs/r08_eco1_signoff.rst).
 
-| Target | Specification | Measured (run r07) |
+| Target | Specification | Measured (run r08, release 1.1) |
 |---|---|---|
 | Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.358 ns worst slack, func, bist and shift |
-| Hold at all corners | 0.05 ns uncertainty | +0.090 ns worst (fast) |
+| Hold at all corners | 0.05 ns uncertainty | +0.079 ns worst (fast), +0.090 in 1.0 |
 | Port budgets, crossings bounded to 8.5 ns | as specified | slack, clocks, sdc, constrained, exceptions and crossings pass |
-| Cells | about 32,000 placed (ceiling 64,000) | 34,376 synthesized, 32,897 without buffers and ties, 41,617 instances with tree, repair, spares and decap |
+| Output levels | at least two clk cycles, soft resets included | every run of the ECO testbench; a core soft reset at offsets 0 to 3 after pwm, gate_en and fault_n edges |
+| Pins low after a core soft reset | by the second clk edge | first or second edge; no cleared value reaches the 54 output registers (own check) |
+| ECO 1 change | metal only | 0 cells added, removed or moved, 44 nets rerouted, 13 spares used |
+| Cells | about 32,000 placed (ceiling 64,000) | 34,376 synthesized in 1.0, 41,617 instances with tree, repair, spares and decap |
 | Utilization over the L | 53% | 52.6% (own check) |
 | Outline | die at most 5,626,497 um2 | 2,484.96 x 2,264.22 um |
-| Static IR drop at the workload | at most 1.6% | 0.41% VDD, 0.37% VSS |
-| Power at the workload (peak span) | (recorded) | 36.75 mW |
+| Static IR drop at the workload | at most 1.6% | 0.41% VDD, 0.38% VSS |
+| Power at the workload (peak span) | (recorded) | 36.76 mW |
 | Antennas | none | 0 (3 diodes) |
 | Decap | at least 4% of cell area | 5.00% |
-| Spare cells | about 2%, within 200 um | 2.01% in 44 groups, 161 um |
+| Spare cells | about 2%, within 200 um | 1.98% unused in 44 groups, 161 um |
 | Clock-path slew | 0.22 ns at every corner and mode | 0.188 ns worst (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
 | DRC, no waiver | clean | clean with density and extra rules (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
@@ -64,11 +86,11 @@ clean checkout at commit e260c37 (runs/r07_closing_signoff.rst).
 | Last ADC word to 24 shadow duties | at most 64 cycles | 42 |
 | PWM period at the pins | 2,350 cycles | 2,350 |
 | Bench | every run passes | 12 of 12; 24 of 24 on the synthesized and final netlists |
-| Coverage | 90% lines and branches | 97.6% lines, 95.1% branches |
+| Coverage | 90% lines and branches | 97.8% lines, 95.2% branches |
 | Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 17 of 20 (85%) |
-| Scan shift through the chain | every bit, pads low | 5,469 flops on the placed and final netlists |
-| Reset to known outputs, BIST on the netlists | no unknown output; all SRAMs pass, faults found | pass on RTL, synthesized, placed and final netlists; a fault found in each SRAM type |
-| Equivalence of the final netlist | proved | proved, every compare point |
+| Scan shift through the chain | every bit, pads low | 5,469 flops on the final netlist |
+| Reset to known outputs, BIST on the netlists | no unknown output; all SRAMs pass, faults found | pass on RTL, synthesized and final netlists; a fault found in each SRAM type |
+| Equivalence of the final netlist | proved | proved against the patched RTL, every compare point |
 
 ## Use
 
