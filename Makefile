@@ -155,13 +155,17 @@ place-checks: early floorplan-check equiv-placed
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The function checks, the layout to placement and the ECO's testbench run
-# two at a time, since none reads what another builds and two testbench
-# builds at once are as much as memory allows
-.PHONY: ci
+# The layout to placement runs beside the testbench checks. The ECO's
+# testbench waits for the function checks, because its build beside their
+# three builds ran out of memory.
+.PHONY: ci ci-bench
 
 ci:
-	$(MAKE) --no-print-directory -j 2 function place-checks eco-bench
+	$(MAKE) --no-print-directory -j 2 ci-bench place-checks
+
+ci-bench:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory eco-bench
 
 # ---------------------------------------------------------------------------
 # Sign-off

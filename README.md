@@ -96,7 +96,7 @@ from a clean checkout at commit a8c3432 (runs/r08_eco1_signoff.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, then lock, design and bench of ECO 1, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL |
 | `make place` | synthesis and the layout to detailed placement, with the picture |
 | `make final` | the layout through routing, fill, seal ring and GDS, with both pictures |
 | `make signoff` | everything from a clean checkout: the 1.0 die and ECO 1 to GDS, the hand-off views, the project's own checks on both and both whole sign-off runs |
