@@ -430,8 +430,9 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 ==================================
 
 Release 1.0 rests on run r07 and release 1.1, the same die with ECO 1, on
-run r08 (doc/eco1.rst). The limitations below remain and are listed in the
-run records of r07 and r08.
+run r09 (doc/eco1.rst), which signed off both and repeated the databases of
+run r08. The limitations below remain and are listed in the run records of
+r07 and r08.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the

@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slack at the slow and fast corner in func mode, in ns,
-after the stage reached (r04 to r07 from the sign-off command, the others from the
+after the stage reached (r04 to r09 from the sign-off command, the others from the
 flow's own reports); area is the standard-cell area without fill.
 
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
@@ -21,5 +21,6 @@ r04    34,376 cells, 1 lane        GDS       +0.217       0.000    +0.054  37   
 r05    34,376 cells, 1 lane        sign-off  +0.176       0.000    +0.055  37        0       695,870       SIGNOFF OPEN, mutants only
 r06    34,376 cells, 1 lane        sign-off  +0.358       0.000    +0.090  0         2       686,266       SIGNOFF FAIL, Metal5 fill
 r07    34,376 cells, 1 lane        sign-off  +0.358       0.000    +0.090  0         0       686,266       SIGNOFF PASS, release 1.0
-r08    ECO 1 on the r07 layout     sign-off  +0.358       0.000    +0.079  0         0       686,266       ECO 1 SIGNOFF PASS, release 1.1
+r08    ECO 1 on the r07 layout     sign-off  +0.358       0.000    +0.079  0         0       686,266       ECO 1 SIGNOFF PASS
+r09    ECO 1, r08 repeated         sign-off  +0.358       0.000    +0.079  0         0       686,266       1.0 and ECO 1 PASS, release 1.1
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================

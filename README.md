@@ -21,19 +21,18 @@ in doc/floorplan.rst and the picture of ECO 1 in runs/r08_eco1_signoff.rst.
 ## Status
 
 **Release 1.1**, the die of release 1.0 with ECO 1 (doc/eco1.rst). Run
-r08, the whole `make signoff` from a clean checkout at commit a8c3432,
-built the 1.0 database again and ECO 1 on it. The sign-off run of ECO 1
-ended SIGNOFF PASS (31 checks, lock, frozen and faults included) with every
-own check passing, and the release run on its database (`signoff run
---release`) passed with nothing open, 32 checks (runs/release_1_1.rst).
-`make ci` also runs the ECO's testbench (`make eco-bench`).
+r09, the whole `make signoff` from a clean checkout at commit 0aea33b,
+built the 1.0 database again and ECO 1 on it. Both sign-off runs ended
+SIGNOFF PASS (29 checks for 1.0, 31 for ECO 1 with lock, frozen and faults
+included) and every own check passed on both, and the release run on the
+ECO database (`signoff run --release`) passed with nothing open, 32 checks
+(runs/release_1_1.rst). The same command rebuilds release 1.0
+(build/nufenen_chip), with the figures of run r07.
 
-The same command rebuilds release 1.0 (build/nufenen_chip), with the
-figures of run r07. In run r08 its sign-off run passed 28 checks and lost
-the coverage check when the compiler was killed for memory while another
-testbench build ran beside it on the machine. The coverage check run alone
-on the same checkout then passed. The whole 1.0 run is therefore not a
-SIGNOFF PASS in r08, and release 1.0 stands on run r07.
+Run r08 at commit a8c3432 had built the same databases, but the 1.0
+coverage check lost its compiler to memory there, and so did the ECO's
+testbench in continuous integration, where it was built beside the
+function checks. `make ci` now runs it after them (runs/r09_clean_signoff.rst).
 
 At the pins, ECO 1 changes only what a core soft reset does. In release
 1.0 the pwm output registers were cleared within the first cycle of the
@@ -59,10 +58,11 @@ the whole final netlist (`make eco-equiv-final`).
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from ECO 1 in run r08, the whole `make signoff`
-from a clean checkout at commit a8c3432 (runs/r08_eco1_signoff.rst).
+below. Every figure comes from ECO 1 in run r09, the whole `make signoff`
+from a clean checkout at commit 0aea33b (runs/r09_clean_signoff.rst), and
+equals that of run r08 (runs/r08_eco1_signoff.rst).
 
-| Target | Specification | Measured (run r08, release 1.1) |
+| Target | Specification | Measured (run r09, release 1.1) |
 |---|---|---|
 | Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.358 ns worst slack, func, bist and shift |
 | Hold at all corners | 0.05 ns uncertainty | +0.079 ns worst (fast), +0.090 in 1.0 |
