@@ -2,9 +2,9 @@
 .. r09_clean_signoff.rst  Both configurations signed off in one run
 .. ===========================================================================
 
-=====================================================
+======================================================
 Run 09: 1.0 and ECO 1 signed off from a clean checkout
-=====================================================
+======================================================
 
 Run r09 is ``make signoff`` in a fresh clone at commit 0aea33b, with an
 empty build folder and an empty home folder, beside the locked limits.
