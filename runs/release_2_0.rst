@@ -32,5 +32,6 @@ the spare groups now hold two flip-flops each.
 The release holds the hand-off views that ``make handoff`` writes from the
 final database, the pad list and the integration notes. What remains open
 is listed in the integration notes, section 9, and in the record of run
-r11. Releases 1.0 and 1.1 are rebuilt by ``make signoff`` at commit
-f4ec457.
+r11. Release 2.0 is rebuilt by ``make signoff`` at commit fbd37bd, whose
+sources and scripts are those of commit 5c1f7a8, and releases 1.0 and 1.1
+by ``make signoff`` at commit f4ec457.

@@ -164,3 +164,8 @@ max    = 2350
 [[goal]]
 figure = "die_area_um2"
 max    = 5626497
+
+# Power at the peak-load workload, 15% below the 37.01 mW of release 2.0
+[[goal]]
+figure = "power_mw"
+max    = 31.4

@@ -55,14 +55,19 @@ netlist (`make equiv-final`).
 
 ## Earlier releases
 
-Releases 1.0 and 1.1 are rebuilt from commit f4ec457, the last commit
-before the base layers were revised, by `make signoff` at that commit. Its
-sources and scripts are those of commit 0aea33b, at which run r09 built
-both databases from a clean checkout, and the commits after it changed
-only run records.
+Release 2.0 is rebuilt from commit fbd37bd, the last commit before the
+power recovery of release 2.1 began, by `make signoff` at that commit. Its
+sources and scripts are those of commit 5c1f7a8, at which run r11 built the
+database from a clean checkout, and the commits after it changed only run
+records and documents. Releases 1.0 and 1.1 are rebuilt from commit
+f4ec457, the last commit before the base layers were revised, by `make
+signoff` at that commit. Its sources and scripts are those of commit
+0aea33b, at which run r09 built both databases from a clean checkout, and
+the commits after it changed only run records.
 
 | Release | Database | Rebuilt by | Sign-off run |
 |---|---|---|---|
+| 2.0 | build/nufenen_chip | `make signoff` at commit fbd37bd | r11, release run on its database |
 | 1.0 | build/nufenen_chip | `make signoff` at commit f4ec457 | r09 (figures of r07) |
 | 1.1 | build/nufenen_chip_eco1 | `make signoff` at commit f4ec457 | r09, release run on its ECO database |
 
