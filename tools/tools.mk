@@ -9,6 +9,7 @@
 #                                        KIND plain, or scan for a netlist
 #                                        with a stitched chain
 #   $(SIM_CMD) FILES.. --top TB          four-state simulation
+#   $(SIM_BENCH_CMD) FILES.. --top TB    the same, the design from zeros
 # and the targets synth, equiv, equiv-placed and equiv-final below.
 
 # ---------------------------------------------------------------------------
@@ -53,6 +54,10 @@ LINT_CMD  = $(GATESYN) -e 'foreach lib {$(LIBERTY_SLOW)} { read_liberty $$lib }'
 SYNTH_CMD = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES)
 EQUIV_CMD = tools/eqcheck/prove.sh $(SYNTH_DIR)/equiv/$(2) $(1) $(SYNTH_DIR)/eq/hints $(3) $(RTL_FILES)
 SIM_CMD   = $(POPPY) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# The top-level bench on the RTL starts the design from zeros in two states,
+# as the sign-off bench does, so that registers without a reset hold no x
+SIM_BENCH_CMD = $(SIM_CMD) --two-state=0 --two-state-module $(TOP)
 
 # Netlists run on the kit's cell models without their timing checks
 SIM_NETLIST_FLAGS = -nospecify
