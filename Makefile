@@ -89,6 +89,17 @@ formal:
 probe:
 	python3 tb/run_probe.py --out build/probe
 
+# Every bench run on the flat RTL with a monitor: a register behind a closed
+# clock gate must be one that would not have loaded. gate-loads writes the
+# share of edges at which each register loads over the workload's peak span.
+.PHONY: gate-check gate-loads
+
+gate-check:
+	python3 tests/gates/run_gate_check.py --out build/gates
+
+gate-loads:
+	python3 tests/gates/run_gate_check.py --loads --out build/gates
+
 # Own netlist simulations: reset to known outputs, BIST, scan shift. The
 # chain exists only from placement on, so scan runs on the placed and final
 # netlists. Every simulation runs, and the target fails if any of them does.
@@ -120,7 +131,7 @@ place-checks: early floorplan-check equiv-placed
 
 ci:
 	$(MAKE) --no-print-directory -j 2 function place-checks
-	$(MAKE) --no-print-directory probe
+	$(MAKE) --no-print-directory -j 2 probe gate-check
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -136,6 +147,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory soft-reset-path-check || status=1; \
 	$(MAKE) --no-print-directory probe || status=1; \
+	$(MAKE) --no-print-directory gate-check || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
