@@ -652,3 +652,99 @@ Utilization over the L        53.1% (final layout)
 
 The die area is held as a goal of the sign-off configuration.
 
+
+15 Clock gating and power
+=========================
+
+15.1 Where the power goes
+-------------------------
+
+Power is signed off at the typical corner over the peak span of the
+workload run (four movers at full force in two sharing pairs). In release
+2.0 (run r11) it was 37.01 mW, split as below.
+
+==============  =========  ==========================================
+Group           Power      Content
+==============  =========  ==========================================
+Clock           13.38 mW   clock tree buffers and clock gates
+Sequential      22.38 mW   5,568 flip-flops, almost all clock-pin power
+Combinational   0.53 mW    logic, zero-delay activity
+Macro           0.11 mW    seven SRAMs
+Pad             0.61 mW    I/O cells
+==============  =========  ==========================================
+
+A flip-flop on the free-running clock draws about 4.7 uW, almost all of it
+at its clock pin whether its value changes or not. Behind the three clock
+gates of release 2.0 (coil assignment, the solver and the MAC lane) a
+flip-flop draws 1.3 uW. The register banks load in a small share of the
+clock edges, as the table below shows for the peak span (``make
+gate-loads``, bits weighted by their own share).
+
+===========================  ====  =======================  ===========
+Bank                         Bits  Loads, busiest register  Loads, mean
+===========================  ====  =======================  ===========
+ADC reader datapath (3)      834   0.47%                    0.19%
+Current loop pipeline        663   1.32%                    0.51%
+PWM shadow and active (2)    530   0.14%                    0.09%
+Link frame stage             272   0.12%                    0.12%
+Link frame store             272   0.04%                    0.04%
+SRAM read registers (7)      352   1.89%                    0.78%
+SPI register file, clk side  289   0.23%                    0.02%
+Fault and BIST               71    0.09%                    0.00%
+PWM carrier and outputs (2)  96    100%                     48%
+ADC reader sequencer (3)     81    22%                      12%
+===========================  ====  =======================  ===========
+
+The record of the profile of run r11 gives the power of each unit.
+
+15.2 Gated banks
+----------------
+
+Each bank below gets one ``clock_gate`` at its root. The enable is high in
+every cycle in which a register of the bank may load, including the
+synchronous clear of the core soft reset, and the gate's SCE input opens
+it while ``scan_en`` is high, so the chain shifts and captures through
+every gate. The asynchronous reset needs no clock.
+
+=============================  =====  =============================================
+Bank                           Bits   Enable
+=============================  =====  =============================================
+ADC reader datapath (3)        834    end of a word, pipeline valid bits, calibration read data and the two cycles after it, clear
+Current loop pipeline          663    word read, pipeline and duty valid bits, clear
+PWM shadow and active (2)      530    duty write to a channel of the bank, burst end, transfer, clear
+Link frame stage               272    a frame word leaving the FIFO, clear
+Link frame store               272    a checked frame taken into the store, clear
+SRAM read registers (7)        352    an access in the cycle before, clear
+=============================  =====  =============================================
+
+Pipeline data registers that load in every cycle and are read only under
+their valid bit (the current loop, the ADC readers' partial products and
+the MAC lane) are checked by the clock-gate check only while that valid
+bit is set. The list, with the reason for each, is held beside the check.
+
+15.3 Budget
+-----------
+
+The specification's power goal is at most 31.4 mW, 15% below release 2.0,
+so 5.6 mW must be saved at the same workload. A gated flip-flop that loads
+in about 1% of the edges is taken to save 4.2 uW of the 4.7 uW above. The
+clock tree drew 2.4 uW per sink in run r11; half of that, the leaf nets
+below the new gates, is taken to stop with them. The expected saving is
+then 5.4 uW per gated flip-flop.
+
+=============================  =====  ===============
+Bank                           Bits   Expected saving
+=============================  =====  ===============
+ADC reader datapath (3)        834    4.5 mW
+Current loop pipeline          663    3.6 mW
+PWM shadow and active (2)      530    2.9 mW
+Link frame stage and store     544    2.9 mW
+SRAM read registers (7)        352    1.9 mW
+Total                          2,923  15.8 mW
+=============================  =====  ===============
+
+The ADC readers and the PWM banks alone are expected to reach the goal.
+The rest leaves margin for estimates that prove high, since the gates
+themselves, the enable logic and a deeper tree below each gate add some
+power back. The SPI register file and the fault and BIST registers are
+left on the free clock, as they would save under 2 mW together.
