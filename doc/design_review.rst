@@ -129,45 +129,6 @@ BIST state into ``spi_regs`` registers and the SRAM write enables, which
 static timing reaches with the clear arcs enabled but which may be blocked
 by the pulse.
 
-5 State of the cover
-====================
-
-The results of the covering tests and runs on the committed design are
-listed below. Bench runs are those of the sign-off bench on the frozen RTL;
-layout runs are recorded in runs/.
-
-======  ==========================================================================
-ID      Result
-======  ==========================================================================
-DR-1    ``resets`` passes
-DR-2    ``resets`` passes, the soft-reset pulse measured at the pins
-DR-3    ``sram`` passes, solve bound met
-DR-4    ``copy`` passes, solves closing at 23 positions around the burst
-DR-5    Run r07: core box 1,784.16 x 1,281.42 um, 52.6% over the L, floorplan check passes
-DR-6    Run r07: ``spi_miso`` meets its budget in func and bist at every corner
-DR-7    ``link`` passes, soft reset at all 18 word positions
-DR-8    ``workload`` and ``errors`` pass
-DR-9    ``drift`` passes at +100 and -100 ppm
-DR-10   Run r07: SRAM clock pins 0.41 to 0.71 ns ahead at the slow corner, 0.17 to 0.31 ns at the fast one, 233 hold buffers
-DR-11   Run r07: no overflow after global route (37 tracks on 30 gcell edges in run r05), 0 router violations
-DR-12   Floorplan check passes: no used pad in front of the notch, keep-out empty
-DR-13   Scan-shift simulation on the placed and final netlists passes, ``pwm`` and ``gate_en`` low in every shift cycle
-DR-14   ``latency`` passes, 42 cycles at the default and the latest ADC timing
-R2-1    ``overcurrent`` passes, first burst after re-enable matches zero integrators
-R2-2    ``copy`` passes with ``ADC_WAIT`` 640 and the last host word at cycle 2,000
-R2-3    ``bist`` passes, enable written during BIST ignored
-R2-4    Every run passes with the bench's write timing
-R2-5    Run r07: shift mode meets setup and hold at all three corners with ``scan_en`` free
-R2-6    Run r07: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
-ECO-1   Run r08: soft-reset path check passes, and fails on the 1.0 layout (48 of 54 reached)
-ECO-2   Open, stated in the specification (section 11.2)
-ECO-3   ``resets`` passes with offsets 0 to 3 reached, and fails with the 1.0 connection (pwm[4], 1 cycle)
-ECO-4   Run r08: soft-reset path check passes on all 54 output registers
-ECO-5   Stated in the specification (section 11.3)
-ECO-6   Open, listed in the integration notes
-ECO-7   Documents and the change report corrected
-======  ==========================================================================
-
 5 Revision 2.0 review
 =====================
 
@@ -238,3 +199,43 @@ recorded, the output pins through each offset 0 to 3, BIST against the
 with ``dp_clear_q`` masked by ``test_mode`` at its input. The clear's tree
 was estimated at 3 to 5 ns of the 8.25 ns cycle, which only a layout run
 confirms.
+
+6 State of the cover
+====================
+
+The results of the covering tests and runs of the findings in sections 2 to 4
+are listed below. Bench runs are those of the sign-off bench on the frozen
+RTL, and layout runs are recorded in runs/. The cover of each finding of
+section 5 is named in the table of that section.
+
+======  ==========================================================================
+ID      Result
+======  ==========================================================================
+DR-1    ``resets`` passes
+DR-2    ``resets`` passes, the soft-reset pulse measured at the pins
+DR-3    ``sram`` passes, solve bound met
+DR-4    ``copy`` passes, solves closing at 23 positions around the burst
+DR-5    Run r07: core box 1,784.16 x 1,281.42 um, 52.6% over the L, floorplan check passes
+DR-6    Run r07: ``spi_miso`` meets its budget in func and bist at every corner
+DR-7    ``link`` passes, soft reset at all 18 word positions
+DR-8    ``workload`` and ``errors`` pass
+DR-9    ``drift`` passes at +100 and -100 ppm
+DR-10   Run r07: SRAM clock pins 0.41 to 0.71 ns ahead at the slow corner, 0.17 to 0.31 ns at the fast one, 233 hold buffers
+DR-11   Run r07: no overflow after global route (37 tracks on 30 gcell edges in run r05), 0 router violations
+DR-12   Floorplan check passes: no used pad in front of the notch, keep-out empty
+DR-13   Scan-shift simulation on the placed and final netlists passes, ``pwm`` and ``gate_en`` low in every shift cycle
+DR-14   ``latency`` passes, 42 cycles at the default and the latest ADC timing
+R2-1    ``overcurrent`` passes, first burst after re-enable matches zero integrators
+R2-2    ``copy`` passes with ``ADC_WAIT`` 640 and the last host word at cycle 2,000
+R2-3    ``bist`` passes, enable written during BIST ignored
+R2-4    Every run passes with the bench's write timing
+R2-5    Run r07: shift mode meets setup and hold at all three corners with ``scan_en`` free
+R2-6    Run r07: ``adc_sdo`` and ``adc_cnv`` meet their budgets against the clock at the ``adc_sclk`` pad
+ECO-1   Run r08: soft-reset path check passes, and fails on the 1.0 layout (48 of 54 reached)
+ECO-2   Open, stated in the specification (section 11.2)
+ECO-3   ``resets`` passes with offsets 0 to 3 reached, and fails with the 1.0 connection (pwm[4], 1 cycle)
+ECO-4   Run r08: soft-reset path check passes on all 54 output registers
+ECO-5   Stated in the specification (section 11.3)
+ECO-6   Open, listed in the integration notes
+ECO-7   Documents and the change report corrected
+======  ==========================================================================
