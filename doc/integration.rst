@@ -451,8 +451,16 @@ rebuilt from commit f4ec457. The limitations below remain.
 * The views rest on the estimates of section 8.2. The timing model leaves
   out exceptions that name an end or a through point.
 * The kit's bond pads carry 723 Pad.fR DRC markers where a bond pad meets
-  its I/O cell. They lie inside the kit's own cells and are noted, not
-  counted.
+  its I/O cell (rules Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1
+  and Pad.fR_TM2). Pad.fR sets a minimum exit length for the metal that
+  leaves a pad. It is a recommended rule, marked as such in the pad table of
+  section 6.9 (Pad Dimensions) of the kit's SG13G2 Layout Rules, revision
+  0.4, and section 4.1 (Design Rule Terminology) of the same document makes
+  recommended rules non-mandatory. The count comes from the sign-off DRC
+  report of run r05. The sign-off DRC check reads the kit's bond pad and I/O
+  cells as black boxes, so the markers inside them were noted and not
+  counted. The records of the later runs give the DRC check as passing
+  without repeating the count.
 
 The limitations of release 1.1 that revision 2.0 removes are listed below.
 
