@@ -456,11 +456,10 @@ rebuilt from commit f4ec457. The limitations below remain.
   leaves a pad. It is a recommended rule, marked as such in the pad table of
   section 6.9 (Pad Dimensions) of the kit's SG13G2 Layout Rules, revision
   0.4, and section 4.1 (Design Rule Terminology) of the same document makes
-  recommended rules non-mandatory. The count comes from the sign-off DRC
-  report of run r05. The sign-off DRC check reads the kit's bond pad and I/O
-  cells as black boxes, so the markers inside them were noted and not
-  counted. The records of the later runs give the DRC check as passing
-  without repeating the count.
+  recommended rules non-mandatory. The count is the one that the sign-off
+  DRC check prints, first in run r05 and the same in run r11. The check
+  reads the kit's bond pad and I/O cells as black boxes, so the markers
+  inside them are noted and not counted.
 
 The limitations of release 1.1 that revision 2.0 removes are listed below.
 
