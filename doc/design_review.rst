@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before design work by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the area, pin, timing and power budgets. A second review of the
 plan and the requirements added the cases of section 3, and the plans of
-ECO 1 and of revision 2.0 were reviewed in the same way (sections 4 and 5).
+ECO 1, of revision 2.0 and of the clock gating of release 2.1 were
+reviewed in the same way (sections 4 to 6).
 Each finding below gives the failing case, its severity, the fix or the
 reason for none, and the testbench run (``+test=NAME``) or flow run that
 covers it. The state of each cover is kept in the README and under runs/.
@@ -200,13 +201,70 @@ with ``dp_clear_q`` masked by ``test_mode`` at its input. The clear's tree
 was estimated at 3 to 5 ns of the 8.25 ns cycle, which only a layout run
 confirms.
 
-6 State of the cover
+6 Clock-gating review
+=====================
+
+The plan of release 2.1 (specification, section 15) was reviewed before the
+RTL changed, by working cases through the requirements, the specification,
+the floorplan document and the RTL of release 2.0: every cycle of the core
+soft reset's clear, ``rst_n``, BIST start and end, scan entry, shift and
+capture with every gate, the enable path of a far gate at the slow corner,
+the clock domains of the banks, hold on gated branches and the power
+budget. The findings are listed below.
+
+=====  ========  ============================================================  ================================================================  ==========================================
+ID     Severity  Failing case                                                  Fix                                                               Cover
+=====  ========  ============================================================  ================================================================  ==========================================
+CG-1   high      Coil selection registers behind the gate would miss the       The issue registers (burst start, read request, coil index,       Clock-gate check, all runs; ``workload``
+                 reset of the coil index at the start of the second burst,     bank) stay on the free clock, and the enable holds the burst      and ``loop`` duty checks
+                 since the plan named no start term, so a burst would read     start, the read request, the read data valid, every pipeline
+                 coil 23 alone                                                 valid bit, the loop-state write and the duty broadcast, so the
+                                                                               gate is open for the whole burst
+CG-2   high      A read-register gate opened by functional grants stays shut   The gate opens in the cycle after any access of either port       ``bist``; netlist BIST simulations; clock-
+                 while BIST owns the macro, so every BIST compare sees the     (``access_q``, from the macro select and the BIST port select),   gate check, run ``bist``
+                 last functional word and every SRAM fails                     and the read registers take no qualifier row
+CG-3   medium    The INT_LIM limit registers load from the register file at    The limits stay on the free clock                                 Clock-gate check, all runs
+                 any time, so behind the loop gate they load while it is shut
+                 after reset, after each soft reset and on an INT_LIM write
+CG-4   medium    A qualifier taken as the valid bit of the register itself     Each qualifier is the valid bit that enters with the data         Clock-gate check, and its failure on that
+                 describes the old contents at the load edge and hides a       (specification, section 15.2). The ADC enable without             stand-in
+                 missing term: an ADC enable without ``diff_valid`` passed     ``diff_valid`` fails the check in 11 of 12 runs
+                 with the rows so written
+CG-5   medium    The gate samples its enable at the rising edge while its      Judged on the layout: the enable pins of every gate are timed at  Sign-off slack, layout run records
+                 clock pin sits at the root of its branch, so each enable      the slow corner in every mode, and the run record lists the
+                 path loses the delay of the branch below the gate, estimated  worst
+                 at 0.85 to 1.2 ns at the slow corner
+CG-6   medium    The internal check of the gates in shift counts               The check counts the gate cells of the elaborated design and      ``make probe``, check ``shift``, and its
+                 ``clock_gate`` statements, not instances, so gates inside     names each one                                                    failure on a wrapper whose gate has SCE
+                 the readers, the PWM banks and the SRAM wrappers would go                                                                       tied low
+                 unchecked
+CG-7   medium    The proofs of the ADC sampling and the output levels read     The proofs take an open gate model, and the clock-gate check      ``make formal``
+                 their own RTL files and stop at the new ``clock_gate``        shows that the gated design steps as the open one
+                 instances
+CG-8   low       The plan said that the chain captures through every gate,     The specification states it; shift and capture timing are         Specification, section 15.2
+                 but in capture ``scan_en`` is low and only a functional       unchanged
+                 enable opens a gate
+CG-9   low       The plan listed the clear in the enables of the link stage    Both rows are corrected; the read registers need no clear term    Specification, section 15.2
+                 and store, which have no clear, and gave no reason for the    because the access register covers a read granted in the pulse
+                 read registers
+=====  ========  ============================================================  ================================================================  ==========================================
+
+The cases below were worked without a fault: every bank takes the clear at
+edges 2 to 17, since each enable holds its unit's clear; every enable term
+is a register with an asynchronous reset, so each gate is shut in reset;
+BIST start and end apart from CG-2; no bank is on ``link_clk`` or
+``spi_sclk``, and the frame store's enable is the same FIFO pop that loaded
+it in release 2.0; hold on the gated branches, which the tree builder
+balances; the power budget of section 15.3, which reproduces; and the
+two-cycle output rule, the spare flip-flops and the equivalence checks.
+
+7 State of the cover
 ====================
 
 The results of the covering tests and runs of the findings in sections 2 to 4
 are listed below. Bench runs are those of the sign-off bench on the frozen
 RTL, and layout runs are recorded in runs/. The cover of each finding of
-section 5 is named in the table of that section.
+sections 5 and 6 is named in the table of its section.
 
 ======  ==========================================================================
 ID      Result

@@ -700,27 +700,38 @@ The record of the profile of run r11 gives the power of each unit.
 15.2 Gated banks
 ----------------
 
-Each bank below gets one ``clock_gate`` at its root. The enable is high in
-every cycle in which a register of the bank may load, including the
-synchronous clear of the core soft reset, and the gate's SCE input opens
-it while ``scan_en`` is high, so the chain shifts and captures through
-every gate. The asynchronous reset needs no clock.
+Each bank below has one ``clock_gate`` at its root. The enable is high in
+every cycle in which a register of the bank may load, including the edges
+of the synchronous clear of the core soft reset where the unit has one, and
+the gate's SCE input opens it while ``scan_en`` is high, so the chain
+shifts through every gate. In capture ``scan_en`` is low and a gate passes
+the capture edge only when its functional enable is high. The
+asynchronous reset needs no clock, and every enable term is a register with
+an asynchronous reset or is decoded from such registers, so each gate is
+shut while ``rst_n`` is low.
 
 =============================  =====  =============================================
 Bank                           Bits   Enable
 =============================  =====  =============================================
-ADC reader datapath (3)        834    end of a word, pipeline valid bits, calibration read data and the two cycles after it, clear
-Current loop pipeline          663    word read, pipeline and duty valid bits, clear
-PWM shadow and active (2)      530    duty write to a channel of the bank, burst end, transfer, clear
-Link frame stage               272    a frame word leaving the FIFO, clear
-Link frame store               272    a checked frame taken into the store, clear
-SRAM read registers (7)        352    an access in the cycle before, clear
+ADC reader datapath (3)        278    calibration read data, end of a word, pipeline valid bits, clear
+Current loop pipeline          624    burst start, read request, read data, pipeline valid bits, loop-state write, duty broadcast, clear
+PWM shadow and active (2)      265    duty for a channel of the bank, burst end, transfer, clear
+Link frame stage and store     544    a word taken from the FIFO
+SRAM read registers (7)        64/32  an access of either port, functional or BIST, in the cycle before
 =============================  =====  =============================================
 
-Pipeline data registers that load in every cycle and are read only under
-their valid bit (the current loop, the ADC readers' partial products and
-the MAC lane) are checked by the clock-gate check only while that valid
-bit is set. The list, with the reason for each, is held beside the check.
+The current loop keeps its issue registers (burst start, read request,
+coil index and bank) and the INT_LIM limits on the free clock, since they
+load from outside the burst. The 2,884 gated bits are listed by gate with
+each run of the clock-gate check.
+
+Pipeline data registers that load in every cycle and are read only under a
+valid bit (the current loop, the ADC readers' partial products and the MAC
+lane) are checked by the clock-gate check only at the edges where the
+valid bit that enters with their data is set, since at other edges they
+load values that are never read. The valid bits themselves are checked at
+every edge. The list, with the reason for each register, is held beside the
+check.
 
 15.3 Budget
 -----------
