@@ -9,6 +9,7 @@ module adc_reader #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         scan_en,
   input  logic         cfg_valid,
   input  logic [11:0]  p_count,
   input  logic [10:0]  adc_wait,
@@ -182,6 +183,24 @@ module adc_reader #(
   assign raw = {shift_q, sdo_q};
 
   // -------------------------------------------------------------------------
+  // Clock gate
+  // -------------------------------------------------------------------------
+
+  // The calibration words and the correction pipeline load around the end
+  // of each word, eight times a period
+  logic data_gclk;
+  logic diff_valid;
+  logic part_valid;
+  logic scaled_valid;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (clear | cal_rvalid | word_end | diff_valid | part_valid | scaled_valid),
+    .scan_en (scan_en),
+    .gclk    (data_gclk)
+  );
+
+  // -------------------------------------------------------------------------
   // Calibration fetch
   // -------------------------------------------------------------------------
 
@@ -208,7 +227,7 @@ module adc_reader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge data_gclk or negedge rst_n) begin
     if (!rst_n) begin
       gain       <= 15'd0;
       offset     <= 16'd0;
@@ -249,7 +268,6 @@ module adc_reader #(
   // -------------------------------------------------------------------------
 
   // Stage 1: remove offset
-  logic               diff_valid;
   logic               diff_known;
   logic [2:0]         diff_channel;
   logic signed [16:0] diff;
@@ -270,14 +288,13 @@ module adc_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_gclk) begin
     if (word_end) begin
       diff <= $signed({raw[15], raw}) - $signed({offset[15], offset});
     end
   end
 
   // Stage 2: partial products of the two halves of the difference
-  logic               part_valid;
   logic               part_known;
   logic [2:0]         part_channel;
   logic        [22:0] part_low;
@@ -299,13 +316,12 @@ module adc_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_gclk) begin
     part_low  <= diff[7:0] * gain;
     part_high <= $signed(diff[16:8]) * $signed({1'b0, gain});
   end
 
   // Stage 3: sum and scale
-  logic               scaled_valid;
   logic               scaled_known;
   logic [2:0]         scaled_channel;
   logic signed [18:0] scaled;
@@ -333,7 +349,7 @@ module adc_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_gclk) begin
     scaled <= product[32:14];
   end
 
@@ -362,15 +378,11 @@ module adc_reader #(
   assign reported = scaled_known ? corrected : 16'sd0;
   assign trip     = scaled_valid & scaled_known & (above | below);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge data_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      current    <= 128'd0;
-      oc_trip    <= 1'b0;
-      oc_channel <= 3'd0;
+      current <= 128'd0;
     end else if (clear) begin
-      current    <= 128'd0;
-      oc_trip    <= 1'b0;
-      oc_channel <= 3'd0;
+      current <= 128'd0;
     end else begin
       // Each channel writes a fixed slice. A slice at a variable offset
       // becomes a shifter with a negative offset in synthesis, whose netlist
@@ -380,6 +392,17 @@ module adc_reader #(
           current[c * 16 +: 16] <= reported;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oc_trip    <= 1'b0;
+      oc_channel <= 3'd0;
+    end else if (clear) begin
+      oc_trip    <= 1'b0;
+      oc_channel <= 3'd0;
+    end else begin
       oc_trip <= trip;
       if (trip) begin
         oc_channel <= scaled_channel;

@@ -6,6 +6,7 @@ module current_loop (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         parity,
   input  logic         last_word,
@@ -38,14 +39,33 @@ module current_loop (
   localparam logic [14:0] FIELD_MAX  = 15'd16383;
 
   // -------------------------------------------------------------------------
+  // Clock gate
+  // -------------------------------------------------------------------------
+
+  // The pipeline runs from the start of a burst until its last duty has been
+  // broadcast, and then holds every register until the next burst.
+  logic       gclk;
+  logic       start_delay;
+  logic       read_req;
+  logic       word_valid;
+  logic [7:0] valid;
+  logic       write_req;
+  logic [2:0] cast_busy;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (clear | start_delay | read_req | word_valid | (|valid) | write_req | (|cast_busy)),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // -------------------------------------------------------------------------
   // Issue
   // -------------------------------------------------------------------------
 
   // start is the readers' ready pulse, 4 cycles after the last ADC word.
   // start_delay and the request flop add the 2 transport cycles, so coil 0
   // is requested 6 cycles after the last word.
-  logic       start_delay;
-  logic       read_req;
   logic [4:0] read_coil;
   logic       read_bank;
   logic       read_grant;
@@ -101,7 +121,7 @@ module current_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     current_far  <= current_pick;
     current_near <= current_far;
   end
@@ -112,14 +132,13 @@ module current_loop (
 
   logic [4:0]  coil_far;
   logic [4:0]  coil_near;
-  logic        word_valid;
 
   // Field parity bits are checked in the memory wrapper.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       coil_far  <= 5'd0;
       coil_near <= 5'd0;
@@ -159,10 +178,9 @@ module current_loop (
   // -------------------------------------------------------------------------
 
   // valid[n] and coil[n] belong to the data registers of stage n+1.
-  logic [7:0] valid;
   logic [4:0] coil [8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 8'd0;
       for (int n = 0; n < 8; n++) begin
@@ -192,7 +210,7 @@ module current_loop (
   logic               duty_high_1;
   logic               duty_low_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     error_1     <= error_sat;
     ff_1        <= word[30:16];
     integ_1     <= word[46:32];
@@ -217,7 +235,7 @@ module current_loop (
   logic signed [14:0] integ_2;
   logic               hold_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     ki_low_2  <= ki_low[22:8];
     ki_high_2 <= $signed(error_1[15:8]) * $signed({1'b0, ki});
     kp_low_2  <= kp_low[22:8];
@@ -245,7 +263,7 @@ module current_loop (
   assign ki_upper = ki_high_2 + $signed({9'd0, ki_low_2});
   assign kp_upper = kp_high_2 + $signed({9'd0, kp_low_2});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     ki_term_3 <= ki_upper[23:2];
     kp_term_3 <= kp_upper[23:2];
     ff_3      <= ff_2;
@@ -262,7 +280,7 @@ module current_loop (
   logic signed [14:0] integ_4;
   logic               hold_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     integ_sum_4 <= {{8{integ_3[14]}}, integ_3} + {ki_term_3[21], ki_term_3};
     kp_ff_4     <= {kp_term_3[21], kp_term_3} + {{8{ff_3[14]}}, ff_3};
     integ_4     <= integ_3;
@@ -311,7 +329,7 @@ module current_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!gate_coil) begin
       integ_5 <= 15'sd0;
     end else if (hold_4) begin
@@ -332,7 +350,7 @@ module current_loop (
 
   assign voltage_wide = {kp_ff_5[22], kp_ff_5} + {{9{integ_5[14]}}, integ_5};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (voltage_wide > 24'sd32767) begin
       voltage_6 <= 16'sd32767;
     end else if (voltage_wide < -24'sd32768) begin
@@ -357,7 +375,7 @@ module current_loop (
 
   assign bus_low = voltage_6[7:0] * vbus_scale;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     bus_low_7  <= bus_low[23:8];
     bus_high_7 <= $signed(voltage_6[15:8]) * $signed({1'b0, vbus_scale});
     integ_7    <= integ_6;
@@ -375,7 +393,7 @@ module current_loop (
 
   assign bus_upper = bus_high_7 + $signed({9'd0, bus_low_7});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     bus_term_8 <= bus_upper[24:8];
     integ_8    <= integ_7;
   end
@@ -405,12 +423,11 @@ module current_loop (
 
   // The write goes to the bank that the burst does not read. Both banks share
   // one set of registers, and the per-bank select follows them.
-  logic        write_req;
   logic [4:0]  write_coil;
   logic [14:0] write_integ;
   logic [10:0] write_duty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_req  <= 1'b0;
       write_coil <= 5'd0;
@@ -423,7 +440,7 @@ module current_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     write_integ <= integ_8;
     write_duty  <= duty_clamped;
   end
@@ -466,7 +483,7 @@ module current_loop (
   logic [4:0]  cast_coil  [3];
   logic [10:0] cast_duty  [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 3; n++) begin
         cast_valid[n] <= 1'b0;
@@ -491,6 +508,7 @@ module current_loop (
     end
   end
 
+  assign cast_busy  = {cast_valid[2], cast_valid[1], cast_valid[0]};
   assign duty_valid = cast_valid[2];
   assign duty_coil  = cast_coil[2];
   assign duty_value = cast_duty[2];

@@ -8,6 +8,7 @@ module link_rx (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            link_soft_rst,
+  input  logic            scan_en,
 
   input  logic            link_frame,
   input  logic [3:0]      link_data,
@@ -268,7 +269,17 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge clk)
+  // The frame stage and store load only on a word taken from the FIFO
+  logic frame_gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (pop),
+    .scan_en (scan_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk)
     for (int w = 0; w < 17; w++)
       if (pop && cur_active && !entry_last && cur_index == 5'(w))
         stage_q[w*16 +: 16] <= entry_word;
@@ -281,7 +292,7 @@ module link_rx (
   logic             new_q;
   logic             pending_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_gclk or negedge rst_n) begin
     if (!rst_n)
       store_q <= '0;
     else if (good)

@@ -9,6 +9,7 @@ module pwm_bank #(
   input  logic        rst_n,
   input  logic        clear,
   input  logic        soft_rst,
+  input  logic        scan_en,
   input  logic        duty_valid,
   input  logic [4:0]  duty_coil,
   input  logic [10:0] duty_value,
@@ -64,12 +65,25 @@ module pwm_bank #(
   logic [10:0] active [CHANNELS];
   logic        pending;
   logic        transfer;
+  logic        duty_here;
+  logic        duty_gclk;
+
+  // The duty registers load a few cycles a period: a duty for a channel of
+  // this bank, the burst end and the transfer at the valley or peak
+  assign duty_here = duty_valid & (duty_coil >= FIRST_COIL) & (duty_coil < FIRST_COIL + 5'(CHANNELS));
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (clear | duty_here | burst_done | transfer),
+    .scan_en (scan_en),
+    .gclk    (duty_gclk)
+  );
 
   // The active registers load in the cycle the carrier register takes its
   // valley or peak value, so the new duty applies from that sample on.
   assign transfer = pending & ((count_far == 12'd0) | (count_far == PEAK_CYCLE));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge duty_gclk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       for (int ch = 0; ch < CHANNELS; ch++) begin

@@ -8,6 +8,7 @@ module sram_512x32 #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 clear,
+  input  logic                 scan_en,
 
   input  logic [NPORTS-1:0]    req,
   input  logic [NPORTS-1:0]    we,
@@ -172,11 +173,29 @@ module sram_512x32 #(
   // Read register and valid pipeline
   // -------------------------------------------------------------------------
 
-  // Captures the macro output every cycle: no enable or reset mux may sit
-  // between the macro pins and this register, to keep the read path short
+  // Captures the macro output after each access: no enable or reset mux may
+  // sit between the macro pins and this register, to keep the read path
+  // short, so the register is clock-gated instead. The output changes only
+  // after an access of either port.
+  logic          access_q;
+  logic          read_gclk;
   logic [DW-1:0] rdata_q;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      access_q <= 1'b0;
+    else
+      access_q <= mem_men | bist_men_q;
+  end
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (access_q),
+    .scan_en (scan_en),
+    .gclk    (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk)
     rdata_q <= mem_dout;
 
   logic [NPORTS-1:0] read_d1_q;

@@ -225,6 +225,9 @@ def monitor(widths, gates, registers, qualifiers):
     out.append("  final begin")
     out.extend(finals)
     gated = sum(1 for entry in registers.values() if entry["clock"] in gates)
+    for clock, gate in gates.items():
+        bits = sum(widths[name] for name, entry in registers.items() if entry["clock"] == clock)
+        out.append(f"    $display(\"GATE {plain(gate['name'])} {bits} bits\");")
     out.append(f"    $display(\"GATED REGISTERS {gated} GATES {len(gates)}\");")
     out.append("    if (gate_misses == 0) $display(\"GATE CHECK PASS\");")
     out.append("    else $display(\"GATE CHECK FAIL %0d edges\", gate_misses);")

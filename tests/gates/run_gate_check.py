@@ -149,7 +149,7 @@ def main():
             failed += 1
             continue
         for line in text.splitlines():
-            if line.startswith(("GATE MISS", "GATED REGISTERS")):
+            if line.startswith(("GATE MISS", "GATED REGISTERS")) or (test == tests[0] and line.startswith("GATE u_")):
                 print(f"{test}: {line}")
         bench = bool(re.search(r"^BENCH PASS", text, re.MULTILINE)) and "BENCH FAIL" not in text
         gates = bool(re.search(r"^GATE CHECK PASS", text, re.MULTILINE))
