@@ -747,11 +747,11 @@ then 5.4 uW per gated flip-flop.
 Bank                           Bits   Expected saving
 =============================  =====  ===============
 ADC reader datapath (3)        834    4.5 mW
-Current loop pipeline          663    3.6 mW
+Current loop pipeline          624    3.4 mW
 PWM shadow and active (2)      530    2.9 mW
 Link frame stage and store     544    2.9 mW
 SRAM read registers (7)        352    1.9 mW
-Total                          2,923  15.8 mW
+Total                          2,884  15.6 mW
 =============================  =====  ===============
 
 The ADC readers and the PWM banks alone are expected to reach the goal.
