@@ -83,7 +83,7 @@ formal:
 
 # Internal checks of the RTL for cases that the pins cannot place: SPI
 # requests inside a core soft reset, BIST starts beside a gate enable, the
-# clock gates in shift
+# clock gates in shift, state registers forced to unused codes
 .PHONY: probe
 
 probe:

@@ -75,6 +75,47 @@ module nufenen_probe_tb;
   );
 
   // =========================================================================
+  // Twin die
+  // =========================================================================
+
+  // A second die on the same input pins gives the run without a forced
+  // state. Its clocks run only in the probe unused_states, so that it costs
+  // the other probes nothing.
+  logic        twin_on = 1'b0;
+  wire         twin_clk      = clk & twin_on;
+  wire         twin_link_clk = link_clk & twin_on;
+
+  wire         twin_spi_miso;
+  wire         twin_adc_sclk;
+  wire         twin_adc_cnv;
+  wire  [23:0] twin_pwm;
+  wire  [1:0]  twin_gate_en;
+  wire         twin_fault_n;
+  wire         twin_scan_out;
+
+  nufenen_chip twin (
+    .clk        (twin_clk),
+    .rst_n      (rst_n),
+    .link_clk   (twin_link_clk),
+    .link_frame (link_frame),
+    .link_data  (link_data),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (twin_spi_miso),
+    .adc_sclk   (twin_adc_sclk),
+    .adc_cnv    (twin_adc_cnv),
+    .adc_sdo    (adc_sdo),
+    .pwm        (twin_pwm),
+    .gate_en    (twin_gate_en),
+    .fault_n    (twin_fault_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (twin_scan_out)
+  );
+
+  // =========================================================================
   // Internal views
   // =========================================================================
 
@@ -855,6 +896,156 @@ module nufenen_probe_tb;
   endtask
 
   // =========================================================================
+  // Probe: unused state encodings
+  // =========================================================================
+
+  // Each state register with codes that no transition reaches is forced to
+  // every such code for one cycle while the die drives its coils and copies
+  // a new set each period. The register must be idle again at the next edge,
+  // and the pins and the enables of every SRAM macro must match the twin
+  // die cycle by cycle. The runner compares the number of such registers
+  // with the RTL's.
+  localparam int RECOVERING = 2;
+
+  string state_names [RECOVERING] = '{"u_ref_copy.state", "u_spi_regs.state_q"};
+  int    state_codes [RECOVERING] = '{5, 5};              // codes in use, idle being 0
+
+  // Phase of a quiet cycle: the set of the period before is copied, no solve
+  // runs and no SPI access is posted
+  localparam int QUIET_PHASE = 200;
+
+  wire [2:0] copy_state = dut.u_core.u_ref_copy.state;
+  wire [2:0] spi_state  = dut.u_core.u_spi_regs.state_q;
+
+  function automatic logic [2:0] state_of(int index);
+    return (index == 0) ? copy_state : spi_state;
+  endfunction
+
+  wire [30:0] pins      = {pwm, gate_en, fault_n, spi_miso, adc_sclk, adc_cnv, scan_out};
+  wire [30:0] twin_pins = {twin_pwm, twin_gate_en, twin_fault_n, twin_spi_miso, twin_adc_sclk, twin_adc_cnv,
+                           twin_scan_out};
+
+  `define SRAM_ENABLES(die) {die.u_core.u_loop0.u_mem.A_MEN, die.u_core.u_loop0.u_mem.A_WEN, \
+                             die.u_core.u_loop1.u_mem.A_MEN, die.u_core.u_loop1.u_mem.A_WEN, \
+                             die.u_core.u_calib.u_mem.A_MEN, die.u_core.u_calib.u_mem.A_WEN, \
+                             die.u_core.u_work.u_mem.A_MEN,  die.u_core.u_work.u_mem.A_WEN, \
+                             die.u_core.g_table[0].u_table.u_mem.A_MEN, die.u_core.g_table[0].u_table.u_mem.A_WEN, \
+                             die.u_core.g_table[1].u_table.u_mem.A_MEN, die.u_core.g_table[1].u_table.u_mem.A_WEN, \
+                             die.u_core.g_table[2].u_table.u_mem.A_MEN, die.u_core.g_table[2].u_table.u_mem.A_WEN}
+
+  wire [13:0] enables      = `SRAM_ENABLES(dut);
+  wire [13:0] twin_enables = `SRAM_ENABLES(twin);
+
+  `undef SRAM_ENABLES
+
+  bit     comparing  = 1'b0;
+  longint compared   = 0;
+  int     mismatches = 0;
+
+  always @(negedge clk)
+    if (comparing) begin
+      compared++;
+      if (pins !== twin_pins || enables !== twin_enables) begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail($sformatf("pins %08h and SRAM enables %04h, the twin die %08h and %04h", pins, enables,
+                         twin_pins, twin_enables));
+      end
+    end
+
+  // Copy runs of the forced die, counted from their start
+  int  copy_runs = 0;
+  bit  copy_busy_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (dut.u_core.u_ref_copy.copy_busy === 1'b1 && !copy_busy_before) copy_runs++;
+    copy_busy_before = (dut.u_core.u_ref_copy.copy_busy === 1'b1);
+  end
+
+  logic [2:0] forced_code;
+
+  task automatic force_state(int index, logic [2:0] code);
+    @(posedge clk);
+    #1.0;
+    forced_code = code;
+    case (index)
+      0:       force dut.u_core.u_ref_copy.state = type(dut.u_core.u_ref_copy.state)'(forced_code);
+      default: force dut.u_core.u_spi_regs.state_q = type(dut.u_core.u_spi_regs.state_q)'(forced_code);
+    endcase
+    #1.0;
+    case (index)
+      0:       release dut.u_core.u_ref_copy.state;
+      default: release dut.u_core.u_spi_regs.state_q;
+    endcase
+  endtask
+
+  // The forced code stands until the next edge, which must take the
+  // register back to idle
+  task automatic unused_trial(int index, logic [2:0] code);
+    string       what;
+    int          runs;
+    logic [2:0]  after;
+    logic [15:0] fields [4], status;
+
+    what = $sformatf("%s forced to %0d", state_names[index], code);
+    next_period_phase(QUIET_PHASE);
+    check(state_of(index) === 3'd0, $sformatf("%s: register at %0d before the force", what, state_of(index)));
+    force_state(index, code);
+    check(state_of(index) === code, $sformatf("%s: register reads %0d in the forced cycle", what, state_of(index)));
+    @(posedge clk);
+    @(negedge clk);
+    after = state_of(index);
+    check(after === 3'd0, $sformatf("%s: register at %0d one edge later, not idle", what, after));
+
+    // An SRAM read over SPI and a copy run afterwards
+    runs = copy_runs;
+    mem_read(MEM_CALIB, 3, fields);
+    reg_read(A_MEM_STATUS, status);
+    check(status[1] && status[5:2] == 0, $sformatf("%s: MEM_STATUS 0x%02h after a read", what, status));
+    check(fields[0] == 16'h4000, $sformatf("%s: calibration gain reads 0x%04h", what, fields[0]));
+    next_period_phase(QUIET_PHASE);
+    check(copy_runs > runs, $sformatf("%s: no copy run in the period after", what));
+    $display("NOTE %s: %0d at the next edge, %0d copy runs after it", what, after, copy_runs - runs);
+  endtask
+
+  task automatic probe_unused_states();
+    int forced;
+
+    twin_on = 1'b1;
+    bring_up();
+    reg_write(A_CTRL, 16'h0004);
+    load_tables();
+    reg_write(A_CTRL, 16'h0007);
+
+    // A frame each period, so that the link fault stays clear and every
+    // period copies a new set
+    fork
+      forever begin
+        next_period_phase(FRAME_PHASE_SENT);
+        send_frame();
+      end
+    join_none
+    repeat (2) next_period_phase(QUIET_PHASE);
+    check(gate_en === 2'b11 && fault_n === 1'b1, $sformatf("gate_en %b fault_n %b before the trials", gate_en,
+                                                          fault_n));
+    check(copy_runs > 0, "no copy run before the trials");
+
+    comparing = 1'b1;
+    forced    = 0;
+    for (int index = 0; index < RECOVERING; index++)
+      for (int code = state_codes[index]; code < 8; code++) begin
+        unused_trial(index, 3'(code));
+        forced++;
+      end
+    comparing = 1'b0;
+
+    check(gate_en === 2'b11 && fault_n === 1'b1, $sformatf("gate_en %b fault_n %b after the trials", gate_en,
+                                                          fault_n));
+    $display("NOTE %0d unused codes forced, %0d cycles compared with the twin die, %0d differ", forced, compared,
+             mismatches);
+  endtask
+
+  // =========================================================================
   // Selection
   // =========================================================================
 
@@ -867,6 +1058,7 @@ module nufenen_probe_tb;
       "pulse_access":  probe_pulse_access();
       "held_read":     probe_held_read();
       "frame_in_pulse": probe_frame_in_pulse();
+      "unused_states": probe_unused_states();
       default:         fail($sformatf("unknown probe %s", probe_name));
     endcase
     if (failures == 0) $display("PROBE PASS %s", probe_name);

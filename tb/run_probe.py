@@ -17,7 +17,8 @@ ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "tb" / "nufenen_probe_tb.sv"
 TIMEOUT = 900
 
-PROBES = ["shift", "bist_start", "bist_requests", "pulse_access", "held_read", "frame_in_pulse"]
+PROBES = ["shift", "bist_start", "bist_requests", "pulse_access", "held_read", "frame_in_pulse",
+          "unused_states"]
 
 CELL_MODELS = [
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
@@ -63,6 +64,28 @@ def gate_count(sources):
     return count, int(named[1])
 
 
+# The bench names every state register whose type leaves codes unused and
+# whose case statement has a branch for them, so such a register that the
+# RTL gains must be added to it
+def recovering_states(sources):
+    names = []
+    for source in sources:
+        text = Path(source).read_text()
+        types = re.findall(r"typedef\s+enum\s+logic\s*\[(\d+):0\]\s*\{([^}]*)\}\s*(\w+)\s*;", text)
+        for width, members, kind in types:
+            if len([member for member in members.split(",") if member.strip()]) == 2 ** (int(width) + 1):
+                continue
+            for variable in re.findall(rf"^\s*{kind}\s+(\w+)\s*;", text, re.MULTILINE):
+                if re.search(rf"default\s*:\s*(begin\s*)?{variable}\s*<=", text):
+                    names.append(f"u_{Path(source).stem}.{variable}")
+    bench = BENCH.read_text()
+    named = re.search(r"localparam int RECOVERING = (\d+);", bench)
+    if not named:
+        fail("the bench does not state its number of state registers with unused codes")
+    missing = [name for name in names if f'"{name}"' not in bench]
+    return names, int(named[1]), missing
+
+
 def main():
     parser = argparse.ArgumentParser(description="Internal checks of the RTL")
     parser.add_argument("probes", nargs="*", metavar="PROBE", help=f"any of {', '.join(PROBES)} (default all)")
@@ -93,6 +116,10 @@ def main():
     gates, named = gate_count(sources)
     if gates != named:
         fail(f"the RTL holds {gates} clock gates and the bench checks {named}")
+    states, named, missing = recovering_states(sources)
+    if len(states) != named or missing:
+        fail(f"the RTL holds {len(states)} state registers with unused codes ({', '.join(states)}) "
+             f"and the bench checks {named}{', not ' + ', '.join(missing) if missing else ''}")
 
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
