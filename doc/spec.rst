@@ -652,3 +652,58 @@ Utilization over the L        53.1% (final layout)
 
 The die area is held as a goal of the sign-off configuration.
 
+15 Verification
+===============
+
+The die is verified from its pins by the sign-off testbench, whose runs are
+named ``+test=NAME``, and by a second testbench of the same top for BIST
+failures. Cases that the pins cannot place are checked inside the RTL by the
+internal checks (``make probe``). The benches are listed below.
+
+==========================  =========================  ======================  ====================================
+Bench                       Top                        Runs                    Judged by
+==========================  =========================  ======================  ====================================
+Sign-off testbench          ``nufenen_chip_tb``        12, ``+test=NAME``      bench, gate simulation, coverage,
+                                                                               mutants
+BIST fault testbench        ``nufenen_bist_fault_tb``  7, ``+sram=CODE``       coverage and mutants, not a release
+Internal checks             ``nufenen_probe_tb``       7, ``+probe=NAME``      ``make probe``
+==========================  =========================  ======================  ====================================
+
+15.1 BIST with a failing SRAM
+-----------------------------
+
+The kit's SRAM model never fails, so the sign-off testbench sees only
+passing March C- runs. The BIST fault testbench holds one bit of the read
+register of one SRAM macro, at 1 or at 0, and starts BIST over SPI. The
+``BIST`` register must then show done with the fail flag of that SRAM alone,
+``FAULT`` must hold bit 10 and no other bit, ``fault_n`` must be low and the
+drive pins low throughout. After bit 10 is cleared, a second run with the bit
+free must end with every fail flag clear and ``FAULT`` clear. Each of the
+seven SRAMs is the failing one in a run of its own (select code as in the
+interface, ``+sram=CODE``). The fault is bound into the kit's macro model,
+since the mutation check simulates a flattened netlist in which only the
+macro instances keep their hierarchy.
+
+15.2 Unused state codes
+-----------------------
+
+The state registers of the RTL are listed below. Two leave codes unused and
+return from them to idle through a default branch. The other two use every
+code of their width, so their default branch cannot be reached.
+
+========================  ============  ============  ==================================
+Register                  Codes in use  Unused codes  Default branch
+========================  ============  ============  ==================================
+``u_ref_copy.state``      0 to 4        5 to 7        to ``IDLE``, internal check
+``u_spi_regs.state_q``    0 to 4        5 to 7        to ``IDLE``, internal check
+``u_force_solver.state``  0 to 3        none          unreachable
+``u_mbist.state_q``       0 to 3        none          unreachable
+========================  ============  ============  ==================================
+
+The internal check ``unused_states`` forces each unused code for one cycle
+while the die drives its coils and copies a new set every period. The
+register must be idle at the next edge. The bench holds a second die on the
+same input pins, which is not forced, and every pin and the enable and write
+enable of every SRAM macro must match it in every cycle, through a read over
+SPI and the next copy run. The runner fails when the RTL holds a state
+register with unused codes that the bench does not name.
