@@ -131,15 +131,43 @@ module nufenen_probe_tb;
 
   // Every clock gate of the one-lane build. The runner compares the number
   // with the clock gates that the RTL instantiates.
-  localparam int GATES = 3;
+  localparam int GATES = 17;
 
-  wire [GATES-1:0] gclk = {dut.u_core.u_force_solver.u_gate.gclk,
+  wire [GATES-1:0] gclk = {dut.u_core.u_work.u_gate.gclk,
+                           dut.u_core.u_loop1.u_gate.gclk,
+                           dut.u_core.u_loop0.u_gate.gclk,
+                           dut.u_core.u_link_rx.u_gate.gclk,
+                           dut.u_core.u_force_solver.u_gate.gclk,
                            dut.u_core.u_force_solver.u_assign.u_gate.gclk,
-                           dut.u_core.u_force_solver.g_lane[0].u_lane.u_gate.gclk};
+                           dut.u_core.u_force_solver.g_lane[0].u_lane.u_gate.gclk,
+                           dut.u_core.u_current_loop.u_gate.gclk,
+                           dut.u_core.u_calib.u_gate.gclk,
+                           dut.u_core.g_table[2].u_table.u_gate.gclk,
+                           dut.u_core.g_table[1].u_table.u_gate.gclk,
+                           dut.u_core.g_table[0].u_table.u_gate.gclk,
+                           dut.u_core.g_reader[2].u_adc_reader.u_gate.gclk,
+                           dut.u_core.g_reader[1].u_adc_reader.u_gate.gclk,
+                           dut.u_core.g_reader[0].u_adc_reader.u_gate.gclk,
+                           dut.u_core.g_pwm[1].u_pwm_bank.u_gate.gclk,
+                           dut.u_core.g_pwm[0].u_pwm_bank.u_gate.gclk};
 
-  string gate_names [GATES] = '{"u_force_solver.g_lane[0].u_lane.u_gate",
-                                "u_force_solver.u_assign.u_gate",
-                                "u_force_solver.u_gate"};
+  string gate_names [GATES] = '{"u_core.g_pwm[0].u_pwm_bank.u_gate",
+                                "u_core.g_pwm[1].u_pwm_bank.u_gate",
+                                "u_core.g_reader[0].u_adc_reader.u_gate",
+                                "u_core.g_reader[1].u_adc_reader.u_gate",
+                                "u_core.g_reader[2].u_adc_reader.u_gate",
+                                "u_core.g_table[0].u_table.u_gate",
+                                "u_core.g_table[1].u_table.u_gate",
+                                "u_core.g_table[2].u_table.u_gate",
+                                "u_core.u_calib.u_gate",
+                                "u_core.u_current_loop.u_gate",
+                                "u_core.u_force_solver.g_lane[0].u_lane.u_gate",
+                                "u_core.u_force_solver.u_assign.u_gate",
+                                "u_core.u_force_solver.u_gate",
+                                "u_core.u_link_rx.u_gate",
+                                "u_core.u_loop0.u_gate",
+                                "u_core.u_loop1.u_gate",
+                                "u_core.u_work.u_gate"};
 
   // =========================================================================
   // Run control and verdict

@@ -52,16 +52,36 @@ def simulator():
     return shlex.split(command)
 
 
-# The bench names every clock gate of the one-lane build, so a gate that the
-# RTL gains must be added to it
-def gate_count(sources):
-    count = 0
-    for source in sources:
-        count += len(re.findall(r"^\s*clock_gate\s+\w+\s*\(", Path(source).read_text(), re.MULTILINE))
-    named = re.search(r"localparam int GATES = (\d+);", BENCH.read_text())
-    if not named:
-        fail("the bench does not state its number of clock gates")
-    return count, int(named[1])
+# The bench names every clock gate cell of the elaborated one-lane design, so
+# a gate that the RTL gains, also one inside a module with several
+# instances, must be added to it
+LIBERTY = [
+    "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
+    "sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib",
+    "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
+    "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+]
+
+
+def gate_names(sources, pdk, out):
+    listing = out / "gates.txt"
+    reads = " ".join(f"read_liberty -lib {pdk / lib};" for lib in LIBERTY)
+    script = (f"{reads} read_slang {' '.join(str(source) for source in sources)}; "
+              f"hierarchy -top nufenen_chip; flatten; tee -q -o {listing} select -list t:sg13g2_slgcp_1")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                            env={**os.environ, "TMPDIR": "/tmp"})
+    if result.returncode != 0 or not listing.is_file():
+        fail(f"the design could not be elaborated to count its clock gates: {result.stderr.strip()[-300:]}")
+    cells = set()
+    for line in listing.read_text().splitlines():
+        name = line.strip().split("/", 1)[-1].replace("\\", "")
+        if name:
+            cells.add(re.sub(r"\.u_icg$", "", name))
+    block = re.search(r"string gate_names \[GATES\] = '\{(.*?)\};", BENCH.read_text(), re.DOTALL)
+    if not block:
+        fail("the bench does not name its clock gates")
+    named = set(re.findall(r'"([^"]+)"', block[1]))
+    return cells, named
 
 
 # The bench names every state register whose type leaves codes unused and
@@ -99,7 +119,7 @@ def main():
     if unknown:
         fail(f"unknown probe {', '.join(unknown)}")
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS if not (pdk / model).is_file()]
+    missing = [model for model in CELL_MODELS + LIBERTY if not (pdk / model).is_file()]
     if missing:
         fail(f"cell models missing under {pdk}: {', '.join(missing)}")
 
@@ -113,9 +133,14 @@ def main():
         sources[matches[0]] = stand_in
         print(f"probe: {stand_in.name} replaced by {stand_in}")
 
-    gates, named = gate_count(sources)
+    out = ROOT / args.out
+    out.mkdir(parents=True, exist_ok=True)
+    gates, named = gate_names(sources, pdk, out)
+    if not gates:
+        fail("no clock gate cell found in the elaborated design")
     if gates != named:
-        fail(f"the RTL holds {gates} clock gates and the bench checks {named}")
+        fail(f"the RTL holds {len(gates)} clock gates and the bench checks {len(named)}: "
+             f"unchecked {sorted(gates - named)}, unknown {sorted(named - gates)}")
     states, named, missing = recovering_states(sources)
     if len(states) != named or missing:
         fail(f"the RTL holds {len(states)} state registers with unused codes ({', '.join(states)}) "
