@@ -790,7 +790,11 @@ free must end with every fail flag clear and ``FAULT`` clear. Each of the
 seven SRAMs is the failing one in a run of its own (select code as in the
 interface, ``+sram=CODE``). The fault is bound into the kit's macro model,
 since the mutation check simulates a flattened netlist in which only the
-macro instances keep their hierarchy.
+macro instances keep their hierarchy. A monitor bound into the macro model
+in the same way requires the BIST port selects (``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN``) to be low at every clock edge at which
+``A_BIST_EN`` is low, and each run ends with a core soft reset, after which
+``INIT_DONE`` must return with ``FAULT`` clear.
 
 16.2 Unused state codes
 -----------------------
