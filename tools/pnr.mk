@@ -67,6 +67,7 @@ $(eval $(call stamp_rule,pnr_6_eco_odb,flow/eco.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/pnr_6_eco_odb.sha
 	$(PNR_ENV) CORNER=slow ECO_FROM=5_route $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
 	$(PNR_ENV) CORNER=fast ECO_FROM=6_eco $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco_fast.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco_fast.log; exit 1)
+	$(PNR_ENV) CORNER=slow ECO_FROM=6_eco $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco_slow.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco_slow.log; exit 1)
 
 $(eval $(call stamp_rule,pnr_final_odb,flow/final.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb $(STAMPS)/pnr_final_odb.sha
