@@ -45,6 +45,14 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # the slow corner, which keeps the clock pins under 150 ps at typical.
 set_max_transition -clock_path 0.22 [all_clocks]
 
+# Every other net at every corner, for the layout's repair, which then sizes
+# or buffers a slow net even on a path that meets (floorplan, section 5.2).
+# Sign-off does not read it, because it would hold the board side of the
+# pads to it as well, whose edges the board's 5 pF sets.
+if {[info exists ::layout_limits] && $::layout_limits} {
+  set_max_transition 0.50 [current_design]
+}
+
 if {$sdc_propagated} {
   set_propagated_clock [all_clocks]
 } elseif {$sdc_mode ne "shift"} {

@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # register, its test-mode gate and a pad of 4 ns into 5 pF, which leaves
 # about 1 ns for the register and its wire. The register in front of each
 # such pad is therefore clocked early as well. It is the one register found
-# back from the pad within six gates and buffers.
+# back from the pad within six gates. Buffers and inverters, which slew
+# repair adds on the long wire to the pad, don't count as gates.
 proc net_driver {net} {
   if {$net eq "NULL"} {
     return ""
@@ -59,7 +60,8 @@ proc output_register {pad} {
   set cells [list [net_driver [[$pad findITerm c2p] getNet]]]
   for {set depth 0} {$depth < 6} {incr depth} {
     set next {}
-    foreach cell $cells {
+    while {[llength $cells] > 0} {
+      set cells [lassign $cells cell]
       if {$cell eq "" || [[$cell getMaster] getType] ne "CORE"} {
         continue
       }
@@ -67,10 +69,16 @@ proc output_register {pad} {
         lappend registers $cell
         continue
       }
+      set drivers {}
       foreach input [$cell getITerms] {
         if {[$input isInputSignal]} {
-          lappend next [net_driver [$input getNet]]
+          lappend drivers [net_driver [$input getNet]]
         }
+      }
+      if {[llength $drivers] == 1} {
+        lappend cells {*}$drivers
+      } else {
+        lappend next {*}$drivers
       }
     }
     set cells $next
@@ -344,7 +352,7 @@ set ::clock_tree_built 1
 load_constraints {func shift}
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -372,4 +380,5 @@ report_wns -digits 3
 report_tns -digits 3
 report_wns -min -digits 3
 report_tns -min -digits 3
+report_slew_violations cts
 report_design_area

@@ -98,7 +98,7 @@ puts "test clock selects moved to their pads: $moved"
 # full region can move far and their nets need repair after that.
 detailed_placement
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 detailed_placement
 
 # Setup repair on estimated wires, ahead of the clock tree
@@ -127,6 +127,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 2 -digits 3 >> $report_file
 report_wns -digits 3
 report_tns -digits 3
+report_slew_violations placed
 report_wns -digits 3 >> $report_file
 report_tns -digits 3 >> $report_file
 report_design_area

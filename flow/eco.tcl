@@ -5,7 +5,9 @@
 # One corner a session, as at sign-off, because a session with several
 # corners mixes their clock latencies. The slow corner runs first and sets
 # setup and the SRAM hold, then the fast one takes the hold misses that
-# only it sees, such as adc_cnv against the forwarded adc_sclk.
+# only it sees, such as adc_cnv against the forwarded adc_sclk. A last slow
+# session mends the nets that the fast one left over the slew limit of the
+# slow corner, where a cell sized down for hold drives a long wire.
 set timing_corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
@@ -40,6 +42,7 @@ foreach mode {shift func} {
   puts [format "routed, %s: setup %.3f ns, hold %.3f ns" $mode $setup_slack $hold_slack]
 }
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set slew_misses [report_slew_violations routed]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -105,7 +108,8 @@ puts "eco: [dict size $clock_loads] clock nets with pins over $eco_clock_slew ns
 # plain fill cells leave first, so that repair and legalization find free
 # sites. They are taken out one by one, because remove_fillers would take
 # the decap with them.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [dict size $clock_loads] > 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $slew_misses > 0 ||
+    [dict size $clock_loads] > 0} {
   foreach inst [$block getInsts] {
     if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] >= 0} {
       odb::dbInst_destroy $inst
@@ -154,6 +158,9 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [dict 
   }
 
   extract_corner
+  if {$slew_misses > 0} {
+    repair_design -slew_margin $slew_margin
+  }
   if {$setup_slack < $eco_setup_margin || [dict size $clock_loads] > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }

@@ -28,11 +28,13 @@ proc load_stage {name} {
 
 # With several modes, the first one takes the session's corners and every
 # further mode gets a scene of its own at each of them, so that repair sees
-# all modes at once. Commands go back to the first mode at the end.
+# all modes at once. Commands go back to the first mode at the end. The
+# layout reads the constraints with their limits for repair (layout_limits).
 proc load_constraints {{modes {}}} {
   if {![file exists $::sdc_file]} {
     error "constraints $::sdc_file not found"
   }
+  set ::layout_limits 1
   if {[llength $modes] == 0} {
     read_sdc $::sdc_file
   } else {
@@ -150,4 +152,45 @@ proc clock_network_iterms {} {
     }
   }
   return $iterms
+}
+
+# Pins of cells and macros over their slew limit, from the timer's own
+# check. The pads' board side takes the slew of the board's load and is
+# left out.
+proc slew_violations {} {
+  set block [ord::get_db_block]
+  sta::with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+  set pins [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ni {CORE BLOCK}} {
+      continue
+    }
+    if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+      dict set pins $name $slack
+    }
+  }
+  return $pins
+}
+
+proc report_slew_violations {label} {
+  set pins [slew_violations]
+  set worst 0.0
+  set worst_pin ""
+  dict for {name slack} $pins {
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin $name
+    }
+  }
+  puts [format "slew %s: %d pins over their limit, worst %.3f ns at %s" \
+    $label [dict size $pins] $worst $worst_pin]
+  return [dict size $pins]
 }

@@ -35,6 +35,8 @@ report_tns -digits 3
 # which drops them.
 global_route -start_incremental
 estimate_parasitics -global_routing
+report_slew_violations routed
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -51,6 +53,7 @@ report_wns -digits 3
 report_tns -digits 3
 report_wns -min -digits 3
 report_tns -min -digits 3
+report_slew_violations repaired
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -191,6 +191,10 @@ set scan_band           60.0
 set port_buffer         sg13g2_buf_4
 set max_wire_length     800
 
+# Share of every slew limit, in percent, that design repair keeps in hand
+# for the wires still to come, at every stage up to the last repair
+set slew_margin         10
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

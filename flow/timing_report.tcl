@@ -43,6 +43,7 @@ set report $results_dir/reports/$tag.rpt
 
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_check_types -max_slew -violators -digits 3 >> $report
 
 proc reported_value {command} {
   sta::with_output_to_variable text {eval $command}
@@ -95,5 +96,7 @@ puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 
-puts [format "timing %s %s %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" \
-  $stage $corner $mode $parasitics $setup_wns $setup_tns $hold_wns $hold_tns]
+set slew_misses [dict size [slew_violations]]
+
+puts [format "timing %s %s %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f, slew %d pins over" \
+  $stage $corner $mode $parasitics $setup_wns $setup_tns $hold_wns $hold_tns $slew_misses]
