@@ -14,7 +14,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Every signal pad gets one buffer on its core side, put at the core edge in
-# front of the pad. Clock inputs are left to the clock tree.
+# front of the pad. Clock inputs are left to the clock tree. The forwarded
+# adc_sclk is a clock source too, but an output, and takes its buffer like
+# adc_cnv, which is timed against it.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clock_ports {}
@@ -27,6 +29,17 @@ foreach clock [all_clocks] {
 set inset   5.0
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
+
+# Point at the core edge in front of a pad
+proc pad_front {pad} {
+  global core_x0 core_y0 core_x1 core_y1 inset dbu
+  set box [$pad getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  list [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}] \
+       [expr {min(max($y, $core_y0 + $inset), $core_y1 - $inset)}]
+}
+
 set buffered 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -38,7 +51,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set port_net [[$inst findITerm pad] getNet]
-  if {$port_net ne "NULL" && [$port_net getName] in $clock_ports} {
+  if {$core_pin eq "p2c" && $port_net ne "NULL" && [$port_net getName] in $clock_ports} {
     continue
   }
   set net [[$inst findITerm $core_pin] getNet]
@@ -46,13 +59,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set x [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}]
-  set y [expr {min(max($y, $core_y0 + $inset), $core_y1 - $inset)}]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
-    -location [list $x $y] -buffer_name pad_buffer -net_name pad_net
+    -location [pad_front $inst] -buffer_name pad_buffer -net_name pad_net
   incr buffered
 }
 puts "pad buffers: $buffered"
@@ -71,11 +79,7 @@ foreach inst [$block getInsts] {
   if {$port_net eq "NULL" || [$port_net getName] ni $clock_ports} {
     continue
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set x [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}]
-  set y [expr {min(max($y, $core_y0 + $inset), $core_y1 - $inset)}]
+  lassign [pad_front $inst] x y
   foreach iterm [[[$inst findITerm p2c] getNet] getITerms] {
     set load [$iterm getInst]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A0" &&
@@ -89,6 +93,34 @@ if {$moved != 2} {
   error "test clock selects moved to their pads: $moved, expected 2"
 }
 puts "test clock selects moved to their pads: $moved"
+
+# A forwarded clock leaves through an output pad from a divider register,
+# and the data outputs timed against it (adc_cnv against adc_sclk) need
+# hold buffers at the fast corner that cost about 2.5 times their delay in
+# setup at the slow one. A register placed away from its pad drives the pad
+# through a chain of repair inverters, whose delay scales less than that of
+# the hold buffers, so the register is put in front of its pad, where the
+# pad buffer is.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port_net [[$inst findITerm pad] getNet]
+  if {$port_net eq "NULL" || [$port_net getName] ni $clock_ports} {
+    continue
+  }
+  set cell [[[[$inst findITerm c2p] getNet] getFirstOutput] getInst]
+  while {[$cell findITerm CLK] eq "NULL"} {
+    set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      error "no register behind the forwarded clock [$port_net getName]: [$cell getName] has [llength $inputs] inputs"
+    }
+    set cell [[[[lindex $inputs 0] getNet] getFirstOutput] getInst]
+  }
+  lassign [pad_front $inst] x y
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts "forwarded clock [$port_net getName]: register [$cell getName] moved to its pad"
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
