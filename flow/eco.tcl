@@ -122,7 +122,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $slew_
 
   # Setup repair also resizes and rebuffers paths that meet, so it runs only
   # under its margin, to keep the change small.
-  global_route -start_incremental
+  global_route -start_incremental -critical_nets_percentage $route_critical_nets
 
   # A slow clock pin first gets a stronger driver, which adds no delay. Where
   # the driver is already the strongest buffer, the loads over the aim get a

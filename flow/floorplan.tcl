@@ -131,4 +131,11 @@ foreach {name x0 y0 x1 y1} $channels {
     [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
 }
 
+# The west strip beside the column ends in the same way
+foreach {x0 y0 x1 y1} $column_ends {
+  create_blockage -soft -region [list \
+    [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] \
+    [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
+}
+
 save_stage 2_floorplan

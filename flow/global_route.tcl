@@ -12,7 +12,8 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 set report_file $results_dir/3_grt_congestion.rpt
-global_route -allow_congestion -congestion_report_file $report_file -verbose
+global_route -allow_congestion -congestion_report_file $report_file \
+  -critical_nets_percentage $route_critical_nets -verbose
 
 estimate_parasitics -global_routing
 report_wns -digits 3

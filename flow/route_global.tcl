@@ -24,7 +24,8 @@ set db    [ord::get_db]
 # The router writes the report only where congestion is left
 set report_file $results_dir/5_grt_congestion.rpt
 file delete -force $report_file
-global_route -congestion_report_file $report_file -allow_congestion -verbose
+global_route -congestion_report_file $report_file -allow_congestion \
+  -critical_nets_percentage $route_critical_nets -verbose
 
 estimate_parasitics -global_routing
 report_wns -digits 3
@@ -40,10 +41,25 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental route keeps the routes of the nets that repair left alone
+# and spreads the others round them. Beside the ends of the SRAM pairs it
+# left one or two gcell edges over, which a fresh route of the whole design
+# clears, so the detailed router starts from a fresh one. The markers of
+# the incremental route stay with the design and would fill the report, so
+# they are removed first, and the markers left are the edges still over.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 file delete -force $report_file
-global_route -end_incremental -congestion_report_file $report_file -allow_congestion
-if {[file exists $report_file]} {
-  puts "global route: congestion left, see [file tail $report_file]"
+global_route -congestion_report_file $report_file -allow_congestion \
+  -critical_nets_percentage $route_critical_nets
+set markers [$block findMarkerCategory "Global route"]
+set congested [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+if {$congested > 0} {
+  puts "global route: $congested gcell edges over capacity, see [file tail $report_file]"
 } else {
   puts "global route: no congestion left"
 }

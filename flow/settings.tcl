@@ -106,10 +106,20 @@ set channels {
 }
 
 # Routing corridors beside the east ends of the two SRAM pairs of the west
-# column, core-relative boxes
+# column, core-relative boxes on the global-route grid. Each reaches two
+# gcells past the back edges of its pair and over the end of the SRAMs, so
+# that the nets turning round the corners find no cells there.
 set column_corridors {
-  902.40  200.00  960.00  440.00
-  902.40  722.00  960.00  970.00
+  888.00  192.60  960.00  444.60
+  888.00  718.20  960.00  970.20
+}
+
+# West strip beside the upper SRAM of each pair, core-relative boxes. The
+# global placer keeps out of them as out of the channels, so that the nets
+# passing the column there keep their vertical tracks.
+set column_ends {
+  0.00  364.60  117.92  432.74
+  0.00  890.20  117.92  958.34
 }
 
 # Utilization over the L: cells without fill and decap, plus the SRAMs
@@ -272,13 +282,20 @@ set decap_minimum  0.04
 
 # Share of the tracks held back on each layer. Heavier cuts on Metal2 and
 # Metal3 overflow at both ends of the west SRAM column, where every
-# vertical net of the west half passes.
+# vertical net of the west half passes. The router rounds each share down
+# to whole tracks of a gcell: of 15 vertical tracks, Metal2 holds back five
+# and Metal4 one (0.40 and 0.10 held back six and two).
 set route_adjustments {
-  Metal2 0.40
+  Metal2 0.33
   Metal3 0.30
-  Metal4 0.10
+  Metal4 0.06
   Metal5 0.10
 }
+
+# No timing weights in global routing. Weighted, the nets of least slack
+# kept their shortest routes around the ends of the SRAM pairs, and three
+# gcell edges there stayed over by one track.
+set route_critical_nets 0
 
 set antenna_diode  sg13g2_antennanp
 set antenna_margin 20

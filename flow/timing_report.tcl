@@ -23,7 +23,7 @@ switch $parasitics {
     foreach {layer adjustment} $route_adjustments {
       set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -allow_congestion
+    global_route -allow_congestion -critical_nets_percentage $route_critical_nets
     estimate_parasitics -global_routing
   }
   extracted      {
