@@ -224,9 +224,12 @@ set sram_clock_buffer  sg13g2_buf_8
 set sram_wire_delay    0.0004
 set sram_clock_span    250.0
 
-# Registers in front of these output pins run ahead too (slow corner)
+# Registers in front of these output pins run ahead too (slow corner). The
+# sign-off holds them within 0.5 ns of the mean register clock, and the tap
+# lands within the window of its target at the tree while routing and the
+# last repair moved the earliest one by a further 0.16 ns.
 set port_clock_ports   {pwm* gate_en* fault_n}
-set port_clock_advance 0.30
+set port_clock_advance 0.25
 
 set setup_margin    0.05
 set hold_margin     0.10
