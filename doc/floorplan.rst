@@ -92,6 +92,8 @@ East   19     85.49      6 filler sites, rst_n, test_mode, scan_en, scan_in,
 
 Each signal pad that drives or is driven by core logic, except the three
 clock inputs, gets one buffer (sg13g2_buf_4) at the core edge in front of it.
+The output adc_sclk is a clock source too, because the divided clock is
+forwarded there, and has had its buffer since run r12.
 
 The pin of each signal port lies on Metal5 inside its bond pad, whose metal
 stack joins Metal2 to TopMetal2 over its whole area, because no signal may
@@ -129,9 +131,13 @@ nets overflowed the global route by 37 tracks on 30 gcell edges at the
 corners of u_calib and u_loop1 (run r05), where the gcells that a macro
 covers in part leave three vertical tracks. Three changes give those nets
 their tracks back. The west strip is 118 um wide. Beside the east end of
-each pair, rows stop short of a corridor (x from 902.40 to 960.00 um, y from
-200 to 440 um and from 722 to 970 um), so that no cell and no local net
-takes its tracks. The east end of the column and every pin edge lie on the
+each pair, rows stop short of a corridor (x from 888.00 to 960.00 um, y from
+192.60 to 444.60 um and from 718.20 to 970.20 um), so that no cell and no
+local net takes its tracks. Each corridor reaches two gcells past the back
+edges of its pair and two gcells over the end of the SRAMs, because in run
+r12 the last overflowing gcell edges lay at its four corners, where the
+nets that pass the column turn into the rows behind the SRAMs. The east end
+of the column and every pin edge lie on the
 global-route grid of 7.2 um from the die origin, so that no gcell is
 covered by a macro in part along the ends or the pins. An edge with pins
 lies 0.8 um inside a gcell on the pin side (0.9 um for u_table2), which
@@ -152,6 +158,12 @@ Holding the read registers and input drivers at the pins in the channels
 was tried as well, but the calibration and work data then left the lower
 channel at its west mouth and overflowed there by 76 tracks.
 
+The west strip beside the upper SRAM of each pair carries a soft blockage
+as well. In run r12 the cells placed there made 127 of the 277 vertical
+routes that crossed the strip at the height of u_calib, while the nets that
+leave the lower channel at its west mouth and pass the column needed the
+rest and overflowed by one track.
+
 ===============  ============================================
 Channel          Box
 ===============  ============================================
@@ -159,6 +171,8 @@ West, lower      [0, 960.00] x [272.60, 364.60]
 West, upper      [0, 960.00] x [798.20, 890.20]
 Table, lower     [1,304.00, 1,784.16] x [539.10, 638.20]
 Table, upper     [1,304.00, 1,784.16] x [1,028.60, 1,100.00]
+Strip, lower     [0, 117.92] x [364.60, 432.74]
+Strip, upper     [0, 117.92] x [890.20, 958.34]
 ===============  ============================================
 
 4 Power grid
@@ -213,6 +227,17 @@ the chain. Global placement aims at a density of 0.50, a little above the
 share of the free rows that the cells need, so that no region packs much
 tighter than the rest.
 
+Once the pad buffers are in, the two test clock selects and the register
+that divides adc_sclk from clk are moved to the core edge in front of their
+pads. adc_cnv is timed against adc_sclk at the pins, and its hold at the
+fast corner is padded with delay cells, whose delay at the slow corner is
+about 2.5 times as long, derates included, and comes off the setup of
+adc_cnv there. The divider register placed among its reader drove its pad
+through six repair inverters (1.0 ns at the slow corner), whose delay
+scales less between the corners than that of the delay cells. With the pad
+buffer and the register at its pad, the setup of adc_cnv at global route
+rose from +0.08 to +0.58 ns (run r12).
+
 5.1 Spare cells
 ---------------
 
@@ -256,6 +281,64 @@ the scan-shift simulation leave out a flip-flop only when it is named as
 a spare cell and drives nothing, and any other flip-flop without scan
 fails both.
 
+5.2 Slew limit of data nets
+---------------------------
+
+Design repair holds every data net to 0.50 ns at every corner, beside
+Liberty's own limits (2.507 ns on the cells, 0.595 ns on the SRAM inputs).
+Without it the repair left minimum-size gates on long wires wherever their
+path met timing. The setup margin of release 2.0 (run r11, +0.060 ns) was
+that of such a path: two sg13g2_xnor2_1 of the write-data parity of u_work
+drove 40 and 79 fF at 0.54 and 1.04 ns of slew, and the second one alone
+took 1.08 ns, 13 % of the period.
+
+The limit follows from the slow-corner tables of sg13g2_stdcell
+(slow_1p08V_125C) and the figures listed below.
+
+==========================================  ===============  =========================================
+Figure                                      Value            Bearing on the limit
+==========================================  ===============  =========================================
+Period of clk                               8.5106 ns        the worst path of run r11 held 32 cells
+                                                             in 7.8 ns, 0.24 ns each
+Load at which inv_1, nand2_1, nor2_1 and    38 to 79 fF      the two gates of run r11 drove 40 and
+xnor2_1 reach 0.50 ns of output slew                         79 fF
+Delay of these gates at that load           0.46 to 0.54 ns  about 6 % of the period, twice the mean
+                                                             cell; beyond it the delay grows by 0.7 ns
+                                                             for each ns of slew
+Delay added to the next such gate at        0.09 to 0.16 ns  0.17 to 0.34 ns at 1.0 ns of input slew
+39 fF, input slew 0.50 ns against 0.174 ns
+Second point of the register setup and      0.516 ns         a register check is read near a
+hold tables                                                  characterized point
+SRAM input limit, last point of their       0.595 ns         0.095 ns in hand
+setup tables
+Clock network limit                         0.22 ns          data edges need not be as sharp, and the
+                                                             limit is 2.3 times it
+==========================================  ===============  =========================================
+
+A stage of a minimum-size gate then costs at most about 0.7 ns with its
+effect on the next gate, every register and SRAM input is read inside its
+tables, and the gates that the limit asks to grow are the ones that drive
+long wires. Repair runs with the limit after placement, after the clock
+tree, on the global routes and in the last repair, and keeps 10 % of every
+limit in hand for the wires still to come. The last repair ends with a
+second session at the slow corner, because the hold repair of the fast
+session sizes cells down and left nets into the SRAMs over the limit at the
+slow corner (0.615 ns at ``A_BIST_ADDR[4]`` of u_table1 in run r12).
+
+The limit is set in the constraints for the layout alone (the layout's
+scripts set ``layout_limits`` before they read them). The sign-off timing
+reads every set_max_transition of the constraints and holds every pin to it
+at every corner, the board side of the pads as well, while the
+specification gives no slew limit of its own. With the limit in its reading,
+the electrical check of run r12 failed on 125 pins at the slow corner: the
+bond pads and output ports, which carry the board's 5 pF (1.56 ns), and
+the tie-off nets of the registers without reset. The sign-off therefore
+holds the pins to Liberty's limits, as up to run r11.
+
+The final layout of run r12 holds 4,528 instances and 46,332 um2 of cell
+area more than that of run r11, most of them repair buffers (9,673 against
+5,418), and the L is 55.1 % full against 53.0 %.
+
 6 Clock trees
 =============
 
@@ -275,17 +358,27 @@ stands each SRAM is hung on the tap whose arrival, plus its own buffer and
 wire, comes nearest to that target. The buffer (sg13g2_buf_8) sits at the
 tap, and the wire to the SRAM is repeated every 250 um with the same cell.
 At 350 um the BIST clock pin of u_calib reached 0.155 ns at the typical
-corner, above the 0.15 ns that the clock pins are held to there.
+corner, above the 0.15 ns that the clock pins are held to there. The
+advance costs the write paths into the SRAMs what it gives their read
+paths. With the data slew limit (section 5.2) the write paths keep at
+least 1.14 ns of setup at the slow corner in the flow's own timing of run
+r12 and the read paths at least 1.03 ns, so the advance stays as it is.
 
 The output pins of clk (pwm, gate_en and fault_n) are timed from the clk pin
 over the whole tree, the register, its test-mode gate and a pad of about
 4 ns into 5 pF, against 7.5 ns of the two cycles. That leaves about 1 ns for
 the register and its wire, and in trial runs these pins missed by up to
 0.26 ns. The register in front of each such pad (found back from the pad
-through at most six gates and buffers) is therefore hung on an earlier tap
-in the same way, 0.3 ns ahead of the mean. A larger advance of 0.5 ns made
-the hold repair put its buffers on the register outputs, which are the
-output paths themselves. The net from the clk pad to the root buffer takes
+through at most six gates, not counting buffers and inverters) is
+therefore hung on an earlier tap in the same way, 0.25 ns ahead of the
+mean. A larger advance of 0.5 ns made the hold repair put its buffers on
+the register outputs, which are the output paths themselves. The sign-off
+holds these registers within 0.5 ns of the mean. The tap lands within
+0.08 ns of its target when the tree is built, and routing and the last
+repair moved the earliest register by up to 0.16 ns more, so with an
+advance of 0.3 ns one pwm register of run r12 stood 0.507 ns ahead. At
+0.25 ns the earliest stands 0.462 ns ahead, and every output of clk still
+meets setup by 0.63 ns or more at sign-off. The net from the clk pad to the root buffer takes
 no tap, because the pad drives it weakly.
 
 scan_en is held at 0 by case analysis in operation, so only fanout and slew
@@ -333,18 +426,39 @@ Signals are routed on Metal1 to Metal5, clocks on Metal2 to Metal5. The
 global router holds back a share of the tracks of each layer, so that the
 detailed router finds room at the pins. The shares are listed below.
 
-=======  =====
-Layer    Share
-=======  =====
-Metal2   0.40
-Metal3   0.30
-Metal4   0.10
-Metal5   0.10
-=======  =====
+=======  =====  ===============================
+Layer    Share  Tracks held back of each gcell
+=======  =====  ===============================
+Metal2   0.33   5 of 15
+Metal3   0.30   6 of 17
+Metal4   0.06   1 of 15
+Metal5   0.10   2 of 17
+=======  =====  ===============================
 
 Heavier shares (0.65 on Metal2 and 0.50 on Metal3) overflowed by 240 tracks
-at both ends of the west SRAM column. After the global route, setup and then
-hold are repaired on its wires, and antenna violations are repaired with
+at both ends of the west SRAM column. The router rounds a share down to
+whole tracks, so the shares of 0.40 and 0.10 of run r11 held back six and
+two of the 15 vertical tracks on Metal2 and Metal4. With them, and with the
+larger netlist of the data slew limit, the global route of run r12 left one
+or two gcell edges over on every pass, all vertical or at the corners of
+the SRAM pairs: beside the ends of u_calib and u_loop0, in the corridors,
+and in the west strip in the lane of the TopMetal1 strap at x = 439.6 um,
+whose via stacks leave it 16 or 17 vertical tracks where the lanes beside
+it have 22 to 24. Each vertical layer
+now gives one track more, Metal4 because it carries no pins, and Metal2
+down to five held back of 15.
+
+The router also routes without timing weights. Weighted, the nets of least
+slack kept their shortest routes round the ends of the pairs. With the
+shares above, the first route after the clock tree left one edge over with
+the weights and none without them, and setup at global route showed no
+negative slack either way.
+
+After the global route, setup and then hold are repaired on its wires in an
+incremental session. The incremental route spreads only the nets that the
+repair touched round the others and left one or two edges over in run r12,
+so the whole die is then routed afresh, which left none, and the detailed
+router starts from that route. Antenna violations are repaired with
 sg13g2_antennanp diodes at a ratio margin of 20 %.
 
 The SRAM LEFs give a gate area on every input pin and a diffusion area on
@@ -366,8 +480,10 @@ After detailed routing the rows are closed with plain fill cells
 routing can break the Metal1 spacing to wires.
 
 The last timing repair runs on the routed design with extracted wires, one
-corner a session, first slow and then fast. The fast session catches hold
-misses that only it sees, such as adc_cnv against the forwarded adc_sclk.
+corner a session: slow, fast and slow again. The fast session catches hold
+misses that only it sees, such as adc_cnv against the forwarded adc_sclk,
+and the second slow session mends the nets that the fast one left over the
+slew limit (section 5.2).
 Only nets whose pins were added, removed or moved lose their wires and are
 routed again. Setup repair runs only where the slack is under 0.05 ns,
 because it also resizes paths that meet, and then aims at 0.05 ns. The plain fill cells are taken
@@ -529,7 +645,10 @@ The figures of this section are those of release 1.0. The layout of
 revision 2.0 keeps the floorplan, power grid, clock structure and flow, and
 its figures are given in the records of runs r10 and r11: setup +0.060 ns
 and hold +0.091 ns in the sign-off timing, 53.0 % utilization over the L
-and 42,180 instances.
+and 42,180 instances. Run r12 added the data slew limit (section 5.2) and
+the placement and routing changes of sections 3, 5 and 7: setup +0.629 ns
+and hold +0.064 ns in the sign-off timing, 55.1 % utilization and 46,708
+instances.
 
 Run A took a netlist of 34,269 cells (5,443 registers) through the whole
 flow on a core box of 1,760.16 um and sized the box (section 1). The

@@ -8,8 +8,8 @@ Run table
 
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slack at the slow and fast corner in func mode, in ns,
-after the stage reached (r04 to r09 from the sign-off command, the others from the
-flow's own reports); area is the standard-cell area without fill.
+after the stage reached (r04 to r09 and r12 from the sign-off command, the others from
+the flow's own reports); area is the standard-cell area without fill.
 
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
 Run    Netlist                     Stage     Setup WNS    TNS      Hold    Overflow  DRC     Cell area     Decision
@@ -25,4 +25,5 @@ r08    ECO 1 on the r07 layout     sign-off  +0.358       0.000    +0.079  0    
 r09    ECO 1, r08 repeated         sign-off  +0.358       0.000    +0.079  0         0       686,266       1.0 and ECO 1 PASS, release 1.1
 r10    35,045 cells, revision 2.0  GDS       +0.060       0.000    +0.091  6         0       694,150       test clock selects at their pads
 r11    35,045 cells, revision 2.0  sign-off  +0.060       0.000    +0.091  6         0       694,150       SIGNOFF PASS, release 2.0
+r12    35,045 cells, revision 2.0  GDS       +0.629       0.000    +0.064  0         0       740,482       data slew limit, clean global route
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
