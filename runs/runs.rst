@@ -26,4 +26,5 @@ r09    ECO 1, r08 repeated         sign-off  +0.358       0.000    +0.079  0    
 r10    35,045 cells, revision 2.0  GDS       +0.060       0.000    +0.091  6         0       694,150       test clock selects at their pads
 r11    35,045 cells, revision 2.0  sign-off  +0.060       0.000    +0.091  6         0       694,150       SIGNOFF PASS, release 2.0
 r12    35,045 cells, revision 2.0  GDS       +0.629       0.000    +0.064  0         0       740,482       data slew limit, clean global route
+r13    35,264 cells, gated banks   GDS       +0.028       0.000    +0.025  2         (none)  699,927       17.86 mW, gating meets the goal
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
