@@ -347,9 +347,17 @@ is built of sg13g2_buf_8 and sg13g2_buf_16 cells with a sg13g2_buf_16 at the
 root, since weaker cells and a bound on the buffer distance gave trees of
 up to 29 levels over this core. Every net of the tree drives at most eight
 pins (Liberty's fanout limit), and the skew is bounded at 0.15 ns in the
-build. Clock gates are sinks of the tree and their branches are balanced
-with the rest. The link_clk and spi_sclk trees start at their own pads and
-pass the clock muxes, which put their registers on clk in test mode.
+build. The 17 clock gates (specification, section 15) are placed by the
+placer among the registers of their banks, and each gate is the root of a
+branch of its own: the tree builder buffers the gated net below the gate
+and balances the branch with the free ones, so a closed gate stops its
+branch as well as its registers. In run r13 this took the tree from 872 to
+920 buffers, with each gate's clock pin about 1.05 ns ahead of the last
+register. The gate samples its enable at the rising edge of that early
+clock, so each enable path loses the delay of its branch. The worst enable
+path of a new gate still kept 2.43 ns of setup slack at the slow corner.
+The link_clk and spi_sclk trees start at their own pads and pass the clock
+muxes, which put their registers on clk in test mode.
 
 The SRAM inputs need up to 0.9 ns of hold at the slow corner, so the clock
 pins of the seven SRAMs (A_CLK and A_BIST_CLK) run 0.6 ns ahead of the mean
