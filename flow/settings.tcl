@@ -287,10 +287,13 @@ set decap_minimum  0.04
 # Metal3 overflow at both ends of the west SRAM column, where every
 # vertical net of the west half passes. The router rounds each share down
 # to whole tracks of a gcell: of 15 vertical tracks, Metal2 holds back five
-# and Metal4 one (0.40 and 0.10 held back six and two).
+# and Metal4 one (0.40 and 0.10 held back six and two). Of 17 horizontal
+# Metal3 tracks 0.25 holds back four. With the clock-gated banks the
+# slew-repair buffers between the west column and the east arm left two
+# horizontal edges north of the centre one track over with five held back.
 set route_adjustments {
   Metal2 0.33
-  Metal3 0.30
+  Metal3 0.25
   Metal4 0.06
   Metal5 0.10
 }
