@@ -97,7 +97,7 @@ model = ["views/bondpad_70x70.sv"]
 # BIST with one read bit of an SRAM macro held, a run for each SRAM
 [[extra_bench]]
 top      = "nufenen_bist_fault_tb"
-files    = ["tb/nufenen_bist_fault_tb.sv"]
+files    = ["tb/sram_monitors.sv", "tb/nufenen_bist_fault_tb.sv"]
 plusargs = ["+sram=0 +level=1", "+sram=1 +level=0", "+sram=2 +level=1", "+sram=3 +level=0",
             "+sram=4 +level=1", "+sram=5 +level=0", "+sram=6 +level=1"]
 

@@ -155,12 +155,6 @@ module nufenen_bist_fault_tb;
   bind RM_IHPSG13_1P_64x64_c2_bm_bist  sram_read_fault #(.BIT(21)) u_read_fault ();
   bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_read_fault #(.BIT(9))  u_read_fault ();
 
-  // The BIST port of a macro is selected only while BIST owns it
-  bind RM_IHPSG13_1P_64x64_c2_bm_bist  sram_port_monitor u_port_monitor (
-    .clk (A_CLK), .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_wen (A_BIST_WEN), .bist_ren (A_BIST_REN));
-  bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_port_monitor u_port_monitor (
-    .clk (A_CLK), .bist_en (A_BIST_EN), .bist_men (A_BIST_MEN), .bist_wen (A_BIST_WEN), .bist_ren (A_BIST_REN));
-
   string sram_names [SRAMS] = '{"u_loop0.", "u_loop1.", "u_calib.", "u_work.",
                                 "g_table[0].", "g_table[1].", "g_table[2]."};
 
@@ -310,24 +304,5 @@ module sram_read_fault #(
     end else begin
       release i_SRAM_1P_behavioral_bm_bist.dr_r[BIT];
     end
-
-endmodule
-
-// ===========================================================================
-// BIST port select of one SRAM macro, bound into the kit's model
-// ===========================================================================
-
-module sram_port_monitor (
-  input logic clk,
-  input logic bist_en,
-  input logic bist_men,
-  input logic bist_wen,
-  input logic bist_ren
-);
-
-  always @(posedge clk)
-    if (bist_en === 1'b0 && (bist_men !== 1'b0 || bist_wen !== 1'b0 || bist_ren !== 1'b0))
-      nufenen_bist_fault_tb.fail($sformatf("%m: BIST port selected (MEN %b WEN %b REN %b) without BIST_EN",
-                                           bist_men, bist_wen, bist_ren));
 
 endmodule
