@@ -796,6 +796,13 @@ in the same way requires the BIST port selects (``A_BIST_MEN``,
 ``A_BIST_EN`` is low, and each run ends with a core soft reset, after which
 ``INIT_DONE`` must return with ``FAULT`` clear.
 
+The port monitor is kept in ``tb/sram_monitors.sv`` and reports through
+``$error``. Only the BIST fault testbench carries it. The sign-off
+testbench carries no monitor, because it must not reach inside the die and
+a bind into the macro model counts as doing so. A BIST port select raised
+without ``A_BIST_EN`` has no effect at the pins, so only the BIST fault
+testbench can detect it.
+
 16.2 Unused state codes
 -----------------------
 
