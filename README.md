@@ -111,13 +111,15 @@ clean checkout at commit 5c1f7a8 (runs/r11_revision2_signoff.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the internal checks of the RTL |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the internal checks of the RTL and the clock-gate check, side by side |
 | `make place` | synthesis and the layout to detailed placement, with the picture |
 | `make final` | the layout through routing, fill, seal ring and GDS, with both pictures |
 | `make signoff` | everything from a clean checkout: the die to GDS, the hand-off views, the project's own checks and the whole sign-off run |
 | `make handoff` | the hand-off views of the final layout |
 | `make netsim` | reset to known outputs, BIST and scan shift on the synthesized, placed and final netlists |
 | `make probe` | internal checks of the RTL for cases that the pins cannot place (SPI requests inside a core soft reset, BIST starts beside a gate enable, clock gates in shift, state registers forced to unused codes) |
+| `make gate-check` | every sign-off bench run on the RTL with a monitor that fails when a register behind a closed clock gate would have loaded |
+| `make gate-loads` | the share of clock edges at which each register loads over the workload's peak span |
 | `make formal` | the proofs of the ADC readers' sampling edge, of the two-cycle output levels and of BIST never running with a gate enable on |
 | `make equiv-final` | the equivalence of the final netlist with the RTL |
 | `make pad-list` | the pad list of the integration notes, from the final DEF |
@@ -152,9 +154,9 @@ that names those four tools.
 | doc/ | specification, interface and registers, floorplan, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file; `nufenen_chip` is the die |
 | model/, tb/ | reference model, self-checking top-level testbench, BIST fault testbench and the bench of internal checks |
-| tests/ | scan shift, four-state reset and BIST netlist simulations, the proofs, a planted fault of the sign-off configuration |
+| tests/ | scan shift, four-state reset and BIST netlist simulations, the clock-gate check, the proofs, a planted fault of the sign-off configuration |
 | constraints/ | timing constraints of the modes func, bist and shift |
 | flow/ | layout stages from floorplan to GDS, hand-off views, pictures, pad list and layout checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configuration and locked limits |
 | runs/ | run table, run records and pictures |
 | views/ | simulation and timing views of the bond pad |
