@@ -58,15 +58,16 @@ drop are computed on the final netlist with extracted parasitics, in func
 mode at the typical corner, with each net fed at its bond pads and the
 pads' own current left out.
 
-The figures of the whole sign-off run r07 are given below.
+The figures of the whole sign-off runs r07 and r16 are given below. The
+clock gates of revision 2.1 halve the power, and the drop with it.
 
-=========================  ==============  ==========
-Figure                     r07             Limit
-=========================  ==============  ==========
-Power at the workload      36.75 mW        (recorded)
-Static drop, VDD           0.41% (4.9 mV)  1.6%
-Static drop, VSS           0.37% (4.5 mV)  1.6%
-=========================  ==============  ==========
+=========================  ==============  ==============  ==========
+Figure                     r07             r16             Limit
+=========================  ==============  ==============  ==========
+Power at the workload      36.75 mW        17.46 mW        31.4 mW
+Static drop, VDD           0.41% (4.9 mV)  0.24% (2.9 mV)  1.6%
+Static drop, VSS           0.37% (4.5 mV)  0.24% (2.8 mV)  1.6%
+=========================  ==============  ==============  ==========
 
 3 Clocks
 ========
@@ -148,12 +149,13 @@ The scan chain is given below.
 Item                   Value
 =====================  =============================================================
 Chains                 one, from ``scan_in`` to ``scan_out``
-Length                 5,469 flip-flops, every register of the die (layout of r07)
+Length                 5,487 flip-flops, every register of the die but the spares (layout of r15)
 Shift clock            ``clk`` at 40 ns (25 MHz), shift mode of the constraints
 Shift and capture      ``scan_en`` high shifts, low captures, both at 40 ns
 Port timing            inputs and outputs within 16 ns of the 40 ns cycle, from the
                        ``clk`` pin
-Clock gates            sg13g2_slgcp_1 with SCE on ``scan_en``, open during shift
+Clock gates            17 sg13g2_slgcp_1 with SCE on ``scan_en``, open during shift,
+                       and in capture only with their functional enable high
 =====================  =============================================================
 
 In test mode ``rst_n`` clears the registers directly, so it stays high
@@ -161,7 +163,7 @@ during shift and capture and may change only while ``clk`` is stopped. To
 leave test mode, ``test_mode`` is driven low and ``rst_n`` is held low for at
 least 100 ns, because the registers hold scan data. A shift of every bit
 through the chain passed on the placed and on the final netlist of run
-r07, with the ``pwm`` and ``gate_en`` pins low throughout and ``rst_n``
+r16, with the ``pwm`` and ``gate_en`` pins low throughout and ``rst_n``
 asserted high at every ``clk`` edge in test mode.
 
 5.2 Memory BIST
@@ -435,8 +437,9 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.0 rests on run r11, which built the revised base layers from a
-clean checkout. Releases 1.0 and 1.1 stand on runs r07 and r09 and are
+Revision 2.1 rests on run r16, which built the clock-gated design from a
+clean checkout. Release 2.0 stands on run r11 and is rebuilt from commit
+fbd37bd, and releases 1.0 and 1.1 stand on runs r07 and r09 and are
 rebuilt from commit f4ec457. The limitations below remain.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
@@ -460,6 +463,23 @@ rebuilt from commit f4ec457. The limitations below remain.
   DRC check prints, first in run r05 and the same in run r11. The check
   reads the kit's bond pad and I/O cells as black boxes, so the markers
   inside them are noted and not counted.
+
+* The clock-gate check (``make gate-check``) checks the data registers of
+  the pipelines (current loop, ADC readers' partial products, MAC lane)
+  only at the edges where the valid bit that enters with their data is set
+  (specification, section 15.2). A load behind a closed gate at another
+  edge is not reported, since its value is never read.
+* The checks of a failing SRAM in BIST and of the BIST port selects run in
+  the BIST fault testbench, and the check of the unused state codes in the
+  internal checks. The mutation check counts the BIST fault testbench in
+  ``make signoff`` but not at a release, and never counts the internal
+  checks.
+* The data-path slew limit of 0.50 ns (floorplan document, section 5.2) is
+  applied by the layout flow. The sign-off command reads the
+  specification's electrical limits, which that limit does not replace.
+* Utilization over the L is 55.4%, against the specification's 53% and
+  within the 5 points that the floorplan check allows, because the
+  data-path slew limit adds about 4,600 buffers.
 
 The limitations of release 1.1 that revision 2.0 removes are listed below.
 

@@ -29,4 +29,5 @@ r12    35,045 cells, revision 2.0  GDS       +0.629       0.000    +0.064  0    
 r13    35,264 cells, gated banks   GDS       +0.028       0.000    +0.025  2         (none)  699,927       17.86 mW, gating meets the goal
 r14    35,264 cells, gated banks   GDS       +0.610       0.000    +0.037  0         0       746,168       Metal3 track for a clean route
 r15    35,264 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         1       746,168       stopped, Metal3 fill under 25%
+r16    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       SIGNOFF PASS, 17.46 mW
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
