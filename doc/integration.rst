@@ -438,9 +438,18 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 ==================================
 
 Revision 2.1 rests on run r16, which built the clock-gated design from a
-clean checkout. Release 2.0 stands on run r11 and is rebuilt from commit
-fbd37bd, and releases 1.0 and 1.1 stand on runs r07 and r09 and are
-rebuilt from commit f4ec457. The limitations below remain.
+clean checkout and passed ``make signoff``. It is not released, because the
+release run failed the mutation check (runs/release_2_1.rst), so release
+2.0 stands on run r11 and is rebuilt from commit fbd37bd. Releases 1.0 and
+1.1 stand on runs r07 and r09 and are rebuilt from commit f4ec457. The
+limitations below remain.
+
+* At a release the mutation check counts the locked sign-off testbench
+  alone, which catches 24 of the 30 mutants drawn on the revision 2.1 RTL
+  against the 26 needed. Mutants 2 and 6 show only in the BIST fault
+  testbench (a failing SRAM, a monitor at the macro pins), and a monitor of
+  the sign-off testbench bound into the macro models is refused by the
+  sign-off command as reaching into the design.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the

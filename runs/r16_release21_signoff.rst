@@ -46,9 +46,10 @@ Mutants, all and control               26/30 and 17/20     26/30 and 17/20
 Solve, duty latency (bench)            822 and 42 cycles   822 and 42 cycles
 =====================================  ==================  ==================
 
-The power by group is that of run r14, whose netlist and parasitics the
-layout of this run repeats (the fill alone differs), and the power by unit
-is in the record of run r14.
+The power by group below comes from the release run on the database of
+this run, which repeats the power check, and equals that of run r14, whose
+netlist the layout of this run repeats with the new fill. The power by
+unit is in the record of run r14.
 
 ==============  =========  =========
 Group           r11        r16
@@ -96,7 +97,9 @@ Mutant  Draw     Reason it survives
 3 Not run or left open
 ======================
 
-The release run on the same database is recorded in runs/release_2_1.rst.
+The release run on the same database failed the mutation check, which at
+a release counts the sign-off testbench alone, and is recorded in
+runs/release_2_1.rst.
 The hold margin at the fast corner is smaller than in release 2.0. The
 utilization is 2.4 points above the specification's 53%, inside the band
 of the floorplan check, because of the buffers of the data-path slew limit.

@@ -11,7 +11,7 @@ and one MAC lane in the solver.
 
 ![Units of the die](runs/units.png)
 
-The picture is the final layout of release 2.0 (run r11) with its
+The picture is the final layout of revision 2.1 (run r16) with its
 standard cells colored by unit, routing hidden: the pad ring, the keep-out
 in the southeast corner, the table SRAMs in the east arm and the
 loop-state, calibration and work SRAMs in the west column. The routed
@@ -19,47 +19,68 @@ picture is in doc/floorplan.rst.
 
 ## Status
 
-**Release 2.0**, the revised base layers, declared on commit 5c1f7a8.
-Run r11, the whole `make signoff` from a clean checkout at that commit,
-ended SIGNOFF PASS with 30 checks, and every own check passed
-(runs/r11_revision2_signoff.rst). The release run on the same database
-(`signoff run signoff/nufenen_chip.toml --release`) then passed with
-nothing open (runs/release_2_0.rst).
+**Release 2.0** stands, declared on commit 5c1f7a8 (run r11, release run
+passed with nothing open; runs/release_2_0.rst).
 
-The die, pads, pin order, outline, SRAM places, power grid and clocks are
-those of release 1.1. What changes at the pins and registers against
-release 1.1 is listed below (specification, sections 9, 11.2 and 12).
+**Revision 2.1**, the power recovery, is signed off by `make signoff` but
+not released. Run r16, the whole `make signoff` from a clean checkout at
+commit af593ab, ended SIGNOFF PASS with 30 checks, the power goal met at
+17.46 mW against at most 31.4 mW, and every own check passed
+(runs/r16_release21_signoff.rst). The release run on the same database
+(`signoff run signoff/nufenen_chip.toml --release`) failed one check: at a
+release the mutation check counts the sign-off testbench alone, which
+catches 24 of the 30 mutants of the new draw against the 26 needed. Two of
+the draw (the BIST fail flags held clear, and a wrapper's clear selecting
+its macro's BIST port) show only in the BIST fault testbench, which carries
+a failing SRAM and a monitor at the macro pins. The sign-off testbench is
+locked, and a monitor bound into its macro models counts as reaching into
+the design, so neither can be added there (runs/release_2_1.rst).
 
-| Item | Release 1.1 | Release 2.0 |
+Revision 2.1 recovers power on the die of release 2.0: the same die, pads,
+pin order, outline, SRAM places, power grid, limits and function, with 14
+more clock gates. Nothing changes at the pins or in the registers that SPI
+reads and writes. What changes inside is listed below (specification,
+section 15).
+
+| Item | Release 2.0 | Revision 2.1 |
 |---|---|---|
-| Core soft reset | asynchronous clear of the datapath from the pulse | synchronous clear from the clear register `dp_clear_q`, at edges 2 to 17 of the pulse |
-| Fault causes at a core soft reset | a cause raised at edge 0 lost, a parity error in flight raced `FAULT` | every cause raised at or before edge 1 recorded |
-| Solver status flags, `PERIODS`, first ADC wait after a soft reset | flags of an idle solver kept, first period at 480 | flags cleared, first period at `ADC_WAIT` |
-| Frame arriving during the pulse | counted, not solved, next frame an overwrite | solved after the init pass, counted once |
-| SPI SRAM request during the pulse, BIST or init pass | could be granted inside the pulse | held with ready low, served afterwards |
-| BIST start | refused with a gate enable on | also refused when a gate enable turns on in the same cycle, held through a pulse |
-| FAULT after BIST and bring-up | parity faults set, cleared by software | no parity fault |
-| ADC readers, loop and solver before `CFG_VALID` | read random calibration and tables | currents 0, no trip, no burst or solve until `CFG_VALID` |
-| Output levels | at least two clk cycles (ECO 1) | the same, now in the RTL and proved for all inputs |
-| Spare cells | gates only | two flip-flops with reset in each group, clock pins on the tree |
-| LEF abstract | Metal5 signal pins blocked | Metal5 free around each signal pin |
+| Clock gates | 3 (coil assignment, solver, MAC lane) | 17, the new ones at the roots of the ADC readers' calibration and correction registers, the current loop's pipeline, the PWM banks' shadow and active duties, the link frame stage and store and the read registers of the seven SRAM wrappers |
+| Registers behind a gate | 1,165 bits | 4,049 bits |
+| Clock tree | one balanced tree of clk with 872 buffers | the same tree with a branch of its own below each gate, 939 buffers |
+| Read registers of the SRAMs | loaded at every edge | loaded after an access of either port |
+| Scan chain | 5,480 flip-flops | 5,487 flip-flops, every gate open while `scan_en` is high |
+| Data-path slew in the layout | no limit | 0.50 ns (floorplan document, section 5.2) |
+| Metal3 fill | 1 um tiles | 1.6 um tiles where they fit, then 1 um |
+
+The power at the workload's peak span, by group, is given below for the
+sign-off runs of both (runs r11 and r16).
+
+| Group | Release 2.0 (r11) | Revision 2.1 (r16) |
+|---|---|---|
+| Clock tree and gates | 13.38 mW | 7.52 mW |
+| Flip-flops | 22.38 mW | 8.60 mW |
+| Logic | 0.53 mW | 0.62 mW |
+| SRAMs | 0.11 mW | 0.11 mW |
+| Pads | 0.61 mW | 0.61 mW |
+| Total | 37.01 mW | 17.46 mW (goal at most 31.4) |
 
 What remains open is listed in doc/integration.rst, section 9: the solve
 latency of frames sent less than 804 cycles apart (1,465 cycles measured
 against the 1,400 bound of frames one period apart), SPI accesses inside a
 core soft reset that only the internal checks reach, the estimates of the
-hand-off views, and four mutants of the draw (runs/r11_revision2_signoff.rst,
-section 3). The sign-off command's own RTL comparison leaves 299 of 18,036 compare
-points to random cycles; the equivalence tool proves the whole final
-netlist (`make equiv-final`).
+hand-off views, the mutants of the draw that survive (runs/r16_release21_signoff.rst,
+section 2), the qualified registers of the clock-gate check and a
+utilization of 55.4% against 53%. The sign-off command's own RTL comparison
+leaves some compare points to random cycles; the equivalence tool proves
+the whole final netlist (`make equiv-final`).
 
 ## Earlier releases
 
 Release 2.0 is rebuilt from commit fbd37bd, the last commit before the
-power recovery of release 2.1 began, by `make signoff` at that commit. Its
-sources and scripts are those of commit 5c1f7a8, at which run r11 built the
-database from a clean checkout, and the commits after it changed only run
-records and documents. Releases 1.0 and 1.1 are rebuilt from commit
+power recovery began, by `make signoff` at that commit. Its sources and
+scripts are those of commit 5c1f7a8, at which run r11 built the database
+from a clean checkout, and the commits after it changed only run records
+and documents. Releases 1.0 and 1.1 are rebuilt from commit
 f4ec457, the last commit before the base layers were revised, by `make
 signoff` at that commit. Its sources and scripts are those of commit
 0aea33b, at which run r09 built both databases from a clean checkout, and
@@ -74,36 +95,38 @@ the commits after it changed only run records.
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r11, the whole `make signoff` from a
-clean checkout at commit 5c1f7a8 (runs/r11_revision2_signoff.rst).
+below. Every figure comes from run r16, the whole `make signoff` from a
+clean checkout at commit af593ab (runs/r16_release21_signoff.rst).
 
-| Target | Specification | Measured (run r11, release 2.0) |
+| Target | Specification | Measured (run r16, revision 2.1) |
 |---|---|---|
-| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.060 ns worst slack, func and bist; +12.748 ns in shift |
-| Hold at all corners | 0.05 ns uncertainty | +0.091 ns worst (fast) |
+| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.610 ns worst slack, func and bist (+0.817 ns on register paths); +11.666 ns in shift |
+| Hold at all corners | 0.05 ns uncertainty | +0.037 ns worst (fast) |
 | Port budgets, crossings bounded to 8.5 ns | as specified | slack, clocks, sdc, constrained, exceptions and crossings pass |
-| Core soft reset | timed at every register and SRAM pin | no clear arc crossed; +0.344 ns setup, +0.195 ns hold worst (own check) |
+| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +1.505 ns setup, +0.218 ns hold worst (own check) |
+| Clock gates | a closed gate stops only registers that would not load | 17 gates, every bench run (own check, `make gate-check`) |
 | Output levels | at least two clk cycles | every bench run; proved for all inputs on the output stages |
 | Pins low after a core soft reset | by the second clk edge | bench offsets 0 to 3 after pwm, gate_en and fault_n edges |
-| Cells | about 32,000 placed (ceiling 64,000) | 35,045 synthesized, 42,180 instances with tree, repair, spares and decap |
-| Utilization over the L | 53% | 53.0% (own check) |
+| Cells | about 32,000 placed (ceiling 64,000) | 35,245 synthesized, 47,241 instances with tree, repair, spares and decap |
+| Utilization over the L | 53% | 55.4% (own check, band 48 to 58%) |
 | Outline | die at most 5,626,497 um2 | 2,484.96 x 2,264.22 um |
-| Static IR drop at the workload | at most 1.6% | 0.43% VDD, 0.36% VSS |
-| Power at the workload (peak span) | (recorded) | 37.01 mW |
+| Static IR drop at the workload | at most 1.6% | 0.24% VDD, 0.24% VSS |
+| Power at the workload (peak span) | at most 31.4 mW | 17.46 mW |
 | Antennas | none | 0 |
 | Decap | at least 4% of cell area | 5.00% |
-| Spare cells | about 2%, within 200 um | 2.19% in 44 groups with 88 flip-flops, 160 um |
+| Spare cells | about 2%, within 200 um | 2.14% in 44 groups with 88 flip-flops, 162 um |
 | Clock-path slew | 0.22 ns at every corner and mode | 0.187 ns worst (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
+| Global route before detailed routing | no overflow | 0 |
 | DRC, no waiver | clean | clean with density and extra rules (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
 | LVS with pads and seal ring | clean | clean, 25 of 25 |
 | Solve latency, one lane | at most 1,400 cycles | 1,045 (derived worst case 1,102) |
 | Last ADC word to 24 shadow duties | at most 64 cycles | 42 |
 | PWM period at the pins | 2,350 cycles | 2,350 |
 | Bench | every run passes | 12 of 12; 24 of 24 on the synthesized and final netlists |
-| Coverage | 90% lines and branches | 98.0% lines, 95.5% branches |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 17 of 20 (85%) |
-| Scan shift through the chain | every bit, pads low | 5,480 flops on the final netlist, 88 spare flip-flops outside it |
+| Coverage | 90% lines and branches | 98.0% lines, 95.6% branches |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%) and 17 of 20 (85%) with both benches; 24 of 30 (80%) by the sign-off testbench alone |
+| Scan shift through the chain | every bit, pads low | 5,487 flops on the final netlist, 88 spare flip-flops outside it |
 | Reset to known outputs, BIST on the netlists | no unknown output; all SRAMs pass, faults found, no parity fault after bring-up | pass on RTL, synthesized, placed and final netlists |
 | Equivalence of the final netlist | proved | proved against the RTL, every compare point |
 
