@@ -22,8 +22,8 @@ picture is in doc/floorplan.rst.
 **Release 2.0** stands, declared on commit 5c1f7a8 (run r11, release run
 passed with nothing open; runs/release_2_0.rst).
 
-**Revision 2.1**, the power recovery, is signed off by `make signoff` but
-not released. Run r16, the whole `make signoff` from a clean checkout at
+**Revision 2.1**, the power recovery, is not signed off for release, and
+release 2.0 stands. Run r16, the whole `make signoff` from a clean checkout at
 commit af593ab, ended SIGNOFF PASS with 30 checks, the power goal met at
 17.46 mW against at most 31.4 mW, and every own check passed
 (runs/r16_release21_signoff.rst). The release run on the same database
