@@ -764,44 +764,51 @@ left on the free clock, as they would save under 2 mW together.
 ===============
 
 The die is verified from its pins by the sign-off testbench, whose runs are
-named ``+test=NAME``, and by a second testbench of the same top for BIST
-failures. Cases that the pins cannot place are checked inside the RTL by the
-internal checks (``make probe``). The benches are listed below.
+named ``+test=NAME``. Cases that the pins cannot place are checked inside the
+RTL by the internal checks (``make probe``). The benches are listed below.
 
 ==========================  =========================  ======================  ====================================
 Bench                       Top                        Runs                    Judged by
 ==========================  =========================  ======================  ====================================
 Sign-off testbench          ``nufenen_chip_tb``        12, ``+test=NAME``      bench, gate simulation, coverage,
-                                                                               mutants
-BIST fault testbench        ``nufenen_bist_fault_tb``  7, ``+sram=CODE``       coverage and mutants, not a release
+                                                                               mutants, ``make bench-kit``
 Internal checks             ``nufenen_probe_tb``       7, ``+probe=NAME``      ``make probe``
 ==========================  =========================  ======================  ====================================
+
+Every simulation of the die, on the RTL and on its netlists, uses the
+project's own models of the two SRAM macros. Each model instantiates the
+behavioural core from the PDK's installation and keeps its behaviour at
+every pin. It adds only a read bit that a bench can hold and the BIST port
+rule of section 16.1. ``make bench-kit`` runs every run of the sign-off
+testbench on the PDK's own macro models instead, with the plusarg
+``+kit_sram_models``, and must pass as well. Only the held-bit BIST runs are
+left out there, since the PDK's models cannot fail.
 
 16.1 BIST with a failing SRAM
 -----------------------------
 
-The kit's SRAM model never fails, so the sign-off testbench sees only
-passing March C- runs. The BIST fault testbench holds one bit of the read
-register of one SRAM macro, at 1 or at 0, and starts BIST over SPI. The
-``BIST`` register must then show done with the fail flag of that SRAM alone,
-``FAULT`` must hold bit 10 and no other bit, ``fault_n`` must be low and the
-drive pins low throughout. After bit 10 is cleared, a second run with the bit
-free must end with every fail flag clear and ``FAULT`` clear. Each of the
-seven SRAMs is the failing one in a run of its own (select code as in the
-interface, ``+sram=CODE``). The fault is bound into the kit's macro model,
-since the mutation check simulates a flattened netlist in which only the
-macro instances keep their hierarchy. A monitor bound into the macro model
-in the same way requires the BIST port selects (``A_BIST_MEN``,
-``A_BIST_WEN`` and ``A_BIST_REN``) to be low at every clock edge at which
-``A_BIST_EN`` is low, and each run ends with a core soft reset, after which
-``INIT_DONE`` must return with ``FAULT`` clear.
+The run ``test=bist`` holds one bit of the read data of one SRAM macro and
+starts BIST over SPI, for each of the seven SRAMs in turn. Bit 21 of a
+64-bit word or bit 9 of a table word is held, at 1 for an even select code
+and at 0 for an odd one. The ``BIST`` register must then show done with the
+fail flag of that SRAM alone, ``FAULT`` must hold bit 10 and no other bit,
+``fault_n`` must be low, and ``CTRL`` and the gate enables must stay clear.
+After bit 10 is cleared, ``FAULT`` must read zero and ``fault_n`` must rise.
+Once every SRAM has failed, a run with no held bit must end with every fail
+flag clear and ``FAULT`` clear. The bench selects the macro through a package
+of the SRAM models by a part of its instance path (``u_loop0.`` to
+``g_table[2].``), which names it in the RTL and in a flattened netlist alike.
+A hold or release takes effect from the next read of the macro.
 
-The port monitor is kept in ``tb/sram_monitors.sv`` and reports through
-``$error``. Only the BIST fault testbench carries it. The sign-off
-testbench carries no monitor, because it must not reach inside the die and
-a bind into the macro model counts as doing so. A BIST port select raised
-without ``A_BIST_EN`` has no effect at the pins, so only the BIST fault
-testbench can detect it.
+The models also hold the BIST port rule. At every clock edge at which
+``A_BIST_EN`` is low, the BIST port selects (``A_BIST_MEN``, ``A_BIST_WEN``
+and ``A_BIST_REN``) must be low, and the model reports a violation through
+``$error``. The rule is judged from the first edge at which the port is
+idle, since the registers that drive it hold any value until reset has
+acted, and a port that is not idle within 1,000 edges fails as well. A
+select raised without ``A_BIST_EN`` has no effect on the macro, so the rule
+is the only check that sees it. The scan shift simulation turns the rule off,
+because the BIST port registers then hold scan data.
 
 16.2 Unused state codes
 -----------------------

@@ -30,11 +30,17 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
 
+# The SRAM models wrap the PDK's behavioural core, and add a read bit that
+# the testbench can hold and a check of the BIST port rule
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/sram_model_pkg.sv", "tb/sram/sram_model_check.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[corner]]
 name      = "slow_1p08V_125C"
@@ -91,17 +97,6 @@ lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib",
 model = ["views/bondpad_70x70.sv"]
 
 # ---------------------------------------------------------------------------
-# Further benches
-# ---------------------------------------------------------------------------
-
-# BIST with one read bit of an SRAM macro held, a run for each SRAM
-[[extra_bench]]
-top      = "nufenen_bist_fault_tb"
-files    = ["tb/sram_monitors.sv", "tb/nufenen_bist_fault_tb.sv"]
-plusargs = ["+sram=0 +level=1", "+sram=1 +level=0", "+sram=2 +level=1", "+sram=3 +level=0",
-            "+sram=4 +level=1", "+sram=5 +level=0", "+sram=6 +level=1"]
-
-# ---------------------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------------------
 
@@ -111,6 +106,20 @@ plusargs = ["+sram=0 +level=1", "+sram=1 +level=0", "+sram=2 +level=1", "+sram=3
 [[fault]]
 name  = "soft_reset_clears_pins"
 build = "sh tests/faults/soft_reset_clears_pins.sh"
+fails = "bench"
+
+# A core soft reset that selects the BIST port of the 64x64 macros, which
+# only the port rule of the SRAM model sees
+[[fault]]
+name  = "bist_port_on_clear"
+build = "sh tests/faults/bist_port_on_clear.sh"
+fails = "bench"
+
+# BIST that records no mismatch, so the held read bit of the testbench
+# passes
+[[fault]]
+name  = "bist_fail_held_clear"
+build = "sh tests/faults/bist_fail_held_clear.sh"
 fails = "bench"
 
 # ---------------------------------------------------------------------------

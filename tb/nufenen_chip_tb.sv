@@ -2806,6 +2806,75 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
+  // BIST against a held SRAM read bit
+  // =========================================================================
+
+  // The SRAM models hold one read bit of the macro whose instance path holds
+  // the given part, from their next clock edge on
+  string sram_parts [7] = '{"u_loop0.", "u_loop1.", "u_calib.", "u_work.",
+                            "g_table[0].", "g_table[1].", "g_table[2]."};
+
+  task automatic bist_to_end(string what, output int result);
+    int polls;
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, result);
+    check(result[0] && !result[1] && !result[2], $sformatf("%s: BIST 0x%03h after the start", what, result));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST, result);
+      polls++;
+    end while (result[0] && polls < 2000);
+    check(result[1] && !result[0], $sformatf("%s: BIST 0x%03h, the run did not end", what, result));
+  endtask
+
+  // Each SRAM in turn fails alone: BIST reports it and no other, FAULT holds
+  // the BIST bit alone, fault_n is low until the bit is cleared, and a run on
+  // good SRAMs then passes. Bit 21 of a 64-bit word and bit 9 of a table
+  // word are held, at 1 for even select codes and at 0 for odd ones.
+  task automatic bist_stuck_bits();
+    int result, fault, ctrl;
+    if (sram_model_pkg::models == 0 && $test$plusargs("kit_sram_models")) begin
+      $display("NOTE PDK SRAM models without read faults: held-bit BIST runs left out");
+      return;
+    end
+    check(sram_model_pkg::models == 7,
+          $sformatf("%0d SRAM models with a read fault, 7 expected", sram_model_pkg::models));
+
+    for (int sram = 0; sram < 7; sram++) begin
+      string what;
+      what = $sformatf("SRAM %0d read bit held", sram);
+      sram_model_pkg::hold_read_bit(sram_parts[sram], (sram >= MEM_TABLE0) ? 9 : 21, sram % 2 == 0);
+      repeat (4) @(posedge clk);
+      bist_to_end(what, result);
+      check(((result >> 3) & 7'h7F) == (1 << sram),
+            $sformatf("%s: BIST 0x%03h, fail flags %07b", what, result, (result >> 3) & 7'h7F));
+      check(!result[2], $sformatf("%s: BIST 0x%03h, start refused", what, result));
+      reg_read(REG_FAULT, fault);
+      check(fault == (1 << FT_BIST), $sformatf("%s: FAULT 0x%03h, the BIST bit alone expected", what, fault));
+      repeat (4) @(posedge clk);
+      check(fault_n === 1'b0, $sformatf("%s: fault_n high after a failed run", what));
+      reg_read(REG_CTRL, ctrl);
+      check(ctrl == 0, $sformatf("%s: CTRL 0x%0h after a failed run", what, ctrl));
+      check(gate_en === 2'b00, $sformatf("%s: gate_en %b after a failed run", what, gate_en));
+
+      // The bit clears, since its cause is the end of the run alone
+      reg_write(REG_FAULT, 1 << FT_BIST);
+      reg_read(REG_FAULT, fault);
+      check(fault == 0, $sformatf("%s: FAULT 0x%03h after clearing the BIST bit", what, fault));
+      repeat (4) @(posedge clk);
+      check(fault_n === 1'b1, $sformatf("%s: fault_n low after FAULT was cleared", what));
+      sram_model_pkg::release_read_bit();
+    end
+
+    repeat (4) @(posedge clk);
+    bist_to_end("good SRAMs after held bits", result);
+    check(result == 2, $sformatf("BIST 0x%03h on good SRAMs after runs with held bits", result));
+    reg_read(REG_FAULT, fault);
+    check(fault == 0, $sformatf("FAULT 0x%03h after a passing run", fault));
+    check(fault_n === 1'b1, "fault_n low after a passing run");
+  endtask
+
+  // =========================================================================
   // Test: bist
   // =========================================================================
 
@@ -2887,6 +2956,9 @@ module nufenen_chip_tb;
       polls++;
     end while (value[0] && polls < 2000);
     check(value == 2, $sformatf("BIST 0x%03h after the second run", value));
+
+    // Runs with one SRAM failing
+    bist_stuck_bits();
 
     // Bring-up after BIST: the tables and the calibration, then CFG_VALID.
     // The readers then fetch good calibration in every readout.
