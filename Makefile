@@ -100,6 +100,13 @@ gate-check:
 gate-loads:
 	python3 tests/gates/run_gate_check.py --loads --out build/gates
 
+# Every bench run on the RTL with the PDK's own SRAM models in place of the
+# project's, so that the bench is seen to pass on either
+.PHONY: bench-kit
+
+bench-kit:
+	python3 tests/kit/run_kit_bench.py --out build/kit
+
 # Own netlist simulations: reset to known outputs, BIST, scan shift. The
 # chain exists only from placement on, so scan runs on the placed and final
 # netlists. Every simulation runs, and the target fails if any of them does.
@@ -126,20 +133,22 @@ place-checks: early floorplan-check equiv-placed
 # ---------------------------------------------------------------------------
 
 # The layout to placement runs beside the testbench checks, and the
-# internal checks of the RTL follow
+# internal checks of the RTL and the bench on the PDK's SRAM models follow
 .PHONY: ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 function place-checks
-	$(MAKE) --no-print-directory -j 2 probe gate-check
+	$(MAKE) --no-print-directory -j 3 probe gate-check bench-kit
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 # The die to GDS and the hand-off views, then the own layout checks, the
-# netlist simulations, the equivalence of the final netlist, the sampling
-# proof and the whole sign-off run. Every check runs, and the target fails if any of them does.
+# internal checks of the RTL, the bench on the PDK's SRAM models, the
+# netlist simulations, the equivalence of the final netlist, the proofs and
+# the whole sign-off run. Every check runs, and the target fails if any of
+# them does.
 .PHONY: signoff
 
 signoff: final handoff
@@ -148,6 +157,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory soft-reset-path-check || status=1; \
 	$(MAKE) --no-print-directory probe || status=1; \
 	$(MAKE) --no-print-directory gate-check || status=1; \
+	$(MAKE) --no-print-directory bench-kit || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \

@@ -1,8 +1,12 @@
 -DFUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+tb/sram/sram_model_pkg.sv
+tb/sram/sram_model_check.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv
+tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/clock_gate.sv

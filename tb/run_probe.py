@@ -20,13 +20,19 @@ TIMEOUT = 900
 PROBES = ["shift", "bist_start", "bist_requests", "pulse_access", "held_read", "frame_in_pulse",
           "unused_states"]
 
+# Cell models of the kit and the project's SRAM models, whose package comes
+# first since the models and the bench refer to it
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = ROOT / "tb" / "sram"
 CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    KIT / "sg13g2_io/verilog/sg13g2_io.v",
+    SRAM / "sram_model_pkg.sv",
+    SRAM / "sram_model_check.sv",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
 ]
 
 
@@ -118,10 +124,9 @@ def main():
     unknown = [probe for probe in probes if probe not in PROBES]
     if unknown:
         fail(f"unknown probe {', '.join(unknown)}")
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS + LIBERTY if not (pdk / model).is_file()]
+    missing = [str(model) for model in CELL_MODELS + [KIT / lib for lib in LIBERTY] if not model.is_file()]
     if missing:
-        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+        fail(f"cell models missing: {', '.join(missing)}")
 
     design = json.loads((ROOT / "design.json").read_text())
     sources = [ROOT / name for name in design["files"]]
@@ -135,7 +140,7 @@ def main():
 
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
-    gates, named = gate_names(sources, pdk, out)
+    gates, named = gate_names(sources, KIT, out)
     if not gates:
         fail("no clock gate cell found in the elaborated design")
     if gates != named:
@@ -149,7 +154,7 @@ def main():
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     files = out / "probe.f"
-    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
+    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(model) for model in CELL_MODELS]
                                + [str(source) for source in sources] + [str(ROOT / "model" / "nufenen_model.sv"),
                                                                        str(BENCH)]) + "\n")
 

@@ -17,13 +17,20 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TIMEOUT = 600
 
-SRAM_CORE = "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+# Cell models of the kit and the project's SRAM models, whose package comes
+# first since the models and the bench refer to it. The SRAM core of the kit
+# stands apart, since the runs with a fault take a copy of it.
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = ROOT / "tb" / "sram"
+SRAM_CORE = KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    KIT / "sg13g2_io/verilog/sg13g2_io.v",
+    SRAM / "sram_model_pkg.sv",
+    SRAM / "sram_model_check.sv",
+    SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
 ]
 
 # Netlists in the layout folder
@@ -130,8 +137,8 @@ WRITTEN_WORD = "(memory[ADDR_MUX] & ~BM_MUX) | (DIN_MUX & BM_MUX)"
 PORT_LOGIC = "always @(posedge CLK_MUX)"
 
 
-def faulty_core(pdk, out):
-    text = (pdk / SRAM_CORE).read_text()
+def faulty_core(out):
+    text = SRAM_CORE.read_text()
     if text.count(WRITTEN_WORD) != 2 or text.count(PORT_LOGIC) != 1:
         fail(f"the kit's SRAM core is not the expected model ({SRAM_CORE})")
     text = text.replace(WRITTEN_WORD, f"stuck_cell(ADDR_MUX, {WRITTEN_WORD})")
@@ -145,7 +152,7 @@ def faulty_core(pdk, out):
 # Run
 # ---------------------------------------------------------------------------
 
-def run(design, out, pdk, layout, core, fault):
+def run(design, out, layout, core, fault):
     if design == "rtl":
         config = json.loads((ROOT / DESIGN).read_text())
         sources = [str(ROOT / name) for name in config["files"]]
@@ -164,9 +171,9 @@ def run(design, out, pdk, layout, core, fault):
                     f"+stuck_bit={bit}", f"+stuck_value={value}"]
     files = out / f"{label}.f"
     # The fault-free run takes the kit's own SRAM core
-    core = core if fault else pdk / SRAM_CORE
+    core = core if fault else SRAM_CORE
     files.write_text("\n".join(["-DFUNCTIONAL", str(core)]
-                               + [str(pdk / model) for model in CELL_MODELS]
+                               + [str(model) for model in CELL_MODELS]
                                + sources + [str(HERE / "bist_tb.sv")]) + "\n")
     command = (simulator(design != "rtl") + ["-f", str(files), "--top", "bist_tb",
                                              f"+label={label}"] + plusargs)
@@ -218,13 +225,12 @@ def main():
     unknown = [design for design in designs if design != "rtl" and design not in NETLISTS]
     if unknown:
         fail(f"unknown design {', '.join(unknown)}")
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS + [SRAM_CORE] if not (pdk / model).is_file()]
+    missing = [str(model) for model in CELL_MODELS + [SRAM_CORE] if not model.is_file()]
     if missing:
-        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+        fail(f"cell models missing: {', '.join(missing)}")
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
-    core = faulty_core(pdk, out)
+    core = faulty_core(out)
 
     layout = ROOT / args.layout
 
@@ -239,7 +245,7 @@ def main():
     faults = [None] + ([] if args.no_faults else faults)
     results = []
     for design in designs:
-        runs = [run(design, out, pdk, layout, core, fault) for fault in faults]
+        runs = [run(design, out, layout, core, fault) for fault in faults]
         results += [(passed, name) for passed, name, _ in runs]
         if args.no_faults:
             continue

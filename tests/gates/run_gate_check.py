@@ -17,13 +17,19 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TIMEOUT = 900
 
+# Cell models of the kit and the project's SRAM models, whose package comes
+# first since the models and the bench refer to it
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = ROOT / "tb" / "sram"
 CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    KIT / "sg13g2_io/verilog/sg13g2_io.v",
+    SRAM / "sram_model_pkg.sv",
+    SRAM / "sram_model_check.sv",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
 ]
 
 LIBERTY = [
@@ -99,10 +105,9 @@ def main():
     parser.add_argument("--out", default="build/gates")
     args = parser.parse_args()
 
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS + LIBERTY if not (pdk / model).is_file()]
+    missing = [str(model) for model in CELL_MODELS + [KIT / lib for lib in LIBERTY] if not model.is_file()]
     if missing:
-        fail(f"kit files missing under {pdk}: {', '.join(missing)}")
+        fail(f"model files missing: {', '.join(missing)}")
 
     design = json.loads((ROOT / "design.json").read_text())
     sources = [ROOT / name for name in design["files"]]
@@ -116,9 +121,9 @@ def main():
 
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    elaborate(out, sources, pdk)
+    elaborate(out, sources, KIT)
     files = out / "bench.f"
-    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
+    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(model) for model in CELL_MODELS]
                                + [str(out / "monitor.v")]
                                + [str(ROOT / name) for name in design["bench"]["files"]]) + "\n")
 

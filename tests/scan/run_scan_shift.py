@@ -25,13 +25,19 @@ NETLISTS = {
     "final":  "final.v",
 }
 
+# Cell models of the kit and the project's SRAM models, whose package comes
+# first since the models and the bench refer to it
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = ROOT / "tb" / "sram"
 CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    KIT / "sg13g2_io/verilog/sg13g2_io.v",
+    SRAM / "sram_model_pkg.sv",
+    SRAM / "sram_model_check.sv",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
 ]
 
 
@@ -161,7 +167,7 @@ def mutant_verdict(mutant, design, failed):
 # Run
 # ---------------------------------------------------------------------------
 
-def run(design, netlist, out, pdk, mutant, link):
+def run(design, netlist, out, mutant, link):
     label = f"{design}-{mutant}" if mutant else design
     if not netlist.is_file():
         raise RunError(f"netlist {netlist} missing")
@@ -193,7 +199,7 @@ def run(design, netlist, out, pdk, mutant, link):
         return mutant_verdict(mutant, design, True) if mutant else False
 
     files = out / f"{label}.f"
-    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
+    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(model) for model in CELL_MODELS]
                                + [str(ROOT / "views" / "bondpad_70x70.sv"), str(netlist),
                                   str(HERE / "scan_shift_tb.sv")]) + "\n")
     command = simulator() + ["-f", str(files), "--top", "scan_shift_tb"] + plusargs
@@ -249,10 +255,9 @@ def main():
     unknown = [design for design in designs if design not in NETLISTS]
     if unknown:
         fail(f"unknown design {', '.join(unknown)}")
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS if not (pdk / model).is_file()]
+    missing = [str(model) for model in CELL_MODELS if not model.is_file()]
     if missing:
-        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+        fail(f"cell models missing: {', '.join(missing)}")
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     layout = ROOT / args.layout
@@ -260,8 +265,7 @@ def main():
     results = []
     for design in designs:
         try:
-            passed = run(design, (layout / NETLISTS[design]).resolve(), out, pdk,
-                         args.mutant, args.link)
+            passed = run(design, (layout / NETLISTS[design]).resolve(), out, args.mutant, args.link)
             results.append((passed, design))
         except RunError as error:
             print(f"SCAN FAIL {design}: {error}")

@@ -134,6 +134,9 @@ module scan_shift_tb;
     int total;
     int pulse_cycle;
 
+    // Off for the whole run, since the BIST port registers hold scan data
+    sram_model_pkg::port_rule = 1'b0;
+
     $timeformat(-9, 2, " ns", 0);
     if (!$value$plusargs("chain_length=%d", chain_length) || chain_length < 1) begin
       $display("SCAN FAIL no chain length given (+chain_length=N)");

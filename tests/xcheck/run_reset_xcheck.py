@@ -17,13 +17,19 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TIMEOUT = 600
 
+# Cell models of the kit and the project's SRAM models, whose package comes
+# first since the models and the bench refer to it
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = ROOT / "tb" / "sram"
 CELL_MODELS = [
-    "sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-    "sg13g2_io/verilog/sg13g2_io.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    KIT / "sg13g2_io/verilog/sg13g2_io.v",
+    SRAM / "sram_model_pkg.sv",
+    SRAM / "sram_model_check.sv",
+    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    SRAM / "RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+    SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
 ]
 
 # Netlists in the layout folder
@@ -109,7 +115,7 @@ def tie_reset(text, pin):
 # Run
 # ---------------------------------------------------------------------------
 
-def run(design, out, pdk, layout, mutant_pin):
+def run(design, out, layout, mutant_pin):
     sources = []
     if design == "rtl":
         config = json.loads((ROOT / DESIGN).read_text())
@@ -126,7 +132,7 @@ def run(design, out, pdk, layout, mutant_pin):
 
     label = f"{design}-mutant" if mutant_pin else design
     files = out / f"{label}.f"
-    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(pdk / model) for model in CELL_MODELS]
+    files.write_text("\n".join(["-DFUNCTIONAL"] + [str(model) for model in CELL_MODELS]
                                + sources + [str(HERE / "reset_xcheck_tb.sv")]) + "\n")
     command = simulator(design != "rtl") + ["-f", str(files), "--top", "reset_xcheck_tb",
                                             f"+label={label}"]
@@ -174,10 +180,9 @@ def main():
     global DESIGN
     DESIGN = args.design
 
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    missing = [model for model in CELL_MODELS if not (pdk / model).is_file()]
+    missing = [str(model) for model in CELL_MODELS if not model.is_file()]
     if missing:
-        fail(f"cell models missing under {pdk}: {', '.join(missing)}")
+        fail(f"cell models missing: {', '.join(missing)}")
     designs = args.designs or ["rtl", "synth"]
     unknown = [design for design in designs if design != "rtl" and design not in NETLISTS]
     if unknown:
@@ -188,7 +193,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     layout = ROOT / args.layout
 
-    results = [run(design, out, pdk, layout, args.mutant) for design in designs]
+    results = [run(design, out, layout, args.mutant) for design in designs]
     for passed, name in results:
         if not passed:
             print(f"xcheck: failed: {name}")
