@@ -833,3 +833,18 @@ same input pins, which is not forced, and every pin and the enable and write
 enable of every SRAM macro must match it in every cycle, through a read over
 SPI and the next copy run. The runner fails when the RTL holds a state
 register with unused codes that the bench does not name.
+
+16.3 Trip at the limit with an odd gain
+---------------------------------------
+
+Every calibration gain of the default configuration is a multiple of 32, so
+the product (raw - offset) x gain of section 7 never has a fraction that a
+carry from the low partial product decides. The run ``test=overcurrent``
+therefore also gives one coil of each reader (coils 4, 12 and 20) the gain
+16383 and the limit 16299 from bring-up on. A raw difference d from 16129 to
+16383 then gives d x 16383 = (d - 1) x 2^14 + (2^14 - d), so the corrected
+current d - 1 is exact and rests on a fraction under 256/2^14 that only the
+carry of the low partial product gives. The current is forced to 16299, at
+the limit, where ``FAULT`` must stay clear, and then to 16300, where the
+overcurrent bit must be set with ``OC_COIL`` naming the coil, ``fault_n``
+low and the gate enables off, and must clear once the current is back.

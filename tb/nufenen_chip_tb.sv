@@ -2701,12 +2701,51 @@ module nufenen_chip_tb;
   // Test: overcurrent
   // =========================================================================
 
+  // A limit met with an odd gain, one coil of each reader. With a gain of
+  // 16383 (one count under 1.0) a raw difference d in 16129..16383 gives
+  // d * 16383 = (d - 1) * 2^14 + (2^14 - d), so the corrected current d - 1
+  // rests on a fraction under 256/2^14 that the low partial product (bit 8
+  // set for these d) carries into it. The current is exact, and its trip is
+  // judged one count on each side of the limit.
+  localparam int LIMIT_COILS [3] = '{4, 12, 20};
+  localparam int LIMIT_GAIN      = 16383;
+  localparam int LIMIT_AT        = 16299;
+
+  task automatic odd_gain_trips();
+    int value;
+    for (int r = 0; r < 3; r++) begin
+      int k;
+      k = LIMIT_COILS[r];
+      adc_force[k] = 1'b1; adc_forced_value[k] = LIMIT_AT;
+      wait_periods(3);
+      check(adc_correct(adc_raw_for(LIMIT_AT + 1, LIMIT_GAIN, sext15(cal.offset[k])),
+                        LIMIT_GAIN, sext15(cal.offset[k])) == LIMIT_AT + 1,
+            $sformatf("coil %0d: no raw word for a current of %0d", k, LIMIT_AT + 1));
+      reg_read(REG_FAULT, value);
+      check(value == 0, $sformatf("FAULT 0x%03h with coil %0d at its limit, gain %0d", value, k, LIMIT_GAIN));
+      watch_on = 1'b0;
+      adc_forced_value[k] = LIMIT_AT + 1;
+      wait_periods(2);
+      expect_fault(FT_OVERCURRENT, $sformatf("coil %0d one count above its limit, gain %0d", k, LIMIT_GAIN));
+      reg_read(REG_OC_COIL, value);
+      check(value == k, $sformatf("OC_COIL %0d, trip on coil %0d", value, k));
+      adc_force[k] = 1'b0;
+      wait_periods(2);
+      clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+      wait_periods(3);
+    end
+  endtask
+
   task automatic test_overcurrent();
     int value, fields [4];
     watchdog_us = 3000.0;
     default_config();
     cal.limit[7]  = 3000;
     cal.limit[17] = 2500;
+    for (int r = 0; r < 3; r++) begin
+      cal.gain[LIMIT_COILS[r]]  = LIMIT_GAIN;
+      cal.limit[LIMIT_COILS[r]] = LIMIT_AT;
+    end
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -2801,6 +2840,8 @@ module nufenen_chip_tb;
     wait_periods(2);
     clear_fault(1 << FT_OVERCURRENT, "overcurrent");
     wait_periods(4);
+
+    odd_gain_trips();
 
     soft_reset_causes();
   endtask
