@@ -3618,22 +3618,26 @@ module nufenen_chip_tb;
     for (int k = 0; k < COILS; k++) begin adc_extra[k] = 0; adc_force[k] = 0; adc_forced_value[k] = 0; end
     scene = empty_scene();
     #1;
-    case (test_name)
-      "workload":    test_workload();
-      "resets":      test_resets();
-      "link":        test_link();
-      "drift":       test_drift();
-      "copy":        test_copy();
-      "sram":        test_sram();
-      "overcurrent": test_overcurrent();
-      "bist":        test_bist();
-      "latency":     test_latency();
-      "errors":      test_errors();
-      "registers":   test_registers();
-      "loop":        test_loop();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "resets", "link", "drift", "copy", "sram", "overcurrent",
+                            "bist", "latency", "errors", "registers", "loop"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
+
+  // Each run has an initial block of its own, so that the simulator builds
+  // twelve processes of moderate size rather than one that holds every run
+  initial begin #1; if (test_name == "workload")    begin test_workload();    finish_run(); end end
+  initial begin #1; if (test_name == "resets")      begin test_resets();      finish_run(); end end
+  initial begin #1; if (test_name == "link")        begin test_link();        finish_run(); end end
+  initial begin #1; if (test_name == "drift")       begin test_drift();       finish_run(); end end
+  initial begin #1; if (test_name == "copy")        begin test_copy();        finish_run(); end end
+  initial begin #1; if (test_name == "sram")        begin test_sram();        finish_run(); end end
+  initial begin #1; if (test_name == "overcurrent") begin test_overcurrent(); finish_run(); end end
+  initial begin #1; if (test_name == "bist")        begin test_bist();        finish_run(); end end
+  initial begin #1; if (test_name == "latency")     begin test_latency();     finish_run(); end end
+  initial begin #1; if (test_name == "errors")      begin test_errors();      finish_run(); end end
+  initial begin #1; if (test_name == "registers")   begin test_registers();   finish_run(); end end
+  initial begin #1; if (test_name == "loop")        begin test_loop();        finish_run(); end end
 
 endmodule
