@@ -437,19 +437,20 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Revision 2.1 rests on run r16, which built the clock-gated design from a
-clean checkout and passed ``make signoff``. It is not released, because the
-release run failed the mutation check (runs/release_2_1.rst), so release
-2.0 stands on run r11 and is rebuilt from commit fbd37bd. Releases 1.0 and
-1.1 stand on runs r07 and r09 and are rebuilt from commit f4ec457. The
-limitations below remain.
+Release 2.1 rests on run r18, which built the clock-gated design from a
+clean checkout at commit 16b1432 and passed ``make signoff``, and on the
+release run on its database (runs/release_2_1.rst). Release 2.0 stands on
+run r11 and is rebuilt from commit fbd37bd. Releases 1.0 and 1.1 stand on
+runs r07 and r09 and are rebuilt from commit f4ec457. The limitations below
+remain.
 
-* At a release the mutation check counts the locked sign-off testbench
-  alone, which catches 24 of the 30 mutants drawn on the revision 2.1 RTL
-  against the 26 needed. Mutants 2 and 6 show only in the BIST fault
-  testbench (a failing SRAM, a monitor at the macro pins), and a monitor of
-  the sign-off testbench bound into the macro models is refused by the
-  sign-off command as reaching into the design.
+* The sign-off testbench alone catches 27 of the 30 mutants drawn on the
+  revision 2.1 RTL and 17 of the 20 in control logic. Mutants 4 and 10 (a
+  MAC lane register bit, a reciprocal seed bit) change the solver's result
+  by less than its tolerance, and the reference model gives the solution to
+  that tolerance, not bit for bit. Mutant 18 changes only the decode of
+  an unused state code of the reference copy, which no input reaches. The
+  three control survivors are listed in the record of run r18.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the
@@ -478,17 +479,25 @@ limitations below remain.
   only at the edges where the valid bit that enters with their data is set
   (specification, section 15.2). A load behind a closed gate at another
   edge is not reported, since its value is never read.
-* The checks of a failing SRAM in BIST and of the BIST port selects run in
-  the BIST fault testbench, and the check of the unused state codes in the
-  internal checks. The mutation check counts the BIST fault testbench in
-  ``make signoff`` but not at a release, and never counts the internal
-  checks.
+* The checks of a failing SRAM in BIST and of the BIST port selects rest
+  on the project's simulation models of the SRAM macros (specification,
+  section 16.1), which wrap the PDK's behavioural core. With the PDK's own
+  models (``make bench-kit``) every run passes, and the held-bit BIST runs
+  are left out, since those models cannot fail. The scan shift simulation
+  turns the port rule off, because the BIST port registers then hold scan
+  data. The check of the unused state codes runs in the internal checks,
+  which the mutation check does not count.
 * The data-path slew limit of 0.50 ns (floorplan document, section 5.2) is
   applied by the layout flow. The sign-off command reads the
   specification's electrical limits, which that limit does not replace.
 * Utilization over the L is 55.4%, against the specification's 53% and
   within the 5 points that the floorplan check allows, because the
   data-path slew limit adds about 4,600 buffers.
+* The worst hold slack at the fast corner is +0.037 ns, against +0.091 ns
+  in release 2.0. The worst hold paths are scan-data paths inside the
+  reference copy, which became thinner when the clock gates of revision 2.1
+  gave their registers branches of the clock tree of their own (runs r13
+  and r14).
 
 The limitations of release 1.1 that revision 2.0 removes are listed below.
 

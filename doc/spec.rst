@@ -764,7 +764,7 @@ left on the free clock, as they would save under 2 mW together.
 ===============
 
 The die is verified from its pins by the sign-off testbench, whose runs are
-named ``+test=NAME``. Cases that the pins cannot place are checked inside the
+named ``+test=NAME``, each started from an initial block of its own. Cases that the pins cannot place are checked inside the
 RTL by the internal checks (``make probe``). The benches are listed below.
 
 ==========================  =========================  ======================  ====================================

@@ -1,10 +1,14 @@
 .. ===========================================================================
-.. release_2_1.rst  Release run of revision 2.1
+.. release_2_1.rst  Release runs of revision 2.1
 .. ===========================================================================
 
 ==============================
-Release run of revision 2.1
+Release runs of revision 2.1
 ==============================
+
+Release 2.1 is declared on the second release run, on the database of run
+r18 (section 3). The first, on the database of run r16, failed and is kept
+below as it was recorded.
 
 Revision 2.1 is the clock-gated die, the database of run r16, built by
 ``make signoff`` from a clean checkout at commit af593ab, in which the
@@ -51,3 +55,26 @@ among them DRC and LVS, timing at every corner and mode, power, IR drop,
 the bench on the RTL and both netlists, coverage, equivalence and the
 planted fault. The hand-off views, the pad list and the integration notes
 of ``make handoff`` are those of that database.
+
+3 Release run on the database of run r18
+========================================
+
+Run r18 built the same die from a clean checkout at commit 16b1432, with
+the sign-off testbench that sees SRAM faults and the BIST port rule itself
+(runs/r18_release21_signoff.rst), and passed ``make signoff``. The sign-off
+command then ran on its database with the release bars (``signoff run
+signoff/nufenen_chip.toml --release``, eight cores, 32 minutes) and ended
+SIGNOFF PASS with nothing open. Its lines are in
+runs/excerpts/release_2_1_r18.txt.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1559 s
+   PASS  faults       3 of 3 items passed, 371 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS nufenen_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+The mutation check at the release counts the sign-off testbench alone. Its
+report gives 90% (at least 85), 27 of 30 caught, and 85% (at least 70), 17
+of 20 caught in control logic. Release 2.1 is declared on this run.
+

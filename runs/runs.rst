@@ -30,4 +30,6 @@ r13    35,264 cells, gated banks   GDS       +0.028       0.000    +0.025  2    
 r14    35,264 cells, gated banks   GDS       +0.610       0.000    +0.037  0         0       746,168       Metal3 track for a clean route
 r15    35,264 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         1       746,168       stopped, Metal3 fill under 25%
 r16    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       SIGNOFF PASS, 17.46 mW
+r17    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       fault build out of memory
+r18    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       SIGNOFF PASS, release 2.1
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
