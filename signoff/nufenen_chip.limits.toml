@@ -165,7 +165,13 @@ max    = 2350
 figure = "die_area_um2"
 max    = 5626497
 
-# Power at the peak-load workload, 15% below the 37.01 mW of release 2.0
+# Power at the peak-load workload, within 2% of the 17.46 mW of release 2.1
 [[goal]]
 figure = "power_mw"
-max    = 31.4
+max    = 17.8
+
+# Standard-cell area at 53.0% utilization over the L: 0.530 of its
+# 2,142,984 um2, less the 441,116 um2 of the seven SRAMs
+[[goal]]
+figure = "cell_area_um2"
+max    = 694665
