@@ -65,6 +65,22 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_placed_png.sha
 	$(PNR_ENV) STAGE=3_dpl IMAGE=$(abspath $@) $(PICTURE) flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1 || (tail -20 $(PNR_LOGS)/picture.log; exit 1)
 
 # ---------------------------------------------------------------------------
+# Cell area by class
+# ---------------------------------------------------------------------------
+
+# Class and unit of every standard cell of the final layout, with the stage
+# that first holds each repair buffer
+AREA_STAGES = 3_scan 3_gpl 3_dpl 4_cts 5_grt 5_route 6_eco
+
+.PHONY: area-classes
+area-classes: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_DIR)/reports
+	$(KLAYOUT_PY) flow/area_classes.py --def $(PNR_DIR)/final.def $(addprefix --lef ,$(VIEW_LEFS)) \
+	  $(foreach stage,$(AREA_STAGES),--stage $(stage) $(PNR_DIR)/$(stage).def) \
+	  > $(PNR_DIR)/reports/area_classes.txt
+	@cat $(PNR_DIR)/reports/area_classes.txt
+
+# ---------------------------------------------------------------------------
 # Pad list
 # ---------------------------------------------------------------------------
 
