@@ -45,13 +45,10 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # the slow corner, which keeps the clock pins under 150 ps at typical.
 set_max_transition -clock_path 0.22 [all_clocks]
 
-# Every other net at every corner, for the layout's repair, which then sizes
-# or buffers a slow net even on a path that meets (floorplan, section 5.2).
-# Sign-off does not read it, because it would hold the board side of the
-# pads to it as well, whose edges the board's 5 pF sets.
-if {[info exists ::layout_limits] && $::layout_limits} {
-  set_max_transition 0.50 [current_design]
-}
+# Data nets keep Liberty's limits (2.507 ns on the cells, 0.595 ns on the
+# SRAM inputs), the last points of their tables. The paths that a slow net
+# makes late are repaired by timing repair, which aims at the setup margin
+# of the flow settings (floorplan, section 5.2).
 
 if {$sdc_propagated} {
   set_propagated_clock [all_clocks]

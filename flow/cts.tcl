@@ -125,7 +125,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
+  -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -325,6 +325,12 @@ foreach entry $early_clocks {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chain by clock leaf
+# ----------------------------------------------------------------------------
+
+source $flow_dir/scan_order.tcl
+
+# ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
@@ -355,7 +361,11 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Only the cells of paths under the margin change from here on. Sizing all
+# cells together, the repair here grew 1,216 cells at a worst slack of
+# +0.83 ns in trial D of run r20.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells
 detailed_placement
 estimate_parasitics -placement
 

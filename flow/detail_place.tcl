@@ -123,6 +123,54 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+
+# Every SRAM output is registered with no logic in between. The global
+# placer pulls each read register toward its loads, and in the west column
+# it left some on the back side of their SRAM, 85 um from the pin but over
+# 1 mm of routed wire round the macro (175 fF on A_DOUT, whose limit is
+# 64 fF). Each read register is put in front of its pin, in the first row
+# outside the halo, and legalization spreads them along the pin edge.
+set read_registers 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lappend registers [$load getInst]
+      }
+    }
+    if {[llength $registers] != 1} {
+      error "[$sram getName]/[[$iterm getMTerm] getName] drives [llength $registers] register D pins, expected 1"
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    }
+    [lindex $registers 0] setLocation $x $y
+    incr read_registers
+  }
+}
+puts "SRAM read registers moved to their pins: $read_registers"
+
+# ----------------------------------------------------------------------------
+# Trees of the widest nets
+# ----------------------------------------------------------------------------
+
+source $flow_dir/fanout_trees.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
@@ -130,7 +178,7 @@ foreach inst [$block getInsts] {
 # full region can move far and their nets need repair after that.
 detailed_placement
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # Setup repair on estimated wires, ahead of the clock tree

@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density -random_seed $place_seed
+  global_placement -timing_driven -density $place_density -random_seed $place_seed \
+    -keep_resize_below_overflow $place_keep_repair_overflow
 } else {
   global_placement -density $place_density -random_seed $place_seed
 }

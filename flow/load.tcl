@@ -28,13 +28,11 @@ proc load_stage {name} {
 
 # With several modes, the first one takes the session's corners and every
 # further mode gets a scene of its own at each of them, so that repair sees
-# all modes at once. Commands go back to the first mode at the end. The
-# layout reads the constraints with their limits for repair (layout_limits).
+# all modes at once. Commands go back to the first mode at the end.
 proc load_constraints {{modes {}}} {
   if {![file exists $::sdc_file]} {
     error "constraints $::sdc_file not found"
   }
-  set ::layout_limits 1
   if {[llength $modes] == 0} {
     read_sdc $::sdc_file
   } else {

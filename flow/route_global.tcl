@@ -38,7 +38,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_slew_violations routed
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -199,7 +199,17 @@ set place_timing_driven 1
 set place_seed          1
 set scan_band           60.0
 set port_buffer         sg13g2_buf_4
-set max_wire_length     800
+
+# Timing-driven placement repairs on its way and keeps none of it. Kept, the
+# repair at an overflow of 0.3 added 81,311 um2 of buffers for wires of a
+# placement still in heaps (run r19).
+set place_keep_repair_overflow 0
+
+# Nets with more loads than this, other than clocks and ties, get a
+# balanced tree of groups of fanout_tree_size sinks, a cell each level
+set fanout_tree_loads   512
+set fanout_tree_size    8
+set fanout_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Share of every slew limit, in percent, that design repair keeps in hand
 # for the wires still to come, at every stage up to the last repair
@@ -210,12 +220,15 @@ set slew_margin         10
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 holds on clock nets too. Without a bound on
-# the buffer distance and with strong buffers only, the tree over the whole
-# core stays at about nine levels.
+# the buffer distance the tree over the whole core stays at about nine
+# levels. A leaf of eight clock pins needs no more than a buf_4 for the
+# slew limit, and buf_8 leaves took 7,000 um2 more (run r20, trial K
+# against L).
 set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_root_buffer  sg13g2_buf_16
-set cts_buffers      {sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_buffer  sg13g2_buf_4
 
 # SRAM clock pins run ahead of the register clock pins (slow corner)
 set sram_clock_advance 0.60
@@ -231,7 +244,11 @@ set sram_clock_span    250.0
 set port_clock_ports   {pwm* gate_en* fault_n}
 set port_clock_advance 0.25
 
-set setup_margin    0.05
+# Timing repair aims at the setup margin from the tree on. The margin is
+# the release's setup goal (+0.30 ns) plus 0.05 ns for the wires
+# that routing and extraction still change, so that a path of slow nets is
+# repaired where it would end under the goal (floorplan, section 5.2).
+set setup_margin    0.35
 set hold_margin     0.10
 set eco_hold_margin 0.05
 
