@@ -43,7 +43,7 @@ $(eval $(call stamp_rule,pnr_3_gpl_odb,flow/global_place.tcl flow/scan_stitch.tc
 $(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_pdn.odb $(STAMPS)/pnr_3_gpl_odb.sha
 	$(PNR_ENV) $(PNR) flow/global_place.tcl > $(PNR_LOGS)/3_gpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_gpl.log; exit 1)
 
-$(eval $(call stamp_rule,pnr_3_dpl_odb,flow/detail_place.tcl flow/spares.tcl $(FLOW_SETTINGS)))
+$(eval $(call stamp_rule,pnr_3_dpl_odb,flow/detail_place.tcl flow/spares.tcl flow/fanout_trees.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/3_dpl.odb: $(PNR_DIR)/3_gpl.odb $(STAMPS)/pnr_3_dpl_odb.sha
 	$(PNR_ENV) $(PNR) flow/detail_place.tcl > $(PNR_LOGS)/3_dpl.log 2>&1 || (tail -20 $(PNR_LOGS)/3_dpl.log; exit 1)
 
@@ -51,7 +51,7 @@ $(eval $(call stamp_rule,pnr_3_grt_odb,flow/global_route.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/3_grt.odb: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_3_grt_odb.sha
 	$(PNR_ENV) $(PNR) flow/global_route.tcl > $(PNR_LOGS)/3_grt.log 2>&1 || (tail -20 $(PNR_LOGS)/3_grt.log; exit 1)
 
-$(eval $(call stamp_rule,pnr_4_cts_odb,flow/cts.tcl $(FLOW_SETTINGS)))
+$(eval $(call stamp_rule,pnr_4_cts_odb,flow/cts.tcl flow/scan_order.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_dpl.odb $(STAMPS)/pnr_4_cts_odb.sha
 	$(PNR_ENV) $(PNR) flow/cts.tcl > $(PNR_LOGS)/4_cts.log 2>&1 || (tail -20 $(PNR_LOGS)/4_cts.log; exit 1)
 
@@ -134,6 +134,17 @@ soft-reset-path-check: $(SOFT_RESET_ODB)
 	    > $(PNR_LOGS)/soft_reset_path_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep '^soft reset path' $(PNR_LOGS)/soft_reset_path_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
+
+# Repair buffer trees of the final layout with their drivers and slack, and
+# the class table beside them. ROOTS_FILE reads the slack at the roots of
+# another run's trees.
+.PHONY: repair-trees area-report
+repair-trees: $(PNR_DIR)/final.odb
+	$(PNR_ENV) STAGE=final ROOTS_FILE=$(ROOTS_FILE) $(CHECK) flow/report_repair_trees.tcl \
+	  > $(PNR_LOGS)/repair_trees.log 2>&1 || (tail -20 $(PNR_LOGS)/repair_trees.log; exit 1)
+	@tail -2 $(PNR_LOGS)/repair_trees.log
+
+area-report: area-classes repair-trees
 
 layout-checks: decap-check spare-check clock-slew-check
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl

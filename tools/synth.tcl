@@ -62,7 +62,7 @@ set_dont_touch [get_cells {u_pad_* g_pad_*}]
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/eq/stages
+synthesize -effort max -stages $out_dir/eq/stages
 write_hints $out_dir/eq/hints
 
 write_netlist $out_dir/synth.v
