@@ -225,7 +225,18 @@ every flop, in horizontal bands of 60 um taken in turn from south to north,
 into the gate that drives scan_out. A synchronizer's first stage never ends
 the chain. Global placement aims at a density of 0.50, a little above the
 share of the free rows that the cells need, so that no region packs much
-tighter than the rest.
+tighter than the rest. It is timing driven, and the design repair that it
+runs on its way only weights the nets: none of its buffers is kept, since
+they were chosen for a placement still in heaps (section 5.3).
+
+Each SRAM output drives its read register alone. Before the first
+legalization every read register is put in front of its pin, in the first
+row outside the macro's halo on the pin side, because the placer pulled
+some of them to the back side of their SRAM, where the wire round the
+macro broke the 64 fF load limit of ``A_DOUT``. The nets with more than 512
+loads that are neither clocks nor ties, the scan enable and the core reset,
+then get balanced buffer trees of eight loads a group, found by halving
+the set of loads along its longer side, before design repair.
 
 Once the pad buffers are in, the two test clock selects and the register
 that divides adc_sclk from clk are moved to the core edge in front of their
@@ -284,68 +295,92 @@ fails both.
 5.2 Slew limit of data nets
 ---------------------------
 
-Design repair holds every data net to 0.50 ns at every corner, beside
-Liberty's own limits (2.507 ns on the cells, 0.595 ns on the SRAM inputs).
-Without it the repair left minimum-size gates on long wires wherever their
+Data nets are held to Liberty's limits: 2.507 ns on the cells and 0.595 ns
+on the SRAM inputs, the last index points of their delay and constraint
+tables, so every register and SRAM pin is read inside its tables. Design
+repair keeps 10 % of each limit in hand for the wires still to come. The
+specification sets no slew limit of its own, and the sign-off timing
+holds every pin to Liberty's limits.
+
+Release 2.1 held every data net to 0.50 ns in the layout's repair,
+because the repair left minimum-size gates on long wires wherever their
 path met timing. The setup margin of release 2.0 (run r11, +0.060 ns) was
-that of such a path: two sg13g2_xnor2_1 of the write-data parity of u_work
-drove 40 and 79 fF at 0.54 and 1.04 ns of slew, and the second one alone
-took 1.08 ns, 13 % of the period.
-
-The limit follows from the slow-corner tables of sg13g2_stdcell
-(slow_1p08V_125C) and the figures listed below.
+that of such a path, two sg13g2_xnor2_1 of the write-data parity of u_work
+at 0.54 and 1.04 ns of slew. The limit cured that path, but it buffered
+every slow net whatever its slack, and two thirds of the repair buffers of
+run r18 lay on paths with 2 ns of slack or more (run r19). The cause is
+met on the paths themselves instead. Timing repair aims at a setup slack
+of 0.35 ns from the clock tree on, the release's goal of +0.30 ns at the
+slow corner and 0.05 ns for the wires that routing and extraction still
+change, and it sizes or buffers the drivers of the paths below that. The
+derivation is listed below.
 
 ==========================================  ===============  =========================================
-Figure                                      Value            Bearing on the limit
+Figure                                      Value            Bearing on the margin
 ==========================================  ===============  =========================================
-Period of clk                               8.5106 ns        the worst path of run r11 held 32 cells
-                                                             in 7.8 ns, 0.24 ns each
-Load at which inv_1, nand2_1, nor2_1 and    38 to 79 fF      the two gates of run r11 drove 40 and
-xnor2_1 reach 0.50 ns of output slew                         79 fF
-Delay of these gates at that load           0.46 to 0.54 ns  about 6 % of the period, twice the mean
-                                                             cell; beyond it the delay grows by 0.7 ns
-                                                             for each ns of slew
-Delay added to the next such gate at        0.09 to 0.16 ns  0.17 to 0.34 ns at 1.0 ns of input slew
-39 fF, input slew 0.50 ns against 0.174 ns
-Second point of the register setup and      0.516 ns         a register check is read near a
-hold tables                                                  characterized point
-SRAM input limit, last point of their       0.595 ns         0.095 ns in hand
-setup tables
-Clock network limit                         0.22 ns          data edges need not be as sharp, and the
-                                                             limit is 2.3 times it
+Release goal of setup, slow corner          +0.30 ns         half the margin of release 2.1
+Worst setup, repair aimed at +0.05 ns       +0.125 ns        trial N of run r20: the parity path of
+                                                             run r11 again, an a22oi_1 at 1.12 ns of
+                                                             slew into 84 fF
+Worst setup, repair aimed at +0.35 ns       +0.40 to         trials R, X and Z of run r20
+                                            +0.59 ns
+Allowance for routing and extraction        0.05 ns          wires change after the last repair on
+                                                             global routes
+Repair margin                               0.35 ns          goal plus the allowance
 ==========================================  ===============  =========================================
 
-A stage of a minimum-size gate then costs at most about 0.7 ns with its
-effect on the next gate, every register and SRAM input is read inside its
-tables, and the gates that the limit asks to grow are the ones that drive
-long wires. Repair runs with the limit after placement, after the clock
-tree, on the global routes and in the last repair, and keeps 10 % of every
-limit in hand for the wires still to come. The last repair ends with a
-second session at the slow corner, because the hold repair of the fast
-session sizes cells down and left nets into the SRAMs over the limit at the
-slow corner (0.615 ns at ``A_BIST_ADDR[4]`` of u_table1 in run r12).
+From the tree on, repair changes only the cells of paths under the
+margin. The last repair ends with a second session at the slow corner,
+because the hold repair of the fast session sizes cells down and left
+nets into the SRAMs over their limit at the slow corner in run r12.
 
-The limit is set in the constraints for the layout alone (the layout's
-scripts set ``layout_limits`` before they read them). The sign-off timing
-reads every set_max_transition of the constraints and holds every pin to it
-at every corner, the board side of the pads as well, while the
-specification gives no slew limit of its own. With the limit in its reading,
-the electrical check of run r12 failed on 125 pins at the slow corner: the
-bond pads and output ports, which carry the board's 5 pF (1.56 ns), and
-the tie-off nets of the registers without reset. The sign-off therefore
-holds the pins to Liberty's limits, as up to run r11.
+5.3 Area recovery
+-----------------
 
-The final layout of run r12 holds 4,528 instances and 46,332 um2 of cell
-area more than that of run r11, most of them repair buffers (9,673 against
-5,418), and the L is 55.1 % full against 53.0 %.
+The specification's utilization of 53 % over the L allows 694,665 um2 of
+standard cells (cells without fill, decap and taps, which is the sign-off's
+``cell_area_um2``) beside the 441,116 um2 of the SRAMs. Release 2.1 had
+746,168 um2, 51,503 um2 over (run r19). The recovery plan and its figures,
+each measured in run r20 on one change against its base, are listed below.
+Decap is not counted in the cell area, so its share of 5 % stays.
+
+========================================  ==================  ==============  ==========================================
+Item                                      Cause (run r19)     Saving um2      Measured (run r20)
+========================================  ==================  ==============  ==========================================
+No repair kept in global placement,       66,492 um2 of       about 41,800    trial D against r18: 704,394 against
+data nets at Liberty's limits             kept buffers,       net of the      746,168 um2, repair buffers from 88,522
+(section 5.2)                             0.50 ns on every    repair that     to 38,182 um2
+                                          net                 replaces it
+SRAM read registers at their pins         placer's places     none, needed    trial J: electrical check passes
+                                                              for the 64 fF
+                                                              limit
+buf_4 at the clock tree's leaves          buf_8 leaves of     about 6,900     trial K to L: tree from 26,096 to
+                                          eight pins                          19,204 um2
+Synthesis at the highest effort           medium effort       about 11,100    synthesis estimate, 1,846,893 to
+                                                                              1,835,759 um2 with pads and SRAMs
+Scan chain by clock leaf (section 6)      hold cells on       about 5,900     trial X to Z, same tree: hold cells
+                                          links between                       from 9,925 to 4,019 um2
+                                          leaf nets
+Balanced trees of the scan enable and     repair chains       about 2,200     trial Z2 to Z, same placement: 39,111
+core reset                                up to 20 deep                       to 36,885 um2 with the repair
+Total                                                         about 68,000    trial Z: 689,345 um2, 56,823 less
+========================================  ==================  ==============  ==========================================
+
+The savings do not add exactly, because every change moves the placement
+and the tree. Trials that differ only after global placement ended up to
+9,072 um2 apart, most of it in the clock tree and the hold cells, so the
+margin of trial Z under the goal lies inside that spread (run r20,
+section 4).
 
 6 Clock trees
 =============
 
 Each clock gets a buffer tree from the core side of its pad. The tree of clk
 is built of sg13g2_buf_8 and sg13g2_buf_16 cells with a sg13g2_buf_16 at the
-root, since weaker cells and a bound on the buffer distance gave trees of
-up to 29 levels over this core. Every net of the tree drives at most eight
+root and sg13g2_buf_4 at the leaves, since weaker cells and a bound on the
+buffer distance gave trees of up to 29 levels over this core. A leaf of
+eight clock pins stays inside the clock slew limit with a buf_4, and the
+buf_8 leaves of release 2.1 took about 6,900 um2 more (run r20). Every net of the tree drives at most eight
 pins (Liberty's fanout limit), and the skew is bounded at 0.15 ns in the
 build. The 17 clock gates (specification, section 15) are placed by the
 placer among the registers of their banks, and each gate is the root of a
@@ -368,9 +403,9 @@ tap, and the wire to the SRAM is repeated every 250 um with the same cell.
 At 350 um the BIST clock pin of u_calib reached 0.155 ns at the typical
 corner, above the 0.15 ns that the clock pins are held to there. The
 advance costs the write paths into the SRAMs what it gives their read
-paths. With the data slew limit (section 5.2) the write paths keep at
-least 1.14 ns of setup at the slow corner in the flow's own timing of run
-r12 and the read paths at least 1.03 ns, so the advance stays as it is.
+paths. In the flow's own timing of run r12 the write paths kept at least
+1.14 ns of setup at the slow corner and the read paths at least 1.03 ns,
+so the advance stays as it is.
 
 The output pins of clk (pwm, gate_en and fault_n) are timed from the clk pin
 over the whole tree, the register, its test-mode gate and a pad of about
@@ -390,8 +425,18 @@ meets setup by 0.63 ns or more at sign-off. The net from the clk pad to the root
 no tap, because the pad drives it weakly.
 
 scan_en is held at 0 by case analysis in operation, so only fanout and slew
-bind it. Its buffer tree comes from design repair in placement, and the
-clock tree stage fails if any of its nets drives more than eight pins.
+bind it. Its buffer tree is built in placement (section 5) and completed by
+design repair, and the clock tree stage fails if any of its nets drives
+more than eight pins.
+
+Once the trees stand, the scan chain is taken again. Within each band of
+60 um the flops of one leaf net follow each other, and the groups follow
+in the band's direction by their mean x. The first and the last flop keep
+their places. A link between flops of two leaf nets sees the skew between
+them, and at the fast corner such links took most of the hold cells: in
+trial X of run r20, 763 hold cells (9,925 um2), and 348 (4,019 um2) on the
+same placement and tree with the chain taken by leaf (trial Z), where 4,247
+of the 5,486 links stay on one leaf net.
 
 Once the trees stand, the constraints are read again with propagated clocks,
 and setup, then hold, is repaired with a hold margin of 0.1 ns. From here on
@@ -490,8 +535,8 @@ routing can break the Metal1 spacing to wires.
 The last timing repair runs on the routed design with extracted wires, one
 corner a session: slow, fast and slow again. The fast session catches hold
 misses that only it sees, such as adc_cnv against the forwarded adc_sclk,
-and the second slow session mends the nets that the fast one left over the
-slew limit (section 5.2).
+and the second slow session mends the nets that the fast one left over
+their slew limit (section 5.2).
 Only nets whose pins were added, removed or moved lose their wires and are
 routed again. Setup repair runs only where the slack is under 0.05 ns,
 because it also resizes paths that meet, and then aims at 0.05 ns. The plain fill cells are taken

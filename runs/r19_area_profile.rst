@@ -2,9 +2,9 @@
 .. r19_area_profile.rst  Where the cell area of release 2.1 goes
 .. ===========================================================================
 
-==============================================
+================================================
 Run r19: where the cell area of release 2.1 goes
-==============================================
+================================================
 
 Run r19 is a reading of the database of run r18 (release 2.1, commit
 16b1432), no new layout. ``make area-report`` on that database ran the
@@ -23,35 +23,35 @@ units: registers keep their unit's path, and each gate takes the unit of
 most of its neighbours. Run r11 (release 2.0, no data slew limit) is given
 from its own record, whose database is gone.
 
-=================================  =======  ===========  ======
-Class (run r18)                    Cells    Area um2     Share
-=================================  =======  ===========  ======
-Flip-flops                         5,487    349,022      46.8 %
-Logic, force solver                7,311    68,886       9.2 %
-Logic, ADC readers                 6,274    58,629       7.9 %
-Logic, SPI registers               3,172    30,083       4.0 %
-Logic, current loop                2,954    29,034       3.9 %
-Logic, link receiver               2,207    19,374       2.6 %
-Logic, PWM banks                   1,822    15,782       2.1 %
-Logic, coil assignment             1,648    15,511       2.1 %
-Logic, SRAM wrappers               1,285    13,272       1.8 %
-Logic, control                     715      6,681        0.9 %
-Logic, memory BIST                 167      1,499        0.2 %
-Clock gates                        17       524          0.1 %
-Clock tree buffers                 1,053    26,166       3.5 %
-Repair buffers, global placement   8,352    66,492       8.9 %
-Repair buffers, detailed placement 2,330    18,311       2.5 %
-Repair buffers, clock tree stage   107      907          0.1 %
-Repair buffers, global route       272      2,199        0.3 %
-Repair buffers, last repair        52       613          0.1 %
-Hold buffers                       321      3,821        0.5 %
-Pad buffers                        14       298          0.0 %
-Spare cells                        1,320    16,446       2.2 %
-Tie cells                          361      2,620        0.4 %
-Antenna diodes                     0        0            0.0 %
-Total                              47,241   746,168
-Decap (not counted)                2,932    37,239
-=================================  =======  ===========  ======
+====================================  =======  ===========  ======
+Class (run r18)                       Cells    Area um2     Share
+====================================  =======  ===========  ======
+Flip-flops                            5,487    349,022      46.8 %
+Logic, force solver                   7,311    68,886       9.2 %
+Logic, ADC readers                    6,274    58,629       7.9 %
+Logic, SPI registers                  3,172    30,083       4.0 %
+Logic, current loop                   2,954    29,034       3.9 %
+Logic, link receiver                  2,207    19,374       2.6 %
+Logic, PWM banks                      1,822    15,782       2.1 %
+Logic, coil assignment                1,648    15,511       2.1 %
+Logic, SRAM wrappers                  1,285    13,272       1.8 %
+Logic, control                        715      6,681        0.9 %
+Logic, memory BIST                    167      1,499        0.2 %
+Clock gates                           17       524          0.1 %
+Clock tree buffers                    1,053    26,166       3.5 %
+Repair buffers, global placement      8,352    66,492       8.9 %
+Repair buffers, detailed placement    2,330    18,311       2.5 %
+Repair buffers, clock tree stage      107      907          0.1 %
+Repair buffers, global route          272      2,199        0.3 %
+Repair buffers, last repair           52       613          0.1 %
+Hold buffers                          321      3,821        0.5 %
+Pad buffers                           14       298          0.0 %
+Spare cells                           1,320    16,446       2.2 %
+Tie cells                             361      2,620        0.4 %
+Antenna diodes                        0        0            0.0 %
+Total                                 47,241   746,168
+Decap (not counted)                   2,932    37,239
+====================================  =======  ===========  ======
 
 The synthesized logic and the flip-flops, 621,637 um2 after the scan
 swap, grew by only 3,650 um2 through sizing up to the final layout. Repair buffers take 88,522 um2, 11.9 % of the cell area, and

@@ -8,8 +8,9 @@ Run table
 
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slack at the slow and fast corner in func mode, in ns,
-after the stage reached (r04 to r09 and r12 from the sign-off command, the others from
-the flow's own reports); area is the standard-cell area without fill.
+after the stage reached (r04 to r09, r12 and r20 from the sign-off command, the
+others from the flow's own reports); area is the standard-cell area without fill
+and decap.
 
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
 Run    Netlist                     Stage     Setup WNS    TNS      Hold    Overflow  DRC     Cell area     Decision
@@ -32,4 +33,7 @@ r15    35,264 cells, gated banks   sign-off  +0.610       0.000    +0.037  0    
 r16    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       SIGNOFF PASS, 17.46 mW
 r17    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       fault build out of memory
 r18    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0         0       746,168       SIGNOFF PASS, release 2.1
+r19    r18's database              reading   +0.610       0.000    +0.037  0         0       746,168       area profile, recovery plan
+r20    33,723 cells, highest       GDS       +0.401       0.000    +0.099  0         (none)  689,345       25 trials, trial Z meets the goal
+       synthesis effort
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
