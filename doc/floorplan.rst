@@ -569,14 +569,19 @@ Metal3 and Metal5 are filled more densely than Metal4, because with the
 tile of Metal4 two 800 um windows over SRAMs, one of them over the
 keep-out as well, stayed at 24.1 % and 22.9 % of Metal3, and in run r06
 two windows over the west column and the table island fell short of the
-kit's 25 % on Metal5. The fill tiles are listed below (microns).
+kit's 25 % on Metal5. Both take a 1.6 um tile first where it fits and a
+1 um tile in the gaps. In run r21 the window from (400, 800) to (1200,
+1600) over u_calib and u_loop1 reached 24.986 % of Metal5 with 1 um tiles
+alone, and 27.584 % with both on the same routed design. The fill tiles
+are listed below (microns).
 
 =================  =====  =====  =========
 Layer              Tile   Pitch  Clearance
 =================  =====  =====  =========
 Metal1             1.0    1.3    0.45
 Metal2             1.1    1.35   0.45
-Metal3, Metal5     1.0    1.44   0.45
+Metal3, Metal5     1.6    2.04   0.45
+                   1.0    1.44   0.45
 Metal4             1.0    1.6    0.5
 TopMetal1, 2       4.0    6.5    2.5
 Activ              3.6    5.0    1.2

@@ -26,17 +26,18 @@ EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 # a 1 um tile in the gaps left over, to stay above 35 % over the die.
 # Metal3 and Metal5 are denser than Metal4, because 800 um windows over the
 # SRAMs and the keep-out fell short of 25 % with the wider spacing (Metal5
-# twice, over the west column and over the table island). Metal3 also takes
-# a 1.6 um tile where it fits, since the window over the table island
-# fell short again with 1 um tiles alone once the clock-gated banks moved
-# its routes (run r14).
+# twice, over the west column and over the table island). Both also take
+# a 1.6 um tile where it fits, since with 1 um tiles alone the window over
+# the table island fell short on Metal3 once the clock-gated banks moved
+# its routes (run r14), and the window over u_calib and u_loop1 on Metal5
+# (24.986 %) once the area recovery took out repair buffers (run r21).
 METAL_FILL = [
     # name        layer  space  clearance  tiles
     ("Metal1",        8, 0.42,  0.45,      (1.6, 1.0)),
     ("Metal2",       10, 0.42,  0.45,      (2.4, 1.0)),
     ("Metal3",       30, 0.44,  0.45,      (1.6, 1.0)),
     ("Metal4",       50, 0.6,   0.5,       (1.0,)),
-    ("Metal5",       67, 0.44,  0.45,      (1.0,)),
+    ("Metal5",       67, 0.44,  0.45,      (1.6, 1.0)),
     ("TopMetal1",   126, 3.0,   2.5,       (5.0,)),
     ("TopMetal2",   134, 3.0,   2.5,       (5.0,)),
 ]
