@@ -36,4 +36,6 @@ r18    35,245 cells, gated banks   sign-off  +0.610       0.000    +0.037  0    
 r19    r18's database              reading   +0.610       0.000    +0.037  0         0       746,168       area profile, recovery plan
 r20    33,723 cells, highest       GDS       +0.401       0.000    +0.099  0         (none)  689,345       25 trials, trial Z meets the goal
        synthesis effort
+r21    33,704 cells, area          sign-off  +0.401       0.000    +0.099  0         1       689,345       SIGNOFF FAIL, Metal5 fill 24.986%
+       recovery
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
