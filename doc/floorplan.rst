@@ -699,6 +699,12 @@ u_work) and +0.195 ns for hold (fast).
 10 Results
 ==========
 
+Release 2.2 keeps the floorplan, power grid and clock structure, and
+changes the flow as section 5.3 lists. Its figures are given in the record
+of run r22: setup +0.401 ns and hold +0.099 ns in the sign-off timing,
+52.8 % utilization over the L (689,345 um2 of cells), 41,680 instances and
+16.27 mW at the workload.
+
 The figures of this section are those of release 1.0. The layout of
 revision 2.0 keeps the floorplan, power grid, clock structure and flow, and
 its figures are given in the records of runs r10 and r11: setup +0.060 ns
@@ -786,7 +792,7 @@ later at the slow corner than sign-off does. Paths between registers don't
 see the difference, while paths from input ports are read more
 pessimistically in the flow.
 
-The routed die of release 2.0 (run r11) is shown below (Metal1 to Metal5
+The routed die of release 2.2 (run r22) is shown below (Metal1 to Metal5
 and the pads).
 
 .. image:: ../runs/routed.png

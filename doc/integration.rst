@@ -58,16 +58,17 @@ drop are computed on the final netlist with extracted parasitics, in func
 mode at the typical corner, with each net fed at its bond pads and the
 pads' own current left out.
 
-The figures of the whole sign-off runs r07 and r16 are given below. The
-clock gates of revision 2.1 halve the power, and the drop with it.
+The figures of the whole sign-off runs r07, r16 and r22 are given below.
+The clock gates of revision 2.1 halve the power, and the drop with it. The
+lighter clock tree of release 2.2 takes another 1.1 mW off. The limit of
+power is that of release 2.2, and 31.4 mW held for release 2.1.
 
-=========================  ==============  ==============  ==========
-Figure                     r07             r16             Limit
-=========================  ==============  ==============  ==========
-Power at the workload      36.75 mW        17.46 mW        31.4 mW
-Static drop, VDD           0.41% (4.9 mV)  0.24% (2.9 mV)  1.6%
-Static drop, VSS           0.37% (4.5 mV)  0.24% (2.8 mV)  1.6%
-=========================  ==============  ==============  ==========
+=========================  ==============  ==============  ==============  ==========
+Figure                     r07             r16             r22             Limit
+=========================  ==============  ==============  ==============  ==========
+Power at the workload      36.75 mW        17.46 mW        16.27 mW        17.8 mW
+Static drop, worst rail    0.41% (4.9 mV)  0.24% (2.9 mV)  0.24% (2.9 mV)  1.6%
+=========================  ==============  ==============  ==============  ==========
 
 3 Clocks
 ========
@@ -163,7 +164,7 @@ during shift and capture and may change only while ``clk`` is stopped. To
 leave test mode, ``test_mode`` is driven low and ``rst_n`` is held low for at
 least 100 ns, because the registers hold scan data. A shift of every bit
 through the chain passed on the placed and on the final netlist of run
-r16, with the ``pwm`` and ``gate_en`` pins low throughout and ``rst_n``
+r22, with the ``pwm`` and ``gate_en`` pins low throughout and ``rst_n``
 asserted high at every ``clk`` edge in test mode.
 
 5.2 Memory BIST
@@ -437,12 +438,14 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.1 rests on run r18, which built the clock-gated design from a
-clean checkout at commit 16b1432 and passed ``make signoff``, and on the
-release run on its database (runs/release_2_1.rst). Release 2.0 stands on
-run r11 and is rebuilt from commit fbd37bd. Releases 1.0 and 1.1 stand on
-runs r07 and r09 and are rebuilt from commit f4ec457. The limitations below
-remain.
+Release 2.2 rests on run r21, which built the area-recovered layout from
+a clean checkout at commit 33b47c3 and passed ``make signoff``, and on the
+release run on its database (runs/release_2_2.rst). Its pins, registers
+and RTL are those of release 2.1, and the hand-off views are written again
+from its database. Release 2.1 stands on run
+r18 and is rebuilt from commit 16b1432, release 2.0 on run r11 from commit
+fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit f4ec457.
+The limitations below remain.
 
 * The sign-off testbench alone catches 27 of the 30 mutants drawn on the
   revision 2.1 RTL and 17 of the 20 in control logic. Mutants 4 and 10 (a
@@ -450,7 +453,15 @@ remain.
   by less than its tolerance, and the reference model gives the solution to
   that tolerance, not bit for bit. Mutant 18 changes only the decode of
   an unused state code of the reference copy, which no input reaches. The
-  three control survivors are listed in the record of run r18.
+  three control survivors are listed in the record of run r18. Mutant 92
+  keeps the coil assignment's request for a coil's loss weight high for
+  the whole of each entry. By a reading of the RTL, not by a simulation, a
+  read granted in an entry's last cycle returns in the first cycle of the
+  next entry and is taken as that coil's weight, and it stays in use if the
+  ADC readers hold u_calib until the tables of the entry are read. A run
+  with different loss weights on neighbouring coils of one mover, whose
+  assignment falls in the ADC readout, can therefore show it at the PWM
+  pins. The bench has no such run.
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the
@@ -487,17 +498,24 @@ remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The data-path slew limit of 0.50 ns (floorplan document, section 5.2) is
-  applied by the layout flow. The sign-off command reads the
-  specification's electrical limits, which that limit does not replace.
-* Utilization over the L is 55.4%, against the specification's 53% and
-  within the 5 points that the floorplan check allows, because the
-  data-path slew limit adds about 4,600 buffers.
-* The worst hold slack at the fast corner is +0.037 ns, against +0.091 ns
-  in release 2.0. The worst hold paths are scan-data paths inside the
-  reference copy, which became thinner when the clock gates of revision 2.1
-  gave their registers branches of the clock tree of their own (runs r13
-  and r14).
+* The utilization over the L of 52.8 % (689,345 um2 of cells, run r22)
+  meets the specification's 53 % by 5,320 um2. Layout trials that differed
+  only after global placement ended up to 9,072 um2 apart (run r20), so a
+  change of the flow ahead of the clock tree can take that margin away.
+* Each SRAM read register is placed in front of its pin so that the
+  routed ``A_DOUT`` net stays under its 64 fF limit. In one layout trial
+  one such net still reached 73 fF after legalization, and the flow has no
+  check of its own on these loads ahead of the sign-off's electrical check.
+
+The limitations of release 2.1 that release 2.2 removes are listed below.
+
+* Utilization over the L was 55.4 %, because the 0.50 ns slew limit of the
+  layout on every data net added about 4,600 buffers. Release 2.2 holds
+  data nets to Liberty's limits and repairs the paths under its setup
+  margin instead (floorplan document, sections 5.2 and 5.3).
+* The worst hold slack at the fast corner was +0.037 ns, on scan-data
+  paths inside the reference copy. With the scan chain taken by clock leaf
+  it is +0.099 ns, at the inputs of u_table0.
 
 The limitations of release 1.1 that revision 2.0 removes are listed below.
 

@@ -38,4 +38,6 @@ r20    33,723 cells, highest       GDS       +0.401       0.000    +0.099  0    
        synthesis effort
 r21    33,704 cells, area          sign-off  +0.401       0.000    +0.099  0         1       689,345       SIGNOFF FAIL, Metal5 fill 24.986%
        recovery
+r22    33,704 cells, area          sign-off  +0.401       0.000    +0.099  0         0       689,345       SIGNOFF PASS, release 2.2
+       recovery
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
