@@ -11,7 +11,7 @@ and one MAC lane in the solver.
 
 ![Units of the die](runs/units.png)
 
-The picture is the final layout of revision 2.1 (run r16) with its
+The picture is the final layout of release 2.2 (run r22) with its
 standard cells colored by unit, routing hidden: the pad ring, the keep-out
 in the southeast corner, the table SRAMs in the east arm and the
 loop-state, calibration and work SRAMs in the west column. The routed
@@ -19,124 +19,107 @@ picture is in doc/floorplan.rst.
 
 ## Status
 
-**Release 2.1**, the power recovery, is declared on commit 16b1432 (run
-r18). Run r18, the whole `make signoff` from a clean checkout at that
-commit, ended SIGNOFF PASS with 30 checks, the power goal met at 17.46 mW
-against at most 31.4 mW, and every own check passed; the release run on its
-database (`signoff run signoff/nufenen_chip.toml --release`) passed with
-nothing open (runs/r18_release21_signoff.rst, runs/release_2_1.rst).
-Release 2.0 (commit 5c1f7a8, run r11) is the release before it.
+**Release 2.2**, the area recovery, is declared on commit c5afac5 (run
+r22). Run r22, the whole `make signoff` from a clean checkout at that
+commit, ended SIGNOFF PASS with 30 checks, the area goal met at 689,345
+um2 of cells against at most 694,665 (52.8% over the L against 53%), and
+every own check passed; the release run on its database (`signoff run
+signoff/nufenen_chip.toml --release`) passed with nothing open
+(runs/r22_release22_signoff.rst, runs/release_2_2.rst). Release 2.1 (commit
+16b1432, run r18) is the release before it.
 
-Run r16 at commit af593ab had built the same database and passed `make
-signoff`, and its release run failed the mutation check: at a release it
-counts the sign-off testbench alone, which caught 24 of the 30 mutants of
-the draw against the 26 needed, since two showed only in a separate BIST
-fault testbench. For release 2.1 the sign-off testbench itself sees SRAM
-faults and the BIST port rule, and catches 27 of 30 of the draw and 17 of 20 in
-control logic. The RTL, constraints, floorplan and flow scripts are those
-of run r16. Run r17 at commit 90ec538 lost the bench build of one fault of
-the sign-off run to the machine's memory and is not a sign-off
-(runs/r17_faults_memory.rst); the structure of the bench in the last row
-below is its fix. What changed in the testbench and the SRAM simulation
-models is listed below (specification, section 16).
+Release 2.2 keeps the die, pads, pin order, outline, SRAM places, power
+grid, 17 clock gates, RTL and function of release 2.1. Nothing changes at
+the pins or in the registers. Where the area of release 2.1 went is
+recorded in runs/r19_area_profile.rst, the 25 trials that led to the flow
+of release 2.2 in runs/r20_area_trials.rst, and the plan with the saving
+of each item in doc/floorplan.rst, section 5.3. The cell area by class is
+given below for both releases (`make area-classes`).
 
-| Item | Run r16 | Release 2.1 (run r18) |
+| Class | Release 2.1 (r18) | Release 2.2 (r22) |
 |---|---|---|
-| SRAM simulation models | the PDK's wrappers | the project's models (`tb/sram`), which instantiate the PDK's behavioural core from its installation, keep its behaviour at every pin and add only a read bit that a bench run can hold and an `$error` when a BIST port select is high without `A_BIST_EN`; the netlist simulations and own checks use them too |
-| `test=bist` | two passing BIST runs | also each SRAM failing alone in turn: BIST reports that SRAM only, `FAULT` bit 10 alone, `fault_n` low, the bit clears; then a run on good SRAMs passes |
-| `test=overcurrent` | limits with gains that are multiples of 32 | also one coil of each reader at gain 16383, judged one count on each side of its limit, where the current rests on the carry of the low partial product |
-| BIST fault testbench | separate, counted by `make signoff` only | folded into `test=bist` and removed |
-| Faults of the sign-off configuration | 1 | 3: also the wrapper's clear selecting the BIST port, and the BIST fail flags held clear, each failing the bench |
-| Runs on the PDK's own SRAM models | none | `make bench-kit`, all 12 runs, in `make ci` and `make signoff` |
-| Structure of the bench | one process for all runs | one initial block a run, calling the same task, so that a bench build takes about 6 GB instead of 14 |
+| Flip-flops | 349,022 um2 | 348,731 um2 |
+| Logic | 258,750 um2 | 252,940 um2 |
+| Clock gates | 524 um2 | 524 um2 |
+| Clock tree | 26,166 um2 | 20,165 um2 |
+| Repair buffers | 88,522 um2 | 35,551 um2 |
+| Trees of the scan enable and core reset | none | 7,709 um2 |
+| Hold buffers | 3,821 um2 | 4,019 um2 |
+| Spare cells | 16,446 um2 | 14,530 um2 |
+| Tie cells, pad buffers, antenna diodes | 2,918 um2 | 5,175 um2 |
+| Total (goal at most 694,665) | 746,168 um2 | 689,345 um2 |
 
-Release 2.1 recovers power on the die of release 2.0: the same die, pads,
-pin order, outline, SRAM places, power grid, limits and function, with 14
-more clock gates. Nothing changes at the pins or in the registers that SPI
-reads and writes. What changes inside is listed below (specification,
-section 15).
+What changed in the flow is listed below. The RTL, the constraints of the
+pins and the registers are unchanged.
 
-| Item | Release 2.0 | Release 2.1 |
+| Item | Release 2.1 | Release 2.2 |
 |---|---|---|
-| Clock gates | 3 (coil assignment, solver, MAC lane) | 17, the new ones at the roots of the ADC readers' calibration and correction registers, the current loop's pipeline, the PWM banks' shadow and active duties, the link frame stage and store and the read registers of the seven SRAM wrappers |
-| Registers behind a gate | 1,165 bits | 4,049 bits |
-| Clock tree | one balanced tree of clk with 872 buffers | the same tree with a branch of its own below each gate, 939 buffers |
-| Read registers of the SRAMs | loaded at every edge | loaded after an access of either port |
-| Scan chain | 5,480 flip-flops | 5,487 flip-flops, every gate open while `scan_en` is high |
-| Data-path slew in the layout | no limit | 0.50 ns (floorplan document, section 5.2) |
-| Metal3 fill | 1 um tiles | 1.6 um tiles where they fit, then 1 um |
+| Synthesis | medium effort, 35,245 cells | highest effort, 33,704 cells, 11,134 um2 less at the same period |
+| Repair inside timing-driven global placement | kept, 66,492 um2 of buffers | not kept |
+| Slew limit of data nets in the layout | 0.50 ns on every net | Liberty's (2.507 ns, 0.595 ns on the SRAM inputs); timing repair aims at +0.35 ns from the tree on and changes only the cells of paths under it (floorplan document, section 5.2) |
+| SRAM read registers | placed by the placer | put in front of their pins before legalization |
+| Scan enable and core reset | buffer chains from repair | balanced trees of eight loads a group, completed by repair |
+| Clock tree leaves | buf_8 | buf_4 |
+| Scan chain | stitched by place after global placement | taken again by clock leaf once the tree stands |
+| Metal5 fill | 1 um tiles | 1.6 um tiles where they fit, then 1 um |
 
-The power at the workload's peak span, by group, is given below for the
-sign-off runs of both (runs r11 and r16). Run r18 rebuilt the layout of run
-r16 and measured the same total of 17.46 mW.
-
-| Group | Release 2.0 (r11) | Release 2.1 (r16) |
-|---|---|---|
-| Clock tree and gates | 13.38 mW | 7.52 mW |
-| Flip-flops | 22.38 mW | 8.60 mW |
-| Logic | 0.53 mW | 0.62 mW |
-| SRAMs | 0.11 mW | 0.11 mW |
-| Pads | 0.61 mW | 0.61 mW |
-| Total | 37.01 mW | 17.46 mW (goal at most 31.4) |
+Run r21 at commit 33b47c3 built the same routed design and failed the
+sign-off DRC on one 800 um window of Metal5 fill (24.986% against 25%);
+the denser Metal5 fill of commit c5afac5 is its fix (runs/r21_area_signoff.rst).
 
 What remains open is listed in doc/integration.rst, section 9: the solve
 latency of frames sent less than 804 cycles apart (1,465 cycles measured
 against the 1,400 bound of frames one period apart), SPI accesses inside a
 core soft reset that only the internal checks reach, the estimates of the
-hand-off views, the mutants of the draw that survive (runs/r18_release21_signoff.rst,
-section 2), the qualified registers of the clock-gate check, a
-utilization of 55.4% against 53% (the buffers of the data-path slew limit)
-and a fast-corner hold margin of +0.037 ns against +0.091 ns in release 2.0
-(scan-data paths inside the reference copy, thinner since the clock gates
-gave their registers branches of the clock tree of their own). The sign-off command's own RTL comparison
-leaves some compare points to random cycles; the equivalence tool proves
-the whole final netlist (`make equiv-final`).
+hand-off views, the mutants of the draw that survive (4, 10, 18, 91, 92
+and 100), the qualified registers of the clock-gate check, the margin of
+5,320 um2 under the area goal, which lies inside the spread of the layout
+trials, and the loads of the SRAM outputs, which the flow does not check
+ahead of sign-off. The sign-off command's own RTL comparison leaves some
+compare points to random cycles; the equivalence tool proves the whole
+final netlist (`make equiv-final`).
 
 ## Rebuilding the releases
 
-Release 2.1 is rebuilt by `make signoff` at commit 16b1432, at which run
-r18 built its database from a clean checkout; the commits after it change
-only run records and documents. Release 2.0 is rebuilt from commit fbd37bd, the last commit before the
-power recovery began, by `make signoff` at that commit. Its sources and
-scripts are those of commit 5c1f7a8, at which run r11 built the database
-from a clean checkout, and the commits after it changed only run records
-and documents. Releases 1.0 and 1.1 are rebuilt from commit
-f4ec457, the last commit before the base layers were revised, by `make
-signoff` at that commit. Its sources and scripts are those of commit
-0aea33b, at which run r09 built both databases from a clean checkout, and
-the commits after it changed only run records.
+Each release is rebuilt by `make signoff` at the commit listed below, from
+a clean checkout. The commits after each of them changed only run records
+and documents, apart from the next release's own changes.
 
 | Release | Database | Rebuilt by | Sign-off run |
 |---|---|---|---|
+| 2.2 | build/nufenen_chip | `make signoff` at commit c5afac5 | r22, release run on its database |
 | 2.1 | build/nufenen_chip | `make signoff` at commit 16b1432 | r18, release run on its database |
 | 2.0 | build/nufenen_chip | `make signoff` at commit fbd37bd | r11, release run on its database |
 | 1.0 | build/nufenen_chip | `make signoff` at commit f4ec457 | r09 (figures of r07) |
 | 1.1 | build/nufenen_chip_eco1 | `make signoff` at commit f4ec457 | r09, release run on its ECO database |
 
+Release 2.0's sources and scripts are those of commit 5c1f7a8 (run r11),
+and those of releases 1.0 and 1.1 are those of commit 0aea33b (run r09).
+
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r18, the whole `make signoff` from a
-clean checkout at commit 16b1432 (runs/r18_release21_signoff.rst).
+below. Every figure comes from run r22, the whole `make signoff` from a
+clean checkout at commit c5afac5 (runs/r22_release22_signoff.rst).
 
-| Target | Specification | Measured (run r18, release 2.1) |
+| Target | Specification | Measured (run r22, release 2.2) |
 |---|---|---|
-| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.610 ns worst slack, func and bist (+0.817 ns on register paths); +11.666 ns in shift |
-| Hold at all corners | 0.05 ns uncertainty | +0.037 ns worst (fast) |
+| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.401 ns worst slack, func and bist (the write-data parity into u_work); +14.788 ns in shift |
+| Hold at all corners | 0.05 ns uncertainty | +0.099 ns worst (fast) |
 | Port budgets, crossings bounded to 8.5 ns | as specified | slack, clocks, sdc, constrained, exceptions and crossings pass |
-| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +1.505 ns setup, +0.218 ns hold worst (own check) |
+| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +0.917 ns setup, +0.226 ns hold worst (own check) |
 | Clock gates | a closed gate stops only registers that would not load | 17 gates, every bench run (own check, `make gate-check`) |
 | Output levels | at least two clk cycles | every bench run; proved for all inputs on the output stages |
 | Pins low after a core soft reset | by the second clk edge | bench offsets 0 to 3 after pwm, gate_en and fault_n edges |
-| Cells | about 32,000 placed (ceiling 64,000) | 35,245 synthesized, 47,241 instances with tree, repair, spares and decap |
-| Utilization over the L | 53% | 55.4% (own check, band 48 to 58%) |
+| Cells | about 32,000 placed (ceiling 64,000) | 33,704 synthesized, 41,680 instances with tree, repair, spares and decap |
+| Utilization over the L | 53%, at most 694,665 um2 of cells | 52.8%, 689,345 um2 (own check and sign-off goal) |
 | Outline | die at most 5,626,497 um2 | 2,484.96 x 2,264.22 um |
-| Static IR drop at the workload | at most 1.6% | 0.24% VDD, 0.24% VSS |
-| Power at the workload (peak span) | at most 31.4 mW | 17.46 mW |
+| Static IR drop at the workload | at most 1.6% | 0.24% worst rail |
+| Power at the workload (peak span) | at most 17.8 mW | 16.27 mW |
 | Antennas | none | 0 |
-| Decap | at least 4% of cell area | 5.00% |
-| Spare cells | about 2%, within 200 um | 2.14% in 44 groups with 88 flip-flops, 162 um |
-| Clock-path slew | 0.22 ns at every corner and mode | 0.187 ns worst (slow) |
+| Decap | at least 4% of cell area | 4.98% |
+| Spare cells | about 2%, within 200 um | 2.11% in 44 groups with 88 flip-flops, 163 um |
+| Clock-path slew | 0.22 ns at every corner and mode | 0.175 ns worst (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
 | Global route before detailed routing | no overflow | 0 |
 | DRC, no waiver | clean | clean with density and extra rules (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
