@@ -83,11 +83,14 @@ formal:
 
 # Internal checks of the RTL for cases that the pins cannot place: SPI
 # requests inside a core soft reset, BIST starts beside a gate enable, the
-# clock gates in shift, state registers forced to unused codes
+# clock gates in shift, state registers forced to unused codes. They run at
+# the clk periods of both speed grades.
 .PHONY: probe
 
+PROBE_PERIODS ?= 8.0 8.5106
+
 probe:
-	python3 tb/run_probe.py --out build/probe
+	python3 tb/run_probe.py $(addprefix --period ,$(PROBE_PERIODS)) --jobs 7 --out build/probe
 
 # Every bench run on the flat RTL with a monitor: a register behind a closed
 # clock gate must be one that would not have loaded. gate-loads writes the
@@ -102,10 +105,17 @@ gate-loads:
 
 # Every bench run on the RTL with the PDK's own SRAM models in place of the
 # project's, so that the bench is seen to pass on either
-.PHONY: bench-kit
+.PHONY: bench-kit bench-periods
 
 bench-kit:
-	python3 tests/kit/run_kit_bench.py --out build/kit
+	python3 tests/bench/run_bench.py --sram kit --out build/kit
+
+# Every bench run on the RTL at the clk periods of both speed grades and
+# between them
+BENCH_PERIODS ?= 8.0 8.25 8.5106
+
+bench-periods:
+	python3 tests/bench/run_bench.py $(addprefix --period ,$(BENCH_PERIODS)) --jobs 6 --out build/periods
 
 # Own netlist simulations: reset to known outputs, BIST, scan shift. The
 # chain exists only from placement on, so scan runs on the placed and final
@@ -132,21 +142,23 @@ place-checks: early floorplan-check equiv-placed
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# The layout to placement runs beside the testbench checks, and the
-# internal checks of the RTL and the bench on the PDK's SRAM models follow
+# The layout to placement runs beside the testbench checks. The bench at
+# both clk periods and the internal checks of the RTL follow, then the
+# clock-gate check and the bench on the PDK's SRAM models.
 .PHONY: ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 function place-checks
-	$(MAKE) --no-print-directory -j 3 probe gate-check bench-kit
+	$(MAKE) --no-print-directory -j 2 bench-periods probe
+	$(MAKE) --no-print-directory -j 2 gate-check bench-kit
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 # The die to GDS and the hand-off views, then the own layout checks, the
-# internal checks of the RTL, the bench on the PDK's SRAM models, the
-# netlist simulations, the equivalence of the final netlist, the proofs and
+# internal checks of the RTL, the bench on the PDK's SRAM models and at
+# both clk periods, the netlist simulations, the equivalence of the final netlist, the proofs and
 # the whole sign-off run. Every check runs, and the target fails if any of
 # them does.
 .PHONY: signoff
@@ -158,6 +170,7 @@ signoff: final handoff
 	$(MAKE) --no-print-directory probe || status=1; \
 	$(MAKE) --no-print-directory gate-check || status=1; \
 	$(MAKE) --no-print-directory bench-kit || status=1; \
+	$(MAKE) --no-print-directory bench-periods || status=1; \
 	$(MAKE) --no-print-directory netsim || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \

@@ -108,12 +108,36 @@ module nufenen_chip_tb;
     forever #(link_period / 2.0) link_clk = ~link_clk;
   end
 
-  // Watchdog in simulated time, set by each test
-  real watchdog_us = 3000.0;
+  // Link and SPI frames keep their times in ns, so the clk cycles that
+  // they span follow the applied period. A host frame lasts 72 link cycles
+  // and lands 6 cycles after its last nibble, the 24th spi_sclk rise takes
+  // a write, and a command reaches the core 3 cycles after that.
+  function automatic int clk_cycles(real ns);
+    return int'(ns / clk_period);
+  endfunction
+
+  function automatic int frame_lead();
+    return clk_cycles(72.0 * link_period) + 6;
+  endfunction
+
+  function automatic int spi_write_edge();
+    return clk_cycles(24.0 * 2.0 * spi_half);
+  endfunction
+
+  function automatic int command_lead();
+    return spi_write_edge() + 3;
+  endfunction
+
+  function automatic int spi_spacing();
+    return clk_cycles(16.0 * 2.0 * spi_half);
+  endfunction
+
+  // Watchdog in PWM periods of the applied clock, set by each test
+  int watchdog_periods = 150;
 
   initial forever begin
     #1000.0;
-    if ($realtime > watchdog_us * 1000.0) begin
+    if ($realtime > real'(watchdog_periods) * real'(PERIOD) * clk_period) begin
       fail("watchdog expired");
       finish_run();
     end
@@ -1286,7 +1310,7 @@ module nufenen_chip_tb;
     forever begin
       @(posedge clk);
       if (!pacer_on || !synced) continue;
-      wait_phase((pacer_phase - 175 + PERIOD) % PERIOD);
+      wait_phase((pacer_phase - frame_lead() + PERIOD) % PERIOD);
       if (!pacer_on) continue;
       send_scene(vary ? variant(scene, pacer_variant % variant_count) : scene, sol);
       pacer_variant++;
@@ -1297,11 +1321,21 @@ module nufenen_chip_tb;
     end
   end
 
+  // The three reads hold the port together, so that a test's accesses in
+  // between cannot push them past the next frame of the pacer. Interleaved,
+  // they ended 65 cycles before it at 117.5 MHz and 16 cycles after it at
+  // 125 MHz, since SPI frames keep their time in ns.
   task automatic read_solve_figures();
-    int phase, cycles, latency;
-    reg_read(REG_FRAME_PHASE, phase);
-    reg_read(REG_SOLVE_CYCLES, cycles);
-    reg_read(REG_DUTY_LATENCY, latency);
+    int phase, cycles, latency, values [4];
+    spi_acquire();
+    spi_read_frame(REG_FRAME_PHASE, 1, values);
+    phase = values[0];
+    spi_read_frame(REG_SOLVE_CYCLES, 1, values);
+    cycles = values[0];
+    spi_read_frame(REG_DUTY_LATENCY, 1, values);
+    latency = values[0];
+    spi_release();
+    if (verbose) $display("NOTE frame at phase %0d solved in %0d cycles, duty latency %0d", phase, cycles, latency);
     refine_newest(phase & 12'hFFF, cycles);
     if (cycles > max_solve_cycles) max_solve_cycles = cycles;
     if (latency > max_duty_latency) max_duty_latency = latency;
@@ -1499,7 +1533,7 @@ module nufenen_chip_tb;
     int opening [4], closing [4], b0, b1, status;
     real peak_from_ns;
     solution_t sol;
-    watchdog_us = 1500.0;
+    watchdog_periods = 75;
     bring_up(96, 4);
     peak_scene();
     vary_speed = 1'b1;
@@ -1564,7 +1598,7 @@ module nufenen_chip_tb;
   // read back where it landed
   task automatic frame_at(scene_t s, int phase, output int landed, output int cycles, input int bound = 920);
     solution_t sol;
-    wait_phase((phase - 175 + PERIOD) % PERIOD);
+    wait_phase((phase - frame_lead() + PERIOD) % PERIOD);
     send_scene(s, sol, bound);
     repeat (sol.staged ? bound : 300) @(posedge clk);
     reg_read(REG_FRAME_PHASE, landed);
@@ -1669,9 +1703,9 @@ module nufenen_chip_tb;
     join
     soft_reset_delay = int'(gate_change[0] - 2 - start);
     $display("NOTE core soft reset edge 0 is %0d samples after its frame starts", soft_reset_delay);
-    check(gate_change[1] == gate_change[0] && soft_reset_delay >= 141 && soft_reset_delay <= 150,
-          $sformatf("core soft reset began %0d samples after its frame started, the write is taken after 141",
-                    soft_reset_delay));
+    check(gate_change[1] == gate_change[0] && soft_reset_delay >= spi_write_edge() && soft_reset_delay <= spi_write_edge() + 9,
+          $sformatf("core soft reset began %0d samples after its frame started, the write is taken after %0d",
+                    soft_reset_delay, spi_write_edge()));
   endtask
 
   // Core soft reset with edge 0 offset edges after an output edge seen at
@@ -1914,7 +1948,7 @@ module nufenen_chip_tb;
   task automatic test_resets();
     int value, counts [4], counts2 [4];
     longint fall, rise, cnv;
-    watchdog_us = 2500.0;
+    watchdog_periods = 125;
 
     // Minimum rst_n, frame in the first cycle after it
     default_config();
@@ -2090,7 +2124,7 @@ module nufenen_chip_tb;
     int c0 [4], c1 [4], b0, b1, frames, value, landed, cycles, taken, errors;
     real lead;
     solution_t sol;
-    watchdog_us = 4000.0;
+    watchdog_periods = 200;
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -2259,8 +2293,9 @@ module nufenen_chip_tb;
   // Test: drift
   // =========================================================================
 
-  // Host on its own clock: one frame every 1000 link cycles, completion
-  // placed just on one side of the window close and drifting across it.
+  // Host on its own clock: one frame each PWM period of the applied clk,
+  // drifted by ppm as the link clock is, with the completion placed just on
+  // one side of the window close and drifting across it.
   // Two variants only, so that the duties stay inside their range while
   // either of two sets may be in use.
   task automatic drift_run(real ppm, int start_offset, int count);
@@ -2276,7 +2311,7 @@ module nufenen_chip_tb;
     shift  = (target - landed + 2 * PERIOD) % PERIOD;
     counters_now(c0, b0);
     sent = frames_sent;
-    wait_phase((landed + shift - 175 + PERIOD) % PERIOD);
+    wait_phase((landed + shift - frame_lead() + PERIOD) % PERIOD);
     first_landed = -1;
     for (int n = 0; n < count; n++) begin
       realtime start;
@@ -2293,7 +2328,7 @@ module nufenen_chip_tb;
           if (verbose) $display("NOTE drift frame %0d completes at %0d", n, last_landed);
         end
       join
-      #(start + 1000.0 * link_period - $realtime - 1.0);
+      #(start + real'(PERIOD) * clk_period / (1.0 + ppm * 1.0e-6) - $realtime - 1.0);
     end
 
     // The pacer keeps the link alive while the counters are read
@@ -2309,7 +2344,7 @@ module nufenen_chip_tb;
   endtask
 
   task automatic test_drift();
-    watchdog_us = 4000.0;
+    watchdog_periods = 200;
     bring_up(96, 4);
     moderate_scene();
     enable_drive();
@@ -2332,7 +2367,7 @@ module nufenen_chip_tb;
     int landed, cycles, c0 [4], c1 [4], b0, b1, covered, shift, first, offset;
     bit seen [-30:30];
     solution_t sol;
-    watchdog_us = 4000.0;
+    watchdog_periods = 200;
     bring_up(96, 4);
     moderate_scene();
     variant_count = 2;
@@ -2379,7 +2414,7 @@ module nufenen_chip_tb;
 
   task automatic test_sram();
     int fields [4], status, value, words [7], landed, cycles, p, expect_fields [4];
-    watchdog_us = 6000.0;
+    watchdog_periods = 300;
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -2448,8 +2483,7 @@ module nufenen_chip_tb;
     p = 1 - bank_of(period);
     reg_write(REG_MEM_ADDR, mem_address(p, 20));
     reg_write(REG_MEM_DATA0 + 2, 3333);
-    // a command is taken 144 cycles after its frame starts
-    wait_phase((adc_wait_reg + BURST_START - 12 - 144) % PERIOD);
+    wait_phase((adc_wait_reg + BURST_START - 12 - command_lead()) % PERIOD);
     check(period == snapshot_burst, "bench: loop write not posted before its burst");
     reg_write(REG_MEM_CMD, 2 | (4 << 2));
     mem_wait_idle("a loop write before a burst", status);
@@ -2466,7 +2500,7 @@ module nufenen_chip_tb;
     p = 1 - bank_of(period);
     reg_write(REG_MEM_ADDR, mem_address(p, 21));
     reg_write(REG_MEM_DATA0 + 2, -2222 & 16'h7FFF);
-    wait_phase((adc_wait_reg + BURST_START + 14 - 144) % PERIOD);
+    wait_phase((adc_wait_reg + BURST_START + 14 - command_lead()) % PERIOD);
     patch_burst = period;
     patch_coil  = 21;
     patch_integ = -2222;
@@ -2494,7 +2528,7 @@ module nufenen_chip_tb;
       fork
         frame_at(variant(scene, 1), (adc_wait_reg + 620) % PERIOD, next_landed, next_cycles);
         begin
-          wait_phase((landed + cycles + 29 - 144) % PERIOD);
+          wait_phase((landed + cycles + 29 - command_lead()) % PERIOD);
           reg_write(REG_MEM_CMD, 32'h3D);
         end
       join
@@ -2514,9 +2548,9 @@ module nufenen_chip_tb;
       int landed, cycles, alone, newest;
       solution_t sol;
       frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, alone);
-      wait_phase((adc_wait_reg + 20 - alone - 175 + PERIOD) % PERIOD);
+      wait_phase((adc_wait_reg + 20 - alone - frame_lead() + PERIOD) % PERIOD);
       send_scene(variant(scene, 1), sol);
-      wait_phase((adc_wait_reg + 580 - alone - 175) % PERIOD);
+      wait_phase((adc_wait_reg + 580 - alone - frame_lead()) % PERIOD);
       send_scene(variant(scene, 2), sol);
       repeat (alone + 20) @(posedge clk);
       reg_read(REG_FRAME_PHASE, landed);
@@ -2738,7 +2772,7 @@ module nufenen_chip_tb;
 
   task automatic test_overcurrent();
     int value, fields [4];
-    watchdog_us = 3000.0;
+    watchdog_periods = 150;
     default_config();
     cal.limit[7]  = 3000;
     cal.limit[17] = 2500;
@@ -2921,7 +2955,7 @@ module nufenen_chip_tb;
 
   task automatic test_bist();
     int value, polls;
-    watchdog_us = 6000.0;
+    watchdog_periods = 300;
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -3091,10 +3125,9 @@ module nufenen_chip_tb;
   // Cycles that the requesters ranked above the solver can take from one
   // solve: one copy run (12 reads of u_work), one group of three ADC reader
   // fetches against each of the 12 weight reads of u_calib, and one cycle
-  // for each SPI access, which needs 16 spi_sclk periods, 94 clk cycles
+  // for each SPI access, which needs 16 spi_sclk periods
   localparam int COPY_TAKES   = 12;
   localparam int READER_TAKES = 36;
-  localparam int SPI_SPACING  = 94;
 
   // Four lone movers give the longest solve alone; with the cycles above
   // it makes the worst case
@@ -3114,7 +3147,7 @@ module nufenen_chip_tb;
     longint end_b;
     solution_t sol;
     bound = alone + 120;
-    wait_phase((adc_wait_reg + 20 - alone - 175 + 2 * PERIOD) % PERIOD);
+    wait_phase((adc_wait_reg + 20 - alone - frame_lead() + 2 * PERIOD) % PERIOD);
     send_scene(variant(s, 1), sol, bound);
     fork
       begin
@@ -3125,23 +3158,22 @@ module nufenen_chip_tb;
           spi_words[0] = 16'(cal.limit[4] & 16'h7FFF);  spi_write_frame(REG_MEM_DATA0 + 2, 1);
           spi_words[0] = 16'(cal.weight[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 3, 1);
           spi_words[0] = 16'(mem_address(MEM_CALIB, 4)); spi_write_frame(REG_MEM_ADDR, 1);
-          // a command is taken 144 cycles after its frame starts
-          wait_phase((adc_wait_reg + arrival - 144) % PERIOD);
+                wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
           for (int n = 0; n < 3; n++) spi_words[n] = 16'h003E;
           spi_write_frame(REG_MEM_CMD, 3);
-          reads = (alone - 500) / SPI_SPACING + 2;
+          reads = (alone - 500) / spi_spacing() + 2;
         end else begin
-          reads = (alone + 60) / SPI_SPACING + 1;
+          reads = (alone + 60) / spi_spacing() + 1;
         end
         spi_words[0] = 16'(mem_address(MEM_WORK, 5));
         spi_write_frame(REG_MEM_ADDR, 1);
-        if (!calib_first) wait_phase((adc_wait_reg + arrival - 144) % PERIOD);
+        if (!calib_first) wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
         for (int n = 0; n < reads; n++) spi_words[n] = 16'h003D;
         spi_write_frame(REG_MEM_CMD, reads);
         spi_release();
       end
       begin
-        wait_phase((adc_wait_reg + arrival - 175) % PERIOD);
+        wait_phase((adc_wait_reg + arrival - frame_lead()) % PERIOD);
         send_scene(variant(s, 0), sol, bound);
         end_b = link_end_cyc;
       end
@@ -3157,7 +3189,7 @@ module nufenen_chip_tb;
           $sformatf("solve from %0d to %0d cycles after ADC_WAIT misses the burst and the copy",
                     arrival, arrival + cycles));
     check(cycles >= alone, $sformatf("SOLVE_CYCLES %0d under contention, %0d alone", cycles, alone));
-    check(cycles <= alone + COPY_TAKES + READER_TAKES + (cycles + SPI_SPACING - 1) / SPI_SPACING,
+    check(cycles <= alone + COPY_TAKES + READER_TAKES + (cycles + spi_spacing() - 1) / spi_spacing(),
           $sformatf("SOLVE_CYCLES %0d under contention, above %0d alone and what the arbitration allows",
                     cycles, alone));
     check(cycles <= SOLVE_WORST && cycles <= SOLVE_LIMIT,
@@ -3176,9 +3208,10 @@ module nufenen_chip_tb;
 
   // Reads of u_table0 over SPI against the coil assignment, which reads
   // each entry pair of a table with two grants in a row. Each frame moves
-  // the reads one cycle later, so that over 94 frames an SPI grant meets
-  // every cycle of the assignment, the second grant of a pair included.
-  // The solve must still end and wait one cycle at most for each grant.
+  // the reads one cycle later, so that over as many frames as an SPI access
+  // has cycles (94 at 117.5 MHz) an SPI grant meets every cycle of the
+  // assignment, the second grant of a pair included. The solve must still
+  // end and wait one cycle at most for each grant.
   localparam int SWEEP_READS = 3;
 
   task automatic table_contention_sweep(int alone);
@@ -3187,18 +3220,18 @@ module nufenen_chip_tb;
     bound   = alone + COPY_TAKES + 40;
     delayed = 0;
     reg_write(REG_MEM_ADDR, mem_address(MEM_TABLE0, 97));
-    for (int shift = 0; shift < SPI_SPACING; shift++) begin
+    for (int shift = 0; shift < spi_spacing(); shift++) begin
       wait_phase((adc_wait_reg + 200) % PERIOD);
       fork
         begin
-          wait_phase((adc_wait_reg + 620 - 164 + shift) % PERIOD);
+          wait_phase((adc_wait_reg + 620 - command_lead() - 20 + shift) % PERIOD);
           spi_acquire();
           for (int n = 0; n < SWEEP_READS; n++) spi_words[n] = 16'h003D;
           spi_write_frame(REG_MEM_CMD, SWEEP_READS);
           spi_release();
         end
         begin
-          wait_phase((adc_wait_reg + 620 - 175) % PERIOD);
+          wait_phase((adc_wait_reg + 620 - frame_lead()) % PERIOD);
           send_scene(variant(scene, shift % 2), sol, bound);
         end
       join
@@ -3217,14 +3250,14 @@ module nufenen_chip_tb;
     end
     mem_wait_idle("reads of u_table0 during a solve", status);
     check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_table0 during a solve", status));
-    $display("NOTE table reads against the assignment: %0d of %0d solves delayed", delayed, SPI_SPACING);
+    $display("NOTE table reads against the assignment: %0d of %0d solves delayed", delayed, spi_spacing());
   endtask
 
   task automatic test_latency();
     int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap, four_alone;
     longint first_end;
     solution_t sol;
-    watchdog_us = 5500.0;
+    watchdog_periods = 275;
     bring_up(96, 4);
     // two variants keep the duties in range when either set may be in use
     moderate_scene();
@@ -3246,7 +3279,7 @@ module nufenen_chip_tb;
     vary_speed = 1'b1;
     wait_periods(1);
     for (int v = 0; v < 2; v++) frame_at(variant(scene, v), (adc_wait_reg + 620) % PERIOD, landed, lone[v]);
-    wait_phase((adc_wait_reg + 1020 - 175 + PERIOD) % PERIOD);
+    wait_phase((adc_wait_reg + 1020 - frame_lead() + PERIOD) % PERIOD);
     send_scene(variant(scene, 1), sol);
     first_end = link_end_cyc;
     send_scene(variant(scene, 0), sol, 2 * 920);
@@ -3344,7 +3377,7 @@ module nufenen_chip_tb;
 
   task automatic test_errors();
     scene_t s;
-    watchdog_us = 4000.0;
+    watchdog_periods = 200;
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -3417,7 +3450,7 @@ module nufenen_chip_tb;
     int value, values [4];
     int rw_address [11];
     int rw_mask    [11];
-    watchdog_us = 1500.0;
+    watchdog_periods = 75;
     default_config();
     apply_reset(100.0);
 
@@ -3557,7 +3590,7 @@ module nufenen_chip_tb;
 
   task automatic test_loop();
     int value;
-    watchdog_us = 5000.0;
+    watchdog_periods = 250;
     bring_up(96, 4);
     gains.int_lim = 600;
     // odd, so that the low product reaches the rounding of the integrator

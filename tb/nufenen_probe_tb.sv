@@ -8,7 +8,6 @@ module nufenen_probe_tb;
 
   import nufenen_model::*;
 
-  localparam real FUNC_PERIOD  = 8.5106;
   localparam real SHIFT_PERIOD = 40.0;
   localparam real LINK_PERIOD  = 20.0;
   localparam real SPI_HALF     = 25.0;
@@ -175,7 +174,15 @@ module nufenen_probe_tb;
 
   string  probe_name = "";
   int     failures   = 0;
-  real    clk_period = FUNC_PERIOD;
+  // Functional clk period, 8.5106 ns unless +period_ns gives another
+  function automatic real applied_period();
+    real period_ns = 8.5106;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns;
+  endfunction
+
+  real    func_period = applied_period();
+  real    clk_period  = func_period;
   bit     clk_on     = 1'b1;
   longint cycle      = 0;
 
@@ -206,13 +213,13 @@ module nufenen_probe_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Watchdog in simulated time, longest for the BIST sweep
-  real watchdog_ms = 20.0;
+  // Watchdog in PWM periods of the applied clk, longest for the BIST sweep
+  int watchdog_periods = 1000;
 
   initial begin
     wait (probe_name != "");
-    if (probe_name == "bist_requests") watchdog_ms = 80.0;
-    #(watchdog_ms * 1.0e6);
+    if (probe_name == "bist_requests") watchdog_periods = 4000;
+    #(real'(watchdog_periods) * real'(PERIOD) * func_period);
     fail("watchdog expired");
     $fatal(1, "PROBE FAIL %s: watchdog", probe_name);
   end
@@ -457,7 +464,7 @@ module nufenen_probe_tb;
     rst_n   = 1'b0;
     #10.0;
     test_mode  = 1'b0;
-    clk_period = FUNC_PERIOD;
+    clk_period = func_period;
     clk_on     = 1'b1;
     #200.0;
     rst_n = 1'b1;

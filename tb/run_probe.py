@@ -11,6 +11,7 @@ import shlex
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -42,12 +43,13 @@ def fail(message):
 
 
 # The simulator command comes from the environment, else from the make
-# include that holds the tool command lines
+# include that holds the tool command lines, with one thread a simulation
+# since the probes run side by side
 def simulator():
     command = os.environ.get("SIM")
     if not command:
         result = subprocess.run(
-            ["make", "-s", "--no-print-directory", "-f", "tools/tools.mk",
+            ["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "SIM_THREADS=1",
              "--eval", 'print-variable: ; @echo "$(SIM_CMD)"', "print-variable"],
             cwd=ROOT, capture_output=True, text=True)
         if result.returncode != 0:
@@ -117,6 +119,9 @@ def main():
     parser.add_argument("probes", nargs="*", metavar="PROBE", help=f"any of {', '.join(PROBES)} (default all)")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="RTL file that stands in for the one of the same name (repeatable)")
+    parser.add_argument("--period", action="append", type=float, default=[], metavar="NS",
+                        help="functional clk period as +period_ns (repeatable; default 8.5106)")
+    parser.add_argument("--jobs", type=int, default=4, help="simulations side by side (default 4)")
     parser.add_argument("--out", default="build/probe")
     args = parser.parse_args()
 
@@ -158,27 +163,35 @@ def main():
                                + [str(source) for source in sources] + [str(ROOT / "model" / "nufenen_model.sv"),
                                                                        str(BENCH)]) + "\n")
 
-    results = []
-    for probe in probes:
-        command = simulator() + ["-f", str(files), "--top", "nufenen_probe_tb", f"+probe={probe}"]
-        log = out / f"{probe}.log"
+    periods = args.period or [8.5106]
+    cases = [(probe, period) for period in periods for probe in probes]
+
+    def simulate(probe, period):
+        name = f"{probe}@{period}" if len(periods) > 1 else probe
+        command = simulator() + ["-f", str(files), "--top", "nufenen_probe_tb", f"+probe={probe}",
+                                 f"+period_ns={period}"]
+        log = out / f"{name}.log"
         start = time.monotonic()
         try:
             result = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=TIMEOUT)
         except subprocess.TimeoutExpired:
-            results.append((False, f"{probe}: simulation ran over {TIMEOUT} s"))
-            continue
+            return False, name, [f"probe: {name}: simulation ran over {TIMEOUT} s"]
         log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
-        for line in (result.stdout + result.stderr).splitlines():
-            if "PROBE" in line or line.startswith("NOTE"):
-                print(line)
+        lines = [line for line in (result.stdout + result.stderr).splitlines()
+                 if "PROBE" in line or line.startswith("NOTE")]
         verdict = re.findall(r"^PROBE (PASS|FAIL)", result.stdout, re.MULTILINE)
         passed = bool(verdict) and verdict[-1] == "PASS" and result.returncode == 0 \
             and "PROBE FAIL" not in result.stdout + result.stderr
         if not verdict:
-            print(result.stderr[-2000:])
-        print(f"probe: {probe} {time.monotonic() - start:.1f} s, log {os.path.relpath(log, ROOT)}")
-        results.append((passed, probe))
+            lines.append(result.stderr[-2000:])
+        lines.append(f"probe: {name} {time.monotonic() - start:.1f} s, log {os.path.relpath(log, ROOT)}")
+        return passed, name, lines
+
+    results = []
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for passed, name, lines in pool.map(lambda case: simulate(*case), cases):
+            print("\n".join(lines))
+            results.append((passed, name))
 
     for passed, name in results:
         if not passed:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# run_kit_bench.py  Sign-off testbench on the PDK's own SRAM models
+# run_bench.py  Sign-off testbench runs by period and SRAM model
 # ===========================================================================
 
 import argparse
@@ -18,25 +18,38 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 TIMEOUT = 900
 
-# The PDK's wrapper models stand in for the project's SRAM models. The
-# project's package is still compiled, because the bench refers to it.
+# SRAM models: the project's, as sign-off uses them, or the PDK's wrapper
+# models. The project's package is compiled with either, because the bench
+# refers to it.
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-MODELS = [
+CELLS = [
     KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
     KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     KIT / "sg13g2_io/verilog/sg13g2_io.v",
-    ROOT / "tb/sram/sram_model_pkg.sv",
-    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-    KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
 ]
+SRAM_MODELS = {
+    "project": [
+        ROOT / "tb/sram/sram_model_pkg.sv",
+        ROOT / "tb/sram/sram_model_check.sv",
+        KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        ROOT / "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+        ROOT / "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv",
+    ],
+    "kit": [
+        ROOT / "tb/sram/sram_model_pkg.sv",
+        KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+        KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    ],
+}
+FIGURE_LINE = re.compile(r"^FIGURE (\w+) (\S+)$")
 
 # Errors of the compiler and of $error or $fatal at run time
 ERROR_LINE = re.compile(r"^(%?(error|fatal)\b|\S+:\d+: (error|fatal)\b)", re.IGNORECASE)
 
 
 def fail(message):
-    print(f"KIT BENCH FAIL {message}")
+    print(f"BENCH RUNS FAIL {message}")
     sys.exit(1)
 
 
@@ -105,13 +118,17 @@ def run(command, files, top, out, name, plusargs, timeout):
 # ---------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Sign-off testbench on the PDK's SRAM models")
+    parser = argparse.ArgumentParser(description="Sign-off testbench runs by period and SRAM model")
     parser.add_argument("tests", nargs="*", metavar="TEST", help="tests of design.json (default all)")
+    parser.add_argument("--sram", choices=sorted(SRAM_MODELS), default="project",
+                        help="SRAM models (default project)")
+    parser.add_argument("--period", action="append", type=float, default=[], metavar="NS",
+                        help="clk period, added last as +period_ns (repeatable; default that of design.json)")
     parser.add_argument("--plusarg", action="append", default=[], metavar="ARG",
                         help="added to every run (repeatable)")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side (default 4)")
     parser.add_argument("--timeout", type=int, default=TIMEOUT, help=f"seconds a run (default {TIMEOUT})")
-    parser.add_argument("--out", default="build/kit")
+    parser.add_argument("--out", default="build/bench")
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
@@ -126,8 +143,9 @@ def main():
         fail(f"unknown test {', '.join(unknown)} (design.json has {', '.join(runs)})")
     if args.tests:
         runs = {name: runs[name] for name in args.tests}
+    periods = args.period or [float(design["clocks"][0]["period_ns"])]
 
-    sources = MODELS + [ROOT / name for name in design["files"] + bench["files"]]
+    sources = CELLS + SRAM_MODELS[args.sram] + [ROOT / name for name in design["files"] + bench["files"]]
     missing = [str(source) for source in sources if not source.is_file()]
     if missing:
         fail(f"files missing: {', '.join(missing)}")
@@ -137,23 +155,49 @@ def main():
     files = out / "bench.f"
     files.write_text("\n".join(["-DFUNCTIONAL"] + [str(source) for source in sources]) + "\n")
     command = simulator()
+    extra = ["+kit_sram_models"] if args.sram == "kit" else []
+
+    # Each run at each period, in a folder of its own
+    cases = {}
+    for period in periods:
+        for name, plusargs in runs.items():
+            label = f"{name}@{period}" if len(periods) > 1 else name
+            folder = f"{period}/{name}" if len(periods) > 1 else name
+            cases[label] = (folder, plusargs + extra + args.plusarg + [f"+period_ns={period}"])
 
     failed = []
+    figures = {}
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        jobs = [pool.submit(run, command, files, bench["top"], out, name,
-                            plusargs + ["+kit_sram_models"] + args.plusarg, args.timeout)
-                for name, plusargs in runs.items()]
+        jobs = {pool.submit(run, command, files, bench["top"], out, folder, plusargs, args.timeout): label
+                for label, (folder, plusargs) in cases.items()}
         for job in as_completed(jobs):
-            name, problem, elapsed, log = job.result()
-            print(f"kit: {name}: {'pass' if problem is None else 'FAIL, ' + problem}, {elapsed:.0f} s, "
+            label = jobs[job]
+            _, problem, elapsed, log = job.result()
+            print(f"bench: {label}: {'pass' if problem is None else 'FAIL, ' + problem}, {elapsed:.0f} s, "
                   f"log {log}")
             if problem is not None:
-                failed.append(name)
+                failed.append(label)
+            for line in log.read_text().splitlines():
+                match = FIGURE_LINE.match(line.strip())
+                if match:
+                    figures[(label, match[1])] = match[2]
 
-    print(f"kit: {len(runs) - len(failed)} passed, {len(failed)} failed")
+    # Figures of every run side by side, one column a period
+    if len(periods) > 1:
+        table = out / "figures.txt"
+        lines = [f"{'run':<14}{'figure':<28}" + "".join(f"{period:>12}" for period in periods)]
+        for name in runs:
+            names = sorted({figure for (label, figure) in figures if label.split("@")[0] == name})
+            for figure in names:
+                values = [figures.get((f"{name}@{period}", figure), "-") for period in periods]
+                lines.append(f"{name:<14}{figure:<28}" + "".join(f"{value:>12}" for value in values))
+        table.write_text("\n".join(lines) + "\n")
+        print(table.read_text(), end="")
+
+    print(f"bench: {len(cases) - len(failed)} passed, {len(failed)} failed")
     if failed:
-        fail(f"{len(failed)} of {len(runs)} runs: {', '.join(sorted(failed))}")
-    print(f"KIT BENCH PASS {len(runs)} runs")
+        fail(f"{len(failed)} of {len(cases)} runs: {', '.join(sorted(failed))}")
+    print(f"BENCH RUNS PASS {len(cases)} runs")
 
 
 if __name__ == "__main__":
