@@ -64,13 +64,9 @@ repair buffers and run r12, with the data slew limit, 9,673.
 Timing-driven global placement runs design repair twice on its way, at an
 overflow of about 0.3 and 0.2, and keeps what the repair inserted. In run
 r18 the first pass, at iteration 60 of 259, added 81,311 um2 (+13.4 %), the
-second one 6,995 um2.
-
-.. code-block:: text
-
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 81310.525 um^2 (+13.37%)
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 6994.512 um^2 (+1.01%)
-   [INFO GPL-1013] Total timing-driven delta area: 88305.04 (+14.52%)
+second one 6,995 um2 (+1.0 %), and the two together 88,305 um2 (+14.5 %).
+The layout tool's lines with these figures are in
+tools/logs/r19_global_place_repair.txt.
 
 At an overflow of 0.3 the cells still stand in heaps, and the nets that
 the repair buffers for the 0.50 ns limit are those of that placement, not

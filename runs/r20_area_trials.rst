@@ -145,8 +145,9 @@ Trial Z2 also shows that the read registers do not hold every SRAM output
 under its load limit: one of them ended at 73.35 fF on ``A_DOUT[28]`` of
 u_calib against 64 fF. The design repair of the flow cannot meet that limit
 less its margin at 256 SRAM outputs in run r18 and in the trials looked
-at (RSZ-9601), and the flow
-has no check of its own on it ahead of sign-off.
+at, and the flow has no check of its own on it ahead of sign-off. The
+layout tool's message code for these outputs is in
+tools/logs/r20_sram_output_repair.txt.
 
 Power, IR drop, DRC, LVS and the bench were not run on the trials, the
 power of trial L and trial D (17.745 mW, IR drop check passed) apart.
