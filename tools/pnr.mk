@@ -78,7 +78,8 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/6_eco.odb $(STAMPS)/pnr_final_odb.sha
 # ---------------------------------------------------------------------------
 
 .PHONY: floorplan place route-check floorplan-check cts route final timing \
-        decap-check spare-check clock-slew-check layout-checks soft-reset-path-check
+        decap-check spare-check clock-slew-check sram-load-check layout-checks \
+        soft-reset-path-check
 
 floorplan: $(PNR_DIR)/2_pads.odb
 
@@ -124,6 +125,13 @@ clock-slew-check: $(PNR_DIR)/final.odb
 	  grep '^clock slew' $(PNR_LOGS)/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
 
+# SRAM output loads at the slow corner against their Liberty limit
+sram-load-check: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_LOGS); failed=0; \
+	$(PNR_ENV) STAGE=final $(CHECK) flow/check_sram_load.tcl > $(PNR_LOGS)/sram_load.log 2>&1 || failed=1; \
+	grep '^sram load' $(PNR_LOGS)/sram_load.log || { tail -20 $(PNR_LOGS)/sram_load.log; failed=1; }; \
+	exit $$failed
+
 # Soft-reset paths at slow and fast in func and bist, one session each.
 # SOFT_RESET_ODB takes the database of another run.
 SOFT_RESET_ODB ?= $(PNR_DIR)/final.odb
@@ -146,7 +154,7 @@ repair-trees: $(PNR_DIR)/final.odb
 
 area-report: area-classes repair-trees
 
-layout-checks: decap-check spare-check clock-slew-check
+layout-checks: decap-check spare-check clock-slew-check sram-load-check
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------
