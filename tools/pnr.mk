@@ -146,13 +146,20 @@ soft-reset-path-check: $(SOFT_RESET_ODB)
 # Repair buffer trees of the final layout with their drivers and slack, and
 # the class table beside them. ROOTS_FILE reads the slack at the roots of
 # another run's trees.
-.PHONY: repair-trees area-report
+.PHONY: repair-trees area-report slew-report
 repair-trees: $(PNR_DIR)/final.odb
 	$(PNR_ENV) STAGE=final ROOTS_FILE=$(ROOTS_FILE) $(CHECK) flow/report_repair_trees.tcl \
 	  > $(PNR_LOGS)/repair_trees.log 2>&1 || (tail -20 $(PNR_LOGS)/repair_trees.log; exit 1)
 	@tail -2 $(PNR_LOGS)/repair_trees.log
 
 area-report: area-classes repair-trees
+
+# Slew of the data nets of the final layout at the slow corner in func
+slew-report: $(PNR_DIR)/final.odb
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) STAGE=final SIGNOFF_MODE=func $(CHECK) flow/report_data_slew.tcl \
+	  > $(PNR_LOGS)/data_slew.log 2>&1 || (tail -20 $(PNR_LOGS)/data_slew.log; exit 1)
+	@grep '^data slew' $(PNR_LOGS)/data_slew.log
 
 layout-checks: decap-check spare-check clock-slew-check sram-load-check
 	DEF=$(abspath $(PNR_DIR))/final.def $(CHECK) flow/check_floorplan.tcl
