@@ -334,6 +334,46 @@ margin. The last repair ends with a second session at the slow corner,
 because the hold repair of the fast session sizes cells down and left
 nets into the SRAMs over their limit at the slow corner in run r12.
 
+The slew of the data nets of run r22, at the slow corner in func with the
+routed parasitics and without the clock nets (``make slew-report``), is
+summarized below.
+
+=============================================  ==============================
+Figure (run r22, slow corner, func)            Value
+=============================================  ==============================
+Data nets                                      39,991
+Worst slew                                     1.975 ns, nand3_1, one load,
+                                               809 um of wire
+Nets over 1.0 ns                               399, 373 of them behind a
+                                               size-1 cell
+Nets over 1.5 ns                               20
+Least setup slack through a net over 1.0 ns    +0.367 ns
+Worst slew at an SRAM input                    0.466 ns (limit 0.595 ns)
+Worst slew at a pad input                      0.616 ns
+Worst slew at a clock gate enable              1.328 ns, 3 nets over 1.0 ns
+=============================================  ==============================
+
+The release needs no tighter limit on any data net. The slowest nets are
+single loads at the end of 650 to 1,040 um of wire behind minimum-size
+gates (an a22oi_1 on eight of the worst ten), and they lie on paths with
+slack. The worst ten have +1.0 to +3.3 ns of setup slack, and no net over
+1.0 ns has less than +0.367 ns, above the repair margin. No net over
+1.0 ns ends at an SRAM input or a pad. The SRAM inputs keep their own
+limit of 0.595 ns, and the slowest net ends at a repair buffer that drives
+A_ADDR[2] of u_loop1 with 0.178 ns. The three clock gate enables over
+1.0 ns are timed at the gate's latch like any register pin, and their
+setup slack is at least +1.58 ns.
+
+A slow edge lengthens the delay of the cell that it drives, and the
+sign-off timing already holds that delay, through the same tables. Every
+pin stays below 2.507 ns, the last index of the cell tables, so no value is
+read beyond a table. Above 1.263 ns the tables have no further index until
+2.507 ns, so every net above 1.263 ns, the 20 over 1.5 ns among them, is
+read by interpolation across that one step. A tighter limit would buffer
+these nets whatever their slack, which is what the 0.50 ns limit of release
+2.1 cost (section 5.3). Coupling noise on the long slow wires is not
+covered by these figures.
+
 5.3 Area recovery
 -----------------
 
@@ -613,6 +653,8 @@ Check                           Target
                                 set_max_transition -clock_path
 ``check_soft_reset_path.tcl``   Core soft reset, at one corner and one mode
                                 (section 9.1)
+``check_sram_load.tcl``         Load on every SRAM output at the slow corner
+                                within its Liberty limit (section 9.2)
 ``check_lef_pins.py``           Every signal pin of the abstract on Metal5 keeps a
                                 lane of at least the wire width (0.2 um) free of
                                 obstruction up to the die edge
@@ -695,6 +737,50 @@ the repair buffers like any other, and it costs 919 cells. On the layout of
 run r11 no path from the soft reset passes a clear arc, and the worst
 slack from ``dp_clear_q`` is +0.344 ns for setup (slow, to the data pins of
 u_work) and +0.195 ns for hold (fast).
+
+9.2 SRAM output loads
+---------------------
+
+The read-data outputs (A_DOUT) of both SRAM types have a load limit of
+64 fF in the PDK's Liberty. The check finds the SRAMs by their master name
+(RM_IHPSG13_1P_*), extracts the final layout at the slow corner like the
+other checks, and compares the load on every output pin with the
+max_capacitance of that pin. The pass bar is the limit itself, which
+sign-off judges, and not the limit less the repair margin. The check
+prints the worst pin of each SRAM and the margin of the worst pin. It
+fails on any pin over its limit, when no SRAM or no output pin is found,
+and when a limit or a load cannot be read. ``make sram-load-check`` runs
+it, and ``make layout-checks`` includes it.
+
+The limits are read from the PDK's own SRAM views. The flow's copy of the
+64x64 view gives the limit as "6.4e-14", a value in farads in a library
+whose unit is the pF, which the timer takes as almost nothing. Repair
+therefore reports all 256 outputs of the four 64x64 macros as over their
+limit at every stage (run r22) and cannot tell those that are really over,
+so their loads rest on the placement of the read registers (section 5)
+and of the repair buffers behind them.
+
+The results on run r22 and on trial Z2 of run r20 (trial Z without the
+fanout trees) are given below.
+
+==============================  ======================  ======================
+Figure                          Run r22                 Trial Z2 (run r20)
+==============================  ======================  ======================
+SRAMs, output pins              7, 352                  7, 352
+Worst pin                       A_DOUT[9] of u_table1   A_DOUT[28] of u_calib
+Load at the slow corner         51.34 fF                74.32 fF
+Margin to 64 fF                 +12.66 fF               -10.32 fF
+Worst pin of a 64x64 SRAM       A_DOUT[12] of u_calib,  A_DOUT[28] of u_calib,
+                                41.98 fF                74.32 fF
+Pins over the limit             0                       5, all of u_calib
+Result                          pass                    FAIL
+==============================  ======================  ======================
+
+In trial Z2, A_DOUT[28] of u_calib drives a buffer of timing repair about
+340 um to the west, over 386 um of wire. The flow's extraction reads about
+1 fF more on that pin than the sign-off extraction (74.32 against
+73.35 fF), so four further pins of u_calib, from 64.39 to 66.52 fF, fail
+the check although sign-off passed them.
 
 10 Results
 ==========
