@@ -3253,6 +3253,21 @@ module nufenen_chip_tb;
     $display("NOTE table reads against the assignment: %0d of %0d solves delayed", delayed, spi_spacing());
   endtask
 
+  // Frames whose assignment meets the ADC readers' calibration fetches at
+  // each offset of their 64-cycle spacing, one cycle later each period.
+  // Neighbouring coils of each mover carry different loss weights, so a
+  // weight read that returns after its entry has ended must not be taken
+  // for the next coil's weight. A frame lands on an edge of link_clk, which
+  // at 8 ns keeps a fixed phase to clk, so the host runs 100 ppm fast here
+  // to let the landing take every alignment to clk.
+  task automatic weight_read_sweep(int alone);
+    int landed, cycles;
+    link_period = 20.0 / (1.0 + 100.0e-6);
+    for (int shift = 0; shift < 64; shift++)
+      frame_at(scene, (adc_wait_reg + 60 + shift) % PERIOD, landed, cycles, alone + COPY_TAKES + READER_TAKES + 20);
+    link_period = 20.0;
+  endtask
+
   task automatic test_latency();
     int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap, four_alone;
     longint first_end;
@@ -3323,6 +3338,7 @@ module nufenen_chip_tb;
       end
       lone_four_scene();
       table_contention_sweep(four_alone);
+      weight_read_sweep(four_alone);
       scene = kept;
     end
     pacer_readback = 1'b1;
