@@ -771,9 +771,25 @@ RTL by the internal checks (``make probe``). The benches are listed below.
 Bench                       Top                        Runs                    Judged by
 ==========================  =========================  ======================  ====================================
 Sign-off testbench          ``nufenen_chip_tb``        12, ``+test=NAME``      bench, gate simulation, coverage,
-                                                                               mutants, ``make bench-kit``
+                                                                               mutants, ``make bench-kit``,
+                                                                               ``make bench-periods``
 Internal checks             ``nufenen_probe_tb``       7, ``+probe=NAME``      ``make probe``
 ==========================  =========================  ======================  ====================================
+
+Both benches take the clk period from ``+period_ns`` (8.5106 ns when it is
+not given), so that they serve the 125 MHz grade of the die as well. Every
+wait, offset, frame spacing and time-out that stands for clk cycles counts
+cycles of the applied clock, and the watchdogs count PWM periods. The host
+link, SPI and reset timings keep their values in ns, so the clk cycles that
+a host frame or an SPI access spans follow the period (a frame's 72 link
+cycles are 169 clk cycles at 8.5106 ns and 180 at 8.0 ns). The run
+``test=drift`` sends one frame each PWM period of the applied clock, with
+the host 100 ppm slow and then 100 ppm fast. ``make bench-periods`` runs
+every run of the sign-off testbench at 8.0, 8.25 and 8.5106 ns, and
+``make probe`` runs every internal check at 8.0 and 8.5106 ns. The solve
+time, the duty latency and the PWM period in cycles do not depend on the
+period. A solve can gain one cycle where an SPI access, whose time is fixed
+in ns, meets it (section 10.2).
 
 Every simulation of the die, on the RTL and on its netlists, uses the
 project's own models of the two SRAM macros. Each model instantiates the
