@@ -438,30 +438,27 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.2 rests on run r21, which built the area-recovered layout from
-a clean checkout at commit 33b47c3 and passed ``make signoff``, and on the
-release run on its database (runs/release_2_2.rst). Its pins, registers
-and RTL are those of release 2.1, and the hand-off views are written again
-from its database. Release 2.1 stands on run
+Release 2.2 rests on run r22, which built the area-recovered layout from
+a clean checkout at commit c5afac5 and passed ``make signoff``, and on the
+release run on its database (runs/release_2_2.rst). Run r24 rebuilt the
+same database from a clean checkout at the commit named in the README,
+with the testbench that runs at both clk periods, and signed it off again
+(runs/r24_bench_signoff.rst). Its pins, registers and RTL are those of
+release 2.1, and the hand-off views are written again from its database. Release 2.1 stands on run
 r18 and is rebuilt from commit 16b1432, release 2.0 on run r11 from commit
 fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit f4ec457.
 The limitations below remain.
 
 * The sign-off testbench alone catches 27 of the 30 mutants drawn on the
-  revision 2.1 RTL and 17 of the 20 in control logic. Mutants 4 and 10 (a
+  revision 2.1 RTL and 18 of the 20 in control logic. Mutants 4 and 10 (a
   MAC lane register bit, a reciprocal seed bit) change the solver's result
   by less than its tolerance, and the reference model gives the solution to
   that tolerance, not bit for bit. Mutant 18 changes only the decode of
   an unused state code of the reference copy, which no input reaches. The
-  three control survivors are listed in the record of run r18. Mutant 92
-  keeps the coil assignment's request for a coil's loss weight high for
-  the whole of each entry. By a reading of the RTL, not by a simulation, a
-  read granted in an entry's last cycle returns in the first cycle of the
-  next entry and is taken as that coil's weight, and it stays in use if the
-  ADC readers hold u_calib until the tables of the entry are read. A run
-  with different loss weights on neighbouring coils of one mover, whose
-  assignment falls in the ADC readout, can therefore show it at the PWM
-  pins. The bench has no such run.
+  two control survivors (91 and 100) are listed in the record of run r18.
+  Mutant 92, which holds the request for a coil's loss weight high between
+  its grants, is caught by the sweep of the ADC readout in the run
+  ``test=latency`` (runs/r23_bench_periods.rst, section 4).
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 804 cycles after the
@@ -503,9 +500,19 @@ The limitations below remain.
   only after global placement ended up to 9,072 um2 apart (run r20), so a
   change of the flow ahead of the clock tree can take that margin away.
 * Each SRAM read register is placed in front of its pin so that the
-  routed ``A_DOUT`` net stays under its 64 fF limit. In one layout trial
-  one such net still reached 73 fF after legalization, and the flow has no
-  check of its own on these loads ahead of the sign-off's electrical check.
+  routed ``A_DOUT`` net stays under its 64 fF limit. The flow's copy of the
+  64x64 SRAM's Liberty gives that limit in farads in a library whose unit
+  is the pF, so design repair sees all 256 outputs of the four 64x64
+  macros as over their limit and cannot tell which really are. Their loads
+  rest on the placement of the read registers, and ``make layout-checks``
+  checks every SRAM output against the PDK's limit ahead of sign-off
+  (floorplan document, section 9.2). In run r22 the worst is 51.34 fF,
+  and layout trial Z2 of run r20 fails the check at 74.32 fF.
+* Data nets are held to Liberty's slew limits alone. In run r22 the worst
+  is 1.975 ns at the slow corner, 399 nets are over 1.0 ns and 20 over
+  1.5 ns, all with setup slack of +0.367 ns or more and none at an SRAM
+  input or a pad (floorplan document, section 5.2). Coupling noise on
+  these long, slow wires is not analysed.
 
 The limitations of release 2.1 that release 2.2 removes are listed below.
 
@@ -538,3 +545,12 @@ The limitations of release 1.1 that revision 2.0 removes are listed below.
 The southeast corner of the core and the six reserved pad sites are kept
 free for the current-sense front end of the next revision (section 6).
 No other change of the base layers is planned.
+
+The 125 MHz grade (8.0 ns) is signed off on the same database beside the
+117.5 MHz limits. Its testbench is the one of this release, which runs
+at either period (specification, section 16). At 8.0 ns an SPI access
+and a host frame take more clk cycles than at 117.5 MHz (100 and 180
+instead of 94 and 169), because their times are fixed in ns, and a
+PWM period leaves the host 18.8 us instead of 20 us for its SPI traffic.
+The flow's 64x64 SRAM Liberty must be read with its output limit in pF
+before design repair can hold the SRAM outputs at the grade's timing.
