@@ -16,7 +16,7 @@ nufenen_chip,hold_slack_ns,0.099135
 nufenen_chip,max_delays_ns,8.5
 nufenen_chip,multicycles,10
 nufenen_chip,period_ns,8.5106
-nufenen_chip,power_mw,16.2703
+nufenen_chip,power_mw,16.2701
 nufenen_chip,setup_slack_ns,0.401269
 nufenen_chip,synth_cells,33704
 nufenen_chip,timed_endpoints,51829
