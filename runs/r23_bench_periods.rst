@@ -74,8 +74,8 @@ calibration fetches
 
 ``make bench-periods`` runs every run at 8.0, 8.25 and 8.5106 ns on the
 simulator from zeros with the project's SRAM models, six side by side.
-It takes about 100 s, and CI and ``make signoff`` run it. ``make probe``
-runs the seven internal checks at 8.0 and 8.5106 ns in about 80 s.
+It takes 74 s on an idle machine, and CI and ``make signoff`` run it. ``make probe``
+runs the seven internal checks at 8.0 and 8.5106 ns in 76 s.
 
 3 Figures at three periods
 ==========================

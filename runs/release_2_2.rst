@@ -32,3 +32,9 @@ held the cell area of 689,345 um2 to at most 694,665 and the power of
 16.27 mW to at most 17.8. The hand-off views, the pad
 list and the integration notes are those of this database. Release 2.2 is
 declared on this run.
+
+Release 2.2 was rebuilt at commit b537a89 (run r24), with the testbench
+that runs at either clk period and the same routed database. The release
+run on that database passed as well, with 31 checks, nothing open, and
+27 of 30 and 18 of 20 mutants in control logic caught by the sign-off
+testbench alone (runs/r24_bench_signoff.rst, runs/excerpts/release_2_2_r24.txt).

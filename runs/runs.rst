@@ -42,4 +42,6 @@ r22    33,704 cells, area          sign-off  +0.401       0.000    +0.099  0    
        recovery
 r23    r22's RTL, bench at three   bench     (r22)        (r22)    (r22)   (r22)     (r22)   (r22)         36 runs pass, mutant 92 caught
        clk periods
+r24    33,704 cells, r22's         sign-off  +0.401       0.000    +0.099  0         0       689,345       SIGNOFF PASS, bench at both
+       database again                                                                                      periods, release 2.2 rebuilt
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================

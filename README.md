@@ -20,13 +20,16 @@ picture is in doc/floorplan.rst.
 ## Status
 
 **Release 2.2**, the area recovery, is declared on commit c5afac5 (run
-r22). Run r22, the whole `make signoff` from a clean checkout at that
-commit, ended SIGNOFF PASS with 30 checks, the area goal met at 689,345
-um2 of cells against at most 694,665 (52.8% over the L against 53%), and
-every own check passed; the release run on its database (`signoff run
-signoff/nufenen_chip.toml --release`) passed with nothing open
-(runs/r22_release22_signoff.rst, runs/release_2_2.rst). Release 2.1 (commit
-16b1432, run r18) is the release before it.
+r22), and is now rebuilt and signed off at commit b537a89 (run r24) with
+the testbench that runs at either clk period. Run r22, the whole `make
+signoff` from a clean checkout at commit c5afac5, ended SIGNOFF PASS with
+30 checks, the area goal met at 689,345 um2 of cells against at most
+694,665 (52.8% over the L against 53%), and every own check passed. The
+release run on its database (`signoff run signoff/nufenen_chip.toml
+--release`) passed with nothing open (runs/r22_release22_signoff.rst,
+runs/release_2_2.rst). Run r24 and the release run on its database passed
+the same way with the new bench (runs/r24_bench_signoff.rst). Release 2.1
+(commit 16b1432, run r18) is the release before it.
 
 Release 2.2 keeps the die, pads, pin order, outline, SRAM places, power
 grid, 17 clock gates, RTL and function of release 2.1. Nothing changes at
@@ -67,16 +70,32 @@ Run r21 at commit 33b47c3 built the same routed design and failed the
 sign-off DRC on one 800 um window of Metal5 fill (24.986% against 25%);
 the denser Metal5 fill of commit c5afac5 is its fix (runs/r21_area_signoff.rst).
 
+The testbench and the project's checks changed after the release as
+listed below. The RTL, the constraints, the layout stages and the
+database are those of run r22, and run r24 rebuilt that database from a
+clean checkout at commit b537a89 and signed it off again
+(runs/r23_bench_periods.rst, runs/r24_bench_signoff.rst).
+
+| Item | Release 2.2 (r22) | Now (r23, r24) |
+|---|---|---|
+| Clock period of the testbench | 8.5106 ns, the drift run tied to it | any `+period_ns`; cycle counts follow the period, host and SPI times stay in ns, the drift run sends one frame each PWM period |
+| Bench at other periods | not run | `make bench-periods`: all 12 runs pass at 8.0, 8.25 and 8.5106 ns, in CI and `make signoff` |
+| Internal checks | at 8.5106 ns | `make probe` at 8.0 and 8.5106 ns |
+| Mutant 92 | survived, read from the RTL only | caught by the run `test=latency`, which sweeps frames over the ADC readers' fetches; 18 of 20 in control logic |
+| SRAM output loads | checked only by sign-off | `make layout-checks` fails on any output over its limit (floorplan document, section 9.2) |
+| Data-net slew | not reported | `make slew-report`; no net needs a tighter limit (floorplan document, section 5.2) |
+
 What remains open is listed in doc/integration.rst, section 9: the solve
 latency of frames sent less than 804 cycles apart (1,465 cycles measured
 against the 1,400 bound of frames one period apart), SPI accesses inside a
 core soft reset that only the internal checks reach, the estimates of the
-hand-off views, the mutants of the draw that survive (4, 10, 18, 91, 92
-and 100), the qualified registers of the clock-gate check, the margin of
+hand-off views, the mutants of the draw that survive (4, 10, 18, 91 and
+100), the qualified registers of the clock-gate check, the margin of
 5,320 um2 under the area goal, which lies inside the spread of the layout
-trials, and the loads of the SRAM outputs, which the flow does not check
-ahead of sign-off. The sign-off command's own RTL comparison leaves some
-compare points to random cycles; the equivalence tool proves the whole
+trials, and the flow's Liberty of the 64x64 SRAM, whose output load limit
+is in the wrong unit, so that design repair cannot hold those loads and
+only the layout check finds one over its limit. The sign-off command's
+own RTL comparison leaves some compare points to random cycles; the equivalence tool proves the whole
 final netlist (`make equiv-final`).
 
 ## Rebuilding the releases
@@ -87,7 +106,7 @@ and documents, apart from the next release's own changes.
 
 | Release | Database | Rebuilt by | Sign-off run |
 |---|---|---|---|
-| 2.2 | build/nufenen_chip | `make signoff` at commit c5afac5 | r22, release run on its database |
+| 2.2 | build/nufenen_chip | `make signoff` at commit b537a89 (the bench at both periods), or at c5afac5 | r24 and r22, release runs on their databases |
 | 2.1 | build/nufenen_chip | `make signoff` at commit 16b1432 | r18, release run on its database |
 | 2.0 | build/nufenen_chip | `make signoff` at commit fbd37bd | r11, release run on its database |
 | 1.0 | build/nufenen_chip | `make signoff` at commit f4ec457 | r09 (figures of r07) |
@@ -99,10 +118,12 @@ and those of releases 1.0 and 1.1 are those of commit 0aea33b (run r09).
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r22, the whole `make signoff` from a
-clean checkout at commit c5afac5 (runs/r22_release22_signoff.rst).
+below. Every figure comes from run r24, the whole `make signoff` from a
+clean checkout at commit b537a89, which rebuilt the routed database of run
+r22 with the same DEF, byte for byte (runs/r24_bench_signoff.rst). Run r22 gave the same figures
+with the bench of release 2.2, mutants and bench periods aside.
 
-| Target | Specification | Measured (run r22, release 2.2) |
+| Target | Specification | Measured (run r24, release 2.2) |
 |---|---|---|
 | Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.401 ns worst slack, func and bist (the write-data parity into u_work); +14.788 ns in shift |
 | Hold at all corners | 0.05 ns uncertainty | +0.099 ns worst (fast) |
@@ -127,9 +148,9 @@ clean checkout at commit c5afac5 (runs/r22_release22_signoff.rst).
 | Solve latency, one lane | at most 1,400 cycles | 1,045 (derived worst case 1,102) |
 | Last ADC word to 24 shadow duties | at most 64 cycles | 42 |
 | PWM period at the pins | 2,350 cycles | 2,350 |
-| Bench | every run passes | 12 of 12; 24 of 24 on the synthesized and final netlists |
+| Bench | every run passes | 12 of 12; 24 of 24 on the synthesized and final netlists; 36 of 36 at 8.0, 8.25 and 8.5106 ns (run r24) |
 | Coverage | 90% lines and branches | 98.3% lines, 95.9% branches |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%) and 17 of 20 (85%), by the sign-off testbench alone |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%) and 18 of 20 (90%), by the sign-off testbench alone (run r24) |
 | Scan shift through the chain | every bit, pads low | 5,487 flops on the final netlist, 88 spare flip-flops outside it |
 | Reset to known outputs, BIST on the netlists | no unknown output; all SRAMs pass, faults found, no parity fault after bring-up | pass on RTL, synthesized, placed and final netlists |
 | Equivalence of the final netlist | proved | proved against the RTL, every compare point |
@@ -138,15 +159,18 @@ clean checkout at commit c5afac5 (runs/r22_release22_signoff.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the internal checks of the RTL, the clock-gate check and the bench on the PDK's SRAM models, side by side |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the bench at three clk periods beside the internal checks of the RTL, then the clock-gate check beside the bench on the PDK's SRAM models |
 | `make place` | synthesis and the layout to detailed placement, with the picture |
 | `make final` | the layout through routing, fill, seal ring and GDS, with both pictures |
 | `make signoff` | everything from a clean checkout: the die to GDS, the hand-off views, the project's own checks and the whole sign-off run |
 | `make handoff` | the hand-off views of the final layout |
 | `make netsim` | reset to known outputs, BIST and scan shift on the synthesized, placed and final netlists |
-| `make probe` | internal checks of the RTL for cases that the pins cannot place (SPI requests inside a core soft reset, BIST starts beside a gate enable, clock gates in shift, state registers forced to unused codes) |
+| `make probe` | internal checks of the RTL for cases that the pins cannot place (SPI requests inside a core soft reset, BIST starts beside a gate enable, clock gates in shift, state registers forced to unused codes), at 8.0 and 8.5106 ns |
 | `make gate-check` | every sign-off bench run on the RTL with a monitor that fails when a register behind a closed clock gate would have loaded |
 | `make bench-kit` | every sign-off bench run on the RTL with the PDK's own SRAM models in place of the project's, with the held-bit BIST runs left out |
+| `make bench-periods` | every sign-off bench run on the RTL at clk periods of 8.0, 8.25 and 8.5106 ns, with a table of the figures at each |
+| `make layout-checks` | the own checks of the final layout: decap, spares, clock-path slew, SRAM output loads, floorplan |
+| `make slew-report` | the data-net slew of the final layout at the slow corner |
 | `make gate-loads` | the share of clock edges at which each register loads over the workload's peak span |
 | `make formal` | the proofs of the ADC readers' sampling edge, of the two-cycle output levels and of BIST never running with a gate enable on |
 | `make equiv-final` | the equivalence of the final netlist with the RTL |
@@ -182,7 +206,7 @@ that names those four tools.
 | doc/ | specification, interface and registers, floorplan, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file; `nufenen_chip` is the die |
 | model/, tb/ | reference model, self-checking top-level testbench, simulation models of the SRAM macros (tb/sram) and the bench of internal checks |
-| tests/ | scan shift, four-state reset and BIST netlist simulations, the clock-gate check, the bench on the PDK's SRAM models, the proofs, the planted faults of the sign-off configuration |
+| tests/ | scan shift, four-state reset and BIST netlist simulations, the clock-gate check, the bench runner by period and SRAM model, the proofs, the planted faults of the sign-off configuration |
 | constraints/ | timing constraints of the modes func, bist and shift |
 | flow/ | layout stages from floorplan to GDS, hand-off views, pictures, pad list and layout checks |
 | signoff/ | sign-off configuration and locked limits |
