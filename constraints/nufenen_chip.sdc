@@ -137,14 +137,16 @@ if {$sdc_mode ne "shift"} {
 # SPI port (spi_sclk)
 # ---------------------------------------------------------------------------
 
+# The mode-0 host drives spi_mosi and spi_cs_n after the falling edge, so
+# their 20 ns leave the chip 5 ns to the rising edge that samples them.
 # spi_miso is launched on the rising edge that samples the previous bit, so
 # the host's 20 ns of setup leave 30 ns of the 50 ns cycle to the chip.
 
 if {$sdc_mode ne "shift"} {
   set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 
-  set_input_delay  -clock spi_sclk -max 20.0 $spi_inputs
-  set_input_delay  -clock spi_sclk -min  0.0 $spi_inputs
+  set_input_delay  -clock spi_sclk -clock_fall -max 20.0 $spi_inputs
+  set_input_delay  -clock spi_sclk -clock_fall -min  0.0 $spi_inputs
   set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
   set_output_delay -clock spi_sclk -min  0.0 [get_ports spi_miso]
 }
