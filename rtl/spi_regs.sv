@@ -109,9 +109,41 @@ module spi_regs (
 
   // Cleared while the select is high. Test mode leaves only rst_n, so that
   // scan shift can't reset these flops from a data pin.
+  logic select_rst_n;
   logic frame_rst_n;
 
-  assign frame_rst_n = rst_n & (test_mode | ~spi_cs_n);
+  assign select_rst_n = test_mode | ~spi_cs_n;
+  assign frame_rst_n  = rst_n & select_rst_n;
+
+  // -------------------------------------------------------------------------
+  // Frame cut by rst_n
+  // -------------------------------------------------------------------------
+
+  // A frame that had an spi_sclk edge before rst_n fell is ignored up to
+  // spi_cs_n high, since the bit count restarts at the first edge after the
+  // release. frame_edge_q and frame_cut_q see only the select, so they keep
+  // counting through rst_n.
+  logic frame_edge_q;
+  logic reset_edge_q;
+  logic frame_cut_q;
+
+  always_ff @(posedge spi_sclk or negedge select_rst_n) begin
+    if (!select_rst_n) begin
+      frame_edge_q <= 1'b0;
+      frame_cut_q  <= 1'b0;
+    end else begin
+      frame_edge_q <= 1'b1;
+      if (frame_edge_q && !reset_edge_q)
+        frame_cut_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_sclk or negedge rst_n) begin
+    if (!rst_n)
+      reset_edge_q <= 1'b0;
+    else
+      reset_edge_q <= 1'b1;
+  end
 
   logic [3:0]  bit_q;
   logic        past_first_q;
@@ -123,9 +155,9 @@ module spi_regs (
   logic        load_miso;
 
   assign cmd_write  = cmd_q[7];
-  assign take_write = cmd_write & past_first_q & (bit_q == 4'd7);
-  assign take_read  = ~cmd_write & (bit_q == 4'd11);
-  assign load_miso  = ~cmd_write & (bit_q == 4'd15);
+  assign take_write = ~frame_cut_q & cmd_write & past_first_q & (bit_q == 4'd7);
+  assign take_read  = ~frame_cut_q & ~cmd_write & (bit_q == 4'd11);
+  assign load_miso  = ~frame_cut_q & ~cmd_write & (bit_q == 4'd15);
 
   always_ff @(posedge spi_sclk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin

@@ -153,9 +153,9 @@ from   = ["rst_n"]
 to     = ["u_core.u_spi_regs.bit_q", "u_core.u_spi_regs.cmd_q", "u_core.u_spi_regs.miso_shift_q",
           "u_core.u_spi_regs.past_first_q", "u_core.u_spi_regs.req_addr_q", "u_core.u_spi_regs.req_data_q",
           "u_core.u_spi_regs.req_toggle_q", "u_core.u_spi_regs.req_write_q", "u_core.u_spi_regs.shift_q",
-          "u_core.u_spi_regs.spi_miso"]
+          "u_core.u_spi_regs.spi_miso", "u_core.u_spi_regs.reset_edge_q"]
 modes  = ["func", "bist"]
-reason = "the SPI side is cleared directly by rst_n (and its frame logic by spi_cs_n high), with no synchronizer, because spi_sclk runs only inside a frame and no clock edge may be needed to leave reset; spi_sclk is stopped whenever rst_n rises, and the first edge comes after spi_cs_n falls (testbench run resets)"
+reason = "the SPI side is cleared directly by rst_n (and its frame logic by spi_cs_n high), with no synchronizer, because spi_sclk runs only inside a frame and no clock edge may be needed to leave reset; a frame in which spi_sclk rose before rst_n rises is marked by frame_edge_q and frame_cut_q, which only spi_cs_n high clears, and takes no command; the one edge of a taken frame that can meet the release is the first edge of a frame whose spi_cs_n fell while rst_n was low, which the host gives at least 10 ns after rst_n rises (specification, section 11.2; testbench run resets)"
 
 [[crossing]]
 scheme   = "reset"
