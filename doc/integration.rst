@@ -103,7 +103,7 @@ and their minimum lengths are given below.
 ================  ================================  ============  ====================================
 Reset             Clears                            Minimum       Ports while held
 ================  ================================  ============  ====================================
-``rst_n`` low     everything                        100 ns        outputs low, ``fault_n`` low
+``rst_n`` low     all but two SPI frame flags       100 ns        outputs low, ``fault_n`` low
 Link soft reset   link FIFO and frame assembler     16 cycles     lanes ignored
 Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low
 ================  ================================  ============  ====================================
@@ -114,6 +114,10 @@ register file, the sticky faults and the link counters. It clears the
 datapath synchronously from one clk register, so every path from it is timed
 like any other clk path, and a fault cause raised up to the second edge of
 the pulse is recorded (specification, section 11.2).
+
+An SPI frame in which ``spi_sclk`` has risen before ``rst_n`` rises is
+ignored, so the host must raise ``spi_cs_n`` before its next frame
+(specification, section 11.2).
 
 The start-up sequence is listed below.
 

@@ -59,7 +59,13 @@ bit first. Bit 7 is 1 for a write and bits 6:0 are the register address.
 A frame that ends before a word is complete has no effect for that word. The
 chip takes a write at the rising edge that samples the word's last bit, so
 ``spi_cs_n`` may rise right after it. A read samples the register in the
-turnaround, about 24 clk cycles after the command byte.
+turnaround, about 24 clk cycles after the command byte. ``spi_cs_n`` must stay
+high for at least 50 ns (one ``spi_sclk`` period) between frames.
+
+A frame in which ``spi_sclk`` has risen before ``rst_n`` rises is ignored.
+After ``rst_n`` rises the port takes no command of that frame and drives
+``spi_miso`` low until ``spi_cs_n`` has been high, and the next frame is
+taken as usual.
 
 2.2 Register map
 ----------------
@@ -76,20 +82,20 @@ Addr     Name              Access  Fields
 0x03     ``FAULT``         RW1C    see 2.4
 0x04     ``SOFT_RESET``    W       0 link, 1 core; reads 0
 0x05     ``BIST``          RW      0 start (W, reads busy), 1 done, 2 refused, 9:3 fail per SRAM
-0x06     ``ADC_WAIT``      RW      10:0, default 480, 40 to 1700, clamped, used from the next period
+0x06     ``ADC_WAIT``      RW      10:0, default 480, used from the next period
 0x07     ``KP``            RW      14:0 proportional gain, Q10
 0x08     ``KI``            RW      14:0 integral gain, Q10
-0x09     ``INT_LIM``       RW      14:0 integrator limit, default 16383
+0x09     ``INT_LIM``       RW      14:0 integrator limit, default 16383, above 16383 acts as 16383
 0x0A     ``VBUS_SCALE``    RW      15:0 duty per voltage count, Q16
 0x0B     ``FRAME_PHASE``   RO      11:0 period cycle of the last good CRC word
 0x0C     ``FRAMES``        RO      good frames, wraps at 65535
 0x0D     ``CRC_ERRORS``    RO      discarded frames, saturates
 0x0E     ``OVERWRITES``    RO      frames or sets replaced before use, saturates
 0x0F     ``REUSES``        RO      bursts without a new set, saturates
-0x10     ``SOLVE_CYCLES``  RO      solve latency of the last frame
+0x10     ``SOLVE_CYCLES``  RO      solve latency of the last staged frame, saturates at 65535
 0x11     ``DUTY_LATENCY``  RO      duty latency of the last burst
-0x12     ``OC_COIL``       RO      4:0 coil of the first overcurrent trip
-0x13     ``PERIODS``       RO      periods since reset, wraps
+0x12     ``OC_COIL``       RO      4:0 coil of the first trip since ``OVERCURRENT`` was clear
+0x13     ``PERIODS``       RO      completed periods since a reset or core soft reset, wraps
 0x18     ``MEM_ADDR``      RW      8:0 word address, 14:12 SRAM select
 0x19     ``MEM_CMD``       W       0 read, 1 write, 5:2 field mask, 6 flip parity
 0x1A     ``MEM_STATUS``    RO      0 busy, 1 read data valid, 5:2 parity error per field
@@ -103,6 +109,12 @@ Addr     Name              Access  Fields
 The SRAM select codes are 0 ``u_loop0``, 1 ``u_loop1``, 2 ``u_calib``,
 3 ``u_work``, 4 ``u_table0``, 5 ``u_table1`` and 6 ``u_table2``.
 
+A write to ``ADC_WAIT`` is compared as the whole 16-bit word, and a value
+below 40 or above 1,700 sets 40 or 1,700. ``OC_COIL`` holds the lowest coil of
+the trips in one cycle. ``PERIODS`` reads 0 during the first period. A frame
+that is not staged (chain or singular group) leaves ``SOLVE_CYCLES``
+unchanged.
+
 ``CFG_VALID`` tells the chip that the calibration and the tables hold what
 the host wrote. While it is clear, the ADC readers, the solver and coil
 assignment do not read ``u_calib`` or the tables. The readers still convert,
@@ -114,7 +126,8 @@ it after rewriting the calibration and the tables.
 ----------
 
 ``STATUS`` holds the live state below. A core soft reset clears bits 0, 3 and 4
-to 8 from its second edge, and BIST clears bits 4 to 8 when it starts.
+to 8 from its second edge. BIST clears bits 0 and 4 to 8 when it starts, and
+``INIT_DONE`` stays clear until the init pass after the run.
 
 =====  ==============  ===================================================
 Bit    Name            Meaning
@@ -135,7 +148,10 @@ Bit    Name            Meaning
 
 ``FAULT`` holds sticky bits. Any set bit drives ``fault_n`` low and turns both
 gate enables off. Writing 1 clears a bit, and the bit sets again at once if
-its cause is still present.
+its cause is still present. The solver and link bits are set by events, so
+after a write of 1 the solver bit sets again with the next chain or singular
+frame, and the link bit after four more whole periods without a good frame
+while a gate enable is on.
 
 =====  ===============  ===================================================
 Bit    Name             Set by
@@ -164,12 +180,20 @@ For a read, bit 1 shows that ``MEM_DATA0`` to ``MEM_DATA3`` hold the word,
 and bits 5:2 show a parity error per field; a read with a parity error also
 sets the SRAM's parity fault. The field mask selects the fields that a write
 changes. The flip-parity bit writes each selected field with its parity bit
-inverted, for fault injection. A table word has fields 0 and 1 only.
+inverted, for fault injection. A table word has fields 0 and 1 only. A read
+loads every field into ``MEM_DATA0`` to ``MEM_DATA3`` whatever the mask.
+``MEM_STATUS`` bits 1 and 5:2 are set by a completed read and cleared when
+the next access is posted, and a host write of a ``MEM_DATA`` register leaves
+them. Select code 7 is ignored, and a ``MEM_CMD`` with bits 0 and 1 both set
+is a write.
 
-A streamed write sends fields to ``MEM_STREAM``. The first field goes to field
-0 of the word at ``MEM_ADDR``, the next to field 1, and so on. When the last
-field of the word has arrived (field 1 for a table, field 3 otherwise), the
-word is written with every field and ``MEM_ADDR`` increments.
+A streamed write sends fields to ``MEM_STREAM``. The fields are written into
+``MEM_DATA0`` to ``MEM_DATA3`` in turn. When the last field of the word has
+arrived (field 1 for a table, field 3 otherwise), the word at ``MEM_ADDR`` is
+written from those registers with every field and ``MEM_ADDR`` increments, so
+a ``MEM_DATA`` write or a read between the fields changes the word. A
+``MEM_ADDR`` write restarts the field count. ``MEM_ADDR`` increments modulo
+512, and a 64-word SRAM uses address bits 5:0.
 
 A command written while busy is ignored. A command posted during a core soft
 reset, the init pass or BIST waits until they end, and an access that was
@@ -197,6 +221,7 @@ SPI write to the staging area                           order free against the s
 SPI read of an SRAM during a burst                      waits at most one burst run, then reads the state after the burst's writes to that word
 SPI write of a loop word during a burst                 lands after the burst; a field that the burst also writes takes the SPI value
 SPI write of a loop word granted before the burst       the burst writes the word later and sets the integrator and last duty fields
+Loop register written during a burst                    ``KP``, ``KI``, ``INT_LIM`` or ``VBUS_SCALE``: the coils issued after the write takes effect use the new value (order free)
 SPI access to a loop word during a copy run             waits for at most one write of the copy; a read holds the reference before or after the copy (order free)
 SPI access to ``u_calib`` during a readout              waits at most three cycles for the readers; a written word is used by its reader in the old or the new form (order free)
 ``MEM_ADDR`` written while an access is posted          the posted access keeps the SRAM and word it was posted with
@@ -210,9 +235,10 @@ Counter read in the cycle of its increment              the whole count before o
 ``SOFT_RESET`` link during a frame                      the frame is dropped, no count; the next frame is taken
 BIST start with a gate enable on or rising              refused, ``BIST`` bit 2 set
 BIST start during a core soft reset                     held until the clear ends, then started
-Drive enable written during BIST                        ignored until BIST ends and ``CFG_VALID`` is set again
+Drive enable written during BIST                        the whole ``CTRL`` write is dropped; ``CTRL`` stays clear until the host writes it after BIST
 Drive enable written while a fault is set               ``CTRL`` takes the value; the gate enables stay off until ``FAULT`` is clear and then follow ``CTRL``
-Loop burst, copy or solve during BIST                   stopped by the start; the next burst and solve run after the init pass with ``CFG_VALID`` set
+Loop burst or copy during BIST                          stopped by the start; the next burst runs after the init pass with ``CFG_VALID`` set
+Solve stopped by a BIST start                           the frame it took is dropped with the solve, as for a core soft reset; a frame waiting in the store is solved after the init pass once ``CFG_VALID`` is set; ``SOLVE_CYCLES`` and ``DUTY_LATENCY`` keep their values
 ADC reader fetch during BIST                            held until ``CFG_VALID`` is set again; the channels read meanwhile report 0; ``FAULT`` shows no parity fault after BIST
 Frame arrives during a core soft reset or BIST          stored; solved after the init pass once ``CFG_VALID`` is set, not counted as an overwrite
 ======================================================  ============================================================

@@ -201,8 +201,28 @@ another, with two sharing pairs, and prints it apart from the solve
 latency.
 
 The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
-least 8 cycles before the first ``adc_sclk`` rise. Above 1,183 the burst ends after
-the peak, and the transfer moves to the valley.
+least 8 cycles before the first ``adc_sclk`` rise. The shadow to active
+transfer takes place at the first valley or peak after the burst's last
+shadow write, which comes at ``ADC_WAIT`` + 512 + ``DUTY_LATENCY``. With the
+42 cycles measured that is ``ADC_WAIT`` + 554, so from an ADC wait of about
+620 the last write comes after the peak (cycle 1,175) and the transfer moves
+to the valley.
+
+The latencies below are counted in clk edges from the event named to the
+edge that makes the result visible. Where the event is on another clock, the
+count varies by one with the phase of the two clocks.
+
+==================  =======================================================================
+clk edges           From and to
+==================  =======================================================================
+3 or 4              ``spi_sclk`` edge that takes a register write, to the register holding the new value
+7 or 8              ``link_clk`` edge that samples the last nibble, to the CRC word leaving the link FIFO (``FRAME_PHASE``, solve start)
+1                   fault cause register set, to the ``FAULT`` bit
+1 or 2              ``FAULT`` bit set, to ``fault_n`` and ``gate_en`` low at the pins (section 9)
+5                   ``adc_sclk`` rise that samples the last bit of a channel, to the ``OVERCURRENT`` bit
+64                  end of the reset (``reset_sync`` released) or of the core soft-reset clear (edge 18), to ``INIT_DONE``
+66                  end of a BIST run, to ``INIT_DONE``
+==================  =======================================================================
 
 5 Link frames
 =============
@@ -246,7 +266,9 @@ and ``CFG_VALID`` are set and no core soft reset is in progress. A good frame th
 replaces one the solver has not taken is counted in ``OVERWRITES``.
 ``FRAME_PHASE`` holds the period counter value in the cycle in which the last
 good frame's CRC word left the FIFO. If no good frame arrives for four whole
-periods while a gate enable is on, the link fault is set.
+periods while a gate enable is on, the link fault is set. The count of four
+periods restarts when a gate enable turns on. A frame already under way when
+the link_clk domain leaves reset is dropped without a count.
 
 6 Coil assignment and solver
 ============================
@@ -315,7 +337,8 @@ coil. Reciprocals use a table seed and Newton-Raphson steps on the MAC lanes.
 31:16) and coil 2j+1 (reference in 47:32, feed-forward in 63:48). The solver
 writes each set into the half that does not hold the newest complete set, and
 marks it complete after its last write. It does not start writing a half while
-the copy reads it.
+the copy reads it. After a reset, a core soft reset or BIST the first set goes
+into half A.
 
 The copy window opens when the loop burst's last write ends and closes at the
 next period's ``ADC_WAIT`` cycle. If a complete set is newer than the one last
@@ -337,7 +360,8 @@ channel 0 first, most significant bit first) within 17 ns of rising edge b,
 and the reader samples it at rising edge b+1. Reader r reads ``adc_sdo[r]``,
 and its channel j is coil 8r + j.
 
-Each raw word is corrected as i = sat16(((raw - offset) x gain) >>> 14) with
+The raw word is 16-bit two's complement. Each raw word is corrected as
+i = sat16(((raw - offset) x gain) >>> 14) with
 the channel's calibration from ``u_calib``. If \|i\| is above the channel's
 overcurrent limit the overcurrent fault is set and ``OC_COIL`` records the
 coil. The readers convert while ``CFG_VALID`` is clear, but a channel whose
@@ -438,9 +462,13 @@ bit of a word at a time (Valderas et al., "Extensive SEU Impact Analysis of a
 PIC Microprocessor for Selective Hardening", section I; Mohammadi et al.,
 "SCFIT: A FPGA-based Fault Injection Technique for SEU Fault Model", section
 I). One parity bit for each 15 data bits detects every single flip in a
-field. The loop-state words are read every period, so an upset there is
-found within one period, and a table or calibration upset is found at the
-next read of its word.
+field. An upset is found at the next read of its field. The burst reads one
+loop-state bank each period, so an upset there is found within two periods,
+unless the burst or the copy writes the field first. The burst writes the
+integrator and last duty of the bank that it does not read, and the copy
+rewrites reference and feed-forward in both banks, so an upset in a field
+that is written before it is read is never reported and never used. A table
+or calibration upset is found at the next read of its word.
 
 10.2 Access
 -----------
@@ -498,14 +526,20 @@ The resets and their minimum lengths are given below.
 ================  ================================  ============  ====================================
 Reset             Clears                            Minimum       Ports while held
 ================  ================================  ============  ====================================
-``rst_n`` low     everything                        100 ns        outputs low, ``fault_n`` low
+``rst_n`` low     all but two SPI frame flags       100 ns        outputs low, ``fault_n`` low
 Link soft reset   link FIFO and frame assembler     16 cycles     lanes ignored
 Core soft reset   datapath units, init pass after   16 cycles     gate enables and PWM low (section 9)
 ================  ================================  ============  ====================================
 
 ``rst_n`` asserts asynchronously and is released through ``reset_sync`` in the
 clk and link_clk domains. The SPI frame logic is cleared while ``spi_cs_n`` is
-high or ``rst_n`` is low. The SPI request toggle, its held address, data and
+high or ``rst_n`` is low. A frame in which ``spi_sclk`` has risen before
+``rst_n`` rises is ignored up to ``spi_cs_n`` high, because its bit count
+would restart at the first edge after the release. Two flops that only
+``spi_cs_n`` high clears mark such a frame and keep their state through
+``rst_n``. A host that lowers ``spi_cs_n`` while ``rst_n`` is low must give
+the frame's first ``spi_sclk`` rise at least 10 ns after ``rst_n`` rises. The
+SPI request toggle, its held address, data and
 command, ``SOFT_RESET`` and its pulse counter are reset by ``rst_n`` alone.
 A soft reset is a pulse of exactly 16 clk cycles that starts after the
 ``SOFT_RESET`` write has been taken. A link soft reset discards words until the
@@ -523,7 +557,8 @@ therefore an ordinary timed clk path from one register, no path starts at an
 untimed point of the cycle, and no fault cause can race ``FAULT``.
 
 A core soft reset keeps the register file, the SPI access engine, the sticky
-faults, ``OC_COIL``, the link counters, ``FRAME_PHASE`` and the frame store. It
+faults, ``OC_COIL``, the link counters, ``FRAME_PHASE``, ``OVERWRITES``,
+``REUSES``, ``SOLVE_CYCLES``, ``DUTY_LATENCY`` and the frame store. It
 restarts the period counter and ``PERIODS``, with the first period after it
 sampling at ``ADC_WAIT``, clears the solver's status flags, and stops a BIST run and clears its result. The output registers of
 ``pwm``, ``gate_en`` and ``fault_n`` take no clear (section 9).
