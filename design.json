@@ -68,7 +68,8 @@
       "+test=latency",
       "+test=errors",
       "+test=registers",
-      "+test=loop"
+      "+test=loop",
+      "+test=solver"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3659,6 +3659,441 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
+  // Solver against tables that the bench writes
+  // =========================================================================
+
+  int     table_kf_now [3][TABLE_WORDS];
+  int     table_ke_now [3][TABLE_WORDS];
+  longint command_cyc = 0;                 // sample at which the last MEM_CMD frame started
+  int     newest_half = -1;                // staging half of the newest complete set
+
+  always @(negedge spi_cs_n) command_cyc = cyc;
+
+  function automatic void model_tables();
+    for (int bank = 0; bank < 3; bank++)
+      for (int index = 0; index < TABLE_WORDS; index++) begin
+        table_kf_now[bank][index] = table_kf(bank, index);
+        table_ke_now[bank][index] = table_ke(bank, index);
+      end
+  endfunction
+
+  function automatic int table_constant(bit is_ke, int bank, int fraction);
+    int index, w, t0, t1;
+    index = (fraction >> 7) & 511;
+    w     = fraction & 127;
+    t0    = is_ke ? table_ke_now[bank][index] : table_kf_now[bank][index];
+    if (index == 511) t1 = t0;
+    else t1 = is_ke ? table_ke_now[bank][index + 1] : table_kf_now[bank][index + 1];
+    return interpolate(t0, t1, w);
+  endfunction
+
+  // The reference model's solve with the constants of the bench's tables
+  function automatic solution_t solve_tables(scene_t sc, calib_t c);
+    solution_t r;
+    bit        on    [MOVERS][COILS];
+    int        kf    [MOVERS][COILS];
+    int        ke    [MOVERS][COILS];
+    bit        alive [MOVERS];
+    int        group [MOVERS];
+    int        size  [MOVERS];
+    longint    ff_sum;
+    bit        merged;
+
+    r.staged = 1;
+    r.range = 0; r.chain = 0; r.singular = 0; r.isat_must = 0; r.isat_may = 0;
+    for (int k = 0; k < COILS; k++) begin
+      r.covered[k] = 0; r.exact[k] = 0.0; r.ff[k] = 0;
+    end
+
+    // Coils under each plate
+    for (int m = 0; m < MOVERS; m++) begin
+      int first;
+      alive[m] = 0;
+      for (int k = 0; k < COILS; k++) begin on[m][k] = 0; kf[m][k] = 0; ke[m][k] = 0; end
+      if (!sc.valid[m]) continue;
+      first = sc.pos_hi[m] & 16'hFFFF;
+      if (first > 23) begin r.range = 1; continue; end
+      for (int j = 0; j < 3; j++) begin
+        if (first + j > 23) begin r.range = 1; continue; end
+        on[m][first + j] = 1;
+        kf[m][first + j] = table_constant(0, j, sc.pos_lo[m] & 16'hFFFF);
+        ke[m][first + j] = table_constant(1, j, sc.pos_lo[m] & 16'hFFFF);
+        alive[m] = 1;
+      end
+    end
+
+    // Feed-forward
+    for (int k = 0; k < COILS; k++) begin
+      ff_sum = 0;
+      for (int m = 0; m < MOVERS; m++)
+        if (on[m][k]) begin
+          ff_sum += longint'(ke[m][k]) * sext16(sc.vel[m]);
+          r.covered[k] = 1;
+        end
+      r.ff[k] = sat(ff_sum >>> 14, -CUR_MAX, CUR_MAX);
+    end
+
+    // Grouping by shared coils
+    for (int m = 0; m < MOVERS; m++) group[m] = m;
+    do begin
+      merged = 0;
+      for (int a = 0; a < MOVERS; a++)
+        for (int b = 0; b < MOVERS; b++)
+          if (a != b && alive[a] && alive[b] && group[a] != group[b])
+            for (int k = 0; k < COILS; k++)
+              if (on[a][k] && on[b][k] && group[a] != group[b]) begin
+                int low, high;
+                low  = (group[a] < group[b]) ? group[a] : group[b];
+                high = (group[a] < group[b]) ? group[b] : group[a];
+                for (int n = 0; n < MOVERS; n++) if (group[n] == high) group[n] = low;
+                merged = 1;
+              end
+    end while (merged);
+    for (int m = 0; m < MOVERS; m++) size[m] = 0;
+    for (int m = 0; m < MOVERS; m++) if (alive[m]) size[group[m]]++;
+    for (int m = 0; m < MOVERS; m++) if (size[m] >= 3) r.chain = 1;
+    if (r.chain) begin r.staged = 0; return r; end
+
+    // Normal matrix and currents
+    for (int lead = 0; lead < MOVERS; lead++) begin
+      int  members [2];
+      int  count;
+      real naa, nab, nbb, det, la, lb, fa, fb;
+      if (size[lead] == 0) continue;
+      count = 0;
+      for (int m = 0; m < MOVERS; m++)
+        if (alive[m] && group[m] == lead) begin members[count] = m; count++; end
+      naa = 0.0; nab = 0.0; nbb = 0.0;
+      for (int k = 0; k < COILS; k++) begin
+        real g, xa, xb;
+        g  = real'(c.weight[k]) / 16384.0;
+        xa = real'(kf[members[0]][k]) / 16384.0;
+        xb = (count == 2) ? real'(kf[members[1]][k]) / 16384.0 : 0.0;
+        naa += g * xa * xa;
+        nab += g * xa * xb;
+        nbb += g * xb * xb;
+      end
+      fa = real'(sext16(sc.thrust[members[0]]));
+      if (count == 1) begin
+        if (naa == 0.0) begin r.singular = 1; continue; end
+        for (int k = 0; k < COILS; k++)
+          if (on[members[0]][k])
+            r.exact[k] = (real'(c.weight[k]) / 16384.0) * (real'(kf[members[0]][k]) / 16384.0) * fa / naa;
+      end else begin
+        fb  = real'(sext16(sc.thrust[members[1]]));
+        det = naa * nbb - nab * nab;
+        if (256.0 * det < naa * nbb) begin r.singular = 1; continue; end
+        la = (nbb * fa - nab * fb) / det;
+        lb = (naa * fb - nab * fa) / det;
+        for (int k = 0; k < COILS; k++)
+          if (on[members[0]][k] || on[members[1]][k])
+            r.exact[k] = (real'(c.weight[k]) / 16384.0) *
+                         ((real'(kf[members[0]][k]) / 16384.0) * la +
+                          (real'(kf[members[1]][k]) / 16384.0) * lb);
+      end
+    end
+    if (r.singular) begin r.staged = 0; return r; end
+
+    // Saturation flags
+    for (int k = 0; k < COILS; k++) begin
+      real mag;
+      mag = (r.exact[k] < 0.0) ? -r.exact[k] : r.exact[k];
+      if (mag - current_tolerance(r.exact[k]) > real'(CUR_MAX)) r.isat_must = 1;
+      if (mag + current_tolerance(r.exact[k]) > real'(CUR_MAX)) r.isat_may = 1;
+    end
+    return r;
+  endfunction
+
+  // A current whose whole window lies past the limit saturates to it, so a
+  // coil far past saturation is held to the limit itself
+  function automatic bit staged_ok(solution_t s, int k, int value);
+    real tol;
+    tol = current_tolerance(s.exact[k]);
+    if (s.exact[k] - tol > real'(CUR_MAX)) return value == CUR_MAX;
+    if (s.exact[k] + tol < -real'(CUR_MAX)) return value == -CUR_MAX;
+    return current_ok(s, k, value);
+  endfunction
+
+  function automatic bit set_matches(solution_t s, int mask, int refs [COILS], int ffs [COILS]);
+    for (int k = 0; k < COILS; k++)
+      if (mask[k / 2] && (!staged_ok(s, k, refs[k]) || ffs[k] != s.ff[k])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic write_entry(int bank, int index, int kf, int ke);
+    spi_words[0] = 16'(kf & 16'h7FFF);
+    spi_words[1] = 16'(ke & 16'h7FFF);
+    mem_stream(MEM_TABLE0 + bank, index, 2);
+    table_kf_now[bank][index] = kf;
+    table_ke_now[bank][index] = ke;
+  endtask
+
+  task automatic write_weight(int coil, int weight);
+    int fields [4];
+    fields[3] = weight;
+    mem_write(MEM_CALIB, coil, fields, 4'b1000, 1'b0);
+    cal.weight[coil] = weight;
+  endtask
+
+  // Frame of scene s, and a MEM_CMD taken delay cycles after its last
+  // nibble when command is not negative. The last nibble is sampled 71.5
+  // link cycles after link_frame rises.
+  task automatic frame_and_command(scene_t s, int delay, int command, output int taken);
+    logic [15:0] words [FRAME_WORDS];
+    s.seq = frame_seq & 12'hFFF;
+    frame_seq++;
+    frame_words(s, words);
+    fork
+      link_send(words);
+      if (command >= 0) begin
+        realtime rise;
+        @(posedge link_frame);
+        rise = $realtime;
+        #(rise + 71.5 * link_period + real'(delay - command_lead()) * clk_period - $realtime);
+        spi_acquire();
+        spi_words[0] = 16'(command);
+        spi_write_frame(REG_MEM_CMD, 1);
+        spi_release();
+      end
+    join
+    taken = int'(command_cyc + command_lead() - link_end_cyc);
+  endtask
+
+  // Waits for the solve of the last frame. A staged set goes to the other
+  // half; a set that is not staged is reported and leaves the halves alone.
+  task automatic solve_end(string what, output int status, output bit staged);
+    int fault, polls;
+    repeat (300) @(posedge clk);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[ST_SOLVING] && polls < 20);
+    reg_read(REG_FAULT, fault);
+    staged = !status[ST_SOLVING] && !status[ST_SINGULAR] && !status[ST_CHAIN] && !fault[FT_SOLVER];
+    check(!status[ST_SOLVING], $sformatf("%s: solve not done, STATUS 0x%03h", what, status));
+    check(staged && fault == 0 && fault_n === 1'b1,
+          $sformatf("%s: STATUS 0x%03h FAULT 0x%03h fault_n %b, the set must be staged", what, status, fault, fault_n));
+    if (fault != 0) reg_write(REG_FAULT, 16'h07FF);
+    if (staged) newest_half = 1 - newest_half;
+  endtask
+
+  // Staged references and feed-forward of the words in mask (bit j for
+  // word j, coils 2j and 2j+1) of the newest half
+  task automatic read_staged(int mask, output int refs [COILS], output int ffs [COILS]);
+    int fields [4], status;
+    for (int k = 0; k < COILS; k++) begin refs[k] = 0; ffs[k] = 0; end
+    for (int j = 0; j < 12; j++)
+      if (mask[j]) begin
+        mem_read(MEM_WORK, 40 + 12 * newest_half + j, fields, status);
+        check((status & 16'h3C) == 0, $sformatf("parity error reading u_work word %0d", 40 + 12 * newest_half + j));
+        for (int h = 0; h < 2; h++) begin
+          refs[2 * j + h] = sext15(fields[2 * h]);
+          ffs[2 * j + h]  = sext15(fields[2 * h + 1]);
+        end
+      end
+  endtask
+
+  // After init both halves hold zeros, so the first set shows its half
+  task automatic find_newest_half();
+    scene_t    s;
+    solution_t sol;
+    int        fields [4], status, taken, found;
+    bit        staged;
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 14; s.pos_lo[0] = 16'h3040; s.thrust[0] = 9000;
+    sol = solve_frame(s, cal);
+    frame_and_command(s, 0, -1, taken);
+    newest_half = 0;
+    solve_end("first frame", status, staged);
+    found = 0;
+    for (int h = 0; h < 2; h++) begin
+      mem_read(MEM_WORK, 40 + 12 * h + 7, fields, status);
+      if (sext15(fields[0]) != 0 && current_ok(sol, 14, sext15(fields[0]))) begin newest_half = h; found++; end
+    end
+    check(found == 1, $sformatf("bench: the first staged set found in %0d halves", found));
+  endtask
+
+  // =========================================================================
+  // Solver: a mover far past saturation beside another
+  // =========================================================================
+
+  // Mover 0 takes entry FAR_ENTRY on coils 8 to 10 and mover 3 entry
+  // NEAR_ENTRY on coils 10 to 12, both at a fraction of zero. The entries
+  // after them hold the same constants, because the interpolation reads
+  // them all the same. With no weight on coil 10 the two movers are
+  // independent, and with weight they form a coupled pair.
+  localparam int FAR_ENTRY  = 200;
+  localparam int NEAR_ENTRY = 300;
+
+  task automatic plate_entry(int index, int first_kf, int second_kf, int third_kf);
+    for (int n = 0; n < 2; n++) begin
+      write_entry(0, index + n, first_kf, 0);
+      write_entry(1, index + n, second_kf, 0);
+      write_entry(2, index + n, third_kf, 0);
+    end
+  endtask
+
+  task automatic saturation_case(int far_kf, int far_shared_kf, int near_shared_kf, int shared_weight, int far_force);
+    scene_t    s;
+    solution_t sol;
+    int        refs [COILS], ffs [COILS], status, taken;
+    bit        staged;
+    string     what;
+    what = $sformatf("far mover kF %0d %0d %0d, near mover %0d 7000 8000, weight of coil 10 %0d, forces %0d and 1500",
+                     far_kf, far_kf, far_shared_kf, near_shared_kf, shared_weight, far_force);
+    plate_entry(FAR_ENTRY, far_kf, far_kf, far_shared_kf);
+    if (table_kf_now[0][NEAR_ENTRY] != near_shared_kf) plate_entry(NEAR_ENTRY, near_shared_kf, 7000, 8000);
+    if (cal.weight[10] != shared_weight) write_weight(10, shared_weight);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 8;  s.pos_lo[0] = FAR_ENTRY << 7;  s.thrust[0] = far_force & 16'hFFFF;
+    s.valid[3] = 1; s.pos_hi[3] = 10; s.pos_lo[3] = NEAR_ENTRY << 7; s.thrust[3] = 1500;
+    sol = solve_tables(s, cal);
+    check(sol.staged && sol.isat_must, $sformatf("bench: %s gives no staged and saturated set", what));
+    frame_and_command(s, 0, -1, taken);
+    solve_end(what, status, staged);
+    if (!staged) return;
+    check(status[ST_ISAT], $sformatf("%s: STATUS 0x%03h, ISAT clear", what, status));
+    read_staged(12'b000001110000, refs, ffs);
+    for (int k = 8; k <= 13; k++) begin
+      check(staged_ok(sol, k, refs[k]),
+            $sformatf("%s: coil %0d staged %0d, exact %.1f", what, k, refs[k], sol.exact[k]));
+      check(ffs[k] == sol.ff[k], $sformatf("%s: coil %0d feed-forward %0d, model %0d", what, k, ffs[k], sol.ff[k]));
+    end
+  endtask
+
+  // Far currents from 2^18 to 2^28 counts, alone and coupled
+  task automatic saturation_sweep();
+    int far [6];
+    far = '{-1, -2, -4, -8, -16, -64};
+    for (int n = 0; n < 6; n++) saturation_case(far[n], far[n], 6000, 0, 32767);
+    saturation_case(-1, -2, 1, 22395, 32767);
+    saturation_case(-1, -4, 1, 22395, 32767);
+    saturation_case(-1, -2, 4, 22395, 3000);
+    saturation_case(-8, -1, 6000, 22395, 100);
+  endtask
+
+  // =========================================================================
+  // Solver: loss weight and table entry written during a solve
+  // =========================================================================
+
+  // A sharing pair over coils 4 to 7 whose weight of coil 5 flips between
+  // two values, the write taken delay cycles after the frame's last nibble.
+  // Every value of the set comes from the old weight or every one from the
+  // new weight.
+  task automatic weight_during_solve(int delay);
+    scene_t    s;
+    solution_t old_set, new_set;
+    calib_t    changed;
+    int        refs [COILS], ffs [COILS], status, taken, weight;
+    bit        staged, old_ok, new_ok;
+    string     what;
+    weight  = (cal.weight[5] == 6000) ? 26000 : 6000;
+    changed = cal;
+    changed.weight[5] = weight;
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 4; s.pos_lo[0] = 16'h3040; s.vel[0] = 1200;  s.thrust[0] = -3279 & 16'hFFFF;
+    s.valid[1] = 1; s.pos_hi[1] = 5; s.pos_lo[1] = 16'h30A0; s.vel[1] = -800 & 16'hFFFF; s.thrust[1] = 3740;
+    old_set = solve_frame(s, cal);
+    new_set = solve_frame(s, changed);
+    reg_write(REG_MEM_ADDR, mem_address(MEM_CALIB, 5));
+    reg_write(REG_MEM_DATA0 + 3, weight);
+    frame_and_command(s, delay, 2 | (8 << 2), taken);
+    what = $sformatf("weight of coil 5 written %0d to %0d %0d cycles after the frame", cal.weight[5], weight, taken);
+    cal = changed;
+    solve_end(what, status, staged);
+    if (!staged) return;
+    read_staged(12'b000000001100, refs, ffs);
+    old_ok = set_matches(old_set, 12'b000000001100, refs, ffs);
+    new_ok = set_matches(new_set, 12'b000000001100, refs, ffs);
+    check(old_ok || new_ok,
+          $sformatf("%s: coils 4 to 7 staged %0d %0d %0d %0d, old weight %.1f %.1f %.1f %.1f, new %.1f %.1f %.1f %.1f",
+                    what, refs[4], refs[5], refs[6], refs[7], old_set.exact[4], old_set.exact[5], old_set.exact[6],
+                    old_set.exact[7], new_set.exact[4], new_set.exact[5], new_set.exact[6], new_set.exact[7]));
+  endtask
+
+  // Two movers whose fractions share index TABLE_ENTRY, lone at coils 0 and
+  // 12 or a pair at coils 0 and 2, and entry TABLE_ENTRY + step of u_table0
+  // flipped between the model's value and another by a write taken delay
+  // cycles after the frame's last nibble
+  localparam int TABLE_ENTRY = 97;
+
+  task automatic entry_during_solve(int delay, bit pair, int step);
+    scene_t    s;
+    solution_t old_set, new_set;
+    int        refs [COILS], ffs [COILS], status, taken, index, kf, ke, mask;
+    bit        staged, old_ok, new_ok, model;
+    string     what;
+    index = TABLE_ENTRY + step;
+    model = (table_kf_now[0][index] == table_kf(0, index));
+    kf    = model ? 12000 : table_kf(0, index);
+    ke    = model ? -9000 : table_ke(0, index);
+    mask  = pair ? 12'b000000000111 : 12'b000001000011;
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 0; s.pos_lo[0] = (TABLE_ENTRY << 7) | 30; s.vel[0] = 2500;
+    s.thrust[0] = 6000;
+    s.valid[1] = 1; s.pos_hi[1] = pair ? 2 : 12; s.pos_lo[1] = (TABLE_ENTRY << 7) | 90; s.vel[1] = -1800 & 16'hFFFF;
+    s.thrust[1] = -4500 & 16'hFFFF;
+    old_set = solve_tables(s, cal);
+    table_kf_now[0][index] = kf;
+    table_ke_now[0][index] = ke;
+    new_set = solve_tables(s, cal);
+    reg_write(REG_MEM_ADDR, mem_address(MEM_TABLE0, index));
+    reg_write(REG_MEM_DATA0, kf & 16'h7FFF);
+    reg_write(REG_MEM_DATA0 + 1, ke & 16'h7FFF);
+    frame_and_command(s, delay, 2 | (3 << 2), taken);
+    what = $sformatf("u_table0 entry %0d written to kF %0d kE %0d %0d cycles after a frame of %s", index, kf, ke,
+                     taken, pair ? "a pair at coils 0 and 2" : "lone movers at coils 0 and 12");
+    solve_end(what, status, staged);
+    if (!staged) return;
+    read_staged(mask, refs, ffs);
+    old_ok = set_matches(old_set, mask, refs, ffs);
+    new_ok = set_matches(new_set, mask, refs, ffs);
+    if (!old_ok && !new_ok) begin
+      string list;
+      list = "";
+      for (int k = 0; k < COILS; k++)
+        if (mask[k / 2] && old_set.covered[k])
+          list = {list, $sformatf(" coil %0d %0d/%0d (old %.1f/%0d, new %.1f/%0d)", k, refs[k], ffs[k],
+                                  old_set.exact[k], old_set.ff[k], new_set.exact[k], new_set.ff[k])};
+      fail($sformatf("%s: the set mixes the old and the new entry, reference/feed-forward:%s", what, list));
+    end
+  endtask
+
+  // =========================================================================
+  // Test: solver
+  // =========================================================================
+
+  task automatic test_solver();
+    watchdog_periods = 250;
+    for (int k = 0; k < COILS; k++) cal.weight[k] = 16384;
+    cal.weight[10] = 0;
+    model_tables();
+    bring_up(96, 4);
+    reg_write(REG_CTRL, 4);
+    wait_periods(1);
+
+    // The bench's solve agrees with the model on the model's tables
+    begin
+      solution_t ours, theirs;
+      peak_scene();
+      ours   = solve_tables(scene, cal);
+      theirs = solve_frame(scene, cal);
+      for (int k = 0; k < COILS; k++)
+        check(ours.exact[k] == theirs.exact[k] && ours.ff[k] == theirs.ff[k],
+              $sformatf("bench: coil %0d solved to %.2f here, %.2f by the model", k, ours.exact[k], theirs.exact[k]));
+    end
+    find_newest_half();
+
+    saturation_sweep();
+
+    write_weight(5, 6000);
+    for (int delay = 4; delay <= 40; delay++) weight_during_solve(delay);
+
+    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, delay[0], delay[1]);
+  endtask
+
+  // =========================================================================
   // Test selection
   // =========================================================================
 
@@ -3668,14 +4103,14 @@ module nufenen_chip_tb;
     scene = empty_scene();
     #1;
     if (!(test_name inside {"workload", "resets", "link", "drift", "copy", "sram", "overcurrent",
-                            "bist", "latency", "errors", "registers", "loop"})) begin
+                            "bist", "latency", "errors", "registers", "loop", "solver"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
   end
 
   // Each run has an initial block of its own, so that the simulator builds
-  // twelve processes of moderate size rather than one that holds every run
+  // thirteen processes of moderate size rather than one that holds every run
   initial begin #1; if (test_name == "workload")    begin test_workload();    finish_run(); end end
   initial begin #1; if (test_name == "resets")      begin test_resets();      finish_run(); end end
   initial begin #1; if (test_name == "link")        begin test_link();        finish_run(); end end
@@ -3688,5 +4123,6 @@ module nufenen_chip_tb;
   initial begin #1; if (test_name == "errors")      begin test_errors();      finish_run(); end end
   initial begin #1; if (test_name == "registers")   begin test_registers();   finish_run(); end end
   initial begin #1; if (test_name == "loop")        begin test_loop();        finish_run(); end end
+  initial begin #1; if (test_name == "solver")      begin test_solver();      finish_run(); end end
 
 endmodule
