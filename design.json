@@ -69,7 +69,8 @@
       "+test=errors",
       "+test=registers",
       "+test=loop",
-      "+test=solver"
+      "+test=solver",
+      "+test=burst"
     ]
   },
   "spec": "doc/spec.rst",

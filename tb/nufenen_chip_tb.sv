@@ -1019,6 +1019,11 @@ module nufenen_chip_tb;
   int snapshot_integ [2][COILS];
   int snapshot_duty  [2][COILS];
 
+  // Integrator writes by burst, for runs that post one every other period
+  int ring_patch_burst [RING];
+  int ring_patch_coil  [RING];
+  int ring_patch_integ [RING];
+
   function automatic void apply_burst(int b, int c, int refs [COILS]);
     int p, s, d;
     apply_step(b, c, refs);
@@ -1027,6 +1032,8 @@ module nufenen_chip_tb;
         bank_integ[q][patch_coil] = patch_integ;
         if (patch_duty >= 0) bank_duty[q][patch_coil] = patch_duty;
       end
+    if (ring_patch_burst[ring(b)] == b)
+      for (int q = 0; q < 2; q++) bank_integ[q][ring_patch_coil[ring(b)]] = ring_patch_integ[ring(b)];
     if (b == snapshot_burst) begin
       for (int q = 0; q < 2; q++)
         for (int k = 0; k < COILS; k++) begin
@@ -4094,23 +4101,110 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
+  // Test: burst
+  // =========================================================================
+
+  // A read of word k of the bank that burst b writes, taken delay cycles
+  // after the burst's first issue cycle. Both banks' word k are written
+  // with integrator start_integ after burst b - 1, and the current of burst
+  // b is raised by half of it, so that the word changes in burst b while
+  // its duty stays off the limits. The read must return the word as a read
+  // after the burst finds it.
+  task automatic loop_read_in_burst(int delay, int coil, int start_integ);
+    int b, p, fields [4], settled [4], status, taken;
+    wait_phase((adc_wait_reg + BURST_START + 120) % PERIOD);
+    b = period + 1;
+    p = 1 - bank_of(b);
+    ring_patch_burst[ring(b - 1)] = b - 1;
+    ring_patch_coil[ring(b - 1)]  = coil;
+    ring_patch_integ[ring(b - 1)] = start_integ;
+    fields[2] = start_integ;
+    mem_write(1 - p, coil, fields, 4'b0100, 1'b0);
+    mem_write(p, coil, fields, 4'b0100, 1'b0);
+    check(period < b || cyc < period_start[ring(b)] + adc_wait_reg - 20,
+          $sformatf("bench: integrator of coil %0d written after the readout of burst %0d began", coil, b));
+    adc_extra[coil] = start_integ / 2;
+    wait_phase((adc_wait_reg + BURST_START + delay - command_lead()) % PERIOD);
+    check(period == b, $sformatf("bench: loop read of coil %0d placed in burst %0d, not %0d", coil, period, b));
+    adc_extra[coil] = 0;
+    reg_write(REG_MEM_CMD, 32'h3D);
+    taken = int'(command_cyc + command_lead() - (period_start[ring(b)] + adc_wait_reg + BURST_START));
+    mem_wait_idle("a loop read in a burst", status);
+    for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+    mem_read(p, coil, settled, status);
+    check(sext15(settled[2]) != start_integ, $sformatf("bench: burst %0d left the integrator of coil %0d at %0d", b, coil, start_integ));
+    check(fields[2] == settled[2] && fields[3] == settled[3],
+          $sformatf("u_loop%0d word %0d read %0d cycles into burst %0d: integrator %0d duty %0d, the burst writes %0d %0d (%0d before it)",
+                    p, coil, taken, b, sext15(fields[2]), fields[3], sext15(settled[2]), settled[3], start_integ));
+  endtask
+
+  // A write of the integrator of word k of the bank that burst b writes,
+  // taken delay cycles after its first issue cycle. It lands after the
+  // burst, and the written value is restored for the next burst if the
+  // burst overwrote it, so that the pin checker keeps following the loop.
+  task automatic loop_write_in_burst(int delay, int coil, int value);
+    int b, p, fields [4], status, taken;
+    wait_phase((adc_wait_reg + BURST_START + 120) % PERIOD);
+    b = period + 1;
+    p = 1 - bank_of(b);
+    reg_write(REG_MEM_ADDR, mem_address(p, coil));
+    reg_write(REG_MEM_DATA0 + 2, value & 16'h7FFF);
+    ring_patch_burst[ring(b)] = b;
+    ring_patch_coil[ring(b)]  = coil;
+    ring_patch_integ[ring(b)] = value;
+    wait_phase((adc_wait_reg + BURST_START + delay - command_lead()) % PERIOD);
+    check(period == b, $sformatf("bench: loop write of coil %0d placed in burst %0d, not %0d", coil, period, b));
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    taken = int'(command_cyc + command_lead() - (period_start[ring(b)] + adc_wait_reg + BURST_START));
+    mem_wait_idle("a loop write in a burst", status);
+    mem_read(p, coil, fields, status);
+    check(sext15(fields[2]) == value,
+          $sformatf("u_loop%0d word %0d written %0d cycles into burst %0d: integrator %0d written, %0d read back",
+                    p, coil, taken, b, value, sext15(fields[2])));
+    if (sext15(fields[2]) != value) begin
+      fields[2] = value;
+      mem_write(p, coil, fields, 4'b0100, 1'b0);
+    end
+  endtask
+
+  task automatic test_burst();
+    int value;
+    watchdog_periods = 150;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(3);
+    reg_read(REG_PERIODS, value);
+    parity_base = (value - period) & 1;
+
+    for (int delay = 0; delay <= 20; delay++) begin
+      loop_read_in_burst(delay, 16 + delay % 4, 400 + 10 * delay);
+      loop_write_in_burst(delay, 20 + delay % 4, (delay[0] ? -1 : 1) * (2500 + 150 * delay));
+    end
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
   // Test selection
   // =========================================================================
 
   initial begin
     default_config();
     for (int k = 0; k < COILS; k++) begin adc_extra[k] = 0; adc_force[k] = 0; adc_forced_value[k] = 0; end
+    for (int n = 0; n < RING; n++) ring_patch_burst[n] = -1;
     scene = empty_scene();
     #1;
     if (!(test_name inside {"workload", "resets", "link", "drift", "copy", "sram", "overcurrent",
-                            "bist", "latency", "errors", "registers", "loop", "solver"})) begin
+                            "bist", "latency", "errors", "registers", "loop", "solver", "burst"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
   end
 
   // Each run has an initial block of its own, so that the simulator builds
-  // thirteen processes of moderate size rather than one that holds every run
+  // fourteen processes of moderate size rather than one that holds every run
   initial begin #1; if (test_name == "workload")    begin test_workload();    finish_run(); end end
   initial begin #1; if (test_name == "resets")      begin test_resets();      finish_run(); end end
   initial begin #1; if (test_name == "link")        begin test_link();        finish_run(); end end
@@ -4124,5 +4218,6 @@ module nufenen_chip_tb;
   initial begin #1; if (test_name == "registers")   begin test_registers();   finish_run(); end end
   initial begin #1; if (test_name == "loop")        begin test_loop();        finish_run(); end end
   initial begin #1; if (test_name == "solver")      begin test_solver();      finish_run(); end end
+  initial begin #1; if (test_name == "burst")       begin test_burst();       finish_run(); end end
 
 endmodule
