@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=loop",
       "+test=solver",
-      "+test=burst"
+      "+test=burst",
+      "+test=held"
     ]
   },
   "spec": "doc/spec.rst",

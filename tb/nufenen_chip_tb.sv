@@ -374,9 +374,13 @@ module nufenen_chip_tb;
 
   always @(negedge spi_cs_n) sclk_locked = 1'b0;
 
+  // The run that cuts a frame with rst_n keeps clocking through the
+  // release on purpose, so the rule is waived for that frame alone
+  bit sclk_through_reset = 1'b0;
+
   always @(spi_sclk) begin
     if (rst_n && !test_mode)
-      assert (!sclk_locked) else fail("spi_sclk moved after rst_n rose and before spi_cs_n fell");
+      assert (!sclk_locked || sclk_through_reset) else fail("spi_sclk moved after rst_n rose and before spi_cs_n fell");
     sclk_edge_time = $realtime;
   end
 
@@ -4187,6 +4191,167 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
+  // Test: held
+  // =========================================================================
+
+  // A write frame of KP whose logic is reset by rst_n, low from the low
+  // phase before rising edge 2 to the one before rising edge release. The
+  // host keeps spi_cs_n low and clocks on, and from edge release on its
+  // bits are a write command of KI and value. No register may take them.
+  task automatic frame_cut_by_reset(int release_edge, int value);
+    logic [55:0] head;
+    logic [23:0] tail;
+    int          total, kp, ki;
+    head  = {8'h87, 16'h1357, 16'h2468, 16'h7E7E};
+    tail  = {8'h88, value[15:0]};
+    total = release_edge - 1 + 24;
+    reg_write(REG_KP, 16'h0222);
+    reg_write(REG_KI, 16'h0111);
+
+    spi_acquire();
+    sclk_through_reset = 1'b1;
+    spi_cs_n = 1'b0;
+    #(spi_half);
+    for (int e = 1; e <= total; e++) begin
+      spi_mosi = (e < release_edge) ? head[56 - e] : tail[23 - (e - release_edge)];
+      if (e == 2) begin
+        #(spi_half / 2.0);
+        rst_n = 1'b0;
+        resync();
+        #(spi_half / 2.0);
+      end else if (e == release_edge) begin
+        // low phase stretched, so that rst_n rises with spi_sclk still
+        #(1.5 * spi_half);
+        rst_n = 1'b1;
+        reset_cyc = cyc;
+        #(1.5 * spi_half);
+      end else #(spi_half);
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
+    spi_cs_n = 1'b1;
+    #(2.0 * spi_half);
+    sclk_through_reset = 1'b0;
+    spi_release();
+
+    reg_read(REG_KP, kp);
+    reg_read(REG_KI, ki);
+    check(kp == 0 && ki == 0,
+          $sformatf("write frame of KP cut by rst_n from edge 2 to edge %0d: KP 0x%04h KI 0x%04h, reset value 0 expected (KI sent as 0x%04h from edge %0d)",
+                    release_edge, kp, ki, value, release_edge));
+    reg_write(REG_KI, value ^ 16'h0F0F);
+    reg_read(REG_KI, ki);
+    check(ki == ((value ^ 16'h0F0F) & 16'h7FFF),
+          $sformatf("KI 0x%04h after a frame that follows the cut one, 0x%04h written", ki, (value ^ 16'h0F0F) & 16'h7FFF));
+  endtask
+
+  // SOLVE_CYCLES counts from the frame's arrival, taken as the bench's
+  // landing estimate of frame_lead(), to the last staged write. The frame
+  // waits for CFG_VALID, whose write is taken at the estimate of
+  // command_lead(), and then takes the cycles of the same solve alone. Each
+  // estimate is within two cycles of its edge, and the solve may start a
+  // cycle or two apart from one after an arrival, so WAIT_WINDOW cycles
+  // either side hold the pin-level measurement.
+  localparam int WAIT_WINDOW = 8;
+  localparam int SOLVE_SATURATED = 65535;
+
+  function automatic void judge_wait(string what, int cycles, longint arrival, longint valid, int alone);
+    longint expected;
+    expected = valid - arrival + alone;
+    if (expected - WAIT_WINDOW > SOLVE_SATURATED)
+      check(cycles == SOLVE_SATURATED,
+            $sformatf("%s: SOLVE_CYCLES %0d, the latency from the arrival is %0d, saturated %0d",
+                      what, cycles, expected, SOLVE_SATURATED));
+    else
+      check(cycles >= expected - WAIT_WINDOW && cycles <= expected + WAIT_WINDOW,
+            $sformatf("%s: SOLVE_CYCLES %0d, the latency from the arrival is %0d to %0d",
+                      what, cycles, expected - WAIT_WINDOW, expected + WAIT_WINDOW));
+  endfunction
+
+  // CFG_VALID clear, the frame, then CFG_VALID set at a quiet phase at
+  // least wait cycles after its arrival
+  task automatic frame_before_valid(int wait_cycles, int alone);
+    int     taken, cycles;
+    longint arrival, valid;
+    reg_write(REG_CTRL, 0);
+    wait_phase((adc_wait_reg + 620 - frame_lead() + PERIOD) % PERIOD);
+    frame_and_command(scene, 0, -1, taken);
+    arrival = link_end_cyc + 6;
+    while (cyc < arrival + wait_cycles) @(posedge clk);
+    wait_phase((adc_wait_reg + 620 - command_lead() + PERIOD) % PERIOD);
+    reg_write(REG_CTRL, 4);
+    valid = command_cyc + command_lead();
+    repeat (alone + 200) @(posedge clk);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    judge_wait($sformatf("frame held %0d cycles by CFG_VALID", valid - arrival), cycles, arrival, valid, alone);
+  endtask
+
+  // A frame that arrives some 1,000 cycles into BIST, solved once the host
+  // has reloaded calibration and tables and set CFG_VALID some 55,000 cycles
+  // after the frame
+  task automatic frame_during_bist(int alone);
+    int     taken, cycles, value, frames, polls;
+    longint start, arrival, valid;
+    reg_read(REG_FRAMES, frames);
+    reg_write(REG_BIST, 1);
+    start = command_cyc + command_lead();
+    reg_read(REG_BIST, value);
+    check(value[0], $sformatf("BIST 0x%03h after a start with the gates off", value));
+    while (cyc < start + 1000 - frame_lead()) @(posedge clk);
+    frame_and_command(scene, 0, -1, taken);
+    arrival = link_end_cyc + 6;
+    polls = 0;
+    do begin
+      reg_read(REG_BIST, value);
+      polls++;
+    end while (value[0] && polls < 2000);
+    check(value == 2, $sformatf("BIST 0x%03h after the run that a frame met", value));
+    check(arrival < cyc, "bench: BIST ended before the frame arrived");
+    wait_init_done();
+    load_calibration();
+    load_tables(96, 4);
+    while (cyc < arrival + 55000) @(posedge clk);
+    wait_phase((adc_wait_reg + 620 - command_lead() + PERIOD) % PERIOD);
+    reg_write(REG_CTRL, 4);
+    valid = command_cyc + command_lead();
+    repeat (alone + 200) @(posedge clk);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    judge_wait($sformatf("frame that arrived %0d cycles into BIST, CFG_VALID %0d cycles later", arrival - start,
+                         valid - arrival), cycles, arrival, valid, alone);
+    reg_read(REG_FRAMES, value);
+    check(value == frames + 1, $sformatf("FRAMES %0d after one frame during BIST, %0d before", value, frames));
+  endtask
+
+  task automatic test_held();
+    int alone, taken, value;
+    int releases [6];
+    watchdog_periods = 150;
+    default_config();
+    apply_reset(200.0);
+    wait_init_done();
+
+    releases = '{9, 16, 21, 24, 30, 37};
+    for (int n = 0; n < 6; n++) frame_cut_by_reset(releases[n], 16'h4000 + 16'h0123 * (n + 1));
+
+    bring_up(96, 4);
+    lone_scene();
+    reg_write(REG_CTRL, 4);
+    wait_periods(1);
+    wait_phase((adc_wait_reg + 620 - frame_lead() + PERIOD) % PERIOD);
+    frame_and_command(scene, 0, -1, taken);
+    repeat (1500) @(posedge clk);
+    reg_read(REG_SOLVE_CYCLES, alone);
+    $display("NOTE lone mover solved alone in %0d cycles", alone);
+
+    frame_before_valid(30000, alone);
+    frame_before_valid(66000, alone);
+    frame_during_bist(alone);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h after the held frames", value));
+  endtask
+
+  // =========================================================================
   // Test selection
   // =========================================================================
 
@@ -4197,14 +4362,14 @@ module nufenen_chip_tb;
     scene = empty_scene();
     #1;
     if (!(test_name inside {"workload", "resets", "link", "drift", "copy", "sram", "overcurrent",
-                            "bist", "latency", "errors", "registers", "loop", "solver", "burst"})) begin
+                            "bist", "latency", "errors", "registers", "loop", "solver", "burst", "held"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
   end
 
   // Each run has an initial block of its own, so that the simulator builds
-  // fourteen processes of moderate size rather than one that holds every run
+  // fifteen processes of moderate size rather than one that holds every run
   initial begin #1; if (test_name == "workload")    begin test_workload();    finish_run(); end end
   initial begin #1; if (test_name == "resets")      begin test_resets();      finish_run(); end end
   initial begin #1; if (test_name == "link")        begin test_link();        finish_run(); end end
@@ -4219,5 +4384,6 @@ module nufenen_chip_tb;
   initial begin #1; if (test_name == "loop")        begin test_loop();        finish_run(); end end
   initial begin #1; if (test_name == "solver")      begin test_solver();      finish_run(); end end
   initial begin #1; if (test_name == "burst")       begin test_burst();       finish_run(); end end
+  initial begin #1; if (test_name == "held")        begin test_held();        finish_run(); end end
 
 endmodule
