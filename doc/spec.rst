@@ -770,7 +770,7 @@ RTL by the internal checks (``make probe``). The benches are listed below.
 ==========================  =========================  ======================  ====================================
 Bench                       Top                        Runs                    Judged by
 ==========================  =========================  ======================  ====================================
-Sign-off testbench          ``nufenen_chip_tb``        12, ``+test=NAME``      bench, gate simulation, coverage,
+Sign-off testbench          ``nufenen_chip_tb``        15, ``+test=NAME``      bench, gate simulation, coverage,
                                                                                mutants, ``make bench-kit``,
                                                                                ``make bench-periods``
 Internal checks             ``nufenen_probe_tb``       7, ``+probe=NAME``      ``make probe``
@@ -799,6 +799,39 @@ rule of section 16.1. ``make bench-kit`` runs every run of the sign-off
 testbench on the PDK's own macro models instead, with the plusarg
 ``+kit_sram_models``, and must pass as well. Only the held-bit BIST runs are
 left out there, since the PDK's models cannot fail.
+
+Three runs drive the solver, the loop-state SRAMs and frames that wait,
+in cases that the other runs do not reach. They are listed below.
+
+==========  ============================================  ==============================================
+Run         Drives                                        Must hold
+==========  ============================================  ==============================================
+``solver``  A mover with kF of -1 to -64 on its own       Every staged current within the bound of
+            coils beside a mover at 1,500, alone or       section 6.5, and a current whose window lies
+            coupled through a weighted shared coil.       past the limit at the limit, with ``ISAT``
+            The weight of coil 5 written 4 to 40          set. Every value of a set from the old word
+            cycles, and a ``u_table0`` entry 8 to 42      or every one from the new word, and no set
+            cycles, after a frame's last nibble           left unstaged
+``burst``   SPI reads and integrator writes of loop       A read returns the word as the burst wrote
+            words 16 to 23, taken 0 to 20 cycles after    it, and a written integrator keeps the SPI
+            the first issue cycle of the burst that       value
+            writes them
+``held``    A write frame of ``KP`` cut by ``rst_n``,     No register written by the cut frame.
+            the host clocking on into a write of          ``SOLVE_CYCLES`` within 8 cycles of the
+            ``KI``. Frames held by ``CFG_VALID`` for      latency from the arrival, or 65,535 where
+            30,000 and 66,000 cycles, and by BIST and     that exceeds it
+            the reload for 55,000
+==========  ============================================  ==============================================
+
+The run ``solver`` writes its own table entries, so it computes the exact
+currents as the reference model does, from the constants that it wrote.
+The run ``held`` takes the arrival as the landing of the frame that the
+bench estimates and the setting of ``CFG_VALID`` as the cycle in which its
+write is taken. Each estimate is within two cycles, and the solve after
+``CFG_VALID`` may start a cycle or two apart from one after an arrival,
+which the window of 8 cycles covers. For the cut frame it waives the
+bench's rule that ``spi_sclk`` stays still from the rise of ``rst_n`` to
+the next fall of ``spi_cs_n``.
 
 16.1 BIST with a failing SRAM
 -----------------------------
