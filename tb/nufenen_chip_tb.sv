@@ -4259,6 +4259,7 @@ module nufenen_chip_tb;
   function automatic void judge_wait(string what, int cycles, longint arrival, longint valid, int alone);
     longint expected;
     expected = valid - arrival + alone;
+    $display("NOTE %s: SOLVE_CYCLES %0d, %0d from the arrival", what, cycles, expected);
     if (expected - WAIT_WINDOW > SOLVE_SATURATED)
       check(cycles == SOLVE_SATURATED,
             $sformatf("%s: SOLVE_CYCLES %0d, the latency from the arrival is %0d, saturated %0d",
