@@ -4183,9 +4183,11 @@ module nufenen_chip_tb;
     reg_read(REG_PERIODS, value);
     parity_base = (value - period) & 1;
 
+    // A spare period after every odd delay takes the next two to the other bank
     for (int delay = 0; delay <= 20; delay++) begin
       loop_read_in_burst(delay, 16 + delay % 4, 400 + 10 * delay);
       loop_write_in_burst(delay, 20 + delay % 4, (delay[0] ? -1 : 1) * (2500 + 150 * delay));
+      if (delay[0]) wait_periods(1);
     end
     wait_periods(4);
   endtask
