@@ -813,9 +813,9 @@ Run         Drives                                        Must hold
             cycles, and a ``u_table0`` entry 8 to 42      or every one from the new word, and no set
             cycles, after a frame's last nibble           left unstaged
 ``burst``   SPI reads and integrator writes of loop       A read returns the word as the burst wrote
-            words 16 to 23 of both banks, taken 0 to 20  it, and a written integrator keeps the SPI
-            cycles after the first issue cycle of the     value
-            burst that writes them
+            words 16 to 23 of both banks, taken 0 to      it, and a written integrator keeps the SPI
+            20 cycles after the first issue cycle of      value
+            the burst that writes them
 ``held``    A write frame of ``KP`` cut by ``rst_n``,     No register written by the cut frame.
             the host clocking on into a write of          ``SOLVE_CYCLES`` within 8 cycles of the
             ``KI``. Frames held by ``CFG_VALID`` for      latency from the arrival, or 65,535 where
