@@ -68,7 +68,10 @@
       "+test=latency",
       "+test=errors",
       "+test=registers",
-      "+test=loop"
+      "+test=loop",
+      "+test=solver",
+      "+test=burst",
+      "+test=held"
     ]
   },
   "spec": "doc/spec.rst",
