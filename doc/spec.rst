@@ -864,9 +864,9 @@ The run ``held`` takes the arrival as the landing of the frame that the
 bench estimates and the setting of ``CFG_VALID`` as the cycle in which its
 write is taken. Each estimate is within two cycles, and the solve after
 ``CFG_VALID`` may start a cycle or two apart from one after an arrival,
-which the window of 8 cycles covers. For the cut frame it waives the
-bench's rule that ``spi_sclk`` stays still from the rise of ``rst_n`` to
-the next fall of ``spi_cs_n``.
+which the window of 8 cycles covers. The cut frame keeps to the host's SPI
+timing of section 11.2 and of the interface's section 2.1, which the bench
+checks in every run outside test mode.
 
 16.1 BIST with a failing SRAM
 -----------------------------

@@ -358,31 +358,50 @@ module nufenen_chip_tb;
   // Crossing conditions
   // =========================================================================
 
-  // rst_n clears the SPI side with no synchronizer, so spi_sclk must be low
-  // and still while rst_n rises, and must not move again until spi_cs_n
-  // falls. In test mode the SPI side runs on clk instead.
-  bit      sclk_locked    = 1'b1;
-  realtime sclk_edge_time = 0.0;
+  // The SPI port ignores a frame in which spi_sclk rose before rst_n rose.
+  // In test mode the SPI side runs on clk, so neither rule applies there.
+  localparam real SCLK_AFTER_RESET = 10.0;
+  localparam real CS_HIGH_MIN      = 50.0;
 
-  always @(posedge rst_n)
-    if (!test_mode) begin
-      assert (spi_sclk === 1'b0 && $realtime - sclk_edge_time >= spi_half)
-        else fail($sformatf("spi_sclk %b, last edge %.1f ns before rst_n rose", spi_sclk,
-                            $realtime - sclk_edge_time));
-      sclk_locked = 1'b1;
-    end
+  // Limits are compared less half a picosecond, because a difference of two
+  // $realtime values can round just below a whole number of ps
+  localparam real TIME_SLACK = 0.0005;
 
-  always @(negedge spi_cs_n) sclk_locked = 1'b0;
+  realtime reset_rise_time  = 0.0;
+  realtime cs_rise_time     = 0.0;
+  bit      cs_risen         = 1'b0;
+  bit      cs_fell_in_reset = 1'b0;
+  bit      sclk_first_edge  = 1'b0;
 
-  // The run that cuts a frame with rst_n keeps clocking through the
-  // release on purpose, so the rule is waived for that frame alone
-  bit sclk_through_reset = 1'b0;
+  always @(posedge rst_n) reset_rise_time = $realtime;
 
-  always @(spi_sclk) begin
-    if (rst_n && !test_mode)
-      assert (!sclk_locked || sclk_through_reset) else fail("spi_sclk moved after rst_n rose and before spi_cs_n fell");
-    sclk_edge_time = $realtime;
+  always @(posedge spi_cs_n) begin
+    cs_rise_time = $realtime;
+    cs_risen     = 1'b1;
   end
+
+  // High time between frames
+  always @(negedge spi_cs_n) begin
+    if (cs_risen && !test_mode)
+      assert ($realtime - cs_rise_time >= CS_HIGH_MIN - TIME_SLACK)
+        else fail($sformatf("spi_cs_n high %.3f ns between frames, at least %.1f ns", $realtime - cs_rise_time,
+                            CS_HIGH_MIN));
+    cs_fell_in_reset = !rst_n;
+    sclk_first_edge  = 1'b1;
+  end
+
+  // First edge of a frame started while rst_n is low
+  always @(posedge spi_sclk)
+    if (spi_cs_n === 1'b0 && sclk_first_edge) begin
+      sclk_first_edge = 1'b0;
+      if (cs_fell_in_reset && !test_mode)
+        assert (rst_n === 1'b1 && $realtime - reset_rise_time >= SCLK_AFTER_RESET - TIME_SLACK)
+          else if (rst_n !== 1'b1)
+            fail("first spi_sclk rise of a frame started in reset comes before rst_n rose");
+          else
+            fail($sformatf("first spi_sclk rise of a frame started in reset %.3f ns after rst_n rose, at least %.1f ns",
+                           $realtime - reset_rise_time, SCLK_AFTER_RESET));
+    end
 
   // A read is taken at the 12th rising edge of its frame and every 16th
   // after it. The register file loads the read data at most four clk edges
@@ -1371,15 +1390,19 @@ module nufenen_chip_tb;
   task automatic apply_reset(real length_ns = 200.0);
     rst_n = 1'b0;
     resync();
+    if (break_sclk_reset) spi_cs_n = 1'b0;
     #(length_ns);
     @(negedge clk);
     rst_n = 1'b1;
     reset_cyc = cyc;
     if (break_sclk_reset) begin
-      #(spi_half);
+      #2.0;
       spi_sclk = 1'b1;
       #(spi_half);
       spi_sclk = 1'b0;
+      #(spi_half);
+      spi_cs_n = 1'b1;
+      #(2.0 * spi_half);
     end
   endtask
 
@@ -4211,7 +4234,6 @@ module nufenen_chip_tb;
     reg_write(REG_KI, 16'h0111);
 
     spi_acquire();
-    sclk_through_reset = 1'b1;
     spi_cs_n = 1'b0;
     #(spi_half);
     for (int e = 1; e <= total; e++) begin
@@ -4234,7 +4256,6 @@ module nufenen_chip_tb;
     end
     spi_cs_n = 1'b1;
     #(2.0 * spi_half);
-    sclk_through_reset = 1'b0;
     spi_release();
 
     reg_read(REG_KP, kp);
