@@ -29,6 +29,7 @@ module current_loop (
   output logic [10:0]  duty_value,
   output logic         burst_start,
   output logic         burst_done,
+  output logic         burst_active,
   output logic [15:0]  duty_latency,
   output logic         duty_latency_valid
 );
@@ -470,6 +471,25 @@ module current_loop (
   always_ff @(posedge clk) begin
     if (write_req) begin
       assert (lp_gnt[~read_bank]);
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Burst span
+  // -------------------------------------------------------------------------
+
+  // High from the first issue cycle to the last loop-state write. SPI waits
+  // for it on both banks, so that a host access falls before or after the
+  // burst and never between its read and its write of a word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_active <= 1'b0;
+    end else if (clear) begin
+      burst_active <= 1'b0;
+    end else if (start_delay) begin
+      burst_active <= 1'b1;
+    end else if (write_req && write_coil == LAST_COIL) begin
+      burst_active <= 1'b0;
     end
   end
 

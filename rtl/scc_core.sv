@@ -175,6 +175,7 @@ module scc_core #(
   logic [10:0]  duty_value;
   logic         burst_start;
   logic         burst_done;
+  logic         burst_active;
   logic [15:0]  duty_latency;
   logic         duty_latency_valid;
 
@@ -229,6 +230,7 @@ module scc_core #(
 
   // SPI port of every SRAM
   logic [6:0]   spi_req;
+  logic [6:0]   spi_sram_req;
   logic [6:0]   spi_gnt;
   logic         spi_we;
   logic         spi_pflip;
@@ -499,6 +501,7 @@ module scc_core #(
     .duty_value         (duty_value),
     .burst_start        (burst_start),
     .burst_done         (burst_done),
+    .burst_active       (burst_active),
     .duty_latency       (duty_latency),
     .duty_latency_valid (duty_latency_valid)
   );
@@ -628,6 +631,16 @@ module scc_core #(
   // their issue cycle because nothing ranks above them.
 
   // -------------------------------------------------------------------------
+  // SPI requests held off the burst
+  // -------------------------------------------------------------------------
+
+  // SPI waits on both loop-state banks from the burst's first read to its
+  // last write, so that a read returns the word after the burst's write and
+  // a write is not overwritten by the burst.
+  assign spi_sram_req[1:0] = spi_req[1:0] & {2{~burst_active}};
+  assign spi_sram_req[6:2] = spi_req[6:2];
+
+  // -------------------------------------------------------------------------
   // Loop state banks
   // -------------------------------------------------------------------------
 
@@ -645,7 +658,7 @@ module scc_core #(
     .rst_n     (rst_core_n),
     .clear     (dp_clear_q),
     .scan_en   (scan_en),
-    .req       ({spi_req[0], init_req[0], copy_req[0], loop_req[0]}),
+    .req       ({spi_sram_req[0], init_req[0], copy_req[0], loop_req[0]}),
     .we        ({spi_we, 1'b1, copy_we[0], loop_we[0]}),
     .pflip     ({spi_pflip, 3'b000}),
     .addr      ({spi_addr[5:0], init_addr, copy_addr[5:0], loop_addr[5:0]}),
@@ -674,7 +687,7 @@ module scc_core #(
     .rst_n     (rst_core_n),
     .clear     (dp_clear_q),
     .scan_en   (scan_en),
-    .req       ({spi_req[1], init_req[1], copy_req[1], loop_req[1]}),
+    .req       ({spi_sram_req[1], init_req[1], copy_req[1], loop_req[1]}),
     .we        ({spi_we, 1'b1, copy_we[1], loop_we[1]}),
     .pflip     ({spi_pflip, 3'b000}),
     .addr      ({spi_addr[5:0], init_addr, copy_addr[11:6], loop_addr[11:6]}),
@@ -720,7 +733,7 @@ module scc_core #(
     .rst_n     (rst_core_n),
     .clear     (dp_clear_q),
     .scan_en   (scan_en),
-    .req       ({sol_cal_req, spi_req[2], cal_req}),
+    .req       ({sol_cal_req, spi_sram_req[2], cal_req}),
     .we        ({1'b0, spi_we, 3'b000}),
     .pflip     ({1'b0, spi_pflip, 3'b000}),
     .addr      ({sol_cal_addr, spi_addr[5:0], cal_addr}),
@@ -763,7 +776,7 @@ module scc_core #(
     .rst_n     (rst_core_n),
     .clear     (dp_clear_q),
     .scan_en   (scan_en),
-    .req       ({sol_wrk_req, spi_req[3], copy_wrk_req, init_req[2]}),
+    .req       ({sol_wrk_req, spi_sram_req[3], copy_wrk_req, init_req[2]}),
     .we        ({sol_wrk_we, spi_we, 1'b0, 1'b1}),
     .pflip     ({1'b0, spi_pflip, 2'b00}),
     .addr      ({sol_wrk_addr, spi_addr[5:0], copy_wrk_addr, init_addr}),
@@ -811,7 +824,7 @@ module scc_core #(
         .rst_n     (rst_core_n),
         .clear     (dp_clear_q),
         .scan_en   (scan_en),
-        .req       ({tab_req[t], spi_req[4+t]}),
+        .req       ({tab_req[t], spi_sram_req[4+t]}),
         .we        ({1'b0, spi_we}),
         .pflip     ({1'b0, spi_pflip}),
         .addr      ({tab_addr[9*t +: 9], spi_addr}),
