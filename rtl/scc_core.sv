@@ -631,14 +631,37 @@ module scc_core #(
   // their issue cycle because nothing ranks above them.
 
   // -------------------------------------------------------------------------
-  // SPI requests held off the burst
+  // SPI requests held off the burst and the assignment
   // -------------------------------------------------------------------------
+
+  logic assign_reading;
+  logic table_write_hold;
 
   // SPI waits on both loop-state banks from the burst's first read to its
   // last write, so that a read returns the word after the burst's write and
   // a write is not overwritten by the burst.
   assign spi_sram_req[1:0] = spi_req[1:0] & {2{~burst_active}};
-  assign spi_sram_req[6:2] = spi_req[6:2];
+
+  // Coil assignment reads every table entry and loss weight of a solve ahead
+  // of the solver's first u_work read, and the solver reads neither again.
+  // SPI writes to u_calib and the tables wait until then, so one solve never
+  // mixes the old and the new form of a word that two movers share. Without
+  // CFG_VALID the assignment cannot read, so the writes pass.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n)
+      assign_reading <= 1'b0;
+    else if (unit_clear)
+      assign_reading <= 1'b0;
+    else if (frame_take)
+      assign_reading <= 1'b1;
+    else if (!solving || (sol_wrk_want && !sol_wrk_we))
+      assign_reading <= 1'b0;
+  end
+
+  assign table_write_hold  = assign_reading & cfg_valid & spi_we;
+  assign spi_sram_req[2]   = spi_req[2] & ~table_write_hold;
+  assign spi_sram_req[3]   = spi_req[3];
+  assign spi_sram_req[6:4] = spi_req[6:4] & {3{~table_write_hold}};
 
   // -------------------------------------------------------------------------
   // Loop state banks
