@@ -1221,13 +1221,24 @@ module force_solver #(
 
   assign slot_taken = (state == S_RUN) & (uop.kind == K_LOAD) & (turn < 4'(LANES)) & slot_valid;
 
+  // Wait of the stored frame. It takes no clear, because the frame store
+  // keeps its frame through a soft reset or BIST and the frame is solved
+  // after them with the latency from its own arrival.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      pending_count <= 16'd0;
+    else if (frame_new)
+      pending_count <= 16'd1;
+    else if (pending_count != 16'hffff)
+      pending_count <= pending_count + 16'd1;
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state              <= S_IDLE;
       frame_pending      <= 1'b0;
       frame_take         <= 1'b0;
       latency_count      <= 16'd0;
-      pending_count      <= 16'd0;
       pc                 <= 7'd0;
       turn               <= 4'd0;
       sub                <= 2'd0;
@@ -1261,7 +1272,6 @@ module force_solver #(
       frame_pending      <= 1'b0;
       frame_take         <= 1'b0;
       latency_count      <= 16'd0;
-      pending_count      <= 16'd0;
       pc                 <= 7'd0;
       turn               <= 4'd0;
       sub                <= 2'd0;
@@ -1299,14 +1309,16 @@ module force_solver #(
       // Latency from the frame_new cycle, also for a frame that waited
       if (latency_count != 16'hffff)
         latency_count <= latency_count + 16'd1;
-      if (pending_count != 16'hffff)
-        pending_count <= pending_count + 16'd1;
       if (frame_new && !take) begin
         frame_pending <= 1'b1;
-        pending_count <= 16'd1;
       end else if (take) begin
         frame_pending <= 1'b0;
-        latency_count <= frame_new ? 16'd1 : pending_count + 16'd1;
+        if (frame_new)
+          latency_count <= 16'd1;
+        else if (pending_count != 16'hffff)
+          latency_count <= pending_count + 16'd1;
+        else
+          latency_count <= 16'hffff;
       end
 
       if (st_valid && st_dest == D_REF && out_saturated)
