@@ -97,18 +97,19 @@ module force_solver #(
   localparam logic [1:0] M_FIXED = 2'd2;
 
   // Exponent formulas; bit 0 picks mover b where a formula has two forms
-  localparam logic [3:0] X_NONE     = 4'd0;
-  localparam logic [3:0] X_CROSS    = 4'd1;
-  localparam logic [3:0] X_FORCE_A  = 4'd2;
-  localparam logic [3:0] X_FORCE_B  = 4'd3;
-  localparam logic [3:0] X_ERROR    = 4'd4;
-  localparam logic [3:0] X_RECIP    = 4'd5;
-  localparam logic [3:0] X_LAMBDA_A = 4'd6;
-  localparam logic [3:0] X_LAMBDA_B = 4'd7;
-  localparam logic [3:0] X_ALIGN_A  = 4'd8;
-  localparam logic [3:0] X_ALIGN_B  = 4'd9;
-  localparam logic [3:0] X_REF      = 4'd10;
-  localparam logic [3:0] X_FF       = 4'd12;
+  localparam logic [3:0] X_NONE      = 4'd0;
+  localparam logic [3:0] X_CROSS     = 4'd1;
+  localparam logic [3:0] X_FORCE_A   = 4'd2;
+  localparam logic [3:0] X_FORCE_B   = 4'd3;
+  localparam logic [3:0] X_ERROR     = 4'd4;
+  localparam logic [3:0] X_RECIP     = 4'd5;
+  localparam logic [3:0] X_LAMBDA_A  = 4'd6;
+  localparam logic [3:0] X_LAMBDA_B  = 4'd7;
+  localparam logic [3:0] X_ALIGN_A   = 4'd8;
+  localparam logic [3:0] X_ALIGN_B   = 4'd9;
+  localparam logic [3:0] X_CURRENT_A = 4'd10;
+  localparam logic [3:0] X_CURRENT_B = 4'd11;
+  localparam logic [3:0] X_FF        = 4'd12;
 
   // Exponent destinations
   localparam logic [2:0] E_NONE = 3'd0;
@@ -225,6 +226,8 @@ module force_solver #(
   // Register use in a round: R2..R5 take the slot words of the coil in
   // hand, R0 R1 R2 the normal matrix, R3 its determinant, R4 R5 the scaled
   // forces, then R0 R1 the numerators and multipliers and R2 the reciprocal.
+  // In the current pass R3 takes the first mover's part of the current once
+  // its products have been issued.
   localparam logic [6:0] P_LOAD    = 7'd0;
   localparam logic [6:0] P_ROUND   = 7'd5;
   localparam logic [6:0] P_SWEEP   = 7'd6;
@@ -232,6 +235,7 @@ module force_solver #(
   localparam logic [6:0] P_SCALE   = 7'd21;
   localparam logic [6:0] P_NEWTON  = 7'd59;
   localparam logic [6:0] P_CURRENT = 7'd85;
+  localparam logic [6:0] P_CAPTURE = 7'd94;
   localparam logic [6:0] P_FILL    = 7'd100;
 
   function automatic micro_t microcode(input logic [6:0] pc);
@@ -296,7 +300,7 @@ module force_solver #(
       7'd70: return norm(SRC_ACC0, M_FIXED, X_RECIP, 3'd2, E_NONE, LONE_KEEP, 1'b0);
       7'd71: return op(K_LOOP_NEWTON, P_NEWTON);
 
-      // Multipliers on one exponent
+      // Multipliers, and one exponent for a lane whose multipliers are close
       7'd72, 7'd73, 7'd74, 7'd75:
              return product4(int'(pc) - 72, 1'b0, 3'd0, 3'd2, 1'b0);
       7'd76, 7'd77, 7'd78, 7'd79:
@@ -307,10 +311,19 @@ module force_solver #(
       7'd83: return norm(SRC_REG0, M_FIXED, X_ALIGN_A, 3'd0, E_0, LONE_KEEP, 1'b0);
       7'd84: return norm(SRC_REG1, M_FIXED, X_ALIGN_B, 3'd1, E_1, LONE_KEEP, 1'b0);
 
-      // Currents and feed-forward, coil by coil
+      // Currents and feed-forward, coil by coil. Each mover's part goes to
+      // its own accumulator, ACC1 and ACC0, and the parts are added once
+      // scaled to counts. A joined lane sums both into ACC0 instead. ACC1
+      // passes to R3 while the feed-forward is issued into it.
       7'd85: return op(K_READ, 7'd0);
-      7'd86, 7'd87, 7'd88, 7'd89, 7'd90, 7'd91, 7'd92, 7'd93:
-             return difference8(int'(pc) - 86, 1'b0, 3'd3, 3'd0, 3'd5, 3'd1, 1'b0);
+      7'd86: return mac(1'b1, ZERO, 3'd3, LO, 3'd0, LO, 1'b0, 1'b0);
+      7'd87: return mac(1'b0, ZERO, 3'd5, LO, 3'd1, LO, 1'b0, 1'b0);
+      7'd88: return mac(1'b1, SHR,  3'd3, HI, 3'd0, LO, 1'b0, 1'b0);
+      7'd89: return mac(1'b1, ACC,  3'd3, LO, 3'd0, HI, 1'b0, 1'b0);
+      7'd90: return mac(1'b1, ACC,  3'd3, HI, 3'd0, HI, 1'b1, 1'b0);
+      7'd91: return mac(1'b0, SHR,  3'd5, HI, 3'd1, LO, 1'b0, 1'b0);
+      7'd92: return mac(1'b0, ACC,  3'd5, LO, 3'd1, HI, 1'b0, 1'b0);
+      7'd93: return mac(1'b0, ACC,  3'd5, HI, 3'd1, HI, 1'b1, 1'b0);
       7'd94: return mac(1'b1, ZERO, 3'd2, HI, 3'd0, VAL, 1'b0, 1'b0);
       7'd95: return mac(1'b1, ACC,  3'd4, HI, 3'd1, VAL, 1'b0, 1'b0);
       7'd96: return op(K_DRAIN, 7'd0);
@@ -686,14 +699,18 @@ module force_solver #(
   logic [1:0]        norm_lone;
   logic              norm_clear;
 
+  // Current parts in counts with four fraction bits
+  localparam int CURRENT_FRACTION = 4;
+  localparam int COUNT_LOW        = CURRENT_FRACTION;
+  localparam int COUNT_SIGN       = CURRENT_FRACTION + 14;
+  localparam int PART_SIGN        = CURRENT_FRACTION + 16;
+
   // Per-lane exponents
   logic signed [9:0] exp_ha [LANES];
   logic signed [9:0] exp_hb [LANES];
   logic signed [9:0] exp_0  [LANES];
   logic signed [9:0] exp_1  [LANES];
   logic signed [9:0] exp_3  [LANES];
-  logic [LANES-1:0]  zero_0;
-  logic [LANES-1:0]  zero_1;
 
   logic [47:0] lane_acc0 [LANES];
   logic [47:0] lane_acc1 [LANES];
@@ -706,7 +723,6 @@ module force_solver #(
 
   logic [47:0]       in_value;
   logic signed [9:0] in_exp;
-  logic signed [9:0] in_store;
 
   // Operands of the lane in hand
   logic [47:0]        pick_acc0;
@@ -720,8 +736,6 @@ module force_solver #(
   logic signed [9:0]  pick_e0;
   logic signed [9:0]  pick_e1;
   logic signed [9:0]  pick_e3;
-  logic               pick_z0;
-  logic               pick_z1;
 
   always_comb begin
     pick_acc0    = lane_acc0[norm_index];
@@ -735,15 +749,47 @@ module force_solver #(
     pick_e0      = exp_0[norm_index];
     pick_e1      = exp_1[norm_index];
     pick_e3      = exp_3[norm_index];
-    pick_z0      = zero_0[norm_index];
-    pick_z1      = zero_1[norm_index];
+  end
+
+  // A pair's lane is joined when both multipliers are nonzero and lie within
+  // 16 bits of each other. Its current parts then share ACC0 on the larger
+  // exponent, where parts that cancel stay exact, and the smaller multiplier
+  // keeps at least 12 bits. The test is made on the normalized multipliers
+  // at the first alignment step and kept for the second.
+  logic signed [9:0] multiplier_gap;
+  logic              first_larger;
+  logic              join_now;
+  logic              joined;
+  logic signed [9:0] align_shift;
+
+  logic [LANES-1:0] lane_joined;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      lane_joined <= '0;
+    else if (clear)
+      lane_joined <= '0;
+    else if (norm_issue && norm_formula == X_ALIGN_A)
+      lane_joined[norm_index] <= join_now;
+  end
+
+  assign multiplier_gap = pick_e0 - pick_e1;
+  assign first_larger   = multiplier_gap > 10'sd0;
+  assign join_now       = (pick_reg0[29] ^ pick_reg0[28]) & (pick_reg1[29] ^ pick_reg1[28])
+                        & (multiplier_gap <= 10'sd16) & (multiplier_gap >= -10'sd16);
+  assign joined         = (norm_formula == X_ALIGN_A) ? join_now : lane_joined[norm_index];
+
+  // The smaller multiplier of a joined lane moves to the larger exponent
+  always_comb begin
+    align_shift = 10'sd0;
+    if (joined && norm_formula[0] == first_larger)
+      align_shift = norm_formula[0] ? -multiplier_gap : multiplier_gap;
   end
 
   always_comb begin
     logic signed [9:0] high;
     logic signed [9:0] low;
     logic signed [9:0] cap;
-    logic signed [9:0] common;
     logic signed [9:0] own;
     logic signed [9:0] scaled;
 
@@ -761,12 +807,6 @@ module force_solver #(
     high   = (pick_ha > pick_hb) ? pick_ha : pick_hb;
     low    = (pick_ha > pick_hb) ? pick_hb : pick_ha;
     cap    = (high > low + 10'sd14) ? low + 10'sd14 : high;
-    if (pick_z0)
-      common = pick_e1;
-    else if (pick_z1 || pick_e0 > pick_e1)
-      common = pick_e0;
-    else
-      common = pick_e1;
     own    = norm_formula[0] ? pick_hb : pick_ha;
     scaled = norm_formula[0] ? pick_e1 : pick_e0;
 
@@ -776,23 +816,22 @@ module force_solver #(
       X_ERROR, X_FF:          in_exp = -10'sd14;
       X_RECIP:                in_exp = -10'sd13;
       X_LAMBDA_A, X_LAMBDA_B: in_exp = scaled - pick_e3 - own - cap - 10'sd42;
-      X_ALIGN_A, X_ALIGN_B:   in_exp = scaled - common;
-      X_REF:                  in_exp = pick_e0 + 10'sd29;
+      X_ALIGN_A, X_ALIGN_B:   in_exp = align_shift;
+      X_CURRENT_A,
+      X_CURRENT_B:            in_exp = scaled + 10'sd29 + 10'(CURRENT_FRACTION);
       default:                in_exp = 10'sd0;
     endcase
-    in_store = common;
   end
 
   logic              st_valid;
   logic [1:0]        st_lane;
   logic [47:0]       st_value;
   logic signed [9:0] st_exp;
-  logic signed [9:0] st_store;
   logic [1:0]        st_mode;
   logic [2:0]        st_dest;
   logic [2:0]        st_dest_exp;
   logic              st_lone_unit;
-  logic              st_lone_zero;
+  logic              st_zero;
   logic              st_clear;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -812,12 +851,13 @@ module force_solver #(
     if (norm_issue) begin
       st_value     <= in_value;
       st_exp       <= in_exp;
-      st_store     <= in_store;
       st_mode      <= norm_mode;
       st_dest      <= norm_dest;
       st_dest_exp  <= norm_dest_exp;
       st_lone_unit <= (norm_lone == LONE_UNIT) & ~lane_pair[norm_index];
-      st_lone_zero <= (norm_lone == LONE_ZERO) & ~lane_pair[norm_index];
+      // A joined lane holds its whole current in the second part
+      st_zero      <= ((norm_lone == LONE_ZERO) & ~lane_pair[norm_index])
+                    | ((norm_formula == X_CURRENT_A) & lane_joined[norm_index]);
       st_clear     <= norm_clear;
     end
   end
@@ -841,7 +881,8 @@ module force_solver #(
     logic signed [9:0] raw;
     raw     = st_exp + $signed({4'd0, leading_bit}) - 10'sd28;
     out_exp = raw;
-    out_top = (st_dest == D_REF || st_dest == D_FF) ? 6'd13 : 6'd28;
+    // Only the feed-forward saturates at 15 bits here
+    out_top = (st_dest == D_FF) ? 6'd13 : 6'd28;
     case (st_mode)
       M_NORM: out_shift = 10'sd28 - $signed({4'd0, leading_bit});
       M_EVEN: begin
@@ -882,7 +923,7 @@ module force_solver #(
       out_value[29] = 1'b0;
     if (st_lone_unit)
       out_value = 30'h10000000;
-    if (st_lone_zero)
+    if (st_zero)
       out_value = 30'd0;
   end
 
@@ -906,6 +947,11 @@ module force_solver #(
 
   assign lane_issue = (state == S_RUN) & (uop.kind == K_ISSUE);
   assign issue_base = (operand.base == FIRST) ? ((coil_step == 3'd0) ? ZERO : ACC) : operand.base;
+
+  // Issues of the current parts, which a joined lane sends to ACC0 alone
+  logic parts_issue;
+
+  assign parts_issue = (pc > P_CURRENT) & (pc < P_CAPTURE);
 
   always_comb begin
     turn_reg2 = 30'd0;
@@ -941,6 +987,13 @@ module force_solver #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     logic [15:0] velocity;
+    logic        joined_issue;
+    logic        lane_acc;
+    logic [1:0]  lane_base;
+
+    assign joined_issue = parts_issue & lane_joined[l];
+    assign lane_acc     = operand.acc & ~joined_issue;
+    assign lane_base    = (joined_issue && !operand.acc) ? ACC : issue_base;
 
     assign velocity = (operand.b_reg == 3'd0) ? mover_velocity[lane_first[l]]
                     : (lane_pair[l] ? mover_velocity[lane_second[l]] : 16'sd0);
@@ -991,8 +1044,8 @@ module force_solver #(
       .in_b_reg   (operand.b_reg),
       .in_b_part  (operand.b_part),
       .in_b_value (velocity),
-      .in_acc     (operand.acc),
-      .in_base    (issue_base),
+      .in_acc     (lane_acc),
+      .in_base    (lane_base),
       .in_shift   (operand.shift),
       .in_negate  (operand.negate),
       .reg_write  (reg_write[l]),
@@ -1016,24 +1069,14 @@ module force_solver #(
     logic signed [9:0] exponent_0;
     logic signed [9:0] exponent_1;
     logic signed [9:0] exponent_3;
-    logic              is_zero_0;
-    logic              is_zero_1;
 
     always_ff @(posedge gclk) begin
       if (st_valid && st_lane == 2'(l)) begin
         case (st_dest_exp)
           E_HA: half_a <= out_exp >>> 1;
           E_HB: half_b <= st_lone_unit ? 10'sd0 : out_exp >>> 1;
-          E_0: begin
-            exponent_0 <= (st_mode == M_FIXED) ? st_store : out_exp;
-            if (st_mode != M_FIXED)
-              is_zero_0 <= out_zero;
-          end
-          E_1: begin
-            exponent_1 <= (st_mode == M_FIXED) ? st_store : out_exp;
-            if (st_mode != M_FIXED)
-              is_zero_1 <= out_zero;
-          end
+          E_0: exponent_0 <= (st_mode == M_FIXED) ? exponent_0 - st_exp : out_exp;
+          E_1: exponent_1 <= (st_mode == M_FIXED) ? exponent_1 - st_exp : out_exp;
           E_3: exponent_3 <= out_exp;
           default: ;
         endcase
@@ -1045,8 +1088,6 @@ module force_solver #(
     assign exp_0[l]  = exponent_0;
     assign exp_1[l]  = exponent_1;
     assign exp_3[l]  = exponent_3;
-    assign zero_0[l] = is_zero_0;
-    assign zero_1[l] = is_zero_1;
 
   end
 
@@ -1054,7 +1095,7 @@ module force_solver #(
   // Work SRAM
   // =========================================================================
 
-  logic [14:0] out_ref;
+  logic [29:0] out_current;
   logic [14:0] out_ff;
   logic [4:0]  write_coil;
   logic [3:0]  fill_mask;
@@ -1122,7 +1163,7 @@ module force_solver #(
           wrk_req   = (turn < 4'(LANES)) & (sub == 2'd3) & ~write_hold;
           wrk_addr  = (stage_half ? 6'd52 : 6'd40) + {2'd0, write_coil[4:1]};
           wrk_fmask = write_coil[0] ? 4'b1100 : 4'b0011;
-          wrk_wdata = {2{1'b0, out_ff, 1'b0, out_ref}};
+          wrk_wdata = {2{1'b0, out_ff, 1'b0, out_current[14:0]}};
         end
         K_FILL: begin
           wrk_req   = (turn < 4'd12) & (|fill_mask) & ~write_hold;
@@ -1157,6 +1198,33 @@ module force_solver #(
   // Normalizer issue
   // =========================================================================
 
+  // The first mover's part of the current goes from ACC1 to R3, one lane a
+  // cycle from the first feed-forward issue on. Its product is complete by
+  // then, and the feed-forward reaches ACC1 only three cycles later.
+  logic       capture_first;
+  logic       capture_now;
+  logic [1:0] capture_lane;
+  logic [1:0] capture_next;
+
+  assign capture_first = (state == S_RUN) & (pc == P_CAPTURE);
+  assign capture_now   = capture_first | (capture_next != 2'd0);
+  assign capture_lane  = capture_first ? 2'd0 : capture_next;
+
+  if (LANES > 1) begin : g_capture
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n)
+        capture_next <= 2'd0;
+      else if (clear)
+        capture_next <= 2'd0;
+      else if (capture_now && 32'(capture_lane) + 1 < LANES)
+        capture_next <= capture_lane + 2'd1;
+      else
+        capture_next <= 2'd0;
+    end
+  end else begin : g_capture_one
+    assign capture_next = 2'd0;
+  end
+
   always_comb begin
     norm_issue    = 1'b0;
     norm_lane_now = turn_lane;
@@ -1174,8 +1242,19 @@ module force_solver #(
         norm_issue    = (turn < 4'(LANES)) & (sub <= 2'd1) & lane_writes[lane_index];
         norm_source   = sub[0] ? SRC_ACC1 : SRC_ACC0;
         norm_mode     = M_FIXED;
-        norm_formula  = sub[0] ? X_FF : X_REF;
+        norm_formula  = sub[0] ? X_FF : X_CURRENT_B;
         norm_dest     = sub[0] ? D_FF : D_REF;
+        norm_dest_exp = E_NONE;
+        norm_lone     = LONE_KEEP;
+        norm_clear    = 1'b0;
+      end
+      if (capture_now) begin
+        norm_issue    = lane_on[lane_at(capture_lane)];
+        norm_lane_now = capture_lane;
+        norm_source   = SRC_ACC1;
+        norm_mode     = M_FIXED;
+        norm_formula  = X_CURRENT_A;
+        norm_dest     = 3'd3;
         norm_dest_exp = E_NONE;
         norm_lone     = LONE_KEEP;
         norm_clear    = 1'b0;
@@ -1183,9 +1262,49 @@ module force_solver #(
     end
   end
 
+  // Sum of the two parts, in the cycle after the second one is scaled. A
+  // part of 2^16 counts or more saturates the current with its own sign.
+  // Where both are that large, the part of the larger multiplier wins: in a
+  // lane that is not joined it is at least four times the other on every
+  // coil it drives, because the multipliers lie 17 bits apart and kF, the
+  // only other factor that differs, spans 2^14.
+  logic               sum_step;
+  logic               large_first;
+  logic               large_second;
+  logic signed [21:0] current_sum;
+  logic [14:0]        current_count;
+  logic               current_saturated;
+
+  assign sum_step = (state == S_RUN) & (uop.kind == K_WRITE) & (turn < 4'(LANES))
+                  & (sub == 2'd2) & lane_writes[lane_index];
+
+  assign large_first  = (|turn_reg3[29:PART_SIGN]) & ~(&turn_reg3[29:PART_SIGN]);
+  assign large_second = (|out_current[29:PART_SIGN]) & ~(&out_current[29:PART_SIGN]);
+
+  always_comb begin
+    current_sum = $signed(turn_reg3[PART_SIGN:0]) + $signed(out_current[PART_SIGN:0]);
+    if (large_first && (first_larger || !large_second)) begin
+      current_saturated = 1'b1;
+      current_count     = turn_reg3[29] ? 15'h4001 : 15'h3fff;
+    end else if (large_second) begin
+      current_saturated = 1'b1;
+      current_count     = out_current[29] ? 15'h4001 : 15'h3fff;
+    end else begin
+      current_saturated = (|current_sum[21:COUNT_SIGN]) & ~(&current_sum[21:COUNT_SIGN]);
+      if (current_saturated)
+        current_count = current_sum[21] ? 15'h4001 : 15'h3fff;
+      else if (current_sum[COUNT_SIGN:COUNT_LOW] == 15'h4000)
+        current_count = 15'h4001;
+      else
+        current_count = current_sum[COUNT_SIGN:COUNT_LOW];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (st_valid && st_dest == D_REF)
-      out_ref <= out_value[14:0];
+      out_current <= out_value;
+    else if (sum_step)
+      out_current[14:0] <= current_count;
     if (st_valid && st_dest == D_FF)
       out_ff <= out_value[14:0];
   end
@@ -1321,7 +1440,7 @@ module force_solver #(
           latency_count <= 16'hffff;
       end
 
-      if (st_valid && st_dest == D_REF && out_saturated)
+      if (sum_step && current_saturated)
         isat_hit <= 1'b1;
       if (wrk_req && wrk_gnt && wrk_we && state == S_RUN && (uop.kind == K_WRITE || uop.kind == K_FILL))
         staging <= 1'b1;
@@ -1516,7 +1635,7 @@ module force_solver #(
 
   // Parity bits are checked in the wrapper
   logic unused_bits;
-  assign unused_bits = ^{turn_reg3[29:28], turn_reg3[22:0], turn_acc0[47:30], shifted[47:30],
+  assign unused_bits = ^{turn_acc0[47:30], shifted[47:30],
                          wrk_rdata[63], wrk_rdata[47], wrk_rdata[31], wrk_rdata[15]};
 
 endmodule
