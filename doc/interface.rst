@@ -215,15 +215,17 @@ depend on one.
 Case                                                    Outcome
 ======================================================  ============================================================
 Two requests on one SRAM in one cycle                   fixed priority (loop and copy, ADC, SPI, solver and assignment); the loser waits
-SPI access against the solver or coil assignment        the SPI access is served first; the solver waits one cycle for each SPI grant
-SPI write to a table during a solve                     order free: the solve uses the old or the new entry
+SPI access against the solver or coil assignment        an SPI read, and an SPI write to ``u_work``, is served first; the solver waits one cycle for each SPI grant
+SPI write to a table during a solve                     order free: the solve uses the old entry for every mover or the new entry for every mover; a write taken while coil assignment reads waits until the solver's first ``u_work`` read (at most 160 cycles), and the solve then uses the old entry
+SPI write of a loss weight during a solve               order free: the solve uses the old weight for every coil or the new weight for every coil; a write taken while coil assignment reads waits as a table write does
 SPI write to the staging area                           order free against the solver; the copy may take either
-SPI read of an SRAM during a burst                      waits at most one burst run, then reads the state after the burst's writes to that word
-SPI write of a loop word during a burst                 lands after the burst; a field that the burst also writes takes the SPI value
+SPI read of an SRAM during a burst                      a loop-state read taken from the burst's first issue cycle to its last write waits for that write (at most 35 cycles), then reads the state after the burst's writes to that word
+SPI write of a loop word during a burst                 waits for the burst's last write (at most 35 cycles) and lands after the burst; a field that the burst also writes takes the SPI value
 SPI write of a loop word granted before the burst       the burst writes the word later and sets the integrator and last duty fields
 Loop register written during a burst                    ``KP``, ``KI``, ``INT_LIM`` or ``VBUS_SCALE``: the coils issued after the write takes effect use the new value (order free)
 SPI access to a loop word during a copy run             waits for at most one write of the copy; a read holds the reference before or after the copy (order free)
-SPI access to ``u_calib`` during a readout              waits at most three cycles for the readers; a written word is used by its reader in the old or the new form (order free)
+SPI access to ``u_calib`` during a readout              waits at most three cycles for the readers, and a write also waits while coil assignment reads; a written word is used by its reader in the old or the new form (order free)
+Table or weight written with ``CFG_VALID`` clear        not held; a solve under way waits for ``CFG_VALID`` and can use words from before and after the write (order free per word)
 ``MEM_ADDR`` written while an access is posted          the posted access keeps the SRAM and word it was posted with
 Frame arrives during a solve                            stored; the solver takes the newest at its next start
 Two good frames before the solver starts                the older is counted in ``OVERWRITES``

@@ -118,8 +118,8 @@ all, and must not exceed 64. It is reported in ``DUTY_LATENCY``.
 The solve latency is counted from the clk cycle after the one in which the
 frame's CRC word leaves the link FIFO (the frame store is valid from then on)
 to the cycle in which the last staged reference is written into ``u_work``.
-A frame that arrives during a solve waits, and its latency counts from its
-own arrival. With one frame per PWM period, as the host sends them, it must
+A frame that waits for a solve, a core soft reset or BIST counts its latency
+from its own arrival, and the latency saturates at 65,535 cycles. With one frame per PWM period, as the host sends them, it must
 not exceed 900 cycles with 2 or 3 MAC lanes and 1,400 with one. Frames sent
 closer together are covered at the end of this section. The latency is
 reported in ``SOLVE_CYCLES``.
@@ -199,6 +199,20 @@ latency is then not bounded by 1,400 cycles. The bench run
 ``test=latency`` measures 1,465 cycles for a frame sent 181 cycles after
 another, with two sharing pairs, and prints it apart from the solve
 latency.
+
+The same sums for the builds with two and three MAC lanes are given below,
+from the run ``test=latency`` with the lane count set in the testbench (run
+r25). With more than one lane the groups share the solver rounds, so
+the longest solve alone is the longest of the three cases that the run
+times. The spacing is the one above which every frame meets the bound.
+
+=====  ==============================  ==========  =============  ==============  ============
+Lanes  Longest solve alone             Worst case  Waiting frame  Spacing         Bound
+=====  ==============================  ==========  =============  ==============  ============
+1      1,042, four lone movers         1,102       2,026          804 cycles      1,400
+2      757, a pair and two lone        814         1,450          728 cycles      900
+3      714, four lone movers           771         1,364          642 cycles      900
+=====  ==============================  ==========  =============  ==============  ============
 
 The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
 least 8 cycles before the first ``adc_sclk`` rise. The shadow to active
@@ -328,6 +342,15 @@ Each current is saturated to -16383..16383 and ``ISAT`` in ``STATUS`` is set
 when that happens. A coil without a mover gets 0. The solver's result must lie
 within 2 counts plus 1/64 of its magnitude of the exact value above for every
 coil. Reciprocals use a table seed and Newton-Raphson steps on the MAC lanes.
+
+The multipliers of a pair keep their own exponents. Where they lie within 16
+bits of each other, the smaller is shifted to the larger exponent and the two
+products of each coil are summed in one accumulator, so that parts that
+cancel stay exact. Otherwise each mover's product is scaled to counts with
+four fraction bits, and the two parts are added and saturated. A part of
+2^16 counts or more saturates the current with its own sign. Where both
+parts are that large, the part of the larger multiplier decides, because it
+is then at least four times the other on every coil it drives.
 
 6.6 Staging and reference copy
 ------------------------------
@@ -477,7 +500,12 @@ Each wrapper arbitrates four request ports by fixed priority: the loop burst
 and reference copy, then the ADC readers, then SPI, then the solver and coil
 assignment. A requester holds its request until it is granted. A request is
 dropped only when its unit is cleared by a core soft reset or stopped by
-BIST.
+BIST. Two holds keep SPI off words in use, so that a burst and a solve each
+see one state of their SRAMs. The SPI request to a loop-state bank waits
+from the burst's first issue cycle to its last loop-state write, at most 35
+cycles. An SPI write to ``u_calib`` or a table waits, while ``CFG_VALID`` is
+set, from the solver taking a frame to its first ``u_work`` read, which ends
+coil assignment's reads (at most 160 cycles).
 
 No unit reads an SRAM whose contents are not valid. Requests of the loop
 burst, the reference copy and the solver to the loop-state SRAMs and
@@ -550,7 +578,8 @@ The core soft reset is a synchronous clear. Edge 0 is the clk edge at which
 the pulse register ``core_soft_rst`` rises, and the pulse is high after edges
 0 to 15. The clear register ``u_core.dp_clear_q`` copies the pulse one cycle
 later, outside test mode, and every datapath register that has a reset value
-loads that value at each edge from 2 to 17. The units run again from edge 18,
+loads that value at each edge from 2 to 17, except the solver's count of a
+stored frame's wait. The units run again from edge 18,
 and the init pass restarts then. The datapath's asynchronous reset is
 ``rst_n`` alone, through ``reset_sync``. Every path from the soft reset is
 therefore an ordinary timed clk path from one register, no path starts at an
@@ -558,7 +587,8 @@ untimed point of the cycle, and no fault cause can race ``FAULT``.
 
 A core soft reset keeps the register file, the SPI access engine, the sticky
 faults, ``OC_COIL``, the link counters, ``FRAME_PHASE``, ``OVERWRITES``,
-``REUSES``, ``SOLVE_CYCLES``, ``DUTY_LATENCY`` and the frame store. It
+``REUSES``, ``SOLVE_CYCLES``, ``DUTY_LATENCY``, the frame store and the
+solver's count of its wait. It
 restarts the period counter and ``PERIODS``, with the first period after it
 sampling at ``ADC_WAIT``, clears the solver's status flags, and stops a BIST run and clears its result. The output registers of
 ``pwm``, ``gate_en`` and ``fault_n`` take no clear (section 9).
