@@ -119,7 +119,7 @@ The solve latency is counted from the clk cycle after the one in which the
 frame's CRC word leaves the link FIFO (the frame store is valid from then on)
 to the cycle in which the last staged reference is written into ``u_work``.
 A frame that waits for a solve, a core soft reset or BIST counts its latency
-from its own arrival, and the latency saturates at 65,535 cycles. With one frame per PWM period, as the host sends them, it must
+from its own arrival. With one frame per PWM period, as the host sends them, it must
 not exceed 900 cycles with 2 or 3 MAC lanes and 1,400 with one. Frames sent
 closer together are covered at the end of this section. The latency is
 reported in ``SOLVE_CYCLES``.
