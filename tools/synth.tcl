@@ -62,7 +62,10 @@ set_dont_touch [get_cells {u_pad_* g_pad_*}]
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synthesize -effort max -stages $out_dir/eq/stages
+# Four builds from different seeds, the best by the estimate kept. One
+# build moves the cell area by about 2% either way with any change of the
+# text, which the 53% utilization of the L can't absorb.
+synthesize -effort max -tries 4 -stages $out_dir/eq/stages
 write_hints $out_dir/eq/hints
 
 write_netlist $out_dir/synth.v
