@@ -194,8 +194,11 @@ set metal5_vss_row     14
 # Placement
 # ----------------------------------------------------------------------------
 
+# Global placement without timing weights. With the repaired solver and
+# SRAM holds the weights spread the tree's sinks further and ended 2,000 um2
+# larger at 0.37 ns less setup slack than a placement without them.
 set place_density       0.50
-set place_timing_driven 1
+set place_timing_driven 0
 set place_seed          1
 set scan_band           60.0
 set port_buffer         sg13g2_buf_4
