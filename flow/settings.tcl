@@ -194,9 +194,8 @@ set metal5_vss_row     14
 # Placement
 # ----------------------------------------------------------------------------
 
-# Global placement without timing weights. With the repaired solver and
-# SRAM holds the weights spread the tree's sinks further and ended 2,000 um2
-# larger at 0.37 ns less setup slack than a placement without them.
+# Global placement without timing weights. With the RTL of release 2.3 a
+# placement with them ended 1,900 um2 larger and 0.37 ns worse in setup.
 set place_density       0.50
 set place_timing_driven 0
 set place_seed          1
