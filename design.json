@@ -68,10 +68,7 @@
       "+test=latency",
       "+test=errors",
       "+test=registers",
-      "+test=loop",
-      "+test=solver",
-      "+test=burst",
-      "+test=held"
+      "+test=loop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -835,7 +835,7 @@ RTL by the internal checks (``make probe``). The benches are listed below.
 ==========================  =========================  ======================  ====================================
 Bench                       Top                        Runs                    Judged by
 ==========================  =========================  ======================  ====================================
-Sign-off testbench          ``nufenen_chip_tb``        15, ``+test=NAME``      bench, gate simulation, coverage,
+Sign-off testbench          ``nufenen_chip_tb``        12, ``+test=NAME``      bench, gate simulation, coverage,
                                                                                mutants, ``make bench-kit``,
                                                                                ``make bench-periods``
 Internal checks             ``nufenen_probe_tb``       7, ``+probe=NAME``      ``make probe``
@@ -865,38 +865,76 @@ testbench on the PDK's own macro models instead, with the plusarg
 ``+kit_sram_models``, and must pass as well. Only the held-bit BIST runs are
 left out there, since the PDK's models cannot fail.
 
-Three runs drive the solver, the loop-state SRAMs and frames that wait,
-in cases that the other runs do not reach. They are listed below.
+The runs of the sign-off testbench are listed below. Four of them also
+drive the solver, the loop-state SRAMs, frames that wait and a frame cut by
+``rst_n``, in cases that the other runs do not reach. The twelve runs are
+kept under 40 s together in the simulator of sign-off, because gate-level
+simulation and mutants repeat them many times.
 
-==========  ============================================  ==============================================
-Run         Drives                                        Must hold
-==========  ============================================  ==============================================
-``solver``  A mover with kF of -1 to -64 on its own       Every staged current within the bound of
-            coils beside a mover at 1,500, alone or       section 6.5, and a current whose window lies
-            coupled through a weighted shared coil.       past the limit at the limit, with ``ISAT``
-            The weight of coil 5 written 4 to 40          set. Every value of a set from the old word
-            cycles, and a ``u_table0`` entry 8 to 42      or every one from the new word, and no set
-            cycles, after a frame's last nibble           left unstaged
-``burst``   SPI reads and integrator writes of loop       A read returns the word as the burst wrote
-            words 16 to 23 of both banks, taken 0 to      it, and a written integrator keeps the SPI
-            20 cycles after the first issue cycle of      value
-            the burst that writes them
-``held``    A write frame of ``KP`` cut by ``rst_n``,     No register written by the cut frame.
-            the host clocking on into a write of          ``SOLVE_CYCLES`` within 8 cycles of the
-            ``KI``. Frames held by ``CFG_VALID`` for      latency from the arrival, or 65,535 where
-            30,000 and 66,000 cycles, and by BIST and     that exceeds it
-            the reload for 55,000
-==========  ============================================  ==============================================
+===============  ============================================  ==============================================
+Run              Drives                                        Must hold
+===============  ============================================  ==============================================
+``workload``     The peak scene, one frame a period with       Every burst and counter as the reference
+                 both banks driving                            model gives them, and ``SOLVING`` set only
+                                                               while a solve runs
+``resets``       The shortest ``rst_n``, link and core soft    Reset values, gates off for the pulse and
+                 resets in traffic and at every offset from    the init pass, the state that a core soft
+                 an output edge, and test mode                 reset keeps, and no output in test mode
+``link``         Discarded, lost and cut frames, link soft     Counters as the model gives them, the last
+                 resets at every word position, and four       set reused, and the link fault
+                 periods without a good frame
+``drift``        One frame a PWM period with the host          Every frame taken and every burst as the
+                 100 ppm slow and then 100 ppm fast            model gives it
+``copy``         Solves that close from 24 cycles before the   Copies as the model gives them, closing at
+                 burst to its end, and ``ADC_WAIT`` of 640.    15 distinct cycles at least.
+                 After these, a mover with kF of -1 to -64     Every staged current within the bound of
+                 on its own coils beside a mover at 1,500,     section 6.5, and a current whose window lies
+                 alone or coupled through a weighted           past the limit at the limit, with ``ISAT``
+                 shared coil. The weight of coil 5 written     set. Every value of a set from the old word
+                 4 to 40 cycles, and a ``u_table0`` entry 8    or every one from the new word, and no set
+                 to 42 cycles, after a frame's last nibble     left unstaged
+``sram``         SPI reads and writes of every SRAM during     Each read returns the word before or after
+                 solves, copies and bursts, and parity         the access that meets it, and each parity
+                 errors on each. SPI reads and integrator      error is flagged and faulted. A read in a
+                 writes of loop words 16 to 23 of both         burst returns the word as the burst wrote
+                 banks, taken 0 to 20 cycles after the first   it, and a written integrator keeps the SPI
+                 issue cycle of the burst that writes them     value
+``overcurrent``  Trips at and one count above the limit of     ``FAULT``, ``OC_COIL``, ``fault_n`` and the
+                 either sign, clears that meet trips, and an   gates by the recorded-cause rule
+                 odd gain (section 16.3)
+``bist``         BIST refused, run, failed on each SRAM in     The results of section 16.1, and no output
+                 turn, and started during a solve or before    while BIST runs. ``SOLVE_CYCLES`` within 8
+                 a core soft reset. Then frames held by        cycles of the latency from the arrival, or
+                 ``CFG_VALID`` for 30,000 and 66,000 cycles,   65,535 where that exceeds it
+                 and by BIST and the reload for 55,000
+``latency``      Frames that wait for a solve, solves under    ``SOLVE_CYCLES`` and ``DUTY_LATENCY`` within
+                 SPI, reader, burst and copy contention,       their bounds
+                 and ``ADC_WAIT`` at both ends of its range
+``errors``       Chains of three movers, singular pairs,       Status flags and the solver fault as the
+                 movers out of the segment and saturated       model gives them
+                 currents
+``registers``    Reset values, widths, unused addresses,       Every value read back as written or reset.
+                 repeated and cut words, streamed SRAM         No register written by the cut frame
+                 writes and ``PERIODS`` across its
+                 increment. Then a write frame of ``KP`` cut
+                 by ``rst_n``, the host clocking on into a
+                 write of ``KI``
+``loop``         Clamped duties, wound-up integrators, a       Every duty as the model gives it, and the
+                 bank enabled late, and the north gate cut     gate status after the cuts
+                 at 32 cycles around its PWM edges
+===============  ============================================  ==============================================
 
-The run ``solver`` writes its own table entries, so it computes the exact
-currents as the reference model does, from the constants that it wrote.
-The run ``held`` takes the arrival as the landing of the frame that the
-bench estimates and the setting of ``CFG_VALID`` as the cycle in which its
-write is taken. Each estimate is within two cycles, and the solve after
-``CFG_VALID`` may start a cycle or two apart from one after an arrival,
-which the window of 8 cycles covers. The cut frame keeps to the host's SPI
-timing of section 11.2 and of the interface's section 2.1, which the bench
-checks in every run outside test mode.
+The solver cases of ``copy`` follow its own checks, after a reset and a
+bring-up with unit loss weights. They write their own table entries, so the bench
+computes the exact currents as the reference model does, from the
+constants that it wrote. The held frames of ``bist`` take the arrival as
+the landing of the frame that the bench estimates and the setting of
+``CFG_VALID`` as the cycle in which its write is taken. Each estimate is
+within two cycles, and the solve after ``CFG_VALID`` may start a cycle or
+two apart from one after an arrival, which the window of 8 cycles covers.
+The cut frame of ``registers`` keeps to the host's SPI timing of section
+11.2 and of the interface's section 2.1, which the bench checks in every
+run outside test mode.
 
 16.1 BIST with a failing SRAM
 -----------------------------

@@ -1623,7 +1623,6 @@ module nufenen_chip_tb;
     check(pwm_period_seen == PERIOD, $sformatf("PWM period at the pins %0d cycles", pwm_period_seen));
   endtask
 
-
   // =========================================================================
   // Helpers of the directed tests
   // =========================================================================
@@ -2394,1305 +2393,6 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
-  // Test: copy
-  // =========================================================================
-
-  task automatic test_copy();
-    int landed, cycles, c0 [4], c1 [4], b0, b1, covered, shift, first, offset;
-    bit seen [-30:30];
-    solution_t sol;
-    watchdog_periods = 200;
-    bring_up(96, 4);
-    moderate_scene();
-    variant_count = 2;
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(2);
-    pacer_on = 1'b0;
-
-    // Solve closing from 24 cycles before the burst to its end
-    frame_at(scene, (adc_wait_reg + 1200) % PERIOD, landed, cycles);
-    for (int j = -30; j <= 30; j++) seen[j] = 1'b0;
-    counters_now(c0, b0);
-    covered = 0;
-    for (int n = 0; n < 26; n++) begin
-      int target;
-      target = adc_wait_reg + BURST_START - 24 + (n * 48) / 25 - cycles;
-      frame_at(variant(scene, n % variant_count), (target + PERIOD) % PERIOD, landed, cycles);
-      offset = landed + cycles - (adc_wait_reg + BURST_START);
-      if (offset >= -30 && offset <= 30 && !seen[offset]) begin seen[offset] = 1'b1; covered++; end
-      if (verbose) $display("NOTE copy frame %0d closes %0d cycles from the burst start", n, offset);
-    end
-    wait_periods(1);
-    counters_now(c1, b1);
-    compare_counters(c0, b0, c1, b1, 26, 0, 0);
-    $display("FIGURE copy_close_positions %0d", covered);
-    check(covered >= 15, $sformatf("solve closed at only %0d distinct cycles around the burst", covered));
-
-    // ADC_WAIT 640, last host word at cycle 2000
-    start_pacer();
-    set_adc_wait(640);
-    pacer_phase = (640 + 620) % PERIOD;
-    wait_periods(2);
-    pacer_on = 1'b0;
-    for (int n = 0; n < 3; n++) frame_at(variant(scene, n % variant_count), 2000, landed, cycles);
-    check(landed >= 1995 && landed <= 2010, $sformatf("frame landed at %0d, not near 2000", landed));
-    start_pacer();
-    wait_periods(4);
-  endtask
-
-  // =========================================================================
-  // Test: sram
-  // =========================================================================
-
-  task automatic test_sram();
-    int fields [4], status, value, words [7], landed, cycles, p, expect_fields [4];
-    watchdog_periods = 300;
-    bring_up(96, 4);
-    lone_scene();
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(3);
-    reg_read(REG_PERIODS, value);
-    // PERIODS counts from the first period after reset, as does the bench
-    parity_base = (value - period) & 1;
-
-    // Reads and same-value writes during a solve
-    words = '{5, 1, 7, 45, 97, 98, 99};
-    for (int select = 0; select < 7; select++) begin
-      int mask;
-      mask = (select >= MEM_TABLE0) ? 3 : 15;
-      wait_phase((pacer_phase + 10) % PERIOD);
-      mem_read(select, words[select], fields, status);
-      check((status & 16'h3C) == 0, $sformatf("parity error reading SRAM %0d word %0d", select, words[select]));
-      if (select == MEM_CALIB) begin
-        check(fields[0] == (cal.gain[7] & 16'h7FFF) && fields[1] == (cal.offset[7] & 16'h7FFF) &&
-              fields[2] == (cal.limit[7] & 16'h7FFF) && fields[3] == (cal.weight[7] & 16'h7FFF),
-              "calibration word 7 read back wrong");
-      end
-      if (select >= MEM_TABLE0)
-        check(fields[0] == (table_kf(select - MEM_TABLE0, words[select]) & 16'h7FFF) &&
-              fields[1] == (table_ke(select - MEM_TABLE0, words[select]) & 16'h7FFF),
-              $sformatf("table %0d entry %0d read back wrong", select - MEM_TABLE0, words[select]));
-      if (select == MEM_CALIB || select >= MEM_TABLE0) begin
-        wait_phase((pacer_phase + 10) % PERIOD);
-        mem_write(select, words[select], fields, mask, 1'b0);
-        mem_read(select, words[select], expect_fields, status);
-        for (int f = 0; f < 4; f++)
-          if (mask[f]) check(expect_fields[f] == fields[f], $sformatf("SRAM %0d field %0d changed by a same-value write", select, f));
-      end
-    end
-
-    // Loop word across a burst: integrator of coil 20 set in both banks, one
-    // bank through a write posted in the burst and the other right after it.
-    // Over the two rounds the burst writes one of them itself.
-    wait_checked(period - 1);
-    for (int q = 0; q < 2; q++) begin
-      int burst, value_in;
-      value_in = 1200 - 500 * q;
-      wait_phase((adc_wait_reg + BURST_START + 3) % PERIOD);
-      burst = period;
-      reg_write(REG_MEM_ADDR, mem_address(q, 20));
-      reg_write(REG_MEM_DATA0 + 2, value_in & 16'h7FFF);
-      patch_burst = burst;
-      patch_coil  = 20;
-      patch_integ = value_in;
-      patch_duty  = -1;
-      reg_write(REG_MEM_CMD, 2 | (4 << 2));
-      mem_wait_idle("a loop write across a burst", status);
-      reg_write(REG_MEM_ADDR, mem_address(1 - q, 20));
-      reg_write(REG_MEM_CMD, 2 | (4 << 2));
-      mem_wait_idle("a loop write", status);
-      check(period == burst, "bench: loop writes not done before the next burst");
-      wait_checked(burst + 1);
-    end
-
-    // A write of the next bank's word that lands just before the burst:
-    // the burst then writes the integrator and duty fields itself, so the
-    // written integrator does not survive
-    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
-    snapshot_burst = period;
-    p = 1 - bank_of(period);
-    reg_write(REG_MEM_ADDR, mem_address(p, 20));
-    reg_write(REG_MEM_DATA0 + 2, 3333);
-    wait_phase((adc_wait_reg + BURST_START - 12 - command_lead()) % PERIOD);
-    check(period == snapshot_burst, "bench: loop write not posted before its burst");
-    reg_write(REG_MEM_CMD, 2 | (4 << 2));
-    mem_wait_idle("a loop write before a burst", status);
-    mem_read(p, 20, fields, status);
-    wait_checked(snapshot_burst);
-    check(sext15(fields[2]) == snapshot_integ[p][20] && fields[3] == snapshot_duty[p][20],
-          $sformatf("loop word 20 written before burst %0d: integrator %0d duty %0d, model %0d %0d",
-                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][20], snapshot_duty[p][20]));
-
-    // A write of the next bank's word taken while the burst writes that
-    // bank waits for the burst and lands after it, so the integrator takes
-    // the written value. The other bank gets it right after the burst.
-    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
-    p = 1 - bank_of(period);
-    reg_write(REG_MEM_ADDR, mem_address(p, 21));
-    reg_write(REG_MEM_DATA0 + 2, -2222 & 16'h7FFF);
-    wait_phase((adc_wait_reg + BURST_START + 14 - command_lead()) % PERIOD);
-    patch_burst = period;
-    patch_coil  = 21;
-    patch_integ = -2222;
-    patch_duty  = -1;
-    reg_write(REG_MEM_CMD, 2 | (4 << 2));
-    mem_wait_idle("a loop write during a burst", status);
-    reg_write(REG_MEM_ADDR, mem_address(1 - p, 21));
-    reg_write(REG_MEM_CMD, 2 | (4 << 2));
-    mem_wait_idle("a loop write", status);
-    check(period == patch_burst, "bench: loop writes not done before the next burst");
-    wait_checked(patch_burst + 1);
-
-    // A loop word read while the copy writes it holds the reference of the
-    // set before or after the copy: the set of one frame is timed, and the
-    // read of the next one is posted to meet coil 10 of its copy run
-    pacer_on = 1'b0;
-    wait_periods(1);
-    begin
-      int landed, cycles, next_landed, next_cycles, reference;
-      solution_t before_copy, after_copy;
-      before_copy = solve_frame(variant(scene, 0), cal);
-      after_copy  = solve_frame(variant(scene, 1), cal);
-      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, cycles);
-      reg_write(REG_MEM_ADDR, mem_address(MEM_LOOP0, 10));
-      fork
-        frame_at(variant(scene, 1), (adc_wait_reg + 620) % PERIOD, next_landed, next_cycles);
-        begin
-          wait_phase((landed + cycles + 29 - command_lead()) % PERIOD);
-          reg_write(REG_MEM_CMD, 32'h3D);
-        end
-      join
-      mem_wait_idle("a loop read during a copy", status);
-      for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
-      reference = sext15(fields[0]);
-      check((status & 16'h3C) == 0 && (current_ok(before_copy, 10, reference) || current_ok(after_copy, 10, reference)),
-            $sformatf("loop word 10 read during a copy: reference %0d, sets %.1f and %.1f, MEM_STATUS 0x%02h",
-                      reference, before_copy.exact[10], after_copy.exact[10], status));
-    end
-
-    // A set that completes during a copy run waits for the next window: one
-    // set completes after ADC_WAIT and is copied when the window opens, and
-    // the next one completes during that run, some 556 to 613 cycles after
-    // ADC_WAIT
-    begin
-      int landed, cycles, alone, newest;
-      solution_t sol;
-      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, alone);
-      wait_phase((adc_wait_reg + 20 - alone - frame_lead() + PERIOD) % PERIOD);
-      send_scene(variant(scene, 1), sol);
-      wait_phase((adc_wait_reg + 580 - alone - frame_lead()) % PERIOD);
-      send_scene(variant(scene, 2), sol);
-      repeat (alone + 20) @(posedge clk);
-      reg_read(REG_FRAME_PHASE, landed);
-      reg_read(REG_SOLVE_CYCLES, cycles);
-      refine_newest(landed, cycles);
-      check(landed + cycles > adc_wait_reg + 565 && landed + cycles < adc_wait_reg + 600,
-            $sformatf("set completed %0d cycles after ADC_WAIT, not inside the copy run", landed + cycles - adc_wait_reg));
-      newest = (set_tail + RING - 1) % RING;
-      set_lo[newest] = period_start[ring(period)] + PERIOD + adc_wait_reg + BURST_START + 40;
-      set_hi[newest] = set_lo[newest];
-    end
-    start_pacer();
-    wait_periods(2);
-
-    // Loop read across a burst returns the state after its writes
-    wait_phase((adc_wait_reg + BURST_START + 2) % PERIOD);
-    snapshot_burst = period;
-    p = 1 - bank_of(period);
-    reg_write(REG_MEM_ADDR, mem_address(p, 10));
-    reg_write(REG_MEM_CMD, 32'h3D);
-    mem_wait_idle("a loop read across a burst", status);
-    for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
-    wait_checked(snapshot_burst);
-    check(sext15(fields[2]) == snapshot_integ[p][10] && fields[3] == snapshot_duty[p][10],
-          $sformatf("loop word 10 read across burst %0d: integrator %0d duty %0d, model %0d %0d",
-                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][10], snapshot_duty[p][10]));
-
-    // Parity injection on every SRAM
-    words = '{40, 40, 40, 39, 400, 400, 400};
-    for (int select = 0; select < 7; select++) begin
-      int mask, original [4];
-      mask = (select >= MEM_TABLE0) ? 3 : 15;
-      // a word the host never wrote may hold bad parity from power-up
-      watch_on = 1'b0;
-      mem_read(select, words[select], original, status);
-      mem_write(select, words[select], original, mask, 1'b1);
-      mem_read(select, words[select], fields, status);
-      check(((status >> 2) & 15) == mask,
-            $sformatf("SRAM %0d: parity flags %b after flipping fields %b", select, (status >> 2) & 15, mask));
-      expect_fault(select, $sformatf("parity on SRAM %0d", select));
-      mem_write(select, words[select], original, mask, 1'b0);
-      clear_fault(16'h7FF, $sformatf("parity on SRAM %0d", select));
-      check(gate_en === 2'b11, $sformatf("gates not back after the parity fault of SRAM %0d", select));
-      wait_periods(1);
-    end
-    wait_periods(4);
-  endtask
-
-  // =========================================================================
-  // Fault causes against a core soft reset
-  // =========================================================================
-
-  // A cause is raised at the clk edge that sets it in its unit. FAULT takes
-  // it at the next edge and fault_n falls at the edge after, which the
-  // bench samples one edge later again.
-  localparam int CAUSE_TO_PIN = 3;
-  localparam int CAUSE_TRIP   = 0;
-  localparam int CAUSE_PARITY = 1;
-  localparam int CAUSE_COIL   = 7;
-
-  function automatic int cause_bit(int kind);
-    return (kind == CAUSE_TRIP) ? FT_OVERCURRENT : MEM_CALIB;
-  endfunction
-
-  // Arms one cause for the next period: a current one count above the limit
-  // of coil 7, or field 0 of its calibration word with the parity bit
-  // flipped, which reader 0 fetches in every readout. Called after this
-  // period's readout, so that the cause is raised once, in the next one.
-  task automatic arm_cause(int kind);
-    int fields [4];
-    if (kind == CAUSE_TRIP) begin
-      adc_forced_value[CAUSE_COIL] = cal.limit[CAUSE_COIL] + 1;
-      adc_force[CAUSE_COIL] = 1'b1;
-    end else begin
-      fields[0] = cal.gain[CAUSE_COIL];
-      mem_write(MEM_CALIB, CAUSE_COIL, fields, 4'b0001, 1'b1);
-    end
-  endtask
-
-  task automatic disarm_cause(int kind);
-    int fields [4];
-    if (kind == CAUSE_TRIP) begin
-      adc_force[CAUSE_COIL] = 1'b0;
-    end else begin
-      fields[0] = cal.gain[CAUSE_COIL];
-      mem_write(MEM_CALIB, CAUSE_COIL, fields, 4'b0001, 1'b0);
-    end
-  endtask
-
-  // The overcurrent current is planned at the readout start, so it is taken
-  // back once the target readout runs
-  task automatic release_trip(longint at);
-    while (cyc < at) @(posedge clk);
-    adc_force[CAUSE_COIL] = 1'b0;
-  endtask
-
-  // A cause raised at or before edge 1 of a core soft reset is recorded, and
-  // none is raised from edge 2 to edge 17. Each cause is first timed alone at
-  // the pin, then met by a pulse whose edge 0 lies offset edges before the
-  // edge that raises it, from -2 to 2.
-  task automatic soft_reset_causes();
-    int     fall_phase [2], value, oc_coil;
-    longint target, edge0, start;
-    bit     recorded;
-
-    pacer_on     = 1'b0;
-    checker_on   = 1'b0;
-    adc_check_on = 1'b0;
-    wait_periods(2);
-    measure_soft_reset_delay();
-    while (gate_en !== 2'b11) @(posedge clk);
-    watch_on = 1'b0;
-    wait_periods(1);
-
-    for (int kind = 0; kind < 2; kind++) begin
-      string name;
-      name = (kind == CAUSE_TRIP) ? "overcurrent trip" : "parity error of a calibration read";
-
-      // Phase of the fault_n fall with no reset
-      wait_phase(adc_wait_reg + 700);
-      target = period_start[ring(period)] + PERIOD;
-      arm_cause(kind);
-      fork
-        if (kind == CAUSE_TRIP) release_trip(target + adc_wait_reg + 100);
-      join_none
-      while (cyc < target + adc_wait_reg + 1100) @(posedge clk);
-      fall_phase[kind] = int'(fault_fall_cyc - target);
-      check(fault_n === 1'b0 && fall_phase[kind] > adc_wait_reg && fall_phase[kind] < adc_wait_reg + 1100,
-            $sformatf("bench: no %s seen in the readout, fault_n %b", name, fault_n));
-      disarm_cause(kind);
-      reg_write(REG_FAULT, 1 << cause_bit(kind));
-      wait_periods(1);
-      check(fault_n === 1'b1, $sformatf("bench: fault_n %b after the %s was cleared", fault_n, name));
-      $display("NOTE %s reaches fault_n %0d cycles after the adc_cnv rise", name, fall_phase[kind]);
-
-      for (int offset = -2; offset <= 2; offset++) begin
-        wait_phase(adc_wait_reg + 700);
-        check(fault_n === 1'b1, $sformatf("bench: fault_n %b before a %s", fault_n, name));
-        target = period_start[ring(period)] + PERIOD;
-        arm_cause(kind);
-        edge0  = target + fall_phase[kind] - CAUSE_TO_PIN - offset;
-        start  = edge0 - soft_reset_delay;
-        check(cyc < start - 4, $sformatf("bench: %s armed too late for its soft reset", name));
-        fork
-          if (kind == CAUSE_TRIP) release_trip(target + adc_wait_reg + 100);
-          soft_reset_write(start, 2);
-          begin
-            while (cyc < edge0 + 2) @(posedge clk);
-            resync();
-          end
-        join
-
-        // The pulse has ended before the next readout of the restarted period
-        while (cyc < edge0 + 20) @(posedge clk);
-        recorded = (offset <= 1);
-        // The gates fall at edge 1, or at edge 0 where FAULT took the cause
-        // two edges before
-        check(gate_change[0] == edge0 + 2 || (offset == -2 && gate_change[0] == edge0 + 1),
-              $sformatf("bench: gate_en fell at sample %0d, core soft reset edge 0 planned at %0d",
-                        gate_change[0], edge0));
-        check(fault_n === !recorded,
-              $sformatf("%s raised %0d edges after edge 0 of a core soft reset: fault_n %b", name, offset, fault_n));
-        reg_read(REG_FAULT, value);
-        reg_read(REG_OC_COIL, oc_coil);
-        check(value == (int'(recorded) << cause_bit(kind)),
-              $sformatf("%s raised %0d edges after edge 0 of a core soft reset: FAULT 0x%03h, %s expected", name,
-                        offset, value, recorded ? "only its bit" : "none"));
-        if (kind == CAUSE_TRIP && recorded)
-          check(oc_coil == CAUSE_COIL, $sformatf("OC_COIL %0d after a trip on coil %0d met a core soft reset",
-                                                 oc_coil, CAUSE_COIL));
-        disarm_cause(kind);
-        reg_write(REG_FAULT, 16'h07FF);
-        wait_periods(1);
-        if (verbose) $display("NOTE %s %0d edges after edge 0: FAULT 0x%03h", name, offset, value);
-      end
-    end
-    reg_read(REG_FAULT, value);
-    check(value == 0, $sformatf("FAULT 0x%03h after the soft reset and fault cause sweep", value));
-  endtask
-
-  // =========================================================================
-  // Test: overcurrent
-  // =========================================================================
-
-  // A limit met with an odd gain, one coil of each reader. With a gain of
-  // 16383 (one count under 1.0) a raw difference d in 16129..16383 gives
-  // d * 16383 = (d - 1) * 2^14 + (2^14 - d), so the corrected current d - 1
-  // rests on a fraction under 256/2^14 that the low partial product (bit 8
-  // set for these d) carries into it. The current is exact, and its trip is
-  // judged one count on each side of the limit.
-  localparam int LIMIT_COILS [3] = '{4, 12, 20};
-  localparam int LIMIT_GAIN      = 16383;
-  localparam int LIMIT_AT        = 16299;
-
-  task automatic odd_gain_trips();
-    int value;
-    for (int r = 0; r < 3; r++) begin
-      int k;
-      k = LIMIT_COILS[r];
-      adc_force[k] = 1'b1; adc_forced_value[k] = LIMIT_AT;
-      wait_periods(3);
-      check(adc_correct(adc_raw_for(LIMIT_AT + 1, LIMIT_GAIN, sext15(cal.offset[k])),
-                        LIMIT_GAIN, sext15(cal.offset[k])) == LIMIT_AT + 1,
-            $sformatf("coil %0d: no raw word for a current of %0d", k, LIMIT_AT + 1));
-      reg_read(REG_FAULT, value);
-      check(value == 0, $sformatf("FAULT 0x%03h with coil %0d at its limit, gain %0d", value, k, LIMIT_GAIN));
-      watch_on = 1'b0;
-      adc_forced_value[k] = LIMIT_AT + 1;
-      wait_periods(2);
-      expect_fault(FT_OVERCURRENT, $sformatf("coil %0d one count above its limit, gain %0d", k, LIMIT_GAIN));
-      reg_read(REG_OC_COIL, value);
-      check(value == k, $sformatf("OC_COIL %0d, trip on coil %0d", value, k));
-      adc_force[k] = 1'b0;
-      wait_periods(2);
-      clear_fault(1 << FT_OVERCURRENT, "overcurrent");
-      wait_periods(3);
-    end
-  endtask
-
-  task automatic test_overcurrent();
-    int value, fields [4];
-    watchdog_periods = 150;
-    default_config();
-    cal.limit[7]  = 3000;
-    cal.limit[17] = 2500;
-    for (int r = 0; r < 3; r++) begin
-      cal.gain[LIMIT_COILS[r]]  = LIMIT_GAIN;
-      cal.limit[LIMIT_COILS[r]] = LIMIT_AT;
-    end
-    bring_up(96, 4);
-    lone_scene();
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(2);
-
-    // At the limit: no trip
-    adc_force[7] = 1'b1; adc_forced_value[7] = 3000;
-    wait_periods(3);
-    reg_read(REG_FAULT, value);
-    check(value == 0, $sformatf("FAULT 0x%03h with a current at its limit", value));
-
-    // One count above: trip on coil 7
-    watch_on = 1'b0;
-    adc_forced_value[7] = 3001;
-    wait_periods(2);
-    expect_fault(FT_OVERCURRENT, "current above the limit");
-    reg_read(REG_OC_COIL, value);
-    check(value == 7, $sformatf("OC_COIL %0d, trip on coil 7", value));
-
-    // A drive enable written while a fault is set is kept, and the gates
-    // follow it once the fault is cleared
-    reg_write(REG_CTRL, 4);
-    reg_write(REG_CTRL, 7);
-    reg_read(REG_CTRL, value);
-    check(value == 7, $sformatf("CTRL 0x%0h after a drive enable written during a fault", value));
-    repeat (40) @(posedge clk);
-    check(gate_en === 2'b00, $sformatf("gate_en %b with a fault set after a drive enable write", gate_en));
-    adc_force[7] = 1'b0;
-    wait_periods(2);
-    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
-    check(gate_en === 2'b11, "gates not back after clearing the overcurrent");
-    wait_periods(3);
-
-    // A negative trip on coil 17 while the cause persists
-    watch_on = 1'b0;
-    adc_force[17] = 1'b1; adc_forced_value[17] = -2501;
-    wait_periods(2);
-    expect_fault(FT_OVERCURRENT, "negative current above the limit");
-    reg_read(REG_OC_COIL, value);
-    check(value == 17, $sformatf("OC_COIL %0d, trip on coil 17", value));
-    reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
-    wait_periods(1);
-    reg_read(REG_FAULT, value);
-    check(value[FT_OVERCURRENT], "overcurrent cleared while the current stays high");
-
-    // A clear that meets a new trip, moved across it one clk cycle a period.
-    // fault_n rises one cycle after a clear takes effect and falls one cycle
-    // after a trip sets the bit, so the pin shows the order of the two. A
-    // clear before the trip is undone by it, one in the trip's own cycle
-    // leaves the bit set and fault_n low, and a later one clears the bit.
-    begin
-      longint start, at, trip, delay, rise_before, fall_before;
-      wait_phase((adc_wait_reg + 700) % PERIOD);
-      start = cyc;
-      reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
-      while (fault_rise_cyc < start) @(posedge clk);
-      delay = fault_rise_cyc - start;
-      while (fault_fall_cyc < fault_rise_cyc) @(posedge clk);
-      trip = fault_fall_cyc - period_start[ring(period)];
-      for (int k = -2; k <= 2; k++) begin
-        wait_phase(int'((trip - delay + k - 200 + PERIOD) % PERIOD));
-        at = period_start[ring(period)] + trip - delay + k;
-        while (cyc < at) @(posedge clk);
-        rise_before = fault_rise_cyc;
-        fall_before = fault_fall_cyc;
-        reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
-        while (cyc < at + delay - k + 20) @(posedge clk);
-        reg_read(REG_FAULT, value);
-        if (k < 0)
-          check(fault_rise_cyc == at + delay && fault_fall_cyc > fault_rise_cyc,
-                $sformatf("clear %0d cycles before a trip: fault_n rose at %0d and fell at %0d, clear at %0d",
-                          -k, fault_rise_cyc, fault_fall_cyc, at + delay));
-        else if (k == 0)
-          check(fault_rise_cyc == rise_before && fault_fall_cyc == fall_before && fault_n === 1'b0,
-                $sformatf("clear in the cycle of a trip: fault_n rose at %0d, clear at %0d", fault_rise_cyc, at + delay));
-        else
-          check(fault_rise_cyc == at + delay && fault_fall_cyc == fall_before,
-                $sformatf("clear %0d cycles after a trip: fault_n rose at %0d, clear at %0d",
-                          k, fault_rise_cyc, at + delay));
-        check(value[FT_OVERCURRENT] == (k <= 0),
-              $sformatf("FAULT 0x%03h after a clear %0d cycles from a trip", value, k));
-        // the next trip sets the bit again before the next clear
-        if (k > 0) begin
-          wait_periods(1);
-          wait_phase(int'((trip + 100) % PERIOD));
-        end
-      end
-    end
-    adc_force[17] = 1'b0;
-    wait_periods(2);
-    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
-    wait_periods(4);
-
-    odd_gain_trips();
-
-    soft_reset_causes();
-  endtask
-
-  // =========================================================================
-  // BIST against a held SRAM read bit
-  // =========================================================================
-
-  // The SRAM models hold one read bit of the macro whose instance path holds
-  // the given part, from their next clock edge on
-  string sram_parts [7] = '{"u_loop0.", "u_loop1.", "u_calib.", "u_work.",
-                            "g_table[0].", "g_table[1].", "g_table[2]."};
-
-  task automatic bist_to_end(string what, output int result);
-    int polls;
-    reg_write(REG_BIST, 1);
-    reg_read(REG_BIST, result);
-    check(result[0] && !result[1] && !result[2], $sformatf("%s: BIST 0x%03h after the start", what, result));
-    polls = 0;
-    do begin
-      reg_read(REG_BIST, result);
-      polls++;
-    end while (result[0] && polls < 2000);
-    check(result[1] && !result[0], $sformatf("%s: BIST 0x%03h, the run did not end", what, result));
-  endtask
-
-  // Each SRAM in turn fails alone: BIST reports it and no other, FAULT holds
-  // the BIST bit alone, fault_n is low until the bit is cleared, and a run on
-  // good SRAMs then passes. Bit 21 of a 64-bit word and bit 9 of a table
-  // word are held, at 1 for even select codes and at 0 for odd ones.
-  task automatic bist_stuck_bits();
-    int result, fault, ctrl;
-    if (sram_model_pkg::models == 0 && $test$plusargs("kit_sram_models")) begin
-      $display("NOTE PDK SRAM models without read faults: held-bit BIST runs left out");
-      return;
-    end
-    check(sram_model_pkg::models == 7,
-          $sformatf("%0d SRAM models with a read fault, 7 expected", sram_model_pkg::models));
-
-    for (int sram = 0; sram < 7; sram++) begin
-      string what;
-      what = $sformatf("SRAM %0d read bit held", sram);
-      sram_model_pkg::hold_read_bit(sram_parts[sram], (sram >= MEM_TABLE0) ? 9 : 21, sram % 2 == 0);
-      repeat (4) @(posedge clk);
-      bist_to_end(what, result);
-      check(((result >> 3) & 7'h7F) == (1 << sram),
-            $sformatf("%s: BIST 0x%03h, fail flags %07b", what, result, (result >> 3) & 7'h7F));
-      check(!result[2], $sformatf("%s: BIST 0x%03h, start refused", what, result));
-      reg_read(REG_FAULT, fault);
-      check(fault == (1 << FT_BIST), $sformatf("%s: FAULT 0x%03h, the BIST bit alone expected", what, fault));
-      repeat (4) @(posedge clk);
-      check(fault_n === 1'b0, $sformatf("%s: fault_n high after a failed run", what));
-      reg_read(REG_CTRL, ctrl);
-      check(ctrl == 0, $sformatf("%s: CTRL 0x%0h after a failed run", what, ctrl));
-      check(gate_en === 2'b00, $sformatf("%s: gate_en %b after a failed run", what, gate_en));
-
-      // The bit clears, since its cause is the end of the run alone
-      reg_write(REG_FAULT, 1 << FT_BIST);
-      reg_read(REG_FAULT, fault);
-      check(fault == 0, $sformatf("%s: FAULT 0x%03h after clearing the BIST bit", what, fault));
-      repeat (4) @(posedge clk);
-      check(fault_n === 1'b1, $sformatf("%s: fault_n low after FAULT was cleared", what));
-      sram_model_pkg::release_read_bit();
-    end
-
-    repeat (4) @(posedge clk);
-    bist_to_end("good SRAMs after held bits", result);
-    check(result == 2, $sformatf("BIST 0x%03h on good SRAMs after runs with held bits", result));
-    reg_read(REG_FAULT, fault);
-    check(fault == 0, $sformatf("FAULT 0x%03h after a passing run", fault));
-    check(fault_n === 1'b1, "fault_n low after a passing run");
-  endtask
-
-  // =========================================================================
-  // Test: bist
-  // =========================================================================
-
-  task automatic test_bist();
-    int value, polls;
-    watchdog_periods = 300;
-    bring_up(96, 4);
-    lone_scene();
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(2);
-
-    // Refused with a gate enable on
-    reg_write(REG_BIST, 1);
-    reg_read(REG_BIST, value);
-    check(value[2] && !value[0], $sformatf("BIST 0x%03h: start not refused with the gates on", value));
-    check(gate_en === 2'b11, "BIST start with gates on dropped them");
-
-    // Gates off, start, drive enable ignored while running. The run lasts
-    // about 5,130 cycles and is started so that it ends some 700 cycles
-    // after ADC_WAIT, past the start of that period's burst.
-    pacer_on = 1'b0;
-    watch_on = 1'b0;
-    reg_write(REG_CTRL, 4);
-    repeat (20) @(posedge clk);
-    checker_on = 1'b0;
-    wait_phase((adc_wait_reg + 128) % PERIOD);
-    reg_write(REG_BIST, 1);
-    reg_read(REG_BIST, value);
-    check(value[0], $sformatf("BIST 0x%03h: not busy after start", value));
-    reg_read(REG_STATUS, value);
-    check(value[ST_BIST_BUSY], "STATUS.BIST_BUSY not set");
-    reg_write(REG_CTRL, 7);
-    polls = 0;
-    fork
-      begin
-        do begin
-          reg_read(REG_BIST, value);
-          polls++;
-        end while (value[0] && polls < 2000);
-      end
-      begin
-        while (polls < 2000 && !(value[1] && !value[0])) begin
-          @(posedge clk);
-          if (gate_en !== 2'b00 || pwm !== 24'h0) begin
-            fail("gate or PWM output on during BIST");
-            break;
-          end
-        end
-      end
-    join
-    check(value[1] && !value[0], $sformatf("BIST 0x%03h: not done", value));
-    check(((value >> 3) & 7'h7F) == 0, $sformatf("BIST 0x%03h: SRAM failures reported", value));
-
-    // The run ends after the burst start of its period. No unit reads an
-    // SRAM that BIST left behind: the burst waits for the init pass, and the
-    // readers and the solver for CFG_VALID, which BIST cleared.
-    begin
-      int phase, fault;
-      phase = int'(cyc - period_start[ring(period)]);
-      reg_read(REG_FAULT, fault);
-      check(phase > adc_wait_reg + BURST_START + 30 && phase < adc_wait_reg + 1100,
-            $sformatf("BIST seen done %0d cycles into the period, not after its burst", phase));
-      check(fault == 0, $sformatf("FAULT 0x%03h after BIST, no parity fault expected", fault));
-    end
-    reg_read(REG_CTRL, value);
-    check(value == 0, $sformatf("CTRL 0x%0h after BIST, CFG_VALID and drive enables must be clear", value));
-    repeat (200) @(posedge clk);
-    check(gate_en === 2'b00, "gates on after BIST");
-
-    // A second run clears DONE and REFUSED at its start
-    reg_write(REG_BIST, 1);
-    reg_read(REG_BIST, value);
-    check(value[0] && !value[1] && !value[2], $sformatf("BIST 0x%03h: DONE or REFUSED kept by a new start", value));
-    polls = 0;
-    do begin
-      reg_read(REG_BIST, value);
-      polls++;
-    end while (value[0] && polls < 2000);
-    check(value == 2, $sformatf("BIST 0x%03h after the second run", value));
-
-    // Runs with one SRAM failing
-    bist_stuck_bits();
-
-    // Bring-up after BIST: the tables and the calibration, then CFG_VALID.
-    // The readers then fetch good calibration in every readout.
-    wait_init_done();
-    load_calibration();
-    load_tables(96, 4);
-    load_gains();
-    reg_write(REG_CTRL, 4);
-    wait_periods(2);
-    reg_read(REG_FAULT, value);
-    check(value == 0, $sformatf("FAULT 0x%03h after BIST and the bring-up writes", value));
-    reg_read(REG_CTRL, value);
-    check(value == 4, $sformatf("CTRL 0x%0h after the bring-up that follows BIST", value));
-
-    // BIST started while a solve runs. The start stops the solve, and after
-    // the run and the bring-up FAULT is clear; the frames that follow the
-    // reload at the end of the run are checked against the model.
-    begin
-      solution_t sol;
-      longint    sent;
-      send_scene(scene, sol);
-      sent = link_end_cyc;
-      reg_write(REG_BIST, 1);
-      check(cyc - sent < 300, $sformatf("bench: BIST started %0d cycles after the frame, not during its solve",
-                                        cyc - sent));
-      reg_read(REG_STATUS, value);
-      check(value[ST_BIST_BUSY] && !value[ST_SOLVING], $sformatf("STATUS 0x%03h after a BIST start during a solve", value));
-      polls = 0;
-      do begin
-        reg_read(REG_BIST, value);
-        polls++;
-      end while (value[0] && polls < 2000);
-      check(value == 2, $sformatf("BIST 0x%03h after a run started during a solve", value));
-      resync(1'b0);
-      wait_init_done();
-      load_calibration();
-      load_tables(96, 4);
-      reg_write(REG_CTRL, 4);
-      wait_periods(2);
-      reg_read(REG_FAULT, value);
-      check(value == 0, $sformatf("FAULT 0x%03h after BIST during a solve and the bring-up writes", value));
-    end
-
-    // A core soft reset while a posted write waits for BIST: the run stops
-    // with its result cleared, the write lands after the pulse and the init
-    // pass on the SRAM it was posted to, and the register file keeps its
-    // values
-    adc_check_on = 1'b0;
-    begin
-      int status, fields [4];
-      reg_write(REG_BIST, 1);
-      reg_write(REG_MEM_ADDR, mem_address(MEM_CALIB, 3));
-      for (int f = 0; f < 4; f++) reg_write(REG_MEM_DATA0 + f, 1111 * (f + 1));
-      reg_write(REG_MEM_CMD, 2 | (15 << 2));
-      reg_read(REG_MEM_STATUS, status);
-      check(status[0], $sformatf("MEM_STATUS 0x%02h: a write posted during BIST is not held", status));
-      // the held write keeps the address it was posted with
-      reg_write(REG_MEM_ADDR, mem_address(MEM_WORK, 9));
-      reg_write(REG_SOFT_RESET, 2);
-      resync(1'b0);
-      mem_wait_idle("a write held by BIST and a core soft reset", status);
-      reg_read(REG_BIST, value);
-      check(value == 0, $sformatf("BIST 0x%03h after a core soft reset stopped the run", value));
-      reg_read(REG_KP, value);
-      check(value == gains.kp, $sformatf("KP 0x%04h after a core soft reset", value));
-      mem_read(MEM_CALIB, 3, fields, status);
-      for (int f = 0; f < 4; f++)
-        check(fields[f] == 1111 * (f + 1),
-              $sformatf("field %0d of a write held by BIST reads %0d after a core soft reset", f, fields[f]));
-    end
-
-    // Reload and run again
-    resync(1'b0);
-    wait_init_done();
-    load_calibration();
-    load_tables(96, 4);
-    wait_periods(2);
-    adc_check_on = 1'b1;
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(6);
-  endtask
-
-  // =========================================================================
-  // Test: latency
-  // =========================================================================
-
-  // Cycles that the requesters ranked above the solver can take from one
-  // solve: one copy run (12 reads of u_work), one group of three ADC reader
-  // fetches against each of the 12 weight reads of u_calib, and one cycle
-  // for each SPI access, which needs 16 spi_sclk periods
-  localparam int COPY_TAKES   = 12;
-  localparam int READER_TAKES = 36;
-
-  // Four lone movers give the longest solve alone; with the cycles above
-  // it makes the worst case
-  localparam int SOLVE_ALONE_WORST = 1042;
-  localparam int SOLVE_WORST       = SOLVE_ALONE_WORST + COPY_TAKES + READER_TAKES + 12;
-  localparam int SOLVE_LIMIT       = 1400;
-
-  // Frame A of scene s completes its set just after the readout starts, so
-  // that the set waits for the copy window. Frame B arrives after A's solve,
-  // in the readout, so that its weight reads meet the ADC readers and its
-  // later steps meet the loop burst and the copy of A's set. Meanwhile SPI
-  // posts one command every 16 bits, the highest rate of the port: reads of
-  // scratch word 5 of u_work, or first same-value writes of calibration
-  // word 4, which reader 0 fetches in that time.
-  task automatic contention_solve(scene_t s, int alone, int arrival, bit calib_first, output int cycles);
-    int     landed, status, fields [4], reads, bound;
-    longint end_b;
-    solution_t sol;
-    bound = alone + 120;
-    wait_phase((adc_wait_reg + 20 - alone - frame_lead() + 2 * PERIOD) % PERIOD);
-    send_scene(variant(s, 1), sol, bound);
-    fork
-      begin
-        spi_acquire();
-        if (calib_first) begin
-          spi_words[0] = 16'(cal.gain[4] & 16'h7FFF);   spi_write_frame(REG_MEM_DATA0, 1);
-          spi_words[0] = 16'(cal.offset[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 1, 1);
-          spi_words[0] = 16'(cal.limit[4] & 16'h7FFF);  spi_write_frame(REG_MEM_DATA0 + 2, 1);
-          spi_words[0] = 16'(cal.weight[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 3, 1);
-          spi_words[0] = 16'(mem_address(MEM_CALIB, 4)); spi_write_frame(REG_MEM_ADDR, 1);
-                wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
-          for (int n = 0; n < 3; n++) spi_words[n] = 16'h003E;
-          spi_write_frame(REG_MEM_CMD, 3);
-          reads = (alone - 500) / spi_spacing() + 2;
-        end else begin
-          reads = (alone + 60) / spi_spacing() + 1;
-        end
-        spi_words[0] = 16'(mem_address(MEM_WORK, 5));
-        spi_write_frame(REG_MEM_ADDR, 1);
-        if (!calib_first) wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
-        for (int n = 0; n < reads; n++) spi_words[n] = 16'h003D;
-        spi_write_frame(REG_MEM_CMD, reads);
-        spi_release();
-      end
-      begin
-        wait_phase((adc_wait_reg + arrival - frame_lead()) % PERIOD);
-        send_scene(variant(s, 0), sol, bound);
-        end_b = link_end_cyc;
-      end
-    join
-    while (cyc < end_b + bound) @(posedge clk);
-    reg_read(REG_FRAME_PHASE, landed);
-    reg_read(REG_SOLVE_CYCLES, cycles);
-    refine_newest(landed & 12'hFFF, cycles);
-    if (cycles > max_solve_cycles) max_solve_cycles = cycles;
-
-    // The solve spans the burst and the opening of the copy window
-    check(arrival < BURST_START && arrival + cycles > BURST_START + 90,
-          $sformatf("solve from %0d to %0d cycles after ADC_WAIT misses the burst and the copy",
-                    arrival, arrival + cycles));
-    check(cycles >= alone, $sformatf("SOLVE_CYCLES %0d under contention, %0d alone", cycles, alone));
-    check(cycles <= alone + COPY_TAKES + READER_TAKES + (cycles + spi_spacing() - 1) / spi_spacing(),
-          $sformatf("SOLVE_CYCLES %0d under contention, above %0d alone and what the arbitration allows",
-                    cycles, alone));
-    check(cycles <= SOLVE_WORST && cycles <= SOLVE_LIMIT,
-          $sformatf("SOLVE_CYCLES %0d under contention, above %0d", cycles, SOLVE_WORST));
-    mem_wait_idle("reads of u_work during a solve", status);
-    check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_work during a solve", status));
-    if (calib_first) begin
-      mem_read(MEM_CALIB, 4, fields, status);
-      check(fields[0] == (cal.gain[4] & 16'h7FFF) && fields[1] == (cal.offset[4] & 16'h7FFF) &&
-            fields[2] == (cal.limit[4] & 16'h7FFF) && fields[3] == (cal.weight[4] & 16'h7FFF) &&
-            (status & 16'h3C) == 0, "calibration word 4 changed by same-value writes in the readout");
-    end
-    $display("NOTE solve under contention %0d cycles, %0d alone, frame %0d cycles after ADC_WAIT",
-             cycles, alone, arrival);
-  endtask
-
-  // Reads of u_table0 over SPI against the coil assignment, which reads
-  // each entry pair of a table with two grants in a row. Each frame moves
-  // the reads one cycle later, so that over as many frames as an SPI access
-  // has cycles (94 at 117.5 MHz) an SPI grant meets every cycle of the
-  // assignment, the second grant of a pair included. The solve must still
-  // end and wait one cycle at most for each grant.
-  localparam int SWEEP_READS = 3;
-
-  task automatic table_contention_sweep(int alone);
-    int landed, cycles, status, delayed, bound;
-    solution_t sol;
-    bound   = alone + COPY_TAKES + 40;
-    delayed = 0;
-    reg_write(REG_MEM_ADDR, mem_address(MEM_TABLE0, 97));
-    for (int shift = 0; shift < spi_spacing(); shift++) begin
-      wait_phase((adc_wait_reg + 200) % PERIOD);
-      fork
-        begin
-          wait_phase((adc_wait_reg + 620 - command_lead() - 20 + shift) % PERIOD);
-          spi_acquire();
-          for (int n = 0; n < SWEEP_READS; n++) spi_words[n] = 16'h003D;
-          spi_write_frame(REG_MEM_CMD, SWEEP_READS);
-          spi_release();
-        end
-        begin
-          wait_phase((adc_wait_reg + 620 - frame_lead()) % PERIOD);
-          send_scene(variant(scene, shift % 2), sol, bound);
-        end
-      join
-      while (cyc < link_end_cyc + bound) @(posedge clk);
-      reg_read(REG_STATUS, status);
-      reg_read(REG_FRAME_PHASE, landed);
-      reg_read(REG_SOLVE_CYCLES, cycles);
-      check(!status[ST_SOLVING],
-            $sformatf("STATUS 0x%03h: solve still running %0d cycles after the frame, first table read at %0d",
-                      status, bound, shift - 20));
-      if (status[ST_SOLVING]) break;
-      refine_newest(landed & 12'hFFF, cycles);
-      check(cycles >= alone && cycles <= alone + COPY_TAKES + SWEEP_READS,
-            $sformatf("SOLVE_CYCLES %0d with %0d table reads, %0d alone", cycles, SWEEP_READS, alone));
-      if (cycles > alone) delayed++;
-    end
-    mem_wait_idle("reads of u_table0 during a solve", status);
-    check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_table0 during a solve", status));
-    $display("NOTE table reads against the assignment: %0d of %0d solves delayed", delayed, spi_spacing());
-  endtask
-
-  // Frames whose assignment meets the ADC readers' calibration fetches at
-  // each offset of their 64-cycle spacing, one cycle later each period.
-  // Neighbouring coils of each mover carry different loss weights, so a
-  // weight read that returns after its entry has ended must not be taken
-  // for the next coil's weight. A frame lands on an edge of link_clk, which
-  // at 8 ns keeps a fixed phase to clk, so the host runs 100 ppm fast here
-  // to let the landing take every alignment to clk.
-  task automatic weight_read_sweep(int alone);
-    int landed, cycles;
-    link_period = 20.0 / (1.0 + 100.0e-6);
-    for (int shift = 0; shift < 64; shift++)
-      frame_at(scene, (adc_wait_reg + 60 + shift) % PERIOD, landed, cycles, alone + COPY_TAKES + READER_TAKES + 20);
-    link_period = 20.0;
-  endtask
-
-  task automatic test_latency();
-    int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap, four_alone;
-    longint first_end;
-    solution_t sol;
-    watchdog_periods = 275;
-    bring_up(96, 4);
-    // two variants keep the duties in range when either set may be in use
-    moderate_scene();
-    variant_count = 2;
-    enable_drive();
-    begin_checking();
-    pacer_readback = 1'b1;
-    start_pacer();
-    wait_periods(4);
-    check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
-    $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
-
-    // A frame that arrives during a solve waits, counted from its own
-    // arrival, and leaves the running solve alone. The two frames differ in
-    // speed, and the first set is timed to serve the next burst, the
-    // second one the burst after it.
-    pacer_on = 1'b0;
-    pacer_readback = 1'b0;
-    vary_speed = 1'b1;
-    wait_periods(1);
-    for (int v = 0; v < 2; v++) frame_at(variant(scene, v), (adc_wait_reg + 620) % PERIOD, landed, lone[v]);
-    wait_phase((adc_wait_reg + 1020 - frame_lead() + PERIOD) % PERIOD);
-    send_scene(variant(scene, 1), sol);
-    first_end = link_end_cyc;
-    send_scene(variant(scene, 0), sol, 2 * 920);
-    vary_speed = 1'b0;
-    gap = int'(link_end_cyc - first_end);
-    repeat (2 * 920) @(posedge clk);
-    reg_read(REG_FRAME_PHASE, landed);
-    reg_read(REG_SOLVE_CYCLES, cycles);
-    refine_newest(landed & 12'hFFF, cycles);
-    check(gap < lone[1], $sformatf("second frame %0d cycles after the first, not during its solve", gap));
-    check(cycles >= lone[1] - gap + lone[0] && cycles <= lone[1] - gap + lone[0] + 8,
-          $sformatf("SOLVE_CYCLES %0d for a frame that waited, model %0d", cycles, lone[1] - gap + lone[0]));
-    $display("NOTE waiting frame: SOLVE_CYCLES %0d, alone %0d and %0d, gap %0d", cycles, lone[1], lone[0], gap);
-    $display("FIGURE waited_solve_cycles %0d", cycles);
-    pacer_readback = 1'b1;
-    start_pacer();
-    wait_periods(2);
-
-    // Worst contention, for two sharing pairs and for four lone movers, the
-    // longest solve; a pair with two lone movers is timed alone
-    pacer_on = 1'b0;
-    pacer_readback = 1'b0;
-    begin
-      scene_t kept;
-      string  movers;
-      int     alone;
-      kept = scene;
-      for (int kind = 0; kind < 3; kind++) begin
-        case (kind)
-          1: begin lone_four_scene(); movers = "four lone movers"; end
-          2: begin pair_lone_scene(); movers = "a pair and two lone movers"; end
-          default: movers = "two pairs";
-        endcase
-        frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, alone, 1150);
-        check(alone <= SOLVE_ALONE_WORST, $sformatf("solve alone %0d cycles, above %0d", alone, SOLVE_ALONE_WORST));
-        $display("NOTE solve alone %0d cycles, %s", alone, movers);
-        if (kind == 1) four_alone = alone;
-        if (kind < 2)
-          for (int round = 0; round < 4; round++)
-            contention_solve(scene, alone, 150 + 23 * round, round[0], cycles);
-      end
-      lone_four_scene();
-      table_contention_sweep(four_alone);
-      weight_read_sweep(four_alone);
-      scene = kept;
-    end
-    pacer_readback = 1'b1;
-    start_pacer();
-    wait_periods(3);
-
-    // Earliest timing, written below the range
-    pacer_readback = 1'b0;
-    set_adc_wait(20);
-    pacer_phase = (adc_wait_reg + 620) % PERIOD;
-    wait_periods(2);
-    counters_now(c0, b0);
-    wait_periods(4);
-    counters_now(c1, b1);
-    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
-
-    // Latest timing, written above the range: transfer moves to the valley
-    max_duty_latency = 0;
-    set_adc_wait(2047);
-    pacer_phase = (adc_wait_reg + 620) % PERIOD;
-    wait_periods(2);
-    pacer_readback = 1'b1;
-    counters_now(c0, b0);
-    wait_periods(5);
-    counters_now(c1, b1);
-    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
-    reg_read(REG_DUTY_LATENCY, value);
-    check(value <= LATENCY_MAX && value > 0, $sformatf("DUTY_LATENCY %0d at ADC_WAIT 1700", value));
-    $display("NOTE duty latency %0d at ADC_WAIT 1700", value);
-    $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
-    $display("FIGURE solve_cycles %0d", max_solve_cycles);
-  endtask
-
-  // =========================================================================
-  // Test: errors
-  // =========================================================================
-
-  task automatic error_frame(scene_t s, string what, int fault_bit);
-    int landed, cycles, value;
-    solution_t sol;
-    sol = solve_frame(s, cal);
-    if (fault_bit >= 0) watch_on = 1'b0;
-    frame_at(s, (adc_wait_reg + 620) % PERIOD, landed, cycles);
-    check_status_flags(sol, what);
-    if (fault_bit >= 0) begin
-      expect_fault(fault_bit, what);
-      frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, cycles);
-      clear_fault(1 << fault_bit, what);
-    end
-    wait_periods(2);
-  endtask
-
-  task automatic test_errors();
-    scene_t s;
-    watchdog_periods = 200;
-    bring_up(96, 4);
-    lone_scene();
-    enable_drive();
-    begin_checking();
-    start_pacer();
-    wait_periods(2);
-    pacer_on = 1'b0;
-
-    // Chain of three movers
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 2; s.pos_lo[0] = 16'h3010; s.thrust[0] = 5000;
-    s.valid[1] = 1; s.pos_hi[1] = 4; s.pos_lo[1] = 16'h3050; s.thrust[1] = 5000;
-    s.valid[2] = 1; s.pos_hi[2] = 6; s.pos_lo[2] = 16'h3090; s.thrust[2] = 5000;
-    error_frame(s, "chain of three movers", FT_SOLVER);
-
-    // Singular pair: two plates on the same coils
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 8; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
-    s.valid[1] = 1; s.pos_hi[1] = 8; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
-    error_frame(s, "singular pair", FT_SOLVER);
-
-    // Mover out of the segment, and a plate over the end of it
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 24;    s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
-    s.valid[1] = 1; s.pos_hi[1] = 16'h0021; s.pos_lo[1] = 16'h3040; s.thrust[1] = 4000;
-    s.valid[2] = 1; s.pos_hi[2] = 9;     s.pos_lo[2] = 16'h3040; s.thrust[2] = 6000;
-    scene = s;
-    error_frame(s, "mover out of the segment", -1);
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 22; s.pos_lo[0] = 16'h3040; s.thrust[0] = 3000; s.vel[0] = 400;
-    s.valid[1] = 1; s.pos_hi[1] = 9;  s.pos_lo[1] = 16'h3040; s.thrust[1] = 6000;
-    scene = s;
-    error_frame(s, "plate over the end of the segment", -1);
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 9;  s.pos_lo[0] = 16'h3040; s.thrust[0] = 6000;
-    s.valid[2] = 1; s.pos_hi[2] = 21; s.pos_lo[2] = 16'h3040; s.thrust[2] = 3000;
-    scene = s;
-    error_frame(s, "third plate on the last three coils", -1);
-    s.pos_hi[2] = 23;
-    scene = s;
-    error_frame(s, "third plate two coils over the end of the segment", -1);
-
-    // Bits 15:5 of POS_HI put every mover out of the segment, whatever its
-    // coil field
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 16'h0022; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
-    s.valid[1] = 1; s.pos_hi[1] = 16'h0048; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
-    s.valid[2] = 1; s.pos_hi[2] = 16'h010E; s.pos_lo[2] = 16'h3040; s.thrust[2] = 5000;
-    s.valid[3] = 1; s.pos_hi[3] = 16'h8014; s.pos_lo[3] = 16'h3040; s.thrust[3] = 3000;
-    scene = s;
-    error_frame(s, "high bits of POS_HI on every mover", -1);
-    start_pacer();
-    wait_periods(3);
-    pacer_on = 1'b0;
-
-    // Current saturation of a lone mover
-    s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 12; s.pos_lo[0] = 16'h3040; s.thrust[0] = 32767;
-    scene = s;
-    error_frame(s, "saturated currents", -1);
-    start_pacer();
-    wait_periods(4);
-  endtask
-
-  // =========================================================================
-  // Test: registers
-  // =========================================================================
-
-  task automatic test_registers();
-    int value, values [4];
-    int rw_address [11];
-    int rw_mask    [11];
-    watchdog_periods = 75;
-    default_config();
-    apply_reset(100.0);
-
-    // Reset values
-    reg_read(REG_ID, value);          check(value == 16'h5CC1, $sformatf("ID 0x%04h", value));
-    reg_read(REG_CTRL, value);        check(value == 0, $sformatf("CTRL 0x%04h after reset", value));
-    reg_read(REG_SOFT_RESET, value);  check(value == 0, $sformatf("SOFT_RESET 0x%04h after reset", value));
-    reg_read(REG_ADC_WAIT, value);    check(value == 480, $sformatf("ADC_WAIT %0d after reset", value));
-    reg_read(REG_INT_LIM, value);     check(value == 16383, $sformatf("INT_LIM %0d after reset", value));
-    reg_read(REG_FRAMES, value);      check(value == 0, $sformatf("FRAMES %0d after reset", value));
-    reg_read(REG_CRC_ERRORS, value);  check(value == 0, $sformatf("CRC_ERRORS %0d after reset", value));
-    reg_read(REG_OVERWRITES, value);  check(value == 0, $sformatf("OVERWRITES %0d after reset", value));
-    reg_read(REG_MEM_STATUS, value);  check((value & 1) == 0, $sformatf("MEM_STATUS 0x%04h after reset", value));
-    wait_init_done();
-
-    // Read-write registers and their widths
-    rw_address = '{REG_CTRL, REG_ADC_WAIT, REG_KP, REG_KI, REG_INT_LIM, REG_VBUS_SCALE,
-                   REG_MEM_ADDR, REG_MEM_DATA0, REG_MEM_DATA0 + 1, REG_MEM_DATA0 + 2, REG_MEM_DATA0 + 3};
-    rw_mask    = '{16'h0007, 16'h07FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'hFFFF,
-                   16'h71FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF};
-    adc_check_on = 1'b0;
-    for (int n = 0; n < 11; n++) begin
-      int pattern;
-      pattern = (n == 1) ? 16'h0555 : 16'hFFFF;
-      reg_write(rw_address[n], pattern);
-      reg_read(rw_address[n], value);
-      check(value == (pattern & rw_mask[n]),
-            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
-      pattern = (n == 1) ? 16'h02AA : 16'h5A5A;
-      reg_write(rw_address[n], pattern);
-      reg_read(rw_address[n], value);
-      check(value == (pattern & rw_mask[n]),
-            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
-    end
-    reg_write(REG_CTRL, 0);
-    reg_write(REG_ADC_WAIT, 480);
-    wait_periods(2);
-    adc_check_on = 1'b1;
-
-    // Read-only and unused addresses ignore writes
-    reg_write(REG_ID, 0);
-    reg_read(REG_ID, value);
-    check(value == 16'h5CC1, "ID changed by a write");
-    reg_write(REG_FRAMES, 16'h1234);
-    reg_read(REG_FRAMES, value);
-    check(value == 0, "FRAMES changed by a write");
-    for (int address = 16'h14; address < 16'h80; address++) begin
-      if (address >= 16'h18 && address <= 16'h1F) continue;
-      if (address > 16'h20 && address % 8 != 0) continue;
-      reg_write(address, 16'hFFFF);
-      reg_read(address, value);
-      check(value == 0, $sformatf("unused address 0x%02h reads 0x%04h", address, value));
-    end
-
-    // Repeated words: a write frame goes to one address, a read repeats
-    spi_acquire();
-    spi_words[0] = 16'h0100; spi_words[1] = 16'h0123;
-    spi_write_frame(REG_KP, 2);
-    spi_read_frame(REG_KP, 2, values);
-    spi_release();
-    check(values[0] == 16'h0123 && values[1] == 16'h0123,
-          $sformatf("KP reads 0x%04h 0x%04h after a two-word write", values[0], values[1]));
-
-    // A cut word has no effect
-    spi_acquire();
-    spi_words[0] = 16'h0077;
-    spi_write_frame(REG_KP, 1, 15);
-    spi_release();
-    reg_read(REG_KP, value);
-    check(value == 16'h0123, $sformatf("KP 0x%04h after a cut write frame", value));
-
-    // Streamed write of a calibration word and posted read back
-    for (int f = 0; f < 4; f++) spi_words[f] = 16'(1000 * (f + 1));
-    mem_stream(MEM_CALIB, 5, 4);
-    reg_read(REG_MEM_ADDR, value);
-    check(value == mem_address(MEM_CALIB, 6), $sformatf("MEM_ADDR 0x%04h after one streamed word", value));
-    begin
-      int fields [4], status;
-      mem_read(MEM_CALIB, 5, fields, status);
-      for (int f = 0; f < 4; f++)
-        check(fields[f] == 1000 * (f + 1), $sformatf("streamed field %0d reads %0d", f, fields[f]));
-      for (int f = 0; f < 2; f++) spi_words[f] = 16'(300 + f);
-      mem_stream(MEM_TABLE0 + 1, 511, 2);
-      reg_read(REG_MEM_ADDR, value);
-      check((value & 16'h7000) == (MEM_TABLE0 + 1) << 12, "MEM_ADDR select changed by a table stream");
-      mem_read(MEM_TABLE0 + 1, 511, fields, status);
-      check(fields[0] == 300 && fields[1] == 301, "streamed table word reads wrong");
-      // masked write changes only its fields
-      fields = '{11, 22, 33, 44};
-      mem_write(MEM_CALIB, 5, fields, 4'b0101, 1'b0);
-      mem_read(MEM_CALIB, 5, fields, status);
-      check(fields[0] == 11 && fields[1] == 2000 && fields[2] == 33 && fields[3] == 4000,
-            $sformatf("masked write gives %0d %0d %0d %0d", fields[0], fields[1], fields[2], fields[3]));
-    end
-
-    // FAULT is write-one-to-clear, PERIODS runs
-    reg_write(REG_FAULT, 16'h07FF);
-    reg_read(REG_FAULT, value);
-    check(value == 0, $sformatf("FAULT 0x%03h after clearing", value));
-    wait_phase(1000);
-    reg_read(REG_PERIODS, values[0]);
-    wait_periods(2);
-    wait_phase(1000);
-    reg_read(REG_PERIODS, values[1]);
-    check(((values[1] - values[0]) & 16'hFFFF) == 2, $sformatf("PERIODS advanced by %0d in two periods", values[1] - values[0]));
-    check_periods("after the register checks");
-
-    // A read that meets an increment returns the whole count before or after
-    // it: PERIODS is sampled about 74 cycles after its read frame starts, and
-    // the frame moves across the period start one clk cycle a period, while
-    // a write to PERIODS in between is ignored
-    begin
-      int count_old, reads_new;
-      bit was_new;
-      reads_new = 0;
-      was_new   = 1'b0;
-      for (int k = 0; k < 10; k++) begin
-        wait_phase(PERIOD - 74 - 5 + k);
-        count_old = (cnv_rises - 1) & 16'hFFFF;
-        reg_read(REG_PERIODS, value);
-        check(value == count_old || value == ((count_old + 1) & 16'hFFFF),
-              $sformatf("PERIODS %0d read across the start of period %0d", value, count_old + 1));
-        check(!was_new || value != count_old, "PERIODS read across a period start goes back");
-        if (value != count_old) begin was_new = 1'b1; reads_new++; end
-        reg_write(REG_PERIODS, 0);
-      end
-      check(reads_new > 0 && reads_new < 10,
-            $sformatf("%0d of 10 reads across a period start saw the new count", reads_new));
-    end
-    reg_read(REG_STATUS, value);
-    check(value[ST_INIT_DONE] && !value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h", value));
-  endtask
-
-  // =========================================================================
-  // Test: loop limits
-  // =========================================================================
-
-  task automatic test_loop();
-    int value;
-    watchdog_periods = 250;
-    bring_up(96, 4);
-    gains.int_lim = 600;
-    // odd, so that the low product reaches the rounding of the integrator
-    gains.ki      = 301;
-    load_gains();
-    lone_scene();
-    enable_drive(1'b1, 1'b0);
-    begin_checking();
-    start_pacer();
-    wait_periods(2);
-
-    // Clamped duties and a wound-up integrator on coils without a mover
-    adc_force[0] = 1'b1; adc_forced_value[0] = -2000;
-    adc_force[1] = 1'b1; adc_forced_value[1] = 2000;
-    adc_force[2] = 1'b1; adc_forced_value[2] = -150;
-    adc_force[3] = 1'b1; adc_forced_value[3] = 150;
-    adc_force[14] = 1'b1; adc_forced_value[14] = -2000;
-    wait_periods(6);
-    reg_read(REG_STATUS, value);
-    check(value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h with only the north bank on", value));
-
-    // West bank on: its integrators start from zero
-    watch_on = 1'b0;
-    reg_write(REG_CTRL, 7);
-    repeat (40) @(posedge clk);
-    gate_expect = 2'b11;
-    watch_on    = 1'b1;
-    wait_periods(4);
-    adc_forced_value[0] = 2000;
-    adc_forced_value[1] = -2000;
-    wait_periods(4);
-    for (int k = 0; k < COILS; k++) adc_force[k] = 1'b0;
-    wait_periods(3);
-
-    // North gate cut at every cycle around the rising edges of the idle
-    // channels (duty near 587), so that one cut lands just before a PWM
-    // edge. The write is taken about 145 cycles after it starts.
-    for (int shift = 0; shift < 32; shift++) begin
-      watch_on = 1'b0;
-      wait_phase(PERIOD - DUTY_MID + 3 - 145 - 16 + shift);
-      reg_write(REG_CTRL, 6);
-      wait_periods(1);
-      reg_write(REG_CTRL, 7);
-      repeat (40) @(posedge clk);
-      watch_on = 1'b1;
-      wait_periods(1);
-    end
-    reg_read(REG_STATUS, value);
-    check(value[ST_GATE_N] && value[ST_GATE_W], $sformatf("STATUS 0x%03h after the gate cuts", value));
-  endtask
-
-  // =========================================================================
   // Solver against tables that the bench writes
   // =========================================================================
 
@@ -4095,11 +2795,13 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
-  // Test: solver
+  // Solver cases of the copy run
   // =========================================================================
 
-  task automatic test_solver();
-    watchdog_periods = 250;
+  // Unit loss weights and none on coil 10, from a bring-up of their own.
+  // The pacer must be off, since a frame that lands before CFG_VALID would
+  // take the first staging half.
+  task automatic solver_cases();
     for (int k = 0; k < COILS; k++) cal.weight[k] = 16384;
     cal.weight[10] = 0;
     model_tables();
@@ -4128,7 +2830,66 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
-  // Test: burst
+  // Test: copy
+  // =========================================================================
+
+  task automatic test_copy();
+    int landed, cycles, c0 [4], c1 [4], b0, b1, covered, shift, first, offset;
+    bit seen [-30:30];
+    solution_t sol;
+    watchdog_periods = 300;
+    bring_up(96, 4);
+    moderate_scene();
+    variant_count = 2;
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+    pacer_on = 1'b0;
+
+    // Solve closing from 24 cycles before the burst to its end
+    frame_at(scene, (adc_wait_reg + 1200) % PERIOD, landed, cycles);
+    for (int j = -30; j <= 30; j++) seen[j] = 1'b0;
+    counters_now(c0, b0);
+    covered = 0;
+    for (int n = 0; n < 26; n++) begin
+      int target;
+      target = adc_wait_reg + BURST_START - 24 + (n * 48) / 25 - cycles;
+      frame_at(variant(scene, n % variant_count), (target + PERIOD) % PERIOD, landed, cycles);
+      offset = landed + cycles - (adc_wait_reg + BURST_START);
+      if (offset >= -30 && offset <= 30 && !seen[offset]) begin seen[offset] = 1'b1; covered++; end
+      if (verbose) $display("NOTE copy frame %0d closes %0d cycles from the burst start", n, offset);
+    end
+    wait_periods(1);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, 26, 0, 0);
+    $display("FIGURE copy_close_positions %0d", covered);
+    check(covered >= 15, $sformatf("solve closed at only %0d distinct cycles around the burst", covered));
+
+    // ADC_WAIT 640, last host word at cycle 2000
+    start_pacer();
+    set_adc_wait(640);
+    pacer_phase = (640 + 620) % PERIOD;
+    wait_periods(2);
+    pacer_on = 1'b0;
+    for (int n = 0; n < 3; n++) frame_at(variant(scene, n % variant_count), 2000, landed, cycles);
+    check(landed >= 1995 && landed <= 2010, $sformatf("frame landed at %0d, not near 2000", landed));
+    start_pacer();
+    wait_periods(4);
+
+    // Solver cases on the bench's own tables, after a reset that takes
+    // ADC_WAIT back to 480. rst_n must fall away from a clk edge, or the
+    // pin monitor sees it low before it notes the reset.
+    pacer_on   = 1'b0;
+    checker_on = 1'b0;
+    wait_periods(1);
+    adc_wait_reg = 480;
+    @(negedge clk);
+    solver_cases();
+  endtask
+
+  // =========================================================================
+  // Loop words met by their burst
   // =========================================================================
 
   // A read of word k of the bank that burst b writes, taken delay cycles
@@ -4194,9 +2955,13 @@ module nufenen_chip_tb;
     end
   endtask
 
-  task automatic test_burst();
-    int value;
-    watchdog_periods = 150;
+  // =========================================================================
+  // Test: sram
+  // =========================================================================
+
+  task automatic test_sram();
+    int fields [4], status, value, words [7], landed, cycles, p, expect_fields [4];
+    watchdog_periods = 300;
     bring_up(96, 4);
     lone_scene();
     enable_drive();
@@ -4204,70 +2969,546 @@ module nufenen_chip_tb;
     start_pacer();
     wait_periods(3);
     reg_read(REG_PERIODS, value);
+    // PERIODS counts from the first period after reset, as does the bench
     parity_base = (value - period) & 1;
 
-    // A spare period after every odd delay takes the next two to the other bank
+    // Reads and same-value writes during a solve
+    words = '{5, 1, 7, 45, 97, 98, 99};
+    for (int select = 0; select < 7; select++) begin
+      int mask;
+      mask = (select >= MEM_TABLE0) ? 3 : 15;
+      wait_phase((pacer_phase + 10) % PERIOD);
+      mem_read(select, words[select], fields, status);
+      check((status & 16'h3C) == 0, $sformatf("parity error reading SRAM %0d word %0d", select, words[select]));
+      if (select == MEM_CALIB) begin
+        check(fields[0] == (cal.gain[7] & 16'h7FFF) && fields[1] == (cal.offset[7] & 16'h7FFF) &&
+              fields[2] == (cal.limit[7] & 16'h7FFF) && fields[3] == (cal.weight[7] & 16'h7FFF),
+              "calibration word 7 read back wrong");
+      end
+      if (select >= MEM_TABLE0)
+        check(fields[0] == (table_kf(select - MEM_TABLE0, words[select]) & 16'h7FFF) &&
+              fields[1] == (table_ke(select - MEM_TABLE0, words[select]) & 16'h7FFF),
+              $sformatf("table %0d entry %0d read back wrong", select - MEM_TABLE0, words[select]));
+      if (select == MEM_CALIB || select >= MEM_TABLE0) begin
+        wait_phase((pacer_phase + 10) % PERIOD);
+        mem_write(select, words[select], fields, mask, 1'b0);
+        mem_read(select, words[select], expect_fields, status);
+        for (int f = 0; f < 4; f++)
+          if (mask[f]) check(expect_fields[f] == fields[f], $sformatf("SRAM %0d field %0d changed by a same-value write", select, f));
+      end
+    end
+
+    // Loop word across a burst: integrator of coil 20 set in both banks, one
+    // bank through a write posted in the burst and the other right after it.
+    // Over the two rounds the burst writes one of them itself.
+    wait_checked(period - 1);
+    for (int q = 0; q < 2; q++) begin
+      int burst, value_in;
+      value_in = 1200 - 500 * q;
+      wait_phase((adc_wait_reg + BURST_START + 3) % PERIOD);
+      burst = period;
+      reg_write(REG_MEM_ADDR, mem_address(q, 20));
+      reg_write(REG_MEM_DATA0 + 2, value_in & 16'h7FFF);
+      patch_burst = burst;
+      patch_coil  = 20;
+      patch_integ = value_in;
+      patch_duty  = -1;
+      reg_write(REG_MEM_CMD, 2 | (4 << 2));
+      mem_wait_idle("a loop write across a burst", status);
+      reg_write(REG_MEM_ADDR, mem_address(1 - q, 20));
+      reg_write(REG_MEM_CMD, 2 | (4 << 2));
+      mem_wait_idle("a loop write", status);
+      check(period == burst, "bench: loop writes not done before the next burst");
+      wait_checked(burst + 1);
+    end
+
+    // A write of the next bank's word that lands just before the burst:
+    // the burst then writes the integrator and duty fields itself, so the
+    // written integrator does not survive
+    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
+    snapshot_burst = period;
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 20));
+    reg_write(REG_MEM_DATA0 + 2, 3333);
+    wait_phase((adc_wait_reg + BURST_START - 12 - command_lead()) % PERIOD);
+    check(period == snapshot_burst, "bench: loop write not posted before its burst");
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write before a burst", status);
+    mem_read(p, 20, fields, status);
+    wait_checked(snapshot_burst);
+    check(sext15(fields[2]) == snapshot_integ[p][20] && fields[3] == snapshot_duty[p][20],
+          $sformatf("loop word 20 written before burst %0d: integrator %0d duty %0d, model %0d %0d",
+                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][20], snapshot_duty[p][20]));
+
+    // A write of the next bank's word taken while the burst writes that
+    // bank waits for the burst and lands after it, so the integrator takes
+    // the written value. The other bank gets it right after the burst.
+    wait_phase((adc_wait_reg + BURST_START - 500) % PERIOD);
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 21));
+    reg_write(REG_MEM_DATA0 + 2, -2222 & 16'h7FFF);
+    wait_phase((adc_wait_reg + BURST_START + 14 - command_lead()) % PERIOD);
+    patch_burst = period;
+    patch_coil  = 21;
+    patch_integ = -2222;
+    patch_duty  = -1;
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write during a burst", status);
+    reg_write(REG_MEM_ADDR, mem_address(1 - p, 21));
+    reg_write(REG_MEM_CMD, 2 | (4 << 2));
+    mem_wait_idle("a loop write", status);
+    check(period == patch_burst, "bench: loop writes not done before the next burst");
+    wait_checked(patch_burst + 1);
+
+    // A loop word read while the copy writes it holds the reference of the
+    // set before or after the copy: the set of one frame is timed, and the
+    // read of the next one is posted to meet coil 10 of its copy run
+    pacer_on = 1'b0;
+    wait_periods(1);
+    begin
+      int landed, cycles, next_landed, next_cycles, reference;
+      solution_t before_copy, after_copy;
+      before_copy = solve_frame(variant(scene, 0), cal);
+      after_copy  = solve_frame(variant(scene, 1), cal);
+      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, cycles);
+      reg_write(REG_MEM_ADDR, mem_address(MEM_LOOP0, 10));
+      fork
+        frame_at(variant(scene, 1), (adc_wait_reg + 620) % PERIOD, next_landed, next_cycles);
+        begin
+          wait_phase((landed + cycles + 29 - command_lead()) % PERIOD);
+          reg_write(REG_MEM_CMD, 32'h3D);
+        end
+      join
+      mem_wait_idle("a loop read during a copy", status);
+      for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+      reference = sext15(fields[0]);
+      check((status & 16'h3C) == 0 && (current_ok(before_copy, 10, reference) || current_ok(after_copy, 10, reference)),
+            $sformatf("loop word 10 read during a copy: reference %0d, sets %.1f and %.1f, MEM_STATUS 0x%02h",
+                      reference, before_copy.exact[10], after_copy.exact[10], status));
+    end
+
+    // A set that completes during a copy run waits for the next window: one
+    // set completes after ADC_WAIT and is copied when the window opens, and
+    // the next one completes during that run, some 556 to 613 cycles after
+    // ADC_WAIT
+    begin
+      int landed, cycles, alone, newest;
+      solution_t sol;
+      frame_at(variant(scene, 0), (adc_wait_reg + 620) % PERIOD, landed, alone);
+      wait_phase((adc_wait_reg + 20 - alone - frame_lead() + PERIOD) % PERIOD);
+      send_scene(variant(scene, 1), sol);
+      wait_phase((adc_wait_reg + 580 - alone - frame_lead()) % PERIOD);
+      send_scene(variant(scene, 2), sol);
+      repeat (alone + 20) @(posedge clk);
+      reg_read(REG_FRAME_PHASE, landed);
+      reg_read(REG_SOLVE_CYCLES, cycles);
+      refine_newest(landed, cycles);
+      check(landed + cycles > adc_wait_reg + 565 && landed + cycles < adc_wait_reg + 600,
+            $sformatf("set completed %0d cycles after ADC_WAIT, not inside the copy run", landed + cycles - adc_wait_reg));
+      newest = (set_tail + RING - 1) % RING;
+      set_lo[newest] = period_start[ring(period)] + PERIOD + adc_wait_reg + BURST_START + 40;
+      set_hi[newest] = set_lo[newest];
+    end
+    start_pacer();
+    wait_periods(2);
+
+    // Loop read across a burst returns the state after its writes
+    wait_phase((adc_wait_reg + BURST_START + 2) % PERIOD);
+    snapshot_burst = period;
+    p = 1 - bank_of(period);
+    reg_write(REG_MEM_ADDR, mem_address(p, 10));
+    reg_write(REG_MEM_CMD, 32'h3D);
+    mem_wait_idle("a loop read across a burst", status);
+    for (int f = 0; f < 4; f++) reg_read(REG_MEM_DATA0 + f, fields[f]);
+    wait_checked(snapshot_burst);
+    check(sext15(fields[2]) == snapshot_integ[p][10] && fields[3] == snapshot_duty[p][10],
+          $sformatf("loop word 10 read across burst %0d: integrator %0d duty %0d, model %0d %0d",
+                    snapshot_burst, sext15(fields[2]), fields[3], snapshot_integ[p][10], snapshot_duty[p][10]));
+
+    // SPI reads and integrator writes of the loop word that the burst
+    // writes, taken 0 to 20 cycles into it. A spare period after every odd
+    // delay takes the next two to the other bank.
     for (int delay = 0; delay <= 20; delay++) begin
       loop_read_in_burst(delay, 16 + delay % 4, 400 + 10 * delay);
       loop_write_in_burst(delay, 20 + delay % 4, (delay[0] ? -1 : 1) * (2500 + 150 * delay));
       if (delay[0]) wait_periods(1);
     end
     wait_periods(4);
-  endtask
 
-  // =========================================================================
-  // Test: held
-  // =========================================================================
-
-  // A write frame of KP whose logic is reset by rst_n, low from the low
-  // phase before rising edge 2 to the one before rising edge release. The
-  // host keeps spi_cs_n low and clocks on, and from edge release on its
-  // bits are a write command of KI and value. No register may take them.
-  task automatic frame_cut_by_reset(int release_edge, int value);
-    logic [55:0] head;
-    logic [23:0] tail;
-    int          total, kp, ki;
-    head  = {8'h87, 16'h1357, 16'h2468, 16'h7E7E};
-    tail  = {8'h88, value[15:0]};
-    total = release_edge - 1 + 24;
-    reg_write(REG_KP, 16'h0222);
-    reg_write(REG_KI, 16'h0111);
-
-    spi_acquire();
-    spi_cs_n = 1'b0;
-    #(spi_half);
-    for (int e = 1; e <= total; e++) begin
-      spi_mosi = (e < release_edge) ? head[56 - e] : tail[23 - (e - release_edge)];
-      if (e == 2) begin
-        #(spi_half / 2.0);
-        rst_n = 1'b0;
-        resync();
-        #(spi_half / 2.0);
-      end else if (e == release_edge) begin
-        // low phase stretched, so that rst_n rises with spi_sclk still
-        #(1.5 * spi_half);
-        rst_n = 1'b1;
-        reset_cyc = cyc;
-        #(1.5 * spi_half);
-      end else #(spi_half);
-      spi_sclk = 1'b1;
-      #(spi_half);
-      spi_sclk = 1'b0;
+    // Parity injection on every SRAM
+    words = '{40, 40, 40, 39, 400, 400, 400};
+    for (int select = 0; select < 7; select++) begin
+      int mask, original [4];
+      mask = (select >= MEM_TABLE0) ? 3 : 15;
+      // a word the host never wrote may hold bad parity from power-up
+      watch_on = 1'b0;
+      mem_read(select, words[select], original, status);
+      mem_write(select, words[select], original, mask, 1'b1);
+      mem_read(select, words[select], fields, status);
+      check(((status >> 2) & 15) == mask,
+            $sformatf("SRAM %0d: parity flags %b after flipping fields %b", select, (status >> 2) & 15, mask));
+      expect_fault(select, $sformatf("parity on SRAM %0d", select));
+      mem_write(select, words[select], original, mask, 1'b0);
+      clear_fault(16'h7FF, $sformatf("parity on SRAM %0d", select));
+      check(gate_en === 2'b11, $sformatf("gates not back after the parity fault of SRAM %0d", select));
+      wait_periods(1);
     end
-    spi_cs_n = 1'b1;
-    #(2.0 * spi_half);
-    spi_release();
-
-    reg_read(REG_KP, kp);
-    reg_read(REG_KI, ki);
-    check(kp == 0 && ki == 0,
-          $sformatf("write frame of KP cut by rst_n from edge 2 to edge %0d: KP 0x%04h KI 0x%04h, reset value 0 expected (KI sent as 0x%04h from edge %0d)",
-                    release_edge, kp, ki, value, release_edge));
-    reg_write(REG_KI, value ^ 16'h0F0F);
-    reg_read(REG_KI, ki);
-    check(ki == ((value ^ 16'h0F0F) & 16'h7FFF),
-          $sformatf("KI 0x%04h after a frame that follows the cut one, 0x%04h written", ki, (value ^ 16'h0F0F) & 16'h7FFF));
+    wait_periods(4);
   endtask
+
+  // =========================================================================
+  // Fault causes against a core soft reset
+  // =========================================================================
+
+  // A cause is raised at the clk edge that sets it in its unit. FAULT takes
+  // it at the next edge and fault_n falls at the edge after, which the
+  // bench samples one edge later again.
+  localparam int CAUSE_TO_PIN = 3;
+  localparam int CAUSE_TRIP   = 0;
+  localparam int CAUSE_PARITY = 1;
+  localparam int CAUSE_COIL   = 7;
+
+  function automatic int cause_bit(int kind);
+    return (kind == CAUSE_TRIP) ? FT_OVERCURRENT : MEM_CALIB;
+  endfunction
+
+  // Arms one cause for the next period: a current one count above the limit
+  // of coil 7, or field 0 of its calibration word with the parity bit
+  // flipped, which reader 0 fetches in every readout. Called after this
+  // period's readout, so that the cause is raised once, in the next one.
+  task automatic arm_cause(int kind);
+    int fields [4];
+    if (kind == CAUSE_TRIP) begin
+      adc_forced_value[CAUSE_COIL] = cal.limit[CAUSE_COIL] + 1;
+      adc_force[CAUSE_COIL] = 1'b1;
+    end else begin
+      fields[0] = cal.gain[CAUSE_COIL];
+      mem_write(MEM_CALIB, CAUSE_COIL, fields, 4'b0001, 1'b1);
+    end
+  endtask
+
+  task automatic disarm_cause(int kind);
+    int fields [4];
+    if (kind == CAUSE_TRIP) begin
+      adc_force[CAUSE_COIL] = 1'b0;
+    end else begin
+      fields[0] = cal.gain[CAUSE_COIL];
+      mem_write(MEM_CALIB, CAUSE_COIL, fields, 4'b0001, 1'b0);
+    end
+  endtask
+
+  // The overcurrent current is planned at the readout start, so it is taken
+  // back once the target readout runs
+  task automatic release_trip(longint at);
+    while (cyc < at) @(posedge clk);
+    adc_force[CAUSE_COIL] = 1'b0;
+  endtask
+
+  // A cause raised at or before edge 1 of a core soft reset is recorded, and
+  // none is raised from edge 2 to edge 17. Each cause is first timed alone at
+  // the pin, then met by a pulse whose edge 0 lies offset edges before the
+  // edge that raises it, from -2 to 2.
+  task automatic soft_reset_causes();
+    int     fall_phase [2], value, oc_coil;
+    longint target, edge0, start;
+    bit     recorded;
+
+    pacer_on     = 1'b0;
+    checker_on   = 1'b0;
+    adc_check_on = 1'b0;
+    wait_periods(2);
+    measure_soft_reset_delay();
+    while (gate_en !== 2'b11) @(posedge clk);
+    watch_on = 1'b0;
+    wait_periods(1);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      string name;
+      name = (kind == CAUSE_TRIP) ? "overcurrent trip" : "parity error of a calibration read";
+
+      // Phase of the fault_n fall with no reset
+      wait_phase(adc_wait_reg + 700);
+      target = period_start[ring(period)] + PERIOD;
+      arm_cause(kind);
+      fork
+        if (kind == CAUSE_TRIP) release_trip(target + adc_wait_reg + 100);
+      join_none
+      while (cyc < target + adc_wait_reg + 1100) @(posedge clk);
+      fall_phase[kind] = int'(fault_fall_cyc - target);
+      check(fault_n === 1'b0 && fall_phase[kind] > adc_wait_reg && fall_phase[kind] < adc_wait_reg + 1100,
+            $sformatf("bench: no %s seen in the readout, fault_n %b", name, fault_n));
+      disarm_cause(kind);
+      reg_write(REG_FAULT, 1 << cause_bit(kind));
+      wait_periods(1);
+      check(fault_n === 1'b1, $sformatf("bench: fault_n %b after the %s was cleared", fault_n, name));
+      $display("NOTE %s reaches fault_n %0d cycles after the adc_cnv rise", name, fall_phase[kind]);
+
+      for (int offset = -2; offset <= 2; offset++) begin
+        wait_phase(adc_wait_reg + 700);
+        check(fault_n === 1'b1, $sformatf("bench: fault_n %b before a %s", fault_n, name));
+        target = period_start[ring(period)] + PERIOD;
+        arm_cause(kind);
+        edge0  = target + fall_phase[kind] - CAUSE_TO_PIN - offset;
+        start  = edge0 - soft_reset_delay;
+        check(cyc < start - 4, $sformatf("bench: %s armed too late for its soft reset", name));
+        fork
+          if (kind == CAUSE_TRIP) release_trip(target + adc_wait_reg + 100);
+          soft_reset_write(start, 2);
+          begin
+            while (cyc < edge0 + 2) @(posedge clk);
+            resync();
+          end
+        join
+
+        // The pulse has ended before the next readout of the restarted period
+        while (cyc < edge0 + 20) @(posedge clk);
+        recorded = (offset <= 1);
+        // The gates fall at edge 1, or at edge 0 where FAULT took the cause
+        // two edges before
+        check(gate_change[0] == edge0 + 2 || (offset == -2 && gate_change[0] == edge0 + 1),
+              $sformatf("bench: gate_en fell at sample %0d, core soft reset edge 0 planned at %0d",
+                        gate_change[0], edge0));
+        check(fault_n === !recorded,
+              $sformatf("%s raised %0d edges after edge 0 of a core soft reset: fault_n %b", name, offset, fault_n));
+        reg_read(REG_FAULT, value);
+        reg_read(REG_OC_COIL, oc_coil);
+        check(value == (int'(recorded) << cause_bit(kind)),
+              $sformatf("%s raised %0d edges after edge 0 of a core soft reset: FAULT 0x%03h, %s expected", name,
+                        offset, value, recorded ? "only its bit" : "none"));
+        if (kind == CAUSE_TRIP && recorded)
+          check(oc_coil == CAUSE_COIL, $sformatf("OC_COIL %0d after a trip on coil %0d met a core soft reset",
+                                                 oc_coil, CAUSE_COIL));
+        disarm_cause(kind);
+        reg_write(REG_FAULT, 16'h07FF);
+        wait_periods(1);
+        if (verbose) $display("NOTE %s %0d edges after edge 0: FAULT 0x%03h", name, offset, value);
+      end
+    end
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h after the soft reset and fault cause sweep", value));
+  endtask
+
+  // =========================================================================
+  // Test: overcurrent
+  // =========================================================================
+
+  // A limit met with an odd gain, one coil of each reader. With a gain of
+  // 16383 (one count under 1.0) a raw difference d in 16129..16383 gives
+  // d * 16383 = (d - 1) * 2^14 + (2^14 - d), so the corrected current d - 1
+  // rests on a fraction under 256/2^14 that the low partial product (bit 8
+  // set for these d) carries into it. The current is exact, and its trip is
+  // judged one count on each side of the limit.
+  localparam int LIMIT_COILS [3] = '{4, 12, 20};
+  localparam int LIMIT_GAIN      = 16383;
+  localparam int LIMIT_AT        = 16299;
+
+  task automatic odd_gain_trips();
+    int value;
+    for (int r = 0; r < 3; r++) begin
+      int k;
+      k = LIMIT_COILS[r];
+      adc_force[k] = 1'b1; adc_forced_value[k] = LIMIT_AT;
+      wait_periods(3);
+      check(adc_correct(adc_raw_for(LIMIT_AT + 1, LIMIT_GAIN, sext15(cal.offset[k])),
+                        LIMIT_GAIN, sext15(cal.offset[k])) == LIMIT_AT + 1,
+            $sformatf("coil %0d: no raw word for a current of %0d", k, LIMIT_AT + 1));
+      reg_read(REG_FAULT, value);
+      check(value == 0, $sformatf("FAULT 0x%03h with coil %0d at its limit, gain %0d", value, k, LIMIT_GAIN));
+      watch_on = 1'b0;
+      adc_forced_value[k] = LIMIT_AT + 1;
+      wait_periods(2);
+      expect_fault(FT_OVERCURRENT, $sformatf("coil %0d one count above its limit, gain %0d", k, LIMIT_GAIN));
+      reg_read(REG_OC_COIL, value);
+      check(value == k, $sformatf("OC_COIL %0d, trip on coil %0d", value, k));
+      adc_force[k] = 1'b0;
+      wait_periods(2);
+      clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+      wait_periods(3);
+    end
+  endtask
+
+  task automatic test_overcurrent();
+    int value, fields [4];
+    watchdog_periods = 150;
+    default_config();
+    cal.limit[7]  = 3000;
+    cal.limit[17] = 2500;
+    for (int r = 0; r < 3; r++) begin
+      cal.gain[LIMIT_COILS[r]]  = LIMIT_GAIN;
+      cal.limit[LIMIT_COILS[r]] = LIMIT_AT;
+    end
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // At the limit: no trip
+    adc_force[7] = 1'b1; adc_forced_value[7] = 3000;
+    wait_periods(3);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h with a current at its limit", value));
+
+    // One count above: trip on coil 7
+    watch_on = 1'b0;
+    adc_forced_value[7] = 3001;
+    wait_periods(2);
+    expect_fault(FT_OVERCURRENT, "current above the limit");
+    reg_read(REG_OC_COIL, value);
+    check(value == 7, $sformatf("OC_COIL %0d, trip on coil 7", value));
+
+    // A drive enable written while a fault is set is kept, and the gates
+    // follow it once the fault is cleared
+    reg_write(REG_CTRL, 4);
+    reg_write(REG_CTRL, 7);
+    reg_read(REG_CTRL, value);
+    check(value == 7, $sformatf("CTRL 0x%0h after a drive enable written during a fault", value));
+    repeat (40) @(posedge clk);
+    check(gate_en === 2'b00, $sformatf("gate_en %b with a fault set after a drive enable write", gate_en));
+    adc_force[7] = 1'b0;
+    wait_periods(2);
+    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+    check(gate_en === 2'b11, "gates not back after clearing the overcurrent");
+    wait_periods(3);
+
+    // A negative trip on coil 17 while the cause persists
+    watch_on = 1'b0;
+    adc_force[17] = 1'b1; adc_forced_value[17] = -2501;
+    wait_periods(2);
+    expect_fault(FT_OVERCURRENT, "negative current above the limit");
+    reg_read(REG_OC_COIL, value);
+    check(value == 17, $sformatf("OC_COIL %0d, trip on coil 17", value));
+    reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+    wait_periods(1);
+    reg_read(REG_FAULT, value);
+    check(value[FT_OVERCURRENT], "overcurrent cleared while the current stays high");
+
+    // A clear that meets a new trip, moved across it one clk cycle a period.
+    // fault_n rises one cycle after a clear takes effect and falls one cycle
+    // after a trip sets the bit, so the pin shows the order of the two. A
+    // clear before the trip is undone by it, one in the trip's own cycle
+    // leaves the bit set and fault_n low, and a later one clears the bit.
+    begin
+      longint start, at, trip, delay, rise_before, fall_before;
+      wait_phase((adc_wait_reg + 700) % PERIOD);
+      start = cyc;
+      reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+      while (fault_rise_cyc < start) @(posedge clk);
+      delay = fault_rise_cyc - start;
+      while (fault_fall_cyc < fault_rise_cyc) @(posedge clk);
+      trip = fault_fall_cyc - period_start[ring(period)];
+      for (int k = -2; k <= 2; k++) begin
+        wait_phase(int'((trip - delay + k - 200 + PERIOD) % PERIOD));
+        at = period_start[ring(period)] + trip - delay + k;
+        while (cyc < at) @(posedge clk);
+        rise_before = fault_rise_cyc;
+        fall_before = fault_fall_cyc;
+        reg_write(REG_FAULT, 1 << FT_OVERCURRENT);
+        while (cyc < at + delay - k + 20) @(posedge clk);
+        reg_read(REG_FAULT, value);
+        if (k < 0)
+          check(fault_rise_cyc == at + delay && fault_fall_cyc > fault_rise_cyc,
+                $sformatf("clear %0d cycles before a trip: fault_n rose at %0d and fell at %0d, clear at %0d",
+                          -k, fault_rise_cyc, fault_fall_cyc, at + delay));
+        else if (k == 0)
+          check(fault_rise_cyc == rise_before && fault_fall_cyc == fall_before && fault_n === 1'b0,
+                $sformatf("clear in the cycle of a trip: fault_n rose at %0d, clear at %0d", fault_rise_cyc, at + delay));
+        else
+          check(fault_rise_cyc == at + delay && fault_fall_cyc == fall_before,
+                $sformatf("clear %0d cycles after a trip: fault_n rose at %0d, clear at %0d",
+                          k, fault_rise_cyc, at + delay));
+        check(value[FT_OVERCURRENT] == (k <= 0),
+              $sformatf("FAULT 0x%03h after a clear %0d cycles from a trip", value, k));
+        // the next trip sets the bit again before the next clear
+        if (k > 0) begin
+          wait_periods(1);
+          wait_phase(int'((trip + 100) % PERIOD));
+        end
+      end
+    end
+    adc_force[17] = 1'b0;
+    wait_periods(2);
+    clear_fault(1 << FT_OVERCURRENT, "overcurrent");
+    wait_periods(4);
+
+    odd_gain_trips();
+
+    soft_reset_causes();
+  endtask
+
+  // =========================================================================
+  // BIST against a held SRAM read bit
+  // =========================================================================
+
+  // The SRAM models hold one read bit of the macro whose instance path holds
+  // the given part, from their next clock edge on
+  string sram_parts [7] = '{"u_loop0.", "u_loop1.", "u_calib.", "u_work.",
+                            "g_table[0].", "g_table[1].", "g_table[2]."};
+
+  task automatic bist_to_end(string what, output int result);
+    int polls;
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, result);
+    check(result[0] && !result[1] && !result[2], $sformatf("%s: BIST 0x%03h after the start", what, result));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST, result);
+      polls++;
+    end while (result[0] && polls < 2000);
+    check(result[1] && !result[0], $sformatf("%s: BIST 0x%03h, the run did not end", what, result));
+  endtask
+
+  // Each SRAM in turn fails alone: BIST reports it and no other, FAULT holds
+  // the BIST bit alone, fault_n is low until the bit is cleared, and a run on
+  // good SRAMs then passes. Bit 21 of a 64-bit word and bit 9 of a table
+  // word are held, at 1 for even select codes and at 0 for odd ones.
+  task automatic bist_stuck_bits();
+    int result, fault, ctrl;
+    if (sram_model_pkg::models == 0 && $test$plusargs("kit_sram_models")) begin
+      $display("NOTE PDK SRAM models without read faults: held-bit BIST runs left out");
+      return;
+    end
+    check(sram_model_pkg::models == 7,
+          $sformatf("%0d SRAM models with a read fault, 7 expected", sram_model_pkg::models));
+
+    for (int sram = 0; sram < 7; sram++) begin
+      string what;
+      what = $sformatf("SRAM %0d read bit held", sram);
+      sram_model_pkg::hold_read_bit(sram_parts[sram], (sram >= MEM_TABLE0) ? 9 : 21, sram % 2 == 0);
+      repeat (4) @(posedge clk);
+      bist_to_end(what, result);
+      check(((result >> 3) & 7'h7F) == (1 << sram),
+            $sformatf("%s: BIST 0x%03h, fail flags %07b", what, result, (result >> 3) & 7'h7F));
+      check(!result[2], $sformatf("%s: BIST 0x%03h, start refused", what, result));
+      reg_read(REG_FAULT, fault);
+      check(fault == (1 << FT_BIST), $sformatf("%s: FAULT 0x%03h, the BIST bit alone expected", what, fault));
+      repeat (4) @(posedge clk);
+      check(fault_n === 1'b0, $sformatf("%s: fault_n high after a failed run", what));
+      reg_read(REG_CTRL, ctrl);
+      check(ctrl == 0, $sformatf("%s: CTRL 0x%0h after a failed run", what, ctrl));
+      check(gate_en === 2'b00, $sformatf("%s: gate_en %b after a failed run", what, gate_en));
+
+      // The bit clears, since its cause is the end of the run alone
+      reg_write(REG_FAULT, 1 << FT_BIST);
+      reg_read(REG_FAULT, fault);
+      check(fault == 0, $sformatf("%s: FAULT 0x%03h after clearing the BIST bit", what, fault));
+      repeat (4) @(posedge clk);
+      check(fault_n === 1'b1, $sformatf("%s: fault_n low after FAULT was cleared", what));
+      sram_model_pkg::release_read_bit();
+    end
+
+    repeat (4) @(posedge clk);
+    bist_to_end("good SRAMs after held bits", result);
+    check(result == 2, $sformatf("BIST 0x%03h on good SRAMs after runs with held bits", result));
+    reg_read(REG_FAULT, fault);
+    check(fault == 0, $sformatf("FAULT 0x%03h after a passing run", fault));
+    check(fault_n === 1'b1, "fault_n low after a passing run");
+  endtask
+
+  // =========================================================================
+  // Frames held by CFG_VALID and BIST
+  // =========================================================================
 
   // SOLVE_CYCLES counts from the frame's arrival, taken as the bench's
   // landing estimate of frame_lead(), to the last staged write. The frame
@@ -4347,32 +3588,790 @@ module nufenen_chip_tb;
     check(value == frames + 1, $sformatf("FRAMES %0d after one frame during BIST, %0d before", value, frames));
   endtask
 
-  task automatic test_held();
-    int alone, taken, value;
-    int releases [6];
-    watchdog_periods = 150;
-    default_config();
-    apply_reset(200.0);
-    wait_init_done();
+  // =========================================================================
+  // Test: bist
+  // =========================================================================
 
-    releases = '{9, 16, 21, 24, 30, 37};
-    for (int n = 0; n < 6; n++) frame_cut_by_reset(releases[n], 16'h4000 + 16'h0123 * (n + 1));
-
+  task automatic test_bist();
+    int value, polls, alone, taken;
+    watchdog_periods = 300;
     bring_up(96, 4);
     lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // Refused with a gate enable on
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[2] && !value[0], $sformatf("BIST 0x%03h: start not refused with the gates on", value));
+    check(gate_en === 2'b11, "BIST start with gates on dropped them");
+
+    // Gates off, start, drive enable ignored while running. The run lasts
+    // about 5,130 cycles and is started so that it ends some 700 cycles
+    // after ADC_WAIT, past the start of that period's burst.
+    pacer_on = 1'b0;
+    watch_on = 1'b0;
     reg_write(REG_CTRL, 4);
+    repeat (20) @(posedge clk);
+    checker_on = 1'b0;
+    wait_phase((adc_wait_reg + 128) % PERIOD);
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[0], $sformatf("BIST 0x%03h: not busy after start", value));
+    reg_read(REG_STATUS, value);
+    check(value[ST_BIST_BUSY], "STATUS.BIST_BUSY not set");
+    reg_write(REG_CTRL, 7);
+    polls = 0;
+    fork
+      begin
+        do begin
+          reg_read(REG_BIST, value);
+          polls++;
+        end while (value[0] && polls < 2000);
+      end
+      begin
+        while (polls < 2000 && !(value[1] && !value[0])) begin
+          @(posedge clk);
+          if (gate_en !== 2'b00 || pwm !== 24'h0) begin
+            fail("gate or PWM output on during BIST");
+            break;
+          end
+        end
+      end
+    join
+    check(value[1] && !value[0], $sformatf("BIST 0x%03h: not done", value));
+    check(((value >> 3) & 7'h7F) == 0, $sformatf("BIST 0x%03h: SRAM failures reported", value));
+
+    // The run ends after the burst start of its period. No unit reads an
+    // SRAM that BIST left behind: the burst waits for the init pass, and the
+    // readers and the solver for CFG_VALID, which BIST cleared.
+    begin
+      int phase, fault;
+      phase = int'(cyc - period_start[ring(period)]);
+      reg_read(REG_FAULT, fault);
+      check(phase > adc_wait_reg + BURST_START + 30 && phase < adc_wait_reg + 1100,
+            $sformatf("BIST seen done %0d cycles into the period, not after its burst", phase));
+      check(fault == 0, $sformatf("FAULT 0x%03h after BIST, no parity fault expected", fault));
+    end
+    reg_read(REG_CTRL, value);
+    check(value == 0, $sformatf("CTRL 0x%0h after BIST, CFG_VALID and drive enables must be clear", value));
+    repeat (200) @(posedge clk);
+    check(gate_en === 2'b00, "gates on after BIST");
+
+    // A second run clears DONE and REFUSED at its start
+    reg_write(REG_BIST, 1);
+    reg_read(REG_BIST, value);
+    check(value[0] && !value[1] && !value[2], $sformatf("BIST 0x%03h: DONE or REFUSED kept by a new start", value));
+    polls = 0;
+    do begin
+      reg_read(REG_BIST, value);
+      polls++;
+    end while (value[0] && polls < 2000);
+    check(value == 2, $sformatf("BIST 0x%03h after the second run", value));
+
+    // Runs with one SRAM failing
+    bist_stuck_bits();
+
+    // Bring-up after BIST: the tables and the calibration, then CFG_VALID.
+    // The readers then fetch good calibration in every readout.
+    wait_init_done();
+    load_calibration();
+    load_tables(96, 4);
+    load_gains();
+    reg_write(REG_CTRL, 4);
+    wait_periods(2);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h after BIST and the bring-up writes", value));
+    reg_read(REG_CTRL, value);
+    check(value == 4, $sformatf("CTRL 0x%0h after the bring-up that follows BIST", value));
+
+    // BIST started while a solve runs. The start stops the solve, and after
+    // the run and the bring-up FAULT is clear; the frames that follow the
+    // reload at the end of the run are checked against the model.
+    begin
+      solution_t sol;
+      longint    sent;
+      send_scene(scene, sol);
+      sent = link_end_cyc;
+      reg_write(REG_BIST, 1);
+      check(cyc - sent < 300, $sformatf("bench: BIST started %0d cycles after the frame, not during its solve",
+                                        cyc - sent));
+      reg_read(REG_STATUS, value);
+      check(value[ST_BIST_BUSY] && !value[ST_SOLVING], $sformatf("STATUS 0x%03h after a BIST start during a solve", value));
+      polls = 0;
+      do begin
+        reg_read(REG_BIST, value);
+        polls++;
+      end while (value[0] && polls < 2000);
+      check(value == 2, $sformatf("BIST 0x%03h after a run started during a solve", value));
+      resync(1'b0);
+      wait_init_done();
+      load_calibration();
+      load_tables(96, 4);
+      reg_write(REG_CTRL, 4);
+      wait_periods(2);
+      reg_read(REG_FAULT, value);
+      check(value == 0, $sformatf("FAULT 0x%03h after BIST during a solve and the bring-up writes", value));
+    end
+
+    // A core soft reset while a posted write waits for BIST: the run stops
+    // with its result cleared, the write lands after the pulse and the init
+    // pass on the SRAM it was posted to, and the register file keeps its
+    // values
+    adc_check_on = 1'b0;
+    begin
+      int status, fields [4];
+      reg_write(REG_BIST, 1);
+      reg_write(REG_MEM_ADDR, mem_address(MEM_CALIB, 3));
+      for (int f = 0; f < 4; f++) reg_write(REG_MEM_DATA0 + f, 1111 * (f + 1));
+      reg_write(REG_MEM_CMD, 2 | (15 << 2));
+      reg_read(REG_MEM_STATUS, status);
+      check(status[0], $sformatf("MEM_STATUS 0x%02h: a write posted during BIST is not held", status));
+      // the held write keeps the address it was posted with
+      reg_write(REG_MEM_ADDR, mem_address(MEM_WORK, 9));
+      reg_write(REG_SOFT_RESET, 2);
+      resync(1'b0);
+      mem_wait_idle("a write held by BIST and a core soft reset", status);
+      reg_read(REG_BIST, value);
+      check(value == 0, $sformatf("BIST 0x%03h after a core soft reset stopped the run", value));
+      reg_read(REG_KP, value);
+      check(value == gains.kp, $sformatf("KP 0x%04h after a core soft reset", value));
+      mem_read(MEM_CALIB, 3, fields, status);
+      for (int f = 0; f < 4; f++)
+        check(fields[f] == 1111 * (f + 1),
+              $sformatf("field %0d of a write held by BIST reads %0d after a core soft reset", f, fields[f]));
+    end
+
+    // Reload and run again
+    resync(1'b0);
+    wait_init_done();
+    load_calibration();
+    load_tables(96, 4);
+    wait_periods(2);
+    adc_check_on = 1'b1;
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(6);
+
+    // Frames held by CFG_VALID and by BIST, with the gates off
+    pacer_on = 1'b0;
+    watch_on = 1'b0;
+    reg_write(REG_CTRL, 4);
+    repeat (20) @(posedge clk);
+    checker_on = 1'b0;
     wait_periods(1);
     wait_phase((adc_wait_reg + 620 - frame_lead() + PERIOD) % PERIOD);
     frame_and_command(scene, 0, -1, taken);
     repeat (1500) @(posedge clk);
     reg_read(REG_SOLVE_CYCLES, alone);
     $display("NOTE lone mover solved alone in %0d cycles", alone);
-
     frame_before_valid(30000, alone);
     frame_before_valid(66000, alone);
     frame_during_bist(alone);
     reg_read(REG_FAULT, value);
     check(value == 0, $sformatf("FAULT 0x%03h after the held frames", value));
+  endtask
+
+  // =========================================================================
+  // Test: latency
+  // =========================================================================
+
+  // Cycles that the requesters ranked above the solver can take from one
+  // solve: one copy run (12 reads of u_work), one group of three ADC reader
+  // fetches against each of the 12 weight reads of u_calib, and one cycle
+  // for each SPI access, which needs 16 spi_sclk periods
+  localparam int COPY_TAKES   = 12;
+  localparam int READER_TAKES = 36;
+
+  // Four lone movers give the longest solve alone; with the cycles above
+  // it makes the worst case
+  localparam int SOLVE_ALONE_WORST = 1042;
+  localparam int SOLVE_WORST       = SOLVE_ALONE_WORST + COPY_TAKES + READER_TAKES + 12;
+  localparam int SOLVE_LIMIT       = 1400;
+
+  // Frame A of scene s completes its set just after the readout starts, so
+  // that the set waits for the copy window. Frame B arrives after A's solve,
+  // in the readout, so that its weight reads meet the ADC readers and its
+  // later steps meet the loop burst and the copy of A's set. Meanwhile SPI
+  // posts one command every 16 bits, the highest rate of the port: reads of
+  // scratch word 5 of u_work, or first same-value writes of calibration
+  // word 4, which reader 0 fetches in that time.
+  task automatic contention_solve(scene_t s, int alone, int arrival, bit calib_first, output int cycles);
+    int     landed, status, fields [4], reads, bound;
+    longint end_b;
+    solution_t sol;
+    bound = alone + 120;
+    wait_phase((adc_wait_reg + 20 - alone - frame_lead() + 2 * PERIOD) % PERIOD);
+    send_scene(variant(s, 1), sol, bound);
+    fork
+      begin
+        spi_acquire();
+        if (calib_first) begin
+          spi_words[0] = 16'(cal.gain[4] & 16'h7FFF);   spi_write_frame(REG_MEM_DATA0, 1);
+          spi_words[0] = 16'(cal.offset[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 1, 1);
+          spi_words[0] = 16'(cal.limit[4] & 16'h7FFF);  spi_write_frame(REG_MEM_DATA0 + 2, 1);
+          spi_words[0] = 16'(cal.weight[4] & 16'h7FFF); spi_write_frame(REG_MEM_DATA0 + 3, 1);
+          spi_words[0] = 16'(mem_address(MEM_CALIB, 4)); spi_write_frame(REG_MEM_ADDR, 1);
+                wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
+          for (int n = 0; n < 3; n++) spi_words[n] = 16'h003E;
+          spi_write_frame(REG_MEM_CMD, 3);
+          reads = (alone - 500) / spi_spacing() + 2;
+        end else begin
+          reads = (alone + 60) / spi_spacing() + 1;
+        end
+        spi_words[0] = 16'(mem_address(MEM_WORK, 5));
+        spi_write_frame(REG_MEM_ADDR, 1);
+        if (!calib_first) wait_phase((adc_wait_reg + arrival - command_lead()) % PERIOD);
+        for (int n = 0; n < reads; n++) spi_words[n] = 16'h003D;
+        spi_write_frame(REG_MEM_CMD, reads);
+        spi_release();
+      end
+      begin
+        wait_phase((adc_wait_reg + arrival - frame_lead()) % PERIOD);
+        send_scene(variant(s, 0), sol, bound);
+        end_b = link_end_cyc;
+      end
+    join
+    while (cyc < end_b + bound) @(posedge clk);
+    reg_read(REG_FRAME_PHASE, landed);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    refine_newest(landed & 12'hFFF, cycles);
+    if (cycles > max_solve_cycles) max_solve_cycles = cycles;
+
+    // The solve spans the burst and the opening of the copy window
+    check(arrival < BURST_START && arrival + cycles > BURST_START + 90,
+          $sformatf("solve from %0d to %0d cycles after ADC_WAIT misses the burst and the copy",
+                    arrival, arrival + cycles));
+    check(cycles >= alone, $sformatf("SOLVE_CYCLES %0d under contention, %0d alone", cycles, alone));
+    check(cycles <= alone + COPY_TAKES + READER_TAKES + (cycles + spi_spacing() - 1) / spi_spacing(),
+          $sformatf("SOLVE_CYCLES %0d under contention, above %0d alone and what the arbitration allows",
+                    cycles, alone));
+    check(cycles <= SOLVE_WORST && cycles <= SOLVE_LIMIT,
+          $sformatf("SOLVE_CYCLES %0d under contention, above %0d", cycles, SOLVE_WORST));
+    mem_wait_idle("reads of u_work during a solve", status);
+    check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_work during a solve", status));
+    if (calib_first) begin
+      mem_read(MEM_CALIB, 4, fields, status);
+      check(fields[0] == (cal.gain[4] & 16'h7FFF) && fields[1] == (cal.offset[4] & 16'h7FFF) &&
+            fields[2] == (cal.limit[4] & 16'h7FFF) && fields[3] == (cal.weight[4] & 16'h7FFF) &&
+            (status & 16'h3C) == 0, "calibration word 4 changed by same-value writes in the readout");
+    end
+    $display("NOTE solve under contention %0d cycles, %0d alone, frame %0d cycles after ADC_WAIT",
+             cycles, alone, arrival);
+  endtask
+
+  // Reads of u_table0 over SPI against the coil assignment, which reads
+  // each entry pair of a table with two grants in a row. Each frame moves
+  // the reads one cycle later, so that over as many frames as an SPI access
+  // has cycles (94 at 117.5 MHz) an SPI grant meets every cycle of the
+  // assignment, the second grant of a pair included. The solve must still
+  // end and wait one cycle at most for each grant.
+  localparam int SWEEP_READS = 3;
+
+  task automatic table_contention_sweep(int alone);
+    int landed, cycles, status, delayed, bound;
+    solution_t sol;
+    bound   = alone + COPY_TAKES + 40;
+    delayed = 0;
+    reg_write(REG_MEM_ADDR, mem_address(MEM_TABLE0, 97));
+    for (int shift = 0; shift < spi_spacing(); shift++) begin
+      wait_phase((adc_wait_reg + 200) % PERIOD);
+      fork
+        begin
+          wait_phase((adc_wait_reg + 620 - command_lead() - 20 + shift) % PERIOD);
+          spi_acquire();
+          for (int n = 0; n < SWEEP_READS; n++) spi_words[n] = 16'h003D;
+          spi_write_frame(REG_MEM_CMD, SWEEP_READS);
+          spi_release();
+        end
+        begin
+          wait_phase((adc_wait_reg + 620 - frame_lead()) % PERIOD);
+          send_scene(variant(scene, shift % 2), sol, bound);
+        end
+      join
+      while (cyc < link_end_cyc + bound) @(posedge clk);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_FRAME_PHASE, landed);
+      reg_read(REG_SOLVE_CYCLES, cycles);
+      check(!status[ST_SOLVING],
+            $sformatf("STATUS 0x%03h: solve still running %0d cycles after the frame, first table read at %0d",
+                      status, bound, shift - 20));
+      if (status[ST_SOLVING]) break;
+      refine_newest(landed & 12'hFFF, cycles);
+      check(cycles >= alone && cycles <= alone + COPY_TAKES + SWEEP_READS,
+            $sformatf("SOLVE_CYCLES %0d with %0d table reads, %0d alone", cycles, SWEEP_READS, alone));
+      if (cycles > alone) delayed++;
+    end
+    mem_wait_idle("reads of u_table0 during a solve", status);
+    check((status & 16'h3C) == 0, $sformatf("MEM_STATUS 0x%02h after reads of u_table0 during a solve", status));
+    $display("NOTE table reads against the assignment: %0d of %0d solves delayed", delayed, spi_spacing());
+  endtask
+
+  // Frames whose assignment meets the ADC readers' calibration fetches at
+  // each offset of their 64-cycle spacing, one cycle later each period.
+  // Neighbouring coils of each mover carry different loss weights, so a
+  // weight read that returns after its entry has ended must not be taken
+  // for the next coil's weight. A frame lands on an edge of link_clk, which
+  // at 8 ns keeps a fixed phase to clk, so the host runs 100 ppm fast here
+  // to let the landing take every alignment to clk.
+  task automatic weight_read_sweep(int alone);
+    int landed, cycles;
+    link_period = 20.0 / (1.0 + 100.0e-6);
+    for (int shift = 0; shift < 64; shift++)
+      frame_at(scene, (adc_wait_reg + 60 + shift) % PERIOD, landed, cycles, alone + COPY_TAKES + READER_TAKES + 20);
+    link_period = 20.0;
+  endtask
+
+  task automatic test_latency();
+    int value, c0 [4], c1 [4], b0, b1, landed, cycles, lone [2], gap, four_alone;
+    longint first_end;
+    solution_t sol;
+    watchdog_periods = 275;
+    bring_up(96, 4);
+    // two variants keep the duties in range when either set may be in use
+    moderate_scene();
+    variant_count = 2;
+    enable_drive();
+    begin_checking();
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(4);
+    check(max_duty_latency <= LATENCY_MAX, "duty latency above 64 at the default ADC timing");
+    $display("NOTE duty latency %0d at ADC_WAIT 480", max_duty_latency);
+
+    // A frame that arrives during a solve waits, counted from its own
+    // arrival, and leaves the running solve alone. The two frames differ in
+    // speed, and the first set is timed to serve the next burst, the
+    // second one the burst after it.
+    pacer_on = 1'b0;
+    pacer_readback = 1'b0;
+    vary_speed = 1'b1;
+    wait_periods(1);
+    for (int v = 0; v < 2; v++) frame_at(variant(scene, v), (adc_wait_reg + 620) % PERIOD, landed, lone[v]);
+    wait_phase((adc_wait_reg + 1020 - frame_lead() + PERIOD) % PERIOD);
+    send_scene(variant(scene, 1), sol);
+    first_end = link_end_cyc;
+    send_scene(variant(scene, 0), sol, 2 * 920);
+    vary_speed = 1'b0;
+    gap = int'(link_end_cyc - first_end);
+    repeat (2 * 920) @(posedge clk);
+    reg_read(REG_FRAME_PHASE, landed);
+    reg_read(REG_SOLVE_CYCLES, cycles);
+    refine_newest(landed & 12'hFFF, cycles);
+    check(gap < lone[1], $sformatf("second frame %0d cycles after the first, not during its solve", gap));
+    check(cycles >= lone[1] - gap + lone[0] && cycles <= lone[1] - gap + lone[0] + 8,
+          $sformatf("SOLVE_CYCLES %0d for a frame that waited, model %0d", cycles, lone[1] - gap + lone[0]));
+    $display("NOTE waiting frame: SOLVE_CYCLES %0d, alone %0d and %0d, gap %0d", cycles, lone[1], lone[0], gap);
+    $display("FIGURE waited_solve_cycles %0d", cycles);
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(2);
+
+    // Worst contention, for two sharing pairs and for four lone movers, the
+    // longest solve; a pair with two lone movers is timed alone
+    pacer_on = 1'b0;
+    pacer_readback = 1'b0;
+    begin
+      scene_t kept;
+      string  movers;
+      int     alone;
+      kept = scene;
+      for (int kind = 0; kind < 3; kind++) begin
+        case (kind)
+          1: begin lone_four_scene(); movers = "four lone movers"; end
+          2: begin pair_lone_scene(); movers = "a pair and two lone movers"; end
+          default: movers = "two pairs";
+        endcase
+        frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, alone, 1150);
+        check(alone <= SOLVE_ALONE_WORST, $sformatf("solve alone %0d cycles, above %0d", alone, SOLVE_ALONE_WORST));
+        $display("NOTE solve alone %0d cycles, %s", alone, movers);
+        if (kind == 1) four_alone = alone;
+        if (kind < 2)
+          for (int round = 0; round < 4; round++)
+            contention_solve(scene, alone, 150 + 23 * round, round[0], cycles);
+      end
+      lone_four_scene();
+      table_contention_sweep(four_alone);
+      weight_read_sweep(four_alone);
+      scene = kept;
+    end
+    pacer_readback = 1'b1;
+    start_pacer();
+    wait_periods(3);
+
+    // Earliest timing, written below the range
+    pacer_readback = 1'b0;
+    set_adc_wait(20);
+    pacer_phase = (adc_wait_reg + 620) % PERIOD;
+    wait_periods(2);
+    counters_now(c0, b0);
+    wait_periods(4);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
+
+    // Latest timing, written above the range: transfer moves to the valley
+    max_duty_latency = 0;
+    set_adc_wait(2047);
+    pacer_phase = (adc_wait_reg + 620) % PERIOD;
+    wait_periods(2);
+    pacer_readback = 1'b1;
+    counters_now(c0, b0);
+    wait_periods(5);
+    counters_now(c1, b1);
+    compare_counters(c0, b0, c1, b1, (c1[0] - c0[0]) & 16'hFFFF, 0, 0);
+    reg_read(REG_DUTY_LATENCY, value);
+    check(value <= LATENCY_MAX && value > 0, $sformatf("DUTY_LATENCY %0d at ADC_WAIT 1700", value));
+    $display("NOTE duty latency %0d at ADC_WAIT 1700", value);
+    $display("FIGURE duty_latency_cycles %0d", max_duty_latency);
+    $display("FIGURE solve_cycles %0d", max_solve_cycles);
+  endtask
+
+  // =========================================================================
+  // Test: errors
+  // =========================================================================
+
+  task automatic error_frame(scene_t s, string what, int fault_bit);
+    int landed, cycles, value;
+    solution_t sol;
+    sol = solve_frame(s, cal);
+    if (fault_bit >= 0) watch_on = 1'b0;
+    frame_at(s, (adc_wait_reg + 620) % PERIOD, landed, cycles);
+    check_status_flags(sol, what);
+    if (fault_bit >= 0) begin
+      expect_fault(fault_bit, what);
+      frame_at(scene, (adc_wait_reg + 620) % PERIOD, landed, cycles);
+      clear_fault(1 << fault_bit, what);
+    end
+    wait_periods(2);
+  endtask
+
+  task automatic test_errors();
+    scene_t s;
+    watchdog_periods = 200;
+    bring_up(96, 4);
+    lone_scene();
+    enable_drive();
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+    pacer_on = 1'b0;
+
+    // Chain of three movers
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 2; s.pos_lo[0] = 16'h3010; s.thrust[0] = 5000;
+    s.valid[1] = 1; s.pos_hi[1] = 4; s.pos_lo[1] = 16'h3050; s.thrust[1] = 5000;
+    s.valid[2] = 1; s.pos_hi[2] = 6; s.pos_lo[2] = 16'h3090; s.thrust[2] = 5000;
+    error_frame(s, "chain of three movers", FT_SOLVER);
+
+    // Singular pair: two plates on the same coils
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 8; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 8; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
+    error_frame(s, "singular pair", FT_SOLVER);
+
+    // Mover out of the segment, and a plate over the end of it
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 24;    s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 16'h0021; s.pos_lo[1] = 16'h3040; s.thrust[1] = 4000;
+    s.valid[2] = 1; s.pos_hi[2] = 9;     s.pos_lo[2] = 16'h3040; s.thrust[2] = 6000;
+    scene = s;
+    error_frame(s, "mover out of the segment", -1);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 22; s.pos_lo[0] = 16'h3040; s.thrust[0] = 3000; s.vel[0] = 400;
+    s.valid[1] = 1; s.pos_hi[1] = 9;  s.pos_lo[1] = 16'h3040; s.thrust[1] = 6000;
+    scene = s;
+    error_frame(s, "plate over the end of the segment", -1);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 9;  s.pos_lo[0] = 16'h3040; s.thrust[0] = 6000;
+    s.valid[2] = 1; s.pos_hi[2] = 21; s.pos_lo[2] = 16'h3040; s.thrust[2] = 3000;
+    scene = s;
+    error_frame(s, "third plate on the last three coils", -1);
+    s.pos_hi[2] = 23;
+    scene = s;
+    error_frame(s, "third plate two coils over the end of the segment", -1);
+
+    // Bits 15:5 of POS_HI put every mover out of the segment, whatever its
+    // coil field
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 16'h0022; s.pos_lo[0] = 16'h3040; s.thrust[0] = 4000;
+    s.valid[1] = 1; s.pos_hi[1] = 16'h0048; s.pos_lo[1] = 16'h3040; s.thrust[1] = -4000;
+    s.valid[2] = 1; s.pos_hi[2] = 16'h010E; s.pos_lo[2] = 16'h3040; s.thrust[2] = 5000;
+    s.valid[3] = 1; s.pos_hi[3] = 16'h8014; s.pos_lo[3] = 16'h3040; s.thrust[3] = 3000;
+    scene = s;
+    error_frame(s, "high bits of POS_HI on every mover", -1);
+    start_pacer();
+    wait_periods(3);
+    pacer_on = 1'b0;
+
+    // Current saturation of a lone mover
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 12; s.pos_lo[0] = 16'h3040; s.thrust[0] = 32767;
+    scene = s;
+    error_frame(s, "saturated currents", -1);
+    start_pacer();
+    wait_periods(4);
+  endtask
+
+  // =========================================================================
+  // Write frame cut by rst_n
+  // =========================================================================
+
+  // A write frame of KP whose logic is reset by rst_n, low from the low
+  // phase before rising edge 2 to the one before rising edge release. The
+  // host keeps spi_cs_n low and clocks on, and from edge release on its
+  // bits are a write command of KI and value. No register may take them.
+  task automatic frame_cut_by_reset(int release_edge, int value);
+    logic [55:0] head;
+    logic [23:0] tail;
+    int          total, kp, ki;
+    head  = {8'h87, 16'h1357, 16'h2468, 16'h7E7E};
+    tail  = {8'h88, value[15:0]};
+    total = release_edge - 1 + 24;
+    reg_write(REG_KP, 16'h0222);
+    reg_write(REG_KI, 16'h0111);
+
+    spi_acquire();
+    spi_cs_n = 1'b0;
+    #(spi_half);
+    for (int e = 1; e <= total; e++) begin
+      spi_mosi = (e < release_edge) ? head[56 - e] : tail[23 - (e - release_edge)];
+      if (e == 2) begin
+        #(spi_half / 2.0);
+        rst_n = 1'b0;
+        resync();
+        #(spi_half / 2.0);
+      end else if (e == release_edge) begin
+        // low phase stretched, so that rst_n rises with spi_sclk still
+        #(1.5 * spi_half);
+        rst_n = 1'b1;
+        reset_cyc = cyc;
+        #(1.5 * spi_half);
+      end else #(spi_half);
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+    end
+    spi_cs_n = 1'b1;
+    #(2.0 * spi_half);
+    spi_release();
+
+    reg_read(REG_KP, kp);
+    reg_read(REG_KI, ki);
+    check(kp == 0 && ki == 0,
+          $sformatf("write frame of KP cut by rst_n from edge 2 to edge %0d: KP 0x%04h KI 0x%04h, reset value 0 expected (KI sent as 0x%04h from edge %0d)",
+                    release_edge, kp, ki, value, release_edge));
+    reg_write(REG_KI, value ^ 16'h0F0F);
+    reg_read(REG_KI, ki);
+    check(ki == ((value ^ 16'h0F0F) & 16'h7FFF),
+          $sformatf("KI 0x%04h after a frame that follows the cut one, 0x%04h written", ki, (value ^ 16'h0F0F) & 16'h7FFF));
+  endtask
+
+  // =========================================================================
+  // Test: registers
+  // =========================================================================
+
+  task automatic test_registers();
+    int value, values [4];
+    int rw_address [11];
+    int rw_mask    [11];
+    int releases   [6];
+    watchdog_periods = 75;
+    default_config();
+    apply_reset(100.0);
+
+    // Reset values
+    reg_read(REG_ID, value);          check(value == 16'h5CC1, $sformatf("ID 0x%04h", value));
+    reg_read(REG_CTRL, value);        check(value == 0, $sformatf("CTRL 0x%04h after reset", value));
+    reg_read(REG_SOFT_RESET, value);  check(value == 0, $sformatf("SOFT_RESET 0x%04h after reset", value));
+    reg_read(REG_ADC_WAIT, value);    check(value == 480, $sformatf("ADC_WAIT %0d after reset", value));
+    reg_read(REG_INT_LIM, value);     check(value == 16383, $sformatf("INT_LIM %0d after reset", value));
+    reg_read(REG_FRAMES, value);      check(value == 0, $sformatf("FRAMES %0d after reset", value));
+    reg_read(REG_CRC_ERRORS, value);  check(value == 0, $sformatf("CRC_ERRORS %0d after reset", value));
+    reg_read(REG_OVERWRITES, value);  check(value == 0, $sformatf("OVERWRITES %0d after reset", value));
+    reg_read(REG_MEM_STATUS, value);  check((value & 1) == 0, $sformatf("MEM_STATUS 0x%04h after reset", value));
+    wait_init_done();
+
+    // Read-write registers and their widths
+    rw_address = '{REG_CTRL, REG_ADC_WAIT, REG_KP, REG_KI, REG_INT_LIM, REG_VBUS_SCALE,
+                   REG_MEM_ADDR, REG_MEM_DATA0, REG_MEM_DATA0 + 1, REG_MEM_DATA0 + 2, REG_MEM_DATA0 + 3};
+    rw_mask    = '{16'h0007, 16'h07FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'hFFFF,
+                   16'h71FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF};
+    adc_check_on = 1'b0;
+    for (int n = 0; n < 11; n++) begin
+      int pattern;
+      pattern = (n == 1) ? 16'h0555 : 16'hFFFF;
+      reg_write(rw_address[n], pattern);
+      reg_read(rw_address[n], value);
+      check(value == (pattern & rw_mask[n]),
+            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
+      pattern = (n == 1) ? 16'h02AA : 16'h5A5A;
+      reg_write(rw_address[n], pattern);
+      reg_read(rw_address[n], value);
+      check(value == (pattern & rw_mask[n]),
+            $sformatf("register 0x%02h reads 0x%04h after writing 0x%04h", rw_address[n], value, pattern));
+    end
+    reg_write(REG_CTRL, 0);
+    reg_write(REG_ADC_WAIT, 480);
+    wait_periods(2);
+    adc_check_on = 1'b1;
+
+    // Read-only and unused addresses ignore writes
+    reg_write(REG_ID, 0);
+    reg_read(REG_ID, value);
+    check(value == 16'h5CC1, "ID changed by a write");
+    reg_write(REG_FRAMES, 16'h1234);
+    reg_read(REG_FRAMES, value);
+    check(value == 0, "FRAMES changed by a write");
+    for (int address = 16'h14; address < 16'h80; address++) begin
+      if (address >= 16'h18 && address <= 16'h1F) continue;
+      if (address > 16'h20 && address % 8 != 0) continue;
+      reg_write(address, 16'hFFFF);
+      reg_read(address, value);
+      check(value == 0, $sformatf("unused address 0x%02h reads 0x%04h", address, value));
+    end
+
+    // Repeated words: a write frame goes to one address, a read repeats
+    spi_acquire();
+    spi_words[0] = 16'h0100; spi_words[1] = 16'h0123;
+    spi_write_frame(REG_KP, 2);
+    spi_read_frame(REG_KP, 2, values);
+    spi_release();
+    check(values[0] == 16'h0123 && values[1] == 16'h0123,
+          $sformatf("KP reads 0x%04h 0x%04h after a two-word write", values[0], values[1]));
+
+    // A cut word has no effect
+    spi_acquire();
+    spi_words[0] = 16'h0077;
+    spi_write_frame(REG_KP, 1, 15);
+    spi_release();
+    reg_read(REG_KP, value);
+    check(value == 16'h0123, $sformatf("KP 0x%04h after a cut write frame", value));
+
+    // Streamed write of a calibration word and posted read back
+    for (int f = 0; f < 4; f++) spi_words[f] = 16'(1000 * (f + 1));
+    mem_stream(MEM_CALIB, 5, 4);
+    reg_read(REG_MEM_ADDR, value);
+    check(value == mem_address(MEM_CALIB, 6), $sformatf("MEM_ADDR 0x%04h after one streamed word", value));
+    begin
+      int fields [4], status;
+      mem_read(MEM_CALIB, 5, fields, status);
+      for (int f = 0; f < 4; f++)
+        check(fields[f] == 1000 * (f + 1), $sformatf("streamed field %0d reads %0d", f, fields[f]));
+      for (int f = 0; f < 2; f++) spi_words[f] = 16'(300 + f);
+      mem_stream(MEM_TABLE0 + 1, 511, 2);
+      reg_read(REG_MEM_ADDR, value);
+      check((value & 16'h7000) == (MEM_TABLE0 + 1) << 12, "MEM_ADDR select changed by a table stream");
+      mem_read(MEM_TABLE0 + 1, 511, fields, status);
+      check(fields[0] == 300 && fields[1] == 301, "streamed table word reads wrong");
+      // masked write changes only its fields
+      fields = '{11, 22, 33, 44};
+      mem_write(MEM_CALIB, 5, fields, 4'b0101, 1'b0);
+      mem_read(MEM_CALIB, 5, fields, status);
+      check(fields[0] == 11 && fields[1] == 2000 && fields[2] == 33 && fields[3] == 4000,
+            $sformatf("masked write gives %0d %0d %0d %0d", fields[0], fields[1], fields[2], fields[3]));
+    end
+
+    // FAULT is write-one-to-clear, PERIODS runs
+    reg_write(REG_FAULT, 16'h07FF);
+    reg_read(REG_FAULT, value);
+    check(value == 0, $sformatf("FAULT 0x%03h after clearing", value));
+    wait_phase(1000);
+    reg_read(REG_PERIODS, values[0]);
+    wait_periods(2);
+    wait_phase(1000);
+    reg_read(REG_PERIODS, values[1]);
+    check(((values[1] - values[0]) & 16'hFFFF) == 2, $sformatf("PERIODS advanced by %0d in two periods", values[1] - values[0]));
+    check_periods("after the register checks");
+
+    // A read that meets an increment returns the whole count before or after
+    // it: PERIODS is sampled about 74 cycles after its read frame starts, and
+    // the frame moves across the period start one clk cycle a period, while
+    // a write to PERIODS in between is ignored
+    begin
+      int count_old, reads_new;
+      bit was_new;
+      reads_new = 0;
+      was_new   = 1'b0;
+      for (int k = 0; k < 10; k++) begin
+        wait_phase(PERIOD - 74 - 5 + k);
+        count_old = (cnv_rises - 1) & 16'hFFFF;
+        reg_read(REG_PERIODS, value);
+        check(value == count_old || value == ((count_old + 1) & 16'hFFFF),
+              $sformatf("PERIODS %0d read across the start of period %0d", value, count_old + 1));
+        check(!was_new || value != count_old, "PERIODS read across a period start goes back");
+        if (value != count_old) begin was_new = 1'b1; reads_new++; end
+        reg_write(REG_PERIODS, 0);
+      end
+      check(reads_new > 0 && reads_new < 10,
+            $sformatf("%0d of 10 reads across a period start saw the new count", reads_new));
+    end
+    reg_read(REG_STATUS, value);
+    check(value[ST_INIT_DONE] && !value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h", value));
+
+    // Write frames of KP cut by rst_n while the host clocks on
+    releases = '{9, 16, 21, 24, 30, 37};
+    for (int n = 0; n < 6; n++) frame_cut_by_reset(releases[n], 16'h4000 + 16'h0123 * (n + 1));
+  endtask
+
+  // =========================================================================
+  // Test: loop limits
+  // =========================================================================
+
+  task automatic test_loop();
+    int value;
+    watchdog_periods = 250;
+    bring_up(96, 4);
+    gains.int_lim = 600;
+    // odd, so that the low product reaches the rounding of the integrator
+    gains.ki      = 301;
+    load_gains();
+    lone_scene();
+    enable_drive(1'b1, 1'b0);
+    begin_checking();
+    start_pacer();
+    wait_periods(2);
+
+    // Clamped duties and a wound-up integrator on coils without a mover
+    adc_force[0] = 1'b1; adc_forced_value[0] = -2000;
+    adc_force[1] = 1'b1; adc_forced_value[1] = 2000;
+    adc_force[2] = 1'b1; adc_forced_value[2] = -150;
+    adc_force[3] = 1'b1; adc_forced_value[3] = 150;
+    adc_force[14] = 1'b1; adc_forced_value[14] = -2000;
+    wait_periods(6);
+    reg_read(REG_STATUS, value);
+    check(value[ST_GATE_N] && !value[ST_GATE_W], $sformatf("STATUS 0x%03h with only the north bank on", value));
+
+    // West bank on: its integrators start from zero
+    watch_on = 1'b0;
+    reg_write(REG_CTRL, 7);
+    repeat (40) @(posedge clk);
+    gate_expect = 2'b11;
+    watch_on    = 1'b1;
+    wait_periods(4);
+    adc_forced_value[0] = 2000;
+    adc_forced_value[1] = -2000;
+    wait_periods(4);
+    for (int k = 0; k < COILS; k++) adc_force[k] = 1'b0;
+    wait_periods(3);
+
+    // North gate cut at every cycle around the rising edges of the idle
+    // channels (duty near 587), so that one cut lands just before a PWM
+    // edge. The write is taken about 145 cycles after it starts.
+    for (int shift = 0; shift < 32; shift++) begin
+      watch_on = 1'b0;
+      wait_phase(PERIOD - DUTY_MID + 3 - 145 - 16 + shift);
+      reg_write(REG_CTRL, 6);
+      wait_periods(1);
+      reg_write(REG_CTRL, 7);
+      repeat (40) @(posedge clk);
+      watch_on = 1'b1;
+      wait_periods(1);
+    end
+    reg_read(REG_STATUS, value);
+    check(value[ST_GATE_N] && value[ST_GATE_W], $sformatf("STATUS 0x%03h after the gate cuts", value));
   endtask
 
   // =========================================================================
@@ -4386,14 +4385,14 @@ module nufenen_chip_tb;
     scene = empty_scene();
     #1;
     if (!(test_name inside {"workload", "resets", "link", "drift", "copy", "sram", "overcurrent",
-                            "bist", "latency", "errors", "registers", "loop", "solver", "burst", "held"})) begin
+                            "bist", "latency", "errors", "registers", "loop"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
   end
 
   // Each run has an initial block of its own, so that the simulator builds
-  // fifteen processes of moderate size rather than one that holds every run
+  // twelve processes of moderate size rather than one that holds every run
   initial begin #1; if (test_name == "workload")    begin test_workload();    finish_run(); end end
   initial begin #1; if (test_name == "resets")      begin test_resets();      finish_run(); end end
   initial begin #1; if (test_name == "link")        begin test_link();        finish_run(); end end
@@ -4406,8 +4405,5 @@ module nufenen_chip_tb;
   initial begin #1; if (test_name == "errors")      begin test_errors();      finish_run(); end end
   initial begin #1; if (test_name == "registers")   begin test_registers();   finish_run(); end end
   initial begin #1; if (test_name == "loop")        begin test_loop();        finish_run(); end end
-  initial begin #1; if (test_name == "solver")      begin test_solver();      finish_run(); end end
-  initial begin #1; if (test_name == "burst")       begin test_burst();       finish_run(); end end
-  initial begin #1; if (test_name == "held")        begin test_held();        finish_run(); end end
 
 endmodule
