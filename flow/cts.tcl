@@ -317,6 +317,16 @@ foreach entry $early_clocks {
     build_chain $pins $label [pin_center [$best_tap getFirstOutput]] [list $pin_x $pin_y]
     estimate_parasitics -placement
   }
+  # Where no tap is late enough, buffers at the pins delay the clock, one
+  # at a time, since the port registers may lead the mean by 0.5 ns at most
+  set late 0
+  while {[arrival [lindex $pins 0]] < $target - $sram_clock_window && $late < 3} {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $clock_delay_buffer \
+      -location [list $pin_x $pin_y] -buffer_name "${label}_late_$late" -net_name "${label}_late_$late"
+    estimate_parasitics -placement
+    incr late
+  }
+
   set pin_arrival [arrival [lindex $pins 0]]
   puts [format "%s %s on %s, clock pin at %.3f ns, advance %.3f ns" \
     $kind $owner [$best_tap getName] $pin_arrival [expr {$register_arrival - $pin_arrival}]]

@@ -236,6 +236,7 @@ set cts_leaf_buffer  sg13g2_buf_4
 set sram_clock_advance 0.60
 set sram_clock_window  0.08
 set sram_clock_buffer  sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_2
 set sram_wire_delay    0.0004
 set sram_clock_span    250.0
 
