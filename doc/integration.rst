@@ -442,16 +442,17 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.2 rests on run r22, which built the area-recovered layout from
-a clean checkout at commit c5afac5 and passed ``make signoff``, and on the
-release run on its database (runs/release_2_2.rst). Run r24 rebuilt the
-same database from a clean checkout at the commit named in the README,
-with the testbench that runs at both clk periods, and signed it off again
-(runs/r24_bench_signoff.rst). Its pins, registers and RTL are those of
-release 2.1, and the hand-off views are written again from its database. Release 2.1 stands on run
-r18 and is rebuilt from commit 16b1432, release 2.0 on run r11 from commit
-fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit f4ec457.
-The limitations below remain.
+Release 2.3 repairs the solver's currents beside a mover far past
+saturation, SPI access to the loop-state banks during the burst and to the
+solver's inputs during coil assignment, ``SOLVE_CYCLES`` of a frame that
+waits, and an SPI frame cut by ``rst_n``, and times the SPI inputs from the
+falling edge. Its pins and register map are those of release 2.2. It rests
+on run r27, ``make signoff`` from a clean checkout at the commit named in the
+README, and on the release run on its database (runs/release_2_3.rst).
+Release 2.2 stands on run r22 and is rebuilt from commit b537a89 or c5afac5,
+release 2.1 on run r18 from commit 16b1432, release 2.0 on run r11 from
+commit fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit
+f4ec457. The limitations below remain.
 
 * The sign-off testbench alone catches 27 of the 30 mutants drawn on the
   revision 2.1 RTL and 18 of the 20 in control logic. Mutants 4 and 10 (a
@@ -499,10 +500,34 @@ The limitations below remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The utilization over the L of 52.8 % (689,345 um2 of cells, run r22)
-  meets the specification's 53 % by 5,320 um2. Layout trials that differed
-  only after global placement ended up to 9,072 um2 apart (run r20), so a
-  change of the flow ahead of the clock tree can take that margin away.
+* The utilization over the L of 52.9 % (693,021 um2 of cells, run r27)
+  meets the specification's 53 % by 1,644 um2. One synthesis of a changed
+  RTL moves the area by about 2%, and the clock tree alone came out between
+  19,735 and 22,831 um2 in the layout trials of run r25, so any change of
+  the RTL or of the flow ahead of the tree can take that margin away.
+  Synthesis keeps the best of four builds for this reason. A tie cell
+  shared by eight SRAM pins, in place of one a pin, saved 2,765 um2 of tie
+  cells in trial H of run r25 and is not yet in the flow.
+* The solver meets the specification's tolerance on every coil of the
+  bench and of a sweep of 46,392 coils on a unit testbench of the solver
+  (not kept in the repository), except 2 coils of that sweep. There the two
+  movers' parts of the current (about 1.7e8 and 1.7e6 counts) cancel to 92
+  and 21 counts, which would need the multipliers exact to about 2^-23, and
+  the release 2.2 solver gives the same values. A pair whose multipliers
+  lie within 16 bits of each other sums its parts on the larger exponent,
+  so where that exponent is above -30 a coil driven by the weaker mover
+  alone moves in steps of one count or more. No frame of the sweep missed
+  the tolerance by that.
+* An SPI write to ``u_calib`` or a table taken while coil assignment reads
+  waits until the solver's first ``u_work`` read, up to 139 cycles measured
+  and 160 by count, and an SPI access to a loop-state bank during the burst
+  waits up to 35 cycles (interface, section 4). Writes made while
+  ``CFG_VALID`` is clear are not held, so a solve that waits for
+  ``CFG_VALID`` can use words from before and after them.
+* An SPI frame whose ``spi_cs_n`` falls while ``rst_n`` is low must have its
+  first ``spi_sclk`` rise at least 10 ns after ``rst_n`` rises, or its first
+  bits can meet the release of the frame logic (specification, section
+  11.2). The testbench holds its host to this rule.
 * Each SRAM read register is placed in front of its pin so that the
   routed ``A_DOUT`` net stays under its 64 fF limit. The flow's copy of the
   64x64 SRAM's Liberty gives that limit in farads in a library whose unit
@@ -517,6 +542,24 @@ The limitations below remain.
   1.5 ns, all with setup slack of +0.367 ns or more and none at an SRAM
   input or a pad (floorplan document, section 5.2). Coupling noise on
   these long, slow wires is not analysed.
+
+The limitations of release 2.2 that release 2.3 removes are listed below.
+
+* A mover whose multiplier lay far above its partner's took the bits of the
+  other, so that a coil driven by the weaker mover alone could carry 0
+  where the exact current was 1,522.
+* An SPI read of a loop-state word during the burst returned the word from
+  before it, and an SPI write was overwritten by the burst.
+* A loss weight or table entry that two movers share, written over SPI
+  during coil assignment, could reach one mover in the old form and the
+  other in the new, or make a pair singular.
+* ``SOLVE_CYCLES`` read the solve alone for a frame that waited more than
+  65,535 cycles, and counted from the end of the clear for a frame stored
+  during BIST or a core soft reset.
+* The rest of an SPI frame cut by ``rst_n`` was decoded as a new frame, so
+  it could write any register.
+* The SPI inputs were timed from the rising edge of ``spi_sclk``, which gave
+  the chip 30 ns of setup where a mode-0 host leaves it 5 ns.
 
 The limitations of release 2.1 that release 2.2 removes are listed below.
 
