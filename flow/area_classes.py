@@ -16,7 +16,7 @@ MASTER_CLASSES = [
 ]
 NAME_CLASSES = [
     ("spare",            re.compile(r"spare_")),
-    ("clock tree",       re.compile(r"(clkbuf_|port_clkbuf_|port_\d+_rep_|sram_|clock_slew_eco)")),
+    ("clock tree",       re.compile(r"(clkbuf_|port_clkbuf_|port_\d+_rep_|port_\d+_late_|sram_|clock_slew_eco)")),
     ("hold buffer",      re.compile(r"hold\d")),
     ("pad buffer",       re.compile(r"pad_buffer\d")),
     ("fanout tree",      re.compile(r"tree_buffer\d")),
