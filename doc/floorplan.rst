@@ -878,7 +878,7 @@ later at the slow corner than sign-off does. Paths between registers don't
 see the difference, while paths from input ports are read more
 pessimistically in the flow.
 
-The routed die of release 2.2 (run r22) is shown below (Metal1 to Metal5
+The routed die of release 2.3 (run r28) is shown below (Metal1 to Metal5
 and the pads).
 
 .. image:: ../runs/routed.png

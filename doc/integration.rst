@@ -455,7 +455,7 @@ commit fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit
 f4ec457. The limitations below remain.
 
 * The sign-off testbench alone catches 27 of the 30 mutants drawn on the
-  revision 2.1 RTL and 18 of the 20 in control logic. Mutants 4 and 10 (a
+  release 2.3 RTL and 18 of the 20 in control logic (run r28). Mutants 4 and 10 (a
   MAC lane register bit, a reciprocal seed bit) change the solver's result
   by less than its tolerance, and the reference model gives the solution to
   that tolerance, not bit for bit. Mutant 18 changes only the decode of
@@ -500,8 +500,8 @@ f4ec457. The limitations below remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The utilization over the L of 52.9 % (693,021 um2 of cells, run r27)
-  meets the specification's 53 % by 1,644 um2. One synthesis of a changed
+* The utilization over the L of 52.9 % (692,640 um2 of cells, run r27)
+  meets the specification's 53 % by 2,025 um2. One synthesis of a changed
   RTL moves the area by about 2%, and the clock tree alone came out between
   19,735 and 22,831 um2 in the layout trials of run r25, so any change of
   the RTL or of the flow ahead of the tree can take that margin away.

@@ -44,8 +44,12 @@ r23    r22's RTL, bench at three   bench     (r22)        (r22)    (r22)   (r22)
        clk periods
 r24    33,704 cells, r22's         sign-off  +0.401       0.000    +0.099  0         0       689,345       SIGNOFF PASS, bench at both
        database again                                                                                      periods, release 2.2 rebuilt
-r25    33,997 cells, release 2.3   GDS       +0.228       0.000    +0.085  0         (none)  693,021       10 trials, trial I meets the goal
+r25    34,064 cells, release 2.3   GDS       +0.228       0.000    +0.085  0         (none)  693,021       10 trials, trial I meets the goal
        repairs
-r26    33,997 cells, release 2.3   sign-off  +0.228       0.000    +0.085  0         (none)  693,021       stopped, 15 bench runs, port skew
+r26    34,064 cells, release 2.3   sign-off  +0.228       0.000    +0.085  0         (none)  693,021       stopped, 15 bench runs, port skew
        repairs                                                                                             0.525 ns
+r27    34,064 cells, release 2.3   sign-off  +0.440       0.000    +0.036  0         (none)  692,640       stopped, clock-gate check on the
+       repairs                                                                                             interpolation products
+r28    34,064 cells, release 2.3   sign-off  +0.440       0.000    +0.036  0         0       692,640       SIGNOFF PASS, release 2.3
+       repairs
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================

@@ -7,17 +7,17 @@ nufenen_chip,bench_peak_to_ns,1.02017e+06
 nufenen_chip,bench_pwm_period_cycles,2350
 nufenen_chip,bench_solve_cycles,822
 nufenen_chip,bench_waited_solve_cycles,1465
-nufenen_chip,cell_area_um2,689345
+nufenen_chip,cell_area_um2,692640
 nufenen_chip,core_area_um2,2.28626e+06
 nufenen_chip,die_area_um2,5.6265e+06
-nufenen_chip,excepted_endpoints,4072
+nufenen_chip,excepted_endpoints,4116
 nufenen_chip,exceptions,19
-nufenen_chip,hold_slack_ns,0.099135
+nufenen_chip,hold_slack_ns,0.035762
 nufenen_chip,max_delays_ns,8.5
 nufenen_chip,multicycles,10
 nufenen_chip,period_ns,8.5106
-nufenen_chip,power_mw,16.2701
-nufenen_chip,setup_slack_ns,0.401269
-nufenen_chip,synth_cells,33704
-nufenen_chip,timed_endpoints,51829
-nufenen_chip,wire_length_um,3.25734e+06
+nufenen_chip,power_mw,16.278
+nufenen_chip,setup_slack_ns,0.439784
+nufenen_chip,synth_cells,34064
+nufenen_chip,timed_endpoints,51902
+nufenen_chip,wire_length_um,3.12684e+06
