@@ -224,7 +224,9 @@ to the valley.
 
 The latencies below are counted in clk edges from the event named to the
 edge that makes the result visible. Where the event is on another clock, the
-count varies by one with the phase of the two clocks.
+count varies by one with the phase of the two clocks. They were measured on
+the RTL by a monitor of the internal events in the bench runs ``registers``,
+``link``, ``errors``, ``overcurrent``, ``resets`` and ``bist`` (run r25).
 
 ==================  =======================================================================
 clk edges           From and to

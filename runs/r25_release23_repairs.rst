@@ -131,7 +131,34 @@ runs without timing weights (``flow/settings.tcl``). It passed ``make
 layout-checks`` (utilization 52.9 % over the L) and the sign-off timing
 checks, and its margin under the goal is 1,644 um2.
 
-3 Not checked here
+3 Latencies for the specification
+=================================
+
+The clk-edge counts of section 4.2 of the specification (SPI write, link
+frame, fault, overcurrent bit, init pass) were measured on the release 2.2
+RTL with the SPI frame repair, by a monitor bound into the bench that
+counted clk edges between the internal events, in the runs
+``registers``, ``link``, ``errors``, ``overcurrent``, ``resets`` and
+``bist``. The monitor is not kept in the repository. It gave the counts
+below over every event of those runs.
+
+=============================================  ======================================
+Event pair                                     clk edges (occurrences)
+=============================================  ======================================
+SPI write taken to register loaded             3 (1,264), 4 (1)
+last link nibble to the CRC word out           7 (68), 8 (121)
+cause register to ``FAULT`` bit                1 (37)
+``FAULT`` bit to ``fault_n`` low at the pin    1 (37), 2 (7)
+last channel bit sampled to ``OVERCURRENT``    5 (31 trips, 4 to the trip and 1 more)
+reset or soft-reset clear to ``INIT_DONE``     64
+end of BIST to ``INIT_DONE``                   66
+=============================================  ======================================
+
+The solve figures of the two- and three-lane builds in the same section
+came from the run ``test=latency`` with the lane count set by a parameter
+file beside the bench, which the sign-off bench does not use.
+
+4 Not checked here
 ==================
 
 The trials were judged by the class table, the layout checks and the
