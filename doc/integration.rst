@@ -447,7 +447,7 @@ saturation, SPI access to the loop-state banks during the burst and to the
 solver's inputs during coil assignment, ``SOLVE_CYCLES`` of a frame that
 waits, and an SPI frame cut by ``rst_n``, and times the SPI inputs from the
 falling edge. Its pins and register map are those of release 2.2. It rests
-on run r27, ``make signoff`` from a clean checkout at the commit named in the
+on run r28, ``make signoff`` from a clean checkout at the commit named in the
 README, and on the release run on its database (runs/release_2_3.rst).
 Release 2.2 stands on run r22 and is rebuilt from commit b537a89 or c5afac5,
 release 2.1 on run r18 from commit 16b1432, release 2.0 on run r11 from
@@ -500,7 +500,7 @@ f4ec457. The limitations below remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The utilization over the L of 52.9 % (692,640 um2 of cells, run r27)
+* The utilization over the L of 52.9 % (692,640 um2 of cells, run r28)
   meets the specification's 53 % by 2,025 um2. One synthesis of a changed
   RTL moves the area by about 2%, and the clock tree alone came out between
   19,735 and 22,831 um2 in the layout trials of run r25, so any change of
