@@ -90,6 +90,8 @@ module force_solver #(
   localparam logic [2:0] SRC_REG1  = 3'd3;
   localparam logic [2:0] SRC_FORCE_A = 3'd4;
   localparam logic [2:0] SRC_FORCE_B = 3'd5;
+  localparam logic [2:0] SRC_SMALL   = 3'd6;
+  localparam logic [2:0] SRC_PARTS   = 3'd7;
 
   // Normalizer modes
   localparam logic [1:0] M_NORM  = 2'd0;
@@ -105,8 +107,8 @@ module force_solver #(
   localparam logic [3:0] X_RECIP     = 4'd5;
   localparam logic [3:0] X_LAMBDA_A  = 4'd6;
   localparam logic [3:0] X_LAMBDA_B  = 4'd7;
-  localparam logic [3:0] X_ALIGN_A   = 4'd8;
-  localparam logic [3:0] X_ALIGN_B   = 4'd9;
+  localparam logic [3:0] X_ALIGN     = 4'd8;
+  localparam logic [3:0] X_COUNTS    = 4'd9;
   localparam logic [3:0] X_CURRENT_A = 4'd10;
   localparam logic [3:0] X_CURRENT_B = 4'd11;
   localparam logic [3:0] X_FF        = 4'd12;
@@ -118,6 +120,7 @@ module force_solver #(
   localparam logic [2:0] E_0    = 3'd3;
   localparam logic [2:0] E_1    = 3'd4;
   localparam logic [2:0] E_3    = 3'd5;
+  localparam logic [2:0] E_PART = 3'd6;
 
   // Value of a lone mover's missing partner
   localparam logic [1:0] LONE_KEEP = 2'd0;
@@ -234,9 +237,9 @@ module force_solver #(
   localparam logic [6:0] P_CROSS   = 7'd16;
   localparam logic [6:0] P_SCALE   = 7'd21;
   localparam logic [6:0] P_NEWTON  = 7'd59;
-  localparam logic [6:0] P_CURRENT = 7'd85;
-  localparam logic [6:0] P_CAPTURE = 7'd94;
-  localparam logic [6:0] P_FILL    = 7'd100;
+  localparam logic [6:0] P_CURRENT = 7'd83;
+  localparam logic [6:0] P_CAPTURE = 7'd92;
+  localparam logic [6:0] P_FILL    = 7'd98;
 
   function automatic micro_t microcode(input logic [6:0] pc);
     case (pc)
@@ -300,7 +303,7 @@ module force_solver #(
       7'd70: return norm(SRC_ACC0, M_FIXED, X_RECIP, 3'd2, E_NONE, LONE_KEEP, 1'b0);
       7'd71: return op(K_LOOP_NEWTON, P_NEWTON);
 
-      // Multipliers, and one exponent for a lane whose multipliers are close
+      // Multipliers
       7'd72, 7'd73, 7'd74, 7'd75:
              return product4(int'(pc) - 72, 1'b0, 3'd0, 3'd2, 1'b0);
       7'd76, 7'd77, 7'd78, 7'd79:
@@ -308,28 +311,25 @@ module force_solver #(
       7'd80: return op(K_DRAIN, 7'd0);
       7'd81: return norm(SRC_ACC0, M_NORM, X_LAMBDA_A, 3'd0, E_0, LONE_KEEP, 1'b0);
       7'd82: return norm(SRC_ACC1, M_NORM, X_LAMBDA_B, 3'd1, E_1, LONE_KEEP, 1'b0);
-      7'd83: return norm(SRC_REG0, M_FIXED, X_ALIGN_A, 3'd0, E_0, LONE_KEEP, 1'b0);
-      7'd84: return norm(SRC_REG1, M_FIXED, X_ALIGN_B, 3'd1, E_1, LONE_KEEP, 1'b0);
 
       // Currents and feed-forward, coil by coil. Each mover's part goes to
-      // its own accumulator, ACC1 and ACC0, and the parts are added once
-      // scaled to counts. A joined lane sums both into ACC0 instead. ACC1
-      // passes to R3 while the feed-forward is issued into it.
-      7'd85: return op(K_READ, 7'd0);
-      7'd86: return mac(1'b1, ZERO, 3'd3, LO, 3'd0, LO, 1'b0, 1'b0);
-      7'd87: return mac(1'b0, ZERO, 3'd5, LO, 3'd1, LO, 1'b0, 1'b0);
-      7'd88: return mac(1'b1, SHR,  3'd3, HI, 3'd0, LO, 1'b0, 1'b0);
-      7'd89: return mac(1'b1, ACC,  3'd3, LO, 3'd0, HI, 1'b0, 1'b0);
-      7'd90: return mac(1'b1, ACC,  3'd3, HI, 3'd0, HI, 1'b1, 1'b0);
-      7'd91: return mac(1'b0, SHR,  3'd5, HI, 3'd1, LO, 1'b0, 1'b0);
-      7'd92: return mac(1'b0, ACC,  3'd5, LO, 3'd1, HI, 1'b0, 1'b0);
-      7'd93: return mac(1'b0, ACC,  3'd5, HI, 3'd1, HI, 1'b1, 1'b0);
-      7'd94: return mac(1'b1, ZERO, 3'd2, HI, 3'd0, VAL, 1'b0, 1'b0);
-      7'd95: return mac(1'b1, ACC,  3'd4, HI, 3'd1, VAL, 1'b0, 1'b0);
-      7'd96: return op(K_DRAIN, 7'd0);
-      7'd97: return op(K_WRITE, 7'd0);
-      7'd98: return op(K_LOOP_COIL, P_CURRENT);
-      7'd99: return op(K_ROUND, P_ROUND);
+      // its own accumulator at its own multiplier's exponent, ACC1 and
+      // ACC0. ACC1 passes to R3 while the feed-forward is issued into it.
+      7'd83: return op(K_READ, 7'd0);
+      7'd84: return mac(1'b1, ZERO, 3'd3, LO, 3'd0, LO, 1'b0, 1'b0);
+      7'd85: return mac(1'b0, ZERO, 3'd5, LO, 3'd1, LO, 1'b0, 1'b0);
+      7'd86: return mac(1'b1, SHR,  3'd3, HI, 3'd0, LO, 1'b0, 1'b0);
+      7'd87: return mac(1'b1, ACC,  3'd3, LO, 3'd0, HI, 1'b0, 1'b0);
+      7'd88: return mac(1'b1, ACC,  3'd3, HI, 3'd0, HI, 1'b1, 1'b0);
+      7'd89: return mac(1'b0, SHR,  3'd5, HI, 3'd1, LO, 1'b0, 1'b0);
+      7'd90: return mac(1'b0, ACC,  3'd5, LO, 3'd1, HI, 1'b0, 1'b0);
+      7'd91: return mac(1'b0, ACC,  3'd5, HI, 3'd1, HI, 1'b1, 1'b0);
+      7'd92: return mac(1'b1, ZERO, 3'd2, HI, 3'd0, VAL, 1'b0, 1'b0);
+      7'd93: return mac(1'b1, ACC,  3'd4, HI, 3'd1, VAL, 1'b0, 1'b0);
+      7'd94: return op(K_DRAIN, 7'd0);
+      7'd95: return op(K_WRITE, 7'd0);
+      7'd96: return op(K_LOOP_COIL, P_CURRENT);
+      7'd97: return op(K_ROUND, P_ROUND);
       default: return op(K_FILL, 7'd0);
     endcase
   endfunction
@@ -515,6 +515,8 @@ module force_solver #(
   logic [4*5-1:0]  mover_coil_bus;
   logic [4*16-1:0] mover_fraction_bus;
 
+  logic        assign_stop;
+
   assign assign_start = (state == S_DECODE) & ~chain_now;
 
   always_comb begin
@@ -527,7 +529,7 @@ module force_solver #(
   coil_assign u_assign (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (clear),
+    .clear          (clear | assign_stop),
     .scan_en        (scan_en),
     .start          (assign_start),
     .mover_valid    (mover_valid),
@@ -559,7 +561,15 @@ module force_solver #(
   logic [6:0] pc;
   micro_t     uop;
   logic [3:0] turn;
-  logic [1:0] sub;
+  logic [2:0] sub;
+
+  // Steps of one coil's write in a lane. The normalizer's result lands two
+  // cycles after its issue, so a step that reads it waits one cycle.
+  localparam logic [2:0] SUB_PART   = 3'd0;
+  localparam logic [2:0] SUB_FF     = 3'd1;
+  localparam logic [2:0] SUB_ALIGN  = 3'd2;
+  localparam logic [2:0] SUB_COUNTS = 3'd4;
+  localparam logic [2:0] SUB_WRITE  = 3'd6;
   logic [2:0] coil_step;
   logic [1:0] newton;
   logic [2:0] round;
@@ -574,6 +584,12 @@ module force_solver #(
 
   assign uop        = microcode(pc);
   assign stage_half = ~newest_half;
+
+  // A solve that loses CFG_VALID while coil assignment reads stops, and its
+  // frame is taken again once CFG_VALID is back. The host may rewrite the
+  // tables and the weights meanwhile, and every word of the solve then
+  // comes from after the rewrite.
+  assign assign_stop = ~run_enable & ((state == S_DECODE) | ((state == S_RUN) & (pc < P_ROUND)));
 
   // Lane operand selects, decoded one cycle ahead
   typedef struct packed {
@@ -701,9 +717,6 @@ module force_solver #(
 
   // Current parts in counts with four fraction bits
   localparam int CURRENT_FRACTION = 4;
-  localparam int COUNT_LOW        = CURRENT_FRACTION;
-  localparam int COUNT_SIGN       = CURRENT_FRACTION + 14;
-  localparam int PART_SIGN        = CURRENT_FRACTION + 16;
 
   // Per-lane exponents
   logic signed [9:0] exp_ha [LANES];
@@ -723,6 +736,7 @@ module force_solver #(
 
   logic [47:0]       in_value;
   logic signed [9:0] in_exp;
+  logic [29:0]       out_current;
 
   // Operands of the lane in hand
   logic [47:0]        pick_acc0;
@@ -751,40 +765,37 @@ module force_solver #(
     pick_e3      = exp_3[norm_index];
   end
 
-  // A pair's lane is joined when both multipliers are nonzero and lie within
-  // 16 bits of each other. Its current parts then share ACC0 on the larger
-  // exponent, where parts that cancel stay exact, and the smaller multiplier
-  // keeps at least 12 bits. The test is made on the normalized multipliers
-  // at the first alignment step and kept for the second.
-  logic signed [9:0] multiplier_gap;
-  logic              first_larger;
-  logic              join_now;
-  logic              joined;
-  logic signed [9:0] align_shift;
+  // Parts of a coil's current, each normalized at its own exponent: the
+  // first mover's in R3 with its exponent in E_3, the second's in the
+  // current register with its exponent in the lane's second half exponent.
+  // The smaller part is shifted to the larger one's exponent before the
+  // two are added, so that parts that cancel stay exact and a part alone
+  // keeps its own precision.
+  logic [29:0]        pick_reg3;
+  logic [29:0]        write_reg3;
+  logic signed [9:0]  write_e3;
+  logic signed [9:0]  write_hb;
+  logic               part_a_zero;
+  logic               part_b_zero;
+  logic               a_smaller;
+  logic signed [10:0] part_gap;
+  logic signed [9:0]  part_exp;
+  logic signed [10:0] count_exp;
+  logic               need_align;
 
-  logic [LANES-1:0] lane_joined;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      lane_joined <= '0;
-    else if (clear)
-      lane_joined <= '0;
-    else if (norm_issue && norm_formula == X_ALIGN_A)
-      lane_joined[norm_index] <= join_now;
-  end
-
-  assign multiplier_gap = pick_e0 - pick_e1;
-  assign first_larger   = multiplier_gap > 10'sd0;
-  assign join_now       = (pick_reg0[29] ^ pick_reg0[28]) & (pick_reg1[29] ^ pick_reg1[28])
-                        & (multiplier_gap <= 10'sd16) & (multiplier_gap >= -10'sd16);
-  assign joined         = (norm_formula == X_ALIGN_A) ? join_now : lane_joined[norm_index];
-
-  // The smaller multiplier of a joined lane moves to the larger exponent
-  always_comb begin
-    align_shift = 10'sd0;
-    if (joined && norm_formula[0] == first_larger)
-      align_shift = norm_formula[0] ? -multiplier_gap : multiplier_gap;
-  end
+  // The write steps take the lane in hand by its turn, not through the
+  // normalizer's lane select, which they drive
+  assign pick_reg3   = lane_reg3[norm_index];
+  assign write_reg3  = lane_reg3[lane_index];
+  assign write_e3    = exp_3[lane_index];
+  assign write_hb    = exp_hb[lane_index];
+  assign part_a_zero = (write_reg3 == 30'd0);
+  assign part_b_zero = (out_current == 30'd0);
+  assign a_smaller   = write_e3 < write_hb;
+  assign part_gap    = a_smaller ? 11'(write_hb) - 11'(write_e3) : 11'(write_e3) - 11'(write_hb);
+  assign need_align  = ~part_a_zero & ~part_b_zero & (part_gap != 11'sd0);
+  assign part_exp    = (part_a_zero || (!part_b_zero && a_smaller)) ? write_hb : write_e3;
+  assign count_exp   = 11'(part_exp) - 11'sd4;
 
   always_comb begin
     logic signed [9:0] high;
@@ -799,7 +810,9 @@ module force_solver #(
       SRC_REG0:    in_value = 48'($signed(pick_reg0));
       SRC_REG1:    in_value = 48'($signed(pick_reg1));
       SRC_FORCE_A: in_value = 48'(pick_force_a);
-      default:     in_value = 48'(pick_force_b);
+      SRC_FORCE_B: in_value = 48'(pick_force_b);
+      SRC_SMALL:   in_value = 48'($signed(a_smaller ? pick_reg3 : out_current));
+      default:     in_value = 48'($signed(31'($signed(pick_reg3)) + 31'($signed(out_current))));
     endcase
 
     // Diagonal scaling 2^ha, 2^hb; the forces are aligned on the larger
@@ -816,7 +829,9 @@ module force_solver #(
       X_ERROR, X_FF:          in_exp = -10'sd14;
       X_RECIP:                in_exp = -10'sd13;
       X_LAMBDA_A, X_LAMBDA_B: in_exp = scaled - pick_e3 - own - cap - 10'sd42;
-      X_ALIGN_A, X_ALIGN_B:   in_exp = align_shift;
+      X_ALIGN:                in_exp = (part_gap > 11'sd63) ? -10'sd63 : -10'(part_gap);
+      X_COUNTS:               in_exp = (count_exp > 11'sd63) ? 10'sd63
+                                     : (count_exp < -11'sd63) ? -10'sd63 : 10'(count_exp);
       X_CURRENT_A,
       X_CURRENT_B:            in_exp = scaled + 10'sd29 + 10'(CURRENT_FRACTION);
       default:                in_exp = 10'sd0;
@@ -833,6 +848,7 @@ module force_solver #(
   logic              st_lone_unit;
   logic              st_zero;
   logic              st_clear;
+  logic              st_counts;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -855,10 +871,9 @@ module force_solver #(
       st_dest      <= norm_dest;
       st_dest_exp  <= norm_dest_exp;
       st_lone_unit <= (norm_lone == LONE_UNIT) & ~lane_pair[norm_index];
-      // A joined lane holds its whole current in the second part
-      st_zero      <= ((norm_lone == LONE_ZERO) & ~lane_pair[norm_index])
-                    | ((norm_formula == X_CURRENT_A) & lane_joined[norm_index]);
+      st_zero      <= (norm_lone == LONE_ZERO) & ~lane_pair[norm_index];
       st_clear     <= norm_clear;
+      st_counts    <= (norm_formula == X_COUNTS);
     end
   end
 
@@ -881,8 +896,8 @@ module force_solver #(
     logic signed [9:0] raw;
     raw     = st_exp + $signed({4'd0, leading_bit}) - 10'sd28;
     out_exp = raw;
-    // Only the feed-forward saturates at 15 bits here
-    out_top = (st_dest == D_FF) ? 6'd13 : 6'd28;
+    // The feed-forward and the summed current saturate at 15 bits
+    out_top = (st_dest == D_FF || st_counts) ? 6'd13 : 6'd28;
     case (st_mode)
       M_NORM: out_shift = 10'sd28 - $signed({4'd0, leading_bit});
       M_EVEN: begin
@@ -909,8 +924,12 @@ module force_solver #(
     else
       shifted = 48'($signed(st_value) >>> 6'(-out_shift));
 
-    out_saturated = ~out_zero & ~(&st_value)
-                  & ($signed({4'd0, leading_bit}) + out_shift > $signed({4'd0, out_top}));
+    // Minus one has no leading magnitude bit and saturates one shift later
+    if (&st_value)
+      out_saturated = out_shift > $signed({4'd0, out_top}) + 10'sd1;
+    else
+      out_saturated = ~out_zero
+                    & ($signed({4'd0, leading_bit}) + out_shift > $signed({4'd0, out_top}));
     if (out_saturated)
       out_value = (out_top == 6'd13) ? (negative ? 30'h3fffc001 : 30'h00003fff)
                                      : (negative ? 30'h20000000 : 30'h1fffffff);
@@ -948,11 +967,6 @@ module force_solver #(
   assign lane_issue = (state == S_RUN) & (uop.kind == K_ISSUE);
   assign issue_base = (operand.base == FIRST) ? ((coil_step == 3'd0) ? ZERO : ACC) : operand.base;
 
-  // Issues of the current parts, which a joined lane sends to ACC0 alone
-  logic parts_issue;
-
-  assign parts_issue = (pc > P_CURRENT) & (pc < P_CAPTURE);
-
   always_comb begin
     turn_reg2 = 30'd0;
     turn_reg3 = 30'd0;
@@ -987,14 +1001,6 @@ module force_solver #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     logic [15:0] velocity;
-    logic        joined_issue;
-    logic        lane_acc;
-    logic [1:0]  lane_base;
-
-    assign joined_issue = parts_issue & lane_joined[l];
-    assign lane_acc     = operand.acc & ~joined_issue;
-    assign lane_base    = (joined_issue && !operand.acc) ? ACC : issue_base;
-
     assign velocity = (operand.b_reg == 3'd0) ? mover_velocity[lane_first[l]]
                     : (lane_pair[l] ? mover_velocity[lane_second[l]] : 16'sd0);
 
@@ -1044,8 +1050,8 @@ module force_solver #(
       .in_b_reg   (operand.b_reg),
       .in_b_part  (operand.b_part),
       .in_b_value (velocity),
-      .in_acc     (lane_acc),
-      .in_base    (lane_base),
+      .in_acc     (operand.acc),
+      .in_base    (issue_base),
       .in_shift   (operand.shift),
       .in_negate  (operand.negate),
       .reg_write  (reg_write[l]),
@@ -1075,6 +1081,7 @@ module force_solver #(
         case (st_dest_exp)
           E_HA: half_a <= out_exp >>> 1;
           E_HB: half_b <= st_lone_unit ? 10'sd0 : out_exp >>> 1;
+          E_PART: half_b <= out_exp;
           E_0: exponent_0 <= (st_mode == M_FIXED) ? exponent_0 - st_exp : out_exp;
           E_1: exponent_1 <= (st_mode == M_FIXED) ? exponent_1 - st_exp : out_exp;
           E_3: exponent_3 <= out_exp;
@@ -1095,7 +1102,6 @@ module force_solver #(
   // Work SRAM
   // =========================================================================
 
-  logic [29:0] out_current;
   logic [14:0] out_ff;
   logic [4:0]  write_coil;
   logic [3:0]  fill_mask;
@@ -1160,7 +1166,7 @@ module force_solver #(
                        1'b0, turn_reg2[29:15], 1'b0, turn_reg2[14:0]};
         end
         K_WRITE: begin
-          wrk_req   = (turn < 4'(LANES)) & (sub == 2'd3) & ~write_hold;
+          wrk_req   = (turn < 4'(LANES)) & (sub == SUB_WRITE) & ~write_hold;
           wrk_addr  = (stage_half ? 6'd52 : 6'd40) + {2'd0, write_coil[4:1]};
           wrk_fmask = write_coil[0] ? 4'b1100 : 4'b0011;
           wrk_wdata = {2{1'b0, out_ff, 1'b0, out_current[14:0]}};
@@ -1239,72 +1245,54 @@ module force_solver #(
       if (uop.kind == K_NORM)
         norm_issue = (turn < 4'(LANES)) & lane_on[lane_index];
       if (uop.kind == K_WRITE) begin
-        norm_issue    = (turn < 4'(LANES)) & (sub <= 2'd1) & lane_writes[lane_index];
-        norm_source   = sub[0] ? SRC_ACC1 : SRC_ACC0;
+        norm_issue    = (turn < 4'(LANES)) & lane_writes[lane_index];
         norm_mode     = M_FIXED;
-        norm_formula  = sub[0] ? X_FF : X_CURRENT_B;
-        norm_dest     = sub[0] ? D_FF : D_REF;
         norm_dest_exp = E_NONE;
         norm_lone     = LONE_KEEP;
         norm_clear    = 1'b0;
+        case (sub)
+          SUB_PART: begin
+            norm_source   = SRC_ACC0;
+            norm_mode     = M_NORM;
+            norm_formula  = X_CURRENT_B;
+            norm_dest     = D_REF;
+            norm_dest_exp = E_PART;
+          end
+          SUB_FF: begin
+            norm_source   = SRC_ACC1;
+            norm_formula  = X_FF;
+            norm_dest     = D_FF;
+          end
+          SUB_ALIGN: begin
+            norm_source   = need_align ? SRC_SMALL : SRC_PARTS;
+            norm_formula  = need_align ? X_ALIGN : X_COUNTS;
+            norm_dest     = (need_align && a_smaller) ? 3'd3 : D_REF;
+          end
+          SUB_COUNTS: begin
+            norm_source   = SRC_PARTS;
+            norm_formula  = X_COUNTS;
+            norm_dest     = D_REF;
+          end
+          default: norm_issue = 1'b0;
+        endcase
       end
       if (capture_now) begin
         norm_issue    = lane_on[lane_at(capture_lane)];
         norm_lane_now = capture_lane;
         norm_source   = SRC_ACC1;
-        norm_mode     = M_FIXED;
+        norm_mode     = M_NORM;
         norm_formula  = X_CURRENT_A;
         norm_dest     = 3'd3;
-        norm_dest_exp = E_NONE;
+        norm_dest_exp = E_3;
         norm_lone     = LONE_KEEP;
         norm_clear    = 1'b0;
       end
-    end
-  end
-
-  // Sum of the two parts, in the cycle after the second one is scaled. A
-  // part of 2^16 counts or more saturates the current with its own sign.
-  // Where both are that large, the part of the larger multiplier wins: in a
-  // lane that is not joined it is at least four times the other on every
-  // coil it drives, because the multipliers lie 17 bits apart and kF, the
-  // only other factor that differs, spans 2^14.
-  logic               sum_step;
-  logic               large_first;
-  logic               large_second;
-  logic signed [21:0] current_sum;
-  logic [14:0]        current_count;
-  logic               current_saturated;
-
-  assign sum_step = (state == S_RUN) & (uop.kind == K_WRITE) & (turn < 4'(LANES))
-                  & (sub == 2'd2) & lane_writes[lane_index];
-
-  assign large_first  = (|turn_reg3[29:PART_SIGN]) & ~(&turn_reg3[29:PART_SIGN]);
-  assign large_second = (|out_current[29:PART_SIGN]) & ~(&out_current[29:PART_SIGN]);
-
-  always_comb begin
-    current_sum = $signed(turn_reg3[PART_SIGN:0]) + $signed(out_current[PART_SIGN:0]);
-    if (large_first && (first_larger || !large_second)) begin
-      current_saturated = 1'b1;
-      current_count     = turn_reg3[29] ? 15'h4001 : 15'h3fff;
-    end else if (large_second) begin
-      current_saturated = 1'b1;
-      current_count     = out_current[29] ? 15'h4001 : 15'h3fff;
-    end else begin
-      current_saturated = (|current_sum[21:COUNT_SIGN]) & ~(&current_sum[21:COUNT_SIGN]);
-      if (current_saturated)
-        current_count = current_sum[21] ? 15'h4001 : 15'h3fff;
-      else if (current_sum[COUNT_SIGN:COUNT_LOW] == 15'h4000)
-        current_count = 15'h4001;
-      else
-        current_count = current_sum[COUNT_SIGN:COUNT_LOW];
     end
   end
 
   always_ff @(posedge gclk) begin
     if (st_valid && st_dest == D_REF)
       out_current <= out_value;
-    else if (sum_step)
-      out_current[14:0] <= current_count;
     if (st_valid && st_dest == D_FF)
       out_ff <= out_value[14:0];
   end
@@ -1360,7 +1348,7 @@ module force_solver #(
       latency_count      <= 16'd0;
       pc                 <= 7'd0;
       turn               <= 4'd0;
-      sub                <= 2'd0;
+      sub                <= 3'd0;
       coil_step          <= 3'd0;
       newton             <= 2'd0;
       round              <= 3'd0;
@@ -1393,7 +1381,7 @@ module force_solver #(
       latency_count      <= 16'd0;
       pc                 <= 7'd0;
       turn               <= 4'd0;
-      sub                <= 2'd0;
+      sub                <= 3'd0;
       coil_step          <= 3'd0;
       newton             <= 2'd0;
       round              <= 3'd0;
@@ -1440,7 +1428,7 @@ module force_solver #(
           latency_count <= 16'hffff;
       end
 
-      if (sum_step && current_saturated)
+      if (st_valid && st_counts && out_saturated)
         isat_hit <= 1'b1;
       if (wrk_req && wrk_gnt && wrk_we && state == S_RUN && (uop.kind == K_WRITE || uop.kind == K_FILL))
         staging <= 1'b1;
@@ -1459,7 +1447,7 @@ module force_solver #(
           staging         <= 1'b0;
           pc              <= P_LOAD;
           turn            <= 4'd0;
-          sub             <= 2'd0;
+          sub             <= 3'd0;
           coil_step       <= 3'd0;
           newton          <= 2'd0;
           round           <= 3'd0;
@@ -1593,10 +1581,12 @@ module force_solver #(
                 pc   <= pc + 7'd1;
               end else if (!lane_writes[lane_index]) begin
                 turn <= turn + 4'd1;
-              end else if (sub != 2'd3) begin
-                sub <= sub + 2'd1;
+              end else if (sub == SUB_ALIGN && !need_align) begin
+                sub <= SUB_COUNTS + 3'd1;
+              end else if (sub != SUB_WRITE) begin
+                sub <= sub + 3'd1;
               end else if (wrk_req && wrk_gnt) begin
-                sub  <= 2'd0;
+                sub  <= SUB_PART;
                 turn <= turn + 4'd1;
               end
             end
@@ -1630,6 +1620,12 @@ module force_solver #(
 
         default: state <= S_IDLE;
       endcase
+
+      if (assign_stop) begin
+        frame_pending <= 1'b1;
+        lane_on       <= '0;
+        state         <= S_IDLE;
+      end
     end
   end
 

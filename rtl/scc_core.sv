@@ -646,7 +646,8 @@ module scc_core #(
   // of the solver's first u_work read, and the solver reads neither again.
   // SPI writes to u_calib and the tables wait until then, so one solve never
   // mixes the old and the new form of a word that two movers share. Without
-  // CFG_VALID the assignment cannot read, so the writes pass.
+  // CFG_VALID the writes pass, because the solver then stops the assignment
+  // and reads every word again once CFG_VALID is set.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n)
       assign_reading <= 1'b0;
