@@ -185,10 +185,11 @@ module nufenen_chip_tb;
 
   // Burst verdicts
   int     checked_upto = -1;
-  bit     burst_reuse   [RING];
-  int     burst_ovw_min [RING];
-  int     burst_ovw_max [RING];
-  int     burst_used    [RING];
+  int     burst_reuse_min [RING];
+  int     burst_reuse_max [RING];
+  int     burst_ovw_min   [RING];
+  int     burst_ovw_max   [RING];
+  int     burst_used      [RING];
   int     check_from = 0;                  // first burst that is checked
   int     peak_from_burst = -1;            // first burst of the peak-load span
   bit     checker_on = 1'b0;
@@ -1101,7 +1102,7 @@ module nufenen_chip_tb;
     int     r;
 
     r = ring(b);
-    burst_reuse[r] = 1'b0; burst_ovw_min[r] = 0; burst_ovw_max[r] = 0; burst_used[r] = -1;
+    burst_reuse_min[r] = 0; burst_reuse_max[r] = 0; burst_ovw_min[r] = 0; burst_ovw_max[r] = 0; burst_used[r] = -1;
     if (b < check_from) begin
       // not judged: take the model's expectation
       chosen = -1;
@@ -1165,8 +1166,19 @@ module nufenen_chip_tb;
     // Bookkeeping: reuse, or sets that were passed over
     if (chosen < 0 && peak_from_burst >= 0 && b >= peak_from_burst)
       fail($sformatf("burst %0d runs without a new set inside the peak-load span", b));
-    if (chosen < 0) burst_reuse[r] = 1'b1;
-    else begin
+    if (chosen < 0) begin
+      burst_reuse_min[r] = 1;
+      burst_reuse_max[r] = 1;
+    end else begin
+      // A set too close to the window close that the banks explain as well
+      // may have missed it. Frames that alternate two variants make the banks
+      // show the set before last, so the burst may be a reuse.
+      if (must < 0 && set_timing(chosen, b) == 2) begin
+        int    bank_refs [COILS];
+        int    bank_loose;
+        string bank_why;
+        if (explains(b, -1, bank_refs, bank_why, bank_loose)) burst_reuse_max[r] = 1;
+      end
       burst_used[r] = set_frame[chosen];
       for (int c = set_head; c != chosen; c = (c + 1) % RING) begin
         int next;
@@ -1186,7 +1198,8 @@ module nufenen_chip_tb;
       bit ok;
       seen_count = 0;
       for (int k = 0; k < COILS; k++) if (duty_seen(b, k, ok) >= 0) seen_count++;
-      $display("NOTE burst %0d uses frame %0d, %0d duties seen, coil 3 ref %0d duty %0d", b, burst_used[r],
+      $display("NOTE burst %0d uses frame %0d%s, %0d duties seen, coil 3 ref %0d duty %0d", b, burst_used[r],
+               (burst_reuse_max[r] > burst_reuse_min[r]) ? " or reuses the banks" : "",
                seen_count, refs[3], obs_after[ring(b + 1)][3]);
     end
     apply_burst(b, chosen, refs);
@@ -1483,11 +1496,12 @@ module nufenen_chip_tb;
 
   task automatic compare_counters(int start [4], int burst_before, int stop [4], int burst_after,
                                   int frames, int crc_errors, int frame_overwrites);
-    int reuse, ovw_min, ovw_max;
+    int reuse_min, reuse_max, ovw_min, ovw_max;
     wait_checked(burst_after);
-    reuse = 0; ovw_min = frame_overwrites; ovw_max = frame_overwrites;
+    reuse_min = 0; reuse_max = 0; ovw_min = frame_overwrites; ovw_max = frame_overwrites;
     for (int b = burst_before + 1; b <= burst_after; b++) begin
-      reuse   += burst_reuse[ring(b)];
+      reuse_min += burst_reuse_min[ring(b)];
+      reuse_max += burst_reuse_max[ring(b)];
       ovw_min += burst_ovw_min[ring(b)];
       ovw_max += burst_ovw_max[ring(b)];
     end
@@ -1497,9 +1511,9 @@ module nufenen_chip_tb;
           $sformatf("CRC_ERRORS rose by %0d, model %0d", stop[1] - start[1], crc_errors));
     check(stop[2] - start[2] >= ovw_min && stop[2] - start[2] <= ovw_max,
           $sformatf("OVERWRITES rose by %0d, model %0d..%0d", stop[2] - start[2], ovw_min, ovw_max));
-    check(stop[3] - start[3] == reuse,
-          $sformatf("REUSES rose by %0d over bursts %0d..%0d, model %0d",
-                    stop[3] - start[3], burst_before + 1, burst_after, reuse));
+    check(stop[3] - start[3] >= reuse_min && stop[3] - start[3] <= reuse_max,
+          $sformatf("REUSES rose by %0d over bursts %0d..%0d, model %0d..%0d",
+                    stop[3] - start[3], burst_before + 1, burst_after, reuse_min, reuse_max));
   endtask
 
   // Read staging half h of u_work and compare with a solution
