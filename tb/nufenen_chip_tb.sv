@@ -2414,6 +2414,7 @@ module nufenen_chip_tb;
   int     table_ke_now [3][TABLE_WORDS];
   longint command_cyc = 0;                 // sample at which the last MEM_CMD frame started
   int     newest_half = -1;                // staging half of the newest complete set
+  real    table_part [COILS];              // larger part of each coil in the last solve_tables
 
   always @(negedge spi_cs_n) command_cyc = cyc;
 
@@ -2451,6 +2452,7 @@ module nufenen_chip_tb;
     r.range = 0; r.chain = 0; r.singular = 0; r.isat_must = 0; r.isat_may = 0;
     for (int k = 0; k < COILS; k++) begin
       r.covered[k] = 0; r.exact[k] = 0.0; r.ff[k] = 0;
+      table_part[k] = 0.0;
     end
 
     // Coils under each plate
@@ -2525,8 +2527,10 @@ module nufenen_chip_tb;
       if (count == 1) begin
         if (naa == 0.0) begin r.singular = 1; continue; end
         for (int k = 0; k < COILS; k++)
-          if (on[members[0]][k])
+          if (on[members[0]][k]) begin
             r.exact[k] = (real'(c.weight[k]) / 16384.0) * (real'(kf[members[0]][k]) / 16384.0) * fa / naa;
+            table_part[k] = (r.exact[k] < 0.0) ? -r.exact[k] : r.exact[k];
+          end
       end else begin
         fb  = real'(sext16(sc.thrust[members[1]]));
         det = naa * nbb - nab * nab;
@@ -2534,10 +2538,17 @@ module nufenen_chip_tb;
         la = (nbb * fa - nab * fb) / det;
         lb = (naa * fb - nab * fa) / det;
         for (int k = 0; k < COILS; k++)
-          if (on[members[0]][k] || on[members[1]][k])
+          if (on[members[0]][k] || on[members[1]][k]) begin
+            real pa, pb;
+            pa = (real'(c.weight[k]) / 16384.0) * (real'(kf[members[0]][k]) / 16384.0) * la;
+            pb = (real'(c.weight[k]) / 16384.0) * (real'(kf[members[1]][k]) / 16384.0) * lb;
             r.exact[k] = (real'(c.weight[k]) / 16384.0) *
                          ((real'(kf[members[0]][k]) / 16384.0) * la +
                           (real'(kf[members[1]][k]) / 16384.0) * lb);
+            if (pa < 0.0) pa = -pa;
+            if (pb < 0.0) pb = -pb;
+            table_part[k] = (pa > pb) ? pa : pb;
+          end
       end
     end
     if (r.singular) begin r.staged = 0; return r; end
@@ -2568,6 +2579,23 @@ module nufenen_chip_tb;
     return 1'b1;
   endfunction
 
+  // Parts that cancel may leave, beyond the usual tolerance, an error of
+  // 2^-CANCEL_BITS of the larger part of the coil
+  localparam int CANCEL_BITS = 24;
+
+  function automatic bit cancel_ok(solution_t s, real larger, int k, int value);
+    real x, tol;
+    int  lo, hi;
+    if (!s.covered[k]) return value == 0;
+    tol = current_tolerance(s.exact[k]) + larger * (2.0 ** (-CANCEL_BITS));
+    if (s.exact[k] - tol > real'(CUR_MAX)) return value == CUR_MAX;
+    if (s.exact[k] + tol < -real'(CUR_MAX)) return value == -CUR_MAX;
+    x  = target_current(s, k);
+    lo = sat(longint'($ceil(x - tol)), -CUR_MAX, CUR_MAX);
+    hi = sat(longint'($floor(x + tol)), -CUR_MAX, CUR_MAX);
+    return value >= lo && value <= hi;
+  endfunction
+
   task automatic write_entry(int bank, int index, int kf, int ke);
     spi_words[0] = 16'(kf & 16'h7FFF);
     spi_words[1] = 16'(ke & 16'h7FFF);
@@ -2583,10 +2611,11 @@ module nufenen_chip_tb;
     cal.weight[coil] = weight;
   endtask
 
-  // Frame of scene s, and a MEM_CMD taken delay cycles after its last
-  // nibble when command is not negative. The last nibble is sampled 71.5
-  // link cycles after link_frame rises.
-  task automatic frame_and_command(scene_t s, int delay, int command, output int taken);
+  // Frame of scene s, and a write of command to MEM_CMD, or to address,
+  // taken delay cycles after its last nibble when command is not negative.
+  // The last nibble is sampled 71.5 link cycles after link_frame rises.
+  task automatic frame_and_command(scene_t s, int delay, int command, output int taken,
+                                   input int address = REG_MEM_CMD);
     logic [15:0] words [FRAME_WORDS];
     s.seq = frame_seq & 12'hFFF;
     frame_seq++;
@@ -2600,7 +2629,7 @@ module nufenen_chip_tb;
         #(rise + 71.5 * link_period + real'(delay - command_lead()) * clk_period - $realtime);
         spi_acquire();
         spi_words[0] = 16'(command);
-        spi_write_frame(REG_MEM_CMD, 1);
+        spi_write_frame(address, 1);
         spi_release();
       end
     join
@@ -2722,18 +2751,110 @@ module nufenen_chip_tb;
   endtask
 
   // =========================================================================
+  // Solver: a weak mover beside a strong one
+  // =========================================================================
+
+  // Entries first to first + count - 1 of the three banks, one kF for each
+  // bank and kE 0
+  task automatic plate_span(int first, int count, int first_kf, int second_kf, int third_kf);
+    int kf [3];
+    kf = '{first_kf, second_kf, third_kf};
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int n = 0; n < count; n++) begin
+        spi_words[2 * n]     = 16'(kf[bank] & 16'h7FFF);
+        spi_words[2 * n + 1] = 16'h0000;
+        table_kf_now[bank][first + n] = kf[bank];
+        table_ke_now[bank][first + n] = 0;
+      end
+      mem_stream(MEM_TABLE0 + bank, first, 2 * count);
+    end
+  endtask
+
+  // Mover 0 at coil 8 on FAR_ENTRY and mover 3 at near_coil on NEAR_ENTRY,
+  // both standing. With cancel set, each coil may also be off by
+  // 2^-CANCEL_BITS of its larger part.
+  task automatic weak_mover_case(int near_coil, int far_force, int near_force, bit cancel);
+    scene_t    s;
+    solution_t sol;
+    real       larger [COILS];
+    int        refs [COILS], ffs [COILS], status, taken;
+    bit        staged, ok;
+    string     what;
+    what = $sformatf("mover 0 at coil 8 kF %0d %0d %0d force %0d, mover 3 at coil %0d kF %0d %0d %0d force %0d",
+                     table_kf_now[0][FAR_ENTRY], table_kf_now[1][FAR_ENTRY], table_kf_now[2][FAR_ENTRY], far_force,
+                     near_coil, table_kf_now[0][NEAR_ENTRY], table_kf_now[1][NEAR_ENTRY], table_kf_now[2][NEAR_ENTRY],
+                     near_force);
+    s = empty_scene();
+    s.valid[0] = 1; s.pos_hi[0] = 8;         s.pos_lo[0] = FAR_ENTRY << 7;  s.thrust[0] = far_force & 16'hFFFF;
+    s.valid[3] = 1; s.pos_hi[3] = near_coil; s.pos_lo[3] = NEAR_ENTRY << 7; s.thrust[3] = near_force & 16'hFFFF;
+    sol = solve_tables(s, cal);
+    larger = table_part;
+    check(sol.staged && sol.isat_must, $sformatf("bench: %s gives no staged and saturated set", what));
+    frame_and_command(s, 0, -1, taken);
+    solve_end(what, status, staged);
+    if (!staged) return;
+    check(status[ST_ISAT], $sformatf("%s: STATUS 0x%03h, ISAT clear", what, status));
+    read_staged(12'b000001110000, refs, ffs);
+    for (int k = 8; k <= 13; k++) begin
+      ok = cancel ? cancel_ok(sol, larger[k], k, refs[k]) : staged_ok(sol, k, refs[k]);
+      check(ok, $sformatf("%s: coil %0d staged %0d, exact %.1f, larger part %.4g", what, k, refs[k], sol.exact[k],
+                          larger[k]));
+      check(ffs[k] == sol.ff[k], $sformatf("%s: coil %0d feed-forward %0d, model %0d", what, k, ffs[k], sol.ff[k]));
+    end
+    if (cancel)
+      $display("NOTE cancelling parts, coil 10: staged %0d, exact %.2f, error %.3g of the larger part %.4g",
+               refs[10], sol.exact[10], (real'(refs[10]) - sol.exact[10]) / larger[10], larger[10]);
+  endtask
+
+  // The weak mover's multiplier lies within 16 bits of the strong one's.
+  // Coil 10 carries no kF of mover 3, so the two are independent.
+  task automatic weak_mover_sweep();
+    int forces [5];
+    forces = '{64, 512, 4096, 16384, 32767};
+    plate_span(FAR_ENTRY, 11, 1, 1, 1);
+    plate_span(NEAR_ENTRY, 11, 0, -1, -1);
+    for (int k = 0; k < COILS; k++) begin
+      int weight;
+      weight = (k >= 8 && k <= 12) ? 1 : 16384;
+      if (cal.weight[k] != weight) write_weight(k, weight);
+    end
+    for (int n = 0; n < 5; n++) weak_mover_case(10, -1, forces[n], 1'b0);
+    plate_entry(FAR_ENTRY, -3, 1, 0);
+    weak_mover_case(10, -1, 32767, 1'b0);
+    weak_mover_case(10, -1, 4096, 1'b0);
+
+    // Parts of about 3e10 counts that cancel to -62.5 on coil 10
+    plate_entry(FAR_ENTRY, 0, -1, -4);
+    plate_entry(NEAR_ENTRY, 0, 4, -1);
+    write_weight(8, 16384);
+    write_weight(9, 2193);
+    write_weight(10, 31431);
+    write_weight(11, 1142);
+    weak_mover_case(9, -32436, -16891, 1'b1);
+  endtask
+
+  // =========================================================================
   // Solver: loss weight and table entry written during a solve
   // =========================================================================
+
+  // MEM_CMD posted while CFG_VALID is clear, which must not be held, then
+  // CFG_VALID set again with the other CTRL bits as they were
+  task automatic valid_gap_write(int command, int control, string what);
+    int status;
+    reg_write(REG_MEM_CMD, command);
+    mem_wait_idle($sformatf("a write with CFG_VALID clear (%s)", what), status);
+    reg_write(REG_CTRL, control | 4);
+  endtask
 
   // A sharing pair over coils 4 to 7 whose weight of coil 5 flips between
   // two values, the write taken delay cycles after the frame's last nibble.
   // Every value of the set comes from the old weight or every one from the
   // new weight.
-  task automatic weight_during_solve(int delay);
+  task automatic weight_during_solve(int delay, bit valid_clear = 1'b0);
     scene_t    s;
     solution_t old_set, new_set;
     calib_t    changed;
-    int        refs [COILS], ffs [COILS], status, taken, weight;
+    int        refs [COILS], ffs [COILS], status, taken, weight, control;
     bit        staged, old_ok, new_ok;
     string     what;
     weight  = (cal.weight[5] == 6000) ? 26000 : 6000;
@@ -2742,12 +2863,20 @@ module nufenen_chip_tb;
     s = empty_scene();
     s.valid[0] = 1; s.pos_hi[0] = 4; s.pos_lo[0] = 16'h3040; s.vel[0] = 1200;  s.thrust[0] = -3279 & 16'hFFFF;
     s.valid[1] = 1; s.pos_hi[1] = 5; s.pos_lo[1] = 16'h30A0; s.vel[1] = -800 & 16'hFFFF; s.thrust[1] = 3740;
-    old_set = solve_frame(s, cal);
-    new_set = solve_frame(s, changed);
+    old_set = solve_tables(s, cal);
+    new_set = solve_tables(s, changed);
     reg_write(REG_MEM_ADDR, mem_address(MEM_CALIB, 5));
     reg_write(REG_MEM_DATA0 + 3, weight);
-    frame_and_command(s, delay, 2 | (8 << 2), taken);
-    what = $sformatf("weight of coil 5 written %0d to %0d %0d cycles after the frame", cal.weight[5], weight, taken);
+    if (valid_clear) begin
+      reg_read(REG_CTRL, control);
+      frame_and_command(s, delay, control & ~4, taken, REG_CTRL);
+      what = $sformatf("weight of coil 5 written %0d to %0d with CFG_VALID cleared %0d cycles after the frame",
+                       cal.weight[5], weight, taken);
+      valid_gap_write(2 | (8 << 2), control, what);
+    end else begin
+      frame_and_command(s, delay, 2 | (8 << 2), taken);
+      what = $sformatf("weight of coil 5 written %0d to %0d %0d cycles after the frame", cal.weight[5], weight, taken);
+    end
     cal = changed;
     solve_end(what, status, staged);
     if (!staged) return;
@@ -2760,27 +2889,32 @@ module nufenen_chip_tb;
                     old_set.exact[7], new_set.exact[4], new_set.exact[5], new_set.exact[6], new_set.exact[7]));
   endtask
 
-  // Two movers whose fractions share index TABLE_ENTRY, lone at coils 0 and
-  // 12 or a pair at coils 0 and 2, and entry TABLE_ENTRY + step of u_table0
-  // flipped between the model's value and another by a write taken delay
-  // cycles after the frame's last nibble
+  // Two movers whose fractions share index TABLE_ENTRY, at coils first and
+  // second (a pair when their plates overlap), and entry TABLE_ENTRY + step
+  // of u_table0 flipped between the model's value and another by a write
+  // taken delay cycles after the frame's last nibble
   localparam int TABLE_ENTRY = 97;
 
-  task automatic entry_during_solve(int delay, bit pair, int step);
+  task automatic entry_during_solve(int delay, int first, int second, int step, bit valid_clear = 1'b0);
     scene_t    s;
     solution_t old_set, new_set;
-    int        refs [COILS], ffs [COILS], status, taken, index, kf, ke, mask;
+    int        refs [COILS], ffs [COILS], status, taken, index, kf, ke, mask, control;
     bit        staged, old_ok, new_ok, model;
-    string     what;
+    string     what, movers;
     index = TABLE_ENTRY + step;
     model = (table_kf_now[0][index] == table_kf(0, index));
     kf    = model ? 12000 : table_kf(0, index);
     ke    = model ? -9000 : table_ke(0, index);
-    mask  = pair ? 12'b000000000111 : 12'b000001000011;
+    mask  = 0;
+    for (int j = 0; j < 3; j++) begin
+      mask[(first + j) / 2]  = 1'b1;
+      mask[(second + j) / 2] = 1'b1;
+    end
+    movers = $sformatf("%s at coils %0d and %0d", (second - first < 3) ? "a pair" : "lone movers", first, second);
     s = empty_scene();
-    s.valid[0] = 1; s.pos_hi[0] = 0; s.pos_lo[0] = (TABLE_ENTRY << 7) | 30; s.vel[0] = 2500;
+    s.valid[0] = 1; s.pos_hi[0] = first; s.pos_lo[0] = (TABLE_ENTRY << 7) | 30; s.vel[0] = 2500;
     s.thrust[0] = 6000;
-    s.valid[1] = 1; s.pos_hi[1] = pair ? 2 : 12; s.pos_lo[1] = (TABLE_ENTRY << 7) | 90; s.vel[1] = -1800 & 16'hFFFF;
+    s.valid[1] = 1; s.pos_hi[1] = second; s.pos_lo[1] = (TABLE_ENTRY << 7) | 90; s.vel[1] = -1800 & 16'hFFFF;
     s.thrust[1] = -4500 & 16'hFFFF;
     old_set = solve_tables(s, cal);
     table_kf_now[0][index] = kf;
@@ -2789,9 +2923,17 @@ module nufenen_chip_tb;
     reg_write(REG_MEM_ADDR, mem_address(MEM_TABLE0, index));
     reg_write(REG_MEM_DATA0, kf & 16'h7FFF);
     reg_write(REG_MEM_DATA0 + 1, ke & 16'h7FFF);
-    frame_and_command(s, delay, 2 | (3 << 2), taken);
-    what = $sformatf("u_table0 entry %0d written to kF %0d kE %0d %0d cycles after a frame of %s", index, kf, ke,
-                     taken, pair ? "a pair at coils 0 and 2" : "lone movers at coils 0 and 12");
+    if (valid_clear) begin
+      reg_read(REG_CTRL, control);
+      frame_and_command(s, delay, control & ~4, taken, REG_CTRL);
+      what = $sformatf("u_table0 entry %0d written to kF %0d kE %0d with CFG_VALID cleared %0d cycles after a frame of %s",
+                       index, kf, ke, taken, movers);
+      valid_gap_write(2 | (3 << 2), control, what);
+    end else begin
+      frame_and_command(s, delay, 2 | (3 << 2), taken);
+      what = $sformatf("u_table0 entry %0d written to kF %0d kE %0d %0d cycles after a frame of %s", index, kf, ke,
+                       taken, movers);
+    end
     solve_end(what, status, staged);
     if (!staged) return;
     read_staged(mask, refs, ffs);
@@ -2840,7 +2982,14 @@ module nufenen_chip_tb;
     write_weight(5, 6000);
     for (int delay = 4; delay <= 40; delay++) weight_during_solve(delay);
 
-    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, delay[0], delay[1]);
+    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, 0, delay[0] ? 2 : 12, delay[1]);
+
+    weak_mover_sweep();
+
+    // Words written while CFG_VALID is cleared during coil assignment
+    write_weight(5, 6000);
+    for (int delay = 17; delay <= 34; delay++) weight_during_solve(delay, 1'b1);
+    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, 4, 16, delay[0], 1'b1);
   endtask
 
   // =========================================================================
@@ -2851,7 +3000,7 @@ module nufenen_chip_tb;
     int landed, cycles, c0 [4], c1 [4], b0, b1, covered, shift, first, offset;
     bit seen [-30:30];
     solution_t sol;
-    watchdog_periods = 300;
+    watchdog_periods = 480;
     bring_up(96, 4);
     moderate_scene();
     variant_count = 2;
