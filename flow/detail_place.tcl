@@ -165,6 +165,65 @@ foreach sram [$block getInsts] {
 puts "SRAM read registers moved to their pins: $read_registers"
 
 # ----------------------------------------------------------------------------
+# SRAM tie groups
+# ----------------------------------------------------------------------------
+
+# Synthesis ties every constant SRAM input to one tie cell. Each run of
+# sram_tie_group neighbouring pins gets a tie cell of its own in front of
+# them, and the group nets are kept from repair, which would split them
+# into a tie cell a pin.
+set sram_ties 0
+set tie_nets {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$sram getBBox]
+  set tied {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      set pin [$iterm getBBox]
+      lappend tied [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin] [$pin yMax] $iterm $driver]
+    }
+  }
+  set tied [lsort -integer -index 0 $tied]
+  for {set first 0} {$first < [llength $tied]} {incr first $sram_tie_group} {
+    set group [lrange $tied $first [expr {$first + $sram_tie_group - 1}]]
+    lassign [lindex $group [expr {[llength $group] / 2}]] x pin_y0 pin_y1 iterm driver
+    if {$pin_y0 - [$box yMin] < [$box yMax] - $pin_y1} {
+      set y [expr {[$box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    }
+    set master [$driver getMaster]
+    set output [lindex [lmap term [$master getMTerms] {expr {[$term getIoType] eq "OUTPUT" ? [$term getName] : [continue]}}] 0]
+    set tie [odb::dbInst_create $block $master "sram_tie_$sram_ties"]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_tied_$sram_ties"]
+    [$tie findITerm $output] connect $net
+    foreach entry $group {
+      set load [lindex $entry 3]
+      $load disconnect
+      $load connect $net
+    }
+    lappend tie_nets [$net getName]
+    incr sram_ties
+  }
+}
+global_connect
+set_dont_touch [get_nets $tie_nets]
+puts "SRAM tie cells: $sram_ties"
+
+# ----------------------------------------------------------------------------
 # Trees of the widest nets
 # ----------------------------------------------------------------------------
 

@@ -207,6 +207,11 @@ set port_buffer         sg13g2_buf_4
 # placement still in heaps (run r19).
 set place_keep_repair_overflow 0
 
+# Tied SRAM input pins share a tie cell by groups of this many along their
+# edge. Repair would give every pin a cell of its own, 352 for the BIST
+# mask pins alone.
+set sram_tie_group 8
+
 # Nets with more loads than this, other than clocks and ties, get a
 # balanced tree of groups of fanout_tree_size sinks, a cell each level
 set fanout_tree_loads   512
