@@ -238,6 +238,14 @@ loads that are neither clocks nor ties, the scan enable and the core reset,
 then get balanced buffer trees of eight loads a group, found by halving
 the set of loads along its longer side, before design repair.
 
+Synthesis ties every constant SRAM input to one tie cell: the 352 BIST
+mask pins (``A_BIST_BM``) and ``A_DLY`` of each macro. Design repair would
+give each of those pins a tie cell of its own. The tied pins of each SRAM
+are instead taken in groups of eight along the pin edge, and each group
+gets a sg13g2_tiehi in front of its middle pin, 51 in all. The group nets
+are dont_touch, so that repair keeps them. In run r29 this took the tie
+cells from 4,826 to 2,068 um2.
+
 Once the pad buffers are in, the two test clock selects and the register
 that divides adc_sclk from clk are moved to the core edge in front of their
 pads. adc_cnv is timed against adc_sclk at the pins, and its hold at the
@@ -411,6 +419,11 @@ and the tree. Trials that differ only after global placement ended up to
 9,072 um2 apart, most of it in the clock tree and the hold cells, so the
 margin of trial Z under the goal lies inside that spread (run r20,
 section 4).
+
+With the RTL of release 2.4 the layout without the SRAM tie groups of
+section 5 came to 697,172 um2, 2,507 um2 over the goal. The groups took
+the tie cells down by 2,758 um2, and the whole layout to 694,039 um2
+(run r29).
 
 6 Clock trees
 =============

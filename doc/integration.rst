@@ -442,17 +442,11 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.3 repairs the solver's currents beside a mover far past
-saturation, SPI access to the loop-state banks during the burst and to the
-solver's inputs during coil assignment, ``SOLVE_CYCLES`` of a frame that
-waits, and an SPI frame cut by ``rst_n``, and times the SPI inputs from the
-falling edge. Its pins and register map are those of release 2.2. It rests
-on run r28, ``make signoff`` from a clean checkout at the commit named in the
-README, and on the release run on its database (runs/release_2_3.rst).
-Release 2.2 stands on run r22 and is rebuilt from commit b537a89 or c5afac5,
-release 2.1 on run r18 from commit 16b1432, release 2.0 on run r11 from
-commit fbd37bd, and releases 1.0 and 1.1 on runs r07 and r09 from commit
-f4ec457. The limitations below remain.
+Release 2.4 has the pins and register map of release 2.3. It rests on run
+r30, ``make signoff`` from a clean checkout at the commit named in the
+README, and on the release run on its database. The README lists the
+earlier releases and the commits that rebuild them. The limitations below
+remain.
 
 * The sign-off testbench alone catches 27 of the 30 mutants drawn on the
   release 2.3 RTL and 18 of the 20 in control logic (run r28). Mutants 4 and 10 (a
@@ -466,9 +460,9 @@ f4ec457. The limitations below remain.
   ``test=latency`` (runs/r23_bench_periods.rst, section 4).
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
-  apart. A frame that the host sends less than 804 cycles after the
-  previous one waits for its solve and can take up to 2,026 cycles (1,465
-  measured).
+  apart. A frame that the host sends less than 796 cycles after the
+  previous one waits for its solve and can take up to 2,018 cycles (1,477
+  measured in run r29).
 * Two SPI accesses are at least 94 clk cycles apart, so no access from the
   pins can fall inside a core soft-reset pulse or within two cycles of a
   BIST start. The outcomes of those cases (specification, section 11.2) are
@@ -508,22 +502,14 @@ f4ec457. The limitations below remain.
   Synthesis keeps the best of four builds for this reason. A tie cell
   shared by eight SRAM pins, in place of one a pin, saved 2,765 um2 of tie
   cells in trial H of run r25 and is not yet in the flow.
-* The solver meets the specification's tolerance on every coil of the
-  bench and of a sweep of 46,392 coils on a unit testbench of the solver
-  (not kept in the repository), except 2 coils of that sweep. There the two
-  movers' parts of the current (about 1.7e8 and 1.7e6 counts) cancel to 92
-  and 21 counts, which would need the multipliers exact to about 2^-23, and
-  the release 2.2 solver gives the same values. A pair whose multipliers
-  lie within 16 bits of each other sums its parts on the larger exponent,
-  so where that exponent is above -30 a coil driven by the weaker mover
-  alone moves in steps of one count or more. No frame of the sweep missed
-  the tolerance by that.
 * An SPI write to ``u_calib`` or a table taken while coil assignment reads
   waits until the solver's first ``u_work`` read, up to 139 cycles measured
   and 160 by count, and an SPI access to a loop-state bank during the burst
   waits up to 35 cycles (interface, section 4). Writes made while
-  ``CFG_VALID`` is clear are not held, so a solve that waits for
-  ``CFG_VALID`` can use words from before and after them.
+  ``CFG_VALID`` is clear are not held. A solve that loses ``CFG_VALID``
+  during coil assignment stops and solves its frame again once
+  ``CFG_VALID`` is set, which adds the time ``CFG_VALID`` was clear and the
+  assignment done so far to that frame's ``SOLVE_CYCLES``.
 * An SPI frame whose ``spi_cs_n`` falls while ``rst_n`` is low must have its
   first ``spi_sclk`` rise at least 10 ns after ``rst_n`` rises, or its first
   bits can meet the release of the frame logic (specification, section
@@ -542,49 +528,6 @@ f4ec457. The limitations below remain.
   1.5 ns, all with setup slack of +0.367 ns or more and none at an SRAM
   input or a pad (floorplan document, section 5.2). Coupling noise on
   these long, slow wires is not analysed.
-
-The limitations of release 2.2 that release 2.3 removes are listed below.
-
-* A mover whose multiplier lay far above its partner's took the bits of the
-  other, so that a coil driven by the weaker mover alone could carry 0
-  where the exact current was 1,522.
-* An SPI read of a loop-state word during the burst returned the word from
-  before it, and an SPI write was overwritten by the burst.
-* A loss weight or table entry that two movers share, written over SPI
-  during coil assignment, could reach one mover in the old form and the
-  other in the new, or make a pair singular.
-* ``SOLVE_CYCLES`` read the solve alone for a frame that waited more than
-  65,535 cycles, and counted from the end of the clear for a frame stored
-  during BIST or a core soft reset.
-* The rest of an SPI frame cut by ``rst_n`` was decoded as a new frame, so
-  it could write any register.
-* The SPI inputs were timed from the rising edge of ``spi_sclk``, which gave
-  the chip 30 ns of setup where a mode-0 host leaves it 5 ns.
-
-The limitations of release 2.1 that release 2.2 removes are listed below.
-
-* Utilization over the L was 55.4 %, because the 0.50 ns slew limit of the
-  layout on every data net added about 4,600 buffers. Release 2.2 holds
-  data nets to Liberty's limits and repairs the paths under its setup
-  margin instead (floorplan document, sections 5.2 and 5.3).
-* The worst hold slack at the fast corner was +0.037 ns, on scan-data
-  paths inside the reference copy. With the scan chain taken by clock leaf
-  it is +0.099 ns, at the inputs of u_table0.
-
-The limitations of release 1.1 that revision 2.0 removes are listed below.
-
-* A fault cause raised in the first cycles of a core soft reset was lost,
-  and a parity error in flight raced ``FAULT``. The soft reset is now a
-  synchronous clear, and every cause raised at or before edge 1 of the
-  pulse is recorded.
-* BIST started in the first cycle of ``INIT_DONE`` could run while the gate
-  enables rose. The start is now refused when a gate enable is on or turns
-  on with it.
-* Every BIST run left parity faults in ``FAULT``. No unit now reads an SRAM
-  that BIST has destroyed before it has been written again.
-* The LEF abstract blocked the Metal5 signal pins. The obstruction now
-  leaves them free.
-* The spare groups held no flip-flop. Each group now holds two.
 
 10 Next revision
 ================

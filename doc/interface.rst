@@ -225,7 +225,7 @@ SPI write of a loop word granted before the burst       the burst writes the wor
 Loop register written during a burst                    ``KP``, ``KI``, ``INT_LIM`` or ``VBUS_SCALE``: the coils issued after the write takes effect use the new value (order free)
 SPI access to a loop word during a copy run             waits for at most one write of the copy; a read holds the reference before or after the copy (order free)
 SPI access to ``u_calib`` during a readout              waits at most three cycles for the readers, and a write also waits while coil assignment reads; a written word is used by its reader in the old or the new form (order free)
-Table or weight written with ``CFG_VALID`` clear        not held; a solve under way waits for ``CFG_VALID`` and can use words from before and after the write (order free per word)
+Table or weight written with ``CFG_VALID`` clear        not held; a solve whose coil assignment was still reading when ``CFG_VALID`` was cleared stops and takes its frame again (or a newer one, no count) once ``CFG_VALID`` is set, so it uses the new word for every mover; a solve past its first ``u_work`` read ends with the words it read
 ``MEM_ADDR`` written while an access is posted          the posted access keeps the SRAM and word it was posted with
 Frame arrives during a solve                            stored; the solver takes the newest at its next start
 Two good frames before the solver starts                the older is counted in ``OVERWRITES``

@@ -129,14 +129,14 @@ that requesters ranked above the solver can take from it (section 10.2). The
 solve alone depends only on the number of groups and slots, because every
 microcode loop runs over the coils of a group. Each group takes one solver
 round, so four lone movers give the longest solve. The bench run
-``test=latency`` times it alone as listed below.
+``test=latency`` times it alone as listed below (run r29).
 
 ==============================  ============
 Movers                          Solve alone
 ==============================  ============
-Two sharing pairs               822 cycles
-A pair and two lone movers      932 cycles
-Four lone movers                1,042 cycles
+Two sharing pairs               828 cycles
+A pair and two lone movers      933 cycles
+Four lone movers                1,038 cycles
 ==============================  ============
 
 The solver's accesses in one solve are counted below for the two cases that
@@ -177,41 +177,41 @@ The sum gives the worst case below.
 ==============================  =================  =================
 Term                            Two sharing pairs  Four lone movers
 ==============================  =================  =================
-Solve alone                     822                1,042
+Solve alone                     828                1,038
 Reference copy                  12                 12
 ADC readers                     36                 36
 SPI                             10                 12
-Worst case                      880                1,102
+Worst case                      886                1,098
 ==============================  =================  =================
 
-With one lane the worst solve is therefore 1,102 cycles, within the bound of
+With one lane the worst solve is therefore 1,098 cycles, within the bound of
 1,400. The bench run ``test=latency`` drives this contention with both
 cases, the frame arriving in the readout and the solve spanning the loop
-burst and the copy, and measures at most 825 and 1,045 cycles.
+burst and the copy, and measures at most 831 and 1,041 cycles.
 
 A frame that arrives during a solve adds the rest of that solve to its own.
 Frames follow each other at least 76 link cycles apart, 1,520 ns or 178 clk
-cycles, so a frame that waits can reach 1,102 - 178 + 1,102 = 2,026 cycles.
+cycles, so a frame that waits can reach 1,098 - 178 + 1,098 = 2,018 cycles.
 The bound is met for every frame when frames arrive at least
-2 x 1,102 - 1,400 = 804 cycles apart, which one frame per PWM period gives.
+2 x 1,098 - 1,400 = 796 cycles apart, which one frame per PWM period gives.
 A frame that follows the previous one more closely can exceed it, and its
 latency is then not bounded by 1,400 cycles. The bench run
-``test=latency`` measures 1,465 cycles for a frame sent 181 cycles after
+``test=latency`` measures 1,477 cycles for a frame sent 181 cycles after
 another, with two sharing pairs, and prints it apart from the solve
 latency.
 
 The same sums for the builds with two and three MAC lanes are given below,
 from the run ``test=latency`` with the lane count set in the testbench (run
-r25). With more than one lane the groups share the solver rounds, so
+r29). With more than one lane the groups share the solver rounds, so
 the longest solve alone is the longest of the three cases that the run
 times. The spacing is the one above which every frame meets the bound.
 
 =====  ==============================  ==========  =============  ==============  ============
 Lanes  Longest solve alone             Worst case  Waiting frame  Spacing         Bound
 =====  ==============================  ==========  =============  ==============  ============
-1      1,042, four lone movers         1,102       2,026          804 cycles      1,400
-2      757, a pair and two lone        814         1,450          728 cycles      900
-3      714, four lone movers           771         1,364          642 cycles      900
+1      1,038, four lone movers         1,098       2,018          796 cycles      1,400
+2      758, a pair and two lone        815         1,452          730 cycles      900
+3      710, four lone movers           767         1,356          634 cycles      900
 =====  ==============================  ==========  =============  ==============  ============
 
 The ADC wait can be set from 40 to 1,700, so that ``adc_cnv`` falls at
@@ -343,16 +343,19 @@ classed either way. A singular group is an error like a chain.
 Each current is saturated to -16383..16383 and ``ISAT`` in ``STATUS`` is set
 when that happens. A coil without a mover gets 0. The solver's result must lie
 within 2 counts plus 1/64 of its magnitude of the exact value above for every
-coil. Reciprocals use a table seed and Newton-Raphson steps on the MAC lanes.
+coil, plus 2^-24 of the larger of the two movers' parts of that current
+(g_k kF_a,k lambda_a and g_k kF_b,k lambda_b) and 2^-40 of the larger
+multiplier. Reciprocals use a table seed and Newton-Raphson steps on the MAC
+lanes.
 
-The multipliers of a pair keep their own exponents. Where they lie within 16
-bits of each other, the smaller is shifted to the larger exponent and the two
-products of each coil are summed in one accumulator, so that parts that
-cancel stay exact. Otherwise each mover's product is scaled to counts with
-four fraction bits, and the two parts are added and saturated. A part of
-2^16 counts or more saturates the current with its own sign. Where both
-parts are that large, the part of the larger multiplier decides, because it
-is then at least four times the other on every coil it drives.
+The multipliers of a pair keep their own exponents. Each mover's part of a
+current is accumulated at its own multiplier's exponent and normalized to a
+29-bit mantissa. Where both parts of a coil are nonzero, the one with the
+smaller exponent is shifted to the larger exponent before the two are added.
+The sum is then scaled to counts and saturated. A part alone keeps its own
+precision, and parts that cancel keep 28 bits of the larger one. Each
+accumulator drops the 15 lowest bits of its 60-bit product, at most 2^-41 of
+its multiplier, which gives the second term of the tolerance.
 
 6.6 Staging and reference copy
 ------------------------------
@@ -502,12 +505,18 @@ Each wrapper arbitrates four request ports by fixed priority: the loop burst
 and reference copy, then the ADC readers, then SPI, then the solver and coil
 assignment. A requester holds its request until it is granted. A request is
 dropped only when its unit is cleared by a core soft reset or stopped by
-BIST. Two holds keep SPI off words in use, so that a burst and a solve each
-see one state of their SRAMs. The SPI request to a loop-state bank waits
+BIST, or, for coil assignment, when ``CFG_VALID`` is cleared. Two holds keep
+SPI off words in use, so that a burst and a solve each see one state of
+their SRAMs. The SPI request to a loop-state bank waits
 from the burst's first issue cycle to its last loop-state write, at most 35
 cycles. An SPI write to ``u_calib`` or a table waits, while ``CFG_VALID`` is
 set, from the solver taking a frame to its first ``u_work`` read, which ends
-coil assignment's reads (at most 160 cycles).
+coil assignment's reads (at most 160 cycles). A write made while
+``CFG_VALID`` is clear is not held. If ``CFG_VALID`` is cleared before that
+first ``u_work`` read, the solve stops and its frame is taken again once
+``CFG_VALID`` is set, so that coil assignment reads every word anew. A
+newer frame that arrived meanwhile is taken instead, and neither is counted
+in ``OVERWRITES``.
 
 No unit reads an SRAM whose contents are not valid. Requests of the loop
 burst, the reference copy and the solver to the loop-state SRAMs and

@@ -8,8 +8,8 @@ Run table
 
 Each run that decided something has a record beside this table. Setup and
 hold are the worst slack at the slow and fast corner in func mode, in ns,
-after the stage reached (r04 to r09, r12 and r20 from the sign-off command, the
-others from the flow's own reports); area is the standard-cell area without fill
+after the stage reached (r04 to r09, r12, r20 and r29 from the sign-off command,
+the others from the flow's own reports); area is the standard-cell area without fill
 and decap.
 
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
@@ -51,5 +51,7 @@ r26    34,064 cells, release 2.3   sign-off  +0.228       0.000    +0.085  0    
 r27    34,064 cells, release 2.3   sign-off  +0.440       0.000    +0.036  0         (none)  692,640       stopped, clock-gate check on the
        repairs                                                                                             interpolation products
 r28    34,064 cells, release 2.3   sign-off  +0.440       0.000    +0.036  0         0       692,640       SIGNOFF PASS, release 2.3
+       repairs
+r29    33,905 cells, release 2.4   GDS       +0.189       0.000    +0.081  0         0       694,039       SRAM tie groups meet the goal
        repairs
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
