@@ -2370,8 +2370,10 @@ module nufenen_chip_tb;
           reg_read(REG_FRAME_PHASE, landed);
           reg_read(REG_SOLVE_CYCLES, cycles);
           refine_newest(landed, cycles);
+          // A pair's solve varies by a few cycles with its data, so the
+          // drift is read between frames of the same variant
           if (first_landed < 0) first_landed = (landed + cycles) % PERIOD;
-          last_landed = (landed + cycles) % PERIOD;
+          if (n % 2 == 0) last_landed = (landed + cycles) % PERIOD;
           if (verbose) $display("NOTE drift frame %0d completes at %0d", n, last_landed);
         end
       join
