@@ -126,9 +126,12 @@ reported in ``SOLVE_CYCLES``.
 
 The worst case of the one-lane build is the solve alone plus the SRAM cycles
 that requesters ranked above the solver can take from it (section 10.2). The
-solve alone depends only on the number of groups and slots, because every
-microcode loop runs over the coils of a group. Each group takes one solver
-round, so four lone movers give the longest solve. The bench run
+solve alone depends on the number of groups and slots, because every
+microcode loop runs over the coils of a group. The data changes it in one
+case only: a coil that both movers of a pair drive takes two cycles more
+where their parts lie at different exponents (section 6.5), at most six
+cycles a pair. Each group takes one solver round, so four lone movers, which
+never align parts, give the longest solve whatever the data. The bench run
 ``test=latency`` times it alone as listed below (run r29).
 
 ==============================  ============
@@ -172,16 +175,17 @@ The higher-ranked requesters can take at most the cycles below.
   arrives during BIST waits until the run and the init pass after it end
   and ``CFG_VALID`` is set again.
 
-The sum gives the worst case below.
+The sum gives the worst case below, where the solve alone of two pairs adds
+their 12 cycles of data to the 828 measured.
 
 ==============================  =================  =================
 Term                            Two sharing pairs  Four lone movers
 ==============================  =================  =================
-Solve alone                     828                1,038
+Solve alone                     840                1,038
 Reference copy                  12                 12
 ADC readers                     36                 36
 SPI                             10                 12
-Worst case                      886                1,098
+Worst case                      898                1,098
 ==============================  =================  =================
 
 With one lane the worst solve is therefore 1,098 cycles, within the bound of
@@ -204,13 +208,15 @@ The same sums for the builds with two and three MAC lanes are given below,
 from the run ``test=latency`` with the lane count set in the testbench (run
 r29). With more than one lane the groups share the solver rounds, so
 the longest solve alone is the longest of the three cases that the run
-times. The spacing is the one above which every frame meets the bound.
+times. With two lanes that case holds a pair, and its six cycles of data
+are added to the 758 measured. The spacing is the one above which every
+frame meets the bound.
 
 =====  ==============================  ==========  =============  ==============  ============
 Lanes  Longest solve alone             Worst case  Waiting frame  Spacing         Bound
 =====  ==============================  ==========  =============  ==============  ============
 1      1,038, four lone movers         1,098       2,018          796 cycles      1,400
-2      758, a pair and two lone        815         1,452          730 cycles      900
+2      764, a pair and two lone        821         1,464          742 cycles      900
 3      710, four lone movers           767         1,356          634 cycles      900
 =====  ==============================  ==========  =============  ==============  ============
 
