@@ -2811,8 +2811,9 @@ module nufenen_chip_tb;
   // The weak mover's multiplier lies within 16 bits of the strong one's.
   // Coil 10 carries no kF of mover 3, so the two are independent.
   task automatic weak_mover_sweep();
-    int forces [5];
-    forces = '{64, 512, 4096, 16384, 32767};
+    int far_forces [8], near_forces [8];
+    far_forces  = '{-1, -1, -1, -1, -1, -1, -1, -32436};
+    near_forces = '{64, 512, 4096, 16384, 32767, 32767, 4096, -16891};
     plate_span(FAR_ENTRY, 11, 1, 1, 1);
     plate_span(NEAR_ENTRY, 11, 0, -1, -1);
     for (int k = 0; k < COILS; k++) begin
@@ -2820,19 +2821,20 @@ module nufenen_chip_tb;
       weight = (k >= 8 && k <= 12) ? 1 : 16384;
       if (cal.weight[k] != weight) write_weight(k, weight);
     end
-    for (int n = 0; n < 5; n++) weak_mover_case(10, -1, forces[n], 1'b0);
-    plate_entry(FAR_ENTRY, -3, 1, 0);
-    weak_mover_case(10, -1, 32767, 1'b0);
-    weak_mover_case(10, -1, 4096, 1'b0);
+    for (int n = 0; n < 8; n++) begin
+      if (n == 5) plate_entry(FAR_ENTRY, -3, 1, 0);
 
-    // Parts of about 3e10 counts that cancel to -62.5 on coil 10
-    plate_entry(FAR_ENTRY, 0, -1, -4);
-    plate_entry(NEAR_ENTRY, 0, 4, -1);
-    write_weight(8, 16384);
-    write_weight(9, 2193);
-    write_weight(10, 31431);
-    write_weight(11, 1142);
-    weak_mover_case(9, -32436, -16891, 1'b1);
+      // Parts of about 3e10 counts that cancel to -62.5 on coil 10
+      if (n == 7) begin
+        plate_entry(FAR_ENTRY, 0, -1, -4);
+        plate_entry(NEAR_ENTRY, 0, 4, -1);
+        write_weight(8, 16384);
+        write_weight(9, 2193);
+        write_weight(10, 31431);
+        write_weight(11, 1142);
+      end
+      weak_mover_case((n == 7) ? 9 : 10, far_forces[n], near_forces[n], n == 7);
+    end
   endtask
 
   // =========================================================================
@@ -2981,17 +2983,21 @@ module nufenen_chip_tb;
 
     saturation_sweep();
 
-    write_weight(5, 6000);
-    for (int delay = 4; delay <= 40; delay++) weight_during_solve(delay);
-
-    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, 0, delay[0] ? 2 : 12, delay[1]);
-
-    weak_mover_sweep();
-
-    // Words written while CFG_VALID is cleared during coil assignment
-    write_weight(5, 6000);
-    for (int delay = 17; delay <= 34; delay++) weight_during_solve(delay, 1'b1);
-    for (int delay = 8; delay <= 42; delay++) entry_during_solve(delay, 4, 16, delay[0], 1'b1);
+    // Words written during coil assignment, then with CFG_VALID cleared
+    // there, the weak mover sweep between the two rounds. Each case task is
+    // called from one place, because the coverage build inlines every call
+    // and its compiler fails once one function holds too many of them.
+    for (int round = 0; round < 2; round++) begin
+      bit valid_clear;
+      valid_clear = (round == 1);
+      if (valid_clear) weak_mover_sweep();
+      write_weight(5, 6000);
+      for (int delay = valid_clear ? 17 : 4; delay <= (valid_clear ? 34 : 40); delay++)
+        weight_during_solve(delay, valid_clear);
+      for (int delay = 8; delay <= 42; delay++)
+        entry_during_solve(delay, valid_clear ? 4 : 0, valid_clear ? 16 : (delay[0] ? 2 : 12),
+                           valid_clear ? delay[0] : delay[1], valid_clear);
+    end
   endtask
 
   // =========================================================================
