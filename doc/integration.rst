@@ -443,21 +443,21 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 ==================================
 
 Release 2.4 has the pins and register map of release 2.3. It rests on run
-r30, ``make signoff`` from a clean checkout at the commit named in the
+r32, ``make signoff`` from a clean checkout at the commit named in the
 README, and on the release run on its database. The README lists the
 earlier releases and the commits that rebuild them. The limitations below
 remain.
 
-* The sign-off testbench alone catches 27 of the 30 mutants drawn on the
-  release 2.3 RTL and 18 of the 20 in control logic (run r28). Mutants 4 and 10 (a
-  MAC lane register bit, a reciprocal seed bit) change the solver's result
-  by less than its tolerance, and the reference model gives the solution to
-  that tolerance, not bit for bit. Mutant 18 changes only the decode of
-  an unused state code of the reference copy, which no input reaches. The
-  two control survivors (91 and 100) are listed in the record of run r18.
+* The sign-off testbench alone catches 28 of the 30 mutants drawn on the
+  release 2.4 RTL and 18 of the 20 in control logic (run r32). Mutant 10 (a
+  reciprocal seed bit) changes the solver's result by less than its
+  tolerance, and the reference model gives the solution to that
+  tolerance, not bit for bit. Mutant 18 changes only the decode of an
+  unused state code of the reference copy, which no input reaches. The two
+  control survivors (91 and 100) are listed in the record of run r18.
   Mutant 92, which holds the request for a coil's loss weight high between
   its grants, is caught by the sweep of the ADC readout in the run
-  ``test=latency`` (runs/r23_bench_periods.rst, section 4).
+  ``test=latency`` (record of run r23, section 4).
 
 * The solve latency is bounded by 1,400 cycles for frames one PWM period
   apart. A frame that the host sends less than 796 cycles after the
@@ -494,14 +494,14 @@ remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The utilization over the L of 52.9 % (692,640 um2 of cells, run r28)
-  meets the specification's 53 % by 2,025 um2. One synthesis of a changed
-  RTL moves the area by about 2%, and the clock tree alone came out between
-  19,735 and 22,831 um2 in the layout trials of run r25, so any change of
-  the RTL or of the flow ahead of the tree can take that margin away.
-  Synthesis keeps the best of four builds for this reason. A tie cell
-  shared by eight SRAM pins, in place of one a pin, saved 2,765 um2 of tie
-  cells in trial H of run r25 and is not yet in the flow.
+* The utilization over the L of 52.97 % (694,039 um2 of cells, run r32)
+  meets the specification's 53 % by 626 um2. One synthesis of a changed
+  RTL moves the area by about 2%, and the clock tree alone came out
+  between 19,735 and 22,831 um2 in the layout trials of run r25, so any
+  change of the RTL or of the flow ahead of the tree can take that margin
+  away. Synthesis keeps the best of four builds for this reason, and the
+  tied SRAM inputs share a tie cell by eight (floorplan document, section
+  5).
 * An SPI write to ``u_calib`` or a table taken while coil assignment reads
   waits until the solver's first ``u_work`` read, up to 139 cycles measured
   and 160 by count, and an SPI access to a loop-state bank during the burst
@@ -521,12 +521,12 @@ remain.
   macros as over their limit and cannot tell which really are. Their loads
   rest on the placement of the read registers, and ``make layout-checks``
   checks every SRAM output against the PDK's limit ahead of sign-off
-  (floorplan document, section 9.2). In run r22 the worst is 51.34 fF,
+  (floorplan document, section 9.2). In run r32 the worst is 58.74 fF,
   and layout trial Z2 of run r20 fails the check at 74.32 fF.
-* Data nets are held to Liberty's slew limits alone. In run r22 the worst
-  is 1.975 ns at the slow corner, 399 nets are over 1.0 ns and 20 over
-  1.5 ns, all with setup slack of +0.367 ns or more and none at an SRAM
-  input or a pad (floorplan document, section 5.2). Coupling noise on
+* Data nets are held to Liberty's slew limits alone. In run r32 the worst
+  is 2.219 ns at the slow corner, 354 nets are over 1.0 ns and 21 over
+  1.5 ns, all with setup slack of +0.415 ns or more and none at an SRAM
+  input or a pad (``make slew-report``, floorplan document, section 5.2). Coupling noise on
   these long, slow wires is not analysed.
 
 10 Next revision

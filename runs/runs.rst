@@ -54,4 +54,8 @@ r28    34,064 cells, release 2.3   sign-off  +0.440       0.000    +0.036  0    
        repairs
 r29    33,905 cells, release 2.4   GDS       +0.189       0.000    +0.081  0         0       694,039       SRAM tie groups meet the goal
        repairs
+r30    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0         0       694,039       SIGNOFF FAIL, coverage build;
+       repairs                                                                                             drift run at 8.0 and 8.25 ns
+r31    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0         0       694,039       SIGNOFF FAIL, coverage build
+       repairs
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
