@@ -58,4 +58,6 @@ r30    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0    
        repairs                                                                                             drift run at 8.0 and 8.25 ns
 r31    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0         0       694,039       SIGNOFF FAIL, coverage build
        repairs
+r32    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0         0       694,039       SIGNOFF PASS, release 2.4
+       repairs
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
