@@ -891,7 +891,7 @@ later at the slow corner than sign-off does. Paths between registers don't
 see the difference, while paths from input ports are read more
 pessimistically in the flow.
 
-The routed die of release 2.3 (run r28) is shown below (Metal1 to Metal5
+The routed die of release 2.4 (run r32) is shown below (Metal1 to Metal5
 and the pads).
 
 .. image:: ../runs/routed.png

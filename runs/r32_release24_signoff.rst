@@ -65,3 +65,9 @@ The mutation check caught 28 of 30 and 18 of 20, with survivors 10 and 18,
 and 91 and 100 in control logic, as listed in the integration notes,
 section 9. Coupling noise is not analysed, and the hand-off views rest on
 the estimates of the integration notes, section 8.2, as in release 2.3.
+
+The run ``test=latency`` holds the longest solve alone to 1,042 cycles, the
+figure of release 2.3, and not to the 1,038 of section 4.2 of the
+specification. The measured 1,038 lies within both, and a solve up to
+1,042 would still meet the 1,400 bound with the contention of that
+section.
