@@ -11,7 +11,7 @@ and one MAC lane in the solver.
 
 ![Units of the die](runs/units.png)
 
-The picture is the final layout of release 2.3 (run r28) with its
+The picture is the final layout of release 2.4 (run r32) with its
 standard cells colored by unit, routing hidden: the pad ring, the keep-out
 in the southeast corner, the table SRAMs in the east arm and the
 loop-state, calibration and work SRAMs in the west column. The routed
@@ -19,69 +19,61 @@ picture is in doc/floorplan.rst.
 
 ## Status
 
-**Release 2.3**, the repairs of the solver, the SPI access to the SRAMs,
-`SOLVE_CYCLES` and the SPI port after `rst_n`, with the SPI inputs timed
-from the falling edge, is built and signed off at commit 7be5a4a by run
-r28, the whole `make signoff` from a clean checkout: SIGNOFF PASS with
-30 checks, every own check passed, 692,640 um2 of cells against at most
-694,665 (52.9% over the L against 53%). The release run on its database
+**Release 2.4**, the repairs of the solver's currents where a pair's
+multipliers lie within 16 bits and of the solver's inputs around a
+`CFG_VALID` clear, is built and signed off at commit 1c194d1 by run r32,
+the whole `make signoff` from a clean checkout: SIGNOFF PASS with 30
+checks, every own check passed, 694,039 um2 of cells against at most
+694,665 (52.97% over the L against 53%). The release run on its database
 (`signoff run signoff/nufenen_chip.toml --release`) passed with 31 checks
-and nothing open
-(runs/r28_release23_signoff.rst, runs/release_2_3.rst). Release 2.2
-(commit b537a89, run r24) is the release before it.
+and nothing open (runs/r32_release24_signoff.rst, runs/release_2_4.rst).
+Release 2.3 (commit 7be5a4a, run r28) is the release before it.
 
-Release 2.3 keeps the die, pads, pin order, outline, SRAM places, power
-grid, clock gates and register map of release 2.2. What changed at the
-pins and in the registers is listed below, each with the testbench run that
-fails on the release 2.2 RTL and passes now (runs/r25_release23_repairs.rst).
+Release 2.4 keeps the die, pads, pin order, outline, SRAM places, power
+grid, clock gates and register map of release 2.3. What changed at the
+pins is listed below, each with the testbench run that fails on the
+release 2.3 RTL and passes now (runs/r29_release24_repairs.rst).
 
-| Item | Release 2.2 | Release 2.3 | Run |
+| Item | Release 2.3 | Release 2.4 | Run |
 |---|---|---|---|
-| Currents beside a mover far past saturation | a coil driven by the weaker mover alone could carry 0 where the exact current was 1,522 | within the specification's tolerance (section 6.5) | `copy` |
-| SPI access to a loop-state bank during the burst | served inside the burst: a read got the old word, a write was lost | waits for the burst's last write, at most 35 cycles | `sram` |
-| SPI write of a shared weight or table entry during coil assignment | one mover could take the old and the other the new word | waits up to 160 cycles, so one solve takes every word in one form | `copy` |
-| `SOLVE_CYCLES` of a frame that waited | wrapped after 65,535 cycles, restarted after BIST or a soft reset | counts from the arrival and saturates at 65,535 | `bist` |
-| SPI frame cut by `rst_n` | the rest was decoded as a new frame | ignored up to `spi_cs_n` high | `registers` |
-| SPI inputs `spi_mosi`, `spi_cs_n` | timed from the rising edge | timed from the falling edge, on which the host drives them | timing |
+| Currents of the weaker mover where a pair's multipliers lie within 16 bits | a coil that it drove alone lost up to 16 bits, and beside a partner far past saturation carried up to three times its force (-16383 for -5461.3) | within the specification's tolerance (section 6.5) | `copy` |
+| Weight or table entry written while `CFG_VALID` is clear during coil assignment | one mover could take the old and the other the new word | the solve stops and takes its frame again once `CFG_VALID` is set, so every mover takes the new word | `copy` |
+| Solve alone, one lane | 822 to 1,042 cycles, fixed by the groups | 828 to 1,038 cycles; a pair's solve varies by up to six cycles with its data, and four lone movers stay the longest | `latency` |
 
 The flow changed as listed below to bring the repaired design back under
-the area goal (runs r25 and r26).
+the area goal (run r29).
 
-| Item | Release 2.2 | Release 2.3 |
+| Item | Release 2.3 | Release 2.4 |
 |---|---|---|
-| Synthesis | one build at the highest effort | the best of four builds from different seeds |
-| Global placement | with timing weights | without them |
-| Output registers and SRAMs that no tap reaches late enough | left as the best tap gave | buf_2 stages at the clock pin, at most three |
+| Tied SRAM inputs (BIST mask and `A_DLY`, 359 pins) | a tie cell a pin, from design repair | a tie cell for each eight along the pin edge, 51 in all, kept from repair |
 
 The cell area by class is given below for both releases (`make
 area-classes`).
 
-| Class | Release 2.2 (r22) | Release 2.3 (r28) |
+| Class | Release 2.3 (r28) | Release 2.4 (r32) |
 |---|---|---|
-| Flip-flops | 348,731 um2 | 349,490 um2 |
-| Logic | 252,940 um2 | 257,474 um2 |
+| Flip-flops | 349,490 um2 | 349,717 um2 |
+| Logic | 257,474 um2 | 260,061 um2 |
 | Clock gates | 524 um2 | 524 um2 |
-| Clock tree | 20,165 um2 | 19,790 um2 |
-| Repair buffers | 35,551 um2 | 34,221 um2 |
-| Trees of the scan enable and core reset | 7,709 um2 | 7,771 um2 |
-| Hold buffers | 4,019 um2 | 3,776 um2 |
+| Clock tree | 19,790 um2 | 20,341 um2 |
+| Repair buffers | 34,221 um2 | 36,016 um2 |
+| Trees of the scan enable and core reset | 7,771 um2 | 6,690 um2 |
+| Hold buffers | 3,776 um2 | 3,781 um2 |
 | Spare cells | 14,530 um2 | 14,530 um2 |
-| Tie cells, pad buffers, antenna diodes | 5,175 um2 | 5,064 um2 |
-| Total (goal at most 694,665) | 689,345 um2 | 692,640 um2 |
+| Tie cells, pad buffers, antenna diodes | 5,064 um2 | 2,379 um2 |
+| Total (goal at most 694,665) | 692,640 um2 | 694,039 um2 |
 
 The 125 MHz grade is not started. What remains open is listed in
-doc/integration.rst, section 9: the margin of 2,025 um2 under the area
+doc/integration.rst, section 9: the margin of 626 um2 under the area
 goal, which lies inside the spread of the layout trials, the solve latency
-of frames sent less than 804 cycles apart (1,465 cycles measured against
-the 1,400 bound of frames one period apart), two coils of a sweep of the
-solver on which the movers' parts cancel beyond the multipliers'
-precision, the wait of an SPI write during coil assignment, a table or
-weight written during a solve while `CFG_VALID` is clear, the host rule
-for an SPI frame started during `rst_n`, SPI accesses inside a core soft
-reset that only the internal checks reach, the estimates of the hand-off
-views, the mutants that survive (4, 10, 18, 91 and 100), the qualified
-registers of the clock-gate check and the flow's Liberty of the 64x64
-SRAM, whose output load limit is in the wrong unit. The sign-off command's
+of frames sent less than 796 cycles apart (1,477 cycles measured against
+the 1,400 bound of frames one period apart), the wait of an SPI write
+during coil assignment and the restart of a solve that loses `CFG_VALID`,
+the host rule for an SPI frame started during `rst_n`, SPI accesses inside
+a core soft reset that only the internal checks reach, the estimates of
+the hand-off views, the mutants that survive (10, 18, 91 and 100), the
+qualified registers of the clock-gate check and the flow's Liberty of the
+64x64 SRAM, whose output load limit is in the wrong unit. The sign-off command's
 own RTL comparison leaves some compare points to random cycles; the
 equivalence tool proves the whole final netlist (`make equiv-final`).
 
@@ -93,6 +85,7 @@ and documents, apart from the next release's own changes.
 
 | Release | Database | Rebuilt by | Sign-off run |
 |---|---|---|---|
+| 2.4 | build/nufenen_chip | `make signoff` at commit 1c194d1 | r32, release run on its database |
 | 2.3 | build/nufenen_chip | `make signoff` at commit 7be5a4a | r28, release run on its database |
 | 2.2 | build/nufenen_chip | `make signoff` at commit b537a89 (the bench at both periods), or at c5afac5 | r24 and r22, release runs on their databases |
 | 2.1 | build/nufenen_chip | `make signoff` at commit 16b1432 | r18, release run on its database |
@@ -106,39 +99,39 @@ and those of releases 1.0 and 1.1 are those of commit 0aea33b (run r09).
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r28, the whole `make signoff` from a
-clean checkout at commit 7be5a4a (runs/r28_release23_signoff.rst).
+below. Every figure comes from run r32, the whole `make signoff` from a
+clean checkout at commit 1c194d1 (runs/r32_release24_signoff.rst).
 
-| Target | Specification | Measured (run r28, release 2.3) |
+| Target | Specification | Measured (run r32, release 2.4) |
 |---|---|---|
-| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.440 ns worst slack, func and bist (`adc_cnv` against the forwarded `adc_sclk`); +0.630 ns between registers; +15.275 ns in shift |
-| Hold at all corners | 0.05 ns uncertainty | +0.036 ns worst (fast, scan data in the ADC readers) |
-| Port budgets, crossings bounded to 8.5 ns | as specified, SPI inputs from the falling edge | slack, clocks, sdc, constrained, exceptions and crossings pass; SPI input setup +1.741 ns |
-| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +0.737 ns setup, +0.178 ns hold worst (own check) |
+| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.189 ns worst slack, func and bist (`st_value` of the solver into a MAC lane register); +0.554 ns at `adc_cnv` against the forwarded `adc_sclk`; +15.085 ns in shift |
+| Hold at all corners | 0.05 ns uncertainty | +0.081 ns worst (fast, BIST data into `u_table2`) |
+| Port budgets, crossings bounded to 8.5 ns | as specified, SPI inputs from the falling edge | slack, clocks, sdc, constrained, exceptions and crossings pass |
+| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +0.550 ns setup, +0.193 ns hold worst (own check) |
 | Clock gates | a closed gate stops only registers that would not load | 17 gates, every bench run (own check, `make gate-check`) |
 | Output levels | at least two clk cycles | every bench run; proved for all inputs on the output stages |
 | Pins low after a core soft reset | by the second clk edge | bench offsets 0 to 3 after pwm, gate_en and fault_n edges |
-| Cells | about 32,000 placed (ceiling 64,000) | 34,064 synthesized, 41,688 instances with tree, repair, spares and decap |
-| Utilization over the L | 53%, at most 694,665 um2 of cells | 52.9%, 692,640 um2 (own check and sign-off goal) |
+| Cells | about 32,000 placed (ceiling 64,000) | 33,886 synthesized, 41,363 instances with tree, repair, spares and decap |
+| Utilization over the L | 53%, at most 694,665 um2 of cells | 52.97%, 694,039 um2 (own check and sign-off goal) |
 | Outline | die at most 5,626,497 um2 | 2,484.96 x 2,264.22 um |
-| Static IR drop at the workload | at most 1.6% | 0.23% worst rail |
-| Power at the workload (peak span) | at most 17.8 mW | 16.28 mW |
+| Static IR drop at the workload | at most 1.6% | 0.25% worst rail |
+| Power at the workload (peak span) | at most 17.8 mW | 16.15 mW |
 | Antennas | none | 0 |
 | Decap | at least 4% of cell area | 4.99% |
-| Spare cells | about 2%, within 200 um | 2.11% in 44 groups with 88 flip-flops, 164 um |
-| Clock-path slew | 0.22 ns at every corner and mode | 0.199 ns worst (slow) |
-| Port skew at the output registers | at most 0.5 ns | 0.426 ns (slow) |
+| Spare cells | about 2%, within 200 um | 2.13% in 44 groups with 88 flip-flops, 169 um |
+| Clock-path slew | 0.22 ns at every corner and mode | 0.195 ns worst (slow) |
+| Port skew at the output registers | at most 0.5 ns | 0.435 ns (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
 | Global route before detailed routing | no overflow | 0 |
 | DRC, no waiver | clean | clean with density and extra rules (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
 | LVS with pads and seal ring | clean | clean, 25 of 25 |
-| Solve latency, one lane | at most 1,400 cycles | 1,045 (derived worst case 1,102) |
+| Solve latency, one lane | at most 1,400 cycles | 1,041 (derived worst case 1,098) |
 | Last ADC word to 24 shadow duties | at most 64 cycles | 42 |
 | PWM period at the pins | 2,350 cycles | 2,350 |
 | Bench | every run passes | 12 of 12; 24 of 24 on the synthesized and final netlists; 36 of 36 at 8.0, 8.25 and 8.5106 ns |
-| Coverage | 90% lines and branches | 98.8% lines, 96.9% branches |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%) and 18 of 20 (90%), by the sign-off testbench alone |
-| Scan shift through the chain | every bit, pads low | 5,496 flops on the final netlist, 88 spare flip-flops outside it |
+| Coverage | 90% lines and branches | 99.2% lines, 97.5% branches |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%) and 18 of 20 (90%), by the sign-off testbench alone |
+| Scan shift through the chain | every bit, pads low | 5,497 flops on the final netlist, 88 spare flip-flops outside it |
 | Reset to known outputs, BIST on the netlists | no unknown output; all SRAMs pass, faults found, no parity fault after bring-up | pass on RTL, synthesized, placed and final netlists |
 | Equivalence of the final netlist | proved | proved against the RTL, every compare point |
 
