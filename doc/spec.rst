@@ -351,8 +351,8 @@ when that happens. A coil without a mover gets 0. The solver's result must lie
 within 2 counts plus 1/64 of its magnitude of the exact value above for every
 coil, plus 2^-24 of the larger of the two movers' parts of that current
 (g_k kF_a,k lambda_a and g_k kF_b,k lambda_b) and 2^-40 of the larger
-multiplier. Reciprocals use a table seed and Newton-Raphson steps on the MAC
-lanes.
+multiplier of the movers whose part of that current is not zero.
+Reciprocals use a table seed and Newton-Raphson steps on the MAC lanes.
 
 The multipliers of a pair keep their own exponents. Each mover's part of a
 current is accumulated at its own multiplier's exponent and normalized to a
@@ -361,7 +361,8 @@ smaller exponent is shifted to the larger exponent before the two are added.
 The sum is then scaled to counts and saturated. A part alone keeps its own
 precision, and parts that cancel keep 28 bits of the larger one. Each
 accumulator drops the 15 lowest bits of its 60-bit product, at most 2^-41 of
-its multiplier, which gives the second term of the tolerance.
+its own multiplier. Only a mover whose part of a coil's current is not zero
+adds that error to the coil, which gives the last term of the tolerance.
 
 6.6 Staging and reference copy
 ------------------------------
