@@ -139,18 +139,30 @@ early: $(PNR_DIR)/3_gpl.def
 place-checks: early floorplan-check equiv-placed
 
 # ---------------------------------------------------------------------------
+# Own rule deck
+# ---------------------------------------------------------------------------
+
+# Small layouts on which the own deck of the sign-off run must find exactly
+# the markers that each case expects
+.PHONY: drc-cases
+
+drc-cases:
+	$(KLAYOUT_PY) tests/drc/run_topmetal2_space.py --out build/drc_cases
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
 # The layout to placement runs beside the testbench checks. The bench at
 # both clk periods and the internal checks of the RTL follow, then the
-# clock-gate check and the bench on the PDK's SRAM models.
+# clock-gate check, the bench on the PDK's SRAM models and the cases of the
+# own rule deck.
 .PHONY: ci
 
 ci:
 	$(MAKE) --no-print-directory -j 2 function place-checks
 	$(MAKE) --no-print-directory -j 2 bench-periods probe
-	$(MAKE) --no-print-directory -j 2 gate-check bench-kit
+	$(MAKE) --no-print-directory -j 3 gate-check bench-kit drc-cases
 
 # ---------------------------------------------------------------------------
 # Sign-off

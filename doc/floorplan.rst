@@ -180,8 +180,14 @@ Strip, upper     [0, 117.92] x [890.20, 958.34]
 
 The grid is built of Metal1 rails on every row, Metal5 straps (horizontal),
 TopMetal1 straps (vertical) and TopMetal2 straps (horizontal), and a core
-ring of 8 um wires with 2 um spacing, 4 um off the rows, on TopMetal1 and
-TopMetal2. VDD! and VDDARRAY! of the SRAMs connect to VDD, and VSS! to VSS.
+ring 4 um off the rows. The vertical sides of the ring are TopMetal1 wires
+8 um wide and 2 um apart. The horizontal sides are TopMetal2 wires 6.5 um
+wide and 5 um apart, because the kit asks for 5 um of space beside a
+TopMetal2 line wider than 5 um along a run of more than 50 um (rule TM2.bR,
+section 5.25 of the kit's SG13G2 Layout Rules). Either pair takes 22 um,
+and a TopMetal2 side has the lower resistance of the two (2.2 against
+2.6 mOhm per um), since TopMetal2 is the thicker layer. VDD! and VDDARRAY!
+of the SRAMs connect to VDD, and VSS! to VSS.
 
 Its layers are listed below.
 
@@ -671,7 +677,19 @@ Check                           Target
 ``check_lef_pins.py``           Every signal pin of the abstract on Metal5 keeps a
                                 lane of at least the wire width (0.2 um) free of
                                 obstruction up to the die edge
+``topmetal2_space.drc``         No TopMetal2 space below 5 um beside a line wider
+                                than 5 um along a run of more than 50 um, drawn
+                                metal and fill together (rule TM2.bR), run by the
+                                sign-off DRC check on the final GDS
 ==============================  ====================================================
+
+The kit's deck holds TM2.bR among its recommended rules, and it checks the
+layer against the wide parts of the layer itself, so a pair of lines that
+are both wide shields itself and gives no marker. The own rule makes the
+same check with no shielding and counts fill as well. ``make drc-cases``
+runs it on ten small layouts and expects exactly the markers of each, a
+marker from each side where both lines are wide. On the same layouts the
+kit's deck finds only the wide line beside a narrow strap.
 
 The hand-off abstract blocks every layer that the die uses over its whole
 area. Each signal pin lies on Metal5 in its bond pad, whose own metal the

@@ -24,10 +24,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The ring follows the L of the rows, and its notch side runs in the band
-# left free between the rows and the keep-out.
+# left free between the rows and the keep-out. Its vertical sides are on
+# TopMetal1 and its horizontal sides on TopMetal2.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset \
+  -widths $ring_widths -spacings $ring_spacings -core_offsets $ring_core_offset \
   -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins \
@@ -101,7 +102,8 @@ foreach net_name {VDD VSS} {
   set corner_via {}
   set swire [lindex [$net getSWires] 0]
 
-  # Ring offset and width from the south side of the ring
+  # Offsets and widths of the horizontal sides from the south side of the
+  # ring, and of the vertical sides from its east side
   foreach box [$swire getWires] {
     if {[$box getWireShapeType] ne "RING"} {
       continue
@@ -109,15 +111,17 @@ foreach net_name {VDD VSS} {
     if {[$box isVia]} {
       set corner_via [$box getBlockVia]
     } elseif {[$box yMax] <= $ring_y0 && [$box getDX] > [$box getDY]} {
-      set offset [expr {$ring_y0 - [$box yMax]}]
-      set width  [$box getDY]
+      set offset_y [expr {$ring_y0 - [$box yMax]}]
+      set width_y  [$box getDY]
       set horizontal_layer [$box getTechLayer]
-    } elseif {[$box getDY] > [$box getDX]} {
+    } elseif {[$box xMin] >= $ring_x1 && [$box getDY] > [$box getDX]} {
+      set offset_x [expr {[$box xMin] - $ring_x1}]
+      set width_x  [$box getDX]
       set vertical_layer [$box getTechLayer]
     }
   }
-  set clip_x [expr {$notch_x + $offset + $width}]
-  set clip_y [expr {$notch_y - $offset - $width}]
+  set clip_x [expr {$notch_x + $offset_x + $width_x}]
+  set clip_y [expr {$notch_y - $offset_y - $width_y}]
 
   foreach sw [$net getSWires] {
     foreach box [$sw getWires] {
@@ -142,16 +146,17 @@ foreach net_name {VDD VSS} {
   }
 
   # Notch sides of the ring and their corner vias
-  set x0 [expr {$notch_x + $offset}]
-  set y1 [expr {$notch_y - $offset}]
-  set south_y0 [expr {$ring_y0 - $offset - $width}]
-  set east_x1  [expr {$ring_x1 + $offset + $width}]
+  set x0 [expr {$notch_x + $offset_x}]
+  set y1 [expr {$notch_y - $offset_y}]
+  set south_y0 [expr {$ring_y0 - $offset_y - $width_y}]
+  set east_x1  [expr {$ring_x1 + $offset_x + $width_x}]
   odb::dbSBox_create $swire $vertical_layer $x0 $south_y0 $clip_x $y1 RING
   odb::dbSBox_create $swire $horizontal_layer $x0 $clip_y $east_x1 $y1 RING
-  set half [expr {$width / 2}]
-  foreach {x y} [list [expr {$x0 + $half}] [expr {$south_y0 + $half}] \
-                      [expr {$x0 + $half}] [expr {$clip_y + $half}] \
-                      [expr {$east_x1 - $half}] [expr {$clip_y + $half}]] {
+  set half_x [expr {$width_x / 2}]
+  set half_y [expr {$width_y / 2}]
+  foreach {x y} [list [expr {$x0 + $half_x}] [expr {$south_y0 + $half_y}] \
+                      [expr {$x0 + $half_x}] [expr {$clip_y + $half_y}] \
+                      [expr {$east_x1 - $half_x}] [expr {$clip_y + $half_y}]] {
     odb::dbSBox_create $swire $corner_via $x $y RING
   }
 }

@@ -173,8 +173,12 @@ set pad_sites(east) {
 # Power grid
 # ----------------------------------------------------------------------------
 
-set ring_width         8.0
-set ring_spacing       2.0
+# Ring widths and spacings on TopMetal1 (vertical) and TopMetal2
+# (horizontal). TopMetal2 lines wider than 5 um need 5 um of space along a
+# run of over 50 um, so its sides are 6.5 um wide, which still has less
+# resistance than the 8 um of TopMetal1, and keeps the ring within 22 um.
+set ring_widths        {8.0 6.5}
+set ring_spacings      {2.0 5.0}
 set ring_core_offset   4.0
 set rail_width         0.44
 set top_strap_width    2.2

@@ -55,6 +55,15 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ---------------------------------------------------------------------------
+# Own rules
+# ---------------------------------------------------------------------------
+
+# The kit's deck holds the space beside wide TopMetal2 lines among its
+# recommended rules, which the main and extra rules leave out
+[decks]
+own = ["flow/rules/topmetal2_space.drc"]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
