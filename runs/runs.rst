@@ -60,4 +60,6 @@ r31    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0    
        repairs
 r32    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0         0       694,039       SIGNOFF PASS, release 2.4
        repairs
+r33    33,886 cells, release 2.5   sign-off  +0.397       0.000    +0.073  1         0       693,493       SIGNOFF PASS, release 2.5
+       core ring
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
