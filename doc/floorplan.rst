@@ -686,10 +686,11 @@ Check                           Target
 The kit's deck holds TM2.bR among its recommended rules, and it checks the
 layer against the wide parts of the layer itself, so a pair of lines that
 are both wide shields itself and gives no marker. The own rule makes the
-same check with no shielding and counts fill as well. ``make drc-cases``
-runs it on ten small layouts and expects exactly the markers of each, a
-marker from each side where both lines are wide. On the same layouts the
-kit's deck finds only the wide line beside a narrow strap.
+same check with no shielding and counts fill as well, and it marks a
+layout with no TopMetal2 at all. ``make drc-cases`` runs it on eleven small
+cases and expects exactly the markers of each, a marker from each side
+where both lines are wide. On the same layouts the kit's deck finds only
+the wide line beside a narrow strap.
 
 The hand-off abstract blocks every layer that the die uses over its whole
 area. Each signal pin lies on Metal5 in its bond pad, whose own metal the
@@ -909,7 +910,7 @@ later at the slow corner than sign-off does. Paths between registers don't
 see the difference, while paths from input ports are read more
 pessimistically in the flow.
 
-The routed die of release 2.4 (run r32) is shown below (Metal1 to Metal5
+The routed die of release 2.5 (run r33) is shown below (Metal1 to Metal5
 and the pads).
 
 .. image:: ../runs/routed.png

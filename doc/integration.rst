@@ -442,15 +442,17 @@ Timing model voltages      the voltage map gives IOVDD the core voltage of the c
 9 Known limitations and open items
 ==================================
 
-Release 2.4 has the pins and register map of release 2.3. It rests on run
-r32, ``make signoff`` from a clean checkout at the commit named in the
-README, and on the release run on its database. The README lists the
-earlier releases and the commits that rebuild them. The limitations below
-remain.
+Release 2.5 has the RTL, pins and register map of release 2.4 and a core
+ring whose TopMetal2 sides meet the kit's rule TM2.bR. It rests on run
+r33, ``make signoff`` from a clean checkout at the commit named in the
+README, and on the release run on its database. The GDS of release 2.4
+breaks TM2.bR at the three horizontal sides of its core ring, which its
+sign-off did not show. The README lists the earlier releases and the
+commits that rebuild them. The limitations below remain.
 
 * The sign-off testbench alone catches 28 of the 30 mutants drawn on the
-  release 2.4 RTL and 18 of the 20 in control logic (run r32). Mutant 10 (a
-  reciprocal seed bit) changes the solver's result by less than its
+  RTL of releases 2.4 and 2.5 and 18 of the 20 in control logic (run
+  r33). Mutant 10 (a reciprocal seed bit) changes the solver's result by less than its
   tolerance, and the reference model gives the solution to that
   tolerance, not bit for bit. Mutant 18 changes only the decode of an
   unused state code of the reference copy, which no input reaches. The two
@@ -480,6 +482,13 @@ remain.
   DRC check prints, first in run r05 and the same in run r11. The check
   reads the kit's bond pad and I/O cells as black boxes, so the markers
   inside them are noted and not counted.
+* The kit's deck checks the space beside wide lines (TM2.bR on TopMetal2,
+  M1.e and M1.f on Metal1, Mn.e and Mn.f on Metal2 to Metal5) against the
+  wide parts of the same layer, so two wide lines side by side shield each
+  other and give no marker. For TM2.bR the sign-off DRC check also runs
+  the own deck ``flow/rules/topmetal2_space.drc``, which has no such
+  shielding (floorplan document, section 9). Metal1 to Metal5 have no
+  such own check.
 
 * The clock-gate check (``make gate-check``) checks the data registers of
   the pipelines (current loop, ADC readers' partial products, MAC lane)
@@ -494,8 +503,8 @@ remain.
   turns the port rule off, because the BIST port registers then hold scan
   data. The check of the unused state codes runs in the internal checks,
   which the mutation check does not count.
-* The utilization over the L of 52.97 % (694,039 um2 of cells, run r32)
-  meets the specification's 53 % by 626 um2. One synthesis of a changed
+* The utilization over the L of 52.95 % (693,493 um2 of cells, run r33)
+  meets the specification's 53 % by 1,172 um2. One synthesis of a changed
   RTL moves the area by about 2%, and the clock tree alone came out
   between 19,735 and 22,831 um2 in the layout trials of run r25, so any
   change of the RTL or of the flow ahead of the tree can take that margin
@@ -521,12 +530,12 @@ remain.
   macros as over their limit and cannot tell which really are. Their loads
   rest on the placement of the read registers, and ``make layout-checks``
   checks every SRAM output against the PDK's limit ahead of sign-off
-  (floorplan document, section 9.2). In run r32 the worst is 58.74 fF,
+  (floorplan document, section 9.2). In run r33 the worst is 55.07 fF,
   and layout trial Z2 of run r20 fails the check at 74.32 fF.
-* Data nets are held to Liberty's slew limits alone. In run r32 the worst
-  is 2.219 ns at the slow corner, 354 nets are over 1.0 ns and 21 over
-  1.5 ns, all with setup slack of +0.415 ns or more and none at an SRAM
-  input or a pad (``make slew-report``, floorplan document, section 5.2). Coupling noise on
+* Data nets are held to Liberty's slew limits alone. In run r33 the worst
+  is 1.964 ns at the slow corner, 383 nets are over 1.0 ns and 22 over
+  1.5 ns, none at an SRAM input or a pad, and the 344 of them driven by a
+  cell of size 1 have setup slack of +0.462 ns or more (``make slew-report``, floorplan document, section 5.2). Coupling noise on
   these long, slow wires is not analysed.
 
 10 Next revision

@@ -11,7 +11,7 @@ and one MAC lane in the solver.
 
 ![Units of the die](runs/units.png)
 
-The picture is the final layout of release 2.4 (run r32) with its
+The picture is the final layout of release 2.5 (run r33) with its
 standard cells colored by unit, routing hidden: the pad ring, the keep-out
 in the southeast corner, the table SRAMs in the east arm and the
 loop-state, calibration and work SRAMs in the west column. The routed
@@ -19,52 +19,45 @@ picture is in doc/floorplan.rst.
 
 ## Status
 
-**Release 2.4**, the repairs of the solver's currents where a pair's
-multipliers lie within 16 bits and of the solver's inputs around a
-`CFG_VALID` clear, is built and signed off at commit 1c194d1 by run r32,
-the whole `make signoff` from a clean checkout: SIGNOFF PASS with 30
-checks, every own check passed, 694,039 um2 of cells against at most
-694,665 (52.97% over the L against 53%). The release run on its database
-(`signoff run signoff/nufenen_chip.toml --release`) passed with 31 checks
-and nothing open (runs/r32_release24_signoff.rst, runs/release_2_4.rst).
-Release 2.3 (commit 7be5a4a, run r28) is the release before it.
+**Release 2.5**, the core ring with its TopMetal2 sides spaced to the
+kit's rule TM2.bR, is built and signed off at commit fc281d4 by run r33,
+the whole `make signoff` from a clean checkout: SIGNOFF PASS with 29
+checks, every own check passed, 693,493 um2 of cells against at most
+694,665 (52.95% over the L against 53%). The lock check of that run had
+no locked limits beside its checkout and printed N/A. The release run on
+its database (`signoff run signoff/nufenen_chip.toml --release`) compared
+them and passed with 31 checks and nothing open
+(runs/r33_release25_signoff.rst, runs/release_2_5.rst). Release 2.4
+(commit 1c194d1, run r32) is the release before it.
 
-Release 2.4 keeps the die, pads, pin order, outline, SRAM places, power
-grid, clock gates and register map of release 2.3. What changed at the
-pins is listed below, each with the testbench run that fails on the
-release 2.3 RTL and passes now (runs/r29_release24_repairs.rst).
+Release 2.5 keeps the RTL, netlist, pins, register map, die, pads,
+outline and SRAM places of release 2.4. What changed is listed below.
 
-| Item | Release 2.3 | Release 2.4 | Run |
-|---|---|---|---|
-| Currents of the weaker mover where a pair's multipliers lie within 16 bits | a coil that it drove alone lost up to 16 bits, and beside a partner far past saturation carried up to three times its force (-16383 for -5461.3) | within the specification's tolerance (section 6.5) | `copy` |
-| Weight or table entry written while `CFG_VALID` is clear during coil assignment | one mover could take the old and the other the new word | the solve stops and takes its frame again once `CFG_VALID` is set, so every mover takes the new word | `copy` |
-| Solve alone, one lane | 822 to 1,042 cycles, fixed by the groups | 828 to 1,038 cycles; a pair's solve varies by up to six cycles with its data, and four lone movers stay the longest | `latency` |
-
-The flow changed as listed below to bring the repaired design back under
-the area goal (run r29).
-
-| Item | Release 2.3 | Release 2.4 |
+| Item | Release 2.4 | Release 2.5 |
 |---|---|---|
-| Tied SRAM inputs (BIST mask and `A_DLY`, 359 pins) | a tie cell a pin, from design repair | a tie cell for each eight along the pin edge, 51 in all, kept from repair |
+| Horizontal sides of the core ring (TopMetal2) | 8 um wide, 2 um apart, so TM2.bR is broken at the south, north and notch sides, (1007.52, 478.40), (1242.48, 1785.82) and (1912.60, 822.38) | 6.5 um wide, 5 um apart; the vertical TopMetal1 sides keep 8 um and 2 um |
+| Sign-off DRC check | the kit's deck, which finds no TM2.bR marker where both lines are wide | the kit's deck and the own deck `flow/rules/topmetal2_space.drc`, which checks TM2.bR without shielding, fill included |
 
 The cell area by class is given below for both releases (`make
-area-classes`).
+area-classes`). The ring holds no cell, so the differences come from the
+clock-tree stage, routing and the repairs after them, which differ from
+release 2.4 from the clock tree on.
 
-| Class | Release 2.3 (r28) | Release 2.4 (r32) |
+| Class | Release 2.4 (r32) | Release 2.5 (r33) |
 |---|---|---|
-| Flip-flops | 349,490 um2 | 349,717 um2 |
-| Logic | 257,474 um2 | 260,061 um2 |
+| Flip-flops | 349,717 um2 | 349,537 um2 |
+| Logic | 260,061 um2 | 259,274 um2 |
 | Clock gates | 524 um2 | 524 um2 |
-| Clock tree | 19,790 um2 | 20,341 um2 |
-| Repair buffers | 34,221 um2 | 36,016 um2 |
-| Trees of the scan enable and core reset | 7,771 um2 | 6,690 um2 |
-| Hold buffers | 3,776 um2 | 3,781 um2 |
+| Clock tree | 20,341 um2 | 20,341 um2 |
+| Repair buffers | 36,016 um2 | 35,453 um2 |
+| Trees of the scan enable and core reset | 6,690 um2 | 6,692 um2 |
+| Hold buffers | 3,781 um2 | 4,748 um2 |
 | Spare cells | 14,530 um2 | 14,530 um2 |
-| Tie cells, pad buffers, antenna diodes | 5,064 um2 | 2,379 um2 |
-| Total (goal at most 694,665) | 692,640 um2 | 694,039 um2 |
+| Tie cells, pad buffers, antenna diodes | 2,379 um2 | 2,393 um2 |
+| Total (goal at most 694,665) | 694,039 um2 | 693,493 um2 |
 
 The 125 MHz grade is not started. What remains open is listed in
-doc/integration.rst, section 9: the margin of 626 um2 under the area
+doc/integration.rst, section 9: the margin of 1,172 um2 under the area
 goal, which lies inside the spread of the layout trials, the solve latency
 of frames sent less than 796 cycles apart (1,477 cycles measured against
 the 1,400 bound of frames one period apart), the wait of an SPI write
@@ -72,8 +65,10 @@ during coil assignment and the restart of a solve that loses `CFG_VALID`,
 the host rule for an SPI frame started during `rst_n`, SPI accesses inside
 a core soft reset that only the internal checks reach, the estimates of
 the hand-off views, the mutants that survive (10, 18, 91 and 100), the
-qualified registers of the clock-gate check and the flow's Liberty of the
-64x64 SRAM, whose output load limit is in the wrong unit. The sign-off command's
+qualified registers of the clock-gate check, the flow's Liberty of the
+64x64 SRAM, whose output load limit is in the wrong unit, and the
+wide-line spacing rules of Metal1 to Metal5, which the kit's deck checks
+in a form that misses two wide lines side by side. The sign-off command's
 own RTL comparison leaves some compare points to random cycles; the
 equivalence tool proves the whole final netlist (`make equiv-final`).
 
@@ -85,6 +80,7 @@ and documents, apart from the next release's own changes.
 
 | Release | Database | Rebuilt by | Sign-off run |
 |---|---|---|---|
+| 2.5 | build/nufenen_chip | `make signoff` at commit fc281d4 | r33, release run on its database |
 | 2.4 | build/nufenen_chip | `make signoff` at commit 1c194d1 | r32, release run on its database |
 | 2.3 | build/nufenen_chip | `make signoff` at commit 7be5a4a | r28, release run on its database |
 | 2.2 | build/nufenen_chip | `make signoff` at commit b537a89 (the bench at both periods), or at c5afac5 | r24 and r22, release runs on their databases |
@@ -99,31 +95,31 @@ and those of releases 1.0 and 1.1 are those of commit 0aea33b (run r09).
 ## Targets
 
 The targets of the specification against the measured results are listed
-below. Every figure comes from run r32, the whole `make signoff` from a
-clean checkout at commit 1c194d1 (runs/r32_release24_signoff.rst).
+below. Every figure comes from run r33, the whole `make signoff` from a
+clean checkout at commit fc281d4 (runs/r33_release25_signoff.rst).
 
-| Target | Specification | Measured (run r32, release 2.4) |
+| Target | Specification | Measured (run r33, release 2.5) |
 |---|---|---|
-| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.189 ns worst slack, func and bist (`st_value` of the solver into a MAC lane register); +0.554 ns at `adc_cnv` against the forwarded `adc_sclk`; +15.085 ns in shift |
-| Hold at all corners | 0.05 ns uncertainty | +0.081 ns worst (fast, BIST data into `u_table2`) |
+| Core clock, setup at slow_1p08V_125C | 8.5106 ns, 0.26 ns uncertainty, 5% derates | +0.397 ns worst slack, func and bist (`op_sel_q[2]` into `rperr_q[2]` in the SPI register file); +0.552 ns at `adc_cnv` against the forwarded `adc_sclk`; +15.122 ns in shift |
+| Hold at all corners | 0.05 ns uncertainty | +0.073 ns worst (fast, scan data into `current[54]` of the first ADC reader) |
 | Port budgets, crossings bounded to 8.5 ns | as specified, SPI inputs from the falling edge | slack, clocks, sdc, constrained, exceptions and crossings pass |
-| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +0.550 ns setup, +0.193 ns hold worst (own check) |
+| Core soft reset | timed at every register, clock gate and SRAM pin | no clear arc crossed; +0.458 ns setup, +0.180 ns hold worst (own check) |
 | Clock gates | a closed gate stops only registers that would not load | 17 gates, every bench run (own check, `make gate-check`) |
 | Output levels | at least two clk cycles | every bench run; proved for all inputs on the output stages |
 | Pins low after a core soft reset | by the second clk edge | bench offsets 0 to 3 after pwm, gate_en and fault_n edges |
-| Cells | about 32,000 placed (ceiling 64,000) | 33,886 synthesized, 41,363 instances with tree, repair, spares and decap |
-| Utilization over the L | 53%, at most 694,665 um2 of cells | 52.97%, 694,039 um2 (own check and sign-off goal) |
+| Cells | about 32,000 placed (ceiling 64,000) | 33,886 synthesized, 41,441 instances with tree, repair, spares and decap |
+| Utilization over the L | 53%, at most 694,665 um2 of cells | 52.95%, 693,493 um2 (own check and sign-off goal) |
 | Outline | die at most 5,626,497 um2 | 2,484.96 x 2,264.22 um |
 | Static IR drop at the workload | at most 1.6% | 0.25% worst rail |
-| Power at the workload (peak span) | at most 17.8 mW | 16.15 mW |
+| Power at the workload (peak span) | at most 17.8 mW | 16.16 mW |
 | Antennas | none | 0 |
 | Decap | at least 4% of cell area | 4.99% |
-| Spare cells | about 2%, within 200 um | 2.13% in 44 groups with 88 flip-flops, 169 um |
-| Clock-path slew | 0.22 ns at every corner and mode | 0.195 ns worst (slow) |
-| Port skew at the output registers | at most 0.5 ns | 0.435 ns (slow) |
+| Spare cells | about 2%, within 200 um | 2.12% in 44 groups with 88 flip-flops, 169 um |
+| Clock-path slew | 0.22 ns at every corner and mode | 0.193 ns worst (slow) |
+| Port skew at the output registers | at most 0.5 ns | 0.452 ns (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
-| Global route before detailed routing | no overflow | 0 |
-| DRC, no waiver | clean | clean with density and extra rules (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
+| Global route before detailed routing | no overflow | 1 gcell edge one track over its adjusted capacity, with free tracks left on it; 0 violations after detailed routing |
+| DRC, no waiver | clean | clean with density and extra rules and the own TopMetal2 deck (723 Pad.fR markers inside the kit's bond pads noted, not counted) |
 | LVS with pads and seal ring | clean | clean, 25 of 25 |
 | Solve latency, one lane | at most 1,400 cycles | 1,041 (derived worst case 1,098) |
 | Last ADC word to 24 shadow duties | at most 64 cycles | 42 |
@@ -139,7 +135,7 @@ clean checkout at commit 1c194d1 (runs/r32_release24_signoff.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the bench at three clk periods beside the internal checks of the RTL, then the clock-gate check beside the bench on the PDK's SRAM models |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, side by side with the flow through placement, the early constraint check, the floorplan check and the equivalence of the placed netlist with the RTL, then the bench at three clk periods beside the internal checks of the RTL, then the clock-gate check beside the bench on the PDK's SRAM models and the cases of the own rule deck |
 | `make place` | synthesis and the layout to detailed placement, with the picture |
 | `make final` | the layout through routing, fill, seal ring and GDS, with both pictures |
 | `make signoff` | everything from a clean checkout: the die to GDS, the hand-off views, the project's own checks and the whole sign-off run |
@@ -155,6 +151,7 @@ clean checkout at commit 1c194d1 (runs/r32_release24_signoff.rst).
 | `make formal` | the proofs of the ADC readers' sampling edge, of the two-cycle output levels and of BIST never running with a gate enable on |
 | `make equiv-final` | the equivalence of the final netlist with the RTL |
 | `make pad-list` | the pad list of the integration notes, from the final DEF |
+| `make drc-cases` | the own rule deck of the sign-off DRC check (space beside wide TopMetal2 lines) on eleven small cases, each with the markers it must give |
 
 Results go to build/, which a fresh checkout creates. The hand-off views
 are written to build/nufenen_chip/handoff and listed below.
@@ -186,9 +183,9 @@ that names those four tools.
 | doc/ | specification, interface and registers, floorplan, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file; `nufenen_chip` is the die |
 | model/, tb/ | reference model, self-checking top-level testbench, simulation models of the SRAM macros (tb/sram) and the bench of internal checks |
-| tests/ | scan shift, four-state reset and BIST netlist simulations, the clock-gate check, the bench runner by period and SRAM model, the proofs, the planted faults of the sign-off configuration |
+| tests/ | scan shift, four-state reset and BIST netlist simulations, the clock-gate check, the bench runner by period and SRAM model, the proofs, the planted faults of the sign-off configuration, the cases of the own rule deck |
 | constraints/ | timing constraints of the modes func, bist and shift |
-| flow/ | layout stages from floorplan to GDS, hand-off views, pictures, pad list and layout checks |
+| flow/ | layout stages from floorplan to GDS, hand-off views, pictures, pad list, layout checks and the own rule deck |
 | signoff/ | sign-off configuration and locked limits |
 | runs/ | run table, run records and pictures |
 | views/ | simulation and timing views of the bond pad |
