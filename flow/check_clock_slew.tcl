@@ -32,11 +32,14 @@ close $handle
 # Design and parasitics
 # ----------------------------------------------------------------------------
 
+# The sign-off's extraction (extract_routed in load.tcl), which reads more
+# resistance on clock nets than the layout tool's own
+
 load_stage $stage
 set ::clock_tree_built 1
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_corner
+extract_routed clock_slew_${stage}_[lindex $timing_corners 0]_$mode
 
 set block [ord::get_db_block]
 

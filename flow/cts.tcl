@@ -238,6 +238,52 @@ proc drop_chain {label clock_pins tap_buffer} {
   }
 }
 
+# Macro outlines, in microns
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                              [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Point 1 um outside the edge of the macro that holds the pin
+proc pin_front {iterm} {
+  lassign [pin_center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set x0 [expr {[$box xMin] / double($::dbu)}]
+  set y0 [expr {[$box yMin] / double($::dbu)}]
+  set x1 [expr {[$box xMax] / double($::dbu)}]
+  set y1 [expr {[$box yMax] / double($::dbu)}]
+  set edges [list [list [expr {$x - $x0}] [expr {$x0 - 1.0}] $y] \
+                  [list [expr {$x1 - $x}] [expr {$x1 + 1.0}] $y] \
+                  [list [expr {$y - $y0}] $x [expr {$y0 - 1.0}]] \
+                  [list [expr {$y1 - $y}] $x [expr {$y1 + 1.0}]]]
+  lrange [lindex [lsort -real -index 0 $edges] 0] 1 2
+}
+
+# A tap faces an SRAM's clock pins where the box between the tap and the
+# point in front of the pins holds no macro. The wire from any other tap
+# goes round a macro's end, which on a 784 um SRAM puts several hundred
+# microns of wire on the last net of the chain and slows the clock edge at
+# the pins.
+proc tap_faces {driver front} {
+  lassign [pin_center $driver] tap_x tap_y
+  lassign $front front_x front_y
+  set low_x  [expr {min($tap_x, $front_x)}]
+  set high_x [expr {max($tap_x, $front_x)}]
+  set low_y  [expr {min($tap_y, $front_y)}]
+  set high_y [expr {max($tap_y, $front_y)}]
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$low_x < $x1 && $high_x > $x0 && $low_y < $y1 && $high_y > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set early_index 0
 foreach entry $early_clocks {
   lassign $entry kind owner clock_pins source_name advance
@@ -247,6 +293,15 @@ foreach entry $early_clocks {
   set iterm  [lindex $clock_pins 0]
   lassign [pin_center $iterm] pin_x pin_y
   set taps [clk_taps [$block findNet $source_name]]
+  if {$kind eq "sram"} {
+    set front [pin_front $iterm]
+    set facing [lmap tap $taps {expr {[tap_faces [lindex $tap 1] $front] ? $tap : [continue]}}]
+    puts "$kind $owner: [llength $facing] of [llength $taps] taps face the clock pins"
+    if {[llength $facing] == 0} {
+      error "no clock tap faces the clock pins of $owner"
+    }
+    set taps $facing
+  }
 
   # The buffer sits at its tap and drives the repeated wire to the pins, so
   # that the tap net keeps its length. Each round predicts the pin arrival of every

@@ -27,8 +27,11 @@ set block [ord::get_db_block]
 
 # The worst slack of either mode decides the repair. Shift mode times the
 # rst_n bound to every register, since test mode bypasses the reset
-# synchronizers, and func mode does not see those paths.
-extract_corner
+# synchronizers, and func mode does not see those paths. The routed layout
+# is timed on the sign-off's extraction, so that slack, slew and the clock
+# pins over the aim are those that the sign-off reads. The layout tool's own
+# extraction follows each edit, since the new nets have no wires yet.
+extract_routed eco_[lindex $timing_corners 0]_from_[setting_from_env ECO_FROM 5_route]
 set setup_slack 1e9
 set hold_slack  1e9
 foreach mode {shift func} {

@@ -103,6 +103,46 @@ proc extract_corner {} {
   }
 }
 
+# Extraction of a routed layout by OpenROAD's own extractor, the one whose
+# parasitics the sign-off times. On the same routes the layout tool's
+# extraction gives the same wire capacitance but far less resistance, cut
+# resistance above all, so it puts the slew of long clock nets under the
+# sign-off's. The layout goes over as DEF, and the corner's wire capacitance
+# scale is applied to the SPEF's unit of capacitance. The tag names the log
+# and the files, which are removed once read.
+proc extract_routed {tag} {
+  set folder [file join $::results_dir extract]
+  file mkdir $folder [file join $::results_dir logs]
+  set def     [file join $folder $tag.def]
+  set nominal [file join $folder ${tag}_nominal.spef]
+  set scaled  [file join $folder ${tag}.spef]
+  set log     [file join $::results_dir logs extract_$tag.log]
+  file delete $nominal $scaled
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $nominal
+  if {[catch {exec {*}$::routed_extractor [file join $::flow_dir extract_routed.tcl] > $log 2>@1} message] ||
+      ![file exists $nominal] || [file size $nominal] == 0} {
+    error "extraction of the routed layout failed, see $log: $message"
+  }
+  set corner [lindex $::timing_corners 0]
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices {\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $text whole value unit]} {
+    error "extraction of the routed layout: no *C_UNIT line in $nominal"
+  }
+  set scale [expr {[string range $text {*}$value] * $::wire_cap_scale($corner)}]
+  set text [string replace $text {*}$whole "*C_UNIT $scale [string range $text {*}$unit]"]
+  set handle [open $scaled w]
+  puts -nonewline $handle $text
+  close $handle
+  unset text
+  read_spef $scaled
+  file delete $def $nominal $scaled
+  puts "extract_routed: $tag, wire capacitance of $corner times $::wire_cap_scale($corner)"
+}
+
 proc save_stage {name} {
   write_db  $::results_dir/$name.odb
   write_def $::results_dir/$name.def

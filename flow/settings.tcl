@@ -285,6 +285,10 @@ array set wire_cap_scale {
 }
 set hold_delay_cell sg13g2_dlygate4sd1_1
 
+# OpenROAD itself extracts routed layouts for the sign-off's parasitics
+# (extract_routed in load.tcl), on one thread, as the sign-off does
+set routed_extractor [list [setting_from_env ROUTED_EXTRACTOR openroad] -no_splash -no_init -threads 1 -exit]
+
 # ----------------------------------------------------------------------------
 # Spare cells and decap
 # ----------------------------------------------------------------------------
