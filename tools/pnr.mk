@@ -63,7 +63,7 @@ $(eval $(call stamp_rule,pnr_5_route_odb,flow/route_detail.tcl $(FLOW_SETTINGS))
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_grt.odb $(STAMPS)/pnr_5_route_odb.sha
 	$(PNR_ENV) $(PNR) flow/route_detail.tcl > $(PNR_LOGS)/5_route.log 2>&1 || (tail -20 $(PNR_LOGS)/5_route.log; exit 1)
 
-$(eval $(call stamp_rule,pnr_6_eco_odb,flow/eco.tcl $(FLOW_SETTINGS)))
+$(eval $(call stamp_rule,pnr_6_eco_odb,flow/eco.tcl flow/extract_routed.tcl $(FLOW_SETTINGS)))
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/5_route.odb $(STAMPS)/pnr_6_eco_odb.sha
 	$(PNR_ENV) CORNER=slow ECO_FROM=5_route $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco.log; exit 1)
 	$(PNR_ENV) CORNER=fast ECO_FROM=6_eco $(PNR) flow/eco.tcl > $(PNR_LOGS)/6_eco_fast.log 2>&1 || (tail -20 $(PNR_LOGS)/6_eco_fast.log; exit 1)
