@@ -507,10 +507,21 @@ pin, while their registers are clocked about 3.8 ns later at the slow
 corner. bist times the same paths as func and needs no mode of its own.
 
 The SDC holds the clock network to 0.22 ns at every corner
-(set_max_transition -clock_path). The tree stays 30 ps inside it at the
-slow corner, which keeps the clock pins under 0.15 ns at typical.
-The slow and fast figures are read with the wire capacitance of their
-corner (section 7).
+(set_max_transition -clock_path). The clock slew check reads the routed
+layout on the sign-off's extraction (``extract_routed`` in
+``flow/load.tcl``), since the layout tool's own extraction gives the same
+capacitance but far less resistance. On that extraction the layout of
+commit b2a9d31 (run r34) reaches 0.194 ns at the slow corner and 0.148 ns
+at typical. The slow and fast figures are read with the wire capacitance
+of their corner (section 7).
+
+Each SRAM's clock pins are driven by a repeater chain from a tap on the
+clk tree. Only taps whose box to the point in front of the pins holds no
+macro are taken, so that the chain reaches the pin edge without going
+round a macro: u_loop0 and u_loop1 face their pins into the channel
+between them, and a chain from below u_loop1 ends in several hundred
+microns of wire round its west end. The tree stage stops if no tap faces
+the pins.
 
 The clock tree of the routed die (run r07) is given below at
 each corner, from extracted wires, with one corner loaded at a time.
@@ -592,7 +603,11 @@ After detailed routing the rows are closed with plain fill cells
 routing can break the Metal1 spacing to wires.
 
 The last timing repair runs on the routed design with extracted wires, one
-corner a session: slow, fast and slow again. The fast session catches hold
+corner a session: slow, fast and slow again. Each session starts from the
+sign-off's extraction of the routed layout (section 6), so that its slack,
+its slew misses and the clock pins over its aim of 0.20 ns are those that
+the sign-off reads; after its own edits, whose nets have no wires yet, it
+takes the layout tool's extraction. The fast session catches hold
 misses that only it sees, such as adc_cnv against the forwarded adc_sclk,
 and the second slow session mends the nets that the fast one left over
 their slew limit (section 5.2).
@@ -668,7 +683,8 @@ Check                           Target
                                 open, every point of the rows within 200 um of a
                                 group
 ``check_clock_slew.tcl``        Slew at every pin of the clock network, at one
-                                corner and one mode, within the constraints'
+                                corner and one mode, on the sign-off's
+                                extraction, within the constraints'
                                 set_max_transition -clock_path
 ``check_soft_reset_path.tcl``   Core soft reset, at one corner and one mode
                                 (section 9.1)

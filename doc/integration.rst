@@ -490,6 +490,37 @@ commits that rebuild them. The limitations below remain.
   shielding (floorplan document, section 9). Metal1 to Metal5 have no
   such own check.
 
+* The GDS of release 2.5 breaks the constraints' 0.22 ns limit on clock
+  paths at the slow corner in every mode, at three pins:
+  ``nufenen_chip:electrical:slew/func/slow_1p08V_125C``,
+  ``slew/bist/slow_1p08V_125C`` and ``slew/shift/slow_1p08V_125C``, with
+  the CLK pin of ``u_core.u_force_solver.g_lane[0].u_lane.u_gate.u_icg`` at
+  0.238 ns and ``A_CLK`` and ``A_BIST_CLK`` of ``u_core.u_loop0.u_mem`` at
+  0.235 ns. The flow's clock slew check read that layout on the layout
+  tool's extraction, which gives the sign-off's capacitance but far less
+  resistance, and passed it at 0.193 ns. From commit b2a9d31 on, the check
+  and the start of each session of the last repair read the routed layout
+  on the sign-off's extraction, and the repeater chain of an SRAM clock
+  starts from a tap in front of the pins (floorplan document, sections 6
+  and 7). Run r34 measures 0.194 ns worst at the slow corner on the layout
+  of that commit; no release is declared on it yet.
+* The sign-off command's slew item prints no pin at the slow and typical
+  corners ("0 pins over; worst" with no name). Its slew report lists the
+  31 board-facing pad pins first, which the command then sets aside, and
+  it reads no further. The own clock slew check stands in for the clock
+  network. Data pins are held to Liberty's limits by the last repair,
+  which reads them on the sign-off's extraction at the start of each
+  session (one pin over in the last session of run r34, at
+  ``A_BIST_ADDR[1]`` of ``u_core.g_table[2].u_table.u_mem``, 0.016 ns,
+  repaired), but no own check reads them after its routing.
+* The hand-off SPEF and timing views, the soft reset path check, the
+  SRAM load check, the data slew report (``make slew-report``) and the
+  flow's timing reports take the layout tool's own extraction, whose
+  resistance lies under the sign-off's (a median of four times less over
+  all nets of the layout of commit 2471f14). Their capacitance agrees
+  with the sign-off's, so the SRAM load check is not affected, but their
+  delays and slews on long wires are optimistic.
+
 * The clock-gate check (``make gate-check``) checks the data registers of
   the pipelines (current loop, ADC readers' partial products, MAC lane)
   only at the edges where the valid bit that enters with their data is set

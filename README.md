@@ -30,6 +30,21 @@ them and passed with 31 checks and nothing open
 (runs/r33_release25_signoff.rst, runs/release_2_5.rst). Release 2.4
 (commit 1c194d1, run r32) is the release before it.
 
+Release 2.5 breaks the constraints' 0.22 ns limit on clock paths
+(`set_max_transition -clock_path`) at the slow corner at three pins, which
+the sign-off command does not show and the flow's own clock slew check did
+not read: `nufenen_chip:electrical:slew/func/slow_1p08V_125C`,
+`slew/bist/slow_1p08V_125C` and `slew/shift/slow_1p08V_125C`, with
+`u_core.u_force_solver.g_lane[0].u_lane.u_gate.u_icg/CLK` at 0.238 ns and
+`A_CLK` and `A_BIST_CLK` of `u_core.u_loop0.u_mem` at 0.235 ns. Commit
+b2a9d31 mends the cause: the clock slew check and the last timing repair
+read the routed layout on the sign-off's extraction, and an SRAM's clock
+repeaters start from a tap in front of its pins. On the layout that
+`make final` builds from it, run r34 (runs/r34_clock_slew.rst) measures
+0.194 ns worst at the slow corner. No release is declared on that commit
+yet: run r34 is a sign-off run on that database, not `make signoff` from a
+clean checkout, and no release run has been made on it.
+
 Release 2.5 keeps the RTL, netlist, pins, register map, die, pads,
 outline and SRAM places of release 2.4. What changed is listed below.
 
@@ -68,7 +83,11 @@ the hand-off views, the mutants that survive (10, 18, 91 and 100), the
 qualified registers of the clock-gate check, the flow's Liberty of the
 64x64 SRAM, whose output load limit is in the wrong unit, and the
 wide-line spacing rules of Metal1 to Metal5, which the kit's deck checks
-in a form that misses two wide lines side by side. The sign-off command's
+in a form that misses two wide lines side by side, the clock-path slew of
+release 2.5 above, and the sign-off command's slew item, which at the slow
+and typical corners names no pin at all (its report fills with the
+board-facing pad pins that it then sets aside), so that the own clock
+slew check stands in for the clock pins. The sign-off command's
 own RTL comparison leaves some compare points to random cycles; the
 equivalence tool proves the whole final netlist (`make equiv-final`).
 
@@ -96,7 +115,8 @@ and those of releases 1.0 and 1.1 are those of commit 0aea33b (run r09).
 
 The targets of the specification against the measured results are listed
 below. Every figure comes from run r33, the whole `make signoff` from a
-clean checkout at commit fc281d4 (runs/r33_release25_signoff.rst).
+clean checkout at commit fc281d4 (runs/r33_release25_signoff.rst), except
+the figures that a row gives for run r34 (runs/r34_clock_slew.rst).
 
 | Target | Specification | Measured (run r33, release 2.5) |
 |---|---|---|
@@ -115,7 +135,7 @@ clean checkout at commit fc281d4 (runs/r33_release25_signoff.rst).
 | Antennas | none | 0 |
 | Decap | at least 4% of cell area | 4.99% |
 | Spare cells | about 2%, within 200 um | 2.12% in 44 groups with 88 flip-flops, 169 um |
-| Clock-path slew | 0.22 ns at every corner and mode | 0.193 ns worst (slow) |
+| Clock-path slew | 0.22 ns at every corner and mode | missed: 0.238 ns worst (slow) on the sign-off's extraction, 3 pins over; 0.193 ns as the flow's extraction then read it. Commit b2a9d31, run r34: 0.194 ns worst (slow) on the sign-off's extraction |
 | Port skew at the output registers | at most 0.5 ns | 0.452 ns (slow) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 |
 | Global route before detailed routing | no overflow | 1 gcell edge one track over its adjusted capacity, with free tracks left on it; 0 violations after detailed routing |
