@@ -62,4 +62,6 @@ r32    33,886 cells, release 2.4   sign-off  +0.189       0.000    +0.081  0    
        repairs
 r33    33,886 cells, release 2.5   sign-off  +0.397       0.000    +0.073  1         0       693,493       SIGNOFF PASS, release 2.5
        core ring
+r34    33,886 cells, clock slew    sign-off  +0.216       0.000    +0.081  0         0       692,326       SIGNOFF PASS on make final, no
+       on sign-off extraction                                                                              release declared
 =====  ==========================  ========  ===========  =======  ======  ========  ======  ============  =================================
